@@ -50,7 +50,7 @@ The router holds one credit counter per output VC. It starts at zero and counts 
 
 Initial credits. After ``rst_noc_n`` is released, the local port returns the S credits of its configuration VC (V - 1), one a cycle. The credits of every other input VC on every port are returned only after the run bit is first set (see ``CONTROL``), one a cycle on each port, VCs in any order. No flit can therefore arrive before the router has its coordinates, apart from configuration requests. The first cycle in which a sender may send after reset is the cycle after it sees the first credit.
 
-Latency. A head flit that is sampled on ``P_rx_*`` at clock edge t, and that meets no contention for its output, its output VC or its credits, appears on ``P_tx_*`` after clock edge t + 7. The specification allows at most 9 cycles.
+Latency. A head flit that is driven on ``P_rx_*`` in cycle c (and sampled at the clock edge that ends it), and that meets no contention for its output, its output VC or its credits, is driven on ``P_tx_*`` in cycle c + 7. The latency is therefore 7 cycles, and the specification allows at most 9.
 
 Flit format
 -----------
@@ -127,7 +127,9 @@ Field          Bits          Meaning
 ``data``       word 1, 33:2  write data, and the response's read data
 =============  ============  ========================================
 
-Configuration requests pass through the allocators, the crossbar and the lockstep compare like traffic. A write takes effect when the request is read from the buffer, ahead of the compare, so a retry can execute it again. Every write is idempotent for that reason.
+Configuration requests pass through the allocators, the crossbar and the lockstep compare like traffic. A write takes effect when the request is read from the buffer, ahead of the compare, so a retry can execute it again. Every write is idempotent for that reason. ``INJECT`` is the exception: its write takes effect when the request passes compare, because an injection armed by a replayed write would disturb the replay again. Software must wait for the response to an ``INJECT`` write before it sends the next request.
+
+VC V - 1 of output L carries configuration responses only. Data packets bound for L use the other VCs that ``VC_MAP`` allows, so a class must keep at least one VC other than V - 1.
 
 Registers
 ---------
