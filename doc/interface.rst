@@ -48,7 +48,7 @@ A sender may drive ``P_rx_valid`` for VC v only while it holds a credit for v, a
 
 The router holds one credit counter per output VC. It starts at zero and counts the credits on ``P_tx_crd_*``. The neighbour must never return more than S credits for one VC in total. The flits of one packet leave on one output VC without other packets in between, and flits on one input VC leave in the order in which they arrived.
 
-Initial credits. After ``rst_noc_n`` is released, the local port returns the S credits of its configuration VC (V - 1), one a cycle. The credits of every other input VC on every port are returned only after the run bit is first set (see ``CONTROL``), one a cycle on each port, VCs in any order. No flit can therefore arrive before the router has its coordinates, apart from configuration requests. The first cycle in which a sender may send after reset is the cycle after it sees the first credit.
+Initial credits. The first initial credit leaves no earlier than the third cycle after the router's reset synchroniser releases, because a link partner's synchroniser can release up to two cycles later and would miss it. The local port then returns the S credits of its configuration VC (V - 1), one a cycle. A mismatch does not cancel an initial credit. The credits of every other input VC on every port are returned only after the run bit is first set (see ``CONTROL``), one a cycle on each port, VCs in any order. No flit can therefore arrive before the router has its coordinates, apart from configuration requests. The first cycle in which a sender may send after reset is the cycle after it sees the first credit.
 
 Latency. A head flit that is driven on ``P_rx_*`` in cycle c (and sampled at the clock edge that ends it), and that meets no contention for its output, its output VC or its credits, is driven on ``P_tx_*`` in cycle c + 7. The latency is therefore 7 cycles, and the specification allows at most 9.
 

@@ -1,0 +1,72 @@
+BUILD := ../build/model
+CPUS ?= 0-3
+THREADS := 4
+TIME_LIMIT := 300
+RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --colour off
+CFLAGS := -O2 -mcx16
+LDLIBS := -lpthread
+
+MODELS := link retry
+
+# RULES AS FIRST WRITTEN
+# Each variant puts back one rule that a model disproved and must fail with
+# the message given, so every run also shows that the check still fires.
+VARIANTS := link_return_through_mismatch link_credit_at_release retry_read_pointer_at_rd
+
+link_return_through_mismatch.base := link
+link_return_through_mismatch.edit := s/RETURN_HOLDS_ON_MISMATCH: true;/RETURN_HOLDS_ON_MISMATCH: false;/
+link_return_through_mismatch.expect := invariant "credit conservation" failed
+
+link_credit_at_release.base := link
+link_credit_at_release.edit := s/CREDIT_START: 2;/CREDIT_START: 0;/
+link_credit_at_release.expect := credit sent to a router in reset
+
+retry_read_pointer_at_rd.base := retry
+retry_read_pointer_at_rd.edit := s/READ_POINTER_AT_SA: true;/READ_POINTER_AT_SA: false;/
+retry_read_pointer_at_rd.expect := read of a slot that holds no flit
+
+.PHONY: all clean $(addprefix pass-,$(MODELS)) $(addprefix fail-,$(VARIANTS))
+
+all: $(addprefix pass-,$(MODELS)) $(addprefix fail-,$(VARIANTS))
+
+$(BUILD):
+	mkdir -p $@
+
+# VERIFIERS
+$(addprefix $(BUILD)/,$(MODELS:=.c)): $(BUILD)/%.c: %.m | $(BUILD)
+	@command -v rumur >/dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+.SECONDEXPANSION:
+$(addprefix $(BUILD)/,$(VARIANTS:=.m)): $(BUILD)/%.m: $$($$*.base).m | $(BUILD)
+	sed -e '$($*.edit)' $< > $@
+	@! cmp -s $< $@ || { echo "variant $*: edit changed nothing"; exit 1; }
+
+$(addprefix $(BUILD)/,$(VARIANTS:=.c)): $(BUILD)/%.c: $(BUILD)/%.m
+	@command -v rumur >/dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+$(addprefix $(BUILD)/,$(MODELS) $(VARIANTS)): $(BUILD)/%: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< $(LDLIBS)
+
+# RUNS
+$(addprefix pass-,$(MODELS)): pass-%: $(BUILD)/%
+	@start=$$(date +%s); \
+	timeout $(TIME_LIMIT) taskset -c $(CPUS) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/$*.log; then \
+	  tail -n 60 $(BUILD)/$*.log; \
+	  echo "model $*: FAIL (exit $$status after $$seconds s, log in $(BUILD)/$*.log)"; exit 1; \
+	fi; \
+	echo "model $*: pass, $$(grep -o '[0-9]* states, [0-9]* rules fired' $(BUILD)/$*.log), $$seconds s"
+
+$(addprefix fail-,$(VARIANTS)): fail-%: $(BUILD)/%
+	@timeout $(TIME_LIMIT) taskset -c $(CPUS) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -qF '$($*.expect)' $(BUILD)/$*.log; then \
+	  tail -n 20 $(BUILD)/$*.log; \
+	  echo 'variant $*: FAIL (exit '"$$status"', expected $($*.expect))'; exit 1; \
+	fi; \
+	echo 'variant $*: fails as expected with $($*.expect)'
+
+clean:
+	rm -rf $(BUILD)
