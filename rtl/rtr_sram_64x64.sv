@@ -1,0 +1,24 @@
+// One 64x64 register-file macro with a single clock and whole-word writes.
+module rtr_sram_64x64 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule
