@@ -1,9 +1,9 @@
 Gaillardia-RTR interface
 ========================
 
-Gaillardia-RTR connects to four mesh neighbours and one network interface over five identical credit-based links. Each link carries one 128-bit flit a cycle on one of ``NUM_VCS`` virtual channels (4 in this build) and returns at most one credit a cycle. This note gives what a user or a testbench sees at the pins: the ports, the flit and packet formats, the error code, the configuration registers, and the outcome wherever two requests meet on one resource.
+Gaillardia-RTR connects to four mesh neighbours and one network interface over five identical credit-based links. Each link carries one 128-bit flit a cycle on one of ``NUM_VCS`` virtual channels (3 in this build) and returns at most one credit a cycle. This note gives what a user or a testbench sees at the pins: the ports, the flit and packet formats, the error code, the configuration registers, and the outcome wherever two requests meet on one resource.
 
-In the tables, V is ``NUM_VCS``, VB is ``$clog2(V)`` and S is the number of buffer slots per input VC, ``64 / V`` rounded down (16 in this build).
+In the tables, V is ``NUM_VCS``, VB is ``$clog2(V)`` and S is the number of buffer slots per input VC, ``64 / V`` rounded down (21 in this build). The buffer slots of VC v are numbered v * S to v * S + S - 1 and are filled in that order, wrapping round within the VC, starting from the lowest after reset. The slot address in ``ERROR_TRAP`` is this number.
 
 Ports
 -----

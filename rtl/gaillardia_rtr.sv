@@ -1,6 +1,6 @@
 // Five-port dual-lockstep virtual-channel mesh router.
 module gaillardia_rtr #(
-  parameter  int NUM_VCS = 4,
+  parameter  int NUM_VCS = 3,
   localparam int VB = $clog2(NUM_VCS)
 ) (
   input  logic            clk_noc,

@@ -81,6 +81,8 @@ module rtr_lockstep #(
   logic [2:0]         trap_port_q;
   logic [2:0]         trap_retry_q;
   logic [7:0]         mismatch_count_q;
+  logic [4:0]         failing_bank;
+  logic [2:0]         failing_port;
 
   // INJECTION ON COPY B
   // INJECT acts once its request has passed compare, so a replay of the write
@@ -130,6 +132,9 @@ module rtr_lockstep #(
   end
 
   // STALL
+  // This is the one-cycle path of the router. The stall clears the valid bits
+  // in flight in both copies, the pin valid bits, the commits and the ten SRAM
+  // read enables, and nothing else depends on it in the same cycle.
   assign mismatch = |out_mismatch | |grant_mismatch;
   assign stall = mismatch & ~fatal_q;
 
@@ -196,6 +201,14 @@ module rtr_lockstep #(
   // MISMATCH TRAP
   // The trap keeps the first failing bank, output registers ahead of grants and
   // lower ports first, with the retry count that includes this mismatch.
+  always_comb begin
+    failing_bank = |out_mismatch ? out_mismatch : grant_mismatch;
+    failing_port = '0;
+    for (int p = 4; p >= 0; p--)
+      if (failing_bank[p])
+        failing_port = 3'(p);
+  end
+
   always_ff @(posedge clk) begin
     if (reset || clear_mismatch) begin
       trapped_q <= 1'b0;
@@ -211,11 +224,7 @@ module rtr_lockstep #(
         trapped_q <= 1'b1;
         trap_output_q <= |out_mismatch;
         trap_retry_q <= 3'(retry_q) + 1'b1;
-        trap_port_q <= '0;
-        for (int p = 4; p >= 0; p--) begin
-          if (|out_mismatch ? out_mismatch[p] : grant_mismatch[p])
-            trap_port_q <= 3'(p);
-        end
+        trap_port_q <= failing_port;
       end
     end
   end

@@ -68,16 +68,17 @@ module rtr_switch #(
   logic [4:0][V-1:0]         spec_read_wrap;
   logic [4:0][V-1:0]         spec_allocated;
   logic [4:0][V-1:0][2:0]    spec_route_port;
-  logic [4:0][V-1:0][VB-1:0] spec_route_vc;
+  logic [4:0][V-1:0][V-1:0]  spec_route_vc;          // one-hot
   logic [4:0][V-1:0]         spec_busy;
   logic [4:0][V-1:0][CW-1:0] spec_credit;            // charged a cycle after the grant
   logic [4:0][V-1:0]         spec_credit_ok;         // a credit left after every grant so far
   logic [4:0][V-1:0]         spec_input_last;
   logic [4:0][4:0]           spec_output_last;
   logic [4:0][V-1:0]         spec_vc_last;
+  logic [4:0][V-1:0]         spec_open;              // free, with a credit, and not reserved
   logic [4:0][V-1:0]         front_known;            // allocation hints, not restored
-  logic [4:0][V-1:0][2:0]    front_port;
-  logic [4:0][V-1:0][1:0]    front_class;
+  logic [4:0][V-1:0][4:0]    front_port;
+  logic [4:0][V-1:0][V-1:0]  front_vcs;
 
   // COMMITTED STATE
   logic [4:0][V-1:0][PW-1:0] comm_read_ptr;
@@ -97,19 +98,21 @@ module rtr_switch #(
   logic [4:0][V-1:0]         spec_next_read_wrap,   comm_next_read_wrap;
   logic [4:0][V-1:0]         spec_next_allocated,   comm_next_allocated;
   logic [4:0][V-1:0][2:0]    spec_next_route_port,  comm_next_route_port;
-  logic [4:0][V-1:0][VB-1:0] spec_next_route_vc,    comm_next_route_vc;
+  logic [4:0][V-1:0][V-1:0]  spec_next_route_vc;
+  logic [4:0][V-1:0][VB-1:0] comm_next_route_vc;
   logic [4:0][V-1:0]         spec_next_busy,        comm_next_busy;
   logic [4:0][V-1:0][CW-1:0] spec_next_credit,      comm_next_credit;
   logic [4:0][V-1:0]         spec_next_credit_ok,   comm_next_credit_ok;
+  logic [4:0][V-1:0]         spec_next_open,        comm_next_open;
   logic [4:0][V-1:0]         spec_next_input_last,  comm_next_input_last;
   logic [4:0][4:0]           spec_next_output_last, comm_next_output_last;
   logic [4:0][V-1:0]         spec_next_vc_last,     comm_next_vc_last;
   logic [4:0][V-1:0][S-1:0]  comm_next_read_onehot;
+  logic [4:0][V-1:0][V-1:0]  comm_next_route_onehot;
   logic [4:0][V-1:0]         spec_taken;
-  logic [4:0][V-1:0]         vc_not_empty;
-  logic [4:0][V-1:0][2:0]    vc_head_port;
-  logic [4:0][V-1:0][1:0]    vc_head_class;
-  logic [4:0][V-1:0]         vc_granted;
+  logic [4:0][V-1:0]         next_known;
+  logic [4:0][V-1:0][4:0]    next_port;
+  logic [4:0][V-1:0][V-1:0]  next_vcs;
 
   // ALLOCATION RESULT
   logic [4:0]                alloc_valid;
@@ -165,14 +168,14 @@ module rtr_switch #(
     .allocated    (spec_allocated),
     .route_port   (spec_route_port),
     .route_vc     (spec_route_vc),
-    .busy         (spec_busy),
     .credit_ok    (spec_credit_ok),
+    .open_vc      (spec_open),
     .input_last   (spec_input_last),
     .output_last  (spec_output_last),
     .vc_last      (spec_vc_last),
     .front_known  (front_known),
     .front_port   (front_port),
-    .front_class  (front_class),
+    .front_vcs    (front_vcs),
     .serve_data   (serve_data_q),
     .vc_map       (vc_map),
     .grant_valid  (alloc_valid),
@@ -183,29 +186,25 @@ module rtr_switch #(
     .grant_head   (alloc_head),
     .grant_tail   (alloc_tail),
     .grant_slot   (alloc_slot),
-    .not_empty    (vc_not_empty),
-    .head_port    (vc_head_port),
-    .head_class   (vc_head_class)
+    .next_known   (next_known),
+    .next_port    (next_port),
+    .next_vcs     (next_vcs)
   );
 
   // FRONT FLIT HINTS
-  // The table entry of every front flit is kept for the next cycle. It stays
-  // valid while no grant moves the pointer, because an occupied slot is never
-  // written.
-  for (genvar i = 0; i < 5; i++) begin : gen_front
-    assign vc_granted[i] = alloc_valid[i] ? alloc_vc[i] : '0;
-  end
-
+  // The table entry of each front flit is kept for its VC check in the next
+  // cycle. An occupied slot is never written, so the entry stays good until a
+  // grant moves the pointer.
   always_ff @(posedge clk) begin
-    if (reset || restore_q)
+    if (restore_q)
       front_known <= '0;
     else
-      front_known <= vc_not_empty & ~vc_granted;
+      front_known <= next_known;
   end
 
   always_ff @(posedge clk) begin
-    front_port <= vc_head_port;
-    front_class <= vc_head_class;
+    front_port <= next_port;
+    front_vcs <= next_vcs;
   end
 
   // SPECULATIVE UPDATE
@@ -313,30 +312,36 @@ module rtr_switch #(
     .event_taken      ()
   );
 
-  // CREDIT FLAGS AND RESTORE VALUES
+  // CREDIT AND VC FLAGS
+  // VC V-1 of output L is kept for configuration responses, so it never opens
+  // to a data packet.
   for (genvar o = 0; o < 5; o++) begin : gen_credit_ok
     for (genvar w = 0; w < V; w++) begin : gen_vc
+      localparam bit RESERVED = o == 0 && w == V - 1;
+
       assign spec_next_credit_ok[o][w] = |spec_next_credit[o][w] &
                                          ~(spec_taken[o][w] & spec_next_credit[o][w] == CW'(1));
       assign comm_next_credit_ok[o][w] = |comm_next_credit[o][w];
+      assign spec_next_open[o][w] = ~RESERVED & ~spec_next_busy[o][w] & spec_next_credit_ok[o][w];
+      assign comm_next_open[o][w] = ~RESERVED & ~comm_next_busy[o][w] & comm_next_credit_ok[o][w];
     end
   end
 
-  for (genvar i = 0; i < 5; i++) begin : gen_restore_ptr
+  for (genvar i = 0; i < 5; i++) begin : gen_restore
     for (genvar v = 0; v < V; v++) begin : gen_vc
       assign comm_next_read_onehot[i][v] = S'(1) << comm_next_read_ptr[i][v];
+      assign comm_next_route_onehot[i][v] = decode_vc(comm_next_route_vc[i][v]);
     end
   end
 
   // SPECULATIVE REGISTERS
   // The restore is taken from a registered copy of the stall, a cycle after the
-  // mismatch, to keep its 800 selects off the compare-to-stall path. The grants
-  // of that cycle come from stale state and are dropped.
+  // mismatch, so the selects of the whole speculative state stay off the
+  // compare-to-stall path. The grants of that cycle come from stale state and
+  // are dropped. Reset takes the same way, so the speculative state leaves
+  // reset as a copy of the committed state.
   always_ff @(posedge clk) begin
-    if (reset)
-      restore_q <= 1'b0;
-    else
-      restore_q <= stall;
+    restore_q <= reset | stall;
   end
 
   // Run and the fatal fault reach every request, so each copy takes its own
@@ -350,28 +355,16 @@ module rtr_switch #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      spec_read_ptr <= {5 * V{S'(1)}};
-      spec_read_wrap <= '0;
-      spec_allocated <= '0;
-      spec_route_port <= '0;
-      spec_route_vc <= '0;
-      spec_busy <= '0;
-      spec_credit <= '0;
-      spec_credit_ok <= '0;
-      spec_input_last <= {5{V'(1) << (V - 1)}};
-      spec_output_last <= {5{5'b10000}};
-      spec_vc_last <= {5{V'(1) << (V - 1)}};
-    end
-    else if (restore_q) begin
+    if (restore_q) begin
       spec_read_ptr <= comm_next_read_onehot;
       spec_read_wrap <= comm_next_read_wrap;
       spec_allocated <= comm_next_allocated;
       spec_route_port <= comm_next_route_port;
-      spec_route_vc <= comm_next_route_vc;
+      spec_route_vc <= comm_next_route_onehot;
       spec_busy <= comm_next_busy;
       spec_credit <= comm_next_credit;
       spec_credit_ok <= comm_next_credit_ok;
+      spec_open <= comm_next_open;
       spec_input_last <= comm_next_input_last;
       spec_output_last <= comm_next_output_last;
       spec_vc_last <= comm_next_vc_last;
@@ -385,6 +378,7 @@ module rtr_switch #(
       spec_busy <= spec_next_busy;
       spec_credit <= spec_next_credit;
       spec_credit_ok <= spec_next_credit_ok;
+      spec_open <= spec_next_open;
       spec_input_last <= spec_next_input_last;
       spec_output_last <= spec_next_output_last;
       spec_vc_last <= spec_next_vc_last;

@@ -18,15 +18,15 @@ module rtr_switch_allocator #(
   input  logic [4:0][V-1:0]         read_wrap,
   input  logic [4:0][V-1:0]         allocated,
   input  logic [4:0][V-1:0][2:0]    route_port,
-  input  logic [4:0][V-1:0][VB-1:0] route_vc,
-  input  logic [4:0][V-1:0]         busy,
+  input  logic [4:0][V-1:0][V-1:0]  route_vc,       // one-hot
   input  logic [4:0][V-1:0]         credit_ok,      // at least one credit left
+  input  logic [4:0][V-1:0]         open_vc,        // free, with a credit, and not reserved
   input  logic [4:0][V-1:0]         input_last,
   input  logic [4:0][4:0]           output_last,
   input  logic [4:0][V-1:0]         vc_last,
   input  logic [4:0][V-1:0]         front_known,    // front flit was at the front last cycle
-  input  logic [4:0][V-1:0][2:0]    front_port,     // its table entry, registered
-  input  logic [4:0][V-1:0][1:0]    front_class,
+  input  logic [4:0][V-1:0][4:0]    front_port,     // its output port, one-hot
+  input  logic [4:0][V-1:0][V-1:0]  front_vcs,      // the output VCs that its class allows
 
   // CONFIGURATION
   input  logic                      serve_data,     // run is set and no fatal fault
@@ -41,9 +41,11 @@ module rtr_switch_allocator #(
   output logic [4:0]                grant_head,
   output logic [4:0]                grant_tail,
   output logic [4:0][5:0]           grant_slot,
-  output logic [4:0][V-1:0]         not_empty,
-  output logic [4:0][V-1:0][2:0]    head_port,      // table entry of the front flit
-  output logic [4:0][V-1:0][1:0]    head_class
+
+  // FRONT FLIT OF THE NEXT CYCLE
+  output logic [4:0][V-1:0]         next_known,
+  output logic [4:0][V-1:0][4:0]    next_port,
+  output logic [4:0][V-1:0][V-1:0]  next_vcs
 );
 
   localparam int CONFIG_VC = V - 1;
@@ -65,7 +67,8 @@ module rtr_switch_allocator #(
   logic [4:0][3:0][V-1:0]    free_vc;      // VC that a new packet of each class would take
   logic [4:0][3:0]           free_any;
 
-  logic [4:0][V-1:0]         candidate;
+  logic [4:0][V-1:0]         checked;      // VC known to be able to send
+  logic [4:0][V-1:0]         unchecked;    // head that arrived in an empty VC
   logic [4:0][V-1:0][4:0]    want_port;
   logic [4:0][V-1:0][V-1:0]  want_out_vc;
   logic [4:0][V-1:0]         want_head;
@@ -75,17 +78,15 @@ module rtr_switch_allocator #(
   logic [4:0][V-1:0]         input_grant;
   logic [4:0][4:0]           output_request;   // [output][input]
   logic [4:0][4:0]           output_grant;     // [output][input]
+  logic [4:0][4:0]           output_grant_by_input;
 
   // VC ALLOCATION
   // Only one head can win an output in a cycle, so each output offers one
-  // free VC per class and the switch allocation winner takes it. VC V-1 of
-  // output L is kept for configuration responses.
+  // free VC per class and the switch allocation winner takes it.
   for (genvar o = 0; o < 5; o++) begin : gen_vc_alloc
-    localparam logic [V-1:0] RESERVED = (o == 0) ? V'(1) << CONFIG_VC : '0;
-
     for (genvar c = 0; c < 4; c++) begin : gen_class
       logic [V-1:0] free;
-      assign free = vc_map[c] & ~busy[o] & credit_ok[o] & ~RESERVED;
+      assign free = vc_map[c] & open_vc[o];
       assign free_any[o][c] = |free;
       rtr_arbiter #(.N(V)) u_vc_arbiter (
         .request (free),
@@ -97,13 +98,19 @@ module rtr_switch_allocator #(
 
   // REQUESTS
   // The input stage picks among VCs by register state alone, beside the slot
-  // table lookup. A head checks its VC from the table entry registered in the
-  // cycle before, so only a flit that has just reached the front is picked
-  // unchecked, and it wastes the cycle if no VC is free for it.
+  // table lookup. A head checks for a free VC with its table entry registered
+  // in the cycle before. A head that has just reached the front cannot be
+  // checked. It goes only when no checked VC of its input can, and it wastes
+  // that cycle if no VC is free for it.
   for (genvar i = 0; i < 5; i++) begin : gen_input
+    logic [V-1:0] granted_vc;
+
+    assign granted_vc = input_grant[i] & {V{|output_grant_by_input[i]}};
+
     for (genvar v = 0; v < V; v++) begin : gen_vc
       logic [S-1:0]  write_onehot;
       logic [PW-1:0] read_index;
+      logic          not_empty;
 
       always_comb begin
         write_onehot = '0;
@@ -116,15 +123,17 @@ module rtr_switch_allocator #(
         end
       end
 
-      assign not_empty[i][v] = ~|(read_ptr[i][v] & write_onehot) | (read_wrap[i][v] ^ vc_wr_wrap[i][v]);
+      assign not_empty = ~|(read_ptr[i][v] & write_onehot) | (read_wrap[i][v] ^ vc_wr_wrap[i][v]);
       assign head_slot[i][v] = 6'(v*S) + 6'(read_index);
 
       if (i == 0 && v == CONFIG_VC) begin : gen_config
         // Every configuration flit is a packet of its own on output L, VC V-1,
         // and it is still served after the fatal fault.
-        assign candidate[i][v] = not_empty[i][v] & credit_ok[0][CONFIG_VC];
-        assign head_port[i][v] = '0;
-        assign head_class[i][v] = '0;
+        assign checked[i][v] = not_empty & credit_ok[0][CONFIG_VC];
+        assign unchecked[i][v] = 1'b0;
+        assign next_known[i][v] = 1'b0;
+        assign next_port[i][v] = '0;
+        assign next_vcs[i][v] = '0;
         assign want_port[i][v] = 5'b00001;
         assign want_out_vc[i][v] = vc_onehot(VB'(CONFIG_VC));
         assign want_head[i][v] = 1'b1;
@@ -134,9 +143,11 @@ module rtr_switch_allocator #(
         logic [S-1:0][2:0] table_port;
         logic [S-1:0]      table_tail;
         logic [S-1:0][1:0] table_class;
+        logic [2:0]        head_index;
         logic              head_tail;
+        logic [1:0]        head_class;
+
         logic [4:0]        head_port_onehot;
-        logic [4:0]        front_onehot;
         logic [4:0]        front_free;
         logic              front_ok;
         logic [4:0]        route_onehot;
@@ -154,46 +165,61 @@ module rtr_switch_allocator #(
         end
 
         always_comb begin
-          head_port[i][v] = '0;
+          head_index = '0;
           head_tail = 1'b0;
-          head_class[i][v] = '0;
+          head_class = '0;
           for (int k = 0; k < S; k++) begin
             if (read_ptr[i][v][k]) begin
-              head_port[i][v] = head_port[i][v] | table_port[k];
+              head_index = head_index | table_port[k];
               head_tail = head_tail | table_tail[k];
-              head_class[i][v] = head_class[i][v] | table_class[k];
+              head_class = head_class | table_class[k];
             end
           end
         end
 
-        assign head_port_onehot = port_onehot(head_port[i][v]);
-        assign front_onehot = port_onehot(front_port[i][v]);
+        assign head_port_onehot = port_onehot(head_index);
+
+        assign next_known[i][v] = not_empty & ~granted_vc[v];
+        assign next_port[i][v] = head_port_onehot;
+        assign next_vcs[i][v] = vc_map[head_class];
         assign route_onehot = port_onehot(route_port[i][v]);
         for (genvar p = 0; p < 5; p++) begin : gen_port
-          assign class_free[p] = free_any[p][head_class[i][v]];
-          assign class_vc[p] = head_port_onehot[p] ? free_vc[p][head_class[i][v]] : '0;
-          assign front_free[p] = free_any[p][front_class[i][v]];
-          assign route_credit[p] = credit_ok[p][route_vc[i][v]];
+          assign class_free[p] = free_any[p][head_class];
+          assign class_vc[p] = head_port_onehot[p] ? free_vc[p][head_class] : '0;
+          assign front_free[p] = |(front_vcs[i][v] & open_vc[p]);
+          assign route_credit[p] = |(credit_ok[p] & route_vc[i][v]);
         end
         assign head_ok = |(head_port_onehot & class_free);
         assign head_vc = class_vc[0] | class_vc[1] | class_vc[2] | class_vc[3] | class_vc[4];
         assign route_ok = |(route_onehot & route_credit);
-        assign front_ok = ~front_known[i][v] | |(front_onehot & front_free);
+        assign front_ok = |(front_port[i][v] & front_free);
 
-        assign candidate[i][v] = not_empty[i][v] & serve_data & (allocated[i][v] ? route_ok : front_ok);
+        assign checked[i][v] = not_empty & serve_data & (allocated[i][v] ? route_ok : front_known[i][v] & front_ok);
+        assign unchecked[i][v] = not_empty & serve_data & ~allocated[i][v] & ~front_known[i][v];
         assign want_port[i][v] = allocated[i][v] ? route_onehot : head_port_onehot & {5{head_ok}};
-        assign want_out_vc[i][v] = allocated[i][v] ? vc_onehot(route_vc[i][v]) : head_vc;
+        assign want_out_vc[i][v] = allocated[i][v] ? route_vc[i][v] : head_vc;
         assign want_head[i][v] = ~allocated[i][v];
         assign want_tail[i][v] = head_tail;
       end
     end
 
     // INPUT STAGE
-    rtr_arbiter #(.N(V)) u_input_arbiter (
-      .request (candidate[i]),
+    logic [V-1:0] checked_grant;
+    logic [V-1:0] unchecked_grant;
+
+    rtr_arbiter #(.N(V)) u_checked_arbiter (
+      .request (checked[i]),
       .last    (input_last[i]),
-      .grant   (input_grant[i])
+      .grant   (checked_grant)
     );
+
+    rtr_arbiter #(.N(V)) u_unchecked_arbiter (
+      .request (unchecked[i]),
+      .last    (input_last[i]),
+      .grant   (unchecked_grant)
+    );
+
+    assign input_grant[i] = |checked[i] ? checked_grant : unchecked_grant;
 
     // SELECTED VC
     logic [4:0]      picked_port;
@@ -225,8 +251,10 @@ module rtr_switch_allocator #(
 
     // GRANT
     for (genvar o = 0; o < 5; o++) begin : gen_grant
-      assign grant_port[i][o] = output_grant[o][i];
+      assign output_grant_by_input[i][o] = output_grant[o][i];
     end
+
+    assign grant_port[i] = output_grant_by_input[i];
 
     assign grant_valid[i] = |grant_port[i];
     assign grant_vc[i] = input_grant[i];

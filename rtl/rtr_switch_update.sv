@@ -1,11 +1,12 @@
 // Next value of the allocation and credit state after one cycle of grants and credits.
 module rtr_switch_update #(
   parameter  int NUM_VCS = 4,
-  parameter  bit ONE_HOT = 0,                       // read pointers held one-hot
+  parameter  bit ONE_HOT = 0,                       // read pointers and routes held one-hot
   localparam int V  = NUM_VCS,
   localparam int S  = 64 / NUM_VCS,
   localparam int PW = ONE_HOT ? S : $clog2(S),
   localparam int VB = $clog2(NUM_VCS),
+  localparam int RW = ONE_HOT ? NUM_VCS : $clog2(NUM_VCS),
   localparam int CW = $clog2(S + 1)
 ) (
   // STATE
@@ -13,7 +14,7 @@ module rtr_switch_update #(
   input  logic [4:0][V-1:0]         read_wrap,
   input  logic [4:0][V-1:0]         allocated,      // input VC holds an output VC
   input  logic [4:0][V-1:0][2:0]    route_port,
-  input  logic [4:0][V-1:0][VB-1:0] route_vc,
+  input  logic [4:0][V-1:0][RW-1:0] route_vc,
   input  logic [4:0][V-1:0]         busy,           // output VC held by a packet
   input  logic [4:0][V-1:0][CW-1:0] credit,
   input  logic [4:0][V-1:0]         input_last,
@@ -41,7 +42,7 @@ module rtr_switch_update #(
   output logic [4:0][V-1:0]         next_read_wrap,
   output logic [4:0][V-1:0]         next_allocated,
   output logic [4:0][V-1:0][2:0]    next_route_port,
-  output logic [4:0][V-1:0][VB-1:0] next_route_vc,
+  output logic [4:0][V-1:0][RW-1:0] next_route_vc,
   output logic [4:0][V-1:0]         next_busy,
   output logic [4:0][V-1:0][CW-1:0] next_credit,
   output logic [4:0][V-1:0]         next_input_last,
@@ -88,7 +89,12 @@ module rtr_switch_update #(
       end
 
       assign next_route_port[i][v] = (hit && event_head[i]) ? event_route[i] : route_port[i][v];
-      assign next_route_vc[i][v] = (hit && event_head[i]) ? vc_index(event_out_vc[i]) : route_vc[i][v];
+      if (ONE_HOT) begin : gen_route_onehot
+        assign next_route_vc[i][v] = (hit && event_head[i]) ? event_out_vc[i] : route_vc[i][v];
+      end
+      else begin : gen_route_index
+        assign next_route_vc[i][v] = (hit && event_head[i]) ? vc_index(event_out_vc[i]) : route_vc[i][v];
+      end
     end
 
     assign next_input_last[i] = event_valid[i] ? event_vc[i] : input_last[i];
