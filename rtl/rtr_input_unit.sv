@@ -282,10 +282,12 @@ module rtr_input_unit #(
           first_read[slot] <= 1'b0;
     end
     else begin : g_unused
-      assign slot_port[slot] = PORT_L;
-      assign slot_type[slot] = 2'd0;
-      assign slot_class[slot] = 2'd0;
-      assign first_read[slot] = 1'b0;
+      always_comb begin
+        slot_port[slot] = PORT_L;
+        slot_type[slot] = 2'd0;
+        slot_class[slot] = 2'd0;
+        first_read[slot] = 1'b0;
+      end
     end
   end
 

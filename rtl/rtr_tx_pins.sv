@@ -67,7 +67,13 @@ module rtr_tx_pins #(
 
     always_ff @(posedge word0_clock) begin
       word0_q <= out_flit[o][63:0];
-      vc_q <= out_vc[o];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        vc_q <= '0;
+      else if (out_valid[o])
+        vc_q <= out_vc[o];
     end
 
     always_ff @(posedge word1_clock) begin
