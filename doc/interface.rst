@@ -3,7 +3,7 @@ Gaillardia-RTR interface
 
 Gaillardia-RTR connects to four mesh neighbours and one network interface over five identical credit-based links. Each link carries one 128-bit flit a cycle on one of ``NUM_VCS`` virtual channels (3 in this build) and returns at most one credit a cycle. This note gives what a user or a testbench sees at the pins: the ports, the flit and packet formats, the error code, the configuration registers, and the outcome wherever two requests meet on one resource.
 
-In the tables, V is ``NUM_VCS``, VB is ``$clog2(V)`` and S is the number of buffer slots per input VC, ``64 / V`` rounded down (21 in this build). The buffer slots of VC v are numbered v * S to v * S + S - 1 and are filled in that order, wrapping round within the VC, starting from the lowest after reset. The slot address in ``ERROR_TRAP`` is this number.
+In the tables, V is ``NUM_VCS``, VB is ``$clog2(V)`` and S is the number of buffer slots per input VC, ``64 / V`` rounded down (21 in this build). The buffer slots of VC v are numbered v * S to v * S + S - 1 and are filled in that order, wrapping round within the VC, starting from the lowest after reset. With V = 3, slot 63 is not used. The slot address in ``ERROR_TRAP`` is this number.
 
 Ports
 -----
@@ -91,6 +91,7 @@ Special cases at the input register:
 - The flit type is taken from word 0 when word 0 is correctable, otherwise from ``type_copy`` in word 1. A body or tail flit with an uncorrectable word 0 therefore follows its packet.
 - A flit whose words are both uncorrectable raises the fatal fault (its type is unknown, so its VC can no longer be followed).
 - Flits on the local port's VC V - 1 are configuration requests and always go to output L (see Configuration).
+- A body or tail flit takes the output port of the last head received on its VC, and leaves on the output VC that its packet holds. A flit that reaches the front of an input VC whose packet has ended is taken as the start of a new packet, whatever its type.
 
 Error code
 ----------
@@ -111,25 +112,25 @@ any other value                     uncorrectable error (UE)
 
 Each input unit decodes both words of every flit again when it reads them from its buffer. A CE is corrected and the corrected codeword is forwarded. A UE is counted, trapped and forwarded with its data as read and check bits equal to the check bits of that data XOR 0xFF, so the next router sees a special UE. A special UE is counted as forwarded, is not trapped and is forwarded unchanged. No double-bit error can produce 0xFF.
 
-Note that an error in the ``port`` bits of a head is removed when the field is rewritten at the input register, so it is not counted. Every other error is counted once, when the flit is read.
+Note that an error in the ``port`` bits of a head is removed when the field is rewritten at the input register, so it is not counted. Every other error is counted once, when the flit is read from the buffer (see Where requests meet for the cycle in which a read sees it). When both words of one read have an error and ``ERROR_TRAP`` is empty, word 0 is trapped.
 
 Configuration
 -------------
 
-Configuration requests are single-flit packets (type 3) on VC V - 1 of the local input. The router executes each request when it reads it from its buffer, and sends the same flit back on ``l_tx`` on VC V - 1 as the response, with ``data`` set to the register's value after the request. The response's word 1 check bits are updated incrementally, so the response decodes clean when the request did. A flit on VC V - 1 of the local input whose ``kind`` is 0 is returned unchanged. A request with an uncorrectable word is not executed and is returned as a special UE.
+Configuration requests are single-flit packets (type 3) on VC V - 1 of the local input. The router executes each request when it reads it from its buffer, and sends the same flit back on ``l_tx`` on VC V - 1 as the response, with ``data`` set to the register's value after the request. The response's word 1 check bits are updated incrementally, so the response decodes clean when the request did. A flit on VC V - 1 of the local input whose ``kind`` is 0, or whose type is not 3, is not executed and is returned with its errors corrected. A request with an uncorrectable word is not executed and is returned as a special UE.
 
-=============  ============  ========================================
-Field          Bits          Meaning
-=============  ============  ========================================
-``kind``       word 0, 13    1
-``write``      word 0, 14    1 write, 0 read
-``address``    word 0, 22:15 register address
-``data``       word 1, 33:2  write data, and the response's read data
-=============  ============  ========================================
+=============  =============  ========================================
+Field          Bits           Meaning
+=============  =============  ========================================
+``kind``       word 0, 13     1
+``write``      word 0, 14     1 write, 0 read
+``address``    word 0, 22:15  register address
+``data``       word 1, 33:2   write data, and the response's read data
+=============  =============  ========================================
 
-Configuration requests pass through the allocators, the crossbar and the lockstep compare like traffic. A write takes effect when the request is read from the buffer, ahead of the compare, so a retry can execute it again. Every write is idempotent for that reason. ``INJECT`` is the exception: its write takes effect when the request passes compare, because an injection armed by a replayed write would disturb the replay again. Software must wait for the response to an ``INJECT`` write before it sends the next request.
+Configuration requests pass through the allocators, the crossbar and the lockstep compare like traffic. A write takes effect when the request is read from the buffer, ahead of the compare, so a retry can execute it again. Every write is idempotent for that reason. ``INJECT`` is the exception. Its value is read back at once, but the injection waits until the response of the write passes compare (see Mismatch injection), because an injection armed by a replayed write would disturb the replay again. Software must wait for the response to an ``INJECT`` write before it sends the next request.
 
-VC V - 1 of output L carries configuration responses only. Data packets bound for L use the other VCs that ``VC_MAP`` allows, so a class must keep at least one VC other than V - 1.
+VC V - 1 of output L carries configuration responses only. Data packets bound for L use the other VCs that ``VC_MAP`` allows, so a class must keep at least one VC other than V - 1. A class field written as zero keeps its old map.
 
 Registers
 ---------
@@ -142,14 +143,16 @@ Address  Name             Access  Fields                                        
 0x00     ``CONTROL``      RW      [0] run. Writing 1 sets it. Only ``rst_noc_n`` clears it.                0
 0x01     ``NODE``         RW      [2:0] x, [6:4] y. Writes are ignored while run is set.                   0
 0x02     ``VC_MAP``       RW      [8c+V-1:8c] allowed output VCs of class c, c = 0 to 3. Writes are        every VC for every class
-                                  ignored while run is set. A class must keep at least one VC.
+                                  ignored while run is set. A class field written as 0 keeps its
+                                  old value.
 0x03     ``THRESHOLD``    RW      [7:0] CE count above which the error summary is raised                   15
 0x04     ``INJECT``       RW      [1:0] mode: 0 off, 1 once, 2 every flit, 3 stuck valid;                  0
                                   [6:4] output port. See Mismatch injection.
 0x05     ``STATUS``       RO      [0] fatal, [1] error summary, [2] run
-0x06     ``MISMATCH``     RW1C    [0] trapped, [1] 1 output register, 0 grant, [4:2] port,                 0
-                                  [7:5] retry count when trapped, [15:8] mismatches (saturating).
-                                  Any write clears the register.
+0x06     ``MISMATCH``     RW      [0] trapped, [1] 1 output register, 0 grant, [4:2] port (output          0
+                                  port of an output register, input port of a grant), [7:5] retry
+                                  count including the trapped mismatch (1 to 4), [15:8] mismatch
+                                  cycles (saturating). Any write clears the register.
 0x10+4p  ``CE_COUNT``     RW      [7:0] correctable errors read on port p, saturating. A write clears it.  0
 0x11+4p  ``UE_COUNT``     RW      [7:0] uncorrectable errors read on port p, saturating. A write clears.   0
 0x12+4p  ``FWD_COUNT``    RW      [7:0] special-UE words read on port p, saturating. A write clears.       0
@@ -163,16 +166,18 @@ The error summary is raised while any ``UE_COUNT`` is non-zero or any ``CE_COUNT
 Lockstep, retry and fatal fault
 --------------------------------
 
-The allocators, the crossbar and the output registers exist twice (copies A and B), and their registered grants and output registers are compared every cycle. On a mismatch no flit or credit leaves in that cycle, the flits in flight are read again from the buffers, and they leave later in their original order. A mismatch therefore delays traffic but never loses, repeats or reorders a flit or a credit.
+The allocators, the crossbar and the output registers exist twice (copies A and B), and their registered grants and output registers are compared every cycle. On a mismatch no flit and no slot credit leaves in that cycle, the flits in flight are read again from the buffers, and they leave later in their original order. A mismatch therefore delays traffic but never loses, repeats or reorders a flit or a credit.
 
-Every mismatch increments the retry count. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. A mismatch that finds the count at 3 raises the fatal fault. The fatal fault is also raised when the two copies of the committed state differ, and when both words of a flit are uncorrectable.
+Every mismatch increments the retry count. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. A mismatch that finds the count at 3 raises the fatal fault. The fatal fault is also raised when the two copies of the committed state differ, and when both words of a flit are uncorrectable. The first flits replayed after a mismatch reach the compare six cycles after it.
+
+``MISMATCH`` traps the first mismatch after it was cleared. Where several banks fail in that cycle, it keeps the first in this order: the output registers ahead of the grants, and the lowest port first. Its count goes up by one in each mismatch cycle and stops at the fatal fault.
 
 After the fatal fault the router sends nothing on the mesh ports, returns credits only for the local configuration VC, and still answers configuration requests on the local port (taken from copy A without compare) so that the traps can be read. Only ``rst_noc_n`` clears the fatal fault.
 
 Mismatch injection
 ------------------
 
-``INJECT`` disturbs copy B's output register of the port that it names. Mode 1 inverts bit 0 of the next valid flit there and then returns the mode to 0. Mode 2 inverts bit 0 of every valid flit there. Mode 3 holds copy B's valid bit of that output at 1 every cycle. Mode 2 on a port with traffic, and mode 3 on any port, lead to the fatal fault.
+``INJECT`` disturbs copy B's output register of the port that it names, from the cycle after the response of the write passes compare. Mode 1 inverts bit 0 of the next valid flit there and then returns the mode to 0. Mode 2 inverts bit 0 of every valid flit there. Mode 3 holds copy B's valid bit of that output at 1 every cycle. Mode 2 on a port with traffic, and mode 3 on any port, lead to the fatal fault.
 
 Safety outputs
 --------------
@@ -197,10 +202,16 @@ Two inputs request one output in one cycle                     Round robin among
 Two VCs of one input are ready in one cycle                    Round robin among the input's VCs. The order between VCs is free.
 Two packets want one output VC                                 One packet holds the output VC from head to tail. The order between packets is free.
 Configuration write against traffic                            Coordinates and VC maps cannot change while traffic flows (run is set).
-                                                               ``THRESHOLD`` and ``INJECT`` act from the cycle after the write. Which flit the first
-                                                               injection meets is free.
-Counter read and a new error in one cycle                      The read returns the value before the increment.
+                                                               ``THRESHOLD`` acts from the cycle after the write executes. ``INJECT`` acts from the
+                                                               cycle after the response of the write passes compare. Which flit the first injection
+                                                               meets is free.
+Counter read and a new error                                   The read includes errors of flits read from the buffer one or more cycles before
+                                                               it, and not those read in its own cycle.
+Trap read and a new error                                      The read shows errors of flits read from the buffer two or more cycles before it,
+                                                               and not those read in the cycle before or in its own cycle.
 Counter or trap cleared and a new error in one cycle           The clear wins, and that error is not counted or trapped.
+``MISMATCH`` cleared and a mismatch                            The clear wins over a mismatch in the cycle in which the write executes and in
+                                                               the cycle after it.
 Credit from a neighbour in a mismatch cycle                    The credit is counted.
 Retry and a credit return to the upstream sender               A credit is returned only for a flit that passed compare, once.
 ``rst_noc_n`` against a transfer                               No transfer is accepted while the router is in reset.

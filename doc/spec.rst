@@ -15,23 +15,23 @@ Units
    * - Instance
      - Holds
    * - ``u_input_n``, ``u_input_e``, ``u_input_s``, ``u_input_w``, ``u_input_l``
-     - The port's input pin registers (``P_rx_*`` and ``P_tx_crd_*``). The header check and route rewrite of IN. A write pointer for each VC and a slot table with one entry per slot (type, this router's output port, class and a first-read flag). Two ``fakeregfile_64x64`` macros behind the SRAM wrapper, ``u_sram_word0`` and ``u_sram_word1``, one for each codeword. Two decoders with correction on read and the read register. The initial credit return. ``u_input_l`` also executes configuration requests.
+     - The ``P_rx_*`` input register and the ``P_rx_crd_*`` credit pin register of the port. The header check and route rewrite of IN. A write pointer and a packet port for each VC, and a slot table with one entry per slot (type, this router's output port, class and a first-read flag). Two ``fakeregfile_64x64`` macros behind the SRAM wrapper, ``u_sram_word0`` and ``u_sram_word1``, one for each codeword. Two decoders with correction on read, the read register, and the port's error counters and error trap. The initial credit return. ``u_input_l`` also holds the configuration request table and executes the requests.
    * - ``u_switch_a``, ``u_switch_b`` (module ``rtr_switch``)
-     - Copy A and copy B. The VC allocator and the switch allocator, both separable and round robin. The read pointers, output VC state, credit counters and arbiter pointers, each in a speculative and a committed version. The 5x5 crossbar (128 bits and sideband) and the grant and output registers.
+     - Copy A and copy B. Switch allocation, separable and round robin, with VC allocation folded into it. The read pointers, output VC state, credit counters and arbiter pointers, each in a speculative and a committed version, and the commit record. The 5x5 crossbar (128 bits and sideband) and the grant and output registers.
    * - ``u_lockstep``
-     - The compare of the two copies and the stall. The retry count, the committed-state check, mismatch injection and the sticky fatal fault.
+     - The compare of the two copies and the stall. The retry count, the committed-state check, mismatch injection, the mismatch trap and the sticky fatal fault.
    * - ``u_tx_pins``
-     - The output pin registers of all five ports (``P_tx_*`` and ``P_rx_crd_*``), loaded from copy A.
+     - The ``P_tx_*`` pin registers of all five ports, loaded from copy A, and the ``P_tx_crd_*`` input registers.
    * - ``u_config``
-     - The configuration registers, the error counters and traps of each port, and the error-summary level.
+     - The configuration registers, the register read multiplexer, the registered clears of the counters and traps, and the error-summary level.
    * - ``u_safety``
-     - The two ``clk_safe`` synchronisers for the fatal and error-summary levels, and the two ``clk_noc`` flops that feed them.
+     - The two ``clk_safe`` synchronisers for the fatal and error-summary levels, with the ``scan_en`` gating in front of them.
    * - ``u_reset_noc``, ``u_reset_safe``
      - The reset synchronisers of ``rst_noc_n`` and ``rst_safe_n``.
 
 The input units, ``u_tx_pins`` and ``u_config`` exist once. A flit that is upset after its last decode is corrected by the next router, so only control needs the second copy. Clock gates, synchronisers and the SRAMs sit behind wrappers.
 
-Each flit travels through a copy with a sideband: its input port, its input VC, its type as IN decided it, and a flag that marks a write to ``INJECT``. The sideband is compared with the flit.
+Each flit travels through a copy with a sideband: its input port, its input VC, its output VC, and two flags that say whether it opens or closes a packet on that output VC. The grant register holds the same fields and the slot address. The sideband is compared with the flit.
 
 Pipeline
 --------
@@ -48,33 +48,39 @@ Pipeline
      - Flit on the ``P_rx_*`` pins.
    * - 1
      - IN
-     - Input register. Syndromes of both words, header fields corrected, next router's port written into word 0 with an incremental check-bit update, slot table written. The SRAM write is presented and captured at the end of the cycle.
+     - Input register. Syndromes of both words and correction of the header fields. Next router's port written into word 0 with an incremental check-bit update. Slot table written, and in ``u_input_l`` the request table. The SRAM write is presented and captured at the end of the cycle.
    * - 2
      - SA
-     - VC allocation for heads and switch allocation, in both copies. Grants registered. A flit written at the end of IN can be granted here.
+     - Switch allocation, with VC allocation folded in, in both copies. The speculative read pointer moves, and the grant register takes the slot address. A flit written at the end of IN can be granted here.
    * - 3
      - RD
-     - Copy A's read pointer of the granted VC goes to both SRAMs of the input, which sample it at the end of the cycle. The stall can cancel the read.
+     - The slot address in copy A's grant register goes to both SRAMs of the input, which sample it at the end of the cycle. The stall can cancel the read. ``u_input_l`` loads the request fields of the slot.
    * - 4
      - EC
-     - SRAM data (218 ps typical clock to output) through the two decoders into the read register. Errors counted and trapped. Configuration requests executed.
+     - SRAM data (218 ps typical clock to output) through the two decoders into the read register. Configuration requests executed. Error flags registered.
    * - 5
      - ST
      - Crossbars A and B into output registers A and B.
    * - 6
      - CMP
-     - Compare, then commit or restore. Pin registers load from copy A.
+     - Compare, then commit or stall. Pin registers load from copy A.
    * - 7
      - link
      - Flit on the ``P_tx_*`` pins.
 
 A head that meets no contention leaves seven cycles after it arrived, against the limit of nine. RD and EC together are the read stage.
 
-A head takes part in switch allocation with the output VC that VC allocation gives it in the same cycle. A head that wins an output VC but loses the switch keeps the VC and competes again in the next cycle. Body and tail flits use the output VC that their input VC holds. A VC is eligible for switch allocation when it has a flit, an output VC and a credit on that output VC. Until run is set, only the local configuration VC is eligible.
+Three things happen a cycle after the stage that causes them, to keep them off the critical paths. Error flags found at EC are counted in the next cycle. The committed state moves in the cycle after CMP, from a registered commit record. A restore acts in the cycle after the mismatch (see Checkpoint and retry).
 
-Each copy reads the slot table with its own speculative read pointers to find the port, type and class of the flit at the head of each VC. A VC has a flit when the input unit's write pointer differs from the copy's speculative read pointer.
+VC allocation is folded into switch allocation. For each traffic class, each output offers one open output VC (free, with a credit, and not reserved) that the class may use, chosen by round robin. Only one head can win an output in a cycle, so the winner of the output stage takes the VC offered to its class, and a head that loses holds no VC. Body and tail flits use the output VC that their input VC holds. Any flit at the front of an input VC that holds no output VC starts a packet, and each flit on the local configuration VC is a packet of its own.
 
-The compare sees two stages in each cycle: the grant registers of the flits in RD and the output registers of the flits in CMP, about 700 bits in all. Copy B's read address is part of its grant register, so a read pointer that differs between the copies is caught in RD, before the wrong slot is read.
+The input stage picks one VC of its input from registered state. A head that was already at the front of its VC in the previous cycle is checked against the open VCs of its output. A head that has just reached the front cannot be checked yet. It competes only when no checked VC of its input can go, and it wastes that cycle if no VC is free for it. A VC that holds an output VC is eligible when that output VC has a credit. Until run is set, only the local configuration VC is eligible. Run and the fatal fault reach the allocators through a register in each copy, so they act there one cycle late.
+
+The speculative credit counters are charged from the grant registers in the cycle after the grant, so no adder follows the arbiters. The allocator reads a credit flag instead, which counts the grants of its own cycle and is exact in every cycle.
+
+Each copy reads the slot table with its own speculative read pointers to find the port, type and class of the flit at the front of each VC. A VC has a flit when the input unit's write pointer differs from the copy's speculative read pointer. The output port of a body or tail flit is written into the slot table at IN as the port of the last head on its VC.
+
+The compare sees two stages in each cycle: the grant registers of the flits in RD (18 bits an input with the valid bit) and the output registers of the flits in CMP (140 bits an output), 790 bits in all. The slot address is part of the grant register, so a read address that differs between the copies is caught in RD, before the wrong slot is read.
 
 Credit loop and buffer size
 ---------------------------
@@ -108,7 +114,7 @@ A VC can stream alone only if it holds enough credits to cover the time from spe
      - Credit in our ``P_tx_crd`` input register. It is added to both counters of v at the end of the cycle.
    * - 9
      - our SA
-     - The counter shows the credit and a flit on v is granted.
+     - The credit flag shows the credit and a flit on v is granted.
    * - 10 to 13
      - our RD, EC, ST, CMP
      - That flit is read, decoded, switched and compared.
@@ -135,7 +141,9 @@ A credit spent in cycle -5 is spent again in cycle 9, so the loop is 14 cycles a
      - 12
      - 12 flits in 14 cycles (857 per 1,000). Each traffic class must map to at least two output VCs, and the workload must use them.
 
-We choose ``NUM_VCS`` = 4 and S = 16. VC v holds slots 16v to 16v + 15 in both SRAMs of its input.
+This build uses ``NUM_VCS`` = 3 (see Size), so S = 21. VC v holds slots 21v to 21v + 20 in both SRAMs of its input, and slot 63 is not used. On the local port VC 2 is the configuration VC, and on output L it carries configuration responses only, so L has two data VCs and each mesh output three.
+
+An input that sends to L on all three of its data VCs therefore meets one output VC fewer than it has, and reaches about 998 flits in 1,000 cycles rather than 1,000 (an estimate, not from a recorded run). Only that corner case is short. The permutation of the workload run meets 1,000.
 
 On the local port the loop is seven cycles plus the time that the network interface takes to return a credit. A network interface model that puts each credit on ``l_tx_crd`` within nine cycles of the flit on ``l_tx`` lets one VC stream alone.
 
@@ -153,84 +161,96 @@ Each copy keeps its allocation state twice. The speculative version moves with g
      - Committed version changes
    * - Read pointer of each input VC
      - at a grant
-     - when the flit passes compare
+     - in the cycle after the flit passes compare
    * - Output VC state (owner or free) and the output VC held by each input VC
-     - when a head wins an output VC, and when a tail is granted
-     - when that head or tail passes compare
+     - when a head is granted, and when a tail is granted
+     - in the cycle after that head or tail passes compare
    * - Credit counter of each output VC
-     - -1 at a grant, +1 for each credit received
-     - -1 when the flit passes compare, +1 for each credit received
-   * - Last-winner pointer of each arbiter (VC and switch allocation, both stages)
+     - -1 in the cycle after a grant, +1 for each credit received
+     - -1 in the cycle after the flit passes compare, +1 for each credit received
+   * - Last-winner pointers (VC offer, input stage and output stage)
      - at a grant
-     - to the winner recorded in the sideband of the flit that passes compare
+     - in the cycle after the flit passes compare, to the winner that its sideband records
 
-**Commit.** In a cycle without a mismatch, each valid flit in the output registers passes compare. Its committed state moves, its slot frees, and its credit goes to the upstream sender through the credit pin register of its input port. Each input sends at most one flit a cycle, so each port returns at most one credit a cycle. A returned slot credit takes the credit pin register before an initial credit.
+**Commit.** In a cycle without a mismatch, each valid flit in copy A's output registers passes compare. Its slot frees, and its credit goes to the upstream sender through the credit pin register of its input port. Each input sends at most one flit a cycle, so each port returns at most one credit a cycle. A returned slot credit takes the credit pin register before an initial credit. Each copy registers a commit record (the valid bits and sideband of the flits that passed), and its committed state moves from that record in the next cycle. The stall therefore reaches only the five valid bits of the record, not the committed registers.
 
-**Restore.** In a mismatch cycle ``u_lockstep`` raises the stall, which has these effects in the same cycle:
+**Restore.** In a mismatch cycle ``u_lockstep`` raises the stall, which in the same cycle:
 
-- the pin registers load as usual, but their flit and credit valid bits are cleared, so nothing is sent twice
-- the valid bits of the grant, read and output registers of both copies are cleared, not held, because a held register would mismatch again
-- the SRAM reads of the RD stage are cancelled and no grant is made
-- the speculative state of each copy loads the committed state of the same copy
-- the retry count goes up, and the first mismatch since the trap was cleared is trapped
+- clears the valid bits of the grant, read and output registers and of the commit record in both copies, rather than holding them, because a held register would mismatch again
+- cancels the SRAM reads of the RD stage
+- clears the flit valid bits of the pin registers and holds back the slot credits of that cycle, so nothing is sent twice (initial credits still leave, rule 10)
+- increments the retry count and the mismatch counter, and traps the first mismatch since the trap was cleared
 
-The flits in flight are read again from the SRAMs, which still hold them because a slot frees only after its flit passes compare. They leave in their original order. The input registers and the SRAM writes ignore the stall.
+In the next cycle each copy loads its speculative state from its own committed state. The restore is taken from a registered copy of the stall, so the selects of the speculative state are off the one-cycle path. The grants made in that cycle come from the stale state and are dropped. Allocation goes on from the restored state in the second cycle after the mismatch, and the first replayed flit reaches CMP six cycles after the mismatch. The flits are read again from the SRAMs, which still hold them because a slot frees only after its flit passes compare, and they leave in their original order. The input registers and the SRAM writes ignore the stall.
 
-The stall fans out to the hold enables of both copies, through about 60 clock gates rather than about 1,400 flop enables, and to the read enables of the ten SRAMs. The path from the compare registers to these endpoints is the critical path of the design (see Timing budget).
+**Compare to stall.** Each of the ten banks (five output register banks and five grant banks) has its own XOR and OR reduction next to its registers, gated by the bank's valid bit. One final OR of the ten bank results gives the stall. The stall drives only these endpoints, about 150 flops and ten SRAM pins (a count from the RTL):
+
+- the valid bits of the grant, read, output and commit-record registers of both copies, and each copy's registered copy of the stall
+- the flit valid bits of the pin registers, and ``commit_valid`` to the credit pin registers and the initial credit counters of the input units
+- the read enables of the ten SRAMs and the EC valid bits
+- the retry count, the mismatch trap and counter, the fatal fault and the armed copy of ``INJECT`` in ``u_lockstep``
+
+An earlier version of this design held the state registers through about 60 clock-gate enables instead. A gate's enable needs about 130 ps of setup against the clock at its flops (DR-10), and the gates would have taken the stall to every speculative flop in the same cycle. The restore now goes through D-input multiplexers, a cycle later from a register, so neither a clock gate nor the speculative state is on the one-cycle path. Timing is under Timing budget.
 
 Configuration
 -------------
 
-Configuration requests arrive on the local input on VC ``NUM_VCS`` - 1. They go through the allocators, the crossbars and the compare like traffic, always to output L on VC ``NUM_VCS`` - 1. That output VC is kept for them and is not given to data packets, whatever ``VC_MAP`` says, so a data packet left half sent on L cannot block a response.
+Configuration requests arrive on the local input on VC ``NUM_VCS`` - 1 (VC 2 in this build). They go through the allocators, the crossbars and the compare like traffic, always to output L on VC 2. That output VC is kept for them and is not given to data packets, whatever ``VC_MAP`` says, so a data packet left half sent on L cannot block a response.
 
-``u_input_l`` executes a request at the read stage. In EC the decoded word 0 gives the address and the write bit. A write is applied to the register in ``u_config`` at the end of EC. For each request the register's value after the request is merged into word 1, and the check bits of word 1 are updated incrementally from the changed bits. The flit then leaves on ``l_tx`` as the response. The request and register formats are in the interface specification, sections Configuration and Registers.
+At IN, ``u_input_l`` stores the corrected fields of each request in a request table with one entry for each of the 21 slots of VC 2. An entry holds about 50 flops: whether the flit is an executable request, the write bit, the address, the write data, and the check bits of word 1 computed with its data field at zero. At RD the entry of the granted slot is loaded into a register. At EC the request executes if both words read back without an uncorrectable error. A write is applied to the register at the end of EC. The register's value after the request is merged into word 1, with the table's check bits updated for the data field, and the flit then leaves on ``l_tx`` as the response. The register access and the check-bit update start from flops rather than from the SRAM decoders, so the merge fits in EC. The request and register formats are in the interface specification, sections Configuration and Registers.
 
-A write executes again when a retry replays it, so writes are idempotent (rule 8). Two consequences follow:
+A write executes again when a retry replays it, so writes are idempotent (rule 8). Three consequences follow:
 
-- ``INJECT`` takes its new value at the read stage, but the injection is armed only after the response of that write has passed compare (the sideband flag marks it). A replayed write to mode 1 therefore arms a single injection.
+- ``INJECT`` takes its new value at EC, but ``u_lockstep`` copies it only when a configuration response passes compare, and the injection acts from the next cycle. A replayed write to mode 1 therefore arms a single injection. Mode 1 returns to 0 after the flit that it inverted.
 - A clear that is replayed also clears what was counted or trapped in the few cycles between its two executions.
+- A ``VC_MAP`` class written as zero keeps its old map, so that no class is left without a VC.
 
-``u_config`` sits beside ``u_input_l`` so that the read multiplexer is local. The input units and ``u_lockstep`` send their error and mismatch events to it through registers.
+The error counters and error traps sit in the input units, and the mismatch trap in ``u_lockstep``. ``u_config`` reads them through its read multiplexer, and its clears reach them through registers, one cycle after the request executes.
 
 Error code
 ----------
 
 The code, the special-UE syndrome and the counter and trap fields are in the interface specification, sections Error code and Registers. The decoders work in two places.
 
-At IN, each input unit computes the syndromes of both words and corrects only the header fields of word 0 and ``type_copy`` of word 1. These corrected fields drive routing and the slot table. A head gets the next router's port in word 0, and the check bits are updated from the bits that changed, so any other error stays in the stored word and is seen on read. Nothing is counted at IN.
+At IN, each input unit decodes both words and uses only the corrected header fields of word 0 and ``type_copy`` of word 1. These drive routing and the slot table. The next router's port is computed for the header as received and for each single-bit flip of its port and destination bits, ten results in all, and the correction only picks one. We did this for timing, so that the route compares do not wait for the syndrome. Only the port field and the check bits of word 0 change. The new check bits are the received ones, updated for the bits in which the corrected old port and the new port differ, so any other error stays in the stored word and is seen on read. Nothing is counted at IN.
 
 At EC, two full decoders in each input unit (ten in the router) decode both words of each flit read from the buffer. A CE is corrected and the corrected codeword is forwarded. A UE is counted, trapped and forwarded with the special-UE marking. A special UE is counted as forwarded and passed on unchanged. The decoders and read registers sit at their SRAM pair, not in the middle of the die.
+
+The error flags of a first read are registered and counted in the next cycle, which keeps the counters off the path from the SRAM through the decoders. The counts that ``u_config`` reads include the flags still waiting, so a read in the cycle after the flit's read already sees them. The trap is loaded from the same registered flags at the end of that cycle. When both words of one read have errors, word 0 is trapped.
 
 This follows the practice described in "RAS design for the IBM eServer z900", section Cache: errors are corrected when the data is fetched, the failing location is trapped for later analysis, and data with an uncorrectable error is marked so that later readers know it was already bad. The lockstep and retry follow section Processor subsystem of the same paper, in which a processor carries duplicated execution engines, a difference between them sends it back to its last checkpoint, and repeated failure stops it.
 
 Design rules
 ------------
 
-These rules close the failing cases listed in the design review. Each is a rule of the design that the RTL, the models and the bench hold to.
+Rules 1 to 9 close the failing cases listed in the design review, and rules 10 to 12 close the counterexamples that the protocol models found (``doc/models.rst``, section Counterexamples and rule changes). Each is a rule of the design that the RTL, the models and the bench hold to.
 
 #. A credit received on ``P_tx_crd`` is added to both the committed and the speculative counter of its output VC in the cycle that it leaves the input register, a mismatch cycle included. A restore sets the speculative counter from the committed counter after that addition, so it rolls back only the decrements of flits that had not passed compare.
 #. A flit repeats its type in word 1 (``type_copy``). IN takes the type from word 0 when word 0 is correctable and from ``type_copy`` otherwise, so a body or tail flit with a bad word 0 follows its packet and a tail still frees its output VC. A flit with both words uncorrectable, found at IN or at EC, raises the fatal fault.
 #. After ``rst_noc_n``, only the local configuration VC returns its credits. The other VCs of all ports return their S credits once run is first set, at most one a cycle on each port. Run can only be set, and stays set until ``rst_noc_n``. ``NODE`` and ``VC_MAP`` are locked from then on, so data flits are routed only with the final coordinates and maps.
-#. ``u_switch_a`` and ``u_switch_b`` are synthesised as two separate, preserved hierarchies of ``rtr_switch``, with no optimisation across their boundaries. A check of each netlist from synthesis onward shows that no gate of one copy drives a pin of the other. The copies share only their inputs, which come from outside both.
-#. Each mismatch counts as a failed retry, whether or not a valid flit is present. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. The mismatch that finds the count at 3 raises the fatal fault. A replayed flit reaches CMP five cycles after the mismatch that restored it, so a replay that fails again finds the count of the previous try still standing.
-#. Each copy keeps its committed state, and ``u_lockstep`` compares the two in each cycle through a registered check (the difference is registered, then reduced and registered again). The check is outside the one-cycle stall path. A difference raises the fatal fault, because no clean checkpoint is left to retry from.
+#. ``u_switch_a`` and ``u_switch_b`` are synthesised as two separate, kept hierarchies of ``rtr_switch`` (``flow/synth_keep.tcl``), with no optimisation across their boundaries. ``scripts/lockstep_check.tcl`` checks each netlist from synthesis onward and shows that no gate of one copy drives a pin of the other. The copies share only their inputs, which come from outside both.
+#. Each mismatch counts as a failed retry, whether or not a valid flit is present. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. The mismatch that finds the count at 3 raises the fatal fault. A replayed flit reaches CMP six cycles after the mismatch that restored it, after five clean compares, so a replay that fails again finds the count of the previous try still standing. The limit of 8 leaves two cycles of margin.
+#. Each copy keeps its committed state, and ``u_lockstep`` compares the two in each cycle through a registered check. The committed registers are XORed and reduced into one flop, and the fatal fault follows from that flop a cycle later. The check is outside the one-cycle stall path. A difference raises the fatal fault, because no clean checkpoint is left to retry from.
 #. The errors of a buffer slot are counted and trapped only on the first read after the slot was written. The slot's first-read flag is set by the write and cleared by that read, so a replay corrects the flit again without counting it twice.
 #. A configuration write acts at the read stage, ahead of the compare, and writes are idempotent, because a retry can execute them again.
 #. Mismatch injection acts on copy B's side of the compare, inside ``u_lockstep``. Both copies stay identical instances of ``rtr_switch`` with no test logic inside, and an injected fault cannot reach the pins.
+#. A mismatch does not cancel an initial credit. The stall holds back only the slot credits of flits that did not pass compare, so an initial credit leaves in its cycle whatever the compare does.
+#. No initial credit leaves before the third cycle after the router's reset synchroniser releases. A two-cycle counter after the synchroniser holds the initial return, because a link partner can leave reset up to two cycles later and would drop the credit.
+#. The speculative read pointer moves at SA, and the grant register carries the slot address. RD only sends that address to the SRAMs, gated by the stall, and the grant compare covers it.
 
 With rule 5, a fault that mismatches in each cycle (mode 3 of ``INJECT``) raises the fatal fault on its fourth mismatch. Where flits of other outputs pass compare between two retries, the count is cleared and a persistent fault can take more mismatches to reach the fatal fault.
 
 Fatal fault
 -----------
 
-The fatal fault is a sticky level in ``u_lockstep``. It is raised in the cases of rules 2, 5 and 6. In the cycle that raises it the pipeline is cleared and restored as on a mismatch. From then on:
+The fatal fault is a sticky level in ``u_lockstep``. It is raised in the cases of rules 2, 5 and 6. When a mismatch raises it, that cycle clears the pipeline as any mismatch does. From then on:
 
-- copy A runs alone, and the compare and the committed-state check are ignored
-- switch allocation grants only the local configuration VC, so no mesh traffic is sent and data to L stops
+- the stall is no longer raised, so copy A runs alone and the compare and the committed-state check are ignored
+- only flits of the local configuration VC pass to the pins, so no mesh traffic is sent and data to L stops
 - only the local configuration VC returns credits
 - configuration requests are answered, so the mismatch trap and the error traps can be read
 
-Only ``rst_noc_n`` clears it.
+The allocators see the fatal fault a cycle late. A data flit granted in that cycle goes on to CMP and is held back there, like every other data flit still in flight. Only ``rst_noc_n`` clears the fatal fault.
 
 Clocks and resets
 -----------------
@@ -249,19 +269,19 @@ Clocks and resets
      - 10 ns
      - Asynchronous to ``clk_noc``. Only the two synchronisers in ``u_safety`` and ``u_reset_safe``.
 
-Only the fatal and error-summary levels cross. Each leaves ``clk_noc`` from a flop in ``u_safety`` that is off the scan chains and whose input is forced low while ``scan_en`` is high, so that shifting cannot pulse the safety outputs and the synchroniser always sees a registered source. Each then passes a two-flop synchroniser in ``clk_safe`` that drives ``safe_fatal`` or ``safe_error``.
+Only the fatal and error-summary levels cross. Each comes from a ``clk_noc`` flop on the scan chains (the fatal flop in ``u_lockstep``, the error-summary flop in ``u_config``). In ``u_safety`` it is ANDed with the inverse of ``scan_en``, so that shifting cannot pulse the safety outputs, and then passes a two-flop synchroniser in ``clk_safe`` that drives ``safe_fatal`` or ``safe_error``. The synchroniser sees one flop through one gate, whose other input is static in functional mode.
 
 Each reset is asserted asynchronously and released through a two-flop synchroniser in its domain. The reset synchroniser flops and the ``clk_safe`` synchroniser flops use the kit's flop with asynchronous reset (``DFFASRHQNx1``), which is allowed because they are off the scan chains. The other flops are reset synchronously from the synchronised reset, because ASAP7 has no scan flop with an asynchronous reset. Only control flops have a reset. Flit data and SRAM contents do not.
 
 The interface specification, section Resets, gives what each reset does at the pins. Inside the router:
 
-- ``rst_noc_n`` alone resets the ``clk_noc`` flops at the first edge after assertion. The input registers and the credit input registers load their valid bits as 0 and the SRAMs are not written while it is held, so no port accepts a transfer. Pointers, counters, traps, registers and the fatal fault return to reset. The sticky fatal and error levels fall, and the ``clk_safe`` side follows within three of its cycles without being reset. After release, the configuration credits of the local port are returned one a cycle, starting in the first cycle out of reset.
+- ``rst_noc_n`` alone resets the ``clk_noc`` flops at the first edge after assertion. The input registers and the credit input registers load their valid bits as 0 and the SRAMs are not written while it is held, so no port accepts a transfer. Pointers, counters, traps, registers and the fatal fault return to reset. The sticky fatal and error levels fall, and the ``clk_safe`` side follows within three of its cycles without being reset. After release, the configuration credits of the local port are returned one a cycle, starting in the third cycle out of reset (rule 11).
 - ``rst_safe_n`` alone clears the two ``clk_safe`` synchronisers at once, so both safety outputs fall. Nothing in ``clk_noc`` is affected. After release the synchronisers pass the current levels again.
 
 Scan
 ----
 
-The router has full scan in ``clk_noc`` with eight chains of balanced length, from ``scan_in[i]`` to ``scan_out[i]``, stitched in placement order. They shift at 100 MHz in mode ``shift``. ASAP7's ``SDFHx1`` has only a QN output, so the chains invert at each flop, and the scan shift simulation expects that. The four reset synchroniser flops, the four ``clk_safe`` synchroniser flops and the two flops that feed them stay off the chains. ``scan_en`` drives the ``SE`` pin of each clock gate, so all gated clocks run while shifting. The SRAMs are not scanned. The chain length follows from the flop count of the first synthesis and is recorded with that run.
+The router has full scan in ``clk_noc`` with eight chains of balanced length, from ``scan_in[i]`` to ``scan_out[i]``, stitched in placement order. They shift at 100 MHz in mode ``shift``. ASAP7's ``SDFHx1`` has only a QN output, so the chains invert at each flop, and the scan shift simulation expects that. The four reset synchroniser flops and the four ``clk_safe`` synchroniser flops stay off the chains. ``scan_en`` drives the ``SE`` pin of each clock gate, so all gated clocks run while shifting. The SRAMs are not scanned. The chain length follows from the flop count of the first synthesis and is recorded with that run.
 
 Clock tree
 ----------
@@ -269,13 +289,13 @@ Clock tree
 The ``clk_noc`` nets above the leaf buffers are routed on M6 and M7, apart from pin access, and only leaf nets use lower layers. The trunk enters at the ``clk_noc`` pin on the west edge and runs to the middle of the die, where it branches to the middle region and to the five input units. The tree is built for 50 ps of clock transition.
 
 - Each of the 20 SRAM clock pins (``wclk`` and ``rclk`` of ten macros, 25 fF each) has a leaf buffer of its own. The SRAM clock is built to arrive about 20 ps before the clock of the flops that launch into the SRAM at FF. That early arrival counts towards the 50 ps of hold that the macro inputs need at every corner and gives the read stage 20 ps more. A later SRAM clock would add its skew to the hold need instead (DR-9).
-- Each clock gate (``ICGx1`` behind the clock-gate wrapper) drives a leaf buffer, because an ``ICGx1`` can drive only about four flops within 50 ps. The gated nets are listed for the tree builder, so that their above-leaf parts are built and routed as clock nets (DR-10).
+- Each clock gate (``ICGx1`` behind the clock-gate wrapper) drives a leaf buffer, because an ``ICGx1`` can drive only about four flops within 50 ps. The gated nets are listed for the tree builder, so that their above-leaf parts are built and routed as clock nets (DR-10). No gate enable depends on the stall.
 - ``clk_safe`` reaches six flops near its pin on the west edge and needs no trunk.
 
 Floorplan
 ---------
 
-The block is one flat, square level. Its size follows from the planned instance count:
+The block is one flat, square level. The plan sized it from an estimated instance count:
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +316,7 @@ The block is one flat, square level. Its size follows from the planned instance 
    * - Core side
      - about 135 to 146 um
 
-The 25 um keep-out takes 625 um2, about 3% of that core. The real outline comes from the first synthesis and is recorded in ``doc/flow.rst``.
+The 25 um keep-out takes 625 um2, about 3% of that core. Synthesis gives more (71,453 cells at ``NUM_VCS`` = 3, see Size), and the outline derived from it is in the physical design notes (``doc/flow.rst``, section Outline).
 
 **Pins.** Each port has 268 link pins (131 flit pins and 3 credit pins in each direction).
 
@@ -341,7 +361,7 @@ The west edge carries more than twice the pins of any other edge, two SRAM pairs
    * - ``u_input_w``, ``u_input_l``
      - on the west side, one above the other
 
-**Middle.** The middle of the die holds both copies and ``u_lockstep``. Copy A and copy B are placed in two separate regions, A to the north and B to the south, with a channel between them, so that one local defect cannot upset both copies in the same way. Each copy's grant and output registers line its side of the channel, and the compare sits in the channel (a few micrometres wide, an estimate until the first placement). The XOR and partial OR of each register bank sit next to the bank, and the final OR and the stall drivers sit at the middle of the channel. The pin registers of ``u_tx_pins`` sit at their edges.
+**Middle.** The middle of the die holds both copies and ``u_lockstep``. Copy A and copy B are placed in two separate regions, A to the west and B to the east, with a channel between them, so that one local defect cannot upset both copies in the same way. Each copy's grant and output registers line its side of the channel, and the compare sits in the channel (a few micrometres wide, an estimate until the first placement). The XOR and OR reduction of each of the ten banks sit next to the bank, and the final OR and the stall drivers sit at the middle of the channel. The pin registers of ``u_tx_pins`` sit at their edges.
 
 **Layers.** Signals use M1 to M7. M8 and M9 carry power only.
 
@@ -390,34 +410,11 @@ The constraints that the budget works against:
 
 The inside path is a clock-to-output and a short wire to the pin, or a short wire and a setup, so the ports are not expected to limit the design.
 
-**Compare to stall.** The one-cycle path from the compare registers to the stall endpoints is the known risk. It starts at the grant and output registers of both copies, XORs about 700 bits, reduces them, and fans out to about 60 clock-gate enables in both copies and the read enables of ten SRAMs, across the die.
+**Compare to stall.** The one-cycle path from the grant and output registers of both copies to the stall endpoints is the known risk. It XORs 790 bits, reduces them bank by bank and then in one final OR, and fans out across the die to the endpoints listed under Checkpoint and retry. Every endpoint is a flop D input or an SRAM read enable, so the clock-gate setup of the earlier budget is gone.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 75 25
+A rough static timing estimate of the RTL, with RVT cells at the slow corner, the 12% late derate (5% OCV and 7% aging) and no wires or sizing, gives the stall at 0.88 ns after the clock edge and 1.07 ns at the worst stall endpoint flop (estimate, not a flow run). The period less the 40 ps setup uncertainty leaves 1,210 ps, so wires and buffering across the die must fit in about 140 ps, less the setup of the endpoint flop. Placed and routed timing will decide. The SRAM branch needs 50 ps of setup on ``ren_in`` (55 ps with the 10% derate for a typical-only view), less the 20 ps of early SRAM clock. The SRAM figures rest on a typical-only model and are estimates.
 
-   * - Step (estimate from the SS Liberty tables, aged)
-     - ps
-   * - Clock to output of a grant or output register
-     - 66
-   * - XOR of the A and B bit
-     - 35
-   * - Partial OR beside each register bank (about 140 bits, four levels)
-     - 140
-   * - Route to the middle of the channel and final OR
-     - 170
-   * - Stall buffer tree to the clock gates and SRAMs, up to about 90 um away
-     - 509
-   * - Clock-gate enable setup, against the clock at the flops
-     - 130
-   * - Setup uncertainty
-     - 40
-   * - **Total**
-     - **1,090**
-
-That leaves about 160 ps of the 1,250 ps period. Aging accounts for about 70 ps of the total, as the 7% derate on the 980 ps of all lines but the uncertainty. The gate's setup is about 70 ps in the SS table at these slews, and the gate sees its clock about 60 ps before its flops because of the leaf buffer under it, so the enable must arrive about 130 ps before the flops' edge, against about 33 ps at a flop. The SRAM branch needs less: 50 ps of setup on ``ren_in`` (55 ps with the 10% derate for a typical-only view) plus the 20 ps of early SRAM clock. The SRAM figures rest on a typical-only model and are estimates.
-
-**Read stage.** EC holds the SRAM's clock to output (218 ps typical, 240 ps with the 10% derate, less the 20 ps of early SRAM clock), a full decoder, and in ``u_input_l`` the configuration merge and check-bit update. It comes to about 900 ps of the 1,250 ps period in ``u_input_l`` and less in the other input units (estimate).
+**Read stage.** EC holds the SRAM's clock to output (218 ps typical, 240 ps with the 10% derate, less the 20 ps of early SRAM clock), a full decoder and the read register. The error counters and traps load a cycle later from registered flags. In ``u_input_l`` the register access and the response check bits start from the request register loaded at RD, so only the final multiplexer of the response follows the decoder. The EC figures rest on the typical-only SRAM model and are estimates.
 
 Power grid and IR drop
 ----------------------
@@ -446,9 +443,35 @@ Drops add through the levels of the hierarchy. Everything above the bump pads (b
 Size
 ----
 
-``NUM_VCS`` is planned at 4, and 3 to 5 are accepted. The choice that ships and the cell count are recorded here after the first synthesis.
+``NUM_VCS`` sets the number of credit counters and output VC states and the width of the allocators. The plan set 4 and accepted 3 to 5. We took 3 after synthesising the full RTL at 4 and at 3, in OpenROAD-flow-scripts with ``flow/config.mk`` (slow corner, Liberty areas).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - ``NUM_VCS``
+     - S
+     - Cells
+     - Area with SRAMs
+   * - 4
+     - 16
+     - 78,507
+     - 11,800 um2
+   * - 3
+     - 21
+     - 71,453
+     - 11,022 um2
+
+The plan expected about 48,000 placed instances. Three VCs come nearest to it, and their 21 slots still exceed the 14-cycle credit loop. Five VCs would give 12 slots, below the loop. Three VCs save only 9% of the cells, because the size is set by the data path and not by the VC count: the two crossbars, the ten decoders, the per-slot tables and the route candidates at IN.
 
 Verification
 ------------
 
-A reference model and the self-checking top-level testbench are written from this specification and the interface specification, apart from the RTL. Two Murphi models, ``credit_link`` and ``pipeline``, check the credit link with replay and the pipeline's checkpoint and restore, and run with ``make model``. Scripts of the project cover what the sign-off command does not measure, among them the scan shift simulation, the four-state reset simulation, the floorplan check and the lockstep copy separation check of rule 4. The runs and their results are in ``doc/verification.rst``, and the models, what they leave out and what they found are in ``doc/models.rst``. The design review table in ``doc/design_review.rst`` names the run that covers each failing case.
+A reference model and the self-checking top-level testbench are written from this specification and the interface specification, apart from the RTL. Two Murphi models, ``link`` (``model/link.m``) and ``retry`` (``model/retry.m``), check the credit link with replay and the pipeline's checkpoint and restore, and run with ``make model``. Scripts of the project cover what the sign-off command does not measure, among them the scan shift simulation (not written yet), the four-state reset simulation (``scripts/xcheck.sh``), the floorplan check and the lockstep copy separation check of rule 4. The runs and their results are in ``doc/verification.rst``, and the models, what they leave out and what they found are in ``doc/models.rst``. The design review table in ``doc/design_review.rst`` names the run that covers each failing case.
+
+Results so far:
+
+- All eleven testbench runs passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 4. The workload run gave ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 7``. The testbench has not yet been run at ``NUM_VCS`` = 3.
+- ``make model`` passes. Both models find no error, and each of the three rules as first written gives its counterexample.
+- The four-state reset simulation passes.
+- No flow run has reached clock tree, routing or sign-off timing yet.
