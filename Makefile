@@ -1,0 +1,133 @@
+# SETTINGS
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+THREADS      := 8
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+WORK         := $(CURDIR)/build/flow
+RESULTS      := $(WORK)/results/asap7/gaillardia_rtr/base
+REPORTS      := $(WORK)/reports/asap7/gaillardia_rtr/base
+LOGS         := $(WORK)/logs/asap7/gaillardia_rtr/base
+STAMPS       := $(WORK)/stamps
+SIGNOFF_OUT  := $(CURDIR)/build/signoff
+CONFIG       := signoff/gaillardia_rtr.toml
+
+VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell tclsh flow/design_files.tcl design.json))
+ASAP7_USE_VT  := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
+
+# The platform sets its own list, so DFFHQx4 (no scan twin) is added on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(WORK) NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)" VERILOG_FILES="$(VERILOG_FILES)" \
+       TMPDIR=/tmp
+
+STAGE_ENV = FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+            ASAP7_USE_VT="$(ASAP7_USE_VT)" FLOW_SDC=constraints/func.sdc FLOW_CORNER=SS TMPDIR=/tmp
+OPENROAD  = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.tcl constraints/kit_limits.tcl
+COMMON      := flow/setup.tcl $(CONSTRAINTS)
+
+.PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place bumps report \
+        early check check-cases signoff ci FORCE
+all: place
+
+# MODEL AND BENCH
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates.
+define stamp
+	@mkdir -p $(STAMPS)
+	@cat $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,$(VERILOG_FILES) design.json flow/config.mk flow/synth_keep.tcl <(echo '$(DONT_USE)'))
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# OWN STAGES
+# Each stage reads the database of the one before and writes its own.
+define stage
+$(STAMPS)/$(1).hash: $(STAMPS)/$(3).hash FORCE
+	$$(call stamp,$(STAMPS)/$(3).hash flow/$(1).tcl $(COMMON))
+
+$(RESULTS)/$(2).odb: $(STAMPS)/$(1).hash | $(RESULTS)/$(4).odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(STAGE_ENV) $(OPENROAD) -log $(LOGS)/$(2).log flow/$(1).tcl
+
+$(1): $(RESULTS)/$(2).odb
+endef
+
+$(eval $(call stage,floorplan,2_1_floorplan,synth,1_synth))
+$(eval $(call stage,keepout,2_2_keepout,floorplan,2_1_floorplan))
+$(eval $(call stage,pins,2_3_pins,keepout,2_2_keepout))
+$(eval $(call stage,macros,2_4_macros,pins,2_3_pins))
+$(eval $(call stage,regions,2_5_regions,macros,2_4_macros))
+$(eval $(call stage,pdn,2_6_pdn,regions,2_5_regions))
+$(eval $(call stage,global_place,3_1_global_place,pdn,2_6_pdn))
+$(eval $(call stage,place,3_2_place,global_place,3_1_global_place))
+
+# Feed points of the bump plan, for [power] in the sign-off configuration
+bumps: $(RESULTS)/2_6_pdn.odb
+	$(STAGE_ENV) $(OPENROAD) flow/bumps.tcl
+
+report: $(RESULTS)/3_2_place.odb
+	$(STAGE_ENV) $(OPENROAD) -log $(LOGS)/3_3_report.log flow/report_place.tcl
+
+# EARLY SIGN-OFF
+EARLY_ODB ?= $(RESULTS)/3_2_place.odb
+early: $(EARLY_ODB)
+	signoff run $(CONFIG) --early $(EARLY_ODB) --out $(SIGNOFF_OUT)/early
+
+# PROJECT CHECKS
+CHECK_ODB ?= $(RESULTS)/3_2_place.odb
+check: $(CHECK_ODB)
+	$(STAGE_ENV) CHECK_DB=$(CHECK_ODB) $(OPENROAD) -log $(LOGS)/floorplan_check.log scripts/floorplan_check.tcl
+	$(STAGE_ENV) CHECK_DB=$(CHECK_ODB) $(OPENROAD) -log $(LOGS)/lockstep_check.log scripts/lockstep_check.tcl
+	$(STAGE_ENV) CHECK_DB=$(RESULTS)/1_2_yosys.v $(OPENROAD) -log $(LOGS)/lockstep_check_synth.log scripts/lockstep_check.tcl
+
+# Each bad case must make its check fail. Four cases run at a time, two threads each.
+CASES := $(patsubst tests/cases/%.tcl,%,$(wildcard tests/cases/floorplan_*.tcl))
+check-cases: $(addprefix $(LOGS)/cases/,$(addsuffix .caught,$(CASES))) $(LOGS)/cases/lockstep_shared_gate.caught
+
+$(LOGS)/cases/%.caught: tests/cases/%.tcl $(CHECK_ODB) FORCE
+	@mkdir -p $(@D)
+	@if $(STAGE_ENV) CHECK_CASE=$< CHECK_DB=$(CHECK_ODB) openroad -no_init -no_splash -threads 2 -exit \
+	    scripts/floorplan_check.tcl > $(@:.caught=.log) 2>&1; \
+	then echo "FAIL $< was not caught"; exit 1; fi
+	@grep -m1 'FLOORPLAN FAIL' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without a finding"; exit 1; }
+	@echo "caught $<: $$(cat $@)"
+
+$(LOGS)/cases/lockstep_shared_gate.caught: tests/cases/lockstep_shared_gate.v FORCE
+	@mkdir -p $(@D)
+	@if $(STAGE_ENV) CHECK_DB=$< openroad -no_init -no_splash -threads 2 -exit \
+	    scripts/lockstep_check.tcl > $(@:.caught=.log) 2>&1; \
+	then echo "FAIL $< was not caught"; exit 1; fi
+	@grep -m1 'LOCKSTEP FAIL' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without a finding"; exit 1; }
+	@echo "caught $<: $$(cat $@)"
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) bench
+	$(MAKE) global_place
+	$(MAKE) early EARLY_ODB=$(RESULTS)/3_1_global_place.odb
+	$(MAKE) check CHECK_ODB=$(RESULTS)/3_1_global_place.odb
+	$(MAKE) -j4 check-cases CHECK_ODB=$(RESULTS)/3_1_global_place.odb
+
+# SIGN-OFF
+signoff: place
+	$(MAKE) check
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full

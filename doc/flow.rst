@@ -1,0 +1,313 @@
+Physical design
+===============
+
+Gaillardia-RTR is hardened as one flat block on ASAP7. Synthesis runs in OpenROAD-flow-scripts,
+and every later stage is a Tcl script of ours that reads the database of the stage before and
+writes its own. These notes give the floorplan, the power grid and the clock and scan plans,
+and derive the outline, pin and grid figures from the synthesis of the full RTL that the
+placement record in ``runs/`` describes.
+
+Flow
+----
+
+The stages run from ``make``. Each one is redone when the hash of its inputs changes, and its
+inputs include the hash of the stage before, so an edit anywhere reruns everything after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+     - Work
+   * - synthesis
+     - ``flow/config.mk``, ``flow/synth_keep.tcl``
+     - ``1_synth.odb``
+     - Yosys at the slow corner, copies of the switch and the compare kept as hierarchies
+   * - floorplan
+     - ``flow/floorplan.tcl``
+     - ``2_1_floorplan.odb``
+     - outline, rows and tracks, tie cells, scan flops
+   * - keep-out
+     - ``flow/keepout.tcl``
+     - ``2_2_keepout.odb``
+     - rows cut back, M1 to M4 obstructions
+   * - pins
+     - ``flow/pins.tcl``
+     - ``2_3_pins.odb``
+     - every port on its edge in bus order
+   * - macros
+     - ``flow/macros.tcl``
+     - ``2_4_macros.odb``
+     - the ten SRAMs, with a legality check
+   * - regions
+     - ``flow/regions.tcl``
+     - ``2_5_regions.odb``
+     - fences for copy A, copy B and the compare
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``2_6_pdn.odb``
+     - taps, M1 to M9 grid, supply check
+   * - global placement
+     - ``flow/global_place.tcl``
+     - ``3_1_global_place.odb``
+     - placement, scan chains, scan enable tree, port buffers, keep-out blockage
+   * - placement
+     - ``flow/place.tcl``
+     - ``3_2_place.odb``
+     - electrical and setup repair at the slow aged corner, detailed placement
+
+Databases, reports and logs are written under ``build/flow``. ``make report`` adds the timing
+and congestion reports of the placed design.
+
+Synthesis
+---------
+
+Yosys reads the RTL through its SystemVerilog front end, which gives every instance a module of
+its own. ``flow/synth_keep.tcl`` marks the modules of ``u_switch_a``, ``u_switch_b`` and
+``u_lockstep`` to keep, and every other module is flattened. Keeping the two copies apart is what
+stops synthesis from merging equal logic of copy A and copy B, and ``scripts/lockstep_check.tcl``
+checks the result on the synthesised netlist and on the placed database.
+
+Synthesis maps at the slow corner (``CORNER = WC``) with LVT, RVT and SLVT cells. LVT comes first,
+so flops and clock buffers are LVT. The stock adder map is left out, because its FAx1 and HAxp5
+carry chains are slow at this clock. ``DFFHQx4`` has no scan twin, so it is added to the
+platform's don't-use list on make's command line.
+
+Outline
+-------
+
+The core is square and sized for a starting utilisation of 46% of the synthesised cells and
+SRAMs, rounded up to whole rows (0.27 um). A margin of 2.16 um (eight rows) around the core
+holds the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesised cells
+     - 68,816 (9,935 flops, 62 clock gates)
+   * - cell area (LEF)
+     - 8,690.9 um2
+   * - SRAM area, 10 x 8.36 x 28 um
+     - 2,340.8 um2
+   * - core side, sqrt((8,690.9 + 2,340.8) / 0.46) = 154.86 um, up to 574 rows
+     - 154.98 um
+   * - die side, core plus two margins
+     - 159.30 um
+
+The plan estimated 48,000 placed instances and 6,000 to 7,500 um2 of cells. Synthesis gives more,
+mainly in the two copies of the switch (16,857 and 16,655 cells, 2,070 and 2,090 um2), and the
+outline follows it.
+
+Keep-out
+--------
+
+The chip's process and aging monitor takes a 25 um square at the north-east corner of the core.
+Rows are cut back to its west edge, so no cell, tap or rail is made there, and routing
+obstructions cover it on M1 to M4. A placement blockage is added only after global placement,
+because the global placer counts a blockage's area inside every fence.
+
+Pins
+----
+
+Each mesh port has 268 pins (V = 4, VB = 2), and each port is kept together in bus order:
+received valid, VC and flit, the credit returned by the neighbour, then the sent valid, VC and
+flit and the credit returned to the neighbour. Pins are spread evenly over their span and snapped
+to the 48 nm tracks of M5 (north and south) or M4 (east and west).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span
+   * - north
+     - ``n_`` (268)
+     - core west edge to 2 um short of the keep-out
+   * - south
+     - ``s_`` (268)
+     - whole core edge
+   * - east
+     - ``e_`` (268)
+     - core south edge to 2 um short of the keep-out
+   * - west
+     - ``w_`` (268) below the middle, ``l_`` (268) above it
+     - whole core edge
+   * - west, middle 12 um
+     - ``clk_noc``, ``clk_safe``, both resets, ``safe_fatal``, ``safe_error``, ``scan_en``,
+       ``scan_in``, ``scan_out`` (23)
+     - ``clk_noc`` at the centre, where the clock trunk enters
+
+The north and east spans are 128.0 um, so their pins stand 0.48 um apart (ten tracks). The south
+pins stand 0.58 um apart. Each of the two west ports has 71.5 um, which gives 0.27 um (five or six
+tracks), and the 23 control pins share the middle 12 um.
+
+SRAMs
+-----
+
+The ten ``fakeregfile_64x64`` (8.36 x 28 um) stand upright. All their pins are on the left edge
+on M4, so R0 faces the pins west and MY faces them east. A 10 um strip between each pair and the
+core edge holds the pin registers.
+
+- The north pair sits under the north pins, centred west of the keep-out. Word 0 (MY) and word 1
+  (R0) face each other across a 12 um channel that opens south toward the middle, which holds
+  the decoders and read registers.
+- The south pair is the same, centred on the south edge.
+- The east pair stands in a column against the east edge, south of the keep-out, both R0.
+- The west column holds the ``w_`` pair below the middle and the ``l_`` pair above it, all MY,
+  with a 6 um gap at the middle for the clock trunk and the control pins.
+
+``flow/macros.tcl`` stops if an SRAM is not upright, leaves the core or overlaps another SRAM or
+the keep-out.
+
+Lockstep fences
+---------------
+
+The middle is the core between the SRAM pairs, less a 4 um halo along each. It is split into
+two exclusive fences, copy A to the west and copy B to the east, with a 10 um channel at the
+centre. ``u_lockstep`` is fenced into the channel, so the compare sits between the two output
+register banks and no cell of one copy is placed among the other's.
+
+With the outline above, the middle runs from x = 24.5 to 134.8 um and from y = 44.2 to 115.1 um.
+Each fence is 50.1 by 70.9 um, and the copies fill 62.4% and 62.8% of theirs. The global placer's
+target density follows the fullest fence, at 1.25 times its fill to cover the placer's padding,
+which gives 0.79 here. The plan had the copies much smaller, so their fences take the whole middle
+rather than part of it.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch (pair)
+     - Tracks taken
+   * - M1, M2
+     - horizontal rails
+     - 0.018 um
+     - 0.54 um
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12 um, 0.072 um apart
+     - 5.4 um
+     - 7 of 112
+   * - M6
+     - horizontal
+     - 0.288 um, 0.096 um apart
+     - 10.8 um
+     - 12 of 168
+   * - M7
+     - vertical
+     - 0.288 um, 0.096 um apart
+     - 10.8 um
+     - 12 of 168
+   * - M8
+     - horizontal
+     - 1.6 um, 2.4 um apart
+     - 8 um
+     - power only
+   * - M9
+     - vertical
+     - 1.6 um, 2.4 um apart
+     - 8 um
+     - power only
+
+The M5 straps cross every SRAM's M4 supply stripes, and the SRAM grid adds the M4 to M5 vias.
+M6 and M7 are kept at half the stock density, so that about 7% of their tracks carry power and
+the clock trunks and the crossbar buses keep the rest. The rule deck wants wider via spacing
+above M6 than the grid generator's default arrays, so the M6 to M7 and M7 to M8 connections use
+a 0.08 um cut pitch and M8 to M9 uses 0.114 um. ``flow/pdn.tcl`` stops on a supply pin that is
+not on its net and on a net that ``check_power_grid`` finds in pieces.
+
+Bumps
+-----
+
+The chip gives each tile its power through micro-bumps. VDD bumps sit on a 50 um grid from
+(12.5, 12.5) um of the tile, and VSS bumps on the same grid from (37.5, 37.5) um, each with a
+16 um pad. The plan found that one feed point a bump reads about 3.4% of drop at 2 W/mm2, over
+the 3% limit, so each bump feeds every M9 strap of its net that crosses its pad, at four points
+along each strap. With 8 um strap pairs a pad crosses two straps of its net, which gives eight
+feed points a bump. ``flow/bumps.tcl`` prints these points from the grid for ``[power]`` in
+``signoff/gaillardia_rtr.toml``.
+
+Clocking
+--------
+
+``clk_noc`` enters at the middle of the west edge, and its trunk runs to the middle of the die on
+M6 and M7, with only the leaf nets below. Each SRAM clock pin (25 fF) gets its own leaf buffer,
+and each clock gate drives a leaf buffer of its own, since an ICGx1 drives only about four flops
+within the 50 ps limit. The tree is the next stage, and these notes will carry its figures.
+``clk_safe`` clocks only the two synchronisers and the reset synchroniser of its domain.
+
+Scan
+----
+
+OpenROAD's ``scan_replace`` crashes on this kit, so ``flow/floorplan.tcl`` swaps every ``clk_noc``
+flop (DFFHQNx1 to x3) for the SDFH of the same drive and threshold voltage, and joins its SE to
+``scan_en``. The reset synchronisers use DFFASRHQNx1 and the synchronisers are in ``clk_safe``,
+so both stay off the chains. After global placement the scan flops are ordered along a serpentine
+of 32 horizontal bands and cut into eight chains of equal length. SDFH has only QN, so each stage
+inverts the shifted data. The resizer takes many minutes on a net of ten thousand loads, so
+``scan_en`` gets a two-level tree by location: a BUFx4f for each of 16 x 16 bins and a BUFx8 for
+each of 4 x 4 groups.
+
+Constraints
+-----------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` set the clocks and the scan enable of their
+mode and source ``constraints/interface.tcl`` for drivers, loads, port budgets and crossings, which
+sources ``constraints/kit_limits.tcl`` for the derates and transition limits. All values are in ps
+and fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell late
+     - Cell early
+     - Net
+     - SRAM late
+     - SRAM early
+   * - SS (slow)
+     - 1.12
+     - 0.95
+     - 0.95 / 1.05
+     - 1.17
+     - 0.90
+   * - TT, FF
+     - 1.05
+     - 0.95
+     - 0.95 / 1.05
+     - 1.10
+     - 0.90
+
+The slow corner's late derate on cells is the 5% OCV plus 7% for end-of-life aging, applied to
+launch and capture alike, so it counts for setup and for hold. The SRAM has only a typical view,
+which takes 10% in place of 5%. The corner is read from the loaded Liberty, so the flow, which
+loads one corner a session, and sign-off, which names the role, get the same derates. The
+transition limits (90 ps on data, 50 ps on clocks) are applied only where they are tighter than
+the kit's own ``default_max_transition``.
+
+Port budgets count from the mean register clock arrival through ``at_mean_arrival``: 550 ps on the
+mesh ports and 450 ps on the local port, with a minimum of 0 ps. Inputs are driven by a BUFx2 and
+outputs load 5 fF, a neighbour's pin register and the short wire across the tile boundary. The
+resets and the two ``clk_safe`` synchronisers are held to one ``clk_noc`` period with
+``set_max_delay -ignore_clock_latency`` and have no hold check.
+
+Checks
+------
+
+``make check`` runs two scripts on the placed database. ``scripts/floorplan_check.tcl`` holds it
+to the floorplan and scan targets: a square core at 46% starting utilisation, the keep-out free
+of cells and of M1 to M4 shapes, every pin on its edge, the SRAMs upright on their sides and
+facing the logic, eight chains through every scan flop balanced to one flop, signals on M1 to
+M7 only, SLVT at most 32% of the cells, and the derates and transition limits as the timer holds
+them. ``scripts/lockstep_check.tcl`` checks that no cell of one copy drives the other, directly
+or through buffers. ``make check-cases`` runs each against the bad inputs in ``tests/cases``,
+and each must fail.

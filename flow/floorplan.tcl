@@ -1,0 +1,66 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $::env(RESULTS_DIR)/1_synth.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# SYNTHESISED AREA
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+
+# OUTLINE
+# A square core at the starting utilisation, rounded up to whole rows, with a margin for the pins.
+set utilisation 0.46
+set row_height 0.270
+set margin 2.16
+set side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilisation) / $row_height) * $row_height}]
+set die [expr {$side + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t -die_area "0 0 $die $die" \
+    -core_area "$margin $margin [expr {$margin + $side}] [expr {$margin + $side}]"
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "FLOORPLAN cells %.1f um2 macros %.1f um2 core %.3f um square die %.3f um" $cell_area $macro_area $side $die]
+
+# TIE CELLS
+# Synthesis leaves one tie cell for every constant, so each load gets its own.
+foreach cell [get_lib_cells */TIE*x1_ASAP7_75t_*] {
+    set port [expr {[string match TIEHI* [get_name $cell]] ? "H" : "L"}]
+    if {[llength [get_cells -quiet -filter "ref_name == [get_name $cell]" *]]} {
+        repair_tie_fanout -separation 1.0 [get_name $cell]/$port
+    }
+}
+# The new tie cells stand at their loads' origins, so they wait for global placement.
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} { $inst setPlacementStatus UNPLACED }
+}
+
+# SCAN FLOPS
+# scan_replace crashes on this kit, so every clk_noc flop is swapped for its scan twin here. The scan
+# flop has only QN, as the flop it replaces does. Its SE joins scan_en, and SI is stitched after placement.
+set scan_en [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach cell [all_registers -clock clk_noc -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]} continue
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL"} { dict set nets [[$term getMTerm] getName] [$term getNet] }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets { [$inst findITerm $pin] connect $net }
+    [$inst findITerm SE] connect $scan_en
+    incr swapped
+}
+if {$swapped == 0} { error "floorplan: no clk_noc flop was swapped for a scan flop" }
+puts "FLOORPLAN scan flops $swapped"
+
+write_db $::env(RESULTS_DIR)/2_1_floorplan.odb

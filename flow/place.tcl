@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $::env(RESULTS_DIR)/3_1_global_place.odb
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+
+# LEGALISATION
+join_fences
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner with the aging derate, which is what sign-off judges.
+repair_timing -setup -repair_tns 100 -max_passes 10000
+
+# DETAILED PLACEMENT
+join_fences
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set reports $::env(REPORTS_DIR)
+report_worst_slack -max
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 20 -format end > $reports/3_place_endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/3_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+report_design_area
+
+write_db $::env(RESULTS_DIR)/3_2_place.odb
