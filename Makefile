@@ -38,7 +38,7 @@ model:
 	$(MAKE) -C model
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates.

@@ -1,10 +1,13 @@
 package gaillardia_rtr_code_pkg;
 
   // SIZES
+  // NUM_VCS must equal the router's default, because the testbench may not override it
   localparam int NUM_PORTS = 5;
-  localparam int NUM_VCS = 4;
+  localparam int NUM_VCS = 3;
+  localparam int VB = $clog2(NUM_VCS);
   localparam int CONFIG_VC = NUM_VCS - 1;
   localparam int SLOTS = 64 / NUM_VCS;
+  localparam logic [NUM_VCS-1:0] ALL_VCS = '1;
 
   localparam int PORT_L = 0;
   localparam int PORT_N = 1;

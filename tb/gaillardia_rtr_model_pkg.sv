@@ -6,7 +6,8 @@ package gaillardia_rtr_model_pkg;
     logic [127:0] stored;       // both words as buffered after the input register
     logic [127:0] expected;     // data flit as it must leave
     int out_port;
-    logic [3:0] vc_mask;        // output VCs that the packet may take
+    logic [NUM_VCS-1:0] vc_mask;  // output VCs that the packet may take
+    int slot;
     bit head;
     bit tail;
     bit is_config;
@@ -66,7 +67,7 @@ package gaillardia_rtr_model_pkg;
     bit run;
     int node_x;
     int node_y;
-    logic [3:0] vc_map [4];
+    logic [NUM_VCS-1:0] vc_map [4];
     logic [7:0] threshold;
     logic [1:0] inject_mode;
     logic [2:0] inject_port;
@@ -94,7 +95,8 @@ package gaillardia_rtr_model_pkg;
     entry_queue queue [NUM_PORTS][NUM_VCS];
     bit packet_open [NUM_PORTS][NUM_VCS];
     int packet_out [NUM_PORTS][NUM_VCS];
-    logic [3:0] packet_mask [NUM_PORTS][NUM_VCS];
+    logic [NUM_VCS-1:0] packet_mask [NUM_PORTS][NUM_VCS];
+    int written [NUM_PORTS][NUM_VCS];
     bit owner_valid [NUM_PORTS][NUM_VCS];
     int owner_port [NUM_PORTS][NUM_VCS];
     int owner_vc [NUM_PORTS][NUM_VCS];
@@ -109,7 +111,7 @@ package gaillardia_rtr_model_pkg;
     bit route_run;
     int route_x;
     int route_y;
-    logic [3:0] route_map [4];
+    logic [NUM_VCS-1:0] route_map [4];
 
     // CONFIGURATION REQUESTS
     request_t request [int];
@@ -142,7 +144,7 @@ package gaillardia_rtr_model_pkg;
       node_x = 0;
       node_y = 0;
       for (int c = 0; c < 4; c++)
-        vc_map[c] = 4'hF;
+        vc_map[c] = ALL_VCS;
       threshold = 8'd15;
       inject_mode = 0;
       inject_port = 0;
@@ -170,6 +172,7 @@ package gaillardia_rtr_model_pkg;
           owner_vc[p][v] = 0;
           delivered[p][v] = 0;
           credits[p][v] = 0;
+          written[p][v] = 0;
         end
       end
       run_request_edge = -1;
@@ -177,7 +180,7 @@ package gaillardia_rtr_model_pkg;
       route_x = 0;
       route_y = 0;
       for (int c = 0; c < 4; c++)
-        route_map[c] = 4'hF;
+        route_map[c] = ALL_VCS;
       fatal_seen = 0;
       fatal_seen_edge = -1;
       request.delete();
@@ -214,7 +217,7 @@ package gaillardia_rtr_model_pkg;
     endfunction
 
     // COUNTERS AND TRAPS
-    function void count_error(int port, int which, int word, logic [7:0] syndrome_value, bit alternative);
+    function void count_error(int port, int which, int word, int slot, logic [7:0] syndrome_value, bit alternative);
       if (which == 0) begin
         if (clear_edge[port][0] != edge_index && ce_count[port] < 255)
           ce_count[port]++;
@@ -226,14 +229,14 @@ package gaillardia_rtr_model_pkg;
         return;
       if (alternative) begin
         trap_has_alternative[port] = 1;
-        trap_alternative[port] = {syndrome_value, 6'd0, 1'(word), 1'(which), 1'b1};
+        trap_alternative[port] = {syndrome_value, 6'(slot), 1'(word), 1'(which), 1'b1};
       end else if (!trap[port][0]) begin
-        trap[port] = {syndrome_value, 6'd0, 1'(word), 1'(which), 1'b1};
+        trap[port] = {syndrome_value, 6'(slot), 1'(word), 1'(which), 1'b1};
       end
     endfunction
 
     // Both halves of one read are decoded together, so either may be the one trapped.
-    function void count_read(int port, logic [127:0] stored);
+    function void count_read(int port, int slot, logic [127:0] stored);
       decode_t result [2];
       bit trap_empty;
       int first_error;
@@ -247,7 +250,7 @@ package gaillardia_rtr_model_pkg;
             bit alternative;
             last_error_edge[port] = edge_index;
             alternative = trap_empty && first_error >= 0;
-            count_error(port, result[w].kind == CODE_UE ? 1 : 0, w, result[w].syndrome, alternative);
+            count_error(port, result[w].kind == CODE_UE ? 1 : 0, w, slot, result[w].syndrome, alternative);
             if (first_error < 0)
               first_error = w;
           end
@@ -287,9 +290,9 @@ package gaillardia_rtr_model_pkg;
         8'h02: begin
           if (write && !run)
             for (int c = 0; c < 4; c++)
-              vc_map[c] = data[8 * c +: 4];
+              vc_map[c] = data[8 * c +: NUM_VCS];
           for (int c = 0; c < 4; c++)
-            result.value[8 * c +: 8] = {4'd0, vc_map[c]};
+            result.value[8 * c +: 8] = 8'(vc_map[c]);
         end
         8'h03: begin
           if (write)
@@ -362,7 +365,6 @@ package gaillardia_rtr_model_pkg;
                   clear_edge[port][3] = edge_index;
                 end
                 result.value = {15'd0, trap[port]};
-                result.care = 32'hFFFF_FE07;       // the slot address is not specified
                 if (trap_has_alternative[port]) begin
                   result.has_alternative = 1;
                   result.alternative = {15'd0, trap_alternative[port]};
@@ -385,6 +387,10 @@ package gaillardia_rtr_model_pkg;
       int out_port;
       int traffic_class;
 
+      // Slots of a VC fill in order and wrap within the VC
+      entry.slot = vc * SLOTS + written[port][vc] % SLOTS;
+      written[port][vc]++;
+
       word0 = decode(flit[63:0]);
       word1 = decode(flit[127:64]);
       // Whether such a flit is counted is not specified, so the summary is no longer known
@@ -399,13 +405,13 @@ package gaillardia_rtr_model_pkg;
       entry.is_config = port == PORT_L && vc == CONFIG_VC;
       entry.rx_edge = edge_index;
       entry.stored = flit;
-      entry.vc_mask = 4'hF;
+      entry.vc_mask = ALL_VCS;
 
       if (entry.is_config) begin
         if (!entry.head || !entry.tail)
           fail($sformatf("bench sent a flit of type %0d on the configuration VC", flit_type));
         entry.out_port = PORT_L;
-        entry.vc_mask = 4'(1 << CONFIG_VC);
+        entry.vc_mask = NUM_VCS'(1 << CONFIG_VC);
         if (usable(word0.kind) && usable(word1.kind) && data0[13] && data0[14]) begin
           case (data0[22:15])
             8'h00: begin
@@ -424,7 +430,7 @@ package gaillardia_rtr_model_pkg;
             8'h02: begin
               if (!route_run)
                 for (int c = 0; c < 4; c++)
-                  route_map[c] = word1.data[2 + 8 * c +: 4];
+                  route_map[c] = word1.data[2 + 8 * c +: NUM_VCS];
             end
             default: ;
           endcase
@@ -440,7 +446,7 @@ package gaillardia_rtr_model_pkg;
         traffic_class = int'(data0[12:11]);
         if (!usable(word0.kind)) begin
           out_port = PORT_L;
-          entry.vc_mask = 4'hF;
+          entry.vc_mask = ALL_VCS;
         end else if (data0[4:2] > 3'd4) begin
           out_port = PORT_L;
           entry.vc_mask = route_map[traffic_class];
@@ -500,7 +506,7 @@ package gaillardia_rtr_model_pkg;
         if (!match)
           reason = $sformatf("returned flit %032h, expected %032h", seen, expected);
         note_response(tag, seen, tx_edge);
-        count_read(PORT_L, entry.stored);
+        count_read(PORT_L, entry.slot, entry.stored);
         return match;
       end
 
@@ -524,7 +530,7 @@ package gaillardia_rtr_model_pkg;
                            word0.data[14] ? "write" : "read", word0.data[22:15], seen, seen[97:66],
                            expected, reg_value.value, reg_value.care);
       note_response(tag, seen, tx_edge);
-      count_read(PORT_L, entry.stored);
+      count_read(PORT_L, entry.slot, entry.stored);
       return match;
     endfunction
 
@@ -612,7 +618,7 @@ package gaillardia_rtr_model_pkg;
         if (!check_response(entry, flit, edge_index, reason))
           fail($sformatf("configuration response on L VC %0d: %s", vc, reason));
       end else begin
-        count_read(in_port, entry.stored);
+        count_read(in_port, entry.slot, entry.stored);
       end
       queue[in_port][in_vc].pop();
       delivered[in_port][in_vc]++;

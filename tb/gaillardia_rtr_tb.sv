@@ -22,15 +22,15 @@ module gaillardia_rtr_tb;
 
   // LINKS, INDEXED BY PORT NUMBER
   logic [NUM_PORTS-1:0] rx_valid;
-  logic [NUM_PORTS-1:0][1:0] rx_vc;
+  logic [NUM_PORTS-1:0][VB-1:0] rx_vc;
   logic [NUM_PORTS-1:0][127:0] rx_flit;
   logic [NUM_PORTS-1:0] rx_crd_valid;
-  logic [NUM_PORTS-1:0][1:0] rx_crd_vc;
+  logic [NUM_PORTS-1:0][VB-1:0] rx_crd_vc;
   logic [NUM_PORTS-1:0] tx_valid;
-  logic [NUM_PORTS-1:0][1:0] tx_vc;
+  logic [NUM_PORTS-1:0][VB-1:0] tx_vc;
   logic [NUM_PORTS-1:0][127:0] tx_flit;
   logic [NUM_PORTS-1:0] tx_crd_valid;
-  logic [NUM_PORTS-1:0][1:0] tx_crd_vc;
+  logic [NUM_PORTS-1:0][VB-1:0] tx_crd_vc;
 
   gaillardia_rtr dut (
     .clk_noc        (clk_noc),
@@ -146,6 +146,7 @@ module gaillardia_rtr_tb;
   int feed_error_percent;
   int feed_max_length;
   int feed_vc_count;
+  bit feed_any_turn;                // random outputs include the turns that XY routing never makes
 
   // CLOCKS
   initial begin
@@ -285,6 +286,21 @@ module gaillardia_rtr_tb;
     return port == PORT_L ? NUM_VCS - 1 : NUM_VCS;
   endfunction
 
+  // VC MAPS
+  // Every class keeps a VC other than CONFIG_VC, so that it can still reach output L
+  function automatic logic [31:0] vc_map_of(logic [NUM_VCS-1:0] class0, logic [NUM_VCS-1:0] class1,
+                                            logic [NUM_VCS-1:0] class2, logic [NUM_VCS-1:0] class3);
+    return {8'(class3), 8'(class2), 8'(class1), 8'(class0)};
+  endfunction
+
+  function automatic logic [NUM_VCS-1:0] vc_bit(int vc);
+    return NUM_VCS'(1) << vc;
+  endfunction
+
+  function automatic logic [31:0] every_vc_map();
+    return vc_map_of(ALL_VCS, ALL_VCS, ALL_VCS, ALL_VCS);
+  endfunction
+
   function automatic void feeders_off();
     for (int p = 0; p < NUM_PORTS; p++)
       feed_mode[p] = 0;
@@ -344,6 +360,10 @@ module gaillardia_rtr_tb;
     entry.data = 0;
     entry.tx_edge = -1;
     model.request[tag] = entry;
+
+    // A read must ignore its data field
+    if (!write)
+      value = $urandom;
     u_sender.push(PORT_L, CONFIG_VC, make_flit(config_data0(write, address, 33'(tag)), config_data1(value, 22'(tag))));
     return tag;
   endfunction
@@ -483,6 +503,43 @@ module gaillardia_rtr_tb;
     return {flit[127:64], encode(data0)};
   endfunction
 
+  // Sets word 0 bits 12:11, which a body flit carries as payload, and re-encodes word 0
+  function automatic logic [127:0] with_class_bits(logic [127:0] flit, int traffic_class);
+    logic [55:0] data0;
+    data0 = flit[55:0];
+    data0[12:11] = 2'(traffic_class);
+    return {flit[127:64], encode(data0)};
+  endfunction
+
+  // Single head toward a given destination, for the lookahead cases
+  function automatic logic [127:0] head_to(int out_port, int dest_x, int dest_y, int traffic_class);
+    serial++;
+    return make_flit(head_data(TYPE_SINGLE, out_port, dest_x, dest_y, traffic_class, 1'b0,
+                               {16'(serial), 26'($urandom)}),
+                     plain_data(TYPE_SINGLE, {16'(serial), 6'($urandom), $urandom}));
+  endfunction
+
+  // Destination one hop past the next router, or a random one, for a head leaving on out_port
+  function automatic void edge_dest(int out_port, bit random_place, output int dest_x, output int dest_y);
+    dest_x = random_place ? $urandom_range(7) : node_x;
+    dest_y = random_place ? $urandom_range(7) : node_y;
+    if (random_place)
+      return;
+    case (out_port)
+      PORT_E: begin
+        dest_x = (node_x + 1) % 8;
+        dest_y = $urandom_range(7);
+      end
+      PORT_W: begin
+        dest_x = (node_x + 7) % 8;
+        dest_y = $urandom_range(7);
+      end
+      PORT_N: dest_y = (node_y + 1) % 8;
+      PORT_S: dest_y = (node_y + 7) % 8;
+      default: ;
+    endcase
+  endfunction
+
   function automatic logic [127:0] special_word(logic [127:0] flit, int word);
     if (word == 0)
       return {flit[127:64], mark_special(flit[63:0])};
@@ -530,7 +587,10 @@ module gaillardia_rtr_tb;
     int traffic_class;
     vc = feed_next_vc[port];
     feed_next_vc[port] = (vc + 1) % (data_vcs(port) < feed_vc_count ? data_vcs(port) : feed_vc_count);
-    out_port = feed_mode[port] == 1 ? feed_out[port] : legal_output(port);
+    if (feed_mode[port] == 1)
+      out_port = feed_out[port];
+    else
+      out_port = feed_any_turn ? $urandom_range(NUM_PORTS - 1) : legal_output(port);
     traffic_class = feed_class[port] == -2 ? vc : feed_class[port] == -1 ? $urandom_range(3) : feed_class[port];
     flits = packet(out_port, traffic_class, $urandom_range(feed_max_length, 1));
     if (feed_error_percent > 0)
@@ -570,6 +630,18 @@ module gaillardia_rtr_tb;
       model.fail($sformatf("%s: traffic still in flight after 3000 cycles", what));
     tick(40);
     check_drained(what);
+    check_lockstep_quiet(what);
+  endtask
+
+  // Without an injection the copies must never differ, so a fault in one copy shows here
+  task automatic check_lockstep_quiet(string what);
+    logic [31:0] data;
+    int tx_edge;
+    if (!model.mismatch_known || model.fatal_seen)
+      return;
+    cfg_capture(0, 8'h06, 0, data, tx_edge);
+    if (data != 0)
+      model.fail($sformatf("%s: MISMATCH reads %08h with no injection since it was cleared", what, data));
   endtask
 
   function automatic void check_drained(string what);
@@ -660,7 +732,7 @@ module gaillardia_rtr_tb;
     int waited;
     bit all_started;
 
-    bring_up(2, 1, 32'h0F0F_0F0F, 8'd15, 1);
+    bring_up(2, 1, every_vc_map(), 8'd15, 1);
     model.latency_enabled = 1;
     set_permutation();
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -706,7 +778,8 @@ module gaillardia_rtr_tb;
       u_sink.initial_credits[PORT_L][v] = 4;
     noc_reset(4, 0);
     tick(4);
-    bring_up(3, 3, 32'h0F0C_0601, 8'd15, 1);
+    bring_up(3, 3, vc_map_of(vc_bit(0), vc_bit(1) | vc_bit(CONFIG_VC), vc_bit(0) | vc_bit(CONFIG_VC), ALL_VCS),
+             8'd15, 1);
 
     // Five inputs, one output
     model.phase = "contention all to E";
@@ -733,12 +806,12 @@ module gaillardia_rtr_tb;
     end
     drain("contention all to E");
 
-    // Four VCs of one input, four outputs
+    // Every VC of one input, each to its own output
     model.phase = "contention one input";
     for (int i = 0; i < 40; i++)
       for (int v = 0; v < NUM_VCS; v++) begin
         int outputs [4] = '{PORT_N, PORT_E, PORT_S, PORT_L};
-        send(PORT_W, v, packet(outputs[v], 3, $urandom_range(8, 1)));
+        send(PORT_W, v, packet(outputs[v % 4], 3, $urandom_range(8, 1)));
       end
     tick(60);
     earlier = model.delivered;
@@ -769,6 +842,27 @@ module gaillardia_rtr_tb;
     tick(400);
     drain("contention one output VC");
 
+    // One VC of each input at a time stays full behind slow credits, and two or three inputs
+    // share each output, so that heads wait at the front of the VC that was written last, on
+    // every slot. Class 0 has one output VC, and the bodies carry class 1 in the class bits of
+    // word 0, which must never reach a waiting head.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      u_sink.delay_min[p] = 30;
+      u_sink.delay_max[p] = 50;
+    end
+    for (int v = 0; v < NUM_VCS; v++) begin
+      model.phase = $sformatf("contention full VC %0d", v);
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (v < data_vcs(p))
+          for (int i = 0; i < 2 * SLOTS; i++) begin
+            flit_queue_t flits;
+            flits = packet(p == PORT_N || p == PORT_S ? PORT_E : PORT_N, 0, 2);
+            flits[1] = with_class_bits(flits[1], 1);
+            send(p, v, flits);
+          end
+      drain(model.phase);
+    end
+
     // Everything to a slow local interface
     model.phase = "contention to L";
     u_sink.delay_min[PORT_L] = 1;
@@ -792,7 +886,7 @@ module gaillardia_rtr_tb;
     int outputs_l [4] = '{PORT_N, PORT_E, PORT_S, PORT_W};
     int outputs_e [4] = '{PORT_W, PORT_N, PORT_S, PORT_L};
 
-    bring_up(2, 2, 32'h0F0F_0F0F, 8'd15, 1);
+    bring_up(2, 2, every_vc_map(), 8'd15, 1);
 
     // Alone in the router
     model.phase = "packets alone";
@@ -836,7 +930,8 @@ module gaillardia_rtr_tb;
     int outputs [NUM_PORTS] = '{PORT_E, PORT_S, PORT_W, PORT_N, PORT_E};
     int tag;
 
-    bring_up(2, 1, 32'h090C_0201, 8'd200, 1);
+    bring_up(2, 1, vc_map_of(vc_bit(0), vc_bit(1), vc_bit(1) | vc_bit(CONFIG_VC), vc_bit(0) | vc_bit(CONFIG_VC)),
+             8'd200, 1);
 
     // Single errors in every bit of a head's word 0
     model.phase = "ecc head word 0";
@@ -848,6 +943,20 @@ module gaillardia_rtr_tb;
       send(port, vc, flits);
     end
     drain("ecc head word 0");
+
+    // The route is computed for each single error in the port and destination bits, and the
+    // correction picks one result, so every such error needs every direction on every input
+    model.phase = "ecc header fields";
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int b = 2; b <= 10; b++)
+        for (int out_port = 0; out_port < NUM_PORTS; out_port++)
+          for (int place = 0; place < 2; place++) begin
+            int dest_x;
+            int dest_y;
+            edge_dest(out_port, place == 1, dest_x, dest_y);
+            u_sender.push(p, $urandom_range(data_vcs(p) - 1), flip(head_to(out_port, dest_x, dest_y, $urandom_range(3)), b));
+          end
+    drain("ecc header fields");
 
     // Single errors in every bit of word 0 of body and tail flits
     model.phase = "ecc body word 0";
@@ -913,12 +1022,12 @@ module gaillardia_rtr_tb;
     send(PORT_S, 0, flits);
     flits = packet(PORT_N, 0, 3);
     flits[2] = flip(flip(flits[2], 1), 33);
-    send(PORT_L, 2, flits);
-    send(PORT_L, 2, packet(PORT_E, 2, 2));
+    send(PORT_L, CONFIG_VC - 1, flits);
+    send(PORT_L, CONFIG_VC - 1, packet(PORT_E, 2, 2));
     flits = packet(PORT_S, 3, 2);
     flits[1] = flip(flip(flits[1], 0), 1);
-    send(PORT_N, 3, flits);
-    send(PORT_N, 3, packet(PORT_L, 1, 2));
+    send(PORT_N, NUM_VCS - 1, flits);
+    send(PORT_N, NUM_VCS - 1, packet(PORT_L, 1, 2));
     drain("ecc double errors");
 
     model.phase = "ecc port field";
@@ -940,7 +1049,7 @@ module gaillardia_rtr_tb;
     send(PORT_E, 1, flits);
     flits = packet(PORT_E, 2, 2);
     flits[0] = special_word(flits[0], 0);
-    send(PORT_W, 3, flits);
+    send(PORT_W, NUM_VCS - 1, flits);
     drain("ecc special UE");
 
     // Requests with an uncorrectable word are returned and not executed
@@ -1000,10 +1109,16 @@ module gaillardia_rtr_tb;
     logic [31:0] data;
     int ports [4] = '{PORT_N, PORT_E, PORT_S, PORT_W};
     int held [NUM_PORTS][NUM_VCS];
+    int blocked_vc;
+    int blocked_length;
+    int total;
 
-    bring_up(2, 1, 32'h0C04_0201, 8'd15, 1);
+    // Class c takes VC c, and the last class takes the blocked VC or CONFIG_VC
+    blocked_vc = CONFIG_VC - 1;
+    bring_up(2, 1, vc_map_of(vc_bit(0), vc_bit(blocked_vc < 1 ? blocked_vc : 1), vc_bit(blocked_vc < 2 ? blocked_vc : 2),
+                             vc_bit(blocked_vc) | vc_bit(CONFIG_VC)), 8'd15, 1);
     set_permutation();
-    feed_vc_count = 3;
+    feed_vc_count = CONFIG_VC;
     for (int p = 0; p < NUM_PORTS; p++) begin
       feed_class[p] = -2;
       feed_mode[p] = 1;
@@ -1022,19 +1137,30 @@ module gaillardia_rtr_tb;
     cfg_write(8'h06, 32'hFFFF_FFFF);
     model.mismatch_known = 1;
 
-    // Many injections in a row
+    // Many injections in a row, with traffic on every turn so that each output holds flits of
+    // every input when the copies are compared
     model.phase = "retry storm";
+    feed_any_turn = 1;
+    feed_max_length = 4;
+    for (int p = 0; p < NUM_PORTS; p++)
+      feed_mode[p] = 2;
+    tick(60);
     for (int i = 0; i < 20; i++)
-      inject_once(ports[i % 4]);
+      inject_once(i % 5 == 4 ? PORT_L : ports[i % 5]);
     tick(40);
     check_mismatch_trap("retry storm", PORT_N, 20, 20);
     cfg_write(8'h06, 0);
     model.inject_mode = 0;
     model.inject_known = 1;
+    drain("retry storm");
+    feed_any_turn = 0;
+    feed_max_length = 8;
 
     // Throughput afterwards
     model.phase = "retry throughput";
-    tick(40);
+    for (int p = 0; p < NUM_PORTS; p++)
+      feed_mode[p] = 1;
+    tick(100);
     count_window(300);
     for (int p = 0; p < NUM_PORTS; p++) begin
       $display("retry: output %s sent %0d flits in %0d cycles after the retries", port_name(p), window_count[p],
@@ -1045,8 +1171,12 @@ module gaillardia_rtr_tb;
     end
     drain("retry throughput");
 
-    // Every output VC still takes exactly its neighbour's slots. Class 3 may use VC 2 or 3, so it
-    // follows a three-flit class 2 packet that is left holding VC 2 without credits.
+    // Every output VC still takes exactly its neighbour's slots. Class 3 reaches CONFIG_VC only
+    // behind a packet that is left holding the blocked VC without credits, so that packet's
+    // length must not divide the slot count.
+    blocked_length = 3;
+    while (SLOTS % blocked_length == 0)
+      blocked_length++;
     for (int pass = 0; pass < 2; pass++) begin
       model.phase = $sformatf("retry capacity pass %0d", pass);
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1055,15 +1185,21 @@ module gaillardia_rtr_tb;
           held[p][v] = u_sink.received[p][v];
       end
       for (int p = 0; p < NUM_PORTS; p++)
-        for (int v = 0; v < 3; v++)
-          if ((pass == 0 && v < data_vcs(p)) || (pass == 1 && p == PORT_L && v == 2))
-            for (int i = 0; i < 7; i++)
-              send(p, v, packet(feed_out[p], v, v == 2 ? 3 : 2 + i % 2));
+        for (int v = 0; v <= blocked_vc; v++)
+          if (pass == 0 || (p == PORT_L && v == blocked_vc)) begin
+            total = 0;
+            for (int i = 0; total <= SLOTS; i++) begin
+              int length;
+              length = v == blocked_vc ? blocked_length : 2 + i % 2;
+              send(p, v, packet(feed_out[p], v, length));
+              total += length;
+            end
+          end
       tick(100);
       for (int p = 0; p < NUM_PORTS; p++)
         if ((pass == 0 && p != PORT_L) || (pass == 1 && p == PORT_L))
-          for (int i = 0; i < 10; i++)
-            send(p, pass == 0 ? 3 : 0, packet(feed_out[p], 3, 2));
+          for (int i = 0; i <= SLOTS / 2; i++)
+            send(p, pass == 0 ? CONFIG_VC : 0, packet(feed_out[p], 3, 2));
       tick(100);
       for (int p = 0; p < NUM_PORTS; p++)
         for (int v = 0; v < NUM_VCS; v++) begin
@@ -1073,9 +1209,9 @@ module gaillardia_rtr_tb;
           expected = SLOTS;
           if (p == PORT_L && v == CONFIG_VC)
             expected = 0;
-          if (pass == 0 && p == PORT_N && v == 3)
+          if (pass == 0 && p == PORT_N && v == CONFIG_VC)
             continue;
-          if (pass == 1 && !(p == PORT_N && v == 3))
+          if (pass == 1 && !(p == PORT_N && v == CONFIG_VC))
             continue;
           if (count != expected)
             model.fail($sformatf("output %s VC %0d sent %0d flits against %0d credits after the retries",
@@ -1094,7 +1230,7 @@ module gaillardia_rtr_tb;
 
     // Persistent injection under traffic
     model.phase = "fatal every flit";
-    bring_up(2, 1, 32'h0F0F_0F0F, 8'd15, 1);
+    bring_up(2, 1, every_vc_map(), 8'd15, 1);
     set_permutation();
     for (int p = 0; p < NUM_PORTS; p++) begin
       feed_class[p] = -1;
@@ -1145,7 +1281,7 @@ module gaillardia_rtr_tb;
 
     // Stuck valid on an idle router
     model.phase = "fatal stuck valid";
-    bring_up(2, 1, 32'h0F0F_0F0F, 8'd15, 1);
+    bring_up(2, 1, every_vc_map(), 8'd15, 1);
     tick(20);
     model.set_fatal(0, 0);
     model.mismatch_known = 0;
@@ -1158,33 +1294,35 @@ module gaillardia_rtr_tb;
     noc_reset(3, 0);
     tick(4);
 
-    // Both words uncorrectable
-    model.phase = "fatal both words";
-    bring_up(2, 1, 32'h0F0F_0F0F, 8'd15, 1);
-    send(PORT_E, 0, packet(PORT_W, 0, 2));
-    tick(30);
-    model.set_fatal(0, 0);
-    flits = packet(PORT_S, 2, 1);
-    flits[0] = flip(flip(flip(flip(flits[0], 20), 21), 64 + 20), 64 + 21);
-    send(PORT_N, 1, flits);
-    wait_fatal("fatal both words");
-    cfg_read(8'h06, data);
-    expect_equal("MISMATCH after a fatal fault from the data path", data, 32'd0);
+    // Both words uncorrectable, on every input in turn
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      model.phase = $sformatf("fatal both words on %s", port_name(p));
+      bring_up(2, 1, every_vc_map(), 8'd15, 1);
+      send(PORT_E, 0, packet(PORT_W, 0, 2));
+      tick(30);
+      model.set_fatal(0, 0);
+      flits = packet(legal_output(p), 2, 1);
+      flits[0] = flip(flip(flip(flip(flits[0], 20 + p), 21 + p), 64 + 20), 64 + 21);
+      send(p, p == PORT_L ? 0 : 1, flits);
+      wait_fatal(model.phase);
+      cfg_read(8'h06, data);
+      expect_equal("MISMATCH after a fatal fault from the data path", data, 32'd0);
 
-    // Whether the dropped flit counts as a UE is not specified
-    cfg_capture(0, 8'h05, 0, data, tx_edge);
-    if (data[0] !== 1'b1 || data[2] !== 1'b1)
-      model.fail($sformatf("STATUS %08h after a flit with both words uncorrectable", data));
-    #45.0;
-    if (safe_fatal !== 1'b1)
-      model.fail("safe_fatal low after a flit with both words uncorrectable");
+      // Whether the dropped flit counts as a UE is not specified
+      cfg_capture(0, 8'h05, 0, data, tx_edge);
+      if (data[0] !== 1'b1 || data[2] !== 1'b1)
+        model.fail($sformatf("STATUS %08h after a flit with both words uncorrectable", data));
+      #45.0;
+      if (safe_fatal !== 1'b1)
+        model.fail("safe_fatal low after a flit with both words uncorrectable");
+      noc_reset(5, 0);
+      tick(4);
+    end
 
     // Recovery
     model.phase = "fatal recovery";
-    noc_reset(5, 0);
-    tick(4);
     read_all_registers();
-    bring_up(2, 1, 32'h0F0F_0F0F, 8'd15, 1);
+    bring_up(2, 1, every_vc_map(), 8'd15, 1);
     for (int p = 0; p < NUM_PORTS; p++)
       send(p, 0, packet(feed_out[p], 0, 3));
     drain("fatal recovery");
@@ -1230,7 +1368,7 @@ module gaillardia_rtr_tb;
     cfg_write(8'h01, 32'hFFFF_FFFF);
     cfg_write(8'h01, 32'h0000_0052);
     cfg_write(8'h02, 32'hFFFF_FFFF);
-    cfg_write(8'h02, 32'h030C_0906);
+    cfg_write(8'h02, vc_map_of(ALL_VCS & ~vc_bit(0), vc_bit(0) | vc_bit(CONFIG_VC), vc_bit(1), vc_bit(0) | vc_bit(1)));
     cfg_write(8'h03, 32'hFFFF_FF07);
     cfg_write(8'h04, 32'hFFFF_FF7C);
     cfg_write(8'h04, 32'h0000_0030);
@@ -1289,7 +1427,8 @@ module gaillardia_rtr_tb;
     int release_edge;
 
     model.phase = "reset_noc before";
-    bring_up(1, 2, 32'h0F03_0C05, 8'd3, 1);
+    bring_up(1, 2, vc_map_of(vc_bit(0) | vc_bit(CONFIG_VC), vc_bit(CONFIG_VC - 1) | vc_bit(CONFIG_VC),
+                             vc_bit(0) | vc_bit(1), ALL_VCS), 8'd3, 1);
     cfg_write(8'h04, 32'h0000_0030);
     set_permutation();
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1343,7 +1482,7 @@ module gaillardia_rtr_tb;
     int during [NUM_PORTS];
     realtime released;
 
-    bring_up(2, 1, 32'h0F0F_0F0F, 8'd15, 1);
+    bring_up(2, 1, every_vc_map(), 8'd15, 1);
     set_permutation();
     for (int p = 0; p < NUM_PORTS; p++) begin
       feed_class[p] = -1;
@@ -1351,7 +1490,7 @@ module gaillardia_rtr_tb;
     end
     flits = packet(PORT_W, 0, 1);
     flits[0] = flip(flip(flits[0], 64 + 30), 64 + 31);
-    send(PORT_E, 3, flits);
+    send(PORT_E, NUM_VCS - 1, flits);
     tick(120);
     if (safe_error !== 1'b1)
       model.fail("safe_error low with a UE counted");
@@ -1406,11 +1545,15 @@ module gaillardia_rtr_tb;
     logic [31:0] map;
     logic [31:0] data;
     int ports [4] = '{PORT_N, PORT_E, PORT_S, PORT_W};
+    int wide_class;
 
+    // One class may take every VC, so that every output VC sees traffic
+    wide_class = $urandom_range(3);
     for (int c = 0; c < 4; c++) begin
-      logic [3:0] vcs;
-      vcs = {1'($urandom_range(1)), 3'($urandom_range(7, 1))};
-      map[8 * c +: 8] = {4'd0, vcs};
+      logic [NUM_VCS-1:0] vcs;
+      vcs = NUM_VCS'($urandom_range((1 << CONFIG_VC) - 1, 1));
+      vcs[CONFIG_VC] = 1'($urandom_range(1));
+      map[8 * c +: 8] = c == wide_class ? 8'(ALL_VCS) : 8'(vcs);
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       u_sink.delay_min[p] = $urandom_range(6, 1);
@@ -1418,7 +1561,7 @@ module gaillardia_rtr_tb;
       u_sender.interleave[p] = 2;
       u_sender.idle_percent[p] = $urandom_range(40);
       for (int v = 0; v < NUM_VCS; v++)
-        u_sink.initial_credits[p][v] = p == PORT_L ? $urandom_range(16, 2) : SLOTS;
+        u_sink.initial_credits[p][v] = p == PORT_L ? $urandom_range(SLOTS, 2) : SLOTS;
     end
     noc_reset(3, 0);
     tick(3);
@@ -1426,8 +1569,10 @@ module gaillardia_rtr_tb;
     $display("random: seed %0d node %0d,%0d VC_MAP %08h", seed, node_x, node_y, map);
 
     for (int round = 0; round < 2; round++) begin
-      // Traffic with errors, counter reads and clears
+      // Traffic with errors, counter reads and clears. The second round also takes the turns
+      // that XY routing never makes.
       model.phase = $sformatf("random errors %0d", round);
+      feed_any_turn = round == 1;
       feed_error_percent = 6;
       feed_max_length = 8;
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1516,6 +1661,7 @@ module gaillardia_rtr_tb;
     feed_error_percent = 0;
     feed_max_length = 8;
     feed_vc_count = NUM_VCS;
+    feed_any_turn = 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       tx_total[p] = 0;
       window_count[p] = 0;

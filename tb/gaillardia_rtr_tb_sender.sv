@@ -3,9 +3,9 @@ module gaillardia_rtr_tb_sender
 (
   input  logic clk,
   input  logic [NUM_PORTS-1:0] crd_valid,
-  input  logic [NUM_PORTS-1:0][1:0] crd_vc,
+  input  logic [NUM_PORTS-1:0][VB-1:0] crd_vc,
   output logic [NUM_PORTS-1:0] valid,
-  output logic [NUM_PORTS-1:0][1:0] vc,
+  output logic [NUM_PORTS-1:0][VB-1:0] vc,
   output logic [NUM_PORTS-1:0][127:0] flit
 );
 
@@ -83,6 +83,7 @@ module gaillardia_rtr_tb_sender
 
   function automatic int choose(int port);
     bit seen [NUM_VCS];
+    int seen_count;
     int options [$];
     if (items[port].list.size() == 0)
       return -1;
@@ -90,16 +91,16 @@ module gaillardia_rtr_tb_sender
       return credit[port][items[port].list[0].vc] > 0 ? 0 : -1;
     for (int v = 0; v < NUM_VCS; v++)
       seen[v] = 0;
-    for (int i = 0; i < items[port].list.size() && options.size() < NUM_VCS; i++) begin
+    seen_count = 0;
+    for (int i = 0; i < items[port].list.size() && seen_count < NUM_VCS; i++) begin
       int item_vc;
       item_vc = items[port].list[i].vc;
       if (seen[item_vc])
         continue;
       seen[item_vc] = 1;
+      seen_count++;
       if (credit[port][item_vc] > 0)
         options.push_back(i);
-      if (seen[0] && seen[1] && seen[2] && seen[3])
-        break;
     end
     if (options.size() == 0)
       return -1;
@@ -117,7 +118,7 @@ module gaillardia_rtr_tb_sender
 
       if (junk) begin
         valid[p] <= 1'b1;
-        vc[p] <= 2'($urandom);
+        vc[p] <= VB'($urandom);
         flit[p] <= {$urandom, $urandom, $urandom, $urandom};
         continue;
       end
@@ -127,7 +128,7 @@ module gaillardia_rtr_tb_sender
         index = choose(p);
       if (index >= 0) begin
         valid[p] <= 1'b1;
-        vc[p] <= 2'(items[p].list[index].vc);
+        vc[p] <= VB'(items[p].list[index].vc);
         flit[p] <= items[p].list[index].flit;
         credit[p][items[p].list[index].vc]--;
         items[p].remove(index);

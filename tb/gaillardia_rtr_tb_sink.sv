@@ -3,10 +3,10 @@ module gaillardia_rtr_tb_sink
 (
   input  logic clk,
   input  logic [NUM_PORTS-1:0] valid,
-  input  logic [NUM_PORTS-1:0][1:0] vc,
+  input  logic [NUM_PORTS-1:0][VB-1:0] vc,
   input  logic [NUM_PORTS-1:0][127:0] flit,
   output logic [NUM_PORTS-1:0] crd_valid,
-  output logic [NUM_PORTS-1:0][1:0] crd_vc
+  output logic [NUM_PORTS-1:0][VB-1:0] crd_vc
 );
 
   typedef struct {
@@ -108,7 +108,7 @@ module gaillardia_rtr_tb_sink
 
       if (junk) begin
         crd_valid[p] <= 1'($urandom);
-        crd_vc[p] <= 2'($urandom);
+        crd_vc[p] <= VB'($urandom);
         continue;
       end
       if (!active) begin
@@ -158,7 +158,7 @@ module gaillardia_rtr_tb_sink
       end
       if (give >= 0) begin
         crd_valid[p] <= 1'b1;
-        crd_vc[p] <= 2'(give);
+        crd_vc[p] <= VB'(give);
         free_slots[p][give]++;
       end else begin
         crd_valid[p] <= 1'b0;
