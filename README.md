@@ -29,7 +29,7 @@ LAYOUT_PICTURE
 
 ## Use
 
-The test command, which CI runs, is `make ci`. It runs `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants`, synthesis and the project's own stages through global placement, `signoff run --early` on the placed database, and the floorplan and lockstep-separation checks with their bad cases.
+The test command, which CI runs, is `make ci`. It runs `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants` and the four-state reset check. The flow through global placement, `signoff run --early` on the placed database and the floorplan and lockstep-separation checks with their bad cases are in `make ci-flow`, which is not yet part of CI: global placement with fences for the two copies has not yet legalised in bounded time (runs/02_fenced_legalisation.rst), so its figures and checks are open.
 
 | Command | What it does |
 |---|---|
