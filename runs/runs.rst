@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each flow run that decided something. All runs are at the aged slow corner settings of ``constraints/func.sdc`` and ``flow/config.mk``. A dash means the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - first synthesis
+     - NUM_VCS 4
+     - synthesis, regions stage stopped
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 76,627 to 78,507
+     - 01_first_synthesis.rst
+   * - synthesis at three VCs
+     - NUM_VCS 3
+     - synthesis
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 68,816
+     - 01_first_synthesis.rst (size decision in doc/spec.rst)
+   * - fenced placement, no joining
+     - NUM_VCS 4
+     - global placement, legalisation stalled after 15 minutes
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 4,526 repair buffers added
+     - 02_fenced_legalisation.rst
+   * - fenced placement, buffers joined to fences
+     - NUM_VCS 3
+     - global placement, 151 cells not legalised (DPL-0036)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 9,688 cells joined to fences
+     - 02_fenced_legalisation.rst
+
+The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. Placed timing, hold, congestion and DRC have no figure yet, because no placement has completed legalisation.

@@ -4,7 +4,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 
 **Status: not signed off.** The RTL, bench, models, constraints and the flow through placement exist; the clock tree, routing, GDS and the whole sign-off run are the next stage, so most sign-off checks stand in `signoff/pending`.
 
-LAYOUT_PICTURE
+No layout picture is committed yet, because no placement has completed legalisation (runs/runs.rst).
 
 ## Targets and results
 
@@ -17,13 +17,13 @@ LAYOUT_PICTURE
 | Control outputs known after reset (four-state) | none unknown | none unknown | `scripts/xcheck.sh` |
 | Murphi models, link and retry pipeline | no error or deadlock | pass | `make model` |
 | Synthesised cells (NUM_VCS 3) | at most 1.5 x 96,000 | 68,816 | `make synth`, runs/01_first_synthesis.rst |
-| Setup at SS, 0.63 V, 100 C with 5% OCV and 7% aging | WNS at least 0 | PLACED_WNS | PLACED_RUN |
+| Setup at SS, 0.63 V, 100 C with 5% OCV and 7% aging | WNS at least 0 | not measured yet | no placement has completed legalisation (runs/runs.rst) |
 | Hold at SS aged and at FF | WNS at least 0 | not run yet | needs the clock tree |
 | Max transition, data and clock nets | 90 ps and 50 ps | not run yet | needs the clock tree |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | not run yet | needs the clock tree |
-| SLVT share | at most 32% of cells | SLVT_SHARE | SLVT_RUN |
-| Starting utilisation, square outline | 46% | 46% | `make floorplan` (doc/flow.rst) |
-| North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | checked on the placed database | `make check` |
+| SLVT share | at most 32% of cells | 24.6% at synthesis (16,937 of 68,806 cells) | `make synth`; after placement not measured yet |
+| Starting utilisation, square outline | 46% | 46% by construction | `make floorplan` (doc/flow.rst) |
+| North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | not judged yet | `make check` on a placed database |
 | Static IR drop, each rail, SRAMs at 2 mW | at most 3% | not run yet | needs routing |
 | DRC and LVS | no error beyond a stock block's | not run yet | needs GDS |
 
