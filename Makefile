@@ -31,7 +31,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place bumps report image \
-        early check check-cases signoff ci ci-flow FORCE
+        early check check-cases signoff ci ci-flow check-synth FORCE
 all: place
 
 # MODEL AND BENCH
@@ -131,6 +131,14 @@ $(LOGS)/cases/lockstep_shared_gate.caught: tests/cases/lockstep_shared_gate.v FO
 ci:
 	$(MAKE) bench
 	scripts/xcheck.sh
+	$(MAKE) check-synth
+
+# No gate of one lockstep copy may drive the other in the synthesised netlist.
+check-synth: $(RESULTS)/1_synth.odb
+	$(STAGE_ENV) CHECK_DB=$(RESULTS)/1_2_yosys.v $(OPENROAD) -log $(LOGS)/lockstep_check_synth.log scripts/lockstep_check.tcl
+	@if $(STAGE_ENV) CHECK_DB=tests/cases/lockstep_shared_gate.v $(OPENROAD) scripts/lockstep_check.tcl > $(LOGS)/lockstep_case.log 2>&1; \
+	then echo "FAIL tests/cases/lockstep_shared_gate.v was not caught"; exit 1; \
+	else echo "caught tests/cases/lockstep_shared_gate.v: $$(grep -m1 'LOCKSTEP FAIL' $(LOGS)/lockstep_case.log)"; fi
 
 ci-flow:
 	$(MAKE) global_place

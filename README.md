@@ -16,6 +16,7 @@ No layout picture is committed yet, because no placement has completed legalisat
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%) | `make bench` (signoff mutants, NUM_VCS 3) |
 | Control outputs known after reset (four-state) | none unknown | none unknown | `scripts/xcheck.sh` |
 | Murphi models, link and retry pipeline | no error or deadlock | pass | `make model` |
+| No gate shared by the lockstep copies (synthesised netlist) | none | none: copy A 16,857 cells, copy B 16,655 cells, 2,028 registers each | `make check-synth` (`scripts/lockstep_check.tcl`) |
 | Synthesised cells (NUM_VCS 3) | at most 1.5 x 96,000 | 68,816 | `make synth`, runs/01_first_synthesis.rst |
 | Setup at SS, 0.63 V, 100 C with 5% OCV and 7% aging | WNS at least 0 | not measured yet | no placement has completed legalisation (runs/runs.rst) |
 | Hold at SS aged and at FF | WNS at least 0 | not run yet | needs the clock tree |
@@ -29,7 +30,7 @@ No layout picture is committed yet, because no placement has completed legalisat
 
 ## Use
 
-The test command, which CI runs, is `make ci`. It runs `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants` and the four-state reset check. The flow through global placement, `signoff run --early` on the placed database and the floorplan and lockstep-separation checks with their bad cases are in `make ci-flow`, which is not yet part of CI: global placement with fences for the two copies has not yet legalised in bounded time (runs/02_fenced_legalisation.rst), so its figures and checks are open.
+The test command, which CI runs, is `make ci`. It runs `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants`, the four-state reset check, and synthesis followed by the check that no gate of one lockstep copy drives the other, with its bad case. The flow through global placement, `signoff run --early` on the placed database and the floorplan and lockstep-separation checks with their bad cases are in `make ci-flow`, which is not yet part of CI: global placement with fences for the two copies has not yet legalised in bounded time (runs/02_fenced_legalisation.rst), so its figures and checks are open.
 
 | Command | What it does |
 |---|---|
