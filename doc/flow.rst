@@ -249,12 +249,13 @@ Scan
 ----
 
 OpenROAD's ``scan_replace`` crashes on this kit, so ``flow/floorplan.tcl`` swaps every ``clk_noc``
-flop (DFFHQNx1 to x3) for the SDFH of the same drive and threshold voltage, and joins its SE to
-``scan_en``. The reset synchronisers use DFFASRHQNx1 and the synchronisers are in ``clk_safe``,
+flop (DFFHQNx1 to x3) for the SDFH of the same drive and threshold voltage. SE and SI stay open
+through global placement, so that ``scan_en`` is not one net of ten thousand pins while the placer
+repairs its nets. The reset synchronisers use DFFASRHQNx1 and the synchronisers are in ``clk_safe``,
 so both stay off the chains. After global placement the scan flops are ordered along a serpentine
 of 32 horizontal bands and cut into eight chains of equal length. SDFH has only QN, so each stage
-inverts the shifted data. The resizer takes many minutes on a net of ten thousand loads, so
-``scan_en`` gets a two-level tree by location: a BUFx4f for each of 16 x 16 bins and a BUFx8 for
+inverts the shifted data. SE then joins ``scan_en``, and since the resizer takes many minutes on a
+net of ten thousand loads, ``scan_en`` gets a two-level tree by location: a BUFx4f for each of 16 x 16 bins and a BUFx8 for
 each of 4 x 4 groups.
 
 Constraints

@@ -41,8 +41,8 @@ foreach inst [$block getInsts] {
 
 # SCAN FLOPS
 # scan_replace crashes on this kit, so every clk_noc flop is swapped for its scan twin here. The scan
-# flop has only QN, as the flop it replaces does. Its SE joins scan_en, and SI is stitched after placement.
-set scan_en [[$block findBTerm scan_en] getNet]
+# flop has only QN, as the flop it replaces does. SE and SI are joined after global placement, so that
+# scan_en does not reach ten thousand pins while the placer repairs its nets.
 set swapped 0
 foreach cell [all_registers -clock clk_noc -cells] {
     set inst [sta::sta_to_db_inst $cell]
@@ -57,7 +57,6 @@ foreach cell [all_registers -clock clk_noc -cells] {
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $scan_master $name]
     dict for {pin net} $nets { [$inst findITerm $pin] connect $net }
-    [$inst findITerm SE] connect $scan_en
     incr swapped
 }
 if {$swapped == 0} { error "floorplan: no clk_noc flop was swapped for a scan flop" }

@@ -23,12 +23,13 @@ foreach region [$block getRegions] {
 puts [format "PLACE density %.2f" $density]
 
 # GLOBAL PLACEMENT
-# The first pass is wire-driven only, since scan_en is still one net of every scan flop.
-global_placement -density $density
+# Two timing updates in place of six keep the placer's virtual repair within minutes.
+global_placement -timing_driven -density $density -timing_driven_net_reweight_overflow {64 29}
 
 # SCAN CHAINS
 # The scan flops are ordered along a serpentine of horizontal bands and cut into eight chains of
 # equal length. SDFH has only QN, so each stage inverts the shifted data.
+set scan_enable [[$block findBTerm scan_en] getNet]
 set chains 8
 set bands 32
 set die [$block getDieArea]
@@ -71,6 +72,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     for {set index $first} {$index <= $last} {incr index} {
         set inst [lindex $flops $index 2]
         [$inst findITerm SI] connect $net
+        [$inst findITerm SE] connect $scan_enable
         set net [output_net $inst]
     }
 
@@ -124,7 +126,6 @@ proc buffer_bins {net bins master prefix} {
     }
     return $index
 }
-set scan_enable [[$block findBTerm scan_en] getNet]
 set leaves [buffer_bins $scan_enable 16 [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] scan_en_leaf]
 set branches [buffer_bins $scan_enable 4 [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] scan_en_branch]
 puts "SCAN enable tree $branches branches, $leaves leaves"
@@ -132,18 +133,16 @@ puts "SCAN enable tree $branches branches, $leaves leaves"
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
-# TIMING-DRIVEN PLACEMENT
-# The second pass starts from the first, so the chains keep their order by location.
-global_placement -timing_driven -density $density -skip_initial_place
-
 # KEEP-OUT BLOCKAGE
 set keepout [[lindex [$block getObstructions] 0] getBBox]
 odb::dbBlockage_create $block [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]
 
 # LEGALISATION
 # Buffers that the placer's own repair adds are not legal yet, and some stand in the keep-out.
+# Cells of the placer's repair that stand inside a fence they do not belong to may have to
+# move half a fence's width and more, beyond the legaliser's default reach of 27 um.
 join_fences
-detailed_placement
+detailed_placement -max_displacement {80 80}
 
 # CONSTRAINED
 # An endpoint without a check, or an input without a delay, stops the flow.

@@ -7,7 +7,7 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # LEGALISATION
 join_fences
-detailed_placement
+detailed_placement -max_displacement {80 80}
 estimate_parasitics -placement
 
 # TIMING REPAIR
@@ -16,7 +16,7 @@ repair_timing -setup -repair_tns 100 -max_passes 10000
 
 # DETAILED PLACEMENT
 join_fences
-detailed_placement
+detailed_placement -max_displacement {80 80}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -23,6 +23,7 @@ proc load_stage {database} {
     if {$failed} { error "constraints: $message" }
     if {[regexp {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $output warning]} { error "constraints: $warning" }
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE_CELLS)
 }
 
 # FENCES

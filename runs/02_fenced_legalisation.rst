@@ -24,6 +24,22 @@ over five minutes and joined 39,721 cells, input-unit flops among them, whose on
 neighbours were in one copy. That would have overfilled the fences, so that run was stopped too,
 and the rule now applies to buffers and inverters only and skips nets of more than 64 pins.
 
+With that rule 9,688 new cells joined their fence, and legalisation failed on 151 others::
+
+    [INFO DPL-0034] Detailed placement failed on the following 151 instances:
+    [INFO DPL-0035]  place31257
+    [ERROR DPL-0036] Detailed placement failed.
+
+These are buffers of the placer's repair that connect a copy to the logic outside it, so they
+belong to no fence. The placer had left them inside a fence, and the way out is up to half the
+fence's width (25 um), while the legaliser reaches only 500 sites (27 um) and 100 rows from where
+a cell stands and then needs a free site too. The legaliser now reaches 1,500 sites and 300 rows.
+
+The global placement stage had also become too slow for continuous integration, at 42 minutes
+with its second, timing-driven pass. SE and SI of the scan flops are now joined only after
+global placement, so one timing-driven pass can run without the ten-thousand-pin ``scan_en``, and
+that pass updates timing twice instead of six times.
+
 .. list-table::
    :header-rows: 1
 
@@ -37,5 +53,8 @@ and the rule now applies to buffers and inverters only and skips nets of more th
      - 39,721
      - stopped before legalisation
    * - buffers and inverters, nets up to 64 pins
+     - 9,688
+     - 151 cells failed (DPL-0036)
+   * - the same, legaliser reach 1,500 sites and 300 rows
      - see the placement record
      - see the placement record

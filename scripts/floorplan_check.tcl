@@ -247,6 +247,7 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     incr scan_flops
     if {![dict exists $chained [$inst getName]]} { fail "[$inst getName] is on no chain" }
+    if {[[$inst findITerm SE] getNet] eq "NULL"} { fail "[$inst getName] has no scan enable" }
 }
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} { fail "chain lengths $lengths are not balanced" }
 puts "FLOORPLAN scan flops $scan_flops, chain lengths $lengths"
