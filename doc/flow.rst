@@ -176,6 +176,11 @@ target density follows the fullest fence, at 1.25 times its fill to cover the pl
 which gives 0.79 here. The plan had the copies much smaller, so their fences take the whole middle
 rather than part of it.
 
+The resizer puts the cells that it adds in no group, and the legaliser would push every one of
+them out of the fences. ``join_fences`` in ``flow/setup.tcl`` therefore adds each new cell to the
+fence of its copy before every legalisation, when its name carries the copy's hierarchy, or when
+it is a buffer or inverter whose fenced neighbours all lie in one fence.
+
 Power grid
 ----------
 

@@ -5,14 +5,11 @@ estimate_parasitics -placement
 # ELECTRICAL REPAIR
 repair_design -slew_margin 10 -cap_margin 10
 
-# LEGALISATION
-join_fences
-detailed_placement -max_displacement {80 80}
-estimate_parasitics -placement
-
 # TIMING REPAIR
-# Setup is repaired at the slow corner with the aging derate, which is what sign-off judges.
-repair_timing -setup -repair_tns 100 -max_passes 10000
+# Setup is repaired at the slow corner with the aging derate, which is what sign-off judges. The
+# passes are bounded, because the worst paths are logic depth that only the RTL can remove.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 10 -max_passes 500
 
 # DETAILED PLACEMENT
 join_fences
@@ -21,9 +18,12 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# SUPPLIES
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # REPORTS
 set reports $::env(REPORTS_DIR)
-report_worst_slack -max
 report_tns
 report_wns
 report_checks -path_delay max -group_path_count 20 -format end > $reports/3_place_endpoints.rpt

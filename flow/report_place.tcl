@@ -16,21 +16,25 @@ foreach inst [$block getInsts] {
 puts "REPORT instances [llength [$block getInsts]] by kind $counts"
 
 # TIMING AT THE SLOW AGED CORNER
-report_worst_slack -max
+report_wns
 report_tns
 report_checks -path_delay max -group_path_count 30 -format end > $reports/3_3_endpoints.rpt
-report_checks -path_delay max -group_path_count 10 -unique_paths_to_endpoint > $reports/3_3_paths.rpt
-
-# COMPARE TO STALL
-# The paths from the compare registers and output banks through the stall to the clock-gate enables.
-set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input"]
-set gate_enables [lsearch -all -inline -glob [lmap pin $gate_enables {get_full_name $pin}] */ENA]
-if {[llength $gate_enables]} {
-    report_checks -path_delay max -to [get_pins $gate_enables] -group_path_count 5 -fields {fanout cap slew} > $reports/3_3_clock_gates.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} > $reports/3_3_paths.rpt
+foreach path [find_timing_paths -path_delay max -group_path_count 40 -sort_by_slack] {
+    puts [format "PATH %8.1f %s -> %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
+# COMPARE TO STALL
+# The one-cycle path from the compare through the stall into both copies and the clock-gate enables.
+report_checks -path_delay max -through [get_nets stall] -fields {fanout cap slew} -digits 1 > $reports/3_3_stall.rpt
+report_checks -path_delay max -through [get_nets stall] -group_path_count 10 -format end >> $reports/3_3_stall.rpt
+set gates [get_cells -hierarchical -filter "ref_name =~ ICGx*" *]
+set enables [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
+report_checks -path_delay max -to $enables -group_path_count 10 -format end > $reports/3_3_clock_gates.rpt
+
 # CONGESTION
-# Global routing on M2 to M7 gives the overflow that placement leaves.
-set_routing_layers -signal M2-M7 -clock M2-M7
-source $::env(PLATFORM_DIR)/fastroute.tcl
+# Global routing on M2 to M7, with the platform's layer adjustment, gives the overflow that placement leaves.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -congestion_report_file $reports/3_3_congestion.rpt -verbose

@@ -56,5 +56,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - 9,688 cells joined to fences
      - 02_fenced_legalisation.rst
+   * - fenced placement, legaliser reach 80 um
+     - NUM_VCS 3
+     - detailed placement
+     - -520.2
+     - -400.7
+     - ``-``
+     - not reached (stopped)
+     - ``-``
+     - 94,399 placed (99,665 instances)
+     - 03_placement.rst
 
-The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. Placed timing, hold, congestion and DRC have no figure yet, because no placement has completed legalisation.
+The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. Hold and DRC have no figure yet, because the flow ends at detailed placement. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

@@ -4,7 +4,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 
 **Status: not signed off.** The RTL, bench, models, constraints and the flow through placement exist; the clock tree, routing, GDS and the whole sign-off run are the next stage, so most sign-off checks stand in `signoff/pending`.
 
-No layout picture is committed yet, because no placement has completed legalisation (runs/runs.rst).
+![Placed design, before the clock tree](runs/place_layout.png)
 
 ## Targets and results
 
@@ -18,19 +18,19 @@ No layout picture is committed yet, because no placement has completed legalisat
 | Murphi models, link and retry pipeline | no error or deadlock | pass | `make model` |
 | No gate shared by the lockstep copies (synthesised netlist) | none | none: copy A 16,857 cells, copy B 16,655 cells, 2,028 registers each | `make check-synth` (`scripts/lockstep_check.tcl`) |
 | Synthesised cells (NUM_VCS 3) | at most 1.5 x 96,000 | 68,816 | `make synth`, runs/01_first_synthesis.rst |
-| Setup at SS, 0.63 V, 100 C with 5% OCV and 7% aging | WNS at least 0 | not measured yet | no placement has completed legalisation (runs/runs.rst) |
+| Setup at SS, 0.63 V, 100 C with 5% OCV and 7% aging | WNS at least 0 | -520.2 ps (TNS -400.7 ns), estimated wires, ideal clocks: not met | `make place report`, runs/03_placement.rst |
 | Hold at SS aged and at FF | WNS at least 0 | not run yet | needs the clock tree |
 | Max transition, data and clock nets | 90 ps and 50 ps | not run yet | needs the clock tree |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | not run yet | needs the clock tree |
-| SLVT share | at most 32% of cells | 24.6% at synthesis (16,937 of 68,806 cells) | `make synth`; after placement not measured yet |
+| SLVT share | at most 32% of cells | 18.9% placed (24.6% at synthesis) | `make check` on the placed database |
 | Starting utilisation, square outline | 46% | 46% by construction | `make floorplan` (doc/flow.rst) |
-| North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | not judged yet | `make check` on a placed database |
+| North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | empty on the placed database | `make check` |
 | Static IR drop, each rail, SRAMs at 2 mW | at most 3% | not run yet | needs routing |
 | DRC and LVS | no error beyond a stock block's | not run yet | needs GDS |
 
 ## Use
 
-The test command, which CI runs, is `make ci`. It runs `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants`, the four-state reset check, and synthesis followed by the check that no gate of one lockstep copy drives the other, with its bad case. The flow through global placement, `signoff run --early` on the placed database and the floorplan and lockstep-separation checks with their bad cases are in `make ci-flow`, which is not yet part of CI: global placement with fences for the two copies has not yet legalised in bounded time (runs/02_fenced_legalisation.rst), so its figures and checks are open.
+The test command, which CI runs, is `make ci`. It runs `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants`, the four-state reset check, and synthesis followed by the check that no gate of one lockstep copy drives the other, with its bad case. The flow through global placement, `signoff run --early` on the placed database and the floorplan and lockstep-separation checks with their bad cases are in `make ci-flow`, which is not yet part of CI: global placement and legalisation inside the fences for the two copies take about 70 minutes together (runs/03_placement.rst), too long for CI.
 
 | Command | What it does |
 |---|---|
