@@ -773,6 +773,7 @@ module gaillardia_rtr_tb;
     int earlier [NUM_PORTS][NUM_VCS];
     int total;
     int share;
+    int length;
 
     for (int v = 0; v < NUM_VCS; v++)
       u_sink.initial_credits[PORT_L][v] = 4;
@@ -842,26 +843,43 @@ module gaillardia_rtr_tb;
     tick(400);
     drain("contention one output VC");
 
-    // One VC of each input at a time stays full behind slow credits, and two or three inputs
-    // share each output, so that heads wait at the front of the VC that was written last, on
-    // every slot. Class 0 has one output VC, and the bodies carry class 1 in the class bits of
-    // word 0, which must never reach a waiting head.
+    // Heads wait at the front of a full input VC while long packets from another input hold
+    // their only output VC. The flits behind them carry class 1 in the class bits of word 0,
+    // which must never reach a waiting head. An input never waits and blocks at once, because
+    // its own writes would move the write pointer away from the waiting head.
+
+    // The flit that refills the slot behind a waiting head is S - 1 flits later and must be a
+    // body. A single class 1 flit moves the heads on by one slot, so length + 1 groups put a
+    // waiting head on every slot.
+    length = 2;
+    while ((SLOTS - 1) % length < 2)
+      length++;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      u_sink.delay_min[p] = 30;
-      u_sink.delay_max[p] = 50;
+      u_sink.delay_min[p] = 7;
+      u_sink.delay_max[p] = 7;
     end
-    for (int v = 0; v < NUM_VCS; v++) begin
-      model.phase = $sformatf("contention full VC %0d", v);
-      for (int p = 0; p < NUM_PORTS; p++)
-        if (v < data_vcs(p))
-          for (int i = 0; i < 2 * SLOTS; i++) begin
-            flit_queue_t flits;
-            flits = packet(p == PORT_N || p == PORT_S ? PORT_E : PORT_N, 0, 2);
-            flits[1] = with_class_bits(flits[1], 1);
-            send(p, v, flits);
-          end
-      drain(model.phase);
-    end
+    for (int v = 0; v < NUM_VCS; v++)
+      for (int first = 0; first < 3; first++) begin
+        model.phase = $sformatf("contention full VC %0d from %s", v, port_name(first));
+        for (int p = first; p < NUM_PORTS; p += 3) begin
+          int out_port;
+          out_port = (p + 2) % NUM_PORTS;
+          if (v < data_vcs(p))
+            for (int group = 0; group <= length; group++) begin
+              for (int i = 0; i <= SLOTS / length; i++) begin
+                flit_queue_t flits;
+                flits = packet(out_port, 0, length);
+                for (int f = 1; f < length; f++)
+                  flits[f] = with_class_bits(flits[f], 1);
+                send(p, v, flits);
+              end
+              send(p, v, packet(out_port, 1, 1));
+            end
+          for (int i = 0; i < (length + 1) * (SLOTS / length + 1) + 2; i++)
+            send((p + 1) % NUM_PORTS, 0, packet(out_port, 0, 12));
+        end
+        drain(model.phase);
+      end
 
     // Everything to a slow local interface
     model.phase = "contention to L";
@@ -954,7 +972,8 @@ module gaillardia_rtr_tb;
             int dest_x;
             int dest_y;
             edge_dest(out_port, place == 1, dest_x, dest_y);
-            u_sender.push(p, $urandom_range(data_vcs(p) - 1), flip(head_to(out_port, dest_x, dest_y, $urandom_range(3)), b));
+            u_sender.push(p, $urandom_range(data_vcs(p) - 1),
+                          flip(head_to(out_port, dest_x, dest_y, $urandom_range(3)), b));
           end
     drain("ecc header fields");
 
@@ -1113,10 +1132,11 @@ module gaillardia_rtr_tb;
     int blocked_length;
     int total;
 
-    // Class c takes VC c, and the last class takes the blocked VC or CONFIG_VC
+    // Class c takes VC c up to the blocked VC, and class 3 the blocked VC or CONFIG_VC
     blocked_vc = CONFIG_VC - 1;
-    bring_up(2, 1, vc_map_of(vc_bit(0), vc_bit(blocked_vc < 1 ? blocked_vc : 1), vc_bit(blocked_vc < 2 ? blocked_vc : 2),
-                             vc_bit(blocked_vc) | vc_bit(CONFIG_VC)), 8'd15, 1);
+    bring_up(2, 1, vc_map_of(vc_bit(0), vc_bit(blocked_vc < 1 ? blocked_vc : 1),
+                             vc_bit(blocked_vc < 2 ? blocked_vc : 2), vc_bit(blocked_vc) | vc_bit(CONFIG_VC)),
+             8'd15, 1);
     set_permutation();
     feed_vc_count = CONFIG_VC;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1547,7 +1567,7 @@ module gaillardia_rtr_tb;
     int ports [4] = '{PORT_N, PORT_E, PORT_S, PORT_W};
     int wide_class;
 
-    // One class may take every VC, so that every output VC sees traffic
+    // One class takes every VC, so that every output VC sees traffic
     wide_class = $urandom_range(3);
     for (int c = 0; c < 4; c++) begin
       logic [NUM_VCS-1:0] vcs;

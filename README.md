@@ -13,7 +13,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Throughput, permutation traffic, lowest of five outputs | at least 1000 flits per 1000 cycles | 1000 | `make bench` (signoff bench, `+test=workload`) |
 | Pin-to-pin latency without contention | at most 9 cycles | 7 | `make bench` (signoff bench, `+test=workload`) |
 | Bench runs on RTL | all pass | 11 of 11 | `make bench` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%) | `make bench` (signoff mutants, NUM_VCS 3) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | `make bench` (signoff mutants, NUM_VCS 3) |
 | Control outputs known after reset (four-state) | none unknown | none unknown | `scripts/xcheck.sh` |
 | Murphi models, link and retry pipeline | no error or deadlock | pass | `make model` |
 | No gate shared by the lockstep copies (synthesised netlist) | none | none: copy A 16,857 cells, copy B 16,655 cells, 2,028 registers each | `make check-synth` (`scripts/lockstep_check.tcl`) |
