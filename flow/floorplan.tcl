@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage $::env(RESULTS_DIR)/1_synth.odb
+read_db $::env(RESULTS_DIR)/1_synth.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -12,6 +12,38 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+
+# SCAN FLOPS
+# scan_replace crashes on this kit, so every plain flop is swapped for its scan twin here. The scan
+# flop has only QN, as the flop it replaces does. SE and SI are joined after global placement, so that
+# scan_en does not reach ten thousand pins while the placer repairs its nets. The swap runs before the
+# constraints are read, because the timer's updates make it a hundred times slower.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]} continue
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL"} { dict set nets [[$term getMTerm] getName] [$term getNet] }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets { [$inst findITerm $pin] connect $net }
+    incr swapped
+}
+puts "FLOORPLAN scan flops $swapped"
+
+# Only clk_noc flops may be on the chains, and every one of them must be.
+read_constraints
+foreach cell [all_registers -clock clk_safe -cells] {
+    if {[string match SDFH* [get_property $cell ref_name]]} { error "floorplan: clk_safe flop [get_name $cell] was swapped" }
+}
+foreach cell [all_registers -clock clk_noc -cells] {
+    set name [get_property $cell ref_name]
+    if {![regexp {^(SDFH|DFFASRHQN|fakeregfile)} $name]} { error "floorplan: clk_noc flop [get_name $cell] ($name) has no scan twin" }
 }
 
 # OUTLINE
@@ -38,28 +70,5 @@ foreach cell [get_lib_cells */TIE*x1_ASAP7_75t_*] {
 foreach inst [$block getInsts] {
     if {[string match TIE* [[$inst getMaster] getName]]} { $inst setPlacementStatus UNPLACED }
 }
-
-# SCAN FLOPS
-# scan_replace crashes on this kit, so every clk_noc flop is swapped for its scan twin here. The scan
-# flop has only QN, as the flop it replaces does. SE and SI are joined after global placement, so that
-# scan_en does not reach ten thousand pins while the placer repairs its nets.
-set swapped 0
-foreach cell [all_registers -clock clk_noc -cells] {
-    set inst [sta::sta_to_db_inst $cell]
-    set master [$inst getMaster]
-    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]} continue
-    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    set name [$inst getName]
-    set nets {}
-    foreach term [$inst getITerms] {
-        if {[$term getNet] ne "NULL"} { dict set nets [[$term getMTerm] getName] [$term getNet] }
-    }
-    odb::dbInst_destroy $inst
-    set inst [odb::dbInst_create $block $scan_master $name]
-    dict for {pin net} $nets { [$inst findITerm $pin] connect $net }
-    incr swapped
-}
-if {$swapped == 0} { error "floorplan: no clk_noc flop was swapped for a scan flop" }
-puts "FLOORPLAN scan flops $swapped"
 
 write_db $::env(RESULTS_DIR)/2_1_floorplan.odb

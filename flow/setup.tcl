@@ -17,6 +17,10 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 # constraints are read stops the stage.
 proc load_stage {database} {
     read_db $database
+    read_constraints
+}
+
+proc read_constraints {} {
     utl::teeStringBegin
     set failed [catch {read_sdc $::env(FLOW_SDC)} message]
     set output [utl::teeStringEnd]
