@@ -1115,6 +1115,35 @@ module gaillardia_rtr_tb;
       end
     read_all_registers();
     drain("ecc same cycle");
+
+    // Each counter kind runs past 255 on its own input and must stop there
+    model.phase = "ecc saturation";
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < 3; k++)
+        void'(cfg_request(1, 8'(16 + 4 * p + k), 0));
+    drain("ecc saturation clear");
+    for (int i = 0; i < 260; i++) begin
+      vc = i % NUM_VCS;
+      if (i < 130) begin
+        flits = packet(PORT_S, $urandom_range(3), 1);
+        flits[0] = flip(flip(flits[0], 14 + i % 42), 66 + i % 54);
+        send(PORT_N, vc, flits);
+      end
+      flits = packet(PORT_W, $urandom_range(3), 1);
+      flits[0] = flip(flip(flits[0], 64 + 10 + i % 40), 64 + 51);
+      send(PORT_E, vc, flits);
+      flits = packet(PORT_N, $urandom_range(3), 1);
+      flits[0] = special_word(flits[0], 1);
+      send(PORT_S, vc, flits);
+    end
+    drain("ecc saturation");
+    cfg_read(8'(16 + 4 * PORT_N), data);
+    expect_equal("CE_COUNT N after 260 errors", data, 32'd255);
+    cfg_read(8'(17 + 4 * PORT_E), data);
+    expect_equal("UE_COUNT E after 260 errors", data, 32'd255);
+    cfg_read(8'(18 + 4 * PORT_S), data);
+    expect_equal("FWD_COUNT S after 260 special-UE words", data, 32'd255);
+    read_all_registers();
   endtask
 
   // RETRY
@@ -1239,6 +1268,19 @@ module gaillardia_rtr_tb;
         end
       drain($sformatf("retry capacity pass %0d", pass));
     end
+
+    // MISMATCH counts past 255 and stops there. With no data on L, each INJECT response is
+    // the next flit on L after the write before it, so every write costs exactly one mismatch.
+    model.phase = "retry count saturation";
+    cfg_write(8'h06, 0);
+    model.mismatch_known = 0;
+    for (int i = 0; i < 260; i++)
+      cfg_write(8'h04, {25'd0, 3'(PORT_L), 4'd1});
+    cfg_write(8'h04, 0);
+    check_mismatch_trap("retry count saturation", PORT_L, 255, 255);
+    cfg_write(8'h06, 0);
+    model.mismatch_known = 1;
+    drain("retry count saturation");
   endtask
 
   // FATAL FAULT
