@@ -48,7 +48,7 @@ From the edge after ``rst_noc_n`` falls until the fourth edge after it rises, ev
 Runs
 ----
 
-All runs together take about 2.5 s on the RTL, and each has a watchdog of 20,000 ``clk_noc`` cycles. ``+period_ns`` is appended to each.
+All runs together take about 2.7 s on the RTL, and each has a watchdog of 20,000 ``clk_noc`` cycles. ``+period_ns`` is appended to each.
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +67,11 @@ All runs together take about 2.5 s on the RTL, and each has a watchdog of 20,000
      - Back-to-back one- and two-flit packets on W VC 0 and L VC 1 to changing outputs and destinations, alone and against streams into the same outputs.
      - Output port and rewritten ``port`` field of each packet. DR-6.
    * - ``+test=ecc``
-     - Single errors in each of the 64 bits of word 0 of heads, of bodies and tails, and of word 1. On every input, single errors in each ``port``, ``dest_x`` and ``dest_y`` bit of heads bound for every output, with destinations one hop past the next router and random ones. Both words with a CE. Double errors in payload, in a head's word 0 (with its body) and in the type bits of a body and a tail. Heads with port 5, 6 and 7. Special-UE words in word 0 and word 1. Requests with a UE. Counter and trap reads and clears in the cycle before, of and after an error.
-     - Correction, routing from corrected fields and the lookahead port for every corrected header bit, special-UE marking, all counters and traps read back with slot addresses, ``THRESHOLD`` against ``STATUS`` and ``safe_error``, responses decoding clean. DR-3, DR-7, DR-8, R2-2.
+     - Single errors in each of the 64 bits of word 0 of heads, of bodies and tails, and of word 1. On every input, single errors in each ``port``, ``dest_x`` and ``dest_y`` bit of heads bound for every output, with destinations one hop past the next router and random ones. Both words with a CE. Double errors in payload, in a head's word 0 (with its body) and in the type bits of a body and a tail. Heads with port 5, 6 and 7. Special-UE words in word 0 and word 1. Requests with a UE. Counter and trap reads and clears in the cycle before, of and after an error. Then 260 CEs into N, 260 UEs into E and 260 special-UE words into S.
+     - Correction, routing from corrected fields and the lookahead port for every corrected header bit, special-UE marking, all counters and traps read back with slot addresses, counters holding at 255, ``THRESHOLD`` against ``STATUS`` and ``safe_error``, responses decoding clean. DR-3, DR-7, DR-8, R2-2.
    * - ``+test=retry``
-     - Permutation traffic on VCs 0 and 1 with ``VC_MAP`` class c to VC c (classes 2 and 3 to VC 1, class 3 also to VC 2). One ``INJECT`` once on E, then 20 in a row on N, E, S, W and L under traffic from every input to every output, U-turns included.
-     - No loss, repeat or reorder of flits or credits across a mismatch that follows a committed flit, ``MISMATCH`` (one and twenty mismatches), no committed state that departs from the other copy when a mismatch meets any input and output pair, 300 flits in 300 cycles on every output afterwards, and exactly S flits into each output VC while the sinks hold their credits. DR-1, DR-2, R2-1.
+     - Permutation traffic on VCs 0 and 1 with ``VC_MAP`` class c to VC c (classes 2 and 3 to VC 1, class 3 also to VC 2). One ``INJECT`` once on E, then 20 in a row on N, E, S, W and L under traffic from every input to every output, U-turns included. At the end, 260 ``INJECT`` writes of mode 1 on L in a row with no data traffic, so that each response meets the injection armed by the write before it.
+     - No loss, repeat or reorder of flits or credits across a mismatch that follows a committed flit, ``MISMATCH`` (one, twenty and 260 mismatches, the last holding at 255), no committed state that departs from the other copy when a mismatch meets any input and output pair, 300 flits in 300 cycles on every output afterwards, and exactly S flits into each output VC while the sinks hold their credits. DR-1, DR-2, R2-1.
    * - ``+test=fatal``
      - ``INJECT`` every flit on E under traffic. Then ``scan_en`` high for 80 ns. After a reset, ``INJECT`` stuck valid on W of an idle router. Then a flit with both words uncorrectable on each input in turn, with a reset after each. Traffic after the last reset.
      - ``STATUS``, ``MISMATCH``, ``UE_COUNT`` read after the fatal fault, no data flit and no data credit after it, ``safe_fatal``, both safety outputs low with ``scan_en`` high, recovery after ``rst_noc_n``. DR-5, DR-13, R2-2, R2-5.
@@ -159,7 +159,6 @@ Not covered by the testbench
 - An upset of the committed state and a difference between the two committed copies (R2-6), and logic shared by the two copies (R2-4).
 - A grant mismatch (``MISMATCH`` bit 1 = 0), because ``INJECT`` acts only on the output registers and the two copies receive the same inputs.
 - ``NUM_VCS`` other than 3 and 4.
-- Counters reaching their saturation value of 255, which needs longer runs than the budget allows.
 - The exact cycle from which ``THRESHOLD`` and ``INJECT`` act.
 - Flits sent without a credit, which the router does not detect by its specification.
 - Unknown values, because Verilator has two states. The four-state reset simulation covers them.
@@ -175,8 +174,8 @@ Run                        Cycles  Wall time  Result
 ``test=workload``          1,207   0.08 s     pass
 ``test=contention``        13,197  0.88 s     pass
 ``test=packets``           891     0.04 s     pass
-``test=ecc``               1,727   0.11 s     pass
-``test=retry``             2,693   0.15 s     pass
+``test=ecc``               2,190   0.13 s     pass
+``test=retry``             6,684   0.40 s     pass
 ``test=fatal``             1,877   0.11 s     pass
 ``test=config``            617     0.03 s     pass
 ``test=reset_noc``         945     0.08 s     pass
@@ -185,14 +184,35 @@ Run                        Cycles  Wall time  Result
 ``test=random +seed=2``    5,668   0.41 s     pass
 =========================  ======  =========  ======
 
-The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 7``, so both goals are met. The retry run reads 1 and then 20 mismatches from ``MISMATCH``, and every output VC takes exactly 21 flits after the retries. The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E and 0x0433 after the stuck valid bit on W, four mismatches each. The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. We also ran the same eleven runs with ``NUM_VCS`` set to 4 in both the router and the testbench, and eight more seeds of ``test=random`` at 3, and all passed.
+The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 7``, so both goals are met. The retry run reads 1, 20 and then 255 mismatches from ``MISMATCH`` (0x0000FF23 after the 260 writes), and every output VC takes exactly 21 flits after the retries. The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E and 0x0433 after the stuck valid bit on W, four mismatches each. The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. We also ran the same eleven runs with ``NUM_VCS`` set to 4 in both the router and the testbench, and eight more seeds of ``test=random`` at 3, and all passed.
 
 No run shows a departure from the interface specification. Earlier states of the RTL missed a counter read one cycle after an error, kept the safety outputs up during ``rst_safe_n`` and sent data packets on L VC V - 1. The runs that found them are unchanged and now pass.
+
+Coverage
+--------
+
+The sign-off command measures line and branch coverage of the RTL over all eleven runs, and counts each module once however many instances it has. Both bars are 90%. The figures below are from ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage``. Constant functions and code that parameters switch off (16 points) are not counted, and the report gives totals only, not a split by module.
+
+===================================  ===================  ===================
+Testbench                            Lines                Branches
+===================================  ===================  ===================
+Before the saturation steps          598 of 598, 100%     252 of 254, 99.2%
+This testbench                       598 of 598, 100%     254 of 254, 100%
+===================================  ===================  ===================
+
+The two branches that were missed are the saturation of the error counters (``saturating_add`` in ``rtr_input_unit``) and of the mismatch count in ``MISMATCH`` (``rtr_lockstep``). Both can be reached from the pins, so they are covered by stimulus and not excluded:
+
+- ``test=ecc`` sends 260 CEs into N (two per flit), 260 UEs into E and 260 special-UE words into S, and reads ``CE_COUNT``, ``UE_COUNT`` and ``FWD_COUNT`` of those ports as 255.
+- ``test=retry`` ends with 260 ``INJECT`` writes of mode 1 on L while no data flows. Each write's response is the next flit on L, so it meets the injection armed by the write before it, and every write costs exactly one mismatch whatever the allocator timing. ``MISMATCH`` then reads 0x0000FF23.
+
+There are no ``[[coverage.exclude]]`` entries in the sign-off configuration, because every counted line and branch is reached.
+
+The patch ``tests/cases/bench_counters_wrap.patch`` makes both counters wrap to 0 after 255. Applied to a copy of the RTL, it fails ``test=ecc`` with 9 errors (the three counters read 4) and ``test=retry`` with one (``MISMATCH counts 4 mismatches, expected 255 to 255``).
 
 Mutants
 -------
 
-The mutant check draws 30 mutants over the whole design and 20 more in control logic, and the draw follows the RTL text. The last run was ``signoff run signoff/gaillardia_rtr.toml --only mutants`` on the RTL with ``NUM_VCS`` = 3 and this testbench, and it passes both bars.
+The mutant check draws 30 mutants over the whole design and 20 more in control logic, and the draw follows the RTL text. The last run was ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage`` on the RTL with ``NUM_VCS`` = 3 and this testbench, and it passes both bars. The saturation steps of the coverage work left the scores and the two survivors as they were.
 
 =============================================  ==============  ==============
 Testbench and RTL                              All (bar 85%)   Control (70%)
