@@ -76,9 +76,10 @@ module rtr_switch #(
   logic [4:0][4:0]           spec_output_last;
   logic [4:0][V-1:0]         spec_vc_last;
   logic [4:0][V-1:0]         spec_open;              // free, with a credit, and not reserved
-  logic [4:0][V-1:0]         front_known;            // allocation hints, not restored
+  logic [4:0][V-1:0]         front_valid;            // entry of the flit at spec_read_ptr
   logic [4:0][V-1:0][4:0]    front_port;
   logic [4:0][V-1:0][V-1:0]  front_vcs;
+  logic [4:0][V-1:0]         front_tail;
 
   // COMMITTED STATE
   logic [4:0][V-1:0][PW-1:0] comm_read_ptr;
@@ -110,9 +111,10 @@ module rtr_switch #(
   logic [4:0][V-1:0][S-1:0]  comm_next_read_onehot;
   logic [4:0][V-1:0][V-1:0]  comm_next_route_onehot;
   logic [4:0][V-1:0]         spec_taken;
-  logic [4:0][V-1:0]         next_known;
-  logic [4:0][V-1:0][4:0]    next_port;
-  logic [4:0][V-1:0][V-1:0]  next_vcs;
+  logic [4:0][V-1:0]         next_front_valid;
+  logic [4:0][V-1:0][4:0]    next_front_port;
+  logic [4:0][V-1:0][V-1:0]  next_front_vcs;
+  logic [4:0][V-1:0]         next_front_tail;
 
   // ALLOCATION RESULT
   logic [4:0]                alloc_valid;
@@ -173,9 +175,10 @@ module rtr_switch #(
     .input_last   (spec_input_last),
     .output_last  (spec_output_last),
     .vc_last      (spec_vc_last),
-    .front_known  (front_known),
+    .front_valid  (front_valid),
     .front_port   (front_port),
     .front_vcs    (front_vcs),
+    .front_tail   (front_tail),
     .serve_data   (serve_data_q),
     .vc_map       (vc_map),
     .grant_valid  (alloc_valid),
@@ -186,25 +189,28 @@ module rtr_switch #(
     .grant_head   (alloc_head),
     .grant_tail   (alloc_tail),
     .grant_slot   (alloc_slot),
-    .next_known   (next_known),
-    .next_port    (next_port),
-    .next_vcs     (next_vcs)
+    .next_valid   (next_front_valid),
+    .next_port    (next_front_port),
+    .next_vcs     (next_front_vcs),
+    .next_tail    (next_front_tail)
   );
 
-  // FRONT FLIT HINTS
-  // The table entry of each front flit is kept for its VC check in the next
-  // cycle. An occupied slot is never written, so the entry stays good until a
-  // grant moves the pointer.
+  // FRONT ENTRIES
+  // An occupied slot is never written, so an entry stays good until a grant
+  // moves the pointer, and the next entry is loaded in that same cycle. A
+  // restore moves every pointer, so the entries are cleared and reload from
+  // the restored pointers a cycle later.
   always_ff @(posedge clk) begin
     if (restore_q)
-      front_known <= '0;
+      front_valid <= '0;
     else
-      front_known <= next_known;
+      front_valid <= next_front_valid;
   end
 
   always_ff @(posedge clk) begin
-    front_port <= next_port;
-    front_vcs <= next_vcs;
+    front_port <= next_front_port;
+    front_vcs <= next_front_vcs;
+    front_tail <= next_front_tail;
   end
 
   // SPECULATIVE UPDATE

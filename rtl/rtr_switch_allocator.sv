@@ -24,9 +24,12 @@ module rtr_switch_allocator #(
   input  logic [4:0][V-1:0]         input_last,
   input  logic [4:0][4:0]           output_last,
   input  logic [4:0][V-1:0]         vc_last,
-  input  logic [4:0][V-1:0]         front_known,    // front flit was at the front last cycle
+
+  // FRONT ENTRIES
+  input  logic [4:0][V-1:0]         front_valid,    // flit at the read pointer
   input  logic [4:0][V-1:0][4:0]    front_port,     // its output port, one-hot
   input  logic [4:0][V-1:0][V-1:0]  front_vcs,      // the output VCs that its class allows
+  input  logic [4:0][V-1:0]         front_tail,
 
   // CONFIGURATION
   input  logic                      serve_data,     // run is set and no fatal fault
@@ -42,10 +45,11 @@ module rtr_switch_allocator #(
   output logic [4:0]                grant_tail,
   output logic [4:0][5:0]           grant_slot,
 
-  // FRONT FLIT OF THE NEXT CYCLE
-  output logic [4:0][V-1:0]         next_known,
+  // FRONT ENTRIES OF THE NEXT CYCLE
+  output logic [4:0][V-1:0]         next_valid,
   output logic [4:0][V-1:0][4:0]    next_port,
-  output logic [4:0][V-1:0][V-1:0]  next_vcs
+  output logic [4:0][V-1:0][V-1:0]  next_vcs,
+  output logic [4:0][V-1:0]         next_tail
 );
 
   localparam int CONFIG_VC = V - 1;
@@ -64,11 +68,7 @@ module rtr_switch_allocator #(
         vc_onehot[w] = 1'b1;
   endfunction
 
-  logic [4:0][3:0][V-1:0]    free_vc;      // VC that a new packet of each class would take
-  logic [4:0][3:0]           free_any;
-
-  logic [4:0][V-1:0]         checked;      // VC known to be able to send
-  logic [4:0][V-1:0]         unchecked;    // head that arrived in an empty VC
+  logic [4:0][V-1:0]         request;
   logic [4:0][V-1:0][4:0]    want_port;
   logic [4:0][V-1:0][V-1:0]  want_out_vc;
   logic [4:0][V-1:0]         want_head;
@@ -80,28 +80,10 @@ module rtr_switch_allocator #(
   logic [4:0][4:0]           output_grant;     // [output][input]
   logic [4:0][4:0]           output_grant_by_input;
 
-  // VC ALLOCATION
-  // Only one head can win an output in a cycle, so each output offers one
-  // free VC per class and the switch allocation winner takes it.
-  for (genvar o = 0; o < 5; o++) begin : gen_vc_alloc
-    for (genvar c = 0; c < 4; c++) begin : gen_class
-      logic [V-1:0] free;
-      assign free = vc_map[c] & open_vc[o];
-      assign free_any[o][c] = |free;
-      rtr_arbiter #(.N(V)) u_vc_arbiter (
-        .request (free),
-        .last    (vc_last[o]),
-        .grant   (free_vc[o][c])
-      );
-    end
-  end
-
   // REQUESTS
-  // The input stage picks among VCs by register state alone, beside the slot
-  // table lookup. A head checks for a free VC with its table entry registered
-  // in the cycle before. A head that has just reached the front cannot be
-  // checked. It goes only when no checked VC of its input can, and it wastes
-  // that cycle if no VC is free for it.
+  // Allocation reads registers only. Each input VC keeps a registered entry of
+  // the flit at its read pointer, and a head takes the round-robin pick of the
+  // open VCs that its class allows at the port of that entry.
   for (genvar i = 0; i < 5; i++) begin : gen_input
     logic [V-1:0] granted_vc;
 
@@ -109,8 +91,10 @@ module rtr_switch_allocator #(
 
     for (genvar v = 0; v < V; v++) begin : gen_vc
       logic [S-1:0]  write_onehot;
+      logic [S-1:0]  step_ptr;
       logic [PW-1:0] read_index;
-      logic          not_empty;
+      logic          one_present;
+      logic          two_present;
 
       always_comb begin
         write_onehot = '0;
@@ -123,17 +107,24 @@ module rtr_switch_allocator #(
         end
       end
 
-      assign not_empty = ~|(read_ptr[i][v] & write_onehot) | (read_wrap[i][v] ^ vc_wr_wrap[i][v]);
       assign head_slot[i][v] = 6'(v*S) + 6'(read_index);
+
+      // OCCUPANCY
+      // A VC holds exactly one flit when the write position is one past the
+      // read position, because it never holds more than S.
+      assign step_ptr = {read_ptr[i][v][S-2:0], read_ptr[i][v][S-1]};
+      assign one_present = ~|(read_ptr[i][v] & write_onehot) | (read_wrap[i][v] ^ vc_wr_wrap[i][v]);
+      assign two_present = one_present & ~|(step_ptr & write_onehot);
 
       if (i == 0 && v == CONFIG_VC) begin : gen_config
         // Every configuration flit is a packet of its own on output L, VC V-1,
         // and it is still served after the fatal fault.
-        assign checked[i][v] = not_empty & credit_ok[0][CONFIG_VC];
-        assign unchecked[i][v] = 1'b0;
-        assign next_known[i][v] = 1'b0;
-        assign next_port[i][v] = '0;
-        assign next_vcs[i][v] = '0;
+        assign next_valid[i][v] = granted_vc[v] ? two_present : one_present;
+        assign next_port[i][v] = 5'b00001;
+        assign next_vcs[i][v] = vc_onehot(VB'(CONFIG_VC));
+        assign next_tail[i][v] = 1'b1;
+
+        assign request[i][v] = front_valid[i][v] & credit_ok[0][CONFIG_VC];
         assign want_port[i][v] = 5'b00001;
         assign want_out_vc[i][v] = vc_onehot(VB'(CONFIG_VC));
         assign want_head[i][v] = 1'b1;
@@ -143,20 +134,21 @@ module rtr_switch_allocator #(
         logic [S-1:0][2:0] table_port;
         logic [S-1:0]      table_tail;
         logic [S-1:0][1:0] table_class;
-        logic [2:0]        head_index;
-        logic              head_tail;
-        logic [1:0]        head_class;
+        logic [2:0]        read_port;
+        logic              read_tail;
+        logic [1:0]        read_class;
+        logic [2:0]        step_port;
+        logic              step_tail;
+        logic [1:0]        step_class;
 
-        logic [4:0]        head_port_onehot;
-        logic [4:0]        front_free;
-        logic              front_ok;
         logic [4:0]        route_onehot;
-        logic [4:0]        class_free;
         logic [4:0]        route_credit;
-        logic [4:0][V-1:0] class_vc;
-        logic [V-1:0]      head_vc;
-        logic              head_ok;
         logic              route_ok;
+        logic [V-1:0]      front_open;
+        logic [V-1:0]      front_last;
+        logic [V-1:0]      front_free;
+        logic [V-1:0]      head_vc;
+        logic              front_ok;
 
         for (genvar k = 0; k < S; k++) begin : gen_slot
           assign table_port[k] = slot_port[i][v*S + k];
@@ -164,62 +156,76 @@ module rtr_switch_allocator #(
           assign table_class[k] = slot_class[i][v*S + k];
         end
 
+        // NEXT FRONT ENTRY
+        // Both candidates are looked up from the registered pointer beside the
+        // allocation, and the grant only selects between them.
         always_comb begin
-          head_index = '0;
-          head_tail = 1'b0;
-          head_class = '0;
+          read_port = '0;
+          read_tail = 1'b0;
+          read_class = '0;
+          step_port = '0;
+          step_tail = 1'b0;
+          step_class = '0;
           for (int k = 0; k < S; k++) begin
             if (read_ptr[i][v][k]) begin
-              head_index = head_index | table_port[k];
-              head_tail = head_tail | table_tail[k];
-              head_class = head_class | table_class[k];
+              read_port = read_port | table_port[k];
+              read_tail = read_tail | table_tail[k];
+              read_class = read_class | table_class[k];
+            end
+            if (step_ptr[k]) begin
+              step_port = step_port | table_port[k];
+              step_tail = step_tail | table_tail[k];
+              step_class = step_class | table_class[k];
             end
           end
         end
 
-        assign head_port_onehot = port_onehot(head_index);
+        assign next_valid[i][v] = granted_vc[v] ? two_present : one_present;
+        assign next_port[i][v] = granted_vc[v] ? port_onehot(step_port) : port_onehot(read_port);
+        assign next_vcs[i][v] = granted_vc[v] ? vc_map[step_class] : vc_map[read_class];
+        assign next_tail[i][v] = granted_vc[v] ? step_tail : read_tail;
 
-        assign next_known[i][v] = not_empty & ~granted_vc[v];
-        assign next_port[i][v] = head_port_onehot;
-        assign next_vcs[i][v] = vc_map[head_class];
+        // ROUTE AND VC CHECK
+        always_comb begin
+          front_open = '0;
+          front_last = '0;
+          for (int p = 0; p < 5; p++) begin
+            if (front_port[i][v][p]) begin
+              front_open = front_open | open_vc[p];
+              front_last = front_last | vc_last[p];
+            end
+          end
+        end
+
+        assign front_free = front_vcs[i][v] & front_open;
+        assign front_ok = |front_free;
+
+        rtr_arbiter #(.N(V)) u_vc_arbiter (
+          .request (front_free),
+          .last    (front_last),
+          .grant   (head_vc)
+        );
+
         assign route_onehot = port_onehot(route_port[i][v]);
         for (genvar p = 0; p < 5; p++) begin : gen_port
-          assign class_free[p] = free_any[p][head_class];
-          assign class_vc[p] = head_port_onehot[p] ? free_vc[p][head_class] : '0;
-          assign front_free[p] = |(front_vcs[i][v] & open_vc[p]);
           assign route_credit[p] = |(credit_ok[p] & route_vc[i][v]);
         end
-        assign head_ok = |(head_port_onehot & class_free);
-        assign head_vc = class_vc[0] | class_vc[1] | class_vc[2] | class_vc[3] | class_vc[4];
         assign route_ok = |(route_onehot & route_credit);
-        assign front_ok = |(front_port[i][v] & front_free);
 
-        assign checked[i][v] = not_empty & serve_data & (allocated[i][v] ? route_ok : front_known[i][v] & front_ok);
-        assign unchecked[i][v] = not_empty & serve_data & ~allocated[i][v] & ~front_known[i][v];
-        assign want_port[i][v] = allocated[i][v] ? route_onehot : head_port_onehot & {5{head_ok}};
+        assign request[i][v] = front_valid[i][v] & serve_data & (allocated[i][v] ? route_ok : front_ok);
+        assign want_port[i][v] = allocated[i][v] ? route_onehot : front_port[i][v];
         assign want_out_vc[i][v] = allocated[i][v] ? route_vc[i][v] : head_vc;
         assign want_head[i][v] = ~allocated[i][v];
-        assign want_tail[i][v] = head_tail;
+        assign want_tail[i][v] = front_tail[i][v];
       end
     end
 
     // INPUT STAGE
-    logic [V-1:0] checked_grant;
-    logic [V-1:0] unchecked_grant;
-
-    rtr_arbiter #(.N(V)) u_checked_arbiter (
-      .request (checked[i]),
+    rtr_arbiter #(.N(V)) u_input_arbiter (
+      .request (request[i]),
       .last    (input_last[i]),
-      .grant   (checked_grant)
+      .grant   (input_grant[i])
     );
-
-    rtr_arbiter #(.N(V)) u_unchecked_arbiter (
-      .request (unchecked[i]),
-      .last    (input_last[i]),
-      .grant   (unchecked_grant)
-    );
-
-    assign input_grant[i] = |checked[i] ? checked_grant : unchecked_grant;
 
     // SELECTED VC
     logic [4:0]      picked_port;
