@@ -50,7 +50,7 @@ The router holds one credit counter per output VC. It starts at zero and counts 
 
 Initial credits. The first initial credit leaves no earlier than the third cycle after the router's reset synchroniser releases, because a link partner's synchroniser can release up to two cycles later and would miss it. The local port then returns the S credits of its configuration VC (V - 1), one a cycle. A mismatch does not cancel an initial credit. The credits of every other input VC on every port are returned only after the run bit is first set (see ``CONTROL``), one a cycle on each port, VCs in any order. No flit can therefore arrive before the router has its coordinates, apart from configuration requests. The first cycle in which a sender may send after reset is the cycle after it sees the first credit.
 
-Latency. A head flit that is driven on ``P_rx_*`` in cycle c (and sampled at the clock edge that ends it), and that meets no contention for its output, its output VC or its credits, is driven on ``P_tx_*`` in cycle c + 7. The latency is therefore 7 cycles, and the specification allows at most 9.
+Latency. A head flit that is driven on ``P_rx_*`` in cycle c (and sampled at the clock edge that ends it), and that meets no contention for its output, its output VC or its credits, is driven on ``P_tx_*`` in cycle c + 8. The latency is therefore 8 cycles, and the specification allows at most 9.
 
 Flit format
 -----------
@@ -168,7 +168,7 @@ Lockstep, retry and fatal fault
 
 The allocators, the crossbar and the output registers exist twice (copies A and B), and their registered grants and output registers are compared every cycle. On a mismatch no flit and no slot credit leaves in that cycle, the flits in flight are read again from the buffers, and they leave later in their original order. A mismatch therefore delays traffic but never loses, repeats or reorders a flit or a credit.
 
-Every mismatch increments the retry count. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. A mismatch that finds the count at 3 raises the fatal fault. The fatal fault is also raised when the two copies of the committed state differ, and when both words of a flit are uncorrectable. The first flits replayed after a mismatch reach the compare six cycles after it.
+Every mismatch increments the retry count. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. A mismatch that finds the count at 3 raises the fatal fault. The fatal fault is also raised when the two copies of the committed state differ, and when both words of a flit are uncorrectable. The first flits replayed after a mismatch reach the compare seven cycles after it.
 
 ``MISMATCH`` traps the first mismatch after it was cleared. Where several banks fail in that cycle, it keeps the first in this order: the output registers ahead of the grants, and the lowest port first. Its count goes up by one in each mismatch cycle and stops at the fatal fault.
 

@@ -50,35 +50,40 @@ Pipeline
      - IN
      - Input register. Syndromes of both words and correction of the header fields. Next router's port written into word 0 with an incremental check-bit update. Slot table written, and in ``u_input_l`` the request table. The SRAM write is presented and captured at the end of the cycle.
    * - 2
-     - SA
-     - Switch allocation, with VC allocation folded in, in both copies. The speculative read pointer moves, and the grant register takes the slot address. A flit written at the end of IN can be granted here.
+     - FE
+     - Front entries in both copies. Each copy looks up the slot table at its speculative read pointer and at the slot after it, and registers the entry of the flit that will be at the front of each VC. A flit written at the end of IN is first seen here.
    * - 3
+     - SA
+     - Switch allocation, with VC allocation folded in, in both copies, from the front entries and the speculative state. The speculative read pointer moves, and the grant register takes the slot address.
+   * - 4
      - RD
      - The slot address in copy A's grant register goes to both SRAMs of the input, which sample it at the end of the cycle. The stall can cancel the read. ``u_input_l`` loads the request fields of the slot.
-   * - 4
+   * - 5
      - EC
      - SRAM data (218 ps typical clock to output) through the two decoders into the read register. Configuration requests executed. Error flags registered.
-   * - 5
+   * - 6
      - ST
      - Crossbars A and B into output registers A and B.
-   * - 6
+   * - 7
      - CMP
      - Compare, then commit or stall. Pin registers load from copy A.
-   * - 7
+   * - 8
      - link
      - Flit on the ``P_tx_*`` pins.
 
-A head that meets no contention leaves seven cycles after it arrived, against the limit of nine. RD and EC together are the read stage.
+A head that meets no contention leaves eight cycles after it arrived, against the limit of nine. RD and EC together are the read stage. A flit can be granted two cycles after IN at the earliest, because its front entry is loaded from the slot table in the cycle after the write. A flit that has already waited behind others loses nothing to FE, because its entry is loaded in the same cycle in which the flit ahead of it is granted.
 
 Three things happen a cycle after the stage that causes them, to keep them off the critical paths. Error flags found at EC are counted in the next cycle. The committed state moves in the cycle after CMP, from a registered commit record. A restore acts in the cycle after the mismatch (see Checkpoint and retry).
 
 VC allocation is folded into switch allocation. For each traffic class, each output offers one open output VC (free, with a credit, and not reserved) that the class may use, chosen by round robin. Only one head can win an output in a cycle, so the winner of the output stage takes the VC offered to its class, and a head that loses holds no VC. Body and tail flits use the output VC that their input VC holds. Any flit at the front of an input VC that holds no output VC starts a packet, and each flit on the local configuration VC is a packet of its own.
 
-The input stage picks one VC of its input from registered state. A head that was already at the front of its VC in the previous cycle is checked against the open VCs of its output. A head that has just reached the front cannot be checked yet. It competes only when no checked VC of its input can go, and it wastes that cycle if no VC is free for it. A VC that holds an output VC is eligible when that output VC has a credit. Until run is set, only the local configuration VC is eligible. Run and the fatal fault reach the allocators through a register in each copy, so they act there one cycle late.
+The input stage picks one VC of its input from registered state alone. A VC is eligible only when its front entry is valid. A VC that holds no output VC is then eligible when the output of its entry has an open VC that the entry's class allows, and a VC that holds an output VC when that output VC has a credit. Until run is set, only the local configuration VC is eligible. Run and the fatal fault reach the allocators through a register in each copy, so they act there one cycle late.
 
 The speculative credit counters are charged from the grant registers in the cycle after the grant, so no adder follows the arbiters. The allocator reads a credit flag instead, which counts the grants of its own cycle and is exact in every cycle.
 
-Each copy reads the slot table with its own speculative read pointers to find the port, type and class of the flit at the front of each VC. A VC has a flit when the input unit's write pointer differs from the copy's speculative read pointer. The output port of a body or tail flit is written into the slot table at IN as the port of the last head on its VC.
+Each copy keeps a front entry for each input VC: a valid bit, the output port of the flit at the speculative read pointer, the output VCs that its class allows, and its tail flag. The next entry is computed in every cycle beside the allocation, from registers alone. The copy looks up the slot table at its own read pointer and at the slot after it, and finds from the input unit's write pointer whether the VC holds at least one flit and at least two. A VC holds exactly one flit when the write position is one past the read position. The grant of the VC then selects the entry after the pointer, valid with at least two flits, or the entry at the pointer, valid with at least one. The grant reaches only this last select, so the slot tables and write pointers in the input units stay off the allocation path. An occupied slot is never written, so an entry stays good until a grant or a restore moves the pointer.
+
+The configuration VC has a fixed entry (output L, VC V - 1, head and tail), and only its valid bit is loaded in the same way. The output port of a body or tail flit is written into the slot table at IN as the port of the last head on its VC.
 
 The compare sees two stages in each cycle: the grant registers of the flits in RD (18 bits an input with the valid bit) and the output registers of the flits in CMP (140 bits an output), 790 bits in all. The slot address is part of the grant register, so a read address that differs between the copies is caught in RD, before the wrong slot is read.
 
@@ -100,29 +105,29 @@ A VC can stream alone only if it holds enough credits to cover the time from spe
    * - 1
      - neighbour IN
      - F in the neighbour's input register and written to its SRAMs.
-   * - 2 to 5
-     - neighbour SA, RD, EC, ST
-     - F granted, read, decoded and switched.
-   * - 6
+   * - 2 to 6
+     - neighbour FE, SA, RD, EC, ST
+     - F's front entry loaded, then F granted, read, decoded and switched.
+   * - 7
      - neighbour CMP
      - F passes compare, its slot frees and the credit loads into the neighbour's credit pin register.
-   * - 7
+   * - 8
      - link
      - Credit on the neighbour's ``P_rx_crd``, which is our ``P_tx_crd``.
-   * - 8
+   * - 9
      - our input register
      - Credit in our ``P_tx_crd`` input register. It is added to both counters of v at the end of the cycle.
-   * - 9
+   * - 10
      - our SA
      - The credit flag shows the credit and a flit on v is granted.
-   * - 10 to 13
+   * - 11 to 14
      - our RD, EC, ST, CMP
      - That flit is read, decoded, switched and compared.
-   * - 14
+   * - 15
      - our ``P_tx``
      - That flit on the link.
 
-A credit spent in cycle -5 is spent again in cycle 9, so the loop is 14 cycles and a VC needs 14 credits (14 slots at the receiver) to send a flit in each cycle. There is no bypass from the credit input register to SA. The 64 slots of an input are split into S = 64 / ``NUM_VCS`` slots a VC, rounded down.
+A credit spent in cycle -5 is spent again in cycle 10, so the loop is 15 cycles and a VC needs 15 credits (15 slots at the receiver) to send a flit in each cycle. The flit that waits for the credit at our input is already at the front of its VC, so FE adds to the loop only at the neighbour. There is no bypass from the credit input register to SA. The 64 slots of an input are split into S = 64 / ``NUM_VCS`` slots a VC, rounded down.
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +138,13 @@ A credit spent in cycle -5 is spent again in cycle 9, so the loop is 14 cycles a
      - One VC alone
    * - 3
      - 21
-     - Streams, with 7 slots to spare.
+     - Streams, with 6 slots to spare.
    * - 4
      - 16
-     - Streams, with 2 slots to spare.
+     - Streams, with 1 slot to spare.
    * - 5
      - 12
-     - 12 flits in 14 cycles (857 per 1,000). Each traffic class must map to at least two output VCs, and the workload must use them.
+     - 12 flits in 15 cycles (800 per 1,000). Each traffic class must map to at least two output VCs, and the workload must use them.
 
 This build uses ``NUM_VCS`` = 3 (see Size), so S = 21. VC v holds slots 21v to 21v + 20 in both SRAMs of its input, and slot 63 is not used. On the local port VC 2 is the configuration VC, and on output L it carries configuration responses only, so L has two data VCs and each mesh output three.
 
@@ -181,7 +186,7 @@ Each copy keeps its allocation state twice. The speculative version moves with g
 - clears the flit valid bits of the pin registers and holds back the slot credits of that cycle, so nothing is sent twice (initial credits still leave, rule 10)
 - increments the retry count and the mismatch counter, and traps the first mismatch since the trap was cleared
 
-In the next cycle each copy loads its speculative state from its own committed state. The restore is taken from a registered copy of the stall, so the selects of the speculative state are off the one-cycle path. The grants made in that cycle come from the stale state and are dropped. Allocation goes on from the restored state in the second cycle after the mismatch, and the first replayed flit reaches CMP six cycles after the mismatch. The flits are read again from the SRAMs, which still hold them because a slot frees only after its flit passes compare, and they leave in their original order. The input registers and the SRAM writes ignore the stall.
+In the next cycle each copy loads its speculative state from its own committed state. The restore is taken from a registered copy of the stall, so the selects of the speculative state are off the one-cycle path. The grants made in that cycle come from the stale state and are dropped. The restore also clears every front entry, and the entries reload from the restored pointers in the second cycle after the mismatch. Allocation goes on in the third cycle, and the first replayed flit reaches CMP seven cycles after the mismatch. The flits are read again from the SRAMs, which still hold them because a slot frees only after its flit passes compare, and they leave in their original order. The input registers and the SRAM writes ignore the stall.
 
 **Compare to stall.** Each of the ten banks (five output register banks and five grant banks) has its own XOR and OR reduction next to its registers, gated by the bank's valid bit. One final OR of the ten bank results gives the stall. The stall drives only these endpoints, about 150 flops and ten SRAM pins (a count from the RTL):
 
@@ -229,7 +234,7 @@ Rules 1 to 9 close the failing cases listed in the design review, and rules 10 t
 #. A flit repeats its type in word 1 (``type_copy``). IN takes the type from word 0 when word 0 is correctable and from ``type_copy`` otherwise, so a body or tail flit with a bad word 0 follows its packet and a tail still frees its output VC. A flit with both words uncorrectable, found at IN or at EC, raises the fatal fault.
 #. After ``rst_noc_n``, only the local configuration VC returns its credits. The other VCs of all ports return their S credits once run is first set, at most one a cycle on each port. Run can only be set, and stays set until ``rst_noc_n``. ``NODE`` and ``VC_MAP`` are locked from then on, so data flits are routed only with the final coordinates and maps.
 #. ``u_switch_a`` and ``u_switch_b`` are synthesised as two separate, kept hierarchies of ``rtr_switch`` (``flow/synth_keep.tcl``), with no optimisation across their boundaries. ``scripts/lockstep_check.tcl`` checks each netlist from synthesis onward and shows that no gate of one copy drives a pin of the other. The copies share only their inputs, which come from outside both.
-#. Each mismatch counts as a failed retry, whether or not a valid flit is present. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. The mismatch that finds the count at 3 raises the fatal fault. A replayed flit reaches CMP six cycles after the mismatch that restored it, after five clean compares, so a replay that fails again finds the count of the previous try still standing. The limit of 8 leaves two cycles of margin.
+#. Each mismatch counts as a failed retry, whether or not a valid flit is present. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. The mismatch that finds the count at 3 raises the fatal fault. A replayed flit reaches CMP seven cycles after the mismatch that restored it, after six clean compares, so a replay that fails again finds the count of the previous try still standing. The limit of 8 leaves one cycle of margin.
 #. Each copy keeps its committed state, and ``u_lockstep`` compares the two in each cycle through a registered check. The committed registers are XORed and reduced into one flop, and the fatal fault follows from that flop a cycle later. The check is outside the one-cycle stall path. A difference raises the fatal fault, because no clean checkpoint is left to retry from.
 #. The errors of a buffer slot are counted and trapped only on the first read after the slot was written. The slot's first-read flag is set by the write and cleared by that read, so a replay corrects the flit again without counting it twice.
 #. A configuration write acts at the read stage, ahead of the compare, and writes are idempotent, because a retry can execute them again.
@@ -414,6 +419,8 @@ The inside path is a clock-to-output and a short wire to the pin, or a short wir
 
 A rough static timing estimate of the RTL, with RVT cells at the slow corner, the 12% late derate (5% OCV and 7% aging) and no wires or sizing, gives the stall at 0.88 ns after the clock edge and 1.07 ns at the worst stall endpoint flop (estimate, not a flow run). The period less the 40 ps setup uncertainty leaves 1,210 ps, so wires and buffering across the die must fit in about 140 ps, less the setup of the endpoint flop. Placed and routed timing will decide. The SRAM branch needs 50 ps of setup on ``ren_in`` (55 ps with the 10% derate for a typical-only view), less the 20 ps of early SRAM clock. The SRAM figures rest on a typical-only model and are estimates.
 
+**Switch allocation.** SA starts from registers of its own copy only: the front entries, the speculative state and the arbiter pointers. The chain runs from the front entry through the output VC check, the input arbiter, the output arbiter and the grant into the next speculative state. The slot tables and write pointers sit in the input units at the die edges, and their wire across the die ends in the front-entry lookup, which runs beside the allocation and meets the grant only in a final 2:1 select. After the first placement the worst paths ran from the slot tables through the lookup into the allocation, about 26 cells deep with about 300 ps of wire, and ended 520 ps short. FE takes that lookup out of the allocation cycle.
+
 **Read stage.** EC holds the SRAM's clock to output (218 ps typical, 240 ps with the 10% derate, less the 20 ps of early SRAM clock), a full decoder and the read register. The error counters and traps load a cycle later from registered flags. In ``u_input_l`` the register access and the response check bits start from the request register loaded at RD, so only the final multiplexer of the response follows the decoder. The EC figures rest on the typical-only SRAM model and are estimates.
 
 Power grid and IR drop
@@ -462,7 +469,7 @@ Size
      - 71,453
      - 11,022 um2
 
-The plan expected about 48,000 placed instances. Three VCs come nearest to it, and their 21 slots still exceed the 14-cycle credit loop. Five VCs would give 12 slots, below the loop. Three VCs save only 9% of the cells, because the size is set by the data path and not by the VC count: the two crossbars, the ten decoders, the per-slot tables and the route candidates at IN.
+The plan expected about 48,000 placed instances. Three VCs come nearest to it, and their 21 slots still exceed the 15-cycle credit loop. Five VCs would give 12 slots, below the loop. Three VCs save only 9% of the cells, because the size is set by the data path and not by the VC count: the two crossbars, the ten decoders, the per-slot tables and the route candidates at IN.
 
 Verification
 ------------
@@ -471,7 +478,7 @@ A reference model and the self-checking top-level testbench are written from thi
 
 Results so far:
 
-- All eleven testbench runs passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 4. The workload run gave ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 7``. The testbench has not yet been run at ``NUM_VCS`` = 3.
+- All eleven testbench runs passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, with allocation from registered front entries. The workload run gave ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``.
 - ``make model`` passes. Both models find no error, and each of the three rules as first written gives its counterexample.
 - The four-state reset simulation passes.
 - No flow run has reached clock tree, routing or sign-off timing yet.
