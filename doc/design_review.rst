@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it: a
 
 A serious case loses, repeats or corrupts traffic, stops the router, or misses a limit. A minor case costs throughput or is a wrong figure in the plan.
 
-The status column gives what has been run. Testbench runs are named by their plusargs. All eleven passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 4, and they have not yet been repeated at 3, the value of this build. The Murphi models ``link`` and ``retry`` pass in ``make model`` (``doc/models.rst``, section Runs). No flow run has reached clock tree synthesis, routing or IR analysis, and the run table in ``runs/`` records only the first synthesis.
+The status column gives what has been run. Testbench runs are named by their plusargs. All eleven passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, the value of this build, with allocation from registered front entries. The Murphi models ``link`` and ``retry`` pass in ``make model`` (``doc/models.rst``, section Runs). No flow run has reached clock tree synthesis, routing or IR analysis, and the run table in ``runs/`` records only the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ The status column gives what has been run. Testbench runs are named by their plu
      - minor
      - ``NUM_VCS`` is 3 in this build, with 21 slots a VC (specification, section Size). With 5, each class would map to at least two output VCs.
      - test=workload at the chosen ``NUM_VCS``.
-     - ``+test=workload`` passed at ``NUM_VCS`` = 4 (``FIGURE flits_per_kcycle 1000``, ``FIGURE latency_cycles 7``). Not yet run at 3.
+     - ``+test=workload`` passed at ``NUM_VCS`` = 3 (``FIGURE flits_per_kcycle 1000``, ``FIGURE latency_cycles 8``). The credit loop is now 15 cycles, which leaves 6 of the 21 slots to spare.
    * - DR-12
      - Before run is set, a local data packet queued on the same VC blocks the configuration write that would set run.
      - minor

@@ -167,32 +167,34 @@ Not covered by the testbench
 Results on the RTL
 ------------------
 
-These are from the RTL with ``NUM_VCS`` = 3, run by ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench``, which builds with Verilator from ``rtl/*.sv``, ``sim/*.v`` and ``tb/*.sv``. All three checks pass.
+These are from the RTL with ``NUM_VCS`` = 3 and allocation from registered front entries, run by ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench --out build/sig_bench``, which builds with Verilator from ``rtl/*.sv``, ``sim/*.v`` and ``tb/*.sv``. The design and bench checks pass, and lock has nothing to compare in this checkout.
 
 =========================  ======  =========  ======
 Run                        Cycles  Wall time  Result
 =========================  ======  =========  ======
-``test=workload``          1,207   0.08 s     pass
-``test=contention``        13,197  0.88 s     pass
-``test=packets``           891     0.04 s     pass
-``test=ecc``               1,727   0.11 s     pass
-``test=retry``             2,693   0.15 s     pass
-``test=fatal``             1,877   0.11 s     pass
-``test=config``            617     0.03 s     pass
-``test=reset_noc``         945     0.08 s     pass
-``test=reset_safe``        658     0.05 s     pass
-``test=random +seed=1``    7,574   0.46 s     pass
-``test=random +seed=2``    5,668   0.41 s     pass
+``test=workload``          1,210   0.11 s     pass
+``test=contention``        13,082  1.10 s     pass
+``test=packets``           914     0.07 s     pass
+``test=ecc``               1,772   0.15 s     pass
+``test=retry``             2,736   0.23 s     pass
+``test=fatal``             1,906   0.16 s     pass
+``test=config``            638     0.06 s     pass
+``test=reset_noc``         950     0.08 s     pass
+``test=reset_safe``        662     0.06 s     pass
+``test=random +seed=1``    6,648   0.55 s     pass
+``test=random +seed=2``    4,945   0.41 s     pass
 =========================  ======  =========  ======
 
-The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 7``, so both goals are met. The retry run reads 1 and then 20 mismatches from ``MISMATCH``, and every output VC takes exactly 21 flits after the retries. The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E and 0x0433 after the stuck valid bit on W, four mismatches each. The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. We also ran the same eleven runs with ``NUM_VCS`` set to 4 in both the router and the testbench, and eight more seeds of ``test=random`` at 3, and all passed.
+The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``, so both goals are met. The latency was 7 before the front entries were added. The retry run reads 1 and then 20 mismatches from ``MISMATCH``, and every output VC takes exactly 21 flits after the retries. The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E and 0x0433 after the stuck valid bit on W, four mismatches each. The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. The eleven runs also passed with ``NUM_VCS`` set to 4 in both the router and the testbench, on the RTL before the front entries, and were not repeated at 4 since.
+
+We ran ``test=random`` with seeds 3 to 40 from the same build. Seed 4 fails. A read of ``ERROR_TRAP`` for N executes in the cycle after the buffer read of a flit with a CE on N, and the testbench expects the trap to show. The interface specification (section Where requests meet) says that a trap read shows only errors read two or more cycles before it, and the RTL follows it, so the fault is in the testbench's model, which does not hold that window. The RTL before the front entries passed seed 4 only because its timing did not meet the window. The other 37 seeds pass.
 
 No run shows a departure from the interface specification. Earlier states of the RTL missed a counter read one cycle after an error, kept the safety outputs up during ``rst_safe_n`` and sent data packets on L VC V - 1. The runs that found them are unchanged and now pass.
 
 Mutants
 -------
 
-The mutant check draws 30 mutants over the whole design and 20 more in control logic, and the draw follows the RTL text. The last run was ``signoff run signoff/gaillardia_rtr.toml --only mutants`` on the RTL with ``NUM_VCS`` = 3 and this testbench, and it passes both bars.
+The mutant check draws 30 mutants over the whole design and 20 more in control logic, and the draw follows the RTL text. The last run was ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants --out build/sig_mut`` on the RTL with ``NUM_VCS`` = 3, allocation from registered front entries and this testbench, and it passes both bars. Two other mutants of that draw were proved equivalent and replaced.
 
 =============================================  ==============  ==============
 Testbench and RTL                              All (bar 85%)   Control (70%)
@@ -200,6 +202,7 @@ Testbench and RTL                              All (bar 85%)   Control (70%)
 Earlier testbench, ``NUM_VCS`` = 4             22 of 30, 73%   17 of 20, 85%
 Earlier testbench moved to 3 VCs, RTL at 3     23 of 30, 77%   13 of 20, 65%
 This testbench, RTL at 3                       29 of 30, 97%   19 of 20, 95%
+This testbench, RTL with front entries         29 of 30, 97%   19 of 20, 95%
 =============================================  ==============  ==============
 
 The survivors of the earlier draws were answered as follows:

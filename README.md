@@ -11,7 +11,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, permutation traffic, lowest of five outputs | at least 1000 flits per 1000 cycles | 1000 | `make bench` (signoff bench, `+test=workload`) |
-| Pin-to-pin latency without contention | at most 9 cycles | 7 | `make bench` (signoff bench, `+test=workload`) |
+| Pin-to-pin latency without contention | at most 9 cycles | 8 | `make bench` (signoff bench, `+test=workload`) |
 | Bench runs on RTL | all pass | 11 of 11 | `make bench` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | `make bench` (signoff mutants, NUM_VCS 3) |
 | Control outputs known after reset (four-state) | none unknown | none unknown | `scripts/xcheck.sh` |
