@@ -57,7 +57,7 @@ Pipeline
      - Switch allocation, with VC allocation folded in, in both copies, from the front entries and the speculative state. The speculative read pointer moves, and the grant register takes the slot address.
    * - 4
      - RD
-     - The slot address in copy A's grant register goes to both SRAMs of the input, which sample it at the end of the cycle. The stall can cancel the read. ``u_input_l`` loads the request fields of the slot.
+     - The slot address in copy A's grant register goes to both SRAMs of the input, which sample it at the end of the cycle. The stall cancels the read at the EC valid bit, and the SRAMs read anyway. ``u_input_l`` loads the request fields of the slot.
    * - 5
      - EC
      - SRAM data (218 ps typical clock to output) through the two decoders into the read register. Configuration requests executed. Error flags registered.
@@ -182,17 +182,17 @@ Each copy keeps its allocation state twice. The speculative version moves with g
 **Restore.** In a mismatch cycle ``u_lockstep`` raises the stall, which in the same cycle:
 
 - clears the valid bits of the grant, read and output registers and of the commit record in both copies, rather than holding them, because a held register would mismatch again
-- cancels the SRAM reads of the RD stage
+- cancels the buffer reads of the RD stage at their EC valid bits
 - clears the flit valid bits of the pin registers and holds back the slot credits of that cycle, so nothing is sent twice (initial credits still leave, rule 10)
 - increments the retry count and the mismatch counter, and traps the first mismatch since the trap was cleared
 
 In the next cycle each copy loads its speculative state from its own committed state. The restore is taken from a registered copy of the stall, so the selects of the speculative state are off the one-cycle path. The grants made in that cycle come from the stale state and are dropped. The restore also clears every front entry, and the entries reload from the restored pointers in the second cycle after the mismatch. Allocation goes on in the third cycle, and the first replayed flit reaches CMP seven cycles after the mismatch. The flits are read again from the SRAMs, which still hold them because a slot frees only after its flit passes compare, and they leave in their original order. The input registers and the SRAM writes ignore the stall.
 
-**Compare to stall.** Each of the ten banks (five output register banks and five grant banks) has its own XOR and OR reduction next to its registers, gated by the bank's valid bit. One final OR of the ten bank results gives the stall. The stall drives only these endpoints, about 150 flops and ten SRAM pins (a count from the RTL):
+**Compare to stall.** Each of the ten banks (five output register banks and five grant banks) has its own XOR and OR reduction next to its registers, gated by the bank's valid bit. One final OR of the ten bank results gives the stall. The stall drives only these endpoints, about 150 flops (a count from the RTL):
 
 - the valid bits of the grant, read, output and commit-record registers of both copies, and each copy's registered copy of the stall
 - the flit valid bits of the pin registers, and ``commit_valid`` to the credit pin registers and the initial credit counters of the input units
-- the read enables of the ten SRAMs and the EC valid bits
+- the EC valid bits of the five input units
 - the retry count, the mismatch trap and counter, the fatal fault and the armed copy of ``INJECT`` in ``u_lockstep``
 
 An earlier version of this design held the state registers through about 60 clock-gate enables instead. A gate's enable needs about 130 ps of setup against the clock at its flops (DR-10), and the gates would have taken the stall to every speculative flop in the same cycle. The restore now goes through D-input multiplexers, a cycle later from a register, so neither a clock gate nor the speculative state is on the one-cycle path. Timing is under Timing budget.
@@ -415,9 +415,9 @@ The constraints that the budget works against:
 
 The inside path is a clock-to-output and a short wire to the pin, or a short wire and a setup, so the ports are not expected to limit the design.
 
-**Compare to stall.** The one-cycle path from the grant and output registers of both copies to the stall endpoints is the known risk. It XORs 790 bits, reduces them bank by bank and then in one final OR, and fans out across the die to the endpoints listed under Checkpoint and retry. Every endpoint is a flop D input or an SRAM read enable, so the clock-gate setup of the earlier budget is gone.
+**Compare to stall.** The one-cycle path from the grant and output registers of both copies to the stall endpoints is the known risk. It XORs 790 bits, reduces them bank by bank and then in one final OR, and fans out across the die to the endpoints listed under Checkpoint and retry. Every endpoint is a flop D input, so neither a clock-gate enable nor an SRAM pin is on the path.
 
-A rough static timing estimate of the RTL, with RVT cells at the slow corner, the 12% late derate (5% OCV and 7% aging) and no wires or sizing, gives the stall at 0.88 ns after the clock edge and 1.07 ns at the worst stall endpoint flop (estimate, not a flow run). The period less the 40 ps setup uncertainty leaves 1,210 ps, so wires and buffering across the die must fit in about 140 ps, less the setup of the endpoint flop. Placed and routed timing will decide. The SRAM branch needs 50 ps of setup on ``ren_in`` (55 ps with the 10% derate for a typical-only view), less the 20 ps of early SRAM clock. The SRAM figures rest on a typical-only model and are estimates.
+A rough static timing estimate of the RTL, with RVT cells at the slow corner, the 12% late derate (5% OCV and 7% aging) and no wires or sizing, gives the stall at 0.88 ns after the clock edge and 1.07 ns at the worst stall endpoint flop (estimate, not a flow run). The period less the 40 ps setup uncertainty leaves 1,210 ps, so wires and buffering across the die must fit in about 140 ps, less the setup of the endpoint flop. Placed and routed timing will decide. The SRAM read enables take the grant valid bit alone. A stalled read still takes place, and it is never seen because every use of the read data needs the EC valid bit. This keeps the 50 ps setup of ``ren_in`` (an estimate from the typical-only model) off the path.
 
 **Switch allocation.** SA starts from registers of its own copy only: the front entries, the speculative state and the arbiter pointers. The chain runs from the front entry through the output VC check, the input arbiter, the output arbiter and the grant into the next speculative state. The slot tables and write pointers sit in the input units at the die edges, and their wire across the die ends in the front-entry lookup, which runs beside the allocation and meets the grant only in a final 2:1 select. After the first placement the worst paths ran from the slot tables through the lookup into the allocation, about 26 cells deep with about 300 ps of wire, and ended 520 ps short. FE takes that lookup out of the allocation cycle.
 

@@ -220,17 +220,16 @@ module rtr_input_unit #(
       double_ue <= in_valid & in_bad0 & in_bad1;
 
   // READ REQUEST
-  logic       read_enable;
+  // The stall cancels a read at the EC valid bit, not at the SRAM read enables,
+  // to keep it off the macro pins. Every use of the read data needs ec_valid.
   logic       ec_valid;
   logic [5:0] ec_slot;
-
-  assign read_enable = read_valid & ~stall;
 
   always_ff @(posedge clk)
     if (reset)
       ec_valid <= 1'b0;
     else
-      ec_valid <= read_enable;
+      ec_valid <= read_valid & ~stall;
 
   always_ff @(posedge clk)
     ec_slot <= read_slot;
@@ -244,7 +243,7 @@ module rtr_input_unit #(
     .write_enable  (in_write),
     .write_address (in_slot),
     .write_data    (in_stored0),
-    .read_enable   (read_enable),
+    .read_enable   (read_valid),
     .read_address  (read_slot),
     .read_data     (ec_read0)
   );
@@ -254,7 +253,7 @@ module rtr_input_unit #(
     .write_enable  (in_write),
     .write_address (in_slot),
     .write_data    (in_flit[127:64]),
-    .read_enable   (read_enable),
+    .read_enable   (read_valid),
     .read_address  (read_slot),
     .read_data     (ec_read1)
   );
