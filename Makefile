@@ -22,16 +22,19 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        WORK_HOME=$(WORK) NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)" VERILOG_FILES="$(VERILOG_FILES)" \
        TMPDIR=/tmp
 
+# CI places without the timing-driven passes (PLACE_TIMING=0), which the stamps record.
+PLACE_TIMING ?= 1
+
 STAGE_ENV = FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
             ASAP7_USE_VT="$(ASAP7_USE_VT)" FLOW_SDC=constraints/func.sdc FLOW_CORNER=SS TMPDIR=/tmp \
-            DONT_USE_CELLS="$(DONT_USE)"
+            DONT_USE_CELLS="$(DONT_USE)" FLOW_PLACE_TIMING=$(PLACE_TIMING)
 OPENROAD  = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.tcl constraints/kit_limits.tcl
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place bumps report image \
-        early check check-cases signoff ci ci-flow check-synth FORCE
+        early check check-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
 all: place
 
 # MODEL AND BENCH
@@ -63,7 +66,7 @@ synth: $(RESULTS)/1_synth.odb
 # Each stage reads the database of the one before and writes its own.
 define stage
 $(STAMPS)/$(1).hash: $(STAMPS)/$(3).hash FORCE
-	$$(call stamp,$(STAMPS)/$(3).hash flow/$(1).tcl $(COMMON))
+	$$(call stamp,$(STAMPS)/$(3).hash flow/$(1).tcl $(COMMON) <(echo '$$(STAGE_ENV)'))
 
 $(RESULTS)/$(2).odb: $(STAMPS)/$(1).hash | $(RESULTS)/$(4).odb
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -126,12 +129,22 @@ $(LOGS)/cases/lockstep_shared_gate.caught: tests/cases/lockstep_shared_gate.v FO
 	@echo "caught $<: $$(cat $@)"
 
 # CONTINUOUS INTEGRATION
-# The flow part stays out of ci until global placement legalises inside the fences in bounded
-# time; ci-flow holds it and is run by hand meanwhile.
+# The bench and the flow run side by side. The flow ends at global placement, placed without the
+# timing-driven passes, because CI judges constraints, legality and the floorplan, not slack.
 ci:
-	$(MAKE) bench
+	$(MAKE) -j3 --output-sync=target ci-bench ci-xcheck ci-flow
+
+ci-bench: bench
+
+ci-xcheck:
 	scripts/xcheck.sh
+
+ci-flow:
 	$(MAKE) check-synth
+	$(MAKE) global_place PLACE_TIMING=0
+	$(MAKE) early EARLY_ODB=$(RESULTS)/3_1_global_place.odb PLACE_TIMING=0
+	$(MAKE) check CHECK_ODB=$(RESULTS)/3_1_global_place.odb PLACE_TIMING=0
+	$(MAKE) -j4 check-cases CHECK_ODB=$(RESULTS)/3_1_global_place.odb PLACE_TIMING=0
 
 # No gate of one lockstep copy may drive the other in the synthesised netlist.
 check-synth: $(RESULTS)/1_synth.odb
@@ -140,11 +153,6 @@ check-synth: $(RESULTS)/1_synth.odb
 	then echo "FAIL tests/cases/lockstep_shared_gate.v was not caught"; exit 1; \
 	else echo "caught tests/cases/lockstep_shared_gate.v: $$(grep -m1 'LOCKSTEP FAIL' $(LOGS)/lockstep_case.log)"; fi
 
-ci-flow:
-	$(MAKE) global_place
-	$(MAKE) early EARLY_ODB=$(RESULTS)/3_1_global_place.odb
-	$(MAKE) check CHECK_ODB=$(RESULTS)/3_1_global_place.odb
-	$(MAKE) -j4 check-cases CHECK_ODB=$(RESULTS)/3_1_global_place.odb
 
 # SIGN-OFF
 signoff: place

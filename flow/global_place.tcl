@@ -23,8 +23,13 @@ foreach region [$block getRegions] {
 puts [format "PLACE density %.2f" $density]
 
 # GLOBAL PLACEMENT
-# Two timing updates in place of six keep the placer's virtual repair within minutes.
-global_placement -timing_driven -density $density -timing_driven_net_reweight_overflow {64 29}
+# Two timing updates in place of six keep the placer's virtual repair within minutes. CI places
+# without them (FLOW_PLACE_TIMING is 0), which saves about a quarter of an hour.
+if {$::env(FLOW_PLACE_TIMING)} {
+    global_placement -timing_driven -density $density -timing_driven_net_reweight_overflow {64 29}
+} else {
+    global_placement -density $density
+}
 
 # SCAN CHAINS
 # The scan flops are ordered along a serpentine of horizontal bands and cut into eight chains of

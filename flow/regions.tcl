@@ -46,6 +46,9 @@ if {![llength $compare]} { error "regions: no cell of u_lockstep" }
 # COPY REGIONS
 # Copy A and copy B are fenced apart, so that one local defect cannot upset both the same way.
 # They share the middle between them, and the compare logic takes the channel at the centre.
+# The regions are inclusive, so the placer may put other cells in them too, and join_fences then
+# adds those to the fence's group before each legalisation. With exclusive regions the legaliser
+# ran for over 20 minutes and moved cells up to 131 um.
 set channel 10.0
 set centre_x [expr {($left + $right) / 2}]
 set boxes [dict create \
@@ -64,11 +67,10 @@ foreach name {a b compare} {
     set region [odb::dbRegion_create $block region_$name]
     odb::dbBox_create $region {*}$box
     set group [odb::dbGroup_create $region group_$name]
+    $region setRegionType INCLUSIVE
     if {$name eq "compare"} {
-        $region setRegionType INCLUSIVE
         foreach inst $compare { $group addInst $inst }
     } else {
-        $region setRegionType EXCLUSIVE
         foreach inst [dict get $copies $name] { $group addInst $inst }
     }
     puts [format "REGION %s %.2f %.2f %.2f %.2f" $name {*}[dict get $boxes $name]]

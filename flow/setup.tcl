@@ -63,5 +63,22 @@ proc join_fences {} {
             incr joined
         }
     }
-    puts "FENCES $joined new cells joined their fence"
+
+    # The legaliser keeps every cell outside a group out of every fence, whatever the region type,
+    # and pushing a cell out can move it a fence's width. A cell that the placer or the resizer
+    # left inside a fence therefore joins the group of that fence. Group membership does not change
+    # the netlist, so the copies still share no gate (scripts/lockstep_check.tcl).
+    set located 0
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set group [lindex [$region getGroups] 0]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+            lassign [$inst getLocation] x y
+            if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+            $group addInst $inst
+            incr located
+        }
+    }
+    puts "FENCES $joined new cells joined their fence by connection, $located by location"
 }
