@@ -166,7 +166,7 @@ Lockstep fences
 ---------------
 
 The middle is the core between the SRAM pairs, less a 4 um halo along each. It is split into
-two exclusive fences, copy A to the west and copy B to the east, with a 10 um channel at the
+two fences, copy A to the west and copy B to the east, with a 10 um channel at the
 centre. ``u_lockstep`` is fenced into the channel, so the compare sits between the two output
 register banks and no cell of one copy is placed among the other's.
 
@@ -176,10 +176,15 @@ target density follows the fullest fence, at 1.25 times its fill to cover the pl
 which gives 0.79 here. The plan had the copies much smaller, so their fences take the whole middle
 rather than part of it.
 
-The resizer puts the cells that it adds in no group, and the legaliser would push every one of
-them out of the fences. ``join_fences`` in ``flow/setup.tcl`` therefore adds each new cell to the
-fence of its copy before every legalisation, when its name carries the copy's hierarchy, or when
-it is a buffer or inverter whose fenced neighbours all lie in one fence.
+The legaliser keeps every cell outside a group out of every region, whatever the region's type,
+and the resizer puts the cells that it adds in no group. ``join_fences`` in ``flow/setup.tcl``
+therefore adds cells to groups before every legalisation: a new cell joins the fence of its copy
+when its name carries the copy's hierarchy, or when it is a buffer or inverter whose fenced
+neighbours all lie in one fence, and any other cell that stands inside a fence joins that fence.
+The regions are inclusive, so the global placer may put input-unit cells between the copies where
+their loads are, and they then stay there. With exclusive regions the legaliser ran for over 20
+minutes, and it now takes about a minute (runs/04_fence_legalisation.rst). The copies still share
+no gate, because group membership changes no connection.
 
 Power grid
 ----------
@@ -254,7 +259,10 @@ Scan
 ----
 
 OpenROAD's ``scan_replace`` crashes on this kit, so ``flow/floorplan.tcl`` swaps every ``clk_noc``
-flop (DFFHQNx1 to x3) for the SDFH of the same drive and threshold voltage. SE and SI stay open
+flop (DFFHQNx1 to x3) for the SDFH of the same drive and threshold voltage. The swap runs before
+the constraints are read, since the timer's update after each swapped cell made the stage take
+five minutes instead of 21 seconds, and a check on the constrained design then fails if a
+``clk_safe`` flop was swapped or a ``clk_noc`` flop was not. SE and SI stay open
 through global placement, so that ``scan_en`` is not one net of ten thousand pins while the placer
 repairs its nets. The reset synchronisers use DFFASRHQNx1 and the synchronisers are in ``clk_safe``,
 so both stay off the chains. After global placement the scan flops are ordered along a serpentine
