@@ -112,7 +112,7 @@ any other value                     uncorrectable error (UE)
 
 Each input unit decodes both words of every flit again when it reads them from its buffer. A CE is corrected and the corrected codeword is forwarded. A UE is counted, trapped and forwarded with its data as read and check bits equal to the check bits of that data XOR 0xFF, so the next router sees a special UE. A special UE is counted as forwarded, is not trapped and is forwarded unchanged. No double-bit error can produce 0xFF.
 
-Note that an error in the ``port`` bits of a head is removed when the field is rewritten at the input register, so it is not counted. Every other error is counted once, when the flit is read from the buffer (see Where requests meet for the cycle in which a read sees it). When both words of one read have an error and ``ERROR_TRAP`` is empty, word 0 is trapped.
+Note that an error in the ``port`` bits of a head is removed when the field is rewritten at the input register, so it is not counted. Every other error is counted once, at the first read of the flit from the buffer that a mismatch does not cancel (see Where requests meet for the cycle in which a read sees it). A mismatch in the cycle in which the buffer is addressed cancels that read, and the replayed read counts the error instead. When both words of one read have an error and ``ERROR_TRAP`` is empty, word 0 is trapped.
 
 Configuration
 -------------
@@ -128,7 +128,7 @@ Field          Bits           Meaning
 ``data``       word 1, 33:2   write data, and the response's read data
 =============  =============  ========================================
 
-Configuration requests pass through the allocators, the crossbar and the lockstep compare like traffic. A write takes effect when the request is read from the buffer, ahead of the compare, so a retry can execute it again. Every write is idempotent for that reason. ``INJECT`` is the exception. Its value is read back at once, but the injection waits until the response of the write passes compare (see Mismatch injection), because an injection armed by a replayed write would disturb the replay again. Software must wait for the response to an ``INJECT`` write before it sends the next request.
+Configuration requests pass through the allocators, the crossbar and the lockstep compare like traffic. A write takes effect when the request is read from the buffer, ahead of the compare, so a retry can execute it again. Every write is idempotent for that reason. ``INJECT`` is the exception. Its value is read back at once, but the injection is armed only when a configuration response passes compare (see Mismatch injection), because an injection armed by a replayed write would disturb the replay again. Software must wait for the response to an ``INJECT`` write before it sends the next request. A retry also executes a clear again, and the second execution removes what the register gathered in between (see Where requests meet).
 
 VC V - 1 of output L carries configuration responses only. Data packets bound for L use the other VCs that ``VC_MAP`` allows, so a class must keep at least one VC other than V - 1. A class field written as zero keeps its old map.
 
@@ -177,7 +177,9 @@ After the fatal fault the router sends nothing on the mesh ports, returns credit
 Mismatch injection
 ------------------
 
-``INJECT`` disturbs copy B's output register of the port that it names, from the cycle after the response of the write passes compare. Mode 1 inverts bit 0 of the next valid flit there and then returns the mode to 0. Mode 2 inverts bit 0 of every valid flit there. Mode 3 holds copy B's valid bit of that output at 1 every cycle. Mode 2 on a port with traffic, and mode 3 on any port, lead to the fatal fault.
+``INJECT`` disturbs copy B's output register of the port that it names. The router arms the injection from ``INJECT`` in the cycle after a configuration response passes compare. Mode 1 inverts bit 0 of the next valid flit there and then returns the mode to 0. Mode 2 inverts bit 0 of every valid flit there. Mode 3 holds copy B's valid bit of that output at 1 every cycle. Mode 2 on a port with traffic, and mode 3 on any port, lead to the fatal fault.
+
+Any configuration response arms the injection, not only the response of the ``INJECT`` write. When the response of an earlier request passes compare after the write has executed, the injection is armed early. With mode 1 on port L it can then invert the write's own response, and the replayed write arms a second injection, so one write costs two mismatches. Software that needs exactly one injection must wait for the responses to all earlier requests before it sends the ``INJECT`` write. This behaviour is an open finding of the design review (R3-4).
 
 Safety outputs
 --------------
@@ -203,8 +205,8 @@ Two VCs of one input are ready in one cycle                    Round robin among
 Two packets want one output VC                                 One packet holds the output VC from head to tail. The order between packets is free.
 Configuration write against traffic                            Coordinates and VC maps cannot change while traffic flows (run is set).
                                                                ``THRESHOLD`` acts from the cycle after the write executes. ``INJECT`` acts from the
-                                                               cycle after the response of the write passes compare. Which flit the first injection
-                                                               meets is free.
+                                                               cycle after the first configuration response that passes compare after the write
+                                                               executes (see Mismatch injection). Which flit the first injection meets is free.
 Counter read and a new error                                   The read includes errors of flits read from the buffer one or more cycles before
                                                                it, and not those read in its own cycle.
 Trap read and a new error                                      The read shows errors of flits read from the buffer two or more cycles before it,
@@ -212,6 +214,14 @@ Trap read and a new error                                      The read shows er
 Counter or trap cleared and a new error in one cycle           The clear wins, and that error is not counted or trapped.
 ``MISMATCH`` cleared and a mismatch                            The clear wins over a mismatch in the cycle in which the write executes and in
                                                                the cycle after it.
+Clear and a mismatch before its response passes                A mismatch in the cycle in which a clear executes, or in the two cycles after it,
+                                                               makes the clear execute again when it is replayed, five or more cycles after the
+                                                               mismatch. The second execution also clears what the register gathered since the
+                                                               first: the errors of flits read in between, and in ``MISMATCH`` the mismatch that
+                                                               caused the replay. A replayed flit is not counted again, so a UE lost this way
+                                                               may raise the error summary for a few cycles only, or not at all, and
+                                                               ``safe_error`` may not show it. This is an open finding of the design review
+                                                               (R3-5).
 Credit from a neighbour in a mismatch cycle                    The credit is counted.
 Retry and a credit return to the upstream sender               A credit is returned only for a flit that passed compare, once.
 ``rst_noc_n`` against a transfer                               No transfer is accepted while the router is in reset.

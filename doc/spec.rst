@@ -81,11 +81,13 @@ The input stage picks one VC of its input from registered state alone. A VC is e
 
 The speculative credit counters are charged from the grant registers in the cycle after the grant, so no adder follows the arbiters. The allocator reads a credit flag instead, which counts the grants of its own cycle and is exact in every cycle.
 
-Each copy keeps a front entry for each input VC: a valid bit, the output port of the flit at the speculative read pointer, the output VCs that its class allows, and its tail flag. The next entry is computed in every cycle beside the allocation, from registers alone. The copy looks up the slot table at its own read pointer and at the slot after it, and finds from the input unit's write pointer whether the VC holds at least one flit and at least two. A VC holds exactly one flit when the write position is one past the read position. The grant of the VC then selects the entry after the pointer, valid with at least two flits, or the entry at the pointer, valid with at least one. The grant reaches only this last select, so the slot tables and write pointers in the input units stay off the allocation path. An occupied slot is never written, so an entry stays good until a grant or a restore moves the pointer.
+Each copy keeps a front entry for each input VC: a valid bit, the output port of the flit at the speculative read pointer, the output VCs that its class allows, and its tail flag. The next entry is computed in every cycle beside the allocation, from registers alone. The copy looks up the slot table at its own read pointer and at the slot after it, and finds from the input unit's write pointer whether the VC holds at least one flit and at least two. Each pointer carries a wrap bit, which changes whenever the pointer passes the last slot of its VC. The VC holds at least one flit when the two positions differ or the two wrap bits differ, so equal positions with different wrap bits mean a full VC of S flits. It holds exactly one flit when the write position is one past the read position. The grant of the VC then selects the entry after the pointer, valid with at least two flits, or the entry at the pointer, valid with at least one. The grant reaches only this last select, so the slot tables and write pointers in the input units stay off the allocation path. An occupied slot is never written, so an entry stays good until a grant or a restore moves the pointer.
 
 The configuration VC has a fixed entry (output L, VC V - 1, head and tail), and only its valid bit is loaded in the same way. The output port of a body or tail flit is written into the slot table at IN as the port of the last head on its VC.
 
-The compare sees two stages in each cycle: the grant registers of the flits in RD (18 bits an input with the valid bit) and the output registers of the flits in CMP (140 bits an output), 790 bits in all. The slot address is part of the grant register, so a read address that differs between the copies is caught in RD, before the wrong slot is read.
+The compare sees two stages in each cycle: the grant registers of the flits in RD (18 bits an input with the valid bit) and the output registers of the flits in CMP (140 bits an output), 790 bits in all. The slot address is part of the grant register, so a read address that differs between the copies is caught in RD. The SRAMs still read copy A's address in that cycle, but the stall clears the EC valid bit and the data of the wrong slot is never used.
+
+A correct read address never names the slot that IN writes in the same cycle, because an occupied slot is never written. An upset read pointer in copy A can name it. The kit gives the macro only an abstract model, which does not define a read and a write of one address in one cycle. We take it that the write completes (an estimate until a full macro model is available). The read data is not used, because the grant compare stalls on the wrong address.
 
 Credit loop and buffer size
 ---------------------------
@@ -206,8 +208,8 @@ At IN, ``u_input_l`` stores the corrected fields of each request in a request ta
 
 A write executes again when a retry replays it, so writes are idempotent (rule 8). Three consequences follow:
 
-- ``INJECT`` takes its new value at EC, but ``u_lockstep`` copies it only when a configuration response passes compare, and the injection acts from the next cycle. A replayed write to mode 1 therefore arms a single injection. Mode 1 returns to 0 after the flit that it inverted.
-- A clear that is replayed also clears what was counted or trapped in the few cycles between its two executions.
+- ``INJECT`` takes its new value at EC, but ``u_lockstep`` copies it only when a configuration response passes compare, and the injection acts from the next cycle. Mode 1 returns to 0 after the flit that it inverted. Any response arms the copy, not only that of the ``INJECT`` write. When the response of an earlier request passes after the write has executed, mode 1 on output L can invert the write's own response, and the replayed write then arms a second injection. A replayed write to mode 1 arms a single injection only when no earlier response is still in flight. This is open review finding R3-4.
+- A clear that is replayed also clears what was counted, trapped or recorded between its two executions. This can remove the mismatch that caused the replay from ``MISMATCH``, and a UE counted just before that mismatch from ``UE_COUNT``. The replayed UE flit is not counted again, so the error summary may be high too briefly for ``safe_error`` to show it, or not at all. The interface specification, section Where requests meet, gives the window. This is open review finding R3-5.
 - A ``VC_MAP`` class written as zero keeps its old map, so that no class is left without a VC.
 
 The error counters and error traps sit in the input units, and the mismatch trap in ``u_lockstep``. ``u_config`` reads them through its read multiplexer, and its clears reach them through registers, one cycle after the request executes.
@@ -236,12 +238,12 @@ Rules 1 to 9 close the failing cases listed in the design review, and rules 10 t
 #. ``u_switch_a`` and ``u_switch_b`` are synthesised as two separate, kept hierarchies of ``rtr_switch`` (``flow/synth_keep.tcl``), with no optimisation across their boundaries. ``scripts/lockstep_check.tcl`` checks each netlist from synthesis onward and shows that no gate of one copy drives a pin of the other. The copies share only their inputs, which come from outside both.
 #. Each mismatch counts as a failed retry, whether or not a valid flit is present. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. The mismatch that finds the count at 3 raises the fatal fault. A replayed flit reaches CMP seven cycles after the mismatch that restored it, after six clean compares, so a replay that fails again finds the count of the previous try still standing. The limit of 8 leaves one cycle of margin.
 #. Each copy keeps its committed state, and ``u_lockstep`` compares the two in each cycle through a registered check. The committed registers are XORed and reduced into one flop, and the fatal fault follows from that flop a cycle later. The check is outside the one-cycle stall path. A difference raises the fatal fault, because no clean checkpoint is left to retry from.
-#. The errors of a buffer slot are counted and trapped only on the first read after the slot was written. The slot's first-read flag is set by the write and cleared by that read, so a replay corrects the flit again without counting it twice.
+#. The errors of a buffer slot are counted and trapped only on the first read after the slot was written. The slot's first-read flag is set by the write and cleared at EC by a read of the slot whose EC valid bit is set. A read that the stall cancels at RD leaves the flag set, so the replay counts the errors. A flit that was already counted is corrected again on replay without being counted twice.
 #. A configuration write acts at the read stage, ahead of the compare, and writes are idempotent, because a retry can execute them again.
 #. Mismatch injection acts on copy B's side of the compare, inside ``u_lockstep``. Both copies stay identical instances of ``rtr_switch`` with no test logic inside, and an injected fault cannot reach the pins.
 #. A mismatch does not cancel an initial credit. The stall holds back only the slot credits of flits that did not pass compare, so an initial credit leaves in its cycle whatever the compare does.
 #. No initial credit leaves before the third cycle after the router's reset synchroniser releases. A two-cycle counter after the synchroniser holds the initial return, because a link partner can leave reset up to two cycles later and would drop the credit.
-#. The speculative read pointer moves at SA, and the grant register carries the slot address. RD only sends that address to the SRAMs, gated by the stall, and the grant compare covers it.
+#. The speculative read pointer moves at SA, and the grant register carries the slot address. RD sends that address to the SRAMs with the grant valid bit alone as the read enable, and the grant compare covers it. The stall cancels the read at the EC valid bit, and every use of the read data needs that bit.
 
 With rule 5, a fault that mismatches in each cycle (mode 3 of ``INJECT``) raises the fatal fault on its fourth mismatch. Where flits of other outputs pass compare between two retries, the count is cleared and a persistent fault can take more mismatches to reach the fatal fault.
 
@@ -421,7 +423,7 @@ A rough static timing estimate of the RTL, with RVT cells at the slow corner, th
 
 **Switch allocation.** SA starts from registers of its own copy only: the front entries, the speculative state and the arbiter pointers. The chain runs from the front entry through the output VC check, the input arbiter, the output arbiter and the grant into the next speculative state. The slot tables and write pointers sit in the input units at the die edges, and their wire across the die ends in the front-entry lookup, which runs beside the allocation and meets the grant only in a final 2:1 select. After the first placement the worst paths ran from the slot tables through the lookup into the allocation, about 26 cells deep with about 300 ps of wire, and ended 520 ps short. FE takes that lookup out of the allocation cycle.
 
-**Read stage.** EC holds the SRAM's clock to output (218 ps typical, 240 ps with the 10% derate, less the 20 ps of early SRAM clock), a full decoder and the read register. The error counters and traps load a cycle later from registered flags. In ``u_input_l`` the register access and the response check bits start from the request register loaded at RD, so only the final multiplexer of the response follows the decoder. The EC figures rest on the typical-only SRAM model and are estimates.
+**Read stage.** EC holds the SRAM's clock to output, a full decoder and the read register. The clock to output is 218 ps typical. The macro has only a typical view, so at the slow corner the constraints derate it by 17% rather than the 12% of the cells (10% OCV in place of 5%, and the same 7% for aging). That gives 255 ps, and the 20 ps of early SRAM clock bring it to about 235 ps. Of the 1,210 ps left after the setup uncertainty, about 975 ps then remain for the decoder, the response multiplexer of ``u_input_l`` and the setup of the read register (estimate). The error counters and traps load a cycle later from registered flags. In ``u_input_l`` the register access and the response check bits start from the request register loaded at RD, so only the final multiplexer of the response follows the decoder. The EC figures rest on the typical-only SRAM model and are estimates.
 
 Power grid and IR drop
 ----------------------
