@@ -1,11 +1,11 @@
 Gaillardia-RTR design review
 ============================
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a case that failed, with its severity, the fix that the specification now carries, and the run that covers it. The DR rows come from the review of the first plan, and the R2 rows from a later reading of the revised plan. Rules are those of the specification, section Design rules.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a case that failed, with its severity, the fix that the specification now carries, and the run that covers it. The DR rows come from the review of the first plan, and the R2 rows from a later reading of the revised plan. The R3 rows, in their own section below, come from the review of the front-entry change. Rules are those of the specification, section Design rules.
 
 A serious case loses, repeats or corrupts traffic, stops the router, or misses a limit. A minor case costs throughput or is a wrong figure in the plan.
 
-The status column gives what has been run. Testbench runs are named by their plusargs. All eleven passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, the value of this build, with allocation from registered front entries. The Murphi models ``link`` and ``retry`` pass in ``make model`` (``doc/models.rst``, section Runs). No flow run has reached clock tree synthesis, routing or IR analysis, and the run table in ``runs/`` records only the first synthesis.
+The status column gives what has been run. Testbench runs are named by their plusargs. All eleven passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, the value of this build, with allocation from registered front entries. The Murphi models ``link`` and ``retry`` pass in ``make model`` (``doc/models.rst``, section Runs). No flow run has reached clock tree synthesis, routing or IR analysis (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +143,71 @@ The status column gives what has been run. Testbench runs are named by their plu
      - Rule 6.
      - Rule 6, the registered compare of the two committed copies in ``u_lockstep``. The testbench cannot reach it, because the committed state cannot be upset from the pins, and model ``retry`` leaves out faults in the committed state.
      - No run covers it.
+
+Front-entry change
+------------------
+
+Switch allocation now works from registered front entries, in an FE stage between IN and SA, and the latency is 8 cycles. The change was reviewed like the plan, from the requirements, the specification and the interface specification alone. The review found no fault in the latency, the 15-cycle credit loop and the slots that it leaves at 3, 4 and 5 VCs, the local loop, the retry timing (one cycle of margin against the limit of 8), the restore of credits and arbiter pointers, the resets, the counter and trap read windows, the 790-bit compare, the pin counts, the SRAM area, the port budgets or the 140 ps left for wires on the compare-to-stall path.
+
+We checked each case against the RTL. R3-1, R3-2 and R3-3 were faults of the text only, because the RTL already behaves as the proposed fix, and R3-6 was a wrong figure. All four are corrected in the specification and the interface specification. R3-4 and R3-5 are faults of the RTL. They are not fixed yet, and the interface specification states what the router does today. R3-7 asks for a figure from placement. The coverage column was checked by tracing the eleven testbench runs for the cycle that each case needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 7 24 22 22 12
+
+   * - ID
+     - Class
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R3-1
+     - errors and modes
+     - serious as the text read
+     - A UE flit is granted and a mismatch of another flit falls in its RD cycle. The SRAMs now read in a stall cycle, and rule 7 cleared the first-read flag at any read, so the replay would find the flag clear and the UE would never be counted or trapped.
+     - Text only. The RTL clears the flag at EC, and only for a read whose EC valid bit is set, so a cancelled read leaves it set. Rule 7 and the interface specification, section Error code, now say so.
+     - No run places a mismatch in the RD, EC or ST cycle of a flit with an error, so neither the cancelled read nor the uncounted replay is exercised. The test to add sends a CE flit and a UE flit with the mismatch in each of those cycles in turn and expects a count of exactly 1 and the trap.
+     - Specification corrected. Not covered.
+   * - R3-2
+     - ordinary
+     - minor
+     - Rule 12 still said that RD gates the SRAM address with the stall, and the specification still said that a wrong copy-A address is caught before the wrong slot is read. A read enable without the stall also lets an upset copy-A read pointer read the slot that IN writes in the same cycle, and the specification gave no outcome for that.
+     - Text only. Rule 12 and section Pipeline now say that the read enable is the grant valid bit and that the stall cancels the read at the EC valid bit. For a read and a write of one slot in one cycle the write completes and the read data is not used (estimate, because the macro has only an abstract model).
+     - Reads cancelled at EC occur at the mismatches of test=retry, test=fatal and test=random. The same-slot case needs an upset in copy A's read pointer, which the pins cannot cause, and no run reaches it.
+     - Specification corrected. Same-slot outcome not covered.
+   * - R3-3
+     - ordinary
+     - serious as the text read
+     - The text derived occupancy from the positions alone, so a full VC of 21 flits would read as empty and never be served.
+     - Text only. Both pointers carry a wrap bit in the RTL, and section Pipeline now gives the rule (equal positions with different wrap bits mean S flits).
+     - test=contention holds heads at the front of full input VCs, and test=retry fills every VC in its capacity passes. Both drain with every flit delivered.
+     - Specification corrected. ``+test=contention`` and ``+test=retry`` passed.
+   * - R3-4
+     - errors and modes
+     - minor
+     - A read R1 and a write W2 of ``INJECT`` mode 1 on port L, sent back to back. R1's response passes after W2 has executed and arms the injection, which inverts W2's own response. W2 replays, executes again, and its response arms a second injection, so one write causes two mismatches.
+     - Not fixed. Proposed fix: arm the injection only from the response of an ``INJECT`` write, with the mode and port from that response's data. The interface specification, section Mismatch injection, states the present behaviour and that software must wait for earlier responses.
+     - No run covers it. test=retry sends each ``INJECT`` write only after the previous response. The test to add sends R1 and W2 back to back and expects ``MISMATCH`` [15:8] = 1.
+     - Open.
+   * - R3-5
+     - errors and modes
+     - serious
+     - A replayed clear erases what caused the replay. With a mode-1 injection armed on L, a clear of ``MISMATCH`` has its own response inverted, and the replayed clear erases that mismatch. In a second case a clear of ``UE_COUNT`` is followed by a counted UE flit and an unrelated mismatch that kills the clear's response. The replayed clear erases the count, the replayed UE flit is not counted again, and the error summary is high for 6 cycles (7.5 ns), shorter than one ``clk_safe`` period, so ``safe_error`` may never rise.
+     - Not fixed. Proposed fix: execute clears, and every write, only on the first read of their slot, using the first-read flag. The alternative is to keep the wider window and accept the escape in the safety analysis. The interface specification, section Where requests meet, now states the wider window.
+     - No run covers it. No clear is replayed in any run, only ``INJECT`` writes in test=retry. The tests to add are the two cases above.
+     - Open.
+   * - R3-6
+     - budgets
+     - minor
+     - The read stage took a 10% derate where the rest of the specification takes 12%, which gives 240 ps for the SRAM's clock to output instead of 244 ps.
+     - Text only. The specification now takes the derate that the constraints apply to the macro, 17% at the slow corner because its only view is typical (10% OCV in place of 5%, plus 7% for aging). That gives 255 ps, and the EC budget against 1,210 ps is marked as an estimate.
+     - Routed timing at the aged slow corner. The SRAM has a typical-only model, so the EC figures remain estimates.
+     - Specification corrected. Not run.
+   * - R3-7
+     - budgets
+     - minor
+     - No figure shows that switch allocation now closes. From the earlier placement record the allocation slack is estimated at about -20 to +90 ps before the wires inside the copy region.
+     - Report the worst allocation path (front entry to grant to speculative state) and the worst lookup path (slot table to front entry).
+     - Placement run after the front entries (``runs/``).
+     - Figure not recorded yet.
