@@ -31,7 +31,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place bumps report image \
-        early check check-cases signoff ci ci-flow check-synth FORCE
+        early check check-cases scan-shift check-scan-cases signoff ci ci-flow check-synth FORCE
 all: place
 
 # MODEL AND BENCH
@@ -123,6 +123,29 @@ $(LOGS)/cases/lockstep_shared_gate.caught: tests/cases/lockstep_shared_gate.v FO
 	    scripts/lockstep_check.tcl > $(@:.caught=.log) 2>&1; \
 	then echo "FAIL $< was not caught"; exit 1; fi
 	@grep -m1 'LOCKSTEP FAIL' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without a finding"; exit 1; }
+	@echo "caught $<: $$(cat $@)"
+
+# SCAN SHIFT
+# Eight chains shifted at 100 MHz in a netlist simulation, on a netlist or on a database that is
+# written out first. Each case must fail with its own finding.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CASES   := $(patsubst tests/cases/%.tcl,$(LOGS)/cases/%.caught,$(wildcard tests/cases/scan_*.tcl))
+
+scan-shift:
+	$(STAGE_ENV) SCAN_NETLIST=$(SCAN_NETLIST) scripts/scan_shift.sh
+
+check-scan-cases: $(SCAN_CASES)
+
+$(LOGS)/cases/scan_chain_forked.caught: FINDING = SCAN FAIL chain 5 forks
+$(LOGS)/cases/scan_enable_tied_low.caught: FINDING = SCAN FAIL chain 2$$
+$(LOGS)/cases/scan_fatal_ungated.caught: FINDING = SCAN FAIL safe_fatal 1
+
+$(SCAN_CASES): $(LOGS)/cases/%.caught: tests/cases/%.tcl FORCE
+	@mkdir -p $(@D)
+	@$(STAGE_ENV) SCAN_NETLIST=$(SCAN_NETLIST) scripts/scan_shift.sh --case $< > $(@:.caught=.log) 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "FAIL $< was not caught (exit status $$status)"; exit 1; fi
+	@grep -m1 '$(FINDING)' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without its finding"; exit 1; }
 	@echo "caught $<: $$(cat $@)"
 
 # CONTINUOUS INTEGRATION
