@@ -188,7 +188,7 @@ module gaillardia_rtr_scan_tb;
       safety_samples++;
       if (safe_fatal !== 1'b0 || safe_error !== 1'b0) begin
         if (safety_errors == 0)
-          $display("SCAN FAIL safe_fatal %b safe_error %b at %0.3f ns during shift", safe_fatal, safe_error, $realtime);
+          $display("SCAN FAIL safe_fatal %b safe_error %b at %0.3f ns", safe_fatal, safe_error, $realtime);
         safety_errors++;
       end
     end
