@@ -467,7 +467,7 @@ The plan expected about 48,000 placed instances. Three VCs come nearest to it, a
 Verification
 ------------
 
-A reference model and the self-checking top-level testbench are written from this specification and the interface specification, apart from the RTL. Two Murphi models, ``link`` (``model/link.m``) and ``retry`` (``model/retry.m``), check the credit link with replay and the pipeline's checkpoint and restore, and run with ``make model``. Scripts of the project cover what the sign-off command does not measure, among them the scan shift simulation (not written yet), the four-state reset simulation (``scripts/xcheck.sh``), the floorplan check and the lockstep copy separation check of rule 4. The runs and their results are in ``doc/verification.rst``, and the models, what they leave out and what they found are in ``doc/models.rst``. The design review table in ``doc/design_review.rst`` names the run that covers each failing case.
+A reference model and the self-checking top-level testbench are written from this specification and the interface specification, apart from the RTL. Two Murphi models, ``link`` (``model/link.m``) and ``retry`` (``model/retry.m``), check the credit link with replay and the pipeline's checkpoint and restore, and run with ``make model``. Scripts of the project cover what the sign-off command does not measure, among them the scan shift simulation (``scripts/scan_shift.sh``), the four-state reset simulation (``scripts/xcheck.sh``), the floorplan check and the lockstep copy separation check of rule 4. The runs and their results are in ``doc/verification.rst``, and the models, what they leave out and what they found are in ``doc/models.rst``. The design review table in ``doc/design_review.rst`` names the run that covers each failing case.
 
 Results so far:
 

@@ -120,8 +120,8 @@ DR-7       ``test=ecc``, ``test=config``
 DR-8       ``test=ecc``
 DR-11      ``test=workload``
 DR-12      ``test=config``
-DR-13      ``test=fatal`` for the effect of ``scan_en`` on the safety outputs. The shift
-           itself is for the scan shift simulation.
+DR-13      ``test=fatal`` for the effect of ``scan_en`` on the safety outputs, and the scan
+           shift simulation for the shift through every chain.
 R2-1       ``test=retry`` (credits arrive in mismatch cycles, and the capacity check follows)
 R2-2       ``test=ecc`` (uncorrectable word 0 of a body and of a tail), ``test=fatal``
 R2-3       ``test=config``, ``test=reset_noc``
@@ -219,3 +219,38 @@ Two survivors are left, and no test can reach them:
 Two more that an earlier draw held are equally out of reach if they are drawn again. The port kept for body and tail flits (``packet_port``) is never read, because the allocator routes them by the output VC that their head holds. A stuck term in one step of the input stage's OR of the selected VC's fields changes the result only if the input arbiter grants two VCs at once, which it never does.
 
 Three stand-ins for the router, kept outside the repository, showed that the checks fire. One drives nothing, and every run fails on it. One is a behavioural router that follows the specification, and every run passes on it. Variants of it that lose a credit every 97 cycles, flip one data bit, write ``THRESHOLD`` one too high or take the type from an uncorrected word 0 each fail the runs that exercise the fault.
+
+Scan shift
+----------
+
+``scripts/scan_shift.sh`` (``make scan-shift``) shifts all eight chains of a gate netlist at 100 MHz in Verilator. It takes the final netlist unless ``SCAN_NETLIST`` names another netlist or a database, which is then written out as a netlist first. It runs in four steps:
+
+- OpenROAD traces each chain from ``scan_in[k]`` to ``scan_out[k]`` through the SI and QN pins and any buffers and inverters between the flops. The trace gives the length and the polarity of each chain, and it fails on a fork, a loop, a chain that ends at another port, a scan flop on no chain, or lengths that differ by more than one.
+- Yosys writes the cell models from the kit's Liberty at run time into ``build/scan``. ``ICGx1`` and ``fakeregfile_64x64`` take the project's own models from ``sim/``.
+- The testbench ``tests/scan/gaillardia_rtr_scan_tb.sv`` starts every flop, latch and SRAM bit from a random value, with both clocks running at 10 ns. It raises ``scan_en`` and shifts an alternating pattern and then a pseudo-random one, then pulses both resets with ``scan_en`` low and shifts a second pseudo-random pattern. Each bit must leave ``scan_out[k]`` exactly L cycles after it entered, inverted when the chain has an odd number of inversions. Every SDFH stage inverts, so a chain of odd length inverts.
+- ``safe_fatal`` and ``safe_error`` are sampled once in every ``clk_safe`` cycle and must be 0 through the reset and the second shift, and in the first shift from the second ``clk_safe`` edge after ``scan_en`` rises, when the synchronisers have emptied from their random start.
+
+The script prints a line for each chain and ``SCAN PASS`` or ``SCAN FAIL``. It exits with 1 on a finding, and with 2 when a file or tool is missing, a step fails or times out, or the simulation log has a line that it does not expect. Verilator builds the 100,000 cells in about three minutes on two cores, most of it in its own conversion, because the C++ is compiled without optimisation. Icarus compiled in 24 s but had not finished the shift after six minutes.
+
+We ran it on the placed database (``3_2_place.odb``, 9,935 scan flops) with ``make scan-shift SCAN_NETLIST=.../3_2_place.odb``, and it passed twice, in 3 min 47 s and in 5 min 39 s on a busier machine. The first run took 17 s to write the netlist, 23 s for the trace, 3 s for the models, 186 s to build and 5 s to simulate 6,210 shift cycles. The safety outputs stayed low in all 6,230 samples. The final netlist has not been run yet.
+
+======  ======  =========  ============  ==========
+Chain   Length  Inverting  Bits checked  Mismatches
+======  ======  =========  ============  ==========
+0       1,241   yes        3,728         0
+1 to 7  1,242   no         3,726 each    0
+======  ======  =========  ============  ==========
+
+``make check-scan-cases`` applies each case in ``tests/cases/scan_*.tcl`` to a copy of the netlist and expects its finding. On the same database all three were caught:
+
+============================  ==================================================  ===============================================
+Case                          Damage                                              Finding
+============================  ==================================================  ===============================================
+``scan_chain_forked``         flop 300 of chain 5 takes the scan input of flop    chain 5 forks after 298 flops (trace)
+                              299
+``scan_enable_tied_low``      scan enable of flop 600 of chain 2 tied low         1,660 of 3,726 bits wrong on ``scan_out[2]``
+``scan_fatal_ungated``        ``scan_en`` input of the NOR2 in front of the       ``safe_fatal`` high in 3,127 of 6,230 samples
+                              fatal synchroniser tied low
+============================  ==================================================  ===============================================
+
+The simulation has no delays, so it checks the connections and the polarity of the chains, not shift timing, which the sign-off command checks in mode ``shift``.
