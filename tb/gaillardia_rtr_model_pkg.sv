@@ -82,6 +82,7 @@ package gaillardia_rtr_model_pkg;
     logic [16:0] trap [NUM_PORTS];
     bit trap_has_alternative [NUM_PORTS];
     logic [16:0] trap_alternative [NUM_PORTS];
+    int trap_edge [NUM_PORTS];        // edge of the flit that filled the trap
     int clear_edge [NUM_PORTS][4];    // CE, UE, FWD, trap
 
     // ERROR SUMMARY HISTORY
@@ -160,6 +161,7 @@ package gaillardia_rtr_model_pkg;
         trap[p] = 0;
         trap_has_alternative[p] = 0;
         trap_alternative[p] = 0;
+        trap_edge[p] = -1;
         for (int k = 0; k < 4; k++)
           clear_edge[p][k] = -1;
         for (int v = 0; v < NUM_VCS; v++) begin
@@ -232,6 +234,7 @@ package gaillardia_rtr_model_pkg;
         trap_alternative[port] = {syndrome_value, 6'(slot), 1'(word), 1'(which), 1'b1};
       end else if (!trap[port][0]) begin
         trap[port] = {syndrome_value, 6'(slot), 1'(word), 1'(which), 1'b1};
+        trap_edge[port] = edge_index;
       end
     endfunction
 
@@ -365,7 +368,11 @@ package gaillardia_rtr_model_pkg;
                   clear_edge[port][3] = edge_index;
                 end
                 result.value = {15'd0, trap[port]};
-                if (trap_has_alternative[port]) begin
+                // A trap read shows only errors read two or more cycles before it, so a trap
+                // filled by the flit that left one edge earlier still reads as empty.
+                if (trap[port][0] && edge_index - trap_edge[port] < 2) begin
+                  result.value = 0;
+                end else if (trap_has_alternative[port]) begin
                   result.has_alternative = 1;
                   result.alternative = {15'd0, trap_alternative[port]};
                 end
