@@ -69,7 +69,8 @@
       "+test=reset_noc",
       "+test=reset_safe",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/spec.rst",
