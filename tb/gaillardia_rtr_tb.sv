@@ -1085,33 +1085,44 @@ module gaillardia_rtr_tb;
     expect_equal("THRESHOLD after uncorrectable writes", data, 32'd3);
     read_all_registers();
 
-    // Counter and trap reads and clears in the cycle before, the cycle of and the cycle after a new error
+    // Counter and trap reads and clears from one cycle before to two cycles after a new error
     model.phase = "ecc same cycle";
     for (int p = 0; p < NUM_PORTS; p++) begin
       void'(cfg_request(1, 8'(16 + 4 * p), 0));
       void'(cfg_request(1, 8'(19 + 4 * p), 0));
     end
     drain("ecc clear");
-    for (int offset = -1; offset <= 1; offset++)
+    for (int offset = -1; offset <= 2; offset++)
       for (int access = 0; access < 6; access++) begin
         int port;
+        bit trap_access;
         logic [7:0] address;
         port = access < 4 ? PORT_N : PORT_L;
+        trap_access = access == 2 || access == 3;
         flits = packet(PORT_S, 0, 1);
         flits[0] = flip(flits[0], 64 * (access % 2) + 30 + access);
-        address = 8'(16 + 4 * port + (access == 2 || access == 3 ? 3 : 0));
+        address = 8'(16 + 4 * port + (trap_access ? 3 : 0));
+
+        // Clear the trap first, because a trap that already holds an error hides the window
+        if (trap_access)
+          cfg_write(address, 0);
+
         if (offset <= 0)
           tag = cfg_request(access == 1 || access == 3, address, 0);
         if (offset >= 0)
           send(port, 0, flits);
-        tick(1);
+        tick(offset > 1 ? offset : 1);
         if (offset > 0)
           tag = cfg_request(access == 1 || access == 3, address, 0);
         if (offset < 0)
           send(port, 0, flits);
         cfg_wait(tag, data);
         tick(20);
-        report_same_edge(access == 2 || access == 3 ? "ERROR_TRAP" : "CE_COUNT", tag, port);
+        report_same_edge(trap_access ? "ERROR_TRAP" : "CE_COUNT", tag, port);
+
+        // Trap contents after the access
+        if (trap_access)
+          cfg_read(address, data);
       end
     read_all_registers();
     drain("ecc same cycle");
