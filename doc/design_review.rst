@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it: a
 
 A serious case loses, repeats or corrupts traffic, stops the router, or misses a limit. A minor case costs throughput or is a wrong figure in the plan.
 
-The status column gives what has been run. Testbench runs are named by their plusargs. All eleven passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, the value of this build, with allocation from registered front entries. The Murphi models ``link`` and ``retry`` pass in ``make model`` (``doc/models.rst``, section Runs). No flow run has reached clock tree synthesis, routing or IR analysis, and the run table in ``runs/`` records only the first synthesis.
+The status column gives what has been run. Testbench runs are named by their plusargs. All twelve passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, the value of this build, with allocation from registered front entries. The Murphi models ``link`` and ``retry`` pass in ``make model`` (``doc/models.rst``, section Runs). No flow run has reached clock tree synthesis, routing or IR analysis, and the run table in ``runs/`` records only the first synthesis.
 
 .. list-table::
    :header-rows: 1

@@ -478,7 +478,7 @@ A reference model and the self-checking top-level testbench are written from thi
 
 Results so far:
 
-- All eleven testbench runs passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, with allocation from registered front entries. The workload run gave ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``.
+- All twelve testbench runs passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, with allocation from registered front entries. The workload run gave ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``.
 - ``make model`` passes. Both models find no error, and each of the three rules as first written gives its counterexample.
 - The four-state reset simulation passes.
 - No flow run has reached clock tree, routing or sign-off timing yet.

@@ -36,7 +36,8 @@ The model follows each flit from the cycle in which the router samples it to the
 - The expected output flit is the stored flit after the read-stage decode. A CE is corrected, a UE is marked special and a special UE is passed on.
 - Every flit that leaves must be the oldest flit still in the router from its input VC. A head may take any output VC that ``VC_MAP`` allows for its class, except VC V - 1 of output L, and the VC then belongs to that packet until its tail. Flits must match bit for bit.
 - A configuration response is checked on L VC V - 1 against the register model, with the data field replaced and word 1 decoding clean. The register model covers reset values, unused bits and addresses, the ``run`` lock, write-one-to-clear and the counters and traps.
-- Counters and traps change in the cycle in which the flit leaves, in the order in which the flits leave. Within one cycle a read returns the value before the increment, and a clear wins over a new error.
+- Counters and traps change in the cycle in which the flit leaves, in the order in which the flits leave. Within one cycle a read returns the value before the increment, and a clear wins over a new error. A flit and a configuration response take the same number of cycles from the buffer read to the pins, so these cycles stand for the cycles of the reads.
+- A read of ``ERROR_TRAP`` shows only errors read from the buffer two or more cycles before it. When the trap was filled by a flit that left one cycle before the response, the read must return 0.
 - A credit on ``P_rx_crd`` is accepted only if the credits of that input VC so far do not exceed S plus the flits of that VC that have left. Data credits before the request that sets ``run`` are errors.
 - At the end of each phase the traffic is drained and every input VC must have returned exactly S credits plus one for each flit, every sender must hold S credits again, and no flit or open packet may remain. ``MISMATCH`` is then read, and it must be 0 unless an injection was made since it was last cleared. A fault in one lockstep copy only shows as a mismatch and a retry, so this read is what catches it.
 - Every read request carries random data in its data field, which the router must ignore.
@@ -48,7 +49,7 @@ From the edge after ``rst_noc_n`` falls until the fourth edge after it rises, ev
 Runs
 ----
 
-All runs together take about 2.7 s on the RTL, and each has a watchdog of 20,000 ``clk_noc`` cycles. ``+period_ns`` is appended to each.
+All runs together take about 4.6 s on the RTL, and each has a watchdog of 20,000 ``clk_noc`` cycles. ``+period_ns`` is appended to each.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +68,7 @@ All runs together take about 2.7 s on the RTL, and each has a watchdog of 20,000
      - Back-to-back one- and two-flit packets on W VC 0 and L VC 1 to changing outputs and destinations, alone and against streams into the same outputs.
      - Output port and rewritten ``port`` field of each packet. DR-6.
    * - ``+test=ecc``
-     - Single errors in each of the 64 bits of word 0 of heads, of bodies and tails, and of word 1. On every input, single errors in each ``port``, ``dest_x`` and ``dest_y`` bit of heads bound for every output, with destinations one hop past the next router and random ones. Both words with a CE. Double errors in payload, in a head's word 0 (with its body) and in the type bits of a body and a tail. Heads with port 5, 6 and 7. Special-UE words in word 0 and word 1. Requests with a UE. Counter and trap reads and clears in the cycle before, of and after an error. Then 260 CEs into N, 260 UEs into E and 260 special-UE words into S.
+     - Single errors in each of the 64 bits of word 0 of heads, of bodies and tails, and of word 1. On every input, single errors in each ``port``, ``dest_x`` and ``dest_y`` bit of heads bound for every output, with destinations one hop past the next router and random ones. Both words with a CE. Double errors in payload, in a head's word 0 (with its body) and in the type bits of a body and a tail. Heads with port 5, 6 and 7. Special-UE words in word 0 and word 1. Requests with a UE. Counter and trap reads and clears from one cycle before to two cycles after an error, with the trap cleared before each trap access and read back after it. Then 260 CEs into N, 260 UEs into E and 260 special-UE words into S.
      - Correction, routing from corrected fields and the lookahead port for every corrected header bit, special-UE marking, all counters and traps read back with slot addresses, counters holding at 255, ``THRESHOLD`` against ``STATUS`` and ``safe_error``, responses decoding clean. DR-3, DR-7, DR-8, R2-2.
    * - ``+test=retry``
      - Permutation traffic on VCs 0 and 1 with ``VC_MAP`` class c to VC c (classes 2 and 3 to VC 1, class 3 also to VC 2). One ``INJECT`` once on E, then 20 in a row on N, E, S, W and L under traffic from every input to every output, U-turns included. At the end, 260 ``INJECT`` writes of mode 1 on L in a row with no data traffic, so that each response meets the injection armed by the write before it.
@@ -87,6 +88,9 @@ All runs together take about 2.7 s on the RTL, and each has a watchdog of 20,000
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random node, ``VC_MAP`` (one class on every VC) and ``THRESHOLD``, local credits of 2 to S, random credit delays and holds, traffic with 6% errors, random counter reads and clears, one injection among the errors and three on clean traffic. The first round keeps to legal XY turns, and the second sends every input to every output.
      - Everything above, ``MISMATCH`` counting three injections.
+   * - ``+test=random +seed=4``
+     - The same with another seed. A read of ``ERROR_TRAP`` for N leaves one cycle after a flit with a CE on N, while the trap is empty.
+     - The trap read in the cycle after an error returns 0.
 
 Figures
 -------
@@ -166,41 +170,45 @@ Not covered by the testbench
 Results on the RTL
 ------------------
 
-These are from the RTL with ``NUM_VCS`` = 3 and allocation from registered front entries, run by ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench --out build/sig_bench``, which builds with Verilator from ``rtl/*.sv``, ``sim/*.v`` and ``tb/*.sv``. The design and bench checks pass, and lock has nothing to compare in this checkout.
+These are from the RTL with ``NUM_VCS`` = 3 and allocation from registered front entries, run by ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage --out build/sig_tb``, which builds with Verilator from ``rtl/*.sv``, ``sim/*.v`` and ``tb/*.sv``. The design and bench checks pass, and lock has nothing to compare in this checkout.
 
 =========================  ======  =========  ======
 Run                        Cycles  Wall time  Result
 =========================  ======  =========  ======
-``test=workload``          1,210   0.11 s     pass
-``test=contention``        13,082  1.10 s     pass
-``test=packets``           914     0.07 s     pass
-``test=ecc``               1,772   0.15 s     pass
-``test=retry``             2,736   0.23 s     pass
-``test=fatal``             1,906   0.16 s     pass
+``test=workload``          1,210   0.15 s     pass
+``test=contention``        13,082  1.25 s     pass
+``test=packets``           914     0.10 s     pass
+``test=ecc``               2,595   0.27 s     pass
+``test=retry``             7,252   0.77 s     pass
+``test=fatal``             1,906   0.20 s     pass
 ``test=config``            638     0.06 s     pass
-``test=reset_noc``         950     0.08 s     pass
+``test=reset_noc``         950     0.16 s     pass
 ``test=reset_safe``        662     0.06 s     pass
-``test=random +seed=1``    6,648   0.55 s     pass
-``test=random +seed=2``    4,945   0.41 s     pass
+``test=random +seed=1``    6,648   0.72 s     pass
+``test=random +seed=2``    4,945   0.56 s     pass
+``test=random +seed=4``    3,093   0.28 s     pass
 =========================  ======  =========  ======
 
-The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``, so both goals are met. The latency was 7 before the front entries were added. The retry run reads 1, 20 and then 255 mismatches from ``MISMATCH`` (0x0000FF23 after the 260 writes), and every output VC takes exactly 21 flits after the retries. The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E and 0x0433 after the stuck valid bit on W, four mismatches each. The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. The eleven runs also passed with ``NUM_VCS`` set to 4 in both the router and the testbench, on the RTL before the front entries, and were not repeated at 4 since.
+The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``, so both goals are met. The latency was 7 before the front entries were added. The retry run reads 1, 20 and then 255 mismatches from ``MISMATCH`` (0x0000FF23 after the 260 writes), and every output VC takes exactly 21 flits after the retries. The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E and 0x0433 after the stuck valid bit on W, four mismatches each. The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. The first eleven runs also passed with ``NUM_VCS`` set to 4 in both the router and the testbench, on the RTL before the front entries, and were not repeated at 4 since.
 
-We ran ``test=random`` with seeds 3 to 40 from the same build. Seed 4 fails. A read of ``ERROR_TRAP`` for N executes in the cycle after the buffer read of a flit with a CE on N, and the testbench expects the trap to show. The interface specification (section Where requests meet) says that a trap read shows only errors read two or more cycles before it, and the RTL follows it, so the fault is in the testbench's model, which does not hold that window. The RTL before the front entries passed seed 4 only because its timing did not meet the window. The other 37 seeds pass.
+We ran ``test=random`` with seeds 1 to 40 from one build of the testbench, and all 40 pass. Seed 4 failed before the model held the trap window. In that run a read of ``ERROR_TRAP`` for N executes in the cycle after the buffer read of a flit with a CE on N, while the trap is empty, and the router returns 0. The interface specification (section Where requests meet) says that a trap read shows only errors read two or more cycles before it, so 0 is the only correct value and the fault was in the model. The RTL before the front entries passed seed 4 only because its timing did not meet the window. Seed 4 is now the run ``test=random +seed=4``, and ``test=ecc`` checks the same window on purpose. With the model as it was, the new ``test=ecc`` step fails at that read and nowhere else.
 
 No run shows a departure from the interface specification. Earlier states of the RTL missed a counter read one cycle after an error, kept the safety outputs up during ``rst_safe_n`` and sent data packets on L VC V - 1. The runs that found them are unchanged and now pass.
 
 Coverage
 --------
 
-The sign-off command measures line and branch coverage of the RTL over all eleven runs, and counts each module once however many instances it has. Both bars are 90%. The figures below are from ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage``. Constant functions and code that parameters switch off (16 points) are not counted, and the report gives totals only, not a split by module.
+The sign-off command measures line and branch coverage of the RTL over all twelve runs, and counts each module once however many instances it has. Both bars are 90%. The figures below are from ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage``. Constant functions and code that parameters switch off (16 points) are not counted, and the report gives totals only, not a split by module.
 
 ===================================  ===================  ===================
-Testbench                            Lines                Branches
+Testbench and RTL                    Lines                Branches
 ===================================  ===================  ===================
 Before the saturation steps          598 of 598, 100%     252 of 254, 99.2%
-This testbench                       598 of 598, 100%     254 of 254, 100%
+With the saturation steps            598 of 598, 100%     254 of 254, 100%
+Twelve runs, RTL with front entries  615 of 615, 100%     264 of 264, 100%
 ===================================  ===================  ===================
+
+The totals grew with the front entries in the RTL, not with the testbench. The last row is from ``--out build/sig_tb``.
 
 The two branches that were missed are the saturation of the error counters (``saturating_add`` in ``rtr_input_unit``) and of the mismatch count in ``MISMATCH`` (``rtr_lockstep``). Both can be reached from the pins, so they are covered by stimulus and not excluded:
 
@@ -214,7 +222,7 @@ The patch ``tests/cases/bench_counters_wrap.patch`` makes both counters wrap to 
 Mutants
 -------
 
-The mutant check draws 30 mutants over the whole design and 20 more in control logic, and the draw follows the RTL text. The last run was ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage --out build/sig_merge`` on the RTL with ``NUM_VCS`` = 3, allocation from registered front entries and this testbench with the saturation steps, and it passes both bars. Two other mutants of that draw were proved equivalent and replaced.
+The mutant check draws 30 mutants over the whole design and 20 more in control logic, and the draw follows the RTL text. The last run was ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage --out build/sig_tb`` on the RTL with ``NUM_VCS`` = 3, allocation from registered front entries and this testbench with its twelve runs, and it passes both bars. Two other mutants of that draw were proved equivalent and replaced.
 
 =============================================  ==============  ==============
 Testbench and RTL                              All (bar 85%)   Control (70%)
@@ -223,6 +231,7 @@ Earlier testbench, ``NUM_VCS`` = 4             22 of 30, 73%   17 of 20, 85%
 Earlier testbench moved to 3 VCs, RTL at 3     23 of 30, 77%   13 of 20, 65%
 This testbench, RTL at 3                       29 of 30, 97%   19 of 20, 95%
 This testbench, RTL with front entries         29 of 30, 97%   19 of 20, 95%
+Twelve runs, RTL with front entries            29 of 30, 97%   19 of 20, 95%
 =============================================  ==============  ==============
 
 The survivors of the earlier draws were answered as follows:
