@@ -11,11 +11,11 @@ MODELS := link retry
 # RULES AS FIRST WRITTEN
 # Each variant puts back one rule that a model disproved and must fail with
 # the message given, so every run also shows that the check still fires.
-VARIANTS := link_return_through_mismatch link_credit_at_release retry_read_pointer_at_rd
+VARIANTS := link_mismatch_cancels_initial_credit link_credit_at_release retry_read_pointer_at_rd
 
-link_return_through_mismatch.base := link
-link_return_through_mismatch.edit := s/RETURN_HOLDS_ON_MISMATCH: true;/RETURN_HOLDS_ON_MISMATCH: false;/
-link_return_through_mismatch.expect := invariant "credit conservation" failed
+link_mismatch_cancels_initial_credit.base := link
+link_mismatch_cancels_initial_credit.edit := s/INITIAL_CREDIT_KEPT: true;/INITIAL_CREDIT_KEPT: false;/
+link_mismatch_cancels_initial_credit.expect := invariant "credit conservation" failed
 
 link_credit_at_release.base := link
 link_credit_at_release.edit := s/CREDIT_START: 2;/CREDIT_START: 0;/

@@ -7,7 +7,7 @@ const
   MAX_MISMATCHES: 3;
   CONFIG_VC: 1;                  -- configuration VC when the link is the local port
   CREDIT_START: 2;               -- cycles out of reset before the first credit is returned
-  RETURN_HOLDS_ON_MISMATCH: true; -- false lets the initial return run through a mismatch
+  INITIAL_CREDIT_KEPT: true;     -- false lets a mismatch cancel an initial credit
 
 type
   vc_t: 0..VCS-1;
@@ -219,7 +219,7 @@ ruleset grant: choice_t; drain: choice_t;
         occupied[drain] := occupied[drain] - 1;
         credit_pin.valid := true;
         credit_pin.vc := drain;
-      elsif !(receiver_mismatch & RETURN_HOLDS_ON_MISMATCH) then
+      else
         returned := false;
         for return_vc: vc_t do
           if !returned & may_return(return_vc) then
@@ -230,7 +230,9 @@ ruleset grant: choice_t; drain: choice_t;
           end;
         end;
       end;
-      if receiver_mismatch then
+      -- A mismatch holds back only slot credits, and no slot frees in a
+      -- mismatch cycle, so the pin keeps its initial credit.
+      if receiver_mismatch & !INITIAL_CREDIT_KEPT then
         clear_credit(credit_pin);
       end;
 
