@@ -2,16 +2,18 @@ BUILD := ../build/model
 CPUS ?= 0-3
 THREADS := 4
 TIME_LIMIT := 300
-RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --colour off
+RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --colour off --pack-state off
 CFLAGS := -O2 -mcx16
 LDLIBS := -lpthread
 
 MODELS := link retry
 
 # RULES AS FIRST WRITTEN
-# Each variant puts back one rule that a model disproved and must fail with
-# the message given, so every run also shows that the check still fires.
-VARIANTS := link_mismatch_cancels_initial_credit link_credit_at_release retry_read_pointer_at_rd
+# Each variant puts back one rule that a model disproved, or takes a margin
+# away, and must fail with the message given, so every run also shows that
+# the check still fires.
+VARIANTS := link_mismatch_cancels_initial_credit link_credit_at_release retry_read_pointer_at_rd \
+            retry_clean_cycles_6
 
 link_mismatch_cancels_initial_credit.base := link
 link_mismatch_cancels_initial_credit.edit := s/INITIAL_CREDIT_KEPT: true;/INITIAL_CREDIT_KEPT: false;/
@@ -24,6 +26,13 @@ link_credit_at_release.expect := credit sent to a router in reset
 retry_read_pointer_at_rd.base := retry
 retry_read_pointer_at_rd.edit := s/READ_POINTER_AT_SA: true;/READ_POINTER_AT_SA: false;/
 retry_read_pointer_at_rd.expect := read of a slot that holds no flit
+
+# A replay reaches CMP after 6 clean compares, so a count that clears after 6
+# lets a stuck data bit replay for ever. Upsets play no part in that trace and
+# are taken out to keep the run short.
+retry_clean_cycles_6.base := retry
+retry_clean_cycles_6.edit := s/CLEAN_CYCLES: 8;/CLEAN_CYCLES: 6;/; s/MAX_UPSETS: 3;/MAX_UPSETS: 0;/
+retry_clean_cycles_6.expect := liveness property "a persistent fault ends in the fatal fault" violated
 
 .PHONY: all clean $(addprefix pass-,$(MODELS)) $(addprefix fail-,$(VARIANTS))
 

@@ -13,6 +13,7 @@ type
   owner_t: 0..INPUTS;            -- INPUTS stands for a free output VC
   seq_t: 0..MAX_FLITS-1;
   count_t: 0..MAX_FLITS;
+  slot_t: 0..SLOTS-1;
   slot_count_t: 0..SLOTS;
   credit_t: 0..DOWN_SLOTS;
   copy_t: enum { copy_a, copy_b };
@@ -20,17 +21,33 @@ type
   fault_t: enum { no_fault, upset_grant, upset_output,
                   stuck_grant_valid, stuck_output_valid, stuck_output_data };
 
-  grant_t: record
-    valid: boolean;
-    input: input_t;
-    seq: seq_t;                  -- carried only when the read pointer moves at SA
-  end;
-
+  -- In the grant and SRAM address registers seq is the slot address (read
+  -- position with its wrap), from the read register on it is the flit itself.
   flit_t: record
     valid: boolean;
     input: input_t;
     seq: seq_t;
     upset: boolean;              -- a data bit differs from the flit in the SRAM
+    head: boolean;               -- opens a packet on the output VC
+    tail: boolean;               -- closes it
+  end;
+
+  front_t: record
+    valid: boolean;
+    tail: boolean;
+  end;
+
+  commit_record_t: record
+    valid: boolean;
+    input: input_t;
+    head: boolean;
+    tail: boolean;
+  end;
+
+  pin_t: record
+    valid: boolean;
+    input: input_t;
+    seq: seq_t;
   end;
 
   checkpoint_t: record
@@ -43,10 +60,14 @@ type
   copy_state_t: record
     speculative: checkpoint_t;
     committed: checkpoint_t;
-    grant: grant_t;
+    credit_flag: boolean;        -- a credit left after the grant still to be charged
+    front: array [input_t] of front_t;
+    grant: flit_t;               -- RD
     sram: flit_t;                -- address sampled by the SRAM at the end of RD
     read: flit_t;
     output: flit_t;
+    passed: commit_record_t;
+    restore: boolean;            -- registered stall
   end;
 
 var
@@ -54,6 +75,7 @@ var
   upstream_credits: array [input_t] of slot_count_t;
   in_register: array [input_t] of boolean;
   write_next: array [input_t] of count_t;
+  slot_tail: array [input_t] of array [slot_t] of boolean;  -- slot table, free slots undefined
   credit_pin: array [input_t] of boolean;
 
   -- LOCKSTEP COPIES
@@ -66,7 +88,7 @@ var
   fatal: boolean;
 
   -- OUTPUT AND DOWNSTREAM
-  tx_pin: grant_t;
+  tx_pin: pin_t;
   delivered: array [input_t] of count_t;
   open_packet: owner_t;
   down_occupied: credit_t;
@@ -76,6 +98,7 @@ var
   -- FAULTS
   upsets_left: 0..MAX_UPSETS;
   stuck: fault_t;
+  stuck_allowed: boolean;        -- a persistent fault may still come
   stuck_age: 0..RETRIES+1;
   pending_upset: boolean;
 
@@ -97,41 +120,81 @@ end;
 
 -- HELPERS
 
-procedure clear_grant(var grant: grant_t);
-begin
-  grant.valid := false;
-  undefine grant.input;
-  undefine grant.seq;
-end;
-
 procedure clear_flit(var flit: flit_t);
 begin
   flit.valid := false;
   undefine flit.input;
   undefine flit.seq;
   undefine flit.upset;
+  undefine flit.head;
+  undefine flit.tail;
 end;
 
-function grants_differ(a: grant_t; b: grant_t): boolean;
+procedure clear_front(var front: front_t);
+begin
+  front.valid := false;
+  undefine front.tail;
+end;
+
+procedure clear_passed(var passed: commit_record_t);
+begin
+  passed.valid := false;
+  undefine passed.input;
+  undefine passed.head;
+  undefine passed.tail;
+end;
+
+procedure clear_pin(var pin: pin_t);
+begin
+  pin.valid := false;
+  undefine pin.input;
+  undefine pin.seq;
+end;
+
+procedure fixed_flit(var flit: flit_t);
+begin
+  flit.valid := true;
+  flit.input := 0;
+  flit.seq := 0;
+  flit.head := true;
+  flit.tail := false;
+end;
+
+function grants_differ(a: flit_t; b: flit_t): boolean;
 begin
   if a.valid != b.valid then return true; end;
   if !a.valid then return false; end;
+  if a.input != b.input | a.head != b.head | a.tail != b.tail then return true; end;
   if READ_POINTER_AT_SA then
-    return a.input != b.input | a.seq != b.seq;
+    return a.seq != b.seq;
   end;
-  return a.input != b.input;
+  return false;
 end;
 
 function flits_differ(a: flit_t; b: flit_t): boolean;
 begin
   if a.valid != b.valid then return true; end;
   if !a.valid then return false; end;
-  return a.input != b.input | a.seq != b.seq | a.upset != b.upset;
+  return a.input != b.input | a.seq != b.seq | a.upset != b.upset
+       | a.head != b.head | a.tail != b.tail;
+end;
+
+function passed_from(passed: commit_record_t; input: input_t): 0..1;
+begin
+  if passed.valid & passed.input = input then return 1; end;
+  return 0;
+end;
+
+-- Slots hold flits from the committed read pointer to the write pointer, less
+-- the one whose commit record waits.
+function first_held(input: input_t): count_t;
+begin
+  return copy[copy_a].committed.read_next[input] + passed_from(copy[copy_a].passed, input);
 end;
 
 function occupied(input: input_t): slot_count_t;
 begin
-  return write_next[input] - copy[copy_a].committed.read_next[input];
+  return write_next[input] - first_held(input);
 end;
 
 function other(input: input_t): input_t;
@@ -139,46 +202,37 @@ begin
   return INPUTS - 1 - input;
 end;
 
--- An input can be granted when it has a flit beyond its read pointer, the
--- output VC is free for a head or single flit (or its own for a tail) and a
--- downstream credit is left.
-function eligible(state: checkpoint_t; input: input_t): boolean;
-var flit_kind: kind_t;
+-- A VC with a front entry can go when it holds the output VC and a credit is
+-- left, or when the output VC is open (free and with a credit).
+function eligible(which: copy_t; input: input_t): boolean;
 begin
-  if write_next[input] <= state.read_next[input] then return false; end;
-  if state.credits = 0 then return false; end;
-  flit_kind := kind(input, state.read_next[input]);
-  if flit_kind = tail then
-    return state.owner = input;
-  end;
-  return state.owner = INPUTS;
+  if !copy[which].front[input].valid | !copy[which].credit_flag then return false; end;
+  return copy[which].speculative.owner = input | copy[which].speculative.owner = INPUTS;
 end;
 
-procedure take(var state: checkpoint_t; input: input_t; seq: seq_t);
+procedure take(var state: checkpoint_t; input: input_t; head: boolean; tail: boolean);
 begin
-  switch kind(input, seq)
-    case head: state.owner := input;
-    case tail: state.owner := INPUTS;
-    case single:
-  end;
+  if head then state.owner := input; end;
+  if tail then state.owner := INPUTS; end;
   state.priority := other(input);
 end;
 
-function in_flight(which: copy_t): 0..4;
+-- Flits charged to the speculative credit counter and not yet to the committed one.
+function charged(which: copy_t): 0..4;
 var count: 0..4;
 begin
   count := 0;
-  if copy[which].grant.valid then count := count + 1; end;
   if copy[which].sram.valid then count := count + 1; end;
   if copy[which].read.valid then count := count + 1; end;
   if copy[which].output.valid then count := count + 1; end;
+  if copy[which].passed.valid then count := count + 1; end;
   return count;
 end;
 
-function read_in_flight(input: input_t): 0..4;
-var count: 0..4;
+function read_in_flight(input: input_t): 0..5;
+var count: 0..5;
 begin
-  count := 0;
+  count := passed_from(copy[copy_a].passed, input);
   if READ_POINTER_AT_SA & copy[copy_a].grant.valid & copy[copy_a].grant.input = input then
     count := count + 1;
   end;
@@ -186,6 +240,15 @@ begin
   if copy[copy_a].read.valid & copy[copy_a].read.input = input then count := count + 1; end;
   if copy[copy_a].output.valid & copy[copy_a].output.input = input then count := count + 1; end;
   return count;
+end;
+
+function front_matches(which: copy_t; input: input_t): boolean;
+var position: count_t;
+begin
+  position := copy[which].speculative.read_next[input];
+  if position >= write_next[input] then return false; end;
+  if isundefined(slot_tail[input][position % SLOTS]) then return false; end;
+  return copy[which].front[input].tail = slot_tail[input][position % SLOTS];
 end;
 
 function done(): boolean;
@@ -205,33 +268,41 @@ begin
     upstream_credits[input] := SLOTS;
     in_register[input] := false;
     write_next[input] := 0;
+    for slot: slot_t do
+      undefine slot_tail[input][slot];
+    end;
     credit_pin[input] := false;
     delivered[input] := 0;
   end;
   for which: copy_t do
     for input: input_t do
       copy[which].committed.read_next[input] := 0;
+      clear_front(copy[which].front[input]);
     end;
     copy[which].committed.credits := DOWN_SLOTS;
     copy[which].committed.owner := INPUTS;
     copy[which].committed.priority := 0;
     copy[which].speculative := copy[which].committed;
-    clear_grant(copy[which].grant);
+    copy[which].credit_flag := true;
+    clear_flit(copy[which].grant);
     clear_flit(copy[which].sram);
     clear_flit(copy[which].read);
     clear_flit(copy[which].output);
+    clear_passed(copy[which].passed);
+    copy[which].restore := false;
   end;
   committed_check := false;
   retry_count := 0;
   undefine clean_count;
   fatal := false;
-  clear_grant(tx_pin);
+  clear_pin(tx_pin);
   open_packet := INPUTS;
   down_occupied := 0;
   down_credit := false;
   credit_in := false;
   upsets_left := MAX_UPSETS;
   stuck := no_fault;
+  stuck_allowed := true;
   undefine stuck_age;
   pending_upset := false;
 end;
@@ -248,7 +319,7 @@ ruleset send_0: boolean; send_1: boolean; free: boolean; fault: fault_t do
     & (!free | down_occupied > 0)
     & (fault = no_fault
        | ((fault = upset_grant | fault = upset_output) & upsets_left > 0)
-       | (fault != upset_grant & fault != upset_output & stuck = no_fault))
+       | (fault != upset_grant & fault != upset_output & stuck_allowed))
   ==>
   var
     mismatch: boolean;
@@ -258,9 +329,13 @@ ruleset send_0: boolean; send_1: boolean; free: boolean; fault: fault_t do
     input: input_t;
     granted: boolean;
     chosen: input_t;
-    seq: seq_t;
-    before: checkpoint_t;
-    before_committed: array [input_t] of count_t;
+    position: count_t;
+    lookup: 0..MAX_FLITS+1;
+    held: array [input_t] of count_t;
+    read_grant: flit_t;
+    grant_head: boolean;
+    grant_tail: boolean;
+    next_front: array [input_t] of front_t;
   begin
     -- COMPARE
     mismatch := grants_differ(copy[copy_a].grant, copy[copy_b].grant)
@@ -340,42 +415,95 @@ ruleset send_0: boolean; send_1: boolean; free: boolean; fault: fault_t do
       if in_register[up] then
         assert occupied(up) < SLOTS "flit on a VC with no free slot";
       end;
+      held[up] := first_held(up);
     end;
 
     -- PIN REGISTERS
-    -- They load every cycle. A mismatch clears their valid bits only.
-    clear_grant(tx_pin);
+    -- They load every cycle. A mismatch clears their valid bits only. The slot
+    -- of a flit that passes compare frees at once.
+    clear_pin(tx_pin);
     for up: input_t do
       credit_pin[up] := false;
     end;
     if commit then
+      input := committed_flit.input;
+      assert committed_flit.seq = held[input] "commit out of order";
       tx_pin.valid := true;
-      tx_pin.input := committed_flit.input;
+      tx_pin.input := input;
       tx_pin.seq := committed_flit.seq;
-      credit_pin[committed_flit.input] := true;
+      credit_pin[input] := true;
     end;
 
     -- BOTH COPIES
     for which: copy_t do
       alias c: copy[which] do
-        before := c.speculative;
+        read_grant := c.grant;
+
+        -- SA
+        -- Allocation reads the front entries and the speculative state of
+        -- this copy only.
+        granted := false;
+        if eligible(which, c.speculative.priority) then
+          chosen := c.speculative.priority;
+          granted := true;
+        elsif eligible(which, other(c.speculative.priority)) then
+          chosen := other(c.speculative.priority);
+          granted := true;
+        end;
+        if granted then
+          assert c.restore | front_matches(which, chosen) "grant of a flit that is not at the front";
+          grant_head := c.speculative.owner != chosen;
+          grant_tail := c.front[chosen].tail;
+        end;
+
+        -- FE
+        -- Both candidates come from the registered pointer, and the grant
+        -- only selects between them. With the pointer moved at RD, the entry
+        -- follows the pointer as RD leaves it.
+        for up: input_t do
+          lookup := c.speculative.read_next[up];
+          if READ_POINTER_AT_SA & granted & chosen = up then
+            lookup := lookup + 1;
+          end;
+          if !READ_POINTER_AT_SA & !mismatch & read_grant.valid & read_grant.input = up then
+            lookup := lookup + 1;
+          end;
+          clear_front(next_front[up]);
+          if lookup < write_next[up] then
+            assert !isundefined(slot_tail[up][lookup % SLOTS]) "front entry loaded from a free slot";
+            next_front[up].valid := true;
+            next_front[up].tail := slot_tail[up][lookup % SLOTS];
+          end;
+        end;
+
+        -- COMMITTED STATE
+        -- It follows the commit record a cycle after CMP.
+        if c.passed.valid then
+          input := c.passed.input;
+          c.committed.read_next[input] := c.committed.read_next[input] + 1;
+          c.committed.credits := c.committed.credits - 1;
+          take(c.committed, input, c.passed.head, c.passed.tail);
+        end;
+        if credit_in then
+          assert c.committed.credits < DOWN_SLOTS "credit beyond the slot count";
+          c.committed.credits := c.committed.credits + 1;
+        end;
+
+        -- PIPELINE
+        clear_flit(c.grant);
         if mismatch then
-          clear_grant(c.grant);
           clear_flit(c.sram);
           clear_flit(c.read);
           clear_flit(c.output);
-          c.speculative := c.committed;
+          clear_passed(c.passed);
         else
           -- CMP
-          for up: input_t do
-            before_committed[up] := c.committed.read_next[up];
-          end;
+          clear_passed(c.passed);
           if commit then
-            input := committed_flit.input;
-            assert committed_flit.seq = c.committed.read_next[input] "commit out of order";
-            c.committed.read_next[input] := c.committed.read_next[input] + 1;
-            c.committed.credits := c.committed.credits - 1;
-            take(c.committed, input, committed_flit.seq);
+            c.passed.valid := true;
+            c.passed.input := c.output.input;
+            c.passed.head := c.output.head;
+            c.passed.tail := c.output.tail;
           end;
 
           -- ST
@@ -389,58 +517,79 @@ ruleset send_0: boolean; send_1: boolean; free: boolean; fault: fault_t do
 
           -- RD
           clear_flit(c.sram);
-          if c.grant.valid then
-            input := c.grant.input;
+          if read_grant.valid then
+            input := read_grant.input;
             if READ_POINTER_AT_SA then
-              seq := c.grant.seq;
+              position := read_grant.seq;
             else
-              seq := c.speculative.read_next[input];
-              c.speculative.read_next[input] := c.speculative.read_next[input] + 1;
+              position := c.speculative.read_next[input];
             end;
-            assert seq < write_next[input] & seq >= before_committed[input]
+            assert position < write_next[input] & position >= held[input]
               "read of a slot that holds no flit";
-            c.sram.valid := true;
-            c.sram.input := input;
-            c.sram.seq := seq;
-            c.sram.upset := false;
+            c.sram := read_grant;
+            c.sram.seq := position;
           end;
 
           -- SA
-          clear_grant(c.grant);
-          granted := false;
-          if eligible(before, before.priority) then
-            chosen := before.priority;
-            granted := true;
-          elsif eligible(before, other(before.priority)) then
-            chosen := other(before.priority);
-            granted := true;
-          end;
-          if granted then
-            seq := before.read_next[chosen];
+          if granted & !c.restore then
             c.grant.valid := true;
             c.grant.input := chosen;
+            c.grant.head := grant_head;
+            c.grant.tail := grant_tail;
             if READ_POINTER_AT_SA then
-              c.grant.seq := seq;
-              c.speculative.read_next[chosen] := seq + 1;
+              c.grant.seq := c.speculative.read_next[chosen];
             end;
-            c.speculative.credits := c.speculative.credits - 1;
-            take(c.speculative, chosen, seq);
           end;
         end;
 
-        -- Credits count in both counters in their arrival cycle, mismatch or not.
-        if credit_in then
-          assert c.committed.credits < DOWN_SLOTS "credit beyond the slot count";
-          c.committed.credits := c.committed.credits + 1;
-          c.speculative.credits := c.speculative.credits + 1;
+        -- SPECULATIVE STATE
+        -- A restore loads it a cycle after the mismatch, after the credit of
+        -- that cycle, and drops the grant made from the stale state. In the
+        -- mismatch cycle itself the model holds the state and the front
+        -- entries. The RTL moves them, but the restore overwrites them before
+        -- any grant made from them survives, and an upset grant in copy B
+        -- would take its counter out of range.
+        if c.restore then
+          c.speculative := c.committed;
+          c.credit_flag := c.committed.credits > 0;
+          for up: input_t do
+            clear_front(c.front[up]);
+          end;
+        elsif !mismatch then
+          if read_grant.valid then
+            c.speculative.credits := c.speculative.credits - 1;
+            if !READ_POINTER_AT_SA then
+              input := read_grant.input;
+              c.speculative.read_next[input] := c.speculative.read_next[input] + 1;
+            end;
+          end;
+          if credit_in then
+            c.speculative.credits := c.speculative.credits + 1;
+          end;
+          if granted then
+            if READ_POINTER_AT_SA then
+              c.speculative.read_next[chosen] := c.speculative.read_next[chosen] + 1;
+            end;
+            take(c.speculative, chosen, grant_head, grant_tail);
+          end;
+          c.credit_flag := c.speculative.credits > (granted ? 1 : 0);
+          for up: input_t do
+            c.front[up] := next_front[up];
+          end;
         end;
+        c.restore := mismatch;
       end;
     end;
     credit_in := next_credit_in;
+    if commit then
+      undefine slot_tail[committed_flit.input][committed_flit.seq % SLOTS];
+    end;
 
-    -- The SRAM write lands at the end of IN, so SA sees the flit a cycle later.
+    -- The slot table and SRAM writes land at the end of IN, so FE sees the
+    -- flit a cycle later.
     for up: input_t do
       if in_register[up] then
+        slot_tail[up][write_next[up] % SLOTS] := kind(up, write_next[up]) != head;
         write_next[up] := write_next[up] + 1;
       end;
     end;
@@ -450,7 +599,7 @@ ruleset send_0: boolean; send_1: boolean; free: boolean; fault: fault_t do
     if send_1 then upstream_credits[1] := upstream_credits[1] - 1; end;
 
     if fatal then
-      clear_grant(tx_pin);
+      clear_pin(tx_pin);
       for up: input_t do
         credit_pin[up] := false;
       end;
@@ -464,73 +613,91 @@ ruleset send_0: boolean; send_1: boolean; free: boolean; fault: fault_t do
         pending_upset := true;
       case stuck_grant_valid, stuck_output_valid, stuck_output_data:
         stuck := fault;
+        stuck_allowed := false;
         stuck_age := 0;
     end;
     alias b: copy[copy_b] do
       if fault = upset_grant then
         if b.grant.valid then
-          clear_grant(b.grant);
+          clear_flit(b.grant);
         else
-          b.grant.valid := true;
-          b.grant.input := 0;
-          b.grant.seq := 0;
+          fixed_flit(b.grant);
         end;
       end;
       if fault = upset_output | stuck = stuck_output_valid then
         if !b.output.valid then
-          b.output.valid := true;
-          b.output.input := 0;
-          b.output.seq := 0;
+          fixed_flit(b.output);
           b.output.upset := true;
         elsif fault = upset_output then
           b.output.upset := true;
         end;
       end;
       if stuck = stuck_grant_valid & !b.grant.valid then
-        b.grant.valid := true;
-        b.grant.input := 0;
-        b.grant.seq := 0;
+        fixed_flit(b.grant);
       end;
       if stuck = stuck_output_data & b.output.valid then
         b.output.upset := true;
       end;
     end;
-    if !READ_POINTER_AT_SA & copy[copy_b].grant.valid then
-      undefine copy[copy_b].grant.seq;
-    end;
-    if !READ_POINTER_AT_SA & copy[copy_a].grant.valid then
-      undefine copy[copy_a].grant.seq;
+    if !READ_POINTER_AT_SA then
+      for which: copy_t do
+        if copy[which].grant.valid then
+          undefine copy[which].grant.seq;
+        end;
+      end;
     end;
   end;
 end;
 
-rule "upsets stop"
-  upsets_left > 0
+-- Liveness is checked from states in which no fault is left to come, so a
+-- flow that only a further upset or a persistent fault would unblock fails.
+rule "faults stop"
+  upsets_left > 0 | stuck_allowed
 ==>
 begin
   upsets_left := 0;
+  stuck_allowed := false;
 end;
 
 -- CHECKS
+-- The speculative state is checked only outside the cycle after a mismatch,
+-- because a mismatch clears the grants but not the state that they moved.
 
 invariant "copies hold the same committed state"
   copy[copy_a].committed = copy[copy_b].committed;
 
 invariant "copies hold the same speculative state"
-  copy[copy_a].speculative = copy[copy_b].speculative;
+  copy[copy_a].speculative = copy[copy_b].speculative
+  & copy[copy_a].credit_flag = copy[copy_b].credit_flag
+  & copy[copy_a].front = copy[copy_b].front;
+
+invariant "credit flag counts the grant still to be charged"
+  !copy[copy_a].restore
+  -> copy[copy_a].credit_flag
+     = (copy[copy_a].speculative.credits > (copy[copy_a].grant.valid ? 1 : 0));
 
 invariant "speculative credits trail committed credits by the flits in flight"
-  copy[copy_a].speculative.credits + in_flight(copy_a) = copy[copy_a].committed.credits;
+  !copy[copy_a].restore
+  -> copy[copy_a].speculative.credits + charged(copy_a) = copy[copy_a].committed.credits;
 
 invariant "speculative read pointer leads by the flits in flight"
-  forall input: input_t do
-    copy[copy_a].speculative.read_next[input]
-      = copy[copy_a].committed.read_next[input] + read_in_flight(input)
+  !copy[copy_a].restore
+  -> forall input: input_t do
+       copy[copy_a].speculative.read_next[input]
+         = copy[copy_a].committed.read_next[input] + read_in_flight(input)
+     end;
+
+invariant "front entry holds the flit at the read pointer"
+  forall which: copy_t do
+    forall input: input_t do
+      copy[which].front[input].valid -> front_matches(which, input)
+    end
   end;
 
 invariant "output credits match the truth"
   copy[copy_a].committed.credits + (tx_pin.valid ? 1 : 0) + down_occupied
-    + (down_credit ? 1 : 0) + (credit_in ? 1 : 0) = DOWN_SLOTS;
+    + (down_credit ? 1 : 0) + (credit_in ? 1 : 0)
+    = DOWN_SLOTS + (copy[copy_a].passed.valid ? 1 : 0);
 
 invariant "input credits match the truth"
   forall input: input_t do
@@ -540,13 +707,14 @@ invariant "input credits match the truth"
 
 invariant "pin valid only for the flit just committed"
   tx_pin.valid
-  -> copy[copy_a].committed.read_next[tx_pin.input] = tx_pin.seq + 1;
+  -> copy[copy_a].passed.valid & copy[copy_a].passed.input = tx_pin.input
+     & copy[copy_a].committed.read_next[tx_pin.input] = tx_pin.seq;
 
 invariant "fatal fault only on a persistent fault"
   fatal -> stuck != no_fault;
 
 liveness "traffic completes unless a fault persists"
-  done() | stuck != no_fault;
+  done() | stuck != no_fault | stuck_allowed;
 
 liveness "a persistent fault ends in the fatal fault"
   stuck = no_fault | fatal | (stuck = stuck_output_data & done());
