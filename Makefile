@@ -34,8 +34,8 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place bumps report image \
-        early check check-cases scan-shift check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
-all: place
+        repair early check check-cases scan-shift check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
+all: repair
 
 # MODEL AND BENCH
 model:
@@ -83,26 +83,27 @@ $(eval $(call stage,regions,2_5_regions,macros,2_4_macros))
 $(eval $(call stage,pdn,2_6_pdn,regions,2_5_regions))
 $(eval $(call stage,global_place,3_1_global_place,pdn,2_6_pdn))
 $(eval $(call stage,place,3_2_place,global_place,3_1_global_place))
+$(eval $(call stage,repair,3_3_repair,place,3_2_place))
 
 # Feed points of the bump plan, for [power] in the sign-off configuration
 bumps: $(RESULTS)/2_6_pdn.odb
 	$(STAGE_ENV) $(OPENROAD) flow/bumps.tcl
 
-report: $(RESULTS)/3_2_place.odb
+report: $(RESULTS)/3_3_repair.odb
 	$(STAGE_ENV) $(OPENROAD) -log $(LOGS)/3_3_report.log flow/report_place.tcl
 
 # Picture of the placed design for runs/
-image: $(RESULTS)/3_2_place.odb
+image: $(RESULTS)/3_3_repair.odb
 	$(STAGE_ENV) $(OPENROAD) flow/write_def.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/3_2_place.def runs/place_layout.png
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/3_3_repair.def runs/place_layout.png
 
 # EARLY SIGN-OFF
-EARLY_ODB ?= $(RESULTS)/3_2_place.odb
+EARLY_ODB ?= $(RESULTS)/3_3_repair.odb
 early: $(EARLY_ODB)
 	signoff run $(CONFIG) --early $(EARLY_ODB) --out $(SIGNOFF_OUT)/early
 
 # PROJECT CHECKS
-CHECK_ODB ?= $(RESULTS)/3_2_place.odb
+CHECK_ODB ?= $(RESULTS)/3_3_repair.odb
 check: $(CHECK_ODB)
 	$(STAGE_ENV) CHECK_DB=$(CHECK_ODB) $(OPENROAD) -log $(LOGS)/floorplan_check.log scripts/floorplan_check.tcl
 	$(STAGE_ENV) CHECK_DB=$(CHECK_ODB) $(OPENROAD) -log $(LOGS)/lockstep_check.log scripts/lockstep_check.tcl
@@ -165,9 +166,8 @@ ci-xcheck:
 ci-flow:
 	$(MAKE) check-synth
 	$(MAKE) global_place PLACE_TIMING=0
-	$(MAKE) early EARLY_ODB=$(RESULTS)/3_1_global_place.odb PLACE_TIMING=0
-	$(MAKE) check CHECK_ODB=$(RESULTS)/3_1_global_place.odb PLACE_TIMING=0
-	$(MAKE) -j4 check-cases CHECK_ODB=$(RESULTS)/3_1_global_place.odb PLACE_TIMING=0
+	$(MAKE) -j6 early check check-cases PLACE_TIMING=0 \
+	    EARLY_ODB=$(RESULTS)/3_1_global_place.odb CHECK_ODB=$(RESULTS)/3_1_global_place.odb
 
 # No gate of one lockstep copy may drive the other in the synthesised netlist.
 check-synth: $(RESULTS)/1_synth.odb

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage $::env(RESULTS_DIR)/3_2_place.odb
+load_stage $::env(RESULTS_DIR)/3_3_repair.odb
 estimate_parasitics -placement
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]

@@ -31,54 +31,42 @@ proc read_constraints {} {
 }
 
 # FENCES
-# The resizer puts its new cells in no group, and the legaliser would then push every one of
-# them out of its fence. A new cell joins a fence when its name carries the copy's hierarchy,
-# or when it is a buffer or inverter and every grouped cell that it connects to lies in that
-# fence. Nets of more than 64 pins are skipped, since the clock reaches every flop.
+# The legaliser keeps every cell outside a group out of every fence, whatever the region type,
+# and the resizer puts the cells that it adds in no group. Before each legalisation a cell of a
+# copy or of the compare joins its fence by its name, and any other cell joins the fence that it
+# stands in. A buffer outside the fences stays where the placer put it, so buffer chains from the
+# input units to the copies are not pulled into the fences. Group membership changes no
+# connection, so the copies still share no gate (scripts/lockstep_check.tcl).
 proc join_fences {} {
     set block [ord::get_db_block]
     set groups {}
     foreach group [$block getGroups] { dict set groups [$group getName] $group }
-    set joined 0
-    for {set pass 0} {$pass < 3} {incr pass} {
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-            set found {}
-            if {[regexp {^u_switch_([ab])/} [$inst getName] -> copy]} {
-                set found group_$copy
-            } elseif {[regexp {^u_lockstep/} [$inst getName]]} {
-                set found group_compare
-            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                foreach term [$inst getITerms] {
-                    set net [$term getNet]
-                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} continue
-                    foreach other [$net getITerms] {
-                        set group [[$other getInst] getGroup]
-                        if {$group ne "NULL" && [$group getName] ni $found} { lappend found [$group getName] }
-                    }
-                }
-            }
-            if {[llength $found] != 1} continue
-            [dict get $groups $found] addInst $inst
-            incr joined
-        }
-    }
-
-    # The legaliser keeps every cell outside a group out of every fence, whatever the region type,
-    # and pushing a cell out can move it a fence's width. A cell that the placer or the resizer
-    # left inside a fence therefore joins the group of that fence. Group membership does not change
-    # the netlist, so the copies still share no gate (scripts/lockstep_check.tcl).
-    set located 0
+    set boxes {}
     foreach region [$block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
-        set group [lindex [$region getGroups] 0]
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-            lassign [$inst getLocation] x y
-            if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
-            $group addInst $inst
-            incr located
+        lappend boxes [lindex [$region getBoundaries] 0] [lindex [$region getGroups] 0]
+    }
+    set by_name 0
+    set by_location 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        if {[regexp {^u_switch_([ab])/} [$inst getName] -> copy]} {
+            [dict get $groups group_$copy] addInst $inst
+            incr by_name
+            continue
+        }
+        if {[regexp {^u_lockstep/} [$inst getName]]} {
+            [dict get $groups group_compare] addInst $inst
+            incr by_name
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach {box group} $boxes {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+                incr by_location
+                break
+            }
         }
     }
-    puts "FENCES $joined new cells joined their fence by connection, $located by location"
+    puts "FENCES $by_name new cells joined their fence by name, $by_location by location"
 }

@@ -1,2 +1,2 @@
-read_db $::env(RESULTS_DIR)/3_2_place.odb
-write_def $::env(RESULTS_DIR)/3_2_place.def
+read_db $::env(RESULTS_DIR)/3_3_repair.odb
+write_def $::env(RESULTS_DIR)/3_3_repair.def
