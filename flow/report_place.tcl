@@ -32,9 +32,3 @@ report_checks -path_delay max -through [get_nets stall] -group_path_count 10 -fo
 set gates [get_cells -hierarchical -filter "ref_name =~ ICGx*" *]
 set enables [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
 report_checks -path_delay max -to $enables -group_path_count 10 -format end > $reports/3_3_clock_gates.rpt
-
-# CONGESTION
-# Global routing on M2 to M7, with the platform's layer adjustment, gives the overflow that placement leaves.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -congestion_report_file $reports/3_3_congestion.rpt -verbose

@@ -1,0 +1,72 @@
+Placement with front entries
+============================
+
+This run took the RTL with registered front entries (the allocators read only registers, and
+a flit into an empty VC waits one more cycle) through every stage up to placement, on the
+flow with inclusive fences. Timing is setup at the slow corner with the 7% aging derate, 5% OCV
+and 40 ps of uncertainty, on estimated parasitics and ideal clocks, scan flops and clock gates
+included.
+
+Synthesis gave 68,939 cells, 123 more than before: copy A 17,082 and copy B 16,763. The second
+table lookup of each front entry roughly pays for the per-class VC offers that it replaced.
+The outline grew by 0.27 um to a 155.25 um core, and 9,967 flops took their scan twins.
+
+Global placement
+----------------
+
+The first try kept the old rule by which a buffer joins a fence when its fenced neighbours all
+lie in it. The timing-driven placer keeps the buffers of its own repair, and the chains of them
+from the input units to the copies were all dragged into the fences by that rule::
+
+    max displacement          134.4 u
+    delta HPWL                   39 %
+
+Its worst slack at global placement was -215.9 ps, against -665.5 ps for the same stage of the
+RTL before the front entries. The worst path no longer starts in an input unit, but runs inside
+copy A from ``spec_open`` through both arbiters to ``spec_read_ptr`` in 17 cells.
+
+Cells now join a fence by name when they belong to a copy, and otherwise only by where they
+stand. The second try legalised in 4 minutes::
+
+    max displacement           85.8 u
+    delta HPWL                   29 %
+
+Placement and repair
+--------------------
+
+Electrical repair added 9,644 buffers for 4,981 slew violations, and timing repair took the 625
+violating endpoints from -330.6 ps to +1.1 ps. The legalisation that followed gave most of it
+back, because the new and resized cells overlap where the copies are dense::
+
+    average displacement        1.6 u
+    max displacement           53.4 u
+    wns max -285.85
+    tns max -86524.17
+
+A trial on that database then repaired setup again on the legal placement and legalised, twice.
+Each round moved fewer cells and lost less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - WNS (ps)
+     - TNS (ns)
+     - Largest move (um)
+   * - placement, after its legalisation
+     - -285.9
+     - -86.5
+     - 53.4
+   * - round 1: repair, then legalisation
+     - -83.2
+     - -4.9
+     - 43.6
+   * - round 2
+     - -40.3
+     - -1.6
+     - 43.0
+
+This became the ``repair`` stage (``flow/repair.tcl``, three rounds). The worst endpoints after
+two rounds are all in copy A (``spec_route_port``, ``spec_open``, ``spec_input_last``,
+``spec_busy``, ``spec_read_ptr``), so the allocation loop inside a copy is now what limits the
+clock, not the input units.
