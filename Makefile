@@ -30,7 +30,8 @@ OPENROAD  = openroad -no_init -no_splash -threads $(THREADS) -exit
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.tcl constraints/kit_limits.tcl
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place bumps report image \
+.PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place cts hold \
+        bumps report image \
         early check check-cases signoff ci ci-flow check-synth FORCE
 all: place
 
@@ -80,6 +81,25 @@ $(eval $(call stage,regions,2_5_regions,macros,2_4_macros))
 $(eval $(call stage,pdn,2_6_pdn,regions,2_5_regions))
 $(eval $(call stage,global_place,3_1_global_place,pdn,2_6_pdn))
 $(eval $(call stage,place,3_2_place,global_place,3_1_global_place))
+
+# Stages after placement run on six threads. The fifth argument is the corner, the sixth the
+# constraints: flow.sdc leaves the scan enable free for repair, func.sdc is what sign-off reads.
+define late_stage
+$(STAMPS)/$(1).hash: $(STAMPS)/$(3).hash FORCE
+	$$(call stamp,$(STAMPS)/$(3).hash flow/$(1).tcl $(COMMON) constraints/flow.sdc)
+
+$(RESULTS)/$(2).odb: $(STAMPS)/$(1).hash | $(RESULTS)/$(4).odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	/usr/bin/time -v -o $(LOGS)/$(2).time env $(STAGE_ENV) FLOW_CORNER=$(5) FLOW_SDC=constraints/$(6).sdc \
+	    openroad -no_init -no_splash -threads $(LATE_THREADS) -exit -log $(LOGS)/$(2).log flow/$(1).tcl
+	@grep -h 'Elapsed\|Maximum resident' $(LOGS)/$(2).time
+
+$(1): $(RESULTS)/$(2).odb
+endef
+
+LATE_THREADS := 6
+$(eval $(call late_stage,cts,4_1_cts,place,3_2_place,SS,flow))
+$(eval $(call late_stage,hold,4_2_hold,cts,4_1_cts,FF,flow))
 
 # Feed points of the bump plan, for [power] in the sign-off configuration
 bumps: $(RESULTS)/2_6_pdn.odb

@@ -1,0 +1,212 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $::env(RESULTS_DIR)/3_2_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK WIRES
+# Every clock net above the leaf buffers is routed on M6 and M7, so the tree is built with
+# their mean resistance and capacitance in place of the platform's 51 ohm/um clock estimate.
+set_wire_rc -clock -layers {M6 M7}
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the
+# registers. Their clock pins are taken off clk_noc here and get leaf buffers after the tree.
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeregfile*" *]
+foreach pin [get_pins -of_objects $srams -filter "is_clock == 1"] {
+    [sta::sta_to_db_pin $pin] disconnect
+}
+
+# CLOCK TREE
+# The tree starts at the clk_noc and clk_safe ports and runs through the 62 clock gates, so
+# each gate drives leaf buffers of its own. The root net, from the west-edge pin to the first
+# buffer near the middle, is the trunk.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# TREE LEGALISATION
+# The taps below are measured where the tree buffers will stay. The buffers join no fence,
+# since legalising them as members of the copy fences took more than 15 minutes.
+detailed_placement -max_displacement {80 80}
+estimate_parasitics -placement
+
+# TREE TAPS
+# Each buffer of the free clk_noc tree, above the clock gates, with the arrival at its output.
+set taps {}
+set nets [list [[$block findBTerm clk_noc] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        lappend taps [list $arrival $x $y [$output getNet]]
+        lappend nets [$output getNet]
+    }
+}
+puts "CTS [llength $taps] taps on the free tree"
+
+# The tap within 60 um of (x, y) whose arrival is nearest the target, in ps.
+proc nearest_tap {taps x y target} {
+    set reach [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set best {}
+    foreach tap $taps {
+        lassign $tap arrival tap_x tap_y net
+        if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} continue
+        set miss [expr {abs($arrival - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $arrival $net] }
+    }
+    return $best
+}
+
+# The clock gate above a register clock pin, or free.
+proc gate_above {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [string map {\\ ""} [$inst getName]] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return free
+}
+
+proc mean {values} { expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])} }
+
+# GATE BALANCE
+# The tree builder balances the gated branches only as a group, which left 117 ps between the
+# earliest and the latest gate. Each gate moves to the tap that brings its registers to the
+# mean arrival of the free ones.
+set arrivals {}
+foreach pin [all_registers -clock clk_noc -clock_pins] {
+    dict lappend arrivals [gate_above $pin] [get_property $pin arrival_max_rise]
+}
+set free_mean [mean [dict get $arrivals free]]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    set below [expr {[mean [dict get $arrivals [get_full_name $gate]]] - [get_property $clock_pin arrival_max_rise]}]
+    set term [sta::sta_to_db_pin $clock_pin]
+    lassign [[$term getInst] getLocation] x y
+    lassign [nearest_tap $taps $x $y [expr {$free_mean - $below}]] miss arrival net
+    if {$net eq "" || $net eq [$term getNet]} continue
+    $term disconnect
+    $term connect $net
+}
+
+# SRAM LEAF BUFFERS
+# Each SRAM clock pin loads 25 fF, so each gets a leaf buffer of its own beside it. The buffer
+# hangs on the tap that clocks the SRAM 40 ps ahead of the registers that launch into it at
+# this corner, about 20 ps at the fast one, which eases the SRAM's 50 ps hold time.
+set noc_clock_pins {}
+foreach pin [all_registers -clock clk_noc -clock_pins] { dict set noc_clock_pins [get_full_name $pin] 1 }
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set leaf_delay 25.0
+set index 0
+foreach sram $srams {
+    set launch {}
+    foreach start [get_fanin -to [get_pins -of_objects $sram -filter "direction == input"] -startpoints_only -flat] {
+        if {[dict exists $noc_clock_pins [get_full_name $start]]} { lappend launch [get_property $start arrival_max_rise] }
+    }
+    foreach pin [get_pins -of_objects $sram -filter "is_clock == 1"] {
+        set term [sta::sta_to_db_pin $pin]
+        set pin_box [$term getBBox]
+        set macro_box [[$term getInst] getBBox]
+        if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+            set x [expr {[$macro_box xMin] - 3 * $dbu}]
+        } else {
+            set x [expr {[$macro_box xMax] + 3 * $dbu}]
+        }
+        set y [$pin_box yMin]
+        lassign [nearest_tap $taps $x $y [expr {[mean $launch] - 40 - $leaf_delay}]] miss arrival net
+        set buffer [odb::dbInst_create $block $leaf_master sram_clock_leaf_$index]
+        set output [odb::dbNet_create $block sram_clock_leaf_net_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $term connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+}
+
+# UNUSED TREE BUFFERS
+# A buffer of the gates' old tree that has lost all its loads is removed, with its net.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {![string match clkbuf* [$inst getName]] || $output eq "NULL"} continue
+        set net [$output getNet]
+        if {$net ne "NULL" && [$net getITermCount] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+        set found 1
+    }
+}
+puts "CTS removed $removed unused tree buffers"
+
+estimate_parasitics -placement
+
+# TREE REPORT
+set reports $::env(REPORTS_DIR)
+set all {}
+foreach pin [all_registers -clock clk_noc -clock_pins] {
+    if {![string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend all [get_property $pin arrival_max_rise]
+    }
+}
+puts [format "CTS clk_noc register arrival %.1f to %.1f ps, mean %.1f" \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [mean $all]]
+foreach pin [get_pins -of_objects $srams -filter "is_clock == 1"] {
+    set term [sta::sta_to_db_pin $pin]
+    set buffer [[[$term getNet] getFirstOutput] getInst]
+    lassign [$buffer getLocation] x y
+    puts [format "CTS %s arrival %.1f ps, slew %.1f ps, leaf buffer %.1f um away" [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] \
+        [expr {(abs($x - [[$term getBBox] xMin]) + abs($y - [[$term getBBox] yMin])) / double($dbu)}]]
+}
+report_clock_latency > $reports/4_1_cts_latency.rpt
+report_check_types -max_slew -violators > $reports/4_1_cts_slew.rpt
+
+# PORT BUDGETS
+# The port delays count from the mean register arrival, so the constraints are read again
+# over the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+# Legalisation after the placement stage's repair stretched many nets past the 90 ps limit,
+# and the scan enable is timed from here on.
+repair_design -slew_margin 10 -cap_margin 10
+
+# TIMING REPAIR
+# Setup is repaired at the aged slow corner, with bounded passes because the worst paths are
+# logic depth. Hold is repaired at this corner here and at the fast corner in the next stage.
+repair_timing -setup -repair_tns 5 -max_iterations 200
+repair_timing -hold -max_buffer_percent 10
+join_fences
+detailed_placement -max_displacement {80 80}
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end > $reports/4_1_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/4_1_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_1_cts_electrical.rpt
+report_design_area
+
+write_db $::env(RESULTS_DIR)/4_1_cts.odb
