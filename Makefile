@@ -30,7 +30,7 @@ OPENROAD  = openroad -no_init -no_splash -threads $(THREADS) -exit
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.tcl constraints/kit_limits.tcl
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place cts hold \
+.PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place cts hold global_route route \
         bumps report image \
         early check check-cases signoff ci ci-flow check-synth FORCE
 all: place
@@ -100,6 +100,8 @@ endef
 LATE_THREADS := 6
 $(eval $(call late_stage,cts,4_1_cts,place,3_2_place,SS,flow))
 $(eval $(call late_stage,hold,4_2_hold,cts,4_1_cts,FF,flow))
+$(eval $(call late_stage,global_route,5_1_grt,hold,4_2_hold,SS,flow))
+$(eval $(call late_stage,route,5_2_route,global_route,5_1_grt,SS,flow))
 
 # Feed points of the bump plan, for [power] in the sign-off configuration
 bumps: $(RESULTS)/2_6_pdn.odb

@@ -1,0 +1,41 @@
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+load_stage $::env(RESULTS_DIR)/4_2_hold.odb
+set reports $::env(REPORTS_DIR)
+
+# ROUTING LAYERS
+# Signals route on M2 to M7, with M1 left to the cell pins, and M8 and M9 carry only the grid.
+# The global router gives the clock range only to clock nets that reach no register clock
+# pin, which are the nets above the leaf buffers. The leaf nets take the signal range.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# LAYER ADJUSTMENTS
+# M2 gives up half its tracks to the rails and the cells' pin access. The other layers keep a
+# fifth or more for the grid's straps and for the tree's wider spacing on M6 and M7.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M5 0.20
+set_global_routing_layer_adjustment M6-M7 0.20
+
+# GLOBAL ROUTE
+# Overflow stops the stage, so detailed routing never starts from a congested route.
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# ROUTED PARASITICS
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so check_antennas is the whole step.
+check_antennas -report_file $reports/5_1_antennas.rpt
+
+# REPORTS
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end > $reports/5_1_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/5_1_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_electrical.rpt
+report_design_area
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
