@@ -30,10 +30,10 @@ OPENROAD  = openroad -no_init -no_splash -threads $(THREADS) -exit
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.tcl constraints/kit_limits.tcl
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place cts hold global_route route \
-        bumps report image \
+.PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place cts hold global_route route finish \
+        gds views bumps report image \
         early check check-cases signoff ci ci-flow check-synth FORCE
-all: place
+all: views
 
 # MODEL AND BENCH
 model:
@@ -102,6 +102,37 @@ $(eval $(call late_stage,cts,4_1_cts,place,3_2_place,SS,flow))
 $(eval $(call late_stage,hold,4_2_hold,cts,4_1_cts,FF,flow))
 $(eval $(call late_stage,global_route,5_1_grt,hold,4_2_hold,SS,flow))
 $(eval $(call late_stage,route,5_2_route,global_route,5_1_grt,SS,flow))
+$(eval $(call late_stage,finish,6_final,route,5_2_route,SS,func))
+
+# GDS
+# The KLayout technology is made at run time from the platform's, with LEF paths that count
+# from the DEF's folder. The SRAM has no layout in the kit and stays an empty cell.
+VT_TAGS    := $(patsubst %VT,%,$(ASAP7_USE_VT))
+CELL_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS   := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	@mkdir -p $(WORK)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(WORK)/objects/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(RESULTS)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=gaillardia_rtr -rd in_def=$(RESULTS)/6_final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(WORK)/objects/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+gds: $(RESULTS)/6_final.gds
+
+# HAND-OFF VIEWS
+VIEWS := $(CURDIR)/build/views
+views: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	env $(STAGE_ENV) FLOW_CORNER=SS VIEWS_DIR=$(VIEWS) \
+	    openroad -no_init -no_splash -threads $(LATE_THREADS) -exit -log $(LOGS)/6_views.log flow/views.tcl
+	cp $(RESULTS)/6_final.gds $(VIEWS)/gaillardia_rtr.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/gaillardia_rtr.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/gaillardia_rtr.spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/gaillardia_rtr.sdc
+	@ls -l $(VIEWS)
 
 # Feed points of the bump plan, for [power] in the sign-off configuration
 bumps: $(RESULTS)/2_6_pdn.odb
@@ -169,6 +200,6 @@ ci-flow:
 	$(MAKE) -j4 check-cases CHECK_ODB=$(RESULTS)/3_1_global_place.odb
 
 # SIGN-OFF
-signoff: place
+signoff: views
 	$(MAKE) check
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
