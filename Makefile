@@ -31,7 +31,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place cts hold global_route route finish \
-        gds views bumps report image \
+        gds views check-clock check-clock-case bumps report image \
         early check check-cases signoff ci ci-flow check-synth FORCE
 all: views
 
@@ -178,6 +178,22 @@ $(LOGS)/cases/lockstep_shared_gate.caught: tests/cases/lockstep_shared_gate.v FO
 	@grep -m1 'LOCKSTEP FAIL' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without a finding"; exit 1; }
 	@echo "caught $<: $$(cat $@)"
 
+# CLOCK LAYERS
+# Every clock net above the leaf buffers must lie on M6 and M7 in the routed database.
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+check-clock: $(CLOCK_ODB)
+	CHECK_DB=$(CLOCK_ODB) openroad -no_init -no_splash -threads 2 -exit -log $(LOGS)/clock_layers.log scripts/clock_layers.tcl
+
+check-clock-case: $(LOGS)/cases/clock_trunk_on_m3.caught
+
+$(LOGS)/cases/clock_trunk_on_m3.caught: tests/cases/clock_trunk_on_m3.tcl $(CLOCK_ODB) FORCE
+	@mkdir -p $(@D)
+	@if CHECK_CASE=$< CHECK_DB=$(CLOCK_ODB) openroad -no_init -no_splash -threads 2 -exit \
+	    scripts/clock_layers.tcl > $(@:.caught=.log) 2>&1; \
+	then echo "FAIL $< was not caught"; exit 1; fi
+	@grep -m1 'CLOCK LAYERS FAIL' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without a finding"; exit 1; }
+	@echo "caught $<: $$(cat $@)"
+
 # CONTINUOUS INTEGRATION
 # The flow part stays out of ci until global placement legalises inside the fences in bounded
 # time; ci-flow holds it and is run by hand meanwhile.
@@ -202,4 +218,5 @@ ci-flow:
 # SIGN-OFF
 signoff: views
 	$(MAKE) check
+	$(MAKE) check-clock check-clock-case
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
