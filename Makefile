@@ -33,9 +33,10 @@ OPENROAD  = openroad -no_init -no_splash -threads $(THREADS) -exit
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.tcl constraints/kit_limits.tcl
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place bumps report image \
-        repair early check check-cases scan-shift check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
-all: repair
+.PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place repair cts hold global_route \
+        route finish gds views check-clock check-clock-case bumps report image early check check-cases scan-shift \
+        check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
+all: views
 
 # MODEL AND BENCH
 model:
@@ -84,6 +85,58 @@ $(eval $(call stage,pdn,2_6_pdn,regions,2_5_regions))
 $(eval $(call stage,global_place,3_1_global_place,pdn,2_6_pdn))
 $(eval $(call stage,place,3_2_place,global_place,3_1_global_place))
 $(eval $(call stage,repair,3_3_repair,place,3_2_place))
+
+# Stages after placement run on six threads. The fifth argument is the corner, the sixth the
+# constraints: flow.sdc leaves the scan enable free for repair, func.sdc is what sign-off reads.
+define late_stage
+$(STAMPS)/$(1).hash: $(STAMPS)/$(3).hash FORCE
+	$$(call stamp,$(STAMPS)/$(3).hash flow/$(1).tcl $(COMMON) constraints/flow.sdc)
+
+$(RESULTS)/$(2).odb: $(STAMPS)/$(1).hash | $(RESULTS)/$(4).odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	/usr/bin/time -v -o $(LOGS)/$(2).time env $(STAGE_ENV) FLOW_CORNER=$(5) FLOW_SDC=constraints/$(6).sdc \
+	    openroad -no_init -no_splash -threads $(LATE_THREADS) -exit -log $(LOGS)/$(2).log flow/$(1).tcl
+	@grep -h 'Elapsed\|Maximum resident' $(LOGS)/$(2).time
+
+$(1): $(RESULTS)/$(2).odb
+endef
+
+LATE_THREADS := 6
+$(eval $(call late_stage,cts,4_1_cts,repair,3_3_repair,SS,flow))
+$(eval $(call late_stage,hold,4_2_hold,cts,4_1_cts,FF,flow))
+$(eval $(call late_stage,global_route,5_1_grt,hold,4_2_hold,SS,flow))
+$(eval $(call late_stage,route,5_2_route,global_route,5_1_grt,SS,flow))
+$(eval $(call late_stage,finish,6_final,route,5_2_route,SS,func))
+
+# GDS
+# The KLayout technology is made at run time from the platform's, with LEF paths that count
+# from the DEF's folder. The SRAM has no layout in the kit and stays an empty cell.
+VT_TAGS    := $(patsubst %VT,%,$(ASAP7_USE_VT))
+CELL_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS   := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	@mkdir -p $(WORK)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(WORK)/objects/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(RESULTS)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=gaillardia_rtr -rd in_def=$(RESULTS)/6_final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(WORK)/objects/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+gds: $(RESULTS)/6_final.gds
+
+# HAND-OFF VIEWS
+VIEWS := $(CURDIR)/build/views
+views: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	env $(STAGE_ENV) FLOW_CORNER=SS VIEWS_DIR=$(VIEWS) \
+	    openroad -no_init -no_splash -threads $(LATE_THREADS) -exit -log $(LOGS)/6_views.log flow/views.tcl
+	cp $(RESULTS)/6_final.gds $(VIEWS)/gaillardia_rtr.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/gaillardia_rtr.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/gaillardia_rtr.spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/gaillardia_rtr.sdc
+	@ls -l $(VIEWS)
 
 # Feed points of the bump plan, for [power] in the sign-off configuration
 bumps: $(RESULTS)/2_6_pdn.odb
@@ -152,6 +205,22 @@ $(SCAN_CASES): $(LOGS)/cases/%.caught: tests/cases/%.tcl FORCE
 	@grep -m1 '$(FINDING)' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without its finding"; exit 1; }
 	@echo "caught $<: $$(cat $@)"
 
+# CLOCK LAYERS
+# Every clock net above the leaf buffers must lie on M6 and M7 in the routed database.
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+check-clock: $(CLOCK_ODB)
+	CHECK_DB=$(CLOCK_ODB) openroad -no_init -no_splash -threads 2 -exit -log $(LOGS)/clock_layers.log scripts/clock_layers.tcl
+
+check-clock-case: $(LOGS)/cases/clock_trunk_on_m3.caught
+
+$(LOGS)/cases/clock_trunk_on_m3.caught: tests/cases/clock_trunk_on_m3.tcl $(CLOCK_ODB) FORCE
+	@mkdir -p $(@D)
+	@if CHECK_CASE=$< CHECK_DB=$(CLOCK_ODB) openroad -no_init -no_splash -threads 2 -exit \
+	    scripts/clock_layers.tcl > $(@:.caught=.log) 2>&1; \
+	then echo "FAIL $< was not caught"; exit 1; fi
+	@grep -m1 'CLOCK LAYERS FAIL' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without a finding"; exit 1; }
+	@echo "caught $<: $$(cat $@)"
+
 # CONTINUOUS INTEGRATION
 # The bench and the flow run side by side. The flow ends at global placement, placed without the
 # timing-driven passes, because CI judges constraints, legality and the floorplan, not slack.
@@ -178,6 +247,7 @@ check-synth: $(RESULTS)/1_synth.odb
 
 
 # SIGN-OFF
-signoff: place
+signoff: views
 	$(MAKE) check
+	$(MAKE) check-clock check-clock-case
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
