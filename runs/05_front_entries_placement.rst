@@ -65,8 +65,15 @@ Each round moved fewer cells and lost less:
      - -40.3
      - -1.6
      - 43.0
+   * - round 3 (``make repair``)
+     - -3.4
+     - -0.009
+     - 44.6
 
-This became the ``repair`` stage (``flow/repair.tcl``, three rounds). The worst endpoints after
+This became the ``repair`` stage (``flow/repair.tcl``, three rounds), whose first two rounds
+gave exactly the figures of the trial. The placed design meets the placement target of -62 ps
+at the aged slow corner, on estimated wires and ideal clocks. The design area is 14,038 um2,
+58% of the core. The worst endpoints after
 two rounds are all in copy A (``spec_route_port``, ``spec_open``, ``spec_input_last``,
 ``spec_busy``, ``spec_read_ptr``), so the allocation loop inside a copy is now what limits the
 clock, not the input units.

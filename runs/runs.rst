@@ -66,5 +66,45 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - 94,399 placed (99,665 instances)
      - 03_placement.rst
+   * - inclusive fences, legalisation trials
+     - NUM_VCS 3
+     - global placement without timing passes, legalisation only
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 80,574 placed
+     - 04_fence_legalisation.rst
+   * - front entries, fences joined by connection
+     - front entries
+     - global placement (legalised, HPWL +39%)
+     - -215.9
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 68,939 synthesised
+     - 05_front_entries_placement.rst
+   * - front entries, placement
+     - front entries
+     - detailed placement
+     - -285.9
+     - -86.5
+     - ``-``
+     - ``-``
+     - ``-``
+     - 14,030 um2, 58%
+     - 05_front_entries_placement.rst
+   * - front entries, repair rounds
+     - front entries
+     - repair on the legal placement, three rounds
+     - -3.4
+     - -0.009
+     - ``-``
+     - ``-``
+     - ``-``
+     - 14,038 um2, 58%
+     - 05_front_entries_placement.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. Hold and DRC have no figure yet, because the flow ends at detailed placement. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
