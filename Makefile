@@ -42,8 +42,9 @@ all: views
 model:
 	$(MAKE) -C model
 
+# Coverage joined at RTL freeze.
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates.

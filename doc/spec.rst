@@ -483,4 +483,9 @@ Results so far:
 - All twelve testbench runs passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, with allocation from registered front entries. The workload run gave ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``.
 - ``make model`` passes. Both models find no error, and each of the three rules as first written gives its counterexample.
 - The four-state reset simulation passes.
-- No flow run has reached clock tree, routing or sign-off timing yet.
+- Placement meets setup at the aged slow corner on estimated wires, at -3.4 ps (``runs/05_front_entries_placement.rst``). No flow run of this RTL has reached the clock tree, routing or sign-off timing yet.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4999eeb, the last commit that changed ``rtl/``. It was frozen once the placement with front entries met its timing target and the review of that change was recorded. From here on, an RTL change needs a reason from a report, a review or a failing test, and goes in as an ECO on the frozen design. Two review findings are such reasons and are still open: R3-4 (an ``INJECT`` armed by another request's response) and R3-5 (a replayed clear that erases the error that caused the replay).

@@ -4,6 +4,8 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 
 **Status: not signed off.** The RTL, bench, models, constraints and the flow through placement are in place, and placement meets setup at the aged slow corner within the target. The clock tree, routing and GDS stages exist but have not yet run on this netlist, so the whole sign-off run has not been made and most sign-off checks stand in `signoff/pending`.
 
+**RTL freeze** is declared at commit 4999eeb, the last change to `rtl/`: later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
+
 ![Placed design, before the clock tree](runs/place_layout.png)
 
 ## Targets and results
@@ -32,11 +34,11 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 
 ## Use
 
-The test command, which CI runs, is `make ci`. It runs three parts side by side: `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants`; the four-state reset check; and the flow from synthesis through global placement, with the check that no gate of one lockstep copy drives the other, `signoff run --early` on the placed database, and the floorplan checks with their bad cases. CI places without the timing-driven passes. On this machine, loaded with other runs, it took 26.5 minutes, longer than the 20 minutes it aims at.
+The test command, which CI runs, is `make ci`. It runs three parts side by side: `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage` (coverage since RTL freeze); the four-state reset check; and the flow from synthesis through global placement, with the check that no gate of one lockstep copy drives the other, `signoff run --early` on the placed database, and the floorplan checks with their bad cases. CI places without the timing-driven passes. On this machine, loaded with other runs, it took 26.5 minutes, longer than the 20 minutes it aims at.
 
 | Command | What it does |
 |---|---|
-| `make bench` | the bench and the mutant check through `signoff` |
+| `make bench` | the bench, mutant and coverage checks through `signoff` |
 | `make model` | both Murphi models (needs Debian's `rumur`; outside CI, about two minutes) |
 | `make synth`, `make floorplan` ... `make repair`, `make cts` ... `make finish` | each flow stage, redone when its inputs' content changes |
 | `make views` | hand-off views: GDS, LEF, aged slow-corner Liberty, netlist, SPEF and SDC |
