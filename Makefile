@@ -58,9 +58,10 @@ endef
 $(STAMPS)/synth.hash: FORCE
 	$(call stamp,$(VERILOG_FILES) design.json flow/config.mk flow/synth_keep.tcl <(echo '$(DONT_USE)'))
 
+# The platform's synthesis steps share files, so they run one at a time under any -j.
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
-	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) -j1 clean_synth
+	$(ORFS) -j1 synth
 
 synth: $(RESULTS)/1_synth.odb
 
