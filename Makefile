@@ -249,7 +249,13 @@ check-synth: $(RESULTS)/1_synth.odb
 
 
 # SIGN-OFF
+# The whole flow to GDS and the hand-off views, the project's own checks on the final database
+# and netlist, then the whole sign-off run, which records its figures in runs/signoff.csv.
+FINAL_ODB := $(RESULTS)/6_final.odb
+
 signoff: views
-	$(MAKE) check
+	scripts/xcheck.sh
+	$(MAKE) check check-cases CHECK_ODB=$(FINAL_ODB)
 	$(MAKE) check-clock check-clock-case
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) scan-shift check-scan-cases
+	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full
