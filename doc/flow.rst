@@ -56,9 +56,32 @@ inputs include the hash of the stage before, so an edit anywhere reruns everythi
      - ``flow/place.tcl``
      - ``3_2_place.odb``
      - electrical and setup repair at the slow aged corner, detailed placement
+   * - clock tree
+     - ``flow/cts.tcl``
+     - ``4_1_cts.odb``
+     - tree, gate balance, SRAM leaf buffers, electrical, setup and hold repair at the slow corner
+   * - hold
+     - ``flow/hold.tcl``
+     - ``4_2_hold.odb``
+     - hold repair at the fast corner
+   * - global route
+     - ``flow/global_route.tcl``
+     - ``5_1_grt.odb``
+     - routing layers and adjustments, overflow, antenna check
+   * - route
+     - ``flow/route.tcl``
+     - ``5_2_route.odb``
+     - detailed routing, fill
+   * - finish
+     - ``flow/finish.tcl``
+     - ``6_final.odb``
+     - DEF, netlist, extracted SPEF, SDC; ``make gds`` streams the GDS
 
 Databases, reports and logs are written under ``build/flow``. ``make report`` adds the timing
-and congestion reports of the placed design.
+and congestion reports of the placed design. ``make views`` writes the hand-off views into
+``build/views``: GDS, an abstract LEF, a Liberty model at the aged slow corner, the netlist, the
+SPEF and the SDC. The Liberty model is written with the ports undriven, because
+``write_timing_model`` would count a port's driving cell into every arc.
 
 Synthesis
 ---------
@@ -247,8 +270,49 @@ Clocking
 ``clk_noc`` enters at the middle of the west edge, and its trunk runs to the middle of the die on
 M6 and M7, with only the leaf nets below. Each SRAM clock pin (25 fF) gets its own leaf buffer,
 and each clock gate drives a leaf buffer of its own, since an ICGx1 drives only about four flops
-within the 50 ps limit. The tree is the next stage, and these notes will carry its figures.
-``clk_safe`` clocks only the two synchronisers and the reset synchroniser of its domain.
+within the 50 ps limit. ``clk_safe`` clocks only the two synchronisers and the reset synchroniser
+of its domain.
+
+``flow/cts.tcl`` builds the tree in these steps:
+
+- The 20 SRAM clock pins are taken off ``clk_noc``, since the tree builder would give them a macro
+  tree of their own, clocked well before the registers.
+- ``clock_tree_synthesis`` builds the tree from both ports with BUFx4, BUFx8 and BUFx12f (LVT),
+  and runs through the 62 clock gates, so that each gate's net gets its own tree. Wires are
+  estimated with the mean resistance and capacitance of M6 and M7.
+- The tree is legalised before anything is measured. Its buffers join no fence, since legalising
+  them as members of the copy fences took more than 15 minutes.
+- The builder balances the gated branches only as a group, which left 117 ps between the
+  earliest and the latest gate. Each gate's clock pin is moved to the buffer of the free tree
+  within 60 um whose arrival brings that gate's registers to the mean of the free registers.
+- Each SRAM clock pin gets a BUFx12f 3 um from the pin, hung on the buffer of the free tree that
+  comes nearest to clocking the SRAM 40 ps before the registers that launch into it at the slow
+  corner (about 20 ps at the fast one), which eases the SRAM's 50 ps hold time.
+- The constraints are read again with ``clock_tree_built`` set, so port budgets count from the
+  built tree, and the stage repairs slew, setup and hold at the slow corner. ``flow/hold.tcl``
+  repairs hold at the fast corner in a session of its own.
+
+On the placed database of the older RTL, at the slow corner with placement parasitics, the gate
+balance left register clock arrivals of 340 to 412 ps (mean 375 ps), and the SRAM clock pins
+arrived at 351 to 381 ps with 27 ps of slew. Clock slew reached 117 ps at some clock-gate
+outputs, which drive the first buffer of their tree directly, and 118 ps at some flops of the
+south input unit, against the 50 ps limit. The stage then stopped in its last legalisation
+(DPL-0016). Copy A's fence was 95% full after placement (copy B's 73%), and the stage's
+electrical and hold repair added 12,730 and 3,335 buffers. The hold, routing and finish stages
+have not yet run on a database of this design.
+
+Routing
+-------
+
+Signals route on M2 to M7, and M8 and M9 carry only the grid. The global router applies the
+clock range of ``set_routing_layers -clock M6-M7`` to clock nets that reach no register clock pin,
+which are the nets above the leaf buffers, so leaf nets take the signal range. This has not yet
+been seen on a routed database, and ``make check-clock`` checks it there. Global routing stops
+on overflow, so detailed routing never starts from a congested route. The kit states no antenna
+rules, so the antenna step is ``check_antennas`` alone. After detailed routing the rows are filled with plain fillers, because
+decaps placed after routing can break spacing to the wires on M1. ``flow/finish.tcl`` writes the
+DEF without the keep-out's routing obstruction, the netlist without taps and fillers, and the
+SPEF from the kit's extraction rules.
 
 Scan
 ----
@@ -300,6 +364,11 @@ loads one corner a session, and sign-off, which names the role, get the same der
 transition limits (90 ps on data, 50 ps on clocks) are applied only where they are tighter than
 the kit's own ``default_max_transition``.
 
+The flow after placement reads ``constraints/flow.sdc``, which is ``func.sdc`` with ``scan_en``
+free and given the scan input budget, so that the shift paths into every SI pin get hold repair.
+Hold does not depend on the period, so this covers shift mode too. Sign-off reads ``func.sdc`` and
+``shift.sdc`` unchanged.
+
 Port budgets count from the mean register clock arrival through ``at_mean_arrival``: 550 ps on the
 mesh ports and 450 ps on the local port, with a minimum of 0 ps. Inputs are driven by a BUFx2 and
 outputs load 5 fF, a neighbour's pin register and the short wire across the tile boundary. The
@@ -317,3 +386,12 @@ M7 only, SLVT at most 32% of the cells, and the derates and transition limits as
 them. ``scripts/lockstep_check.tcl`` checks that no cell of one copy drives the other, directly
 or through buffers. ``make check-cases`` runs each against the bad inputs in ``tests/cases``,
 and each must fail.
+
+``make check-clock`` runs ``scripts/clock_layers.tcl`` on the final database. It traces the
+tree from the clock ports through buffers, inverters and clock gates. A net that reaches a
+register, latch or SRAM clock pin is a leaf net, and every other clock net must have its wires
+and vias on M6 and M7. Pin access is exempt, which is a wire or via below M6 that lies wholly
+within 1.5 um of a pin of its own net: the via stack down to the pin and the router's short stub
+beside it. The check also prints the clock wire length on each layer. ``make check-clock-case``
+adds 20 um of M3 to the ``clk_noc`` trunk (``tests/cases/clock_trunk_on_m3.tcl``), and the check
+must fail on it.
