@@ -3,6 +3,13 @@ load_stage $::env(RESULTS_DIR)/3_3_repair.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# FENCES
+# The fences have done their work once the copies are placed, and copy A's is 85% full. The
+# tree, repair and hold cells of the later stages are legalised where they stand, without the
+# fences, because a legalisation inside them failed here on an earlier netlist (DPL-0016).
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 # CLOCK WIRES
 # Every clock net above the leaf buffers is routed on M6 and M7, so the tree is built with
 # their mean resistance and capacitance in place of the platform's 51 ohm/um clock estimate.
@@ -25,8 +32,7 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 set_propagated_clock [all_clocks]
 
 # TREE LEGALISATION
-# The taps below are measured where the tree buffers will stay. The buffers join no fence,
-# since legalising them as members of the copy fences took more than 15 minutes.
+# The taps below are measured where the tree buffers will stay.
 detailed_placement -max_displacement {80 80}
 estimate_parasitics -placement
 
@@ -195,7 +201,6 @@ repair_design -slew_margin 10 -cap_margin 10
 # logic depth. Hold is repaired at this corner here and at the fast corner in the next stage.
 repair_timing -setup -repair_tns 5 -max_iterations 200
 repair_timing -hold -max_buffer_percent 10
-join_fences
 detailed_placement -max_displacement {80 80}
 check_placement -verbose
 estimate_parasitics -placement

@@ -25,10 +25,9 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeregfile*" *] {
 report_worst_slack -min
 report_tns -min
 repair_timing -hold -max_buffer_percent 10
-join_fences
 
 # LEGALISATION
-# Only the hold buffers are placed. A full legalisation with the fences took 15 minutes and more.
+# Only the hold buffers are placed.
 detailed_placement -incremental -max_displacement {80 80}
 check_placement -verbose
 estimate_parasitics -placement
