@@ -56,6 +56,10 @@ inputs include the hash of the stage before, so an edit anywhere reruns everythi
      - ``flow/place.tcl``
      - ``3_2_place.odb``
      - electrical and setup repair at the slow aged corner, detailed placement
+   * - repair
+     - ``flow/repair.tcl``
+     - ``3_3_repair.odb``
+     - three rounds of setup repair and legalisation on the legal placement
    * - clock tree
      - ``flow/cts.tcl``
      - ``4_1_cts.odb``
@@ -208,6 +212,14 @@ The regions are inclusive, so the global placer may put input-unit cells between
 their loads are, and they then stay there. With exclusive regions the legaliser ran for over 20
 minutes, and it now takes about a minute (runs/04_fence_legalisation.rst). The copies still share
 no gate, because group membership changes no connection.
+
+Legalisation after timing repair gave back most of what the repair won (from +1 ps to -286 ps
+on the first placement with front entries), because the resized and new cells overlap where the
+copies are dense. ``flow/repair.tcl`` therefore repairs setup on the legal placement and
+legalises again, three times, and the loss shrinks each round (-83, -40 and -3.4 ps,
+``runs/05_front_entries_placement.rst``). After the repair stage copy A's fence is 85% full and
+copy B's 69%. The clock tree stage removes the fences before anything else, so the tree, repair
+and hold cells of the later stages are legalised where they stand.
 
 Power grid
 ----------
