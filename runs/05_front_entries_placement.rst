@@ -77,3 +77,27 @@ at the aged slow corner, on estimated wires and ideal clocks. The design area is
 two rounds are all in copy A (``spec_route_port``, ``spec_open``, ``spec_input_last``,
 ``spec_busy``, ``spec_read_ptr``), so the allocation loop inside a copy is now what limits the
 clock, not the input units.
+
+Checks on the placed database
+-----------------------------
+
+On ``3_3_repair.odb``:
+
+- ``signoff run --early`` passed lock, placement (taps), sdc, constrained and exceptions
+  (SIGNOFF PARTIAL).
+- ``scripts/floorplan_check.tcl`` passed: core 155.25 um square, starting utilisation 45.88% and
+  58.24% now, eight chains of 1,245 and 1,246 scan flops, 89,866 cells of which 14.3% SLVT, and
+  a late cell derate of 1.12 at the slow corner.
+- ``scripts/lockstep_check.tcl`` passed: copy A 22,099 cells and copy B 18,358, 2,044 registers
+  each, no gate of one copy reaching the other. Copy A took more of the repair.
+- The placement report (``make report``, a fresh session on the same database) read -0.45 ps
+  against the repair stage's -3.4 ps. The instances are 95,137: 41,386 RVT, 35,601 LVT and 12,879
+  SLVT cells, 5,261 taps and the ten SRAMs.
+
+Not run or unchecked
+--------------------
+
+- Global routing, so no congestion figure for this placement. Hold, clock slew and routed
+  parasitics wait for the clock tree and routing stages.
+- The layout picture shows a diamond-shaped gap in the middle of copy A's fence, like the one in
+  copy B in the earlier placement record. We did not find its cause.
