@@ -285,9 +285,10 @@ Clocking
 --------
 
 ``clk_noc`` enters at the middle of the west edge, and its trunk runs to the middle of the die on
-M6 and M7, with only the leaf nets below. Each SRAM clock pin (25 fF) gets its own leaf buffer,
-and each clock gate drives a leaf buffer of its own, since an ICGx1 drives only about four flops
-within the 50 ps limit. ``clk_safe`` clocks only the two synchronisers and the reset synchroniser
+M6 and M7, with only the leaf nets below. Each SRAM clock pin (25 fF) gets its own leaf buffer.
+The plan has each clock gate drive a leaf buffer of its own, since an ICGx1 drives only about
+four flops within the 50 ps limit, but the tree builder hangs the first buffer of each gated
+tree straight on the gate, and that buffer is not yet a leaf buffer placed for the purpose. ``clk_safe`` clocks only the two synchronisers and the reset synchroniser
 of its domain.
 
 ``flow/cts.tcl`` builds the tree in these steps:
@@ -297,8 +298,9 @@ of its domain.
 - ``clock_tree_synthesis`` builds the tree from both ports with BUFx4, BUFx8 and BUFx12f (LVT),
   and runs through the 62 clock gates, so that each gate's net gets its own tree. Wires are
   estimated with the mean resistance and capacitance of M6 and M7.
-- The tree is legalised before anything is measured. Its buffers join no fence, since legalising
-  them as members of the copy fences took more than 15 minutes.
+- The copy fences are removed first. Copy A's is 85% full after placement, and a legalisation
+  inside it failed in this stage on the earlier netlist (DPL-0016). The tree is then legalised
+  before anything is measured.
 - The builder balances the gated branches only as a group, which left 117 ps between the
   earliest and the latest gate. Each gate's clock pin is moved to the buffer of the free tree
   within 60 um whose arrival brings that gate's registers to the mean of the free registers.
@@ -309,14 +311,13 @@ of its domain.
   built tree, and the stage repairs slew, setup and hold at the slow corner. ``flow/hold.tcl``
   repairs hold at the fast corner in a session of its own.
 
-On the placed database of the older RTL, at the slow corner with placement parasitics, the gate
-balance left register clock arrivals of 340 to 412 ps (mean 375 ps), and the SRAM clock pins
-arrived at 351 to 381 ps with 27 ps of slew. Clock slew reached 117 ps at some clock-gate
-outputs, which drive the first buffer of their tree directly, and 118 ps at some flops of the
-south input unit, against the 50 ps limit. The stage then stopped in its last legalisation
-(DPL-0016). Copy A's fence was 95% full after placement (copy B's 73%), and the stage's
-electrical and hold repair added 12,730 and 3,335 buffers. The hold, routing and finish stages
-have not yet run on a database of this design.
+On the placement with front entries (``runs/06_clock_tree.rst``), at the slow corner with
+placement parasitics, the registers are clocked 309.6 to 386.7 ps after the pin (mean 342.4 ps,
+a skew of 138 ps in ``report_clock_latency``), and the SRAM clock pins 309.6 to 338.9 ps with
+27 ps of slew. At the fast corner the SRAMs are clocked between 3 ps after and 15 ps before the
+mean of the registers that launch into them, short of the 20 ps lead aimed for. The stage's
+repair added 3,665 buffers for slew and 3,085 for hold, and 800 more came at the fast corner. On
+the older RTL, clock slew had reached 117 ps at some clock-gate outputs against the 50 ps limit.
 
 Routing
 -------
