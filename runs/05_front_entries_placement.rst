@@ -94,6 +94,20 @@ On ``3_3_repair.odb``:
   against the repair stage's -3.4 ps. The instances are 95,137: 41,386 RVT, 35,601 LVT and 12,879
   SLVT cells, 5,261 taps and the ten SRAMs.
 
+Compare to stall
+----------------
+
+The one-cycle path through the ``stall`` net now has 152.1 ps of slack on the placed database
+(it was 159.7 ps short on the first placement), from a registered grant of copy A through the
+compare to copy A's switch-stage valid bits. The SRAM read enables are no longer on it. The
+clock-gate enables, with the ICG's own setup time from its Liberty, have 323.5 ps at least::
+
+    u_switch_a/switch_valid_q[2]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1180.47 1028.38  152.10 (MET)
+    u_switch_a/u_crossbar.gen_output[3].gen_word[0].u_gate.u_cell/ENA (ICGx1_ASAP7_75t_R) 1154.48  831.03  323.45 (MET)
+
+Both figures are with ideal clocks. The gates see their clock earlier than their registers once
+the tree is built, which the clock tree record does not yet report for this path.
+
 Not run or unchecked
 --------------------
 
