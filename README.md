@@ -22,6 +22,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | No gate shared by the lockstep copies (synthesised netlist) | none | none: copy A 17,082 cells, copy B 16,763 cells | `make check-synth` (`scripts/lockstep_check.tcl`) |
 | Synthesised cells (NUM_VCS 3) | at most 1.5 x 96,000 | 68,939 | `make synth`, runs/05_front_entries_placement.rst |
 | Setup at SS, 0.63 V, 100 C with 5% OCV and 7% aging, placed | WNS at least -62 ps (placement target) | -3.4 ps (TNS -9 ps), estimated wires, ideal clocks | `make repair`, runs/05_front_entries_placement.rst |
+| Compare-to-stall path in one cycle, with the clock-gate setup | slack at least 0 | +152.1 ps, gate enables +323.5 ps (ideal clocks, placed) | `make report`, runs/05_front_entries_placement.rst |
 | Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | -168.5 ps (TNS -43.5 ns): not met | `make cts`, runs/06_clock_tree.rst |
 | Hold after the clock tree, placement parasitics | WNS at least 0 | 0.00 ps at FF after 800 buffers, +0.02 ps at SS before the last legalisation | `make hold`, `make cts` |
 | Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | 138 ps: not met | `make cts` |
