@@ -106,5 +106,25 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - 14,038 um2, 58%
      - 05_front_entries_placement.rst
+   * - front entries, clock tree
+     - front entries
+     - clock tree and hold repair at SS and FF
+     - -168.5
+     - -43.5
+     - 0.00 at FF
+     - ``-``
+     - ``-``
+     - 15,172 um2, 63%
+     - 06_clock_tree.rst
+   * - front entries, global route
+     - front entries
+     - global route, stopped after 60 minutes
+     - ``-``
+     - ``-``
+     - ``-``
+     - 553,944 (no overflow iterations)
+     - ``-``
+     - 100,736 nets
+     - 07_global_route.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. Hold and DRC have no figure yet, because the flow ends at detailed placement. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
