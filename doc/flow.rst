@@ -332,6 +332,10 @@ decaps placed after routing can break spacing to the wires on M1. ``flow/finish.
 DEF without the keep-out's routing obstruction, the netlist without taps and fillers, and the
 SPEF from the kit's extraction rules.
 
+On the clock tree of the placement with front entries, global routing did not remove its
+overflow in 60 minutes. Without overflow iterations it leaves 553,944 of overflow, M2 at 105% of
+its adjusted capacity and M3 at 83%, mostly inside copy A's fence (``runs/07_global_route.rst``).
+
 Scan
 ----
 

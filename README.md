@@ -2,7 +2,7 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow through placement are in place, and placement meets setup at the aged slow corner within its target. The clock tree is built, with setup, skew and slew still missed. Routing, GDS and the whole sign-off run have not been made on this netlist, so most sign-off checks stand in `signoff/pending`.
+**Status: not signed off.** The RTL, bench, models, constraints and the flow through placement are in place, and placement meets setup at the aged slow corner within its target. The clock tree is built, with setup, skew and slew still missed. Global routing overflows, mostly inside copy A's fence, so detailed routing, GDS and the whole sign-off run have not been made, and most sign-off checks stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit 4999eeb, the last change to `rtl/`: later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
@@ -26,6 +26,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | -168.5 ps (TNS -43.5 ns): not met | `make cts`, runs/06_clock_tree.rst |
 | Hold after the clock tree, placement parasitics | WNS at least 0 | 0.00 ps at FF after 800 buffers, +0.02 ps at SS before the last legalisation | `make hold`, `make cts` |
 | Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | 138 ps: not met | `make cts` |
+| Global route overflow, signals on M2 to M7 | none | 553,944 before the overflow iterations, not removed after 60 minutes: not met | `make global_route`, runs/07_global_route.rst |
 | Setup and hold after routing | WNS at least 0 | not run yet | needs routing |
 | Max transition, data and clock nets | 90 ps and 50 ps | 914 pins over a limit after the clock tree stage: not met | `make cts` |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | not run yet | `make check-clock` after routing |
