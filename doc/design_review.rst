@@ -70,13 +70,13 @@ The status column gives what has been run. Testbench runs are named by their plu
      - serious
      - Each SRAM clock pin has a leaf buffer of its own, and the SRAM clock arrives about 20 ps before its launching flops at FF.
      - CTS and routed timing at FF and aged SS, with the clock slew at the SRAM pins and the hold-buffer count in the run record.
-     - not run yet
+     - partly run, not met: after the clock tree each SRAM clock pin has its own BUFx12f 3 um away (slew 26 to 28 ps), and 3,085 hold buffers at SS and 800 at FF were added, but at FF the SRAMs are clocked between 3 ps after and 15 ps before their launching registers, short of the 20 ps lead (``runs/06_clock_tree.rst``). Routed timing not run.
    * - DR-10
      - Sixty ``ICGx1`` gates for 1,400 flops give about 215 ps of clock slew against 50 ps, and a gate's enable needs about 130 ps of setup, not 33.
      - serious
      - Each gate drives a leaf buffer and the gated nets are listed for the tree builder. The stall drives no gate enable, because the restore goes through D-input multiplexers a cycle after the mismatch, from a register. The gate's setup is therefore off the compare-to-stall path.
      - CTS and routed timing at FF and aged SS, with the compare-to-stall path through the gate setup and the clock slew report.
-     - not run yet
+     - partly run, not met: on the placed database the compare-to-stall path has +152.1 ps and the gate enables at least +323.5 ps with ideal clocks (``runs/05_front_entries_placement.rst``). The tree builder hangs the first buffer of each gated tree on the gate and the gated nets were not listed, so no leaf buffer is placed under each gate yet, and the clock slew at the gates after the tree was not reported (``runs/06_clock_tree.rst``).
    * - DR-11
      - With ``NUM_VCS`` = 5 a VC has 12 slots against the 14-cycle credit loop, so one VC alone carries 857 flits in 1,000 cycles.
      - minor
