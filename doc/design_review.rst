@@ -94,7 +94,7 @@ The status column gives what has been run. Testbench runs are named by their plu
      - minor
      - The synchroniser sources are held low while ``scan_en`` is high.
      - Scan shift simulation through each chain, checking that both outputs stay low.
-     - ``+test=fatal`` passed (both outputs low with ``scan_en`` high). The scan shift simulation passed on a placed netlist of the RTL before the front entries, and it fails when the gate in front of the fatal synchroniser loses ``scan_en``. Not yet run on the final netlist.
+     - ``+test=fatal`` passed (both outputs low with ``scan_en`` high). The scan shift simulation passed on the netlist after the clock tree and hold repair, and it fails when the gate in front of the fatal synchroniser loses ``scan_en``. Not yet run on the final netlist.
    * - DR-14
      - The plan gave 1,360 link pins (268 a port makes 1,340) and a 140 to 150 um core (46% gives 135 to 146 um).
      - minor

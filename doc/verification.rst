@@ -264,16 +264,16 @@ Scan shift
 
 The script prints a line for each chain and ``SCAN PASS`` or ``SCAN FAIL``. It exits with 1 on a finding, and with 2 when a file or tool is missing, a step fails or times out, or the simulation log has a line that it does not expect. Verilator builds the 100,000 cells in about three minutes on two cores, most of it in its own conversion, because the C++ is compiled without optimisation. Icarus compiled in 24 s but had not finished the shift after six minutes.
 
-We ran it on the placed database (``3_2_place.odb``, 9,935 scan flops) with ``make scan-shift SCAN_NETLIST=.../3_2_place.odb``, and it passed twice, in 3 min 47 s and in 5 min 39 s on a busier machine. The first run took 17 s to write the netlist, 23 s for the trace, 3 s for the models, 186 s to build and 5 s to simulate 6,210 shift cycles. The safety outputs stayed low in all 6,230 samples. The final netlist has not been run yet.
+We ran it first on the placed database of the RTL before the front entries (``3_2_place.odb``, 9,935 scan flops, chains of 1,241 and 1,242), where it passed twice, in 3 min 47 s and in 5 min 39 s on a busier machine. Then we ran it on the database of the RTL with front entries after the clock tree and both hold repairs (``make scan-shift SCAN_NETLIST=.../4_2_hold.odb``, 9,967 scan flops), so that the tree and the hold buffers on the chains are included. It passed in about 4 minutes: 14 s to write the netlist, 16 s for the trace, 3 s for the models, 180 s to build and 5 s to simulate 6,230 shift cycles. The safety outputs stayed low in all 6,250 samples. The final routed netlist has not been run, because routing has not been made.
 
 ======  ======  =========  ============  ==========
 Chain   Length  Inverting  Bits checked  Mismatches
 ======  ======  =========  ============  ==========
-0       1,241   yes        3,728         0
-1 to 7  1,242   no         3,726 each    0
+0       1,245   yes        3,740         0
+1 to 7  1,246   no         3,738 each    0
 ======  ======  =========  ============  ==========
 
-``make check-scan-cases`` applies each case in ``tests/cases/scan_*.tcl`` to a copy of the netlist and expects its finding. On the same database all three were caught:
+``make check-scan-cases`` applies each case in ``tests/cases/scan_*.tcl`` to a copy of the netlist and expects its finding. On the placed database of the earlier RTL all three were caught:
 
 ============================  ==================================================  ===============================================
 Case                          Damage                                              Finding
