@@ -30,7 +30,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Setup and hold after routing | WNS at least 0 | not run yet | needs routing |
 | Max transition, data and clock nets | 90 ps and 50 ps | 914 pins over a limit after the clock tree stage: not met | `make cts` |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | not run yet | `make check-clock` after routing |
-| Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass after the clock tree and hold repair (chains of 1,245 and 1,246, 9,967 flops); routed netlist not run | `make scan-shift` (doc/verification.rst) |
+| Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass after the clock tree and hold repair (chains of 1,245 and 1,246, 9,967 flops), routed netlist not run | `make scan-shift` (doc/verification.rst) |
 | SLVT share | at most 32% of cells | see runs/05_front_entries_placement.rst | `make check` on the placed database |
 | Starting utilisation, square outline | 46% | 46% by construction (155.25 um core) | `make floorplan` (doc/flow.rst) |
 | North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | empty on the global placement | `make check` |
