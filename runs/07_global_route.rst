@@ -56,6 +56,10 @@ iterations (``global_route -allow_congestion -congestion_iterations 0``), which 
      - 67.5%
      - 553,944
 
+With an even adjustment of 0.25 on every layer instead, the overflow is 527,190 (M2 171,296 at
+84% use, M3 164,083 at 82%), and the largest overflow of a routing cell stays at 42 to 49 tracks
+on M2 and M3. The congestion is therefore local and does not come from the adjustments.
+
 The wire length is 1,514,022 um over 100,736 nets. The overflow lies mostly in the west half of
 the middle, between x = 20 and 80 um, which is copy A's fence. The nets named in the congested
 cells are mostly copy A's own, then ``out_flit_a``, ``read_flit`` and ``committed_a``, the buses
@@ -76,8 +80,7 @@ What we will try next, in this order, judging each at global route:
 - Let the compare's exclusive-or gates stand next to each output register bank instead of all in
   the 10 um channel, as the plan has it, so that only the reduced mismatch bits cross to the
   middle.
-- Global placement with routability in its loop, and lower M2 and M3 adjustments if detailed
-  routing then shows room.
+- Global placement with routability in its loop.
 
 Not run
 -------
