@@ -6,7 +6,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 
 **RTL freeze** is declared at commit 4999eeb, the last change to `rtl/`: later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
-![Placed design, before the clock tree](runs/place_layout.png)
+![Placed design after the repair rounds, before the clock tree](runs/place_layout.png)
 
 ## Targets and results
 
@@ -31,15 +31,15 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Max transition, data and clock nets | 90 ps and 50 ps | 914 pins over a limit after the clock tree stage: not met | `make cts` |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | not run yet | `make check-clock` after routing |
 | Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass after the clock tree and hold repair (chains of 1,245 and 1,246, 9,967 flops), routed netlist not run | `make scan-shift` (doc/verification.rst) |
-| SLVT share | at most 32% of cells | see runs/05_front_entries_placement.rst | `make check` on the placed database |
-| Starting utilisation, square outline | 46% | 46% by construction (155.25 um core) | `make floorplan` (doc/flow.rst) |
-| North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | empty on the global placement | `make check` |
+| SLVT share | at most 32% of cells | 14.3% of 89,866 placed cells | `make check` on the placed database, runs/05_front_entries_placement.rst |
+| Starting utilisation, square outline | 46% | 45.88% (155.25 um core), 58.24% placed, 63% after the clock tree | `make floorplan` (doc/flow.rst) |
+| North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | empty on the placed database | `make check` |
 | Static IR drop, each rail, SRAMs at 2 mW | at most 3% | not run yet | needs routing |
 | DRC and LVS | no error beyond a stock block's | not run yet | needs GDS |
 
 ## Use
 
-The test command, which CI runs, is `make ci`. It runs three parts side by side: `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage` (coverage since RTL freeze); the four-state reset check; and the flow from synthesis through global placement, with the check that no gate of one lockstep copy drives the other, `signoff run --early` on the placed database, and the floorplan checks with their bad cases. CI places without the timing-driven passes. On this machine, loaded with other runs, it took 26.5 minutes, longer than the 20 minutes it aims at.
+The test command, which CI runs, is `make ci`. It runs three parts side by side: `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage` (coverage since RTL freeze); the four-state reset check; and the flow from synthesis through global placement, with the check that no gate of one lockstep copy drives the other, `signoff run --early` on the placed database, and the floorplan checks with their bad cases. CI places without the timing-driven passes. A clean-clone run of `.ci/run` took 19.4 minutes on this machine while other runs shared it (an earlier version took 26.5).
 
 | Command | What it does |
 |---|---|
