@@ -24,17 +24,21 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 # CI places without the timing-driven passes (PLACE_TIMING=0), which the stamps record.
 PLACE_TIMING ?= 1
+# Routability-driven global placement and the least target density, recorded in the stamps too.
+PLACE_ROUTABILITY ?= 0
+PLACE_DENSITY     ?= 0.70
 
 STAGE_ENV = FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
             ASAP7_USE_VT="$(ASAP7_USE_VT)" FLOW_SDC=constraints/func.sdc FLOW_CORNER=SS TMPDIR=/tmp \
-            DONT_USE_CELLS="$(DONT_USE)" FLOW_PLACE_TIMING=$(PLACE_TIMING)
+            DONT_USE_CELLS="$(DONT_USE)" FLOW_PLACE_TIMING=$(PLACE_TIMING) \
+            FLOW_PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) FLOW_PLACE_DENSITY=$(PLACE_DENSITY)
 OPENROAD  = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.tcl constraints/kit_limits.tcl
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place repair cts hold global_route \
-        route finish gds views check-clock check-clock-case bumps report image early check check-cases scan-shift \
+        route finish gds views congestion check-clock check-clock-case bumps report image early check check-cases scan-shift \
         check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
 all: views
 
@@ -146,6 +150,14 @@ bumps: $(RESULTS)/2_6_pdn.odb
 
 report: $(RESULTS)/3_3_repair.odb
 	$(STAGE_ENV) $(OPENROAD) -log $(LOGS)/3_3_report.log flow/report_place.tcl
+
+# Global route without overflow iterations, to judge a placement. It reads the database as it
+# stands and rebuilds nothing, so it may run beside a stage of the same build.
+CONGESTION_ODB ?= $(RESULTS)/3_3_repair.odb
+congestion:
+	@test -f $(CONGESTION_ODB) || { echo "no $(CONGESTION_ODB)"; exit 1; }
+	$(STAGE_ENV) CONGESTION_DB=$(CONGESTION_ODB) openroad -no_init -no_splash -threads 2 -exit \
+	    -log $(LOGS)/congestion_$(basename $(notdir $(CONGESTION_ODB))).log flow/congestion.tcl
 
 # Picture of the placed design for runs/
 image: $(RESULTS)/3_3_repair.odb

@@ -106,8 +106,9 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
 
 # SRAM LEAF BUFFERS
 # Each SRAM clock pin loads 25 fF, so each gets a leaf buffer of its own beside it. The buffer
-# hangs on the tap that clocks the SRAM 40 ps ahead of the registers that launch into it at
-# this corner, about 20 ps at the fast one, which eases the SRAM's 50 ps hold time.
+# hangs on the tap that clocks the SRAM 55 ps ahead of the registers that launch into it at
+# this corner, which eases the SRAM's 50 ps hold time. At 40 ps the lead at the fast corner was
+# -3 to +15 ps on the first tree, against the 20 ps that the plan asks, so the lead is 55 ps here.
 set noc_clock_pins {}
 foreach pin [all_registers -clock clk_noc -clock_pins] { dict set noc_clock_pins [get_full_name $pin] 1 }
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -128,7 +129,7 @@ foreach sram $srams {
             set x [expr {[$macro_box xMax] + 3 * $dbu}]
         }
         set y [$pin_box yMin]
-        lassign [nearest_tap $taps $x $y [expr {[mean $launch] - 40 - $leaf_delay}]] miss arrival net
+        lassign [nearest_tap $taps $x $y [expr {[mean $launch] - 55 - $leaf_delay}]] miss arrival net
         set buffer [odb::dbInst_create $block $leaf_master sram_clock_leaf_$index]
         set output [odb::dbNet_create $block sram_clock_leaf_net_$index]
         $output setSigType CLOCK
@@ -201,6 +202,24 @@ repair_design -slew_margin 10 -cap_margin 10
 # logic depth. Hold is repaired at this corner here and at the fast corner in the next stage.
 repair_timing -setup -repair_tns 5 -max_iterations 200
 repair_timing -hold -max_buffer_percent 10
+detailed_placement -max_displacement {80 80}
+
+# RECOVERY ROUNDS
+# The legalisation of about 3,000 hold buffers (mostly on the scan paths) stretched nets, and
+# setup fell from -31 to -169 ps with 914 pins over their limits on the first clock tree. Two
+# rounds of electrical and setup repair on the legal placement win most of that back; hold is
+# then repaired again at this corner.
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -repair_tns 5 -max_iterations 200
+    detailed_placement -max_displacement {80 80}
+    estimate_parasitics -placement
+    puts "CTS recovery round $round"
+    report_wns
+    report_tns
+}
+repair_timing -hold -max_buffer_percent 2
 detailed_placement -max_displacement {80 80}
 check_placement -verbose
 estimate_parasitics -placement

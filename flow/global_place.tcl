@@ -5,8 +5,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # PLACEMENT DENSITY
-# The target density must stay above the fill of the copy fences, with room for the placer's padding.
-set density 0.60
+# The target density must stay above the fill of the copy fences, with room for the placer's padding
+# and for the cells that its timing-driven repair adds. At 0.64 against fences about 59% full in
+# the placer's count, that repair made the fences infeasible and the placement diverged.
+set density $::env(FLOW_PLACE_DENSITY)
 foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
     set area 0.0
@@ -24,12 +26,12 @@ puts [format "PLACE density %.2f" $density]
 
 # GLOBAL PLACEMENT
 # Two timing updates in place of six keep the placer's virtual repair within minutes. CI places
-# without them (FLOW_PLACE_TIMING is 0), which saves about a quarter of an hour.
-if {$::env(FLOW_PLACE_TIMING)} {
-    global_placement -timing_driven -density $density -timing_driven_net_reweight_overflow {64 29}
-} else {
-    global_placement -density $density
-}
+# without them (FLOW_PLACE_TIMING is 0), which saves about a quarter of an hour. With
+# FLOW_PLACE_ROUTABILITY at 1 the placer also inflates cells where its congestion estimate is high.
+set options [list -density $density]
+if {$::env(FLOW_PLACE_TIMING)} { lappend options -timing_driven -timing_driven_net_reweight_overflow {64 29} }
+if {$::env(FLOW_PLACE_ROUTABILITY)} { lappend options -routability_driven }
+global_placement {*}$options
 
 # SCAN CHAINS
 # The scan flops are ordered along a serpentine of horizontal bands and cut into eight chains of
@@ -98,8 +100,8 @@ puts "SCAN chains $chains lengths $lengths"
 
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate. The resizer takes many minutes on one net of that
-# size, so a two-level tree is built here: a buffer for each bin of loads, then one for each group
-# of those, placed at the centre of what they drive.
+# size, so a three-level tree is built here: a buffer for each bin of loads, then one for each group
+# of those, then a root, each placed at the centre of what it drives.
 proc buffer_bins {net bins master prefix} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -133,7 +135,10 @@ proc buffer_bins {net bins master prefix} {
 }
 set leaves [buffer_bins $scan_enable 16 [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] scan_en_leaf]
 set branches [buffer_bins $scan_enable 4 [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] scan_en_branch]
-puts "SCAN enable tree $branches branches, $leaves leaves"
+# One root buffer drives the branches from their centre. Without it the port's buffer drove all
+# four across the core, with about 1.1 ns of slew at the branches.
+buffer_bins $scan_enable 1 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] scan_en_root
+puts "SCAN enable tree one root, $branches branches, $leaves leaves"
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs
@@ -144,10 +149,9 @@ odb::dbBlockage_create $block [$keepout xMin] [$keepout yMin] [$keepout xMax] [$
 
 # LEGALISATION
 # Buffers that the placer's own repair adds are not legal yet, and some stand in the keep-out.
-# Cells of the placer's repair that stand inside a fence they do not belong to may have to
-# move half a fence's width and more, beyond the legaliser's default reach of 27 um.
-join_fences
-detailed_placement -max_displacement {80 80}
+# The database before legalisation is kept beside the stage's, for the legaliser's diagnosis.
+write_db $::env(RESULTS_DIR)/3_1_global_place_unlegal.odb
+legalise
 
 # CONSTRAINED
 # An endpoint without a check, or an input without a delay, stops the flow.

@@ -12,8 +12,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 10 -max_passes 500
 
 # DETAILED PLACEMENT
-join_fences
-detailed_placement -max_displacement {80 80}
+legalise
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,23 +5,51 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # MIDDLE
-# The middle is the free core between the SRAM pairs, less a halo along each of them.
+# The middle is the free core between the SRAM pairs, less a halo along each of them. The copy
+# fences also reach up and down past the middle, to the outer edges of the north and south pairs.
 set halo 4.0
 set core [$block getCoreArea]
 set left [expr {double([$core xMin]) / $dbu}]
 set right [expr {double([$core xMax]) / $dbu}]
 set bottom [expr {double([$core yMin]) / $dbu}]
 set top [expr {double([$core yMax]) / $dbu}]
+set outer_bottom $top
+set outer_top $bottom
+set macro_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
     regexp {u_input_([lnesw])\W} [$inst getName] -> port
     switch $port {
-        n { set top [expr {min($top, double([$box yMin]) / $dbu - $halo)}] }
-        s { set bottom [expr {max($bottom, double([$box yMax]) / $dbu + $halo)}] }
+        n {
+            set top [expr {min($top, double([$box yMin]) / $dbu - $halo)}]
+            set outer_top [expr {max($outer_top, double([$box yMax]) / $dbu)}]
+        }
+        s {
+            set bottom [expr {max($bottom, double([$box yMax]) / $dbu + $halo)}]
+            set outer_bottom [expr {min($outer_bottom, double([$box yMin]) / $dbu)}]
+        }
         e { set right [expr {min($right, double([$box xMin]) / $dbu - $halo)}] }
         w - l { set left [expr {max($left, double([$box xMax]) / $dbu + $halo)}] }
     }
+}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+
+# The free area of a box: its area less the SRAMs and the keep-out that overlap it.
+proc free_area {box obstacles} {
+    lassign $box x1 y1 x2 y2
+    set area [expr {($x2 - $x1) * ($y2 - $y1)}]
+    foreach obstacle $obstacles {
+        lassign $obstacle ox1 oy1 ox2 oy2
+        set dx [expr {min($x2, $ox2) - max($x1, $ox1)}]
+        set dy [expr {min($y2, $oy2) - max($y1, $oy1)}]
+        if {$dx > 0 && $dy > 0} { set area [expr {$area - $dx * $dy}] }
+    }
+    return $area
 }
 
 # COPY AREAS
@@ -45,21 +73,32 @@ if {![llength $compare]} { error "regions: no cell of u_lockstep" }
 
 # COPY REGIONS
 # Copy A and copy B are fenced apart, so that one local defect cannot upset both the same way.
-# They share the middle between them, and the compare logic takes the channel at the centre.
+# They share the core between the west and east SRAM columns, and the compare logic takes the
+# channel at the centre of the middle. Each fence reaches up and down from the middle, past the
+# inner edges of the north and south pairs, until each copy fills at most 52% of its fence (the
+# SRAMs that stand in a fence are obstacles in it). Fences of the middle alone were 85% full after
+# repair, and global routing overflowed there. The global placer keeps the other cells, about as
+# much area as one copy, outside the fences: with the copies at 44% the rest of the core was at
+# 70% in the placer's count, with its pin-density allowance, and at 52% both are near 58%.
 # The regions are inclusive, so the placer may put other cells in them too, and join_fences then
 # adds those to the fence's group before each legalisation. With exclusive regions the legaliser
 # ran for over 20 minutes and moved cells up to 131 um.
 set channel 10.0
+set target_fill 0.52
 set centre_x [expr {($left + $right) / 2}]
-set boxes [dict create \
-    a [list $left $bottom [expr {$centre_x - $channel / 2}] $top] \
-    b [list [expr {$centre_x + $channel / 2}] $bottom $right $top] \
-    compare [list [expr {$centre_x - $channel / 2}] $bottom [expr {$centre_x + $channel / 2}] $top]]
-set region_area [expr {($centre_x - $channel / 2 - $left) * ($top - $bottom)}]
-foreach copy {a b} {
-    set fill [expr {[dict get $copy_area $copy] / $region_area}]
+for {set reach 0.0} {1} {set reach [expr {$reach + 0.27}]} {
+    set low [expr {max($outer_bottom, $bottom - $reach)}]
+    set high [expr {min($outer_top, $top + $reach)}]
+    set boxes [dict create \
+        a [list $left $low [expr {$centre_x - $channel / 2}] $high] \
+        b [list [expr {$centre_x + $channel / 2}] $low $right $high] \
+        compare [list [expr {$centre_x - $channel / 2}] $bottom [expr {$centre_x + $channel / 2}] $top]]
+    set fills [lmap copy {a b} {expr {[dict get $copy_area $copy] / [free_area [dict get $boxes $copy] $macro_boxes]}}]
+    if {max([lindex $fills 0], [lindex $fills 1]) <= $target_fill || ($low == $outer_bottom && $high == $outer_top)} break
+}
+foreach copy {a b} fill $fills {
     puts [format "REGION copy %s fills %.1f%% of its fence" $copy [expr {100 * $fill}]]
-    if {$fill > 0.70} { error "regions: copy $copy fills [format %.0f [expr {100 * $fill}]]% of its fence" }
+    if {$fill > $target_fill} { error "regions: copy $copy fills [format %.0f [expr {100 * $fill}]]% of its fence" }
 }
 
 foreach name {a b compare} {

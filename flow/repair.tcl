@@ -9,8 +9,7 @@ load_stage $::env(RESULTS_DIR)/3_2_place.odb
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     repair_timing -setup -repair_tns 10 -max_passes 500
-    join_fences
-    detailed_placement -max_displacement {80 80}
+    legalise
     estimate_parasitics -placement
     puts "REPAIR round $round"
     report_wns

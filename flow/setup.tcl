@@ -37,6 +37,18 @@ proc read_constraints {} {
 # stands in. A buffer outside the fences stays where the placer put it, so buffer chains from the
 # input units to the copies are not pulled into the fences. Group membership changes no
 # connection, so the copies still share no gate (scripts/lockstep_check.tcl).
+# A cell that joins its fence by name may stand far outside it, since the placer puts the
+# buffers of its own repair anywhere, and the legaliser then finds no site within its reach
+# (DPL-0017). Such a cell is moved to the nearest point inside the fence first.
+proc clamp_into {box inst} {
+    set margin [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 2}]
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set new_x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - [$master getWidth] - $margin)}]
+    set new_y [expr {min(max($y, [$box yMin] + $margin), [$box yMax] - [$master getHeight] - $margin)}]
+    if {$new_x != $x || $new_y != $y} { $inst setLocation $new_x $new_y }
+}
+
 proc join_fences {} {
     set block [ord::get_db_block]
     set groups {}
@@ -49,13 +61,15 @@ proc join_fences {} {
     set by_location 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        set group NULL
         if {[regexp {^u_switch_([ab])/} [$inst getName] -> copy]} {
-            [dict get $groups group_$copy] addInst $inst
-            incr by_name
-            continue
+            set group [dict get $groups group_$copy]
+        } elseif {[regexp {^u_lockstep/} [$inst getName]]} {
+            set group [dict get $groups group_compare]
         }
-        if {[regexp {^u_lockstep/} [$inst getName]]} {
-            [dict get $groups group_compare] addInst $inst
+        if {$group ne "NULL"} {
+            $group addInst $inst
+            clamp_into [lindex [[$group getRegion] getBoundaries] 0] $inst
             incr by_name
             continue
         }
@@ -69,4 +83,25 @@ proc join_fences {} {
         }
     }
     puts "FENCES $by_name new cells joined their fence by name, $by_location by location"
+}
+
+# LEGALISATION
+# Cells join their fences first. Should a cell find no site within 80 um, its place is
+# printed and the legaliser runs again with a reach of the whole core.
+proc legalise {} {
+    join_fences
+    if {[catch {detailed_placement -max_displacement {80 80}} message]} {
+        puts "LEGALISE $message"
+        if {[regexp {instance (\S+)\.} $message -> name]} {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst ne "NULL"} {
+                set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+                lassign [$inst getLocation] x y
+                set group [$inst getGroup]
+                puts [format "LEGALISE %s stands at %.2f %.2f in %s" $name [expr {double($x) / $dbu}] \
+                    [expr {double($y) / $dbu}] [expr {$group eq "NULL" ? "no fence" : [$group getName]}]]
+            }
+        }
+        detailed_placement -max_displacement {400 400}
+    }
 }
