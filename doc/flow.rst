@@ -198,10 +198,15 @@ centre. ``u_lockstep`` is fenced into the channel, so the compare sits between t
 register banks and no cell of one copy is placed among the other's.
 
 With the outline above, the middle runs from x = 24.5 to 134.8 um and from y = 44.2 to 115.1 um.
-Each fence is 50.1 by 70.9 um, and the copies fill 62.4% and 62.8% of theirs. The global placer's
-target density follows the fullest fence, at 1.25 times its fill to cover the placer's padding,
-which gives 0.79 here. The plan had the copies much smaller, so their fences take the whole middle
-rather than part of it.
+Fences of the middle alone (50.1 by 70.9 um) held their copies at 62% after synthesis and 85%
+after repair, and global routing overflowed inside them (``runs/07_global_route.rst``). Each fence
+therefore reaches up and down from the middle, past the inner edges of the north and south pairs,
+until its copy fills at most 52% of it, with the SRAMs that stand in a fence counted as obstacles:
+the fences now run from y = 35.8 to 123.8 um. The global placer keeps the cells of no copy, about
+as much area as one copy, outside the fences, so taller fences crowd the rest of the core: at
+44% the rest stood at 70% in the placer's count, and at 52% both stand near 58%. The least
+target density is 0.70, because at 0.64 the placer's timing-driven repair made the fences
+infeasible and the placement diverged (``runs/08_fences_at_half.rst``).
 
 The legaliser keeps every cell outside a group out of every region, whatever the region's type,
 and the resizer puts the cells that it adds in no group. ``join_fences`` in ``flow/setup.tcl``
@@ -217,9 +222,10 @@ Legalisation after timing repair gave back most of what the repair won (from +1 
 on the first placement with front entries), because the resized and new cells overlap where the
 copies are dense. ``flow/repair.tcl`` therefore repairs setup on the legal placement and
 legalises again, three times, and the loss shrinks each round (-83, -40 and -3.4 ps,
-``runs/05_front_entries_placement.rst``). After the repair stage copy A's fence is 85% full and
-copy B's 69%. The clock tree stage removes the fences before anything else, so the tree, repair
-and hold cells of the later stages are legalised where they stand.
+``runs/05_front_entries_placement.rst``). With the fences at 52% the placement stage's
+legalisation loses nothing: setup is met after it, and the three rounds find nothing to repair
+(``runs/08_fences_at_half.rst``). The clock tree stage removes the fences before anything else,
+so the tree, repair and hold cells of the later stages are legalised where they stand.
 
 Power grid
 ----------

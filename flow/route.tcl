@@ -4,8 +4,9 @@ load_stage $::env(RESULTS_DIR)/5_1_grt.odb
 set reports $::env(REPORTS_DIR)
 
 # DETAILED ROUTE
+# Twenty iterations bound the run's time; the markers left after them are counted below.
 set start [clock seconds]
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 30 \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 \
     -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 puts [format "ROUTE detailed routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 

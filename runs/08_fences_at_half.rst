@@ -1,0 +1,201 @@
+Fences sized for routing, and the first routed database
+=======================================================
+
+The global route after the first clock tree overflowed inside copy A's fence, which held its copy
+at 85% (``runs/07_global_route.rst``). This pass resizes the fences and takes the design through
+the clock tree and routing.
+
+Congestion probe
+----------------
+
+``make congestion`` runs a global route with the routing stage's layers and adjustments but no
+overflow iterations (``flow/congestion.tcl``), in about a minute, so that a placement can be
+judged before the clock tree. On the old repaired placement (``3_3_repair.odb`` of
+``runs/05_front_entries_placement.rst``) it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Overflow
+   * - M2
+     - 92.4%
+     - 144,016
+   * - M3
+     - 73.1%
+     - 118,617
+   * - M4
+     - 60.0%
+     - 69,027
+   * - M5
+     - 47.2%
+     - 42,160
+   * - M6
+     - 53.6%
+     - 48,901
+   * - M7
+     - 35.6%
+     - 36,429
+   * - total
+     - 59.4%
+     - 459,150
+
+with 1,340,129 um of wire.
+
+Fence size
+----------
+
+The fences keep their width (copy A from the west SRAM column's halo to the channel, copy B from
+the channel to the east column's halo) and now reach up and down from the middle until each copy
+fills at most a set share of its fence, with the SRAMs that stand in a fence counted as obstacles.
+Four global placements were run, each with the timing-driven passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fences
+     - Least density
+     - Outcome
+   * - the whole height between the north and south pairs' outer edges, copies at 36%
+     - 0.60
+     - The placer keeps cells of no copy outside the fences, so the rest of the core got a
+       density of 0.79 forced on it (GPL-0302); the legalisation then stopped on a cell that found
+       no site within 80 um (DPL-0017). Stopped.
+   * - copies at 44%
+     - 0.60
+     - The rest of the core at 70% in the placer's count, with its pin-density allowance, against
+       49% in the fences. Stopped before the end.
+   * - copies at 52% (y = 35.8 to 123.8 um)
+     - 0.64
+     - Fences at 59% in the placer's count; its timing-driven repair grew the cells, the fences
+       became infeasible and the placement diverged. Stopped.
+   * - copies at 52%
+     - 0.70
+     - Diverged at iteration 360 and went back to its snapshot at iteration 345 (overflow 0.244).
+       Legalised with cells moved 0.8 um on average and 23.2 um at most.
+   * - copies at 52%
+     - 0.76
+     - Converged (overflow 0.100). Legalised with 0.7 um on average, 23.0 um at most.
+
+The probe on the two legal placements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Least density
+     - M2 use
+     - M3 use
+     - Overflow
+     - Wire (um)
+   * - 0.70
+     - 56.7%
+     - 52.4%
+     - 49,627
+     - 952,819
+   * - 0.76
+     - 57.5%
+     - 55.4%
+     - 70,080
+     - 1,004,172
+
+The flow keeps 0.70. In both, the overflow left is at the two ends of the compare channel: south
+of it, where the south input unit's logic stands between the fences and the south pair (x = 60
+to 100 um, y = 30 to 50 um, about half the total), and north of it, below the north pair. The
+nets there are the south and north units' ``read_flit`` and ``slot_port`` and the copies'
+``out_flit`` and ``committed`` buses.
+
+Placement
+---------
+
+``make repair`` on the 0.70 placement: the placement stage's electrical repair inserted 3,056
+buffers and resized 637 cells for 1,659 slew violations, and its timing repair found no setup
+violation. The legalisation after it moved cells 0.2 um on average and 25.3 um at most, and
+setup stayed met at the aged slow corner on placement parasitics. The three rounds of the repair
+stage found nothing to repair. The design area is 13,442 um2, 56% of the core. The probe on
+``3_3_repair.odb`` gives 55,883 of overflow (M2 at 57.7%, M3 at 53.8%) with 960,355 um of wire,
+mostly at the two ends of the compare channel as before. ``runs/place_layout.png`` shows this
+placement.
+
+Clock tree
+----------
+
+``make cts`` took 19.0 minutes on ten threads (1.6 GB). With the fences at 52% and the recovery
+rounds added to ``flow/cts.tcl``, at the aged slow corner with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - tree
+     - registers of ``clk_noc`` clocked 319.0 to 371.1 ps after the pin (mean 346.3 ps), against
+       309.6 to 386.7 ps on the first tree
+   * - electrical repair
+     - 444 slew violations, 922 buffers, 248 cells resized
+   * - setup repair
+     - 42 endpoints, WNS -241.5 ps on the safety synchroniser's bounded input, then +4.8 ps
+   * - hold repair at this corner
+     - 2,436 endpoints (WNS -77.4 ps, link inputs and scan inputs), 3,800 hold buffers
+   * - legalisation and two recovery rounds
+     - 110 and 17 buffers for slew, setup met after each (+28.7 and +9.4 ps before legalisation)
+   * - final hold repair
+     - 3 endpoints, 3 buffers; hold slack +0.04 ps
+
+The design area is 14,376 um2, 60% of the core. On the first tree the same stage ended at
+-168.5 ps with 914 pins over their limits, because the legalisation of its hold buffers in the
+85% fence stretched the nets; here it moved cells 0.2 um on average.
+
+``make hold`` at the fast corner (8.8 minutes) found 635 endpoints, WNS -26.6 ps and TNS -3.94 ns,
+and inserted 774 buffers: hold slack +0.01 ps, setup at that corner +330.4 ps. The SRAMs are
+clocked between 4.1 ps after and 24.8 ps before the mean of the registers that launch into them,
+against the 20 ps lead aimed for: the leaf buffer hangs on the nearest tap of the tree, whose
+arrivals are spread too coarsely for a closer aim.
+
+The probe on ``4_2_hold.odb`` gives 64,074 of overflow (M2 26,743, M4 20,970, M6 10,088) with
+1,021,974 um of wire.
+
+Global route
+------------
+
+``make global_route`` with thirty overflow iterations and overflow stopping the stage was at its
+sixteenth iteration after 40 minutes, each iteration slower than the one before. The same route
+with eight iterations and the overflow allowed went through its eight iterations three times in
+40 minutes: after each round the router drops the double-spacing rule of some of the tree's upper
+nets (GRT-0273) and starts the iterations again. Both were stopped. With the rules dropped before
+the route, as ``flow/global_route.tcl`` now does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflow iterations
+     - Time
+     - Overflow left
+     - M2
+     - M4
+     - M6
+     - Wire (um)
+   * - 3
+     - 3.2 min
+     - 24,702
+     - 7,300
+     - 9,337
+     - 5,514
+     - 1,117,167
+   * - 8
+     - 12.8 min
+     - 20,395
+     - 5,661
+     - 7,845
+     - 5,332
+     - 1,150,470
+
+The flow keeps eight. The overflow left lies in the column from x = 60 to 100 um, through the
+compare channel and the channels of the north and south pairs, most at the south end (y = 10 to
+50 um). It goes to the detailed router. On global-route parasitics at the aged slow corner, setup
+is -41.1 ps (TNS -0.149 ns) and hold -118.6 ps with the scan enable free. No antenna rule is
+broken, since the kit states none.
+
+A global route with the overflow allowed and left to the detailed router departs from the
+practice of starting detailed routing only with no overflow; it was chosen to have a routed
+database in this pass.
