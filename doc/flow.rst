@@ -311,11 +311,13 @@ of its domain.
   earliest and the latest gate. Each gate's clock pin is moved to the buffer of the free tree
   within 60 um whose arrival brings that gate's registers to the mean of the free registers.
 - Each SRAM clock pin gets a BUFx12f 3 um from the pin, hung on the buffer of the free tree that
-  comes nearest to clocking the SRAM 40 ps before the registers that launch into it at the slow
-  corner (about 20 ps at the fast one), which eases the SRAM's 50 ps hold time.
+  comes nearest to clocking the SRAM 55 ps before the registers that launch into it at the slow
+  corner, which eases the SRAM's 50 ps hold time. At 40 ps the lead at the fast corner was -3 to
+  +15 ps, against the 20 ps aimed for.
 - The constraints are read again with ``clock_tree_built`` set, so port budgets count from the
-  built tree, and the stage repairs slew, setup and hold at the slow corner. ``flow/hold.tcl``
-  repairs hold at the fast corner in a session of its own.
+  built tree, and the stage repairs slew, setup and hold at the slow corner. Two recovery rounds
+  of slew and setup repair, each legalised, follow the hold buffers, and a last hold repair
+  closes the stage. ``flow/hold.tcl`` repairs hold at the fast corner in a session of its own.
 
 On the placement with front entries (``runs/06_clock_tree.rst``), at the slow corner with
 placement parasitics, the registers are clocked 309.6 to 386.7 ps after the pin (mean 342.4 ps,
@@ -325,22 +327,39 @@ mean of the registers that launch into them, short of the 20 ps lead aimed for. 
 repair added 3,665 buffers for slew and 3,085 for hold, and 800 more came at the fast corner. On
 the older RTL, clock slew had reached 117 ps at some clock-gate outputs against the 50 ps limit.
 
+On the placement with the fences at 52% (``runs/08_fences_at_half.rst``) the registers are clocked
+319.0 to 371.1 ps after the pin (mean 346.3 ps). The stage added 922 buffers for slew and 3,800 for
+hold, mostly on the link inputs and the scan inputs, and 127 more in its recovery rounds; it ends
+with setup met and hold at +0.04 ps at the slow corner, and the fast-corner stage adds 774 hold
+buffers for +0.01 ps. The SRAMs are clocked between 4.1 ps after and 24.8 ps before their
+launching registers at the fast corner: the leaf buffer hangs on the nearest tap of the tree,
+whose arrivals are spread too coarsely for a closer aim. Every clock gate drives only buffers of
+its own tree, with 28.9 ps of slew at its output at the typical corner, and the worst register
+clock pin has 52.8 ps there (placement parasitics).
+
 Routing
 -------
 
 Signals route on M2 to M7, and M8 and M9 carry only the grid. The global router applies the
 clock range of ``set_routing_layers -clock M6-M7`` to clock nets that reach no register clock pin,
 which are the nets above the leaf buffers, so leaf nets take the signal range. This has not yet
-been seen on a routed database, and ``make check-clock`` checks it there. Global routing stops
-on overflow, so detailed routing never starts from a congested route. The kit states no antenna
-rules, so the antenna step is ``check_antennas`` alone. After detailed routing the rows are filled with plain fillers, because
+been seen on a routed database, and ``make check-clock`` checks it there. Global routing no
+longer stops on overflow (see below), so detailed routing may start from a congested route. The
+kit states no antenna rules, so the antenna step is ``check_antennas`` alone. After detailed routing the rows are filled with plain fillers, because
 decaps placed after routing can break spacing to the wires on M1. ``flow/finish.tcl`` writes the
 DEF without the keep-out's routing obstruction, the netlist without taps and fillers, and the
 SPEF from the kit's extraction rules.
 
+The tree builder's double-spacing rule on the upper clock nets is dropped before the global
+route: on overflow the router drops it net by net itself and starts its overflow iterations again
+each time, which kept a route of this design going for over 40 minutes. After eight overflow
+iterations the overflow that is left goes to the detailed router, which runs twenty iterations.
+
 On the clock tree of the placement with front entries, global routing did not remove its
 overflow in 60 minutes. Without overflow iterations it leaves 553,944 of overflow, M2 at 105% of
 its adjusted capacity and M3 at 83%, mostly inside copy A's fence (``runs/07_global_route.rst``).
+With the fences at 52% it starts at 64,074 and eight iterations leave 20,395, in the column
+through the compare channel and the north and south pairs' channels (``runs/08_fences_at_half.rst``).
 
 Scan
 ----

@@ -6,24 +6,30 @@ set reports $::env(REPORTS_DIR)
 # DETAILED ROUTE
 # Twenty iterations bound the run's time; the markers left after them are counted below.
 set start [clock seconds]
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 \
+set_routing_layers -signal M2-M7 -clock M6-M7
+detailed_route -droute_end_iter 20 \
     -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 puts [format "ROUTE detailed routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+# The routed database is kept before fill, so that a failure below costs no routing.
+write_db $::env(RESULTS_DIR)/5_2_route_unfilled.odb
 
 # ROUTING CHECKS
-# The router's last report holds one entry for each marker that it could not clear.
-set markers 0
+# The router's last report holds one entry for each marker that it could not clear. A missing
+# report is said as such, not counted as zero.
 if {[file exists $reports/5_2_route_drc.rpt]} {
     set handle [open $reports/5_2_route_drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
+    puts "ROUTE $markers violations after detailed routing"
+} else {
+    puts "ROUTE the router wrote no marker report ($reports/5_2_route_drc.rpt)"
 }
-puts "ROUTE $markers violations after detailed routing"
 check_antennas -report_file $reports/5_2_antennas.rpt
 
 # FILL
 # Plain fillers only, because decaps placed after routing can break spacing to the wires on M1.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The legaliser fills each threshold-voltage implant with fillers of its own, so all three are named.
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 report_design_area
