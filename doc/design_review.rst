@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it: a
 
 A serious case loses, repeats or corrupts traffic, stops the router, or misses a limit. A minor case costs throughput or is a wrong figure in the plan.
 
-The status column gives what has been run. Testbench runs are named by their plusargs. All twelve passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, the value of this build, with allocation from registered front entries. The Murphi models ``link`` and ``retry`` pass in ``make model`` (``doc/models.rst``, section Runs). No flow run has reached clock tree synthesis, routing or IR analysis (``runs/``).
+The status column gives what has been run. Testbench runs are named by their plusargs. All twelve passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, the value of this build, with allocation from registered front entries. The Murphi models ``link`` and ``retry`` pass in ``make model`` (``doc/models.rst``, section Runs). The flow has reached detailed routing on the placement of ``runs/08_fences_at_half.rst``; no IR analysis and no whole sign-off run has been made (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -70,13 +70,13 @@ The status column gives what has been run. Testbench runs are named by their plu
      - serious
      - Each SRAM clock pin has a leaf buffer of its own, and the SRAM clock arrives about 20 ps before its launching flops at FF.
      - CTS and routed timing at FF and aged SS, with the clock slew at the SRAM pins and the hold-buffer count in the run record.
-     - partly run, not met: after the clock tree each SRAM clock pin has its own BUFx12f 3 um away (slew 26 to 28 ps), and 3,085 hold buffers at SS and 800 at FF were added, but at FF the SRAMs are clocked between 3 ps after and 15 ps before their launching registers, short of the 20 ps lead (``runs/06_clock_tree.rst``). Routed timing not run.
+     - partly run, not met: each SRAM clock pin has its own BUFx12f 3 um away, with 26 to 28 ps of clock slew at the slow corner. On the placement with the fences at 52%, 3,800 hold buffers at SS and 774 at FF were added, and at FF the SRAMs are clocked between 4.1 ps after and 24.8 ps before their launching registers, against the 20 ps lead: the leaf buffer hangs on the nearest tap of the tree, whose arrivals are too coarse for a closer aim (``runs/08_fences_at_half.rst``). Routed timing not run.
    * - DR-10
      - Sixty ``ICGx1`` gates for 1,400 flops give about 215 ps of clock slew against 50 ps, and a gate's enable needs about 130 ps of setup, not 33.
      - serious
      - Each gate drives a leaf buffer and the gated nets are listed for the tree builder. The stall drives no gate enable, because the restore goes through D-input multiplexers a cycle after the mismatch, from a register. The gate's setup is therefore off the compare-to-stall path.
      - CTS and routed timing at FF and aged SS, with the compare-to-stall path through the gate setup and the clock slew report.
-     - partly run, not met: on the placed database the compare-to-stall path has +152.1 ps and the gate enables at least +323.5 ps with ideal clocks (``runs/05_front_entries_placement.rst``). The tree builder hangs the first buffer of each gated tree on the gate and the gated nets were not listed, so no leaf buffer is placed under each gate yet, and the clock slew at the gates after the tree was not reported (``runs/06_clock_tree.rst``).
+     - partly run: on the placed database the compare-to-stall path has +152.1 ps and the gate enables at least +323.5 ps with ideal clocks (``runs/05_front_entries_placement.rst``). After the clock tree of ``runs/08_fences_at_half.rst`` each of the 62 gates drives only buffers of its own tree, none a register directly, with 28.9 ps of slew at the gate output and at most 52.8 ps at a register clock pin at the typical corner (placement parasitics, against 60 ps). The gated nets are not listed to the tree builder, which builds a tree under each gate by itself. The compare-to-stall path with propagated clocks and routed parasitics was not reported.
    * - DR-11
      - With ``NUM_VCS`` = 5 a VC has 12 slots against the 14-cycle credit loop, so one VC alone carries 857 flits in 1,000 cycles.
      - minor
@@ -100,7 +100,7 @@ The status column gives what has been run. Testbench runs are named by their plu
      - minor
      - Figures corrected.
      - Floorplan check script in ``scripts/`` on the placed database (utilisation, pins by edge).
-     - not run yet
+     - ``scripts/floorplan_check.tcl`` passes in CI on the globally placed database and on the repaired placement of ``runs/08_fences_at_half.rst`` (core 155.25 um square, 45.88% starting utilisation, pins by edge), and each of its bad cases fails it.
    * - DR-15
      - The static drop depends on the feed. One point per bump at a 50 um pitch reads about 3.4% at about 2 W/mm2, over the 3% limit.
      - minor

@@ -4,10 +4,12 @@ load_stage $::env(RESULTS_DIR)/5_1_grt.odb
 set reports $::env(REPORTS_DIR)
 
 # DETAILED ROUTE
-# Twenty iterations bound the run's time; the markers left after them are counted below.
+# An end iteration of 1, which runs the router's iterations 0 and 1, for a first routed database:
+# on the global route of runs/08_fences_at_half.rst, with 20,395 of overflow left, iteration 0
+# took 33 minutes on 14 threads and left 113,801 markers. The markers left are counted below.
 set start [clock seconds]
 set_routing_layers -signal M2-M7 -clock M6-M7
-detailed_route -droute_end_iter 20 \
+detailed_route -droute_end_iter 1 \
     -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 puts [format "ROUTE detailed routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 # The routed database is kept before fill, so that a failure below costs no routing.

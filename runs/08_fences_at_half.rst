@@ -115,7 +115,18 @@ setup stayed met at the aged slow corner on placement parasitics. The three roun
 stage found nothing to repair. The design area is 13,442 um2, 56% of the core. The probe on
 ``3_3_repair.odb`` gives 55,883 of overflow (M2 at 57.7%, M3 at 53.8%) with 960,355 um of wire,
 mostly at the two ends of the compare channel as before. ``runs/place_layout.png`` shows this
-placement.
+placement. On ``3_3_repair.odb``:
+
+- ``flow/report_place.tcl`` (``make report``): worst setup slack +68.5 ps with ideal clocks,
+  compare-to-stall +296.4 ps and the clock-gate enables at least +506.4 ps; 89,000 instances, of
+  which 41,339 RVT, 30,369 LVT and 12,021 SLVT cells.
+- ``scripts/floorplan_check.tcl`` passed: starting utilisation 45.88% and 55.77% now, eight chains
+  of 1,245 and 1,246 scan flops, 83,729 cells of which 14.4% SLVT.
+- ``scripts/lockstep_check.tcl`` passed: copy A 18,797 cells and copy B 17,761, 2,044 registers
+  each, no gate of one copy reaching the other.
+
+These three were run by their commands directly, beside the routing stage of the same build,
+rather than by ``make report`` and ``make check``.
 
 Clock tree
 ----------
@@ -199,3 +210,12 @@ broken, since the kit states none.
 A global route with the overflow allowed and left to the detailed router departs from the
 practice of starting detailed routing only with no overflow; it was chosen to have a routed
 database in this pass.
+
+Detailed route
+--------------
+
+``make route`` on fourteen threads. With twenty iterations, the first iteration of the router was
+at 60% after 16 minutes with 57,285 markers, so the run was stopped and restarted with an end
+iteration of 1, which runs iterations 0 and 1. Pin access took about 12 minutes. Iteration 0 took
+32.7 minutes (6.5 hours of processor time, 29.8 GB at its peak) and left 113,801 markers;
+iteration 1 was at 20% after 10 minutes.

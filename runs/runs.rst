@@ -126,5 +126,35 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - 100,736 nets
      - 07_global_route.rst
+   * - fences at 52%, placement
+     - front entries
+     - repair on the legal placement, three rounds
+     - met (no violation)
+     - 0
+     - ``-``
+     - 55,883 (probe)
+     - ``-``
+     - 13,442 um2, 56%
+     - 08_fences_at_half.rst
+   * - fences at 52%, clock tree
+     - front entries
+     - clock tree and hold repair at SS and FF
+     - met (no violation)
+     - 0
+     - +0.04 at SS, +0.01 at FF
+     - 64,074 (probe)
+     - ``-``
+     - 14,433 um2, 60%
+     - 08_fences_at_half.rst
+   * - fences at 52%, global route
+     - front entries
+     - global route, eight overflow iterations
+     - -41.1
+     - -0.149
+     - -118.6 at SS
+     - 20,395 left
+     - ``-``
+     - 92,648 routed nets
+     - 08_fences_at_half.rst
 
-The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. Hold and DRC have no figure yet, because the flow ends at detailed placement. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
+The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

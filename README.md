@@ -2,11 +2,11 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow through placement are in place, and placement meets setup at the aged slow corner within its target. The clock tree is built, with setup, skew and slew still missed. Global routing overflows, mostly inside copy A's fence, so detailed routing, GDS and the whole sign-off run have not been made, and most sign-off checks stand in `signoff/pending`.
+**Status: not signed off.** The RTL, bench, models, constraints and the flow through the clock tree are in place. With the copy fences sized to hold each copy at 52%, placement and the clock tree stage meet setup at the aged slow corner and hold at both corners on placement parasitics. Global routing leaves 20,395 of overflow after its iterations, which goes to the detailed router. The whole sign-off run has not been made, and most sign-off checks stand in `signoff/pending` (runs/08_fences_at_half.rst).
 
 **RTL freeze** is declared at commit 4999eeb, the last change to `rtl/`: later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
-![Placed design after the repair rounds, before the clock tree](runs/place_layout.png)
+![Placed design after the repair rounds, before the clock tree (runs/08_fences_at_half.rst)](runs/place_layout.png)
 
 ## Targets and results
 
@@ -21,18 +21,18 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Murphi models, link and retry pipeline with front entries | no error or deadlock | pass | `make model` (doc/models.rst) |
 | No gate shared by the lockstep copies (synthesised netlist) | none | none: copy A 17,082 cells, copy B 16,763 cells | `make check-synth` (`scripts/lockstep_check.tcl`) |
 | Synthesised cells (NUM_VCS 3) | at most 1.5 x 96,000 | 68,939 | `make synth`, runs/05_front_entries_placement.rst |
-| Setup at SS, 0.63 V, 100 C with 5% OCV and 7% aging, placed | WNS at least -62 ps (placement target) | -3.4 ps (TNS -9 ps), estimated wires, ideal clocks | `make repair`, runs/05_front_entries_placement.rst |
-| Compare-to-stall path in one cycle, with the clock-gate setup | slack at least 0 | +152.1 ps, gate enables +323.5 ps (ideal clocks, placed) | `make report`, runs/05_front_entries_placement.rst |
-| Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | -168.5 ps (TNS -43.5 ns): not met | `make cts`, runs/06_clock_tree.rst |
-| Hold after the clock tree, placement parasitics | WNS at least 0 | 0.00 ps at FF after 800 buffers, +0.02 ps at SS before the last legalisation | `make hold`, `make cts` |
-| Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | 138 ps: not met | `make cts` |
-| Global route overflow, signals on M2 to M7 | none | 553,944 before the overflow iterations, not removed after 60 minutes: not met | `make global_route`, runs/07_global_route.rst |
+| Setup at SS, 0.63 V, 100 C with 5% OCV and 7% aging, placed | WNS at least -62 ps (placement target) | +68.5 ps, estimated wires, ideal clocks | `make repair`, `make report`, runs/08_fences_at_half.rst |
+| Compare-to-stall path in one cycle, with the clock-gate setup | slack at least 0 | +296.4 ps, gate enables +506.4 ps (ideal clocks, placed) | `make report`, runs/08_fences_at_half.rst |
+| Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | met: no violating endpoint | `make cts`, runs/08_fences_at_half.rst |
+| Hold after the clock tree, placement parasitics | WNS at least 0 | +0.04 ps at SS after 3,800 buffers, +0.01 ps at FF after 774 more | `make cts`, `make hold`, runs/08_fences_at_half.rst |
+| Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | registers clocked 319.0 to 371.1 ps (mean 346.3 ps, placement parasitics); not judged by the sign-off command yet | `make cts`, runs/08_fences_at_half.rst |
+| Global route overflow, signals on M2 to M7 | none | 20,395 left after eight overflow iterations (64,074 before them): not met | `make global_route`, runs/08_fences_at_half.rst |
 | Setup and hold after routing | WNS at least 0 | not run yet | needs routing |
-| Max transition, data and clock nets | 90 ps and 50 ps | 914 pins over a limit after the clock tree stage: not met | `make cts` |
+| Max transition, data and clock nets | 90 ps and 50 ps | 11 pins over a limit after the clock tree stage (scan-enable leaves, 178 ps at worst); 3,685 on global-route parasitics (577 ps at worst): not met | `make cts`, `make global_route` |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | not run yet | `make check-clock` after routing |
 | Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass after the clock tree and hold repair (chains of 1,245 and 1,246, 9,967 flops), routed netlist not run | `make scan-shift` (doc/verification.rst) |
-| SLVT share | at most 32% of cells | 14.3% of 89,866 placed cells | `make check` on the placed database, runs/05_front_entries_placement.rst |
-| Starting utilisation, square outline | 46% | 45.88% (155.25 um core), 58.24% placed, 63% after the clock tree | `make floorplan` (doc/flow.rst) |
+| SLVT share | at most 32% of cells | 14.4% of 83,729 placed cells | `make check` on the placed database, runs/08_fences_at_half.rst |
+| Starting utilisation, square outline | 46% | 45.88% (155.25 um core), 55.77% placed, 60% after the clock tree | `make floorplan`, `make check` (doc/flow.rst) |
 | North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | empty on the placed database | `make check` |
 | Static IR drop, each rail, SRAMs at 2 mW | at most 3% | not run yet | needs routing |
 | DRC and LVS | no error beyond a stock block's | not run yet | needs GDS |
