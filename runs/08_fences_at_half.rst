@@ -218,4 +218,23 @@ Detailed route
 at 60% after 16 minutes with 57,285 markers, so the run was stopped and restarted with an end
 iteration of 1, which runs iterations 0 and 1. Pin access took about 12 minutes. Iteration 0 took
 32.7 minutes (6.5 hours of processor time, 29.8 GB at its peak) and left 113,801 markers;
-iteration 1 was at 20% after 10 minutes.
+iteration 1 took 46.6 minutes (34.7 GB at its peak) and left 79,752. The whole detailed route
+took 89.8 minutes. The router's marker report lists at most 10,000 markers of a kind, so its
+42,351 entries undercount; by kind they are shorts (10,000 listed), end-of-line keep-out (10,000),
+end-of-line spacing (7,923), metal spacing (7,648), cut spacing (5,358), cut shorts (893) and
+others. The fill placed 266,025 fillers, ``check_antennas`` found nothing (the kit states no
+rules), and the design area stands at 14,433 um2, 60% of the core.
+
+The stage's script was edited while the stage ran, to correct a comment. The program reads its
+script as it goes, so after writing ``5_2_route.odb`` it read a fragment of the shifted last line
+and stopped with an error. The database had been written whole, and the stage's stamp was renewed
+by hand for the corrected script, whose commands are the same.
+
+Finish and GDS
+--------------
+
+``make gds``: the finish stage (4.4 minutes) wrote the final database, the DEF, the netlist and
+the SPEF (92,812 nets extracted with the kit's rules). On those parasitics at the aged slow
+corner, with the routing markers above still in the layout, setup is -57.6 ps (TNS -0.565 ns)
+and hold -141.0 ps. The GDS was streamed with the SRAM as an empty cell, and no cell of the
+layout was left without a layout.

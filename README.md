@@ -2,7 +2,7 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow through the clock tree are in place. With the copy fences sized to hold each copy at 52%, placement and the clock tree stage meet setup at the aged slow corner and hold at both corners on placement parasitics. Global routing leaves 20,395 of overflow after its iterations, which goes to the detailed router. The whole sign-off run has not been made, and most sign-off checks stand in `signoff/pending` (runs/08_fences_at_half.rst).
+**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. With the copy fences sized to hold each copy at 52%, placement and the clock tree stage meet setup at the aged slow corner and hold at both corners on placement parasitics. Global routing leaves 20,395 of overflow after its iterations, and the detailed router, bounded to two iterations, leaves 79,752 markers, so the routed database and its GDS are a first pass, far from clean (runs/08_fences_at_half.rst). Most sign-off checks stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit 4999eeb, the last change to `rtl/`: later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
@@ -27,6 +27,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Hold after the clock tree, placement parasitics | WNS at least 0 | +0.04 ps at SS after 3,800 buffers, +0.01 ps at FF after 774 more | `make cts`, `make hold`, runs/08_fences_at_half.rst |
 | Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | registers clocked 319.0 to 371.1 ps (mean 346.3 ps, placement parasitics); not judged by the sign-off command yet | `make cts`, runs/08_fences_at_half.rst |
 | Global route overflow, signals on M2 to M7 | none | 20,395 left after eight overflow iterations (64,074 before them): not met | `make global_route`, runs/08_fences_at_half.rst |
+| Detailed routing markers | none | 79,752 after the router's iterations 0 and 1: not met | `make route`, runs/08_fences_at_half.rst |
 | Setup and hold after routing | WNS at least 0 | not run yet | needs routing |
 | Max transition, data and clock nets | 90 ps and 50 ps | 11 pins over a limit after the clock tree stage (scan-enable leaves, 178 ps at worst); 3,685 on global-route parasitics (577 ps at worst): not met | `make cts`, `make global_route` |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | not run yet | `make check-clock` after routing |
