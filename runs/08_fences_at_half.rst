@@ -238,3 +238,16 @@ the SPEF (92,812 nets extracted with the kit's rules). On those parasitics at th
 corner, with the routing markers above still in the layout, setup is -57.6 ps (TNS -0.565 ns)
 and hold -141.0 ps. The GDS was streamed with the SRAM as an empty cell, and no cell of the
 layout was left without a layout.
+
+Project checks on the final database
+------------------------------------
+
+- ``make scan-shift`` on ``6_final.v`` passed: eight chains of 1,245 and 1,246 flops (9,967), 3,738
+  bits shifted through each with no mismatch, and ``safe_fatal`` and ``safe_error`` low in all
+  6,250 samples.
+- ``make check-clock`` first stopped with an error on the router's patch shapes, which the
+  script read through a call that this binding does not offer; a patch now counts at its anchor
+  point. It then failed with 65 findings: 306 nets above the leaf buffers carry 4,552 um on M6 and
+  5,252 um on M7 but 900 um on M2 to M5 away from their pins, in short pieces on 60 nets, and 4 of
+  them have no routed wire. Its bad case still fails it.
+- ``make views`` wrote the GDS, LEF, slow-corner Liberty, netlist, SPEF and SDC.

@@ -75,10 +75,11 @@ proc wire_shapes {net} {
             }
             set layer [[$decoder getLayer] getName]
         } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            lassign [$decoder getRect] xlo ylo xhi yhi
+            # A patch that the router adds at the current point. Its offsets cannot be read through
+            # this binding (getRect takes output arguments), so the patch counts at that point.
             if {[llength $point]} {
                 lassign $point x y
-                lappend shapes [list $layer [expr {$x + $xlo}] [expr {$y + $ylo}] [expr {$x + $xhi}] [expr {$y + $yhi}]]
+                lappend shapes [list $layer $x $y $x $y]
             }
         }
     }
