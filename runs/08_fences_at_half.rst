@@ -248,6 +248,6 @@ Project checks on the final database
 - ``make check-clock`` first stopped with an error on the router's patch shapes, which the
   script read through a call that this binding does not offer; a patch now counts at its anchor
   point. It then failed with 65 findings: 306 nets above the leaf buffers carry 4,552 um on M6 and
-  5,252 um on M7 but 900 um on M2 to M5 away from their pins, in short pieces on 60 nets, and 4 of
+  5,252 um on M7, and 900 um on M2 to M5 (some of it at pins), with pieces away from the pins on 64 nets; 4 of
   them have no routed wire. Its bad case still fails it.
 - ``make views`` wrote the GDS, LEF, slow-corner Liberty, netlist, SPEF and SDC.
