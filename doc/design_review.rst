@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it: a
 
 A serious case loses, repeats or corrupts traffic, stops the router, or misses a limit. A minor case costs throughput or is a wrong figure in the plan.
 
-The status column gives what has been run. Testbench runs are named by their plusargs. All twelve passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, the value of this build, with allocation from registered front entries. The Murphi models ``link`` and ``retry`` pass in ``make model`` (``doc/models.rst``, section Runs). The flow has reached detailed routing on the placement of ``runs/08_fences_at_half.rst``; no IR analysis and no whole sign-off run has been made (``runs/``).
+The status column gives what has been run. Testbench runs are named by their plusargs. All twelve passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, the value of this build, with allocation from registered front entries. The Murphi models ``link`` and ``retry`` pass in ``make model`` (``doc/models.rst``, section Runs). The flow has reached a first routed database and GDS (``runs/08_fences_at_half.rst``), with routing markers still in it, and the sign-off command has judged it.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +70,7 @@ The status column gives what has been run. Testbench runs are named by their plu
      - serious
      - Each SRAM clock pin has a leaf buffer of its own, and the SRAM clock arrives about 20 ps before its launching flops at FF.
      - CTS and routed timing at FF and aged SS, with the clock slew at the SRAM pins and the hold-buffer count in the run record.
-     - partly run, not met: each SRAM clock pin has its own BUFx12f 3 um away, with 26 to 28 ps of clock slew at the slow corner. On the placement with the fences at 52%, 3,800 hold buffers at SS and 774 at FF were added, and at FF the SRAMs are clocked between 4.1 ps after and 24.8 ps before their launching registers, against the 20 ps lead: the leaf buffer hangs on the nearest tap of the tree, whose arrivals are too coarse for a closer aim (``runs/08_fences_at_half.rst``). Routed timing not run.
+     - partly run, not met: each SRAM clock pin has its own BUFx12f 3 um away, with 26 to 28 ps of clock slew at the slow corner. On the placement with the fences at 52%, 3,800 hold buffers at SS and 774 at FF were added, and at FF the SRAMs are clocked between 4.1 ps after and 24.8 ps before their launching registers, against the 20 ps lead: the leaf buffer hangs on the nearest tap of the tree, whose arrivals are too coarse for a closer aim (``runs/08_fences_at_half.rst``). On the first routed pass, which still has 1,022 shorts, hold misses by 141.0 ps at SS and 120.5 ps at FF, the worst into scan inputs.
    * - DR-10
      - Sixty ``ICGx1`` gates for 1,400 flops give about 215 ps of clock slew against 50 ps, and a gate's enable needs about 130 ps of setup, not 33.
      - serious
@@ -94,7 +94,7 @@ The status column gives what has been run. Testbench runs are named by their plu
      - minor
      - The synchroniser sources are held low while ``scan_en`` is high.
      - Scan shift simulation through each chain, checking that both outputs stay low.
-     - ``+test=fatal`` passed (both outputs low with ``scan_en`` high). The scan shift simulation passed on the netlist after the clock tree and hold repair, and it fails when the gate in front of the fatal synchroniser loses ``scan_en``. Not yet run on the final netlist.
+     - ``+test=fatal`` passed (both outputs low with ``scan_en`` high). The scan shift simulation passed on the final netlist of ``runs/08_fences_at_half.rst`` (9,967 flops, both outputs low in all 6,250 samples), and it fails when the gate in front of the fatal synchroniser loses ``scan_en``.
    * - DR-14
      - The plan gave 1,360 link pins (268 a port makes 1,340) and a 140 to 150 um core (46% gives 135 to 146 um).
      - minor
@@ -106,7 +106,7 @@ The status column gives what has been run. Testbench runs are named by their plu
      - minor
      - The specification states the bump pitch and pad size, each bump is fed across its pad on the M9 straps, and the block takes the whole 3% from the bump pads (an assumption for chip integration).
      - ``signoff`` ir with the bump sources, after the first route.
-     - not run yet
+     - run, not met: on the first routed pass of ``runs/08_fences_at_half.rst``, with the bump sources of the configuration, the static drop is 4.43% (31 mV) on VDD at the east SRAM pair and 4.08% (28.5 mV) on VSS at the west pair, against 3%.
    * - R2-1
      - A credit that arrived in a mismatch cycle, or between a grant and a restore, was lost when the speculative counters were restored, so a VC slowly ran out of credits.
      - serious

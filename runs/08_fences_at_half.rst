@@ -251,3 +251,58 @@ Project checks on the final database
   5,252 um on M7, and 900 um on M2 to M5 (some of it at pins), with pieces away from the pins on 64 nets; 4 of
   them have no routed wire. Its bad case still fails it.
 - ``make views`` wrote the GDS, LEF, slow-corner Liberty, netlist, SPEF and SDC.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/gaillardia_rtr.toml --record --out build/signoff/full`` was started on the
+final database and GDS, beside ``make views``, ``make check-clock`` and ``make scan-shift``. Its
+checks reported as below (times from its start).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, bench, coverage, mutants
+     - pass
+   * - placement, macros, grid, antenna (the kit has no antenna rules)
+     - pass
+   * - structure, equiv (compared with ``scan_en`` at 0), rtl, gatesim (every run on the
+       synthesised and the final netlist)
+     - pass
+   * - parasitics, corners, power
+     - pass
+   * - crossings
+     - fail: the two synchronised levels were listed by names that the netlist does not use
+       (``fatal``, ``error_summary``); their registers are ``u_lockstep.fatal`` and
+       ``u_config.error_summary``. With the entry renamed so, ``signoff run --only crossings``
+       passes on the same netlist
+   * - lvs
+     - fail: 1,022 shorts
+   * - electrical
+     - fail: 7,980 pins over the 90 ps slew limit at SS, 2,624 at TT, 1,763 at FF, worst 635 ps
+       at ``u_switch_b/_16162_/A1``
+   * - slack
+     - fail: setup -57.6 ps at SS (29 of 20,782 endpoints, ``u_switch_a/grant_word[55]`` to
+       ``u_input_e.initial_index[4]``); hold -141.0 ps at SS (1,118 endpoints), -121.8 ps at TT
+       (983), -120.5 ps at FF (1,618), the worst into a scan input of copy B; the same in both modes
+   * - drc
+     - fail: 16 of 19 rule items, among them M4.S.2 (1,531), M5.S.2 (584), M4.AUX.3 (386),
+       M4.S.1 (360) and M6.S.2 (178), around the south end of the compare channel
+   * - ir
+     - fail: 4.43% (31 mV) on VDD at the east SRAM pair and 4.08% (28.5 mV) on VSS at the west
+       pair, against 3%, with the bump sources of the configuration
+   * - routing
+     - fail: 39 of 43 items; 45,291 router violations and shorts between nets
+   * - clocks
+     - fail: 9 of 9,975 register clock pins at up to 52.7 ps of slew at the typical corner, against
+       50 ps; the port-register skew items pass
+   * - sdc, constrained, exceptions, goals
+     - pass (the exception audit took about 50 minutes)
+
+The run took 64 minutes and ended SIGNOFF FAIL. Besides the misses above, it failed the checks
+that passed while ``signoff/pending`` still listed them, as the command requires such rows to be
+removed; they now are. It wrote ``runs/signoff.csv``. Its figures: 92,476 placed cells, 11,958 um2
+of cells, 59.9% utilisation, 955,857 um of signal wire with 1,250,240 vias, and 100.0 mW on the
+bench's workload at the signed-off period (14.2 mW switching, 11.5 mW clock, 1.5 mW leakage).

@@ -156,5 +156,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - 92,648 routed nets
      - 08_fences_at_half.rst
+   * - fences at 52%, first routed pass
+     - front entries
+     - detailed route (two iterations), finish, GDS, sign-off run
+     - -57.6
+     - -0.565
+     - -141.0 at SS, -120.5 at FF
+     - ``-``
+     - 79,752 router markers, 1,022 shorts
+     - 14,433 um2, 60%
+     - 08_fences_at_half.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

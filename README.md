@@ -2,7 +2,7 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. With the copy fences sized to hold each copy at 52%, placement and the clock tree stage meet setup at the aged slow corner and hold at both corners on placement parasitics. Global routing leaves 20,395 of overflow after its iterations, and the detailed router, bounded to two iterations, leaves 79,752 markers, so the routed database and its GDS are a first pass, far from clean (runs/08_fences_at_half.rst). Most sign-off checks stand in `signoff/pending`.
+**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. With the copy fences sized to hold each copy at 52%, placement and the clock tree stage meet setup at the aged slow corner and hold at both corners on placement parasitics. Global routing leaves 20,395 of overflow after its iterations, and the detailed router, bounded to two iterations, leaves 79,752 markers, so the routed database and its GDS are a first pass, far from clean. The whole `signoff` run on it passed the functional, netlist, placement, grid, power and parasitics checks, and the constraint, exception and goal checks, and failed routing, DRC, LVS, slack, slew, clock slew, IR drop and crossings (the last for names in the configuration, since corrected). It ended SIGNOFF FAIL after 64 minutes and wrote `runs/signoff.csv` (runs/08_fences_at_half.rst). Every miss stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit 4999eeb, the last change to `rtl/`: later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
@@ -28,15 +28,15 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | registers clocked 319.0 to 371.1 ps (mean 346.3 ps, placement parasitics); not judged by the sign-off command yet | `make cts`, runs/08_fences_at_half.rst |
 | Global route overflow, signals on M2 to M7 | none | 20,395 left after eight overflow iterations (64,074 before them): not met | `make global_route`, runs/08_fences_at_half.rst |
 | Detailed routing markers | none | 79,752 after the router's iterations 0 and 1: not met | `make route`, runs/08_fences_at_half.rst |
-| Setup and hold after routing | WNS at least 0 | not run yet | needs routing |
-| Max transition, data and clock nets | 90 ps and 50 ps | 11 pins over a limit after the clock tree stage (scan-enable leaves, 178 ps at worst); 3,685 on global-route parasitics (577 ps at worst): not met | `make cts`, `make global_route` |
-| Clock nets above the leaves on M6 and M7 | no trunk below M6 | not run yet | `make check-clock` after routing |
-| Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass after the clock tree and hold repair (chains of 1,245 and 1,246, 9,967 flops), routed netlist not run | `make scan-shift` (doc/verification.rst) |
+| Setup and hold after routing | WNS at least 0 | setup -57.6 ps at SS (29 endpoints); hold -141.0 ps at SS, -120.5 ps at FF (1,118 and 1,618 endpoints), on the first routed pass: not met | `signoff run` (slack), runs/08_fences_at_half.rst |
+| Max transition, data and clock nets | 90 ps and 50 ps | 7,980 pins over at SS, worst 635 ps, on the first routed pass: not met | `signoff run` (electrical), runs/08_fences_at_half.rst |
+| Clock nets above the leaves on M6 and M7 | no trunk below M6 | 64 upper nets with wire on M2 to M5 away from their pins, 4 without a routed wire: not met | `make check-clock`, runs/08_fences_at_half.rst |
+| Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass on the final netlist (9,967 flops on chains of 1,245 and 1,246, outputs low in 6,250 samples) | `make scan-shift`, runs/08_fences_at_half.rst |
 | SLVT share | at most 32% of cells | 14.4% of 83,729 placed cells | `make check` on the placed database, runs/08_fences_at_half.rst |
 | Starting utilisation, square outline | 46% | 45.88% (155.25 um core), 55.77% placed, 60% after the clock tree | `make floorplan`, `make check` (doc/flow.rst) |
 | North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | empty on the placed database | `make check` |
-| Static IR drop, each rail, SRAMs at 2 mW | at most 3% | not run yet | needs routing |
-| DRC and LVS | no error beyond a stock block's | not run yet | needs GDS |
+| Static IR drop, each rail, SRAMs at 2 mW | at most 3% | 4.43% on VDD, 4.08% on VSS: not met | `signoff run` (ir), runs/08_fences_at_half.rst |
+| DRC and LVS | no error beyond a stock block's | 16 DRC rule items fail (M4.S.2 1,531 and others), 1,022 shorts in LVS: not met | `signoff run` (drc, lvs), runs/08_fences_at_half.rst |
 
 ## Use
 
