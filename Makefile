@@ -158,6 +158,9 @@ congestion:
 	@test -f $(CONGESTION_ODB) || { echo "no $(CONGESTION_ODB)"; exit 1; }
 	$(STAGE_ENV) CONGESTION_DB=$(CONGESTION_ODB) openroad -no_init -no_splash -threads 2 -exit \
 	    -log $(LOGS)/congestion_$(basename $(notdir $(CONGESTION_ODB))).log flow/congestion.tcl
+	$(PYTHON_EXE) flow/congestion_map.py $(REPORTS)/congestion_$(basename $(notdir $(CONGESTION_ODB))).rpt \
+	    $(REPORTS)/congestion_$(basename $(notdir $(CONGESTION_ODB))).outline \
+	    $(REPORTS)/congestion_$(basename $(notdir $(CONGESTION_ODB))).png
 
 # Picture of the placed design for runs/
 image: $(RESULTS)/3_3_repair.odb

@@ -12,3 +12,21 @@ set_global_routing_layer_adjustment M4-M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.20
 global_route -allow_congestion -congestion_iterations 0 -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_[file rootname [file tail $::env(CONGESTION_DB)]].rpt
+
+# OUTLINES FOR THE MAP
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc outline_line {kind box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [format "%s %.3f %.3f %.3f %.3f" $kind {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]]
+}
+set outline [open $::env(REPORTS_DIR)/congestion_[file rootname [file tail $::env(CONGESTION_DB)]].outline w]
+puts $outline [outline_line die [$block getDieArea]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { puts $outline [outline_line macro [$inst getBBox]] }
+}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] { puts $outline [outline_line region $box] }
+}
+foreach obstruction [$block getObstructions] { puts $outline [outline_line keepout [$obstruction getBBox]] }
+close $outline

@@ -28,14 +28,16 @@ set height [expr {double([$master getHeight]) / $dbu}]
 # All pins of the SRAM are on its left edge, so R0 faces west and MY faces east. A strip between
 # each pair and the core edge holds the pin registers. The north and south pairs face each other
 # across a channel for their decoders, which opens toward the middle. The east pair and the west
-# column stand upright against their edge and face the middle.
+# column stand upright against their edge and face the middle, with the gap of the east pair and
+# the gap between the west and local pairs at the height of the compare channel, so that those
+# units reach both copies alike.
 set strip 10.0
 set channel 12.0
 set gap 2.0
 set pair_width [expr {2 * $width + $channel}]
 set north_x [expr {($side - $keepout) / 2 - $pair_width / 2}]
 set south_x [expr {$side / 2 - $pair_width / 2}]
-set east_y [expr {($side - $keepout) / 2 - $height - $gap / 2}]
+set east_y [expr {$side / 2 - $height - $gap / 2}]
 set west_y [expr {$side / 2 - 3.0 - 2 * $height - $gap}]
 set places [dict create \
     n0 [list $north_x [expr {$side - $strip - $height}] MY] \

@@ -6,7 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # MIDDLE
 # The middle is the free core between the SRAM pairs, less a halo along each of them. The copy
-# fences also reach up and down past the middle, to the outer edges of the north and south pairs.
+# fences may reach up and down past it, to the outer edges of the north and south pairs.
 set halo 4.0
 set core [$block getCoreArea]
 set left [expr {double([$core xMin]) / $dbu}]
@@ -73,26 +73,29 @@ if {![llength $compare]} { error "regions: no cell of u_lockstep" }
 
 # COPY REGIONS
 # Copy A and copy B are fenced apart, so that one local defect cannot upset both the same way.
-# They share the core between the west and east SRAM columns, and the compare logic takes the
-# channel at the centre of the middle. Each fence reaches up and down from the middle, past the
-# inner edges of the north and south pairs, until each copy fills at most 52% of its fence (the
-# SRAMs that stand in a fence are obstacles in it). Fences of the middle alone were 85% full after
-# repair, and global routing overflowed there. The global placer keeps the other cells, about as
-# much area as one copy, outside the fences: with the copies at 44% the rest of the core was at
-# 70% in the placer's count, with its pin-density allowance, and at 52% both are near 58%.
-# The regions are inclusive, so the placer may put other cells in them too, and join_fences then
-# adds those to the fence's group before each legalisation. With exclusive regions the legaliser
-# ran for over 20 minutes and moved cells up to 131 um.
+# Copy A takes the north half of the middle and copy B the south half, each as wide as the core
+# between the west and east SRAM columns, and the compare logic takes a horizontal channel between
+# them at the height of the west and east pairs' gaps. Every input unit feeds both copies: the
+# north and south units reach the far copy across the channel on the vertical layers, and the
+# west, local and east units split at the channel's ends. With the copies side by side and a
+# vertical channel, those buses all met at the channel's two ends on the horizontal layers, and
+# global routing overflowed there (runs/08_fences_at_half.rst).
+# Each fence reaches out from the channel until its copy fills at most 52% of it (the SRAMs and
+# the keep-out that stand in a fence are obstacles in it). The global placer keeps the other
+# cells outside the fences, so a fuller fence leaves the rest of the core emptier and the other
+# way round. The regions are inclusive, so the placer may put other cells in them too, and
+# join_fences then adds those to the fence's group before each legalisation. With exclusive
+# regions the legaliser ran for over 20 minutes and moved cells up to 131 um.
 set channel 10.0
 set target_fill 0.52
-set centre_x [expr {($left + $right) / 2}]
+set centre_y [expr {($bottom + $top) / 2}]
 for {set reach 0.0} {1} {set reach [expr {$reach + 0.27}]} {
-    set low [expr {max($outer_bottom, $bottom - $reach)}]
-    set high [expr {min($outer_top, $top + $reach)}]
+    set low [expr {max($outer_bottom, $centre_y - $channel / 2 - $reach)}]
+    set high [expr {min($outer_top, $centre_y + $channel / 2 + $reach)}]
     set boxes [dict create \
-        a [list $left $low [expr {$centre_x - $channel / 2}] $high] \
-        b [list [expr {$centre_x + $channel / 2}] $low $right $high] \
-        compare [list [expr {$centre_x - $channel / 2}] $bottom [expr {$centre_x + $channel / 2}] $top]]
+        a [list $left [expr {$centre_y + $channel / 2}] $right $high] \
+        b [list $left $low $right [expr {$centre_y - $channel / 2}]] \
+        compare [list $left [expr {$centre_y - $channel / 2}] $right [expr {$centre_y + $channel / 2}]]]
     set fills [lmap copy {a b} {expr {[dict get $copy_area $copy] / [free_area [dict get $boxes $copy] $macro_boxes]}}]
     if {max([lindex $fills 0], [lindex $fills 1]) <= $target_fill || ($low == $outer_bottom && $high == $outer_top)} break
 }
