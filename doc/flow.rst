@@ -182,9 +182,11 @@ core edge holds the pin registers.
   (R0) face each other across a 12 um channel that opens south toward the middle, which holds
   the decoders and read registers.
 - The south pair is the same, centred on the south edge.
-- The east pair stands in a column against the east edge, south of the keep-out, both R0.
+- The east pair stands in a column against the east edge, both R0, with its 2 um gap at the
+  height of the compare channel.
 - The west column holds the ``w_`` pair below the middle and the ``l_`` pair above it, all MY,
-  with a 6 um gap at the middle for the clock trunk and the control pins.
+  with a 6 um gap at the middle for the clock trunk and the control pins, which is also the
+  height of the compare channel.
 
 ``flow/macros.tcl`` stops if an SRAM is not upright, leaves the core or overlaps another SRAM or
 the keep-out.
@@ -192,21 +194,33 @@ the keep-out.
 Lockstep fences
 ---------------
 
-The middle is the core between the SRAM pairs, less a 4 um halo along each. It is split into
-two fences, copy A to the west and copy B to the east, with a 10 um channel at the
-centre. ``u_lockstep`` is fenced into the channel, so the compare sits between the two output
-register banks and no cell of one copy is placed among the other's.
+The middle is the core between the SRAM pairs, less a 4 um halo along each. Copy A is fenced
+into its north half and copy B into its south half, each as wide as the core between the west
+and east SRAM columns (x = 24.5 to 135.1 um), with a 10 um horizontal channel between them at
+the height of the west and east pairs' gaps. ``u_lockstep`` is fenced into the channel, so the
+compare sits between the two output register banks and no cell of one copy is placed among the
+other's. Each fence reaches out from the channel until its copy fills at most 52% of it, with
+the SRAMs and the keep-out that stand in a fence counted as obstacles: copy A runs from
+y = 84.8 to 125.0 um and copy B from 34.6 to 74.8 um.
 
-With the outline above, the middle runs from x = 24.5 to 134.8 um and from y = 44.2 to 115.1 um.
-Fences of the middle alone (50.1 by 70.9 um) held their copies at 62% after synthesis and 85%
-after repair, and global routing overflowed inside them (``runs/07_global_route.rst``). Each fence
-therefore reaches up and down from the middle, past the inner edges of the north and south pairs,
-until its copy fills at most 52% of it, with the SRAMs that stand in a fence counted as obstacles:
-the fences now run from y = 35.8 to 123.8 um. The global placer keeps the cells of no copy, about
-as much area as one copy, outside the fences, so taller fences crowd the rest of the core: at
-44% the rest stood at 70% in the placer's count, and at 52% both stand near 58%. The least
-target density is 0.70, because at 0.64 the placer's timing-driven repair made the fences
-infeasible and the placement diverged (``runs/08_fences_at_half.rst``).
+The fences were first placed side by side, copy A to the west and copy B to the east of a
+vertical channel. Every input unit feeds both copies with its read data and its slot table
+(about 580 bits), so the north and south units' buses split left and right at the two ends of
+the channel, where the copies' output buses to the compare and to the north and south pin
+strips also ran. All of that crossed on the horizontal layers in a column 40 um wide, and
+global routing left 20,395 of overflow there after its iterations (``runs/08_fences_at_half.rst``).
+With the copies north and south, the north and south units reach the far copy across the channel
+on the vertical layers, which have more tracks (M7 was 23% used), and the west, local and east
+units split at the channel's ends. On the global placement without the timing-driven passes,
+the probe route gives 6,849 of overflow in place of about 39,000 for the side-by-side fences,
+including two variants of them (``runs/09_copies_north_south.rst``).
+
+Fences of the middle alone held their copies at 85% after repair in the first layout, and
+global routing overflowed inside them (``runs/07_global_route.rst``). The global placer keeps
+the cells of no copy, about as much area as one copy, outside the fences, so larger fences
+crowd the rest of the core. The least target density is 0.70, because at 0.64 the placer's
+timing-driven repair made the fences infeasible and the placement diverged
+(``runs/08_fences_at_half.rst``).
 
 The legaliser keeps every cell outside a group out of every region, whatever the region's type,
 and the resizer puts the cells that it adds in no group. ``join_fences`` in ``flow/setup.tcl``

@@ -26,6 +26,7 @@ set_global_routing_layer_adjustment M6-M7 0.20
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
+file delete -force $reports/5_1_congestion.rpt
 global_route -allow_congestion -congestion_iterations 8 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # ROUTED PARASITICS

@@ -4,13 +4,19 @@ load_stage $::env(RESULTS_DIR)/5_1_grt.odb
 set reports $::env(REPORTS_DIR)
 
 # DETAILED ROUTE
-# An end iteration of 1, which runs the router's iterations 0 and 1, for a first routed database:
-# on the global route of runs/08_fences_at_half.rst, with 20,395 of overflow left, iteration 0
-# took 33 minutes on 14 threads and left 113,801 markers. The markers left are counted below.
+# The router runs until it has no marker left or reaches its own last iteration. It starts only
+# from a global route without overflow: the first pass began with 20,395 of overflow and two
+# iterations took 90 minutes and 35 GB on 14 threads (runs/08_fences_at_half.rst).
+set congestion $reports/5_1_congestion.rpt
+if {[file exists $congestion]} {
+    set handle [open $congestion]
+    set cells [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    if {$cells} { error "route: global routing left $cells congested cells ($congestion)" }
+}
 set start [clock seconds]
 set_routing_layers -signal M2-M7 -clock M6-M7
-detailed_route -droute_end_iter 1 \
-    -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 puts [format "ROUTE detailed routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 # The routed database is kept before fill, so that a failure below costs no routing.
 write_db $::env(RESULTS_DIR)/5_2_route_unfilled.odb
