@@ -37,7 +37,7 @@ OPENROAD  = openroad -no_init -no_splash -threads $(THREADS) -exit
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.tcl constraints/kit_limits.tcl
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place repair cts hold global_route \
+.PHONY: all model bench fault fault-case synth floorplan keepout pins macros regions pdn global_place place repair cts hold global_route \
         route finish gds views congestion check-clock check-clock-case bumps report image early check check-cases scan-shift \
         check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
 all: views
@@ -49,6 +49,20 @@ model:
 # Coverage joined at RTL freeze.
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
+
+# Upsets of the committed state and of stored words, which the pins cannot cause. The case
+# must fail on the vc_last upset alone.
+fault:
+	scripts/fault_check.sh
+
+fault-case:
+	@mkdir -p build/fault
+	@scripts/fault_check.sh --case tests/cases/fault_split_partial.patch > build/fault/case.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "FAIL fault_split_partial.patch was not caught (exit status $$status)"; exit 1; fi
+	@grep -m1 'FAULT FAIL committed upset 9' build/fault/case.log > build/fault/case.caught \
+	    || { echo "FAIL fault_split_partial.patch stopped the check without its finding"; exit 1; }
+	@echo "caught tests/cases/fault_split_partial.patch: $$(cat build/fault/case.caught)"
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates.
@@ -245,6 +259,8 @@ ci-bench: bench
 
 ci-xcheck:
 	scripts/xcheck.sh
+	scripts/fault_check.sh
+	$(MAKE) fault-case
 
 ci-flow:
 	$(MAKE) check-synth
@@ -267,6 +283,7 @@ FINAL_ODB := $(RESULTS)/6_final.odb
 
 signoff: views
 	scripts/xcheck.sh
+	scripts/fault_check.sh
 	$(MAKE) check check-cases CHECK_ODB=$(FINAL_ODB)
 	$(MAKE) check-clock check-clock-case
 	$(MAKE) scan-shift check-scan-cases

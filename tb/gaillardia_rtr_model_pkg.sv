@@ -71,6 +71,7 @@ package gaillardia_rtr_model_pkg;
     logic [7:0] threshold;
     logic [1:0] inject_mode;
     logic [2:0] inject_port;
+    bit inject_grant;
     bit inject_known;
     bit fatal_known;
     bit fatal;
@@ -149,6 +150,7 @@ package gaillardia_rtr_model_pkg;
       threshold = 8'd15;
       inject_mode = 0;
       inject_port = 0;
+      inject_grant = 0;
       inject_known = 1;
       fatal_known = 1;
       fatal = 0;
@@ -307,12 +309,13 @@ package gaillardia_rtr_model_pkg;
           if (write) begin
             inject_mode = data[1:0];
             inject_port = data[6:4];
+            inject_grant = data[7];
             inject_known = data[1:0] != 2'd1;
           end
-          result.value = {25'd0, inject_port, 2'd0, inject_mode};
+          result.value = {24'd0, inject_grant, inject_port, 2'd0, inject_mode};
           if (!inject_known) begin
             result.has_alternative = 1;
-            result.alternative = {25'd0, inject_port, 4'd0};
+            result.alternative = {24'd0, inject_grant, inject_port, 4'd0};
           end
         end
         8'h05: begin

@@ -130,6 +130,7 @@ module gaillardia_rtr_tb;
   int tx_total [NUM_PORTS];
   int first_credit_edge [NUM_PORTS][NUM_VCS];
   int first_rx_edge [NUM_PORTS][NUM_VCS];
+  int last_rx_edge [NUM_PORTS];
   int window_begin;
   int window_length;
   int window_count [NUM_PORTS];
@@ -204,6 +205,7 @@ module gaillardia_rtr_tb;
           for (int p = 0; p < NUM_PORTS; p++)
             if (rx_valid[p]) begin
               model.receive(p, int'(rx_vc[p]), rx_flit[p]);
+              last_rx_edge[p] = edge_index;
               if (first_rx_edge[p][rx_vc[p]] < 0)
                 first_rx_edge[p][rx_vc[p]] = edge_index;
             end
@@ -708,14 +710,17 @@ module gaillardia_rtr_tb;
     model.fail($sformatf("%s: STATUS never showed the fatal fault", what));
   endtask
 
-  task automatic check_mismatch_trap(string what, int port, int minimum, int maximum);
+  // A grant bank is named by its input port, an output register bank by its output port
+  task automatic check_mismatch_trap(string what, int port, int minimum, int maximum, bit grant = 0);
     logic [31:0] data;
     int tx_edge;
+    string bank;
+    bank = grant ? "grant" : "output-register";
     cfg_capture(0, 8'h06, 0, data, tx_edge);
     $display("%s: MISMATCH reads %08h", what, data);
-    if (data[0] !== 1'b1 || data[1] !== 1'b1 || int'(data[4:2]) != port)
-      model.fail($sformatf("%s: MISMATCH %08h, expected a trapped output-register mismatch on port %0d",
-                           what, data, port));
+    if (data[0] !== 1'b1 || data[1] !== !grant || int'(data[4:2]) != port)
+      model.fail($sformatf("%s: MISMATCH %08h, expected a trapped %s mismatch on port %0d", what, data, bank,
+                           port));
     if (data[7:5] > 3'd1)
       model.fail($sformatf("%s: MISMATCH retry count %0d for the first mismatch, expected 0 or 1", what, data[7:5]));
     if (int'(data[15:8]) < minimum || int'(data[15:8]) > maximum)
@@ -1155,6 +1160,70 @@ module gaillardia_rtr_tb;
     cfg_read(8'(18 + 4 * PORT_S), data);
     expect_equal("FWD_COUNT S after 260 special-UE words", data, 32'd255);
     read_all_registers();
+
+    // A mismatch while an error flit is in ST, EC or RD. The flit is replayed and counted once.
+    for (int ue = 0; ue < 2; ue++)
+      for (int offset = 1; offset <= 3; offset++) begin
+        model.phase = $sformatf("ecc mismatch near a %s, offset %0d", ue ? "UE" : "CE", offset);
+        mismatch_near_error(offset, ue, 0);
+        cfg_read(8'(16 + ue + 4 * PORT_N), data);
+        expect_equal($sformatf("%s_COUNT N after a replay", ue ? "UE" : "CE"), data, 32'd1);
+        tick(2);
+        cfg_read(8'(19 + 4 * PORT_N), data);
+        if (data[0] !== 1'b1 || data[1] !== 1'(ue) || data[2] !== 1'b1)
+          model.fail($sformatf("ERROR_TRAP N %08h after a replayed %s in word 1", data, ue ? "UE" : "CE"));
+      end
+
+    // The mismatch instead hits the response of a clear of UE_COUNT, just ahead of a UE. The clear
+    // is not executed again by the replay, so the UE stays counted and safe_error rises.
+    for (int offset = 1; offset <= 3; offset++) begin
+      model.phase = $sformatf("ecc replayed clear, offset %0d", offset);
+      mismatch_near_error(offset, 1, 1);
+      cfg_capture(0, 8'(17 + 4 * PORT_N), 0, data, tag);
+      expect_equal("UE_COUNT N after a replayed clear", data, 32'd1);
+      model.ue_count[PORT_N] = 1;
+      model.summary_known = 1;
+      model.update_summary();
+      #45.0;
+      if (safe_error !== 1'b1)
+        model.fail("safe_error low with a UE counted after a replayed clear");
+    end
+    read_all_registers();
+  endtask
+
+  // Arms mode 1 on output L, then sends a configuration request and, offset cycles after it, a
+  // flit from N to S with an error in word 1. The request's response mismatches in the cycle in
+  // which that flit is in ST (offset 1), EC (2) or RD (3). The request reads THRESHOLD, or with
+  // clear set, it clears UE_COUNT of N.
+  task automatic mismatch_near_error(int offset, bit ue, bit clear);
+    flit_queue_t flits;
+    logic [31:0] data;
+    int tag;
+    for (int k = 0; k < 4; k++)
+      void'(cfg_request(1, 8'(16 + k + 4 * PORT_N), 0));
+    cfg_write(8'h04, {25'd0, 3'(PORT_L), 4'd1});
+    model.mismatch_known = 0;
+    flits = packet(PORT_S, 0, 1);
+    flits[0] = flip(flits[0], 64 + 20);
+    if (ue)
+      flits[0] = flip(flits[0], 64 + 33);
+
+    // Whether a clear or an error of one cycle comes first is decided inside the router
+    if (clear)
+      model.summary_known = 0;
+    tag = cfg_request(clear, clear ? 8'(17 + 4 * PORT_N) : 8'h03, 0);
+    tick(offset);
+    send(PORT_N, 0, flits);
+    cfg_wait(tag, data);
+    drain(model.phase);
+    if (last_rx_edge[PORT_N] - last_rx_edge[PORT_L] != offset)
+      model.fail($sformatf("error flit sent %0d cycles after the request, meant %0d",
+                           last_rx_edge[PORT_N] - last_rx_edge[PORT_L], offset));
+    check_mismatch_trap(model.phase, PORT_L, 1, 1);
+    model.inject_mode = 0;
+    model.inject_known = 1;
+    cfg_write(8'h06, 0);
+    model.mismatch_known = 1;
   endtask
 
   // RETRY
@@ -1196,6 +1265,19 @@ module gaillardia_rtr_tb;
     cfg_read(8'h04, data);
     cfg_write(8'h06, 32'hFFFF_FFFF);
     model.mismatch_known = 1;
+
+    // Each grant bank once, named by its input port
+    model.phase = "retry grant banks";
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      cfg_write(8'h04, {24'd0, 1'b1, 3'(p), 4'd1});
+      model.mismatch_known = 0;
+      tick(60);
+      check_mismatch_trap($sformatf("grant bank %s", port_name(p)), p, 1, 1, 1);
+      cfg_write(8'h06, 0);
+      model.mismatch_known = 1;
+    end
+    model.inject_mode = 0;
+    model.inject_known = 1;
 
     // Many injections in a row, with traffic on every turn so that each output holds flits of
     // every input when the copies are compared
@@ -1367,6 +1449,18 @@ module gaillardia_rtr_tb;
     noc_reset(3, 0);
     tick(4);
 
+    // Stuck grant valid on an idle router
+    model.phase = "fatal stuck grant";
+    bring_up(2, 1, every_vc_map(), 8'd15, 1);
+    tick(20);
+    model.set_fatal(0, 0);
+    model.mismatch_known = 0;
+    cfg_write(8'h04, {24'd0, 1'b1, 3'(PORT_S), 4'd3});
+    wait_fatal("fatal stuck grant");
+    check_mismatch_trap("fatal stuck grant", PORT_S, 4, 255, 1);
+    noc_reset(3, 0);
+    tick(4);
+
     // Both words uncorrectable, on every input in turn
     for (int p = 0; p < NUM_PORTS; p++) begin
       model.phase = $sformatf("fatal both words on %s", port_name(p));
@@ -1461,6 +1555,33 @@ module gaillardia_rtr_tb;
     foreach (tags[i])
       cfg_wait(tags[i], data);
     tick(100);
+
+    // An INJECT write right behind a read arms one injection, from its own response. The read
+    // of MISMATCH that follows is the flit that it inverts.
+    model.phase = "config inject behind a read";
+    cfg_write(8'h06, 0);
+    model.mismatch_known = 0;
+    tags.delete();
+    tags.push_back(cfg_request(0, 8'h03, 0));
+    tags.push_back(cfg_request(1, 8'h04, {25'd0, 3'(PORT_L), 4'd1}));
+    foreach (tags[i])
+      cfg_wait(tags[i], data);
+    check_mismatch_trap("inject behind a read", PORT_L, 1, 1);
+    tick(20);
+    check_mismatch_trap("inject behind a read, read again", PORT_L, 1, 1);
+
+    // A clear of MISMATCH whose own response mismatches is not executed again by the replay
+    model.phase = "config replayed clear";
+    cfg_write(8'h04, {25'd0, 3'(PORT_L), 4'd1});
+    cfg_write(8'h06, 0);
+    model.mismatch_known = 0;
+    check_mismatch_trap("replayed clear of MISMATCH", PORT_L, 1, 1);
+    model.inject_mode = 0;
+    model.inject_known = 1;
+    cfg_read(8'h04, data);
+    cfg_write(8'h06, 0);
+    model.mismatch_known = 1;
+    tick(20);
 
     // Run, then the locked registers
     model.phase = "config run";
