@@ -171,6 +171,7 @@ module gaillardia_rtr #(
 
   // CONFIGURATION SIGNALS
   logic                      cfg_valid;
+  logic                      cfg_first;
   logic                      cfg_write;
   logic [7:0]                cfg_address;
   logic [31:0]               cfg_wdata;
@@ -179,8 +180,8 @@ module gaillardia_rtr #(
   logic [2:0]                node_x;
   logic [2:0]                node_y;
   logic [3:0][V-1:0]         vc_map;
-  logic [1:0]                inject_mode;
-  logic [2:0]                inject_port;
+  logic                      cfg_inject;
+  logic                      read_inject;
   logic                      inject_done;
   logic                      error_summary;
   logic [15:0]               mismatch_trap;
@@ -241,10 +242,13 @@ module gaillardia_rtr #(
     .clear_trap   (clear_trap[0]),
     .double_ue    (double_ue[0]),
     .cfg_valid    (cfg_valid),
+    .cfg_first    (cfg_first),
     .cfg_write    (cfg_write),
     .cfg_address  (cfg_address),
     .cfg_wdata    (cfg_wdata),
-    .cfg_rdata    (cfg_rdata)
+    .cfg_rdata    (cfg_rdata),
+    .cfg_inject   (cfg_inject),
+    .read_inject  (read_inject)
   );
 
   rtr_input_unit #(.NUM_VCS(NUM_VCS), .PORT(1)) u_input_n (
@@ -281,10 +285,13 @@ module gaillardia_rtr #(
     .clear_trap   (clear_trap[1]),
     .double_ue    (double_ue[1]),
     .cfg_valid    (),
+    .cfg_first    (),
     .cfg_write    (),
     .cfg_address  (),
     .cfg_wdata    (),
-    .cfg_rdata    ('0)
+    .cfg_rdata    ('0),
+    .cfg_inject   (1'b0),
+    .read_inject  ()
   );
 
   rtr_input_unit #(.NUM_VCS(NUM_VCS), .PORT(2)) u_input_e (
@@ -321,10 +328,13 @@ module gaillardia_rtr #(
     .clear_trap   (clear_trap[2]),
     .double_ue    (double_ue[2]),
     .cfg_valid    (),
+    .cfg_first    (),
     .cfg_write    (),
     .cfg_address  (),
     .cfg_wdata    (),
-    .cfg_rdata    ('0)
+    .cfg_rdata    ('0),
+    .cfg_inject   (1'b0),
+    .read_inject  ()
   );
 
   rtr_input_unit #(.NUM_VCS(NUM_VCS), .PORT(3)) u_input_s (
@@ -361,10 +371,13 @@ module gaillardia_rtr #(
     .clear_trap   (clear_trap[3]),
     .double_ue    (double_ue[3]),
     .cfg_valid    (),
+    .cfg_first    (),
     .cfg_write    (),
     .cfg_address  (),
     .cfg_wdata    (),
-    .cfg_rdata    ('0)
+    .cfg_rdata    ('0),
+    .cfg_inject   (1'b0),
+    .read_inject  ()
   );
 
   rtr_input_unit #(.NUM_VCS(NUM_VCS), .PORT(4)) u_input_w (
@@ -401,10 +414,13 @@ module gaillardia_rtr #(
     .clear_trap   (clear_trap[4]),
     .double_ue    (double_ue[4]),
     .cfg_valid    (),
+    .cfg_first    (),
     .cfg_write    (),
     .cfg_address  (),
     .cfg_wdata    (),
-    .cfg_rdata    ('0)
+    .cfg_rdata    ('0),
+    .cfg_inject   (1'b0),
+    .read_inject  ()
   );
 
   // CONFIGURATION
@@ -412,6 +428,7 @@ module gaillardia_rtr #(
     .clk            (clk_noc),
     .reset          (reset_noc),
     .cfg_valid      (cfg_valid),
+    .cfg_first      (cfg_first),
     .cfg_write      (cfg_write),
     .cfg_address    (cfg_address),
     .cfg_wdata      (cfg_wdata),
@@ -421,8 +438,7 @@ module gaillardia_rtr #(
     .node_y         (node_y),
     .vc_map         (vc_map),
     .threshold      (),
-    .inject_mode    (inject_mode),
-    .inject_port    (inject_port),
+    .cfg_inject     (cfg_inject),
     .inject_done    (inject_done),
     .fatal          (fatal),
     .error_summary  (error_summary),
@@ -524,8 +540,7 @@ module gaillardia_rtr #(
     .out_tail_b      (out_tail_b),
     .committed_b     (committed_b),
     .double_ue       (double_ue),
-    .inject_mode     (inject_mode),
-    .inject_port     (inject_port),
+    .read_inject     (read_inject),
     .inject_done     (inject_done),
     .clear_mismatch  (clear_mismatch),
     .mismatch_trap   (mismatch_trap),

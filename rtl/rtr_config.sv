@@ -5,6 +5,7 @@ module rtr_config #(
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          cfg_valid,
+  input  logic                          cfg_first,
   input  logic                          cfg_write,
   input  logic [7:0]                    cfg_address,
   input  logic [31:0]                   cfg_wdata,
@@ -14,8 +15,7 @@ module rtr_config #(
   output logic [2:0]                    node_y,
   output logic [3:0][NUM_VCS-1:0]       vc_map,
   output logic [7:0]                    threshold,
-  output logic [1:0]                    inject_mode,
-  output logic [2:0]                    inject_port,
+  output logic                          cfg_inject,
   input  logic                          inject_done,
   input  logic                          fatal,
   output logic                          error_summary,
@@ -40,6 +40,7 @@ module rtr_config #(
   localparam logic [7:0] ADDRESS_MISMATCH = 8'h06;
   localparam logic [7:0] ADDRESS_PORTS = 8'h10;
 
+  logic                    execute;
   logic                    write;
   logic                    request_control;
   logic                    request_node;
@@ -51,9 +52,13 @@ module rtr_config #(
   logic [2:0]              node_y_after;
   logic [3:0][NUM_VCS-1:0] vc_map_after;
   logic [7:0]              threshold_after;
+  logic [1:0]              inject_mode;
+  logic [2:0]              inject_port;
+  logic                    inject_grant;
   logic [1:0]              inject_mode_idle;
   logic [1:0]              inject_mode_after;
   logic [2:0]              inject_port_after;
+  logic                    inject_grant_after;
   logic [4:0]              ue_nonzero;
   logic [4:0]              ce_over;
 
@@ -73,6 +78,8 @@ module rtr_config #(
   assign inject_mode_idle = inject_done && inject_mode == 2'd1 ? 2'd0 : inject_mode;
   assign inject_mode_after = request_inject ? cfg_wdata[1:0] : inject_mode_idle;
   assign inject_port_after = request_inject ? cfg_wdata[6:4] : inject_port;
+  assign inject_grant_after = request_inject ? cfg_wdata[7] : inject_grant;
+  assign cfg_inject = request_inject;
 
   // A class field written as zero would leave that class without a VC, so
   // the class keeps its previous map.
@@ -87,7 +94,10 @@ module rtr_config #(
   // The clears reach the counters of every input unit, so they are
   // registered and act one cycle after the request. Until then the read
   // data shows the cleared register as zero.
-  assign write = cfg_valid & cfg_write;
+  // A write executes at the first read of its slot only. A replay returns the
+  // response but must not clear again what a register gathered since.
+  assign execute = cfg_valid & cfg_first;
+  assign write = execute & cfg_write;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -117,8 +127,9 @@ module rtr_config #(
       threshold <= 8'd15;
       inject_mode <= '0;
       inject_port <= '0;
+      inject_grant <= 1'b0;
     end
-    else if (cfg_valid) begin
+    else if (execute) begin
       run <= run_after;
       node_x <= node_x_after;
       node_y <= node_y_after;
@@ -126,6 +137,7 @@ module rtr_config #(
       threshold <= threshold_after;
       inject_mode <= inject_mode_after;
       inject_port <= inject_port_after;
+      inject_grant <= inject_grant_after;
     end
     else
       inject_mode <= inject_mode_idle;
@@ -162,6 +174,7 @@ module rtr_config #(
       ADDRESS_INJECT: begin
         cfg_rdata[1:0] = inject_mode_after;
         cfg_rdata[6:4] = inject_port_after;
+        cfg_rdata[7] = inject_grant_after;
       end
       ADDRESS_STATUS:
         cfg_rdata[2:0] = {run, error_summary, fatal};

@@ -39,10 +39,13 @@ module rtr_input_unit #(
   input  logic                       clear_trap,
   output logic                       double_ue,
   output logic                       cfg_valid,
+  output logic                       cfg_first,
   output logic                       cfg_write,
   output logic [7:0]                 cfg_address,
   output logic [31:0]                cfg_wdata,
-  input  logic [31:0]                cfg_rdata
+  input  logic [31:0]                cfg_rdata,
+  input  logic                       cfg_inject,
+  output logic                       read_inject
 );
 
   localparam logic [2:0] PORT_L = 3'd0;
@@ -213,17 +216,21 @@ module rtr_input_unit #(
         end
 
   // DOUBLE UE
+  // Found at IN, or at EC when both stored words were upset in the buffer.
+  logic ec_double;
+
   always_ff @(posedge clk)
     if (reset)
       double_ue <= 1'b0;
     else
-      double_ue <= in_valid & in_bad0 & in_bad1;
+      double_ue <= (in_valid & in_bad0 & in_bad1) | ec_double;
 
   // READ REQUEST
   // The stall cancels a read at the EC valid bit, not at the SRAM read enables,
   // to keep it off the macro pins. Every use of the read data needs ec_valid.
   logic       ec_valid;
   logic [5:0] ec_slot;
+  logic       ec_first;
 
   always_ff @(posedge clk)
     if (reset)
@@ -383,6 +390,7 @@ module rtr_input_unit #(
       ec_request <= request_table[read_index];
 
     assign cfg_valid = ec_valid && ec_slot >= CONFIG_BASE && ec_request.eligible && !ec_bad0 && !ec_bad1;
+    assign cfg_first = ec_first;
     assign cfg_write = ec_request.write;
     assign cfg_address = ec_request.address;
     assign cfg_wdata = ec_request.data;
@@ -401,6 +409,7 @@ module rtr_input_unit #(
   end
   else begin : g_no_config
     assign cfg_valid = 1'b0;
+    assign cfg_first = 1'b0;
     assign cfg_write = 1'b0;
     assign cfg_address = '0;
     assign cfg_wdata = '0;
@@ -417,16 +426,21 @@ module rtr_input_unit #(
     .gclk    (read_clock)
   );
 
+  // read_inject marks the response of an INJECT write and travels beside it,
+  // so that u_lockstep arms the injection from that response alone.
   always_ff @(posedge read_clock)
-    if (reset)
+    if (reset) begin
       read_flit <= '0;
-    else
+      read_inject <= 1'b0;
+    end
+    else begin
       read_flit <= ec_flit;
+      read_inject <= cfg_valid & cfg_inject;
+    end
 
   // ERROR FLAGS
   // Flags of a first read are registered and counted in the next cycle to
   // keep the counters off the SRAM-to-decoder path.
-  logic       ec_first;
   logic       count_ce0;
   logic       count_ce1;
   logic       count_ue0;
@@ -438,6 +452,7 @@ module rtr_input_unit #(
   logic [7:0] count_syndrome1;
 
   assign ec_first = ec_valid & first_read[ec_slot];
+  assign ec_double = ec_valid & ec_bad0 & ec_bad1;
 
   always_ff @(posedge clk)
     if (reset) begin

@@ -38,8 +38,7 @@ module rtr_lockstep #(
 
   // FAULTS AND REGISTERS
   input  logic [4:0]           double_ue,
-  input  logic [1:0]           inject_mode,
-  input  logic [2:0]           inject_port,
+  input  logic                 read_inject,     // the local read register holds an INJECT response
   output logic                 inject_done,
   input  logic                 clear_mismatch,
   output logic [15:0]          mismatch_trap,
@@ -55,10 +54,15 @@ module rtr_lockstep #(
   localparam int OW = 128 + 5 + 2 * VB + 2;
   localparam int CONFIG_VC = V - 1;
 
-  logic [4:0]         inject_here;
-  logic [4:0]         flip;
-  logic [4:0]         stuck;
+  logic [9:0]         inject_bank;
+  logic [1:0]         inject_mode;
+  logic               response_inject_q;
+  logic [9:0]         flip_q;           // output banks 4:0, grant banks 9:5
+  logic [9:0]         stuck_q;
+  logic               once_q;
   logic [4:0]         valid_b;
+  logic [4:0]         grant_valid_inject;
+  logic [4:0][GW-1:0] grant_word_inject;
   logic [4:0][OW-1:0] word_a;
   logic [4:0][OW-1:0] word_b;
   logic [4:0]         out_differs;
@@ -69,8 +73,6 @@ module rtr_lockstep #(
   logic [4:0]         allowed;
   logic               flit_passes;
   logic               config_passes;
-  logic [1:0]         armed_mode_q;
-  logic [2:0]         armed_port_q;
 
   logic               fatal_q;
   logic               split_q;          // committed copies differ
@@ -85,33 +87,52 @@ module rtr_lockstep #(
   logic [2:0]         failing_port;
 
   // INJECTION ON COPY B
-  // INJECT acts once its request has passed compare, so a replay of the write
-  // cannot arm a one-shot injection a second time. The register is copied here
-  // whenever a configuration response passes, and only INJECT writes change it.
+  // Only the response of an INJECT write arms the injection, with the mode and
+  // bank that it carries. The write is executed once, and its response passes
+  // compare once, so each write arms one injection. The decoded bank masks are
+  // registered to keep the decode off the compare.
   assign config_passes = out_valid_a[0] & out_in_port_a[0][0] & out_in_vc_a[0] == VB'(CONFIG_VC) & commit[0];
+  assign inject_mode = out_flit_a[0][67:66];
+
+  always_comb begin
+    inject_bank = '0;
+    for (int p = 0; p < 5; p++)
+      if (out_flit_a[0][72:70] == 3'(p))
+        inject_bank[out_flit_a[0][73] ? 5 + p : p] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      response_inject_q <= 1'b0;
+    else
+      response_inject_q <= read_inject;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      armed_mode_q <= '0;
-      armed_port_q <= '0;
+      flip_q <= '0;
+      stuck_q <= '0;
+      once_q <= 1'b0;
     end
-    else if (config_passes) begin
-      armed_mode_q <= inject_mode;
-      armed_port_q <= inject_port;
+    else if (config_passes && response_inject_q) begin
+      flip_q <= inject_mode == 2'd1 || inject_mode == 2'd2 ? inject_bank : '0;
+      stuck_q <= inject_mode == 2'd3 ? inject_bank : '0;
+      once_q <= inject_mode == 2'd1;
     end
     else if (inject_done) begin
-      armed_mode_q <= '0;
+      flip_q <= '0;
+      once_q <= 1'b0;
     end
   end
 
-  for (genvar o = 0; o < 5; o++) begin : gen_inject
-    assign inject_here[o] = armed_port_q == 3'(o);
-    assign flip[o] = inject_here[o] & (armed_mode_q == 2'd1 | armed_mode_q == 2'd2);
-    assign stuck[o] = inject_here[o] & armed_mode_q == 2'd3;
-  end
+  assign inject_done = once_q & |(flip_q & {grant_valid_b, out_valid_b});
 
-  assign valid_b = out_valid_b | stuck;
-  assign inject_done = armed_mode_q == 2'd1 & |(inject_here & out_valid_b);
+  assign valid_b = out_valid_b | stuck_q[4:0];
+  assign grant_valid_inject = grant_valid_b | stuck_q[9:5];
+
+  for (genvar i = 0; i < 5; i++) begin : gen_inject_grant
+    assign grant_word_inject[i] = {grant_word_b[i][GW-1:1], grant_word_b[i][0] ^ flip_q[5 + i]};
+  end
 
   // OUTPUT REGISTER BANKS
   // Each bank has its own reduction next to its registers, and only the ten bank
@@ -120,15 +141,15 @@ module rtr_lockstep #(
     assign word_a[o] = {out_vc_a[o], out_in_port_a[o], out_in_vc_a[o], out_head_a[o], out_tail_a[o],
                         out_flit_a[o]};
     assign word_b[o] = {out_vc_b[o], out_in_port_b[o], out_in_vc_b[o], out_head_b[o], out_tail_b[o],
-                        out_flit_b[o][127:1], out_flit_b[o][0] ^ flip[o]};
+                        out_flit_b[o][127:1], out_flit_b[o][0] ^ flip_q[o]};
     assign out_differs[o] = |(word_a[o] ^ word_b[o]);
     assign out_mismatch[o] = (out_valid_a[o] ^ valid_b[o]) | (out_valid_a[o] & out_differs[o]);
   end
 
   // GRANT BANKS
   for (genvar i = 0; i < 5; i++) begin : gen_grant_compare
-    assign grant_differs[i] = |(grant_word_a[i] ^ grant_word_b[i]);
-    assign grant_mismatch[i] = (grant_valid_a[i] ^ grant_valid_b[i]) | (grant_valid_a[i] & grant_differs[i]);
+    assign grant_differs[i] = |(grant_word_a[i] ^ grant_word_inject[i]);
+    assign grant_mismatch[i] = (grant_valid_a[i] ^ grant_valid_inject[i]) | (grant_valid_a[i] & grant_differs[i]);
   end
 
   // STALL
