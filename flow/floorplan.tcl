@@ -47,16 +47,18 @@ foreach cell [all_registers -clock clk_noc -cells] {
 }
 
 # OUTLINE
-# A square core at the starting utilisation, rounded up to whole rows, with a margin for the pins.
-set utilisation 0.46
+# The outline is frozen with the RTL. It was sized at RTL freeze as a square core at 46% of the
+# synthesised cells and SRAMs, rounded up to whole rows (575 rows), with a margin for the pins, and
+# it stays so whatever a later synthesis gives. The starting utilisation is printed for the record.
 set row_height 0.270
+set side [expr {575 * $row_height}]
 set margin 2.16
-set side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilisation) / $row_height) * $row_height}]
 set die [expr {$side + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $die $die" \
     -core_area "$margin $margin [expr {$margin + $side}] [expr {$margin + $side}]"
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "FLOORPLAN cells %.1f um2 macros %.1f um2 core %.3f um square die %.3f um" $cell_area $macro_area $side $die]
+puts [format "FLOORPLAN cells %.1f um2 macros %.1f um2 core %.3f um square die %.3f um utilisation %.2f%%" \
+    $cell_area $macro_area $side $die [expr {100 * ($cell_area + $macro_area) / $side / $side}]]
 
 # TIE CELLS
 # Synthesis leaves one tie cell for every constant, so each load gets its own.
