@@ -38,7 +38,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place repair cts hold global_route \
-        route finish gds views congestion check-clock check-clock-case bumps report image early check check-cases scan-shift \
+        route eco finish gds views congestion check-clock check-clock-case bumps report image early check check-cases scan-shift \
         check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
 all: views
 
@@ -112,7 +112,22 @@ $(eval $(call late_stage,cts,4_1_cts,repair,3_3_repair,SS,flow))
 $(eval $(call late_stage,hold,4_2_hold,cts,4_1_cts,FF,flow))
 $(eval $(call late_stage,global_route,5_1_grt,hold,4_2_hold,SS,flow))
 $(eval $(call late_stage,route,5_2_route,global_route,5_1_grt,SS,flow))
-$(eval $(call late_stage,finish,6_final,route,5_2_route,SS,func))
+
+# ECO
+# Post-route repair in rounds, each in sessions of one corner, until the checks hold on the
+# extracted parasitics or ECO_ROUNDS have run.
+ECO_ROUNDS  ?= 3
+ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_check.tcl
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	$(call stamp,$(STAMPS)/route.hash $(ECO_SCRIPTS) $(COMMON) constraints/flow.sdc <(echo '$(ECO_ROUNDS)'))
+
+$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_2_route.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	env $(STAGE_ENV) ECO_LOGS=$(LOGS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_THREADS=$(LATE_THREADS) tclsh flow/eco.tcl
+
+eco: $(RESULTS)/5_3_eco.odb
+
+$(eval $(call late_stage,finish,6_final,eco,5_3_eco,SS,func))
 
 # GDS
 # The KLayout technology is made at run time from the platform's, with LEF paths that count

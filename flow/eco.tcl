@@ -1,0 +1,93 @@
+set results $::env(RESULTS_DIR)
+set logs $::env(ECO_LOGS)
+set threads $::env(ECO_THREADS)
+
+# SESSIONS
+# Each session loads one corner, so the repair and the checks run as OpenROAD sessions of their own.
+proc session_command {log script corner sdc settings} {
+    list env FLOW_CORNER=$corner FLOW_SDC=$sdc {*}$settings \
+        openroad -no_init -no_splash -threads $::threads -exit -log $log $::env(FLOW_DIR)/$script
+}
+
+proc session {name script corner sdc args} {
+    set start [clock seconds]
+    exec {*}[session_command $::logs/$name.log $script $corner $sdc $args] > /dev/null 2>@ stderr
+    puts [format "ECO %s took %.1f min" $name [expr {([clock seconds] - $start) / 60.0}]]
+    report_lines $::logs/$name.log
+}
+
+proc report_lines {log} {
+    set handle [open $log]
+    foreach line [split [read $handle] \n] {
+        if {[string match "ECO *" $line]} { puts "  $line" }
+    }
+    close $handle
+}
+
+# CHECKS
+# Setup, hold, slew, capacitance and fanout in both sign-off modes at the aged slow corner and
+# at the fast corner, on the extracted parasitics. Two sessions run at a time, to stay within
+# memory. A session that ends without its verdict counts as a failure.
+proc checks {round database spef} {
+    set passed 1
+    foreach corner {SS FF} {
+        set pipes {}
+        foreach mode {func shift} {
+            set log $::logs/5_3_eco_${round}_check_${mode}_$corner.log
+            set command [session_command $log eco_check.tcl $corner constraints/$mode.sdc \
+                [list ECO_INPUT=$database ECO_SPEF=$spef]]
+            lappend pipes [open "|$command >& /dev/null"] $log
+        }
+        foreach {pipe log} $pipes {
+            catch {close $pipe}
+            set verdict "ECO CHECK [file tail $log] no verdict: fail"
+            set handle [open $log]
+            foreach line [split [read $handle] \n] {
+                if {[string match "ECO CHECK *" $line]} { set verdict $line }
+                if {[string match "ECO compare*" $line]} { puts "  $line" }
+            }
+            close $handle
+            puts "  $verdict"
+            if {![string match "* pass" $verdict]} { set passed 0 }
+        }
+    }
+    return $passed
+}
+
+# INPUT PARASITICS
+session 5_3_eco_0_extract eco_route.tcl SS constraints/flow.sdc ECO_INPUT=$results/5_2_route.odb \
+    ECO_CHANGED=$results/5_3_eco_0.nets ECO_OUTPUT=$results/5_3_eco_0.odb
+set database $results/5_3_eco_0.odb
+set spef $results/5_3_eco_0.spef
+
+# ROUNDS
+# Each round repairs at the slow corner, then hold at the fast corner, routes the changed nets
+# and extracts the whole block again. The rounds end when every check holds, or at the limit.
+set passed 0
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    puts "ECO round $round"
+    if {[checks [expr {$round - 1}] $database $spef]} {
+        set passed 1
+        break
+    }
+    set changed $results/5_3_eco_$round.nets
+    file delete $changed
+    session 5_3_eco_${round}_slow eco_repair.tcl SS constraints/flow.sdc ECO_INPUT=$database \
+        ECO_SPEF=$spef ECO_CHANGED=$changed ECO_OUTPUT=$results/5_3_eco_${round}_slow.odb
+    session 5_3_eco_${round}_fast eco_repair.tcl FF constraints/flow.sdc ECO_INPUT=$results/5_3_eco_${round}_slow.odb \
+        ECO_SPEF=$spef ECO_CHANGED=$changed ECO_OUTPUT=$results/5_3_eco_${round}_fast.odb
+    session 5_3_eco_${round}_route eco_route.tcl SS constraints/flow.sdc ECO_INPUT=$results/5_3_eco_${round}_fast.odb \
+        ECO_CHANGED=$changed ECO_OUTPUT=$results/5_3_eco_$round.odb
+    set database $results/5_3_eco_$round.odb
+    set spef $results/5_3_eco_$round.spef
+}
+if {!$passed} {
+    puts "ECO final checks after the last round"
+    set passed [checks [expr {$round - 1}] $database $spef]
+}
+
+# RESULT
+# The last routed database goes on to the finish stage either way, and sign-off judges it.
+file copy -force $spef $results/5_3_eco.spef
+file copy -force $database $results/5_3_eco.odb
+puts [expr {$passed ? "ECO every check holds" : "ECO checks still fail after $::env(ECO_ROUNDS) rounds"}]

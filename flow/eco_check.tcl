@@ -1,0 +1,75 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+set ::clock_tree_built 1
+load_stage $::env(ECO_INPUT)
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+set mode [file rootname [file tail $::env(FLOW_SDC)]]
+set reports $::env(REPORTS_DIR)
+set prefix $reports/5_3_eco_${mode}_$corner
+
+# CLOCK GATES IN SHIFT MODE
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, which left 4,625
+# scan inputs unconstrained in shift mode. The value of scan_en is therefore set on every load
+# of its buffer tree except the clock gates' SE pins, which stay free, so the gated registers
+# keep their clock.
+if {$mode eq "shift"} {
+    set leaves {}
+    set nets [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[string match BUF* $master]} {
+                lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } elseif {!([string match ICG* $master] && [get_property $pin lib_pin_name] eq "SE")} {
+                lappend leaves $pin
+            }
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $leaves
+    puts "ECO scan_en held at 1 on [llength $leaves] pins, clock-gate test pins free"
+}
+
+# PARASITICS
+report_parasitic_annotation -report_unannotated > $prefix\_unannotated.rpt
+
+# CONSTRAINED ENDPOINTS
+check_setup -verbose -no_clock -unconstrained_endpoints > $prefix\_check_setup.rpt
+set handle [open $prefix\_check_setup.rpt]
+set unclocked 0
+regexp {There (?:is|are) (\d+) unclocked register} [read $handle] -> unclocked
+close $handle
+
+# SLACK AND LIMITS
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set limits [limit_violations $prefix\_electrical.rpt]
+dict with limits {}
+report_tns
+report_checks -path_delay max -group_path_count 20 -format end > $prefix\_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $prefix\_hold.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $prefix\_paths.rpt
+
+# COMPARE TO STALL
+# The one-cycle path from the compare through the stall into both copies, and the clock-gate
+# enables, on the routed parasitics.
+if {$mode eq "func" && $corner eq "SS"} {
+    report_checks -path_delay max -through [get_nets stall] -fields {fanout cap slew} -digits 1 > $reports/5_3_eco_stall.rpt
+    report_checks -path_delay max -through [get_nets stall] -group_path_count 10 -format end >> $reports/5_3_eco_stall.rpt
+    set stall [lindex [find_timing_paths -path_delay max -through [get_nets stall]] 0]
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICGx*" *]
+    set enables [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
+    report_checks -path_delay max -to $enables -group_path_count 10 -format end > $reports/5_3_eco_clock_gates.rpt
+    set enable [lindex [find_timing_paths -path_delay max -to $enables] 0]
+    puts [format "ECO compare to stall %.1f ps, clock-gate enables %.1f ps" \
+        [get_property $stall slack] [get_property $enable slack]]
+}
+
+# VERDICT
+set verdict [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $fanout == 0 && $unclocked == 0 ? "pass" : "fail"}]
+puts [format "ECO CHECK %s %s setup %.1f ps hold %.1f ps slew %d capacitance %d fanout %d unclocked %d %s" \
+    $mode $corner $setup $hold $slew $capacitance $fanout $unclocked $verdict]
