@@ -2,13 +2,14 @@
 # One corner a session, because derates and aging depend on the corner (FLOW_CORNER is SS, TT or FF).
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 set platform $::env(PLATFORM_DIR)
+# A session may read the sequential cells from a run-time copy of their Liberty (FLOW_SEQ_DIR).
+set sequential [expr {[info exists ::env(FLOW_SEQ_DIR)] ? $::env(FLOW_SEQ_DIR) : "$platform/lib/NLDM"}]
 foreach vt $::env(ASAP7_USE_VT) {
-    set tag [string map {VT ""} $vt]
     foreach pattern [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                         OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                         SEQ_${vt}_${corner}_nldm_220123.lib] {
+                         OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_$pattern
     }
+    read_liberty $sequential/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 
@@ -28,6 +29,23 @@ proc read_constraints {} {
     if {[regexp {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $output warning]} { error "constraints: $warning" }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# PARASITICS
+# The sign-off extraction writes flat names that hold a slash with the divider |, and the few
+# names that the tree builder escaped (u_switch_a\/...) without the escape, so those are renamed
+# in the session before such a file is read.
+proc read_parasitics {spef} {
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    if {$divider ne "/"} {
+        set block [ord::get_db_block]
+        foreach object [concat [$block getInsts] [$block getNets]] {
+            if {[regsub -all {\\/} [$object getName] / plain]} { $object rename $plain }
+        }
+    }
+    sta::set_path_divider $divider
+    read_spef $spef
+    sta::set_path_divider /
 }
 
 # FENCES

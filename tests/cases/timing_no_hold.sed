@@ -1,0 +1,2 @@
+# Drops the hold section of a fast-corner report, which the verdict must notice.
+/^== HOLD/,/^== TRANSITION/{/^== TRANSITION/!d}
