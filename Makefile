@@ -38,7 +38,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all model bench synth floorplan keepout pins macros regions pdn global_place place repair cts hold global_route \
-        route finish gds views congestion check-clock check-clock-case bumps report image early check check-cases scan-shift \
+        route finish gds views views-check views-check-cases timing-report timing-report-case congestion check-clock check-clock-case bumps report image early check check-cases scan-shift \
         check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
 all: views
 
@@ -133,16 +133,114 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
-VIEWS := $(CURDIR)/build/views
-views: $(RESULTS)/6_final.gds
-	@mkdir -p $(VIEWS)
-	env $(STAGE_ENV) FLOW_CORNER=SS VIEWS_DIR=$(VIEWS) \
-	    openroad -no_init -no_splash -threads $(LATE_THREADS) -exit -log $(LOGS)/6_views.log flow/views.tcl
-	cp $(RESULTS)/6_final.gds $(VIEWS)/gaillardia_rtr.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/gaillardia_rtr.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/gaillardia_rtr.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/gaillardia_rtr.sdc
+# Each view is written from the final database and its parasitics, in sessions that load only
+# the aged slow corner: the abstract and the timing model in one, each mode's SDC in its own.
+VIEWS_ODB     ?= $(RESULTS)/6_final.odb
+VIEWS_GDS     ?= $(RESULTS)/6_final.gds
+VIEWS_NETLIST ?= $(RESULTS)/6_final.v
+VIEWS_SPEF    ?= $(RESULTS)/6_final.spef
+VIEWS         ?= $(CURDIR)/build/views
+VIEWS_ENV      = $(STAGE_ENV) FLOW_CORNER=SS VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF)
+VIEWS_RUN      = openroad -no_init -no_splash -threads 1 -exit
+
+views: views-model views-sdc-func views-sdc-shift $(VIEWS_GDS)
+	cp $(VIEWS_GDS) $(VIEWS)/gaillardia_rtr.gds
+	cp $(VIEWS_NETLIST) $(VIEWS)/gaillardia_rtr.v
+	cp $(VIEWS_SPEF) $(VIEWS)/gaillardia_rtr.spef
 	@ls -l $(VIEWS)
+
+views-model: $(VIEWS_ODB)
+	@mkdir -p $(VIEWS)
+	env $(VIEWS_ENV) $(VIEWS_RUN) -log $(VIEWS)/model.log flow/views.tcl
+
+views-sdc-%: $(VIEWS_ODB)
+	@mkdir -p $(VIEWS)
+	env $(VIEWS_ENV) VIEWS_MODE=$* $(VIEWS_RUN) -log $(VIEWS)/sdc_$*.log flow/views_sdc.tcl
+
+# Each view is read back: the LEF against the GDS, the netlist against the one that the sign-off
+# run wrote from the same database, and the timing model against the block at the aged corner.
+# It runs after the sign-off run, whose netlist it needs.
+SIGNOFF_ROOT ?= $(CURDIR)
+views-check:
+	@mkdir -p $(VIEWS)/check
+	python3 scripts/views_layout.py --lef $(VIEWS)/gaillardia_rtr.lef --gds $(VIEWS)/gaillardia_rtr.gds \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --top gaillardia_rtr --macro fakeregfile_64x64 \
+	    --summary $(VIEWS)/check/layout.txt
+	env $(VIEWS_ENV) SIGNOFF_ROOT=$(SIGNOFF_ROOT) SIGNOFF_OUT=$(SIGNOFF_OUT)/full $(VIEWS_RUN) \
+	    -log $(VIEWS)/check/netlist.log scripts/views_netlist.tcl
+	env $(VIEWS_ENV) $(VIEWS_RUN) -log $(VIEWS)/check/block.log scripts/views_block_timing.tcl
+	VIEWS_DIR=$(VIEWS) sta -no_init -no_splash -exit scripts/views_model_check.tcl | tee $(VIEWS)/check/model.log
+	@grep -h '^VIEWS' $(VIEWS)/check/netlist.log $(VIEWS)/check/block.log > $(VIEWS)/check/summary.txt
+	@cat $(VIEWS)/check/layout.txt $(VIEWS)/check/liberty.txt >> $(VIEWS)/check/summary.txt
+
+# Each bad case edits one view in a copy of the folder, and its check must fail with its finding.
+VIEWS_CASES := views_pin_moved views_model_setup views_netlist_cell
+views-check-cases: $(addprefix $(VIEWS)/cases/,$(addsuffix .caught,$(VIEWS_CASES)))
+
+$(VIEWS)/cases/views_pin_moved.caught: VIEW = gaillardia_rtr.lef
+$(VIEWS)/cases/views_pin_moved.caught: FINDING = VIEWS FAIL pin clk_noc
+$(VIEWS)/cases/views_pin_moved.caught: CHECK = python3 scripts/views_layout.py --lef $$folder/gaillardia_rtr.lef \
+    --gds $$folder/gaillardia_rtr.gds --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
+    --top gaillardia_rtr --macro fakeregfile_64x64 --summary $$folder/check/layout.txt
+$(VIEWS)/cases/views_model_setup.caught: VIEW = gaillardia_rtr_ss.lib
+$(VIEWS)/cases/views_model_setup.caught: FINDING = VIEWS FAIL n_rx_valid setup
+$(VIEWS)/cases/views_model_setup.caught: CHECK = VIEWS_DIR=$$folder sta -no_init -no_splash -exit scripts/views_model_check.tcl
+$(VIEWS)/cases/views_netlist_cell.caught: VIEW = gaillardia_rtr.v
+$(VIEWS)/cases/views_netlist_cell.caught: FINDING = VIEWS FAIL gaillardia_rtr.v differs
+$(VIEWS)/cases/views_netlist_cell.caught: CHECK = env $(VIEWS_ENV) VIEWS_DIR=$$folder SIGNOFF_ROOT=$(SIGNOFF_ROOT) \
+    SIGNOFF_OUT=$(SIGNOFF_OUT)/full $(VIEWS_RUN) scripts/views_netlist.tcl
+
+$(VIEWS)/cases/%.caught: tests/cases/%.sed FORCE
+	@folder=$(VIEWS)/cases/$*; rm -rf $$folder; mkdir -p $$folder/check; \
+	for view in $(VIEWS)/gaillardia_rtr*; do ln -s $$view $$folder/; done; \
+	cp $(VIEWS)/check/block_ports.tsv $$folder/check/; \
+	rm $$folder/$(VIEW); sed -f $< $(VIEWS)/$(VIEW) > $$folder/$(VIEW); \
+	if $(CHECK) > $$folder/check.log 2>&1; then echo "FAIL $< was not caught"; exit 1; fi; \
+	grep -m1 '$(FINDING)' $$folder/check.log > $@ || { echo "FAIL $< stopped the check without its finding"; exit 1; }
+	@echo "caught $<: $$(cat $@)"
+
+# AGED-CORNER TIMING
+# Setup and hold at the aged slow corner and hold at the fast corner, each mode and corner in a
+# session of its own, on the final database and its parasitics. All four sessions run before the
+# verdict, which also fails on a report that lacks a section.
+TIMING_ODB     ?= $(RESULTS)/6_final.odb
+TIMING_SPEF_SS ?= $(RESULTS)/6_final.spef
+TIMING_SPEF_FF ?= $(RESULTS)/6_final.spef
+TIMING_OUT     ?= $(CURDIR)/build/timing
+TIMING_THREADS ?= 3
+
+# OpenSTA passes no rising edge through an ICG whose when condition is held true, as scan_en
+# holds it in shift mode, which leaves every gated register untimed there. The sessions read a
+# copy of the sequential Liberty without that condition on the ICG clock arcs.
+timing-report:
+	@mkdir -p $(TIMING_OUT)/liberty
+	@for vt in $(ASAP7_USE_VT); do for corner in SS FF; do \
+	    name=asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib; \
+	    sed 's/^ *when : "(ENA) + (!ENA \* SE)";$$//' $(PLATFORM_DIR)/lib/NLDM/$$name > $(TIMING_OUT)/liberty/$$name; \
+	done; done
+	@status=0; for run in func:SS shift:SS func:FF shift:FF; do \
+	    mode=$${run%:*}; corner=$${run#*:}; spef=$(TIMING_SPEF_SS); [ $$corner = FF ] && spef=$(TIMING_SPEF_FF); \
+	    env $(STAGE_ENV) FLOW_CORNER=$$corner TIMING_MODE=$$mode TIMING_ODB=$(TIMING_ODB) TIMING_SPEF=$$spef \
+	        TIMING_DIR=$(TIMING_OUT) FLOW_SEQ_DIR=$(TIMING_OUT)/liberty openroad -no_init -no_splash -threads $(TIMING_THREADS) \
+	        -exit -log $(TIMING_OUT)/$${mode}_$$corner.log scripts/timing_report.tcl > /dev/null || status=1; \
+	    grep -h '^TIMING' $(TIMING_OUT)/$${mode}_$$corner.log; \
+	done; \
+	tclsh scripts/timing_verdict.tcl $(TIMING_OUT) | tee $(TIMING_OUT)/summary.txt && exit $$status
+
+# The verdict must fail on a fast-corner report without its hold section, and a session must
+# fail on a missing parasitics file. Both run on the reports of the last timing-report.
+timing-report-case:
+	@rm -rf $(TIMING_OUT)/case && mkdir -p $(TIMING_OUT)/case && cp $(TIMING_OUT)/*.rpt $(TIMING_OUT)/case
+	@sed -i -f tests/cases/timing_no_hold.sed $(TIMING_OUT)/case/func_FF.rpt
+	@if tclsh scripts/timing_verdict.tcl $(TIMING_OUT)/case > $(TIMING_OUT)/case/verdict.txt; \
+	then echo "FAIL tests/cases/timing_no_hold.sed was not caught"; exit 1; fi
+	@grep -m1 'TIMING FAIL func_FF: no HOLD section' $(TIMING_OUT)/case/verdict.txt || \
+	    { echo "FAIL tests/cases/timing_no_hold.sed stopped the verdict without its finding"; exit 1; }
+	@if env $(STAGE_ENV) FLOW_CORNER=FF TIMING_MODE=func TIMING_ODB=$(TIMING_ODB) TIMING_SPEF=$(TIMING_OUT)/case/missing.spef \
+	    TIMING_DIR=$(TIMING_OUT)/case openroad -no_init -no_splash -threads 1 -exit scripts/timing_report.tcl \
+	    > $(TIMING_OUT)/case/missing.log 2>&1; then echo "FAIL a missing parasitics file was not caught"; exit 1; fi
+	@grep -m1 'TIMING func FF FAIL missing file' $(TIMING_OUT)/case/missing.log || \
+	    { echo "FAIL a missing parasitics file stopped the session without its finding"; exit 1; }
 
 # Feed points of the bump plan, for [power] in the sign-off configuration
 bumps: $(RESULTS)/2_6_pdn.odb
@@ -262,7 +360,8 @@ check-synth: $(RESULTS)/1_synth.odb
 
 # SIGN-OFF
 # The whole flow to GDS and the hand-off views, the project's own checks on the final database
-# and netlist, then the whole sign-off run, which records its figures in runs/signoff.csv.
+# and netlist, then the whole sign-off run, which records its figures in runs/signoff.csv, and
+# last the aged-corner timing report and the read-back of the views.
 FINAL_ODB := $(RESULTS)/6_final.odb
 
 signoff: views
@@ -270,4 +369,5 @@ signoff: views
 	$(MAKE) check check-cases CHECK_ODB=$(FINAL_ODB)
 	$(MAKE) check-clock check-clock-case
 	$(MAKE) scan-shift check-scan-cases
-	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full
+	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full; status=$$?; \
+	$(MAKE) -k timing-report views-check || status=1; exit $$status
