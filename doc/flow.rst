@@ -212,8 +212,9 @@ global routing left 20,395 of overflow there after its iterations (``runs/08_fen
 With the copies north and south, the north and south units reach the far copy across the channel
 on the vertical layers, which have more tracks (M7 was 23% used), and the west, local and east
 units split at the channel's ends. On the global placement without the timing-driven passes,
-the probe route gives 6,849 of overflow in place of about 39,000 for the side-by-side fences,
-including two variants of them (``runs/09_copies_north_south.rst``).
+the probe route gives 6,849 of overflow, against 39,048 and 38,301 for two variants of the
+side-by-side fences on the same kind of placement and 49,627 for the side-by-side fences of the
+first pass with the timing-driven passes (``runs/09_copies_north_south.rst``).
 
 Fences of the middle alone held their copies at 85% after repair in the first layout, and
 global routing overflowed inside them (``runs/07_global_route.rst``). The global placer keeps

@@ -1,0 +1,106 @@
+Copies north and south of the compare channel
+=============================================
+
+The first routed pass left 20,395 of overflow after global routing, in the column from x = 60 to
+100 um where the compare channel, the north and south pairs' channels and both copies' buses
+meet (``runs/08_fences_at_half.rst``). Five fence sizings had not moved it, so this pass looked
+at the data flow around the channel and redesigned the fences.
+
+Cause
+-----
+
+The overflow cells of the first pass, sorted by the nets that cross them (``flow/congestion.tcl``
+report, nets read from the global route's guides), were nearly all horizontal, on M2, M4 and M6:
+
+- the north and south input units' ``read_flit`` and slot tables (``slot_port``, ``slot_type``,
+  ``slot_class``), about 580 bits an input, which every unit sends to both copies;
+- the copies' ``out_flit`` buses into the compare and on to the north and south pin strips;
+- the ``committed`` vectors back from the compare to both copies.
+
+With copy A west and copy B east of a vertical compare channel, each north and south unit's
+buses split left and right at the channel's ends, right where the copies' output buses turn
+toward the pins. All of that crossed on the horizontal layers in one column about 40 um wide.
+The worst cells were at the fence ends above the south pair and below the north pair.
+
+The empty diamond in copy A's fence that ``runs/08_fences_at_half.rst`` noted was not traced to
+its cause in this pass. The side-by-side fences that held it were given up, and the new
+placements are checked for such areas in their pictures below.
+
+Fix
+---
+
+Copy A is fenced north (y = 84.8 to 125.0 um) and copy B south (y = 34.6 to 74.8 um) of a
+horizontal compare channel (y = 74.8 to 84.8 um, x = 24.5 to 135.1 um), and the east pair is
+centred on the channel's height. The north and south units now reach the far copy across the
+channel on the vertical layers, which had tracks to spare (M7 at 23% in the first pass), and the
+west, local and east units split at the channel's two ends, next to their own SRAMs.
+
+Each variant was judged by ``make congestion`` on a global placement without the timing-driven
+passes, three threads each, and by the congestion map (``flow/congestion_map.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Global placement
+     - Overflow (probe)
+     - Picture
+   * - side by side, fences at 52% (first pass)
+     - timing-driven
+     - 49,627
+     - ``congestion_08_repair.png`` (on the repaired placement, 55,883)
+   * - side by side, north and south pairs off the channel's axis
+     - not timing-driven
+     - 39,048
+     - ``congestion_09_pairs_off_axis.png``
+   * - side by side, channels widened (pair channels 24 um, compare 16 um)
+     - not timing-driven
+     - 38,301
+     - ``congestion_09_wide_channels.png``
+   * - copies north and south of a horizontal channel
+     - not timing-driven
+     - 6,849
+     - ``congestion_09_copies_north_south.png``
+
+Layer table of the probe on the north and south fences (903,147 um of wire):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Overflow
+   * - M2
+     - 48.5%
+     - 2,250
+   * - M3
+     - 51.7%
+     - 2,116
+   * - M4
+     - 40.1%
+     - 1,181
+   * - M5
+     - 39.0%
+     - 551
+   * - M6
+     - 30.8%
+     - 405
+   * - M7
+     - 24.2%
+     - 346
+   * - total
+     -
+     - 6,849
+
+The first pass's probe on the timing-driven placement had 21,397 on M2, 17,501 on M4 and 6,610 on
+M6. What is left on the north and south fences lies at the middle of the channel, where the
+``read_flit`` buses cross it and the ``out_flit`` buses enter the compare, and at the channel's
+two ends, beside the east unit's slot tables and the west and local units at x = 25 um. The
+two side-by-side variants' layer tables were not kept; their pictures are.
+
+What went unchecked
+-------------------
+
+The variants were compared on placements without the timing-driven passes, on the netlist of the
+first pass. The timing-driven placement of the chosen floorplan, and its global route after the
+clock tree, are in the rest of this record.
