@@ -19,15 +19,17 @@ set_global_routing_layer_adjustment M6-M7 0.20
 
 # GLOBAL ROUTE
 # The tree builder gives its upper nets a double-spacing rule. On overflow the router drops that
-# rule net by net and starts its overflow iterations again each time, and with thirty iterations
-# and the rules kept, the route of the 52% fences was at its fifteenth iteration after 40
-# minutes. The rules are dropped here, and after eight iterations the overflow that is left goes
-# to the detailed router; it is in the layer table of the log and in the congestion report.
+# rule net by net and starts its overflow iterations again each time, which kept the first pass's
+# route going for over 40 minutes, so the rules are dropped here. The detailed router still keeps
+# the tree's nets on M6 and M7. With the copies north and south of the channel, the global route
+# of the placement without the timing-driven passes ended with no overflow after 11 iterations in
+# 6.6 minutes (runs/09_copies_north_south.rst). Overflow that is left after the iterations is
+# written to the congestion report, and the routing stage refuses to start on it.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 file delete -force $reports/5_1_congestion.rpt
-global_route -allow_congestion -congestion_iterations 8 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # ROUTED PARASITICS
 set_propagated_clock [all_clocks]

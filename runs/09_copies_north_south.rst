@@ -98,6 +98,58 @@ M6. What is left on the north and south fences lies at the middle of the channel
 two ends, beside the east unit's slot tables and the west and local units at x = 25 um. The
 two side-by-side variants' layer tables were not kept; their pictures are.
 
+Netlist of the fixed RTL
+------------------------
+
+The RTL of commit 300fbfd was synthesised again (33,133 cells at synthesis, 8,760.7 um2 of cells
+with the SRAMs at 2,340.8 um2, a starting utilisation of 46.06% in the frozen 155.25 um core). The
+same kind of placement, from the CI run of ``.ci/run`` on a clean clone, gives this probe
+(``runs/congestion_09_rtl_300fbfd.png``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Overflow
+     - Use after 11 overflow iterations
+   * - M2
+     - 47.5%
+     - 1,641
+     - 51.1%
+   * - M3
+     - 51.7%
+     - 3,586
+     - 52.6%
+   * - M4
+     - 39.5%
+     - 1,113
+     - 41.0%
+   * - M5
+     - 39.4%
+     - 928
+     - 42.1%
+   * - M6
+     - 30.0%
+     - 358
+     - 30.8%
+   * - M7
+     - 23.1%
+     - 503
+     - 23.4%
+   * - total
+     - 39.1%
+     - 8,129
+     - 40.6%, no overflow
+
+The map shows three spots: the east end of the channel (x = 122 to 135 um), where the east
+unit's buses to both copies meet the compare and the east pins come through the pair's gap;
+both sides of the channel at x = 55 to 85 um, where the north and south units' ``read_flit``
+buses cross it; and a thin strip at the west end (x = 25 um). A global route of the same
+placement with the routing stage's layers and adjustments and up to 30 overflow iterations
+(four threads) ended with no overflow after 11 of them, in 6.6 minutes, with 934,986 um of wire.
+The routing stage now allows 30 iterations instead of eight.
+
 What went unchecked
 -------------------
 
