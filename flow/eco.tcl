@@ -25,12 +25,12 @@ proc report_lines {log} {
 }
 
 # CHECKS
-# Setup, hold, slew, capacitance and fanout in both sign-off modes at the aged slow corner and
-# at the fast corner, on the extracted parasitics. Two sessions run at a time, to stay within
-# memory. A session that ends without its verdict counts as a failure.
+# Setup, hold, slew, capacitance and fanout in both sign-off modes at the aged slow corner, the
+# typical corner and the fast corner, on the extracted parasitics. Two sessions run at a time,
+# to stay within memory. A session that ends without its verdict counts as a failure.
 proc checks {round database spef} {
     set passed 1
-    foreach corner {SS FF} {
+    foreach corner {SS TT FF} {
         set pipes {}
         foreach mode {func shift} {
             set log $::logs/5_3_eco_${round}_check_${mode}_$corner.log
@@ -44,7 +44,7 @@ proc checks {round database spef} {
             set handle [open $log]
             foreach line [split [read $handle] \n] {
                 if {[string match "ECO CHECK *" $line]} { set verdict $line }
-                if {[string match "ECO compare*" $line]} { puts "  $line" }
+                if {[string match "ECO compare*" $line] || [string match "ECO SRAM*" $line]} { puts "  $line" }
             }
             close $handle
             puts "  $verdict"

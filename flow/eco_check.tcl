@@ -69,6 +69,23 @@ if {$mode eq "func" && $corner eq "SS"} {
         [get_property $stall slack] [get_property $enable slack]]
 }
 
+# SRAM PATHS
+# The SRAM leaf buffers hang on the nearest tap of the tree, so the clock lead over the launching
+# registers is not the 20 ps aimed for. The SRAM inputs and read paths are reported instead.
+if {$mode eq "func"} {
+    set srams [get_cells -hierarchical -filter "ref_name =~ fakeregfile*" *]
+    set inputs [get_pins -of_objects $srams -filter "direction == input && is_clock == 0"]
+    set outputs [get_pins -of_objects $srams -filter "direction == output"]
+    report_checks -path_delay min -to $inputs -group_path_count 10 -format end > $prefix\_sram.rpt
+    report_checks -path_delay max -to $inputs -group_path_count 10 -format end >> $prefix\_sram.rpt
+    report_checks -path_delay max -through $outputs -group_path_count 10 -format end >> $prefix\_sram.rpt
+    set slacks {}
+    foreach {delay option objects} [list min -to $inputs max -to $inputs max -through $outputs] {
+        lappend slacks [get_property [lindex [find_timing_paths -path_delay $delay $option $objects] 0] slack]
+    }
+    puts [format "ECO SRAM inputs hold %.1f ps, setup %.1f ps, read paths setup %.1f ps" {*}$slacks]
+}
+
 # VERDICT
 set verdict [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $fanout == 0 && $unclocked == 0 ? "pass" : "fail"}]
 puts [format "ECO CHECK %s %s setup %.1f ps hold %.1f ps slew %d capacitance %d fanout %d unclocked %d %s" \

@@ -29,6 +29,14 @@ puts "ECO limit violations before repair: [limit_violations $::env(REPORTS_DIR)/
 remove_fillers
 set before_cells [cell_snapshot $block]
 set before_nets [net_snapshot $block]
+
+# ROUTING LAYERS
+# The incremental global route takes the routing stage's layers and adjustments, so that new and
+# moved nets stay off M1, M8 and M9 and the clock nets above the leaves stay on M6 and M7.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
 global_route -start_incremental
 
 # REPAIR AT THE SLOW CORNER
@@ -36,6 +44,31 @@ global_route -start_incremental
 # hold as well. Hold at the fast corner follows in a session of its own.
 if {$corner eq "SS"} {
     repair_design -slew_margin 10 -cap_margin 10
+
+    # CLOCK SLEW
+    # repair_design leaves clock nets alone, and the first routed pass had register clock pins
+    # at up to 52.7 ps at the typical corner. A clock buffer whose load sees more than the clock
+    # limit less 8 ps here is swapped for the next larger buffer of the same threshold voltage.
+    if {![info exists ::clock_transition_ps]} { error "eco_repair: the constraints set no clock transition limit" }
+    set clock_aim [expr {$::clock_transition_ps - 8.0}]
+    set larger {BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx8 BUFx8 BUFx12f
+        BUFx10 BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
+    set swapped {}
+    foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input" *] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $clock_aim} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[dict exists $swapped $name]} continue
+        if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} [get_property $cell ref_name] -> size vt]} continue
+        if {![dict exists $larger $size]} continue
+        set master [dict get $larger $size]_ASAP7_75t_$vt
+        replace_cell $cell $master
+        dict set swapped $name $master
+    }
+    puts "ECO [dict size $swapped] clock buffers enlarged for clock pins over [format %.1f $clock_aim] ps"
+
     repair_timing -setup -repair_tns 100 -max_iterations 300
     repair_timing -hold -max_buffer_percent 5
 }
