@@ -1175,7 +1175,14 @@ module gaillardia_rtr_tb;
       end
 
     // The mismatch instead hits the response of a clear of UE_COUNT, just ahead of a UE. The clear
-    // is not executed again by the replay, so the UE stays counted and safe_error rises.
+    // is not executed again by the replay, so the UE stays counted and safe_error rises. The
+    // counters of the earlier steps are cleared first, so that this UE alone raises the summary.
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < 3; k++)
+        cfg_write(8'(16 + k + 4 * p), 0);
+    tick(50);
+    if (safe_error !== 1'b0)
+      model.fail("safe_error high with every counter cleared");
     for (int offset = 1; offset <= 3; offset++) begin
       model.phase = $sformatf("ecc replayed clear, offset %0d", offset);
       mismatch_near_error(offset, 1, 1);
