@@ -485,6 +485,29 @@ Results so far:
 - The four-state reset simulation passes.
 - Placement meets setup at the aged slow corner on estimated wires, at -3.4 ps (``runs/05_front_entries_placement.rst``). No flow run of this RTL has reached the clock tree, routing or sign-off timing yet.
 
+Configuration in the retry model
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The retry model checks the rule by which a configuration write executes once (rule 8) in a second run, ``retry_configuration``. There input 1 stands for the local configuration VC. Its first request clears ``MISMATCH`` and its second clears ``UE_COUNT`` of input 0, whose single-flit packet carries a UE. The model keeps the first-read flag of each slot that holds a request or the UE flit, the registered clears and the registered UE flag, as the RTL does. Beside them it keeps the two counters as the interface specification defines them, where a write executes once however often its slot is read. The invariant "each counter keeps what came after its clear" compares the two, and an assertion checks that no response passes compare before its request has executed.
+
+What the model found:
+
+- With a write executed at every read of its slot, as the RTL did before 300fbfd, the replayed clear acts a second time and erases a mismatch that the specification counts. In one trace a clear of ``MISMATCH`` executes at EC in cycle e and acts in e + 1. An upset makes cycle e + 2 mismatch while the clear's response is in CMP, and that mismatch is counted. The replay reads the request again and executes it in cycle e + 7, which erases the count. The trace that a run reports varies with thread timing. ``make model`` runs this rule as the variant ``retry_write_at_every_read``, which must fail the invariant (17,318 states).
+- With the first-read rule no state breaks the invariant or the assertion, so a replay never erases a mismatch or a UE that came after the first execution of a clear, and every request has executed once when its response passes.
+
+What we had to decide:
+
+- A request in EC executes whatever the compare of that cycle gives, and the first-read flag clears at every read that reaches EC. A read that a mismatch cancels in RD never reaches EC, so the replay executes the request.
+- A clear acts in the cycle after it executes and wins over a mismatch or a count of that cycle.
+- Both counters count only from the first execution of their clear until its response passes compare, and hold 0 elsewhere, because no replay can clear them outside that window. Each counter saturates at 1, which is enough to show a count that was erased.
+
+What the configuration run leaves out:
+
+- Persistent faults and the third upset. The model stops at the fatal fault, where the RTL still answers requests, and two upsets keep the run to 181,899 states and 29 s.
+- ``INJECT`` and the arming of the injection from a response (R3-4), reads and their response data, writes other than the two clears, the trap fields of ``MISMATCH`` and ``ERROR_TRAP``, ``CE_COUNT``, ``FWD_COUNT``, the error summary and ``safe_error``, and requests with an error.
+
+The base run ``retry`` leaves configuration out as before, and its state space is unchanged (1,455,832 states). ``make model`` builds the verifiers side by side and gives the CPUs to one run at a time. With three threads (``make model THREADS=3 CPUS=12-14``) the whole target took 4 min 6 s, of which the base run took 177 s.
+
 RTL freeze
 ----------
 

@@ -4,9 +4,14 @@ const
   DOWN_SLOTS: 2;                 -- downstream slots of the output VC
   MAX_FLITS: 3;
   MAX_UPSETS: 3;                 -- transient upsets in copy B
+  PERSISTENT_FAULTS: true;       -- one stuck bit in copy B may come
   RETRIES: 3;                    -- failed retries before the fatal fault
   CLEAN_CYCLES: 8;               -- clean compares that clear the retry count
   READ_POINTER_AT_SA: true;      -- false advances it at RD instead
+  CONFIGURATION: false;          -- input 1 carries clears, input 0 a UE
+  WRITE_AT_FIRST_READ: true;     -- false executes a write at every read of its slot
+  COUNT_MAX: 1;                  -- MISMATCH and UE_COUNT saturate here
+  UE_FLIT: 2;                    -- input 0's flit with an uncorrectable word
 
 type
   input_t: 0..INPUTS-1;
@@ -16,6 +21,7 @@ type
   slot_t: 0..SLOTS-1;
   slot_count_t: 0..SLOTS;
   credit_t: 0..DOWN_SLOTS;
+  counter_t: 0..COUNT_MAX;
   copy_t: enum { copy_a, copy_b };
   kind_t: enum { head, tail, single };
   fault_t: enum { no_fault, upset_grant, upset_output,
@@ -50,6 +56,15 @@ type
     seq: seq_t;
   end;
 
+  -- The counters and their registered clears and flags
+  counters_t: record
+    clear_mismatch: boolean;
+    clear_ue: boolean;
+    count_ue: boolean;           -- UE of a first read, counted a cycle later
+    mismatch: counter_t;
+    ue: counter_t;
+  end;
+
   checkpoint_t: record
     read_next: array [input_t] of count_t;
     credits: credit_t;
@@ -77,6 +92,18 @@ var
   write_next: array [input_t] of count_t;
   slot_tail: array [input_t] of array [slot_t] of boolean;  -- slot table, free slots undefined
   credit_pin: array [input_t] of boolean;
+  first_read: array [input_t] of array [slot_t] of boolean;  -- kept for requests and the UE flit
+
+  -- CONFIGURATION
+  -- counters follow the first-read flags, as the RTL does, and intended
+  -- follows the interface specification, in which a write executes once
+  -- however often its slot is read. Both count only from the first execution
+  -- of their clear until its response passes, since no replay can clear them
+  -- outside that window, and hold 0 elsewhere to keep the state space small.
+  counters: counters_t;
+  intended: counters_t;
+  executed: array [seq_t] of boolean;   -- input 1's requests, by the first execution
+  ue_read: boolean;                     -- the UE flit has been read once
 
   -- LOCKSTEP COPIES
   copy: array [copy_t] of copy_state_t;
@@ -104,7 +131,10 @@ var
 
 -- TRAFFIC
 -- Input 0 sends a two-flit packet and then a single-flit packet, input 1 two
--- single-flit packets. All of them want the one output VC.
+-- single-flit packets. All of them want the one output VC. With CONFIGURATION
+-- set, input 1 stands for the local configuration VC, whose first request
+-- clears MISMATCH and whose second clears UE_COUNT of input 0, and input 0's
+-- single-flit packet has an uncorrectable word.
 
 function flits(input: input_t): count_t;
 begin
@@ -260,6 +290,35 @@ begin
        & copy[copy_a].committed.credits = DOWN_SLOTS;
 end;
 
+procedure clear_counters(var counters: counters_t);
+begin
+  counters.clear_mismatch := false;
+  counters.clear_ue := false;
+  counters.count_ue := false;
+  counters.mismatch := 0;
+  counters.ue := 0;
+end;
+
+-- A clear acts a cycle after its request executes and wins over a mismatch
+-- or a count of that cycle.
+procedure count(var counters: counters_t; mismatch: boolean; clear_mismatch: boolean;
+                clear_ue: boolean; ue: boolean);
+begin
+  if counters.clear_mismatch | !executed[0] | first_held(1) > 0 then
+    counters.mismatch := 0;
+  elsif mismatch & counters.mismatch < COUNT_MAX then
+    counters.mismatch := counters.mismatch + 1;
+  end;
+  if counters.clear_ue | !executed[1] | first_held(1) > 1 then
+    counters.ue := 0;
+  elsif counters.count_ue & counters.ue < COUNT_MAX then
+    counters.ue := counters.ue + 1;
+  end;
+  counters.clear_mismatch := clear_mismatch;
+  counters.clear_ue := clear_ue;
+  counters.count_ue := ue;
+end;
+
 -- RESET
 
 startstate "after reset"
@@ -273,7 +332,16 @@ begin
     end;
     credit_pin[input] := false;
     delivered[input] := 0;
+    for slot: slot_t do
+      undefine first_read[input][slot];
+    end;
   end;
+  clear_counters(counters);
+  clear_counters(intended);
+  for seq: seq_t do
+    executed[seq] := false;
+  end;
+  ue_read := false;
   for which: copy_t do
     for input: input_t do
       copy[which].committed.read_next[input] := 0;
@@ -302,7 +370,7 @@ begin
   credit_in := false;
   upsets_left := MAX_UPSETS;
   stuck := no_fault;
-  stuck_allowed := true;
+  stuck_allowed := PERSISTENT_FAULTS;
   undefine stuck_age;
   pending_upset := false;
 end;
@@ -333,6 +401,12 @@ ruleset send_0: boolean; send_1: boolean; free: boolean; fault: fault_t do
     lookup: 0..MAX_FLITS+1;
     held: array [input_t] of count_t;
     read_grant: flit_t;
+    ec: flit_t;
+    first: boolean;
+    execute: boolean;
+    first_execute: boolean;
+    ue_first: boolean;
+    ue_once: boolean;
     grant_head: boolean;
     grant_tail: boolean;
     next_front: array [input_t] of front_t;
@@ -382,6 +456,33 @@ ruleset send_0: boolean; send_1: boolean; free: boolean; fault: fault_t do
     end;
     committed_check := copy[copy_a].committed != copy[copy_b].committed;
 
+    -- CONFIGURATION AND COUNTERS
+    -- A request in EC executes whatever the compare of this cycle gives. The
+    -- first-read flag clears at any EC read, and a read that a mismatch
+    -- cancelled in RD never reaches EC.
+    ec := copy[copy_a].sram;
+    execute := false;
+    first_execute := false;
+    ue_first := false;
+    ue_once := false;
+    if CONFIGURATION & ec.valid & (ec.input = 1 | ec.seq = UE_FLIT) then
+      first := first_read[ec.input][ec.seq % SLOTS];
+      first_read[ec.input][ec.seq % SLOTS] := false;
+      if ec.input = 1 then
+        execute := first | !WRITE_AT_FIRST_READ;
+        first_execute := !executed[ec.seq];
+      else
+        ue_first := first;
+        ue_once := !ue_read;
+        ue_read := true;
+      end;
+    end;
+    count(counters, mismatch, execute & ec.seq = 0, execute & ec.seq = 1, ue_first);
+    count(intended, mismatch, first_execute & ec.seq = 0, first_execute & ec.seq = 1, ue_once);
+    if first_execute then
+      executed[ec.seq] := true;
+    end;
+
     -- DOWNSTREAM
     if tx_pin.valid then
       input := tx_pin.input;
@@ -428,6 +529,8 @@ ruleset send_0: boolean; send_1: boolean; free: boolean; fault: fault_t do
     if commit then
       input := committed_flit.input;
       assert committed_flit.seq = held[input] "commit out of order";
+      assert !CONFIGURATION | input = 0 | executed[committed_flit.seq]
+        "response passed before its request executed";
       tx_pin.valid := true;
       tx_pin.input := input;
       tx_pin.seq := committed_flit.seq;
@@ -583,6 +686,7 @@ ruleset send_0: boolean; send_1: boolean; free: boolean; fault: fault_t do
     credit_in := next_credit_in;
     if commit then
       undefine slot_tail[committed_flit.input][committed_flit.seq % SLOTS];
+      undefine first_read[committed_flit.input][committed_flit.seq % SLOTS];
     end;
 
     -- The slot table and SRAM writes land at the end of IN, so FE sees the
@@ -590,6 +694,9 @@ ruleset send_0: boolean; send_1: boolean; free: boolean; fault: fault_t do
     for up: input_t do
       if in_register[up] then
         slot_tail[up][write_next[up] % SLOTS] := kind(up, write_next[up]) != head;
+        if CONFIGURATION & (up = 1 | write_next[up] = UE_FLIT) then
+          first_read[up][write_next[up] % SLOTS] := true;
+        end;
         write_next[up] := write_next[up] + 1;
       end;
     end;
@@ -709,6 +816,9 @@ invariant "pin valid only for the flit just committed"
   tx_pin.valid
   -> copy[copy_a].passed.valid & copy[copy_a].passed.input = tx_pin.input
      & copy[copy_a].committed.read_next[tx_pin.input] = tx_pin.seq;
+
+invariant "each counter keeps what came after its clear"
+  counters.mismatch = intended.mismatch & counters.ue = intended.ue;
 
 invariant "fatal fault only on a persistent fault"
   fatal -> stuck != no_fault;
