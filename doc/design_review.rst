@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it: a
 
 A serious case loses, repeats or corrupts traffic, stops the router, or misses a limit. A minor case costs throughput or is a wrong figure in the plan.
 
-The status column gives what has been run. Testbench runs are named by their plusargs. All twelve passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, the value of this build, with allocation from registered front entries. The Murphi models ``link`` and ``retry`` pass in ``make model`` (``doc/models.rst``, section Runs). The flow has reached a first routed database and GDS (``runs/08_fences_at_half.rst``), with routing markers still in it, and the sign-off command has judged it.
+The status column gives what has been run. Testbench runs are named by their plusargs. All twelve pass in the sign-off command's bench check (``signoff run --only lock,design,bench,mutants,coverage``) at ``NUM_VCS`` = 3, the value of this build, on the RTL of 300fbfd. The fault-injection bench (``scripts/fault_check.sh``) passes its 13 cases on the same RTL. The Murphi models ``link`` and ``retry``, with the configuration run of ``retry``, pass in ``make model`` (``doc/models.rst``, section Runs, and the specification, section Verification). The flow has reached a first routed database and GDS from the RTL of 4999eeb (``runs/08_fences_at_half.rst``), with routing markers still in it, and the sign-off command has judged it. The flow figures of the DR rows come from that RTL. Commit 300fbfd changed the execution of configuration writes, the injection and the fatal fault of rule 2, and not the allocators, the crossbars or the pin registers.
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +117,8 @@ The status column gives what has been run. Testbench runs are named by their plu
      - An uncorrectable word 0 in a tail flit hides its type, so the tail is not seen and its output VC stays allocated.
      - serious
      - Rule 2.
-     - test=ecc (uncorrectable word 0 in body and tail flits). test=fatal (both words uncorrectable).
-     - ``+test=ecc`` and ``+test=fatal`` passed, for flits received with both words uncorrectable. No run covers two uncorrectable words first found at EC.
+     - test=ecc (uncorrectable word 0 in body and tail flits). test=fatal (both words uncorrectable on every input). The fault-injection bench (both words uncorrectable when read from the buffer).
+     - Closed. ``+test=ecc`` and ``+test=fatal`` pass for flits received with both words uncorrectable. The fault-injection bench upsets both stored words of a buffered flit, and the fatal fault follows at EC (case "both words UE at EC"). Before 300fbfd only IN raised it, and that case failed (``runs/10_rtl_faults.rst``).
    * - R2-3
      - Flits accepted before the coordinates are written are routed as if the router were at (0, 0) and get a wrong lookahead port.
      - serious
@@ -129,27 +129,27 @@ The status column gives what has been run. Testbench runs are named by their plu
      - Flat synthesis can merge equal logic of the two copies, so one gate feeds both and its fault never shows at the compare.
      - serious
      - Rule 4. The copies are synthesised as separate kept hierarchies (``flow/synth_keep.tcl``).
-     - ``scripts/lockstep_check.tcl`` on the synthesised netlist and the placed database.
-     - Not run on the design yet. ``runs/`` shows no run of the check.
+     - ``scripts/lockstep_check.tcl`` on the synthesised netlist (``make check-synth``, in CI) and the placed database (``make check``), with the bad case ``tests/cases/lockstep_shared_gate.v``.
+     - Closed. The check passes on the placed databases of ``runs/05_front_entries_placement.rst`` (22,099 and 18,358 cells) and ``runs/08_fences_at_half.rst`` (18,797 and 17,761 cells), and for the RTL of 300fbfd on its synthesised netlist (copy A 17,173 cells, copy B 16,908) and its repaired placement (18,858 and 18,617), with 2,044 registers in each copy. The bad case fails it.
    * - R2-5
      - A permanent mismatch with no valid flit (copy B's valid bit stuck at 1) stalls the router in each cycle, but no replayed flit mismatches, so the retry count never grows and the router stops without a fatal fault.
      - serious
      - Rule 5.
-     - test=fatal (``INJECT`` mode 3 on an idle port). Murphi model ``retry``.
-     - ``+test=fatal`` passed. Model ``retry`` passed.
+     - test=fatal (``INJECT`` mode 3 on an idle port, on an output register and on a grant register). Murphi model ``retry``.
+     - Closed. ``+test=fatal`` passes, with four mismatches to the fatal fault in both banks (``MISMATCH`` 0x433 and 0x42D). Model ``retry`` passes.
    * - R2-6
      - The checkpoint existed once and was not checked, so an upset in it was copied into both copies at the next retry and they agreed on the wrong state.
      - serious
      - Rule 6.
-     - Rule 6, the registered compare of the two committed copies in ``u_lockstep``. The testbench cannot reach it, because the committed state cannot be upset from the pins, and model ``retry`` leaves out faults in the committed state.
-     - No run covers it.
+     - The fault-injection bench, which inverts one bit of each of ten committed registers in turn, in copy A and copy B alternately (read pointer, wrap bit, allocated VC, route port and VC, input and output last-winner pointers, busy bit, credit counter and VC offer pointer). The testbench cannot reach it, because the committed state cannot be upset from the pins.
+     - Closed. ``scripts/fault_check.sh`` passes, and each upset raises ``safe_fatal``. It runs in CI, and ``tests/cases/fault_split_partial.patch``, which leaves the VC offer pointers out of the compare, fails it at that upset.
 
 Front-entry change
 ------------------
 
 Switch allocation now works from registered front entries, in an FE stage between IN and SA, and the latency is 8 cycles. The change was reviewed like the plan, from the requirements, the specification and the interface specification alone. The review found no fault in the latency, the 15-cycle credit loop and the slots that it leaves at 3, 4 and 5 VCs, the local loop, the retry timing (one cycle of margin against the limit of 8), the restore of credits and arbiter pointers, the resets, the counter and trap read windows, the 790-bit compare, the pin counts, the SRAM area, the port budgets or the 140 ps left for wires on the compare-to-stall path.
 
-We checked each case against the RTL. R3-1, R3-2 and R3-3 were faults of the text only, because the RTL already behaves as the proposed fix, and R3-6 was a wrong figure. All four are corrected in the specification and the interface specification. R3-4 and R3-5 are faults of the RTL. They are not fixed yet, and the interface specification states what the router does today. R3-7 asks for a figure from placement. The coverage column was checked by tracing the eleven testbench runs for the cycle that each case needs.
+We checked each case against the RTL. R3-1, R3-2 and R3-3 were faults of the text only, because the RTL already behaves as the proposed fix, and R3-6 was a wrong figure. All four are corrected in the specification and the interface specification. R3-4 and R3-5 were faults of the RTL and are fixed in 300fbfd, where the RTL is frozen again. R3-7 asked for a figure from placement. Each new bench step fails on the RTL before 300fbfd and passes on it (``runs/10_rtl_faults.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -167,47 +167,47 @@ We checked each case against the RTL. R3-1, R3-2 and R3-3 were faults of the tex
      - serious as the text read
      - A UE flit is granted and a mismatch of another flit falls in its RD cycle. The SRAMs now read in a stall cycle, and rule 7 cleared the first-read flag at any read, so the replay would find the flag clear and the UE would never be counted or trapped.
      - Text only. The RTL clears the flag at EC, and only for a read whose EC valid bit is set, so a cancelled read leaves it set. Rule 7 and the interface specification, section Error code, now say so.
-     - No run places a mismatch in the RD, EC or ST cycle of a flit with an error, so neither the cancelled read nor the uncounted replay is exercised. The test to add sends a CE flit and a UE flit with the mismatch in each of those cycles in turn and expects a count of exactly 1 and the trap.
-     - Specification corrected. Not covered.
+     - test=ecc, steps "mismatch near a CE" and "mismatch near a UE": a response on L mismatches in the ST, EC or RD cycle of a flit from N with a CE or a UE in word 1, and the count must be exactly 1, with the error trapped in word 1.
+     - Closed. ``+test=ecc`` passes. On the RTL before 300fbfd these steps gave the right counts and traps as well, and failed only on the two mismatches of R3-4.
    * - R3-2
      - ordinary
      - minor
      - Rule 12 still said that RD gates the SRAM address with the stall, and the specification still said that a wrong copy-A address is caught before the wrong slot is read. A read enable without the stall also lets an upset copy-A read pointer read the slot that IN writes in the same cycle, and the specification gave no outcome for that.
      - Text only. Rule 12 and section Pipeline now say that the read enable is the grant valid bit and that the stall cancels the read at the EC valid bit. For a read and a write of one slot in one cycle the write completes and the read data is not used (estimate, because the macro has only an abstract model).
      - Reads cancelled at EC occur at the mismatches of test=retry, test=fatal and test=random. The same-slot case needs an upset in copy A's read pointer, which the pins cannot cause, and no run reaches it.
-     - Specification corrected. Same-slot outcome not covered.
+     - Specification corrected. Same-slot outcome not covered, and left open: it needs an upset of the committed or speculative read pointer, and the fault-injection bench upsets only committed state, which ends in the fatal fault.
    * - R3-3
      - ordinary
      - serious as the text read
      - The text derived occupancy from the positions alone, so a full VC of 21 flits would read as empty and never be served.
      - Text only. Both pointers carry a wrap bit in the RTL, and section Pipeline now gives the rule (equal positions with different wrap bits mean S flits).
      - test=contention holds heads at the front of full input VCs, and test=retry fills every VC in its capacity passes. Both drain with every flit delivered.
-     - Specification corrected. ``+test=contention`` and ``+test=retry`` passed.
+     - Closed. ``+test=contention`` and ``+test=retry`` pass.
    * - R3-4
      - errors and modes
      - minor
      - A read R1 and a write W2 of ``INJECT`` mode 1 on port L, sent back to back. R1's response passes after W2 has executed and arms the injection, which inverts W2's own response. W2 replays, executes again, and its response arms a second injection, so one write causes two mismatches.
-     - Not fixed. Proposed fix: arm the injection only from the response of an ``INJECT`` write, with the mode and port from that response's data. The interface specification, section Mismatch injection, states the present behaviour and that software must wait for earlier responses.
-     - No run covers it. test=retry sends each ``INJECT`` write only after the previous response. The test to add sends R1 and W2 back to back and expects ``MISMATCH`` [15:8] = 1.
-     - Open.
+     - Fixed in 300fbfd: the read register marks the response of an ``INJECT`` write, and only that response arms the injection, with the mode, port and bank decoded from its data.
+     - test=config, step "inject behind a read": R1 and W2 back to back, then ``MISMATCH`` [15:8] = 1, read twice.
+     - Closed. ``+test=config`` passes (``MISMATCH`` 0x123). On the RTL before 300fbfd the step read 0x223, two mismatches.
    * - R3-5
      - errors and modes
      - serious
      - A replayed clear erases what caused the replay. With a mode-1 injection armed on L, a clear of ``MISMATCH`` has its own response inverted, and the replayed clear erases that mismatch. In a second case a clear of ``UE_COUNT`` is followed by a counted UE flit and an unrelated mismatch that kills the clear's response. The replayed clear erases the count, the replayed UE flit is not counted again, and the error summary is high for 6 cycles (7.5 ns), shorter than one ``clk_safe`` period, so ``safe_error`` may never rise.
-     - Not fixed. Proposed fix: execute clears, and every write, only on the first read of their slot, using the first-read flag. The alternative is to keep the wider window and accept the escape in the safety analysis. The interface specification, section Where requests meet, now states the wider window.
-     - No run covers it. No clear is replayed in any run, only ``INJECT`` writes in test=retry. The tests to add are the two cases above.
-     - Open.
+     - Fixed in 300fbfd: every write executes only at the first read of its slot (``cfg_first``, from the first-read flag of rule 7), so a replay returns the response without executing again.
+     - test=config, step "replayed clear" (the clear's own response inverted, ``MISMATCH`` must keep that mismatch). test=ecc, step "replayed clear" at offsets 1 to 3 (every counter cleared first, then ``UE_COUNT`` must keep the UE and ``safe_error`` must rise). Murphi model ``retry``, configuration run, with the rule as it was as the failing variant ``retry_write_at_every_read``.
+     - Closed. Both steps pass, and the model finds no error. On the RTL before 300fbfd ``MISMATCH`` read 0 and ``UE_COUNT`` 0 with ``safe_error`` low.
    * - R3-6
      - budgets
      - minor
      - The read stage took a 10% derate where the rest of the specification takes 12%, which gives 240 ps for the SRAM's clock to output instead of 244 ps.
      - Text only. The specification now takes the derate that the constraints apply to the macro, 17% at the slow corner because its only view is typical (10% OCV in place of 5%, plus 7% for aging). That gives 255 ps, and the EC budget against 1,210 ps is marked as an estimate.
      - Routed timing at the aged slow corner. The SRAM has a typical-only model, so the EC figures remain estimates.
-     - Specification corrected. Not run.
+     - Specification corrected. Routed timing of the read stage not reported yet, and the figure stays an estimate while the SRAM has only a typical view.
    * - R3-7
      - budgets
      - minor
      - No figure shows that switch allocation now closes. From the earlier placement record the allocation slack is estimated at about -20 to +90 ps before the wires inside the copy region.
      - Report the worst allocation path (front entry to grant to speculative state) and the worst lookup path (slot table to front entry).
-     - Placement run after the front entries (``runs/``).
-     - Figure not recorded yet.
+     - Timing paths on the repaired placement of the RTL of 300fbfd (``runs/10_rtl_faults.rst``, section Allocation on the placement).
+     - Closed. At the aged slow corner with placement parasitics and ideal clocks, the worst path from a front entry through the grant to the speculative state has +87.6 ps (copy B, ``front_port`` to ``spec_read_ptr``, 22 cells of which 10 are buffers), from a front entry to a grant register +165.9 ps, and the worst lookup path, from a write pointer of an input unit to a front entry, +502.7 ps. The worst path of the design, +7.0 ps, is the allocation loop from ``spec_open`` to ``spec_read_ptr`` inside copy A. The row's estimate of -20 to +90 ps held.

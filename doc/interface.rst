@@ -89,7 +89,7 @@ Special cases at the input register:
 
 - A head whose word 0 is uncorrectable, or whose corrected ``port`` is 5, 6 or 7, is sent to the local output with word 0 unchanged.
 - The flit type is taken from word 0 when word 0 is correctable, otherwise from ``type_copy`` in word 1. A body or tail flit with an uncorrectable word 0 therefore follows its packet.
-- A flit whose words are both uncorrectable raises the fatal fault (its type is unknown, so its VC can no longer be followed).
+- A flit whose words are both uncorrectable raises the fatal fault (its type is unknown, so its VC can no longer be followed). So does a flit whose two stored words are both uncorrectable when it is read from the buffer.
 - Flits on the local port's VC V - 1 are configuration requests and always go to output L (see Configuration).
 - A body or tail flit takes the output port of the last head received on its VC, and leaves on the output VC that its packet holds. A flit that reaches the front of an input VC whose packet has ended is taken as the start of a new packet, whatever its type.
 
@@ -128,7 +128,7 @@ Field          Bits           Meaning
 ``data``       word 1, 33:2   write data, and the response's read data
 =============  =============  ========================================
 
-Configuration requests pass through the allocators, the crossbar and the lockstep compare like traffic. A write takes effect when the request is read from the buffer, ahead of the compare, so a retry can execute it again. Every write is idempotent for that reason. ``INJECT`` is the exception. Its value is read back at once, but the injection is armed only when a configuration response passes compare (see Mismatch injection), because an injection armed by a replayed write would disturb the replay again. Software must wait for the response to an ``INJECT`` write before it sends the next request. A retry also executes a clear again, and the second execution removes what the register gathered in between (see Where requests meet).
+Configuration requests pass through the allocators, the crossbar and the lockstep compare like traffic. A write takes effect when the request is read from the buffer, ahead of the compare, and only at the first read of its slot that a mismatch does not cancel. When a mismatch makes the request replay, the replayed request returns a response with the same data but is not executed again, so a clear never removes what its register gathered after the first execution. The ``INJECT`` value is read back at once, and the injection is armed when the write's own response passes compare (see Mismatch injection).
 
 VC V - 1 of output L carries configuration responses only. Data packets bound for L use the other VCs that ``VC_MAP`` allows, so a class must keep at least one VC other than V - 1. A class field written as zero keeps its old map.
 
@@ -147,7 +147,8 @@ Address  Name             Access  Fields                                        
                                   old value.
 0x03     ``THRESHOLD``    RW      [7:0] CE count above which the error summary is raised                   15
 0x04     ``INJECT``       RW      [1:0] mode: 0 off, 1 once, 2 every flit, 3 stuck valid;                  0
-                                  [6:4] output port. See Mismatch injection.
+                                  [6:4] port; [7] bank: 0 the output register of output port [6:4],
+                                  1 the grant register of input port [6:4]. See Mismatch injection.
 0x05     ``STATUS``       RO      [0] fatal, [1] error summary, [2] run
 0x06     ``MISMATCH``     RW      [0] trapped, [1] 1 output register, 0 grant, [4:2] port (output          0
                                   port of an output register, input port of a grant), [7:5] retry
@@ -168,7 +169,7 @@ Lockstep, retry and fatal fault
 
 The allocators, the crossbar and the output registers exist twice (copies A and B), and their registered grants and output registers are compared every cycle. On a mismatch no flit and no slot credit leaves in that cycle, the flits in flight are read again from the buffers, and they leave later in their original order. A mismatch therefore delays traffic but never loses, repeats or reorders a flit or a credit.
 
-Every mismatch increments the retry count. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. A mismatch that finds the count at 3 raises the fatal fault. The fatal fault is also raised when the two copies of the committed state differ, and when both words of a flit are uncorrectable. The first flits replayed after a mismatch reach the compare seven cycles after it.
+Every mismatch increments the retry count. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. A mismatch that finds the count at 3 raises the fatal fault. The fatal fault is also raised when the two copies of the committed state differ, and when both words of a flit are uncorrectable at the input register or when the flit is read from the buffer. The first flits replayed after a mismatch reach the compare seven cycles after it.
 
 ``MISMATCH`` traps the first mismatch after it was cleared. Where several banks fail in that cycle, it keeps the first in this order: the output registers ahead of the grants, and the lowest port first. Its count goes up by one in each mismatch cycle and stops at the fatal fault.
 
@@ -177,9 +178,21 @@ After the fatal fault the router sends nothing on the mesh ports, returns credit
 Mismatch injection
 ------------------
 
-``INJECT`` disturbs copy B's output register of the port that it names. The router arms the injection from ``INJECT`` in the cycle after a configuration response passes compare. Mode 1 inverts bit 0 of the next valid flit there and then returns the mode to 0. Mode 2 inverts bit 0 of every valid flit there. Mode 3 holds copy B's valid bit of that output at 1 every cycle. Mode 2 on a port with traffic, and mode 3 on any port, lead to the fatal fault.
+``INJECT`` disturbs one of the ten compare banks on copy B's side: with bit 7 at 0 the output register of the output port that it names, and with bit 7 at 1 the grant register of the input port that it names. The injection is armed only by the response of the ``INJECT`` write, with the mode, port and bank that the response carries, and it acts from the cycle after that response passes compare. Each write therefore arms exactly one injection, whatever other requests are in flight.
 
-Any configuration response arms the injection, not only the response of the ``INJECT`` write. When the response of an earlier request passes compare after the write has executed, the injection is armed early. With mode 1 on port L it can then invert the write's own response, and the replayed write arms a second injection, so one write costs two mismatches. Software that needs exactly one injection must wait for the responses to all earlier requests before it sends the ``INJECT`` write. This behaviour is an open finding of the design review (R3-4).
+=====  ===========================================================================================
+Mode   Effect on the bank
+=====  ===========================================================================================
+0      none
+1      bit 0 of the next valid entry is inverted (the flit's bit 0 in an output register, the tail
+       flag in a grant register), then the mode returns to 0
+2      bit 0 of every valid entry is inverted
+3      copy B's valid bit of the bank is held at 1 in every cycle
+=====  ===========================================================================================
+
+Mode 2 on a bank that carries traffic, and mode 3 on any bank, lead to the fatal fault. A mismatch that an injection causes is trapped in ``MISMATCH`` with the bank: bit 1 is 1 and bits [4:2] the output port for an output register, bit 1 is 0 and bits [4:2] the input port for a grant register.
+
+Mode 1 on port L meets the next flit that leaves on L. A read R1 and a write W2 of mode 1 on port L, sent back to back, therefore cost exactly one mismatch: R1's response does not arm the injection, W2's response arms it, and the next response on L is inverted once and replayed. ``MISMATCH`` then reads [15:8] = 1.
 
 Safety outputs
 --------------
@@ -205,8 +218,13 @@ Two VCs of one input are ready in one cycle                    Round robin among
 Two packets want one output VC                                 One packet holds the output VC from head to tail. The order between packets is free.
 Configuration write against traffic                            Coordinates and VC maps cannot change while traffic flows (run is set).
                                                                ``THRESHOLD`` acts from the cycle after the write executes. ``INJECT`` acts from the
-                                                               cycle after the first configuration response that passes compare after the write
-                                                               executes (see Mismatch injection). Which flit the first injection meets is free.
+                                                               cycle after the write's own response passes compare (see Mismatch injection).
+                                                               Which flit or grant the injection meets first is free.
+``INJECT`` write and other requests in flight                  Only the write's own response arms the injection, so each write arms one, and a
+                                                               read or write just ahead of it arms nothing. A read and a mode 1 write on L sent
+                                                               back to back give ``MISMATCH`` [15:8] = 1.
+Two ``INJECT`` writes in flight                                Each arms the injection when its own response passes, and the later one replaces
+                                                               an injection of the earlier one that has not acted yet.
 Counter read and a new error                                   The read includes errors of flits read from the buffer one or more cycles before
                                                                it, and not those read in its own cycle.
 Trap read and a new error                                      The read shows errors of flits read from the buffer two or more cycles before it,
@@ -215,13 +233,12 @@ Counter or trap cleared and a new error in one cycle           The clear wins, a
 ``MISMATCH`` cleared and a mismatch                            The clear wins over a mismatch in the cycle in which the write executes and in
                                                                the cycle after it.
 Clear and a mismatch before its response passes                A mismatch in the cycle in which a clear executes, or in the two cycles after it,
-                                                               makes the clear execute again when it is replayed, five or more cycles after the
-                                                               mismatch. The second execution also clears what the register gathered since the
-                                                               first: the errors of flits read in between, and in ``MISMATCH`` the mismatch that
-                                                               caused the replay. A replayed flit is not counted again, so a UE lost this way
-                                                               may raise the error summary for a few cycles only, or not at all, and
-                                                               ``safe_error`` may not show it. This is an open finding of the design review
-                                                               (R3-5).
+                                                               replays the clear, which is not executed again. The register keeps all that it
+                                                               gathered once the clear acted: in ``MISMATCH`` every mismatch from the second cycle
+                                                               after the execution on, the one that hits the response included, and in the
+                                                               counters and traps the errors of flits read from the buffer from the cycle after
+                                                               the execution on. A UE counted this way keeps the error summary, and so
+                                                               ``safe_error``, high.
 Credit from a neighbour in a mismatch cycle                    The credit is counted.
 Retry and a credit return to the upstream sender               A credit is returned only for a flit that passed compare, once.
 ``rst_noc_n`` against a transfer                               No transfer is accepted while the router is in reset.

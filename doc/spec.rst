@@ -195,7 +195,7 @@ In the next cycle each copy loads its speculative state from its own committed s
 - the valid bits of the grant, read, output and commit-record registers of both copies, and each copy's registered copy of the stall
 - the flit valid bits of the pin registers, and ``commit_valid`` to the credit pin registers and the initial credit counters of the input units
 - the EC valid bits of the five input units
-- the retry count, the mismatch trap and counter, the fatal fault and the armed copy of ``INJECT`` in ``u_lockstep``
+- the retry count, the mismatch trap and counter, the fatal fault and the armed injection in ``u_lockstep``
 
 An earlier version of this design held the state registers through about 60 clock-gate enables instead. A gate's enable needs about 130 ps of setup against the clock at its flops (DR-10), and the gates would have taken the stall to every speculative flop in the same cycle. The restore now goes through D-input multiplexers, a cycle later from a register, so neither a clock gate nor the speculative state is on the one-cycle path. Timing is under Timing budget.
 
@@ -204,13 +204,16 @@ Configuration
 
 Configuration requests arrive on the local input on VC ``NUM_VCS`` - 1 (VC 2 in this build). They go through the allocators, the crossbars and the compare like traffic, always to output L on VC 2. That output VC is kept for them and is not given to data packets, whatever ``VC_MAP`` says, so a data packet left half sent on L cannot block a response.
 
-At IN, ``u_input_l`` stores the corrected fields of each request in a request table with one entry for each of the 21 slots of VC 2. An entry holds about 50 flops: whether the flit is an executable request, the write bit, the address, the write data, and the check bits of word 1 computed with its data field at zero. At RD the entry of the granted slot is loaded into a register. At EC the request executes if both words read back without an uncorrectable error. A write is applied to the register at the end of EC. The register's value after the request is merged into word 1, with the table's check bits updated for the data field, and the flit then leaves on ``l_tx`` as the response. The register access and the check-bit update start from flops rather than from the SRAM decoders, so the merge fits in EC. The request and register formats are in the interface specification, sections Configuration and Registers.
+At IN, ``u_input_l`` stores the corrected fields of each request in a request table with one entry for each of the 21 slots of VC 2. An entry holds about 50 flops: whether the flit is an executable request, the write bit, the address, the write data, and the check bits of word 1 computed with its data field at zero. At RD the entry of the granted slot is loaded into a register. At EC the request executes if both words read back without an uncorrectable error and the slot's first-read flag is set (``cfg_first``). A write is applied to the register at the end of EC. The register's value after the request is merged into word 1, with the table's check bits updated for the data field, and the flit then leaves on ``l_tx`` as the response. The register access and the check-bit update start from flops rather than from the SRAM decoders, so the merge fits in EC. The request and register formats are in the interface specification, sections Configuration and Registers.
 
-A write executes again when a retry replays it, so writes are idempotent (rule 8). Three consequences follow:
+A write executes once, at the first read of its slot whose EC valid bit is set (rule 8). The first-read flag is the one that counts the slot's errors (rule 7), so a request and its errors follow the same rule. A replayed request returns its response again without executing, so:
 
-- ``INJECT`` takes its new value at EC, but ``u_lockstep`` copies it only when a configuration response passes compare, and the injection acts from the next cycle. Mode 1 returns to 0 after the flit that it inverted. Any response arms the copy, not only that of the ``INJECT`` write. When the response of an earlier request passes after the write has executed, mode 1 on output L can invert the write's own response, and the replayed write then arms a second injection. A replayed write to mode 1 arms a single injection only when no earlier response is still in flight. This is open review finding R3-4.
-- A clear that is replayed also clears what was counted, trapped or recorded between its two executions. This can remove the mismatch that caused the replay from ``MISMATCH``, and a UE counted just before that mismatch from ``UE_COUNT``. The replayed UE flit is not counted again, so the error summary may be high too briefly for ``safe_error`` to show it, or not at all. The interface specification, section Where requests meet, gives the window. This is open review finding R3-5.
-- A ``VC_MAP`` class written as zero keeps its old map, so that no class is left without a VC.
+- A clear that is replayed does not clear again, so ``MISMATCH`` keeps the mismatch that caused the replay and ``UE_COUNT`` a UE counted after the clear. The error summary and ``safe_error`` stay high for that UE.
+- ``INJECT`` takes its new value at EC. The read register marks the response of an ``INJECT`` write (``read_inject``), and ``u_lockstep`` arms the injection only from that response, in the cycle after it passes compare, with the mode, port and bank decoded from its data field. A write whose response mismatches arms nothing until its replayed response passes, so each write arms one injection. Mode 1 returns to 0 after the entry that it inverted.
+
+A ``VC_MAP`` class written as zero keeps its old map, so that no class is left without a VC.
+
+``INJECT`` bit 7 selects the grant register of an input instead of the output register of an output. A flip inverts bit 0 of the bank's word on copy B's side (the flit's bit 0, or the grant's tail flag), and a stuck valid bit ORs into copy B's valid bit of the bank, so each of the ten compare banks can be made to mismatch from the pins.
 
 The error counters and error traps sit in the input units, and the mismatch trap in ``u_lockstep``. ``u_config`` reads them through its read multiplexer, and its clears reach them through registers, one cycle after the request executes.
 
@@ -239,8 +242,8 @@ Rules 1 to 9 close the failing cases listed in the design review, and rules 10 t
 #. Each mismatch counts as a failed retry, whether or not a valid flit is present. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. The mismatch that finds the count at 3 raises the fatal fault. A replayed flit reaches CMP seven cycles after the mismatch that restored it, after six clean compares, so a replay that fails again finds the count of the previous try still standing. The limit of 8 leaves one cycle of margin.
 #. Each copy keeps its committed state, and ``u_lockstep`` compares the two in each cycle through a registered check. The committed registers are XORed and reduced into one flop, and the fatal fault follows from that flop a cycle later. The check is outside the one-cycle stall path. A difference raises the fatal fault, because no clean checkpoint is left to retry from.
 #. The errors of a buffer slot are counted and trapped only on the first read after the slot was written. The slot's first-read flag is set by the write and cleared at EC by a read of the slot whose EC valid bit is set. A read that the stall cancels at RD leaves the flag set, so the replay counts the errors. A flit that was already counted is corrected again on replay without being counted twice.
-#. A configuration write acts at the read stage, ahead of the compare, and writes are idempotent, because a retry can execute them again.
-#. Mismatch injection acts on copy B's side of the compare, inside ``u_lockstep``. Both copies stay identical instances of ``rtr_switch`` with no test logic inside, and an injected fault cannot reach the pins.
+#. A configuration write acts at the read stage, ahead of the compare, and only at the first read of its slot whose EC valid bit is set. A replay returns the response without executing the write again, so a replayed clear keeps the mismatch or error that caused the replay.
+#. Mismatch injection acts on copy B's side of the compare, inside ``u_lockstep``, on any of the ten banks (five output registers and five grant registers). Only the response of an ``INJECT`` write arms it. Both copies stay identical instances of ``rtr_switch`` with no test logic inside, and an injected fault cannot reach the pins.
 #. A mismatch does not cancel an initial credit. The stall holds back only the slot credits of flits that did not pass compare, so an initial credit leaves in its cycle whatever the compare does.
 #. No initial credit leaves before the third cycle after the router's reset synchroniser releases. A two-cycle counter after the synchroniser holds the initial return, because a link partner can leave reset up to two cycles later and would drop the credit.
 #. The speculative read pointer moves at SA, and the grant register carries the slot address. RD sends that address to the SRAMs with the grant valid bit alone as the read enable, and the grant compare covers it. The stall cancels the read at the EC valid bit, and every use of the read data needs that bit.
@@ -476,14 +479,15 @@ The plan expected about 48,000 placed instances. Three VCs come nearest to it, a
 Verification
 ------------
 
-A reference model and the self-checking top-level testbench are written from this specification and the interface specification, apart from the RTL. Two Murphi models, ``link`` (``model/link.m``) and ``retry`` (``model/retry.m``), check the credit link with replay and the pipeline's checkpoint and restore, and run with ``make model``. Scripts of the project cover what the sign-off command does not measure, among them the scan shift simulation (``scripts/scan_shift.sh``), the four-state reset simulation (``scripts/xcheck.sh``), the floorplan check and the lockstep copy separation check of rule 4. The runs and their results are in ``doc/verification.rst``, and the models, what they leave out and what they found are in ``doc/models.rst``. The design review table in ``doc/design_review.rst`` names the run that covers each failing case.
+A reference model and the self-checking top-level testbench are written from this specification and the interface specification, apart from the RTL. Two Murphi models, ``link`` (``model/link.m``) and ``retry`` (``model/retry.m``), check the credit link with replay and the pipeline's checkpoint and restore, and run with ``make model``. Scripts of the project cover what the sign-off command does not measure, among them the fault-injection bench (``scripts/fault_check.sh``) for the upsets that the pins cannot cause, the scan shift simulation (``scripts/scan_shift.sh``), the four-state reset simulation (``scripts/xcheck.sh``), the floorplan check and the lockstep copy separation check of rule 4. The runs and their results are in ``doc/verification.rst``, and the models, what they leave out and what they found are in ``doc/models.rst`` and, for configuration, below. The design review table in ``doc/design_review.rst`` names the run that covers each failing case.
 
-Results so far:
+Results on the RTL of 300fbfd:
 
-- All twelve testbench runs passed in the sign-off command's bench check (``signoff run --only lock,design,bench``) at ``NUM_VCS`` = 3, with allocation from registered front entries. The workload run gave ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``.
-- ``make model`` passes. Both models find no error, and each of the three rules as first written gives its counterexample.
-- The four-state reset simulation passes.
-- Placement meets setup at the aged slow corner on estimated wires, at -3.4 ps (``runs/05_front_entries_placement.rst``). No flow run of this RTL has reached the clock tree, routing or sign-off timing yet.
+- All twelve testbench runs pass in the sign-off command's bench check (``signoff run --only lock,design,bench,mutants,coverage``). The workload run gives ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``. Coverage is 100% of lines and branches, and the mutant check catches 30 of 30 mutants and 19 of 20 in control logic.
+- The fault-injection bench passes its 13 cases.
+- ``make model`` passes. Each model run finds no error, and each of the four rules as first written gives its counterexample.
+- The four-state reset simulation passes (23 control outputs known in reset and for 400 cycles after release).
+- The repaired placement of this RTL meets setup at the aged slow corner on placement parasitics, with +87.6 ps on the worst path from a front entry to the speculative state (``runs/10_rtl_faults.rst``). The clock tree and the first routed pass of ``runs/08_fences_at_half.rst`` were made from the RTL of 4999eeb.
 
 Configuration in the retry model
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -511,4 +515,11 @@ The base run ``retry`` leaves configuration out as before, and its state space i
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4999eeb, the last commit that changed ``rtl/``. It was frozen once the placement with front entries met its timing target and the review of that change was recorded. From here on, an RTL change needs a reason from a report, a review or a failing test, and goes in as an ECO on the frozen design. Two review findings are such reasons and are still open: R3-4 (an ``INJECT`` armed by another request's response) and R3-5 (a replayed clear that erases the error that caused the replay).
+The RTL was first frozen at commit 4999eeb, once the placement with front entries met its timing target and the review of that change was recorded. It was changed once since, at commit 300fbfd, for these reasons:
+
+- R3-5: a replayed clear erased the mismatch or the UE that caused the replay. Writes now execute only at the first read of their slot.
+- R3-4: any configuration response armed the injection, so one ``INJECT`` write could cost two mismatches. Only the write's own response arms it now.
+- The grant banks could not be made to mismatch from the pins, so a fault in their compare could not be tested. ``INJECT`` bit 7 selects them.
+- R2-2: rule 2 asks for the fatal fault when both words are uncorrectable at EC, and only IN raised it.
+
+The RTL is frozen again at 300fbfd. Each new bench step fails on the RTL before that commit (``runs/10_rtl_faults.rst``). From here on, an RTL change needs a reason from a report, a review or a failing test, and goes in as an ECO on the frozen design.

@@ -68,17 +68,17 @@ All runs together take about 4.6 s on the RTL, and each has a watchdog of 20,000
      - Back-to-back one- and two-flit packets on W VC 0 and L VC 1 to changing outputs and destinations, alone and against streams into the same outputs.
      - Output port and rewritten ``port`` field of each packet. DR-6.
    * - ``+test=ecc``
-     - Single errors in each of the 64 bits of word 0 of heads, of bodies and tails, and of word 1. On every input, single errors in each ``port``, ``dest_x`` and ``dest_y`` bit of heads bound for every output, with destinations one hop past the next router and random ones. Both words with a CE. Double errors in payload, in a head's word 0 (with its body) and in the type bits of a body and a tail. Heads with port 5, 6 and 7. Special-UE words in word 0 and word 1. Requests with a UE. Counter and trap reads and clears from one cycle before to two cycles after an error, with the trap cleared before each trap access and read back after it. Then 260 CEs into N, 260 UEs into E and 260 special-UE words into S.
-     - Correction, routing from corrected fields and the lookahead port for every corrected header bit, special-UE marking, all counters and traps read back with slot addresses, counters holding at 255, ``THRESHOLD`` against ``STATUS`` and ``safe_error``, responses decoding clean. DR-3, DR-7, DR-8, R2-2.
+     - Single errors in each of the 64 bits of word 0 of heads, of bodies and tails, and of word 1. On every input, single errors in each ``port``, ``dest_x`` and ``dest_y`` bit of heads bound for every output, with destinations one hop past the next router and random ones. Both words with a CE. Double errors in payload, in a head's word 0 (with its body) and in the type bits of a body and a tail. Heads with port 5, 6 and 7. Special-UE words in word 0 and word 1. Requests with a UE. Counter and trap reads and clears from one cycle before to two cycles after an error, with the trap cleared before each trap access and read back after it. Then 260 CEs into N, 260 UEs into E and 260 special-UE words into S. Then a response on L that mode 1 inverts in the ST, EC or RD cycle of a flit from N with a CE or a UE in word 1, each cycle in turn. Last, every counter cleared, and the same with the response of a clear of ``UE_COUNT`` of N just ahead of a UE flit.
+     - Correction, routing from corrected fields and the lookahead port for every corrected header bit, special-UE marking, all counters and traps read back with slot addresses, counters holding at 255, ``THRESHOLD`` against ``STATUS`` and ``safe_error``, responses decoding clean. An error flit replayed by a mismatch in any of its three cycles is counted once and trapped. A replayed clear keeps the UE counted after it, and ``safe_error`` rises. DR-3, DR-7, DR-8, R2-2, R3-1, R3-5.
    * - ``+test=retry``
-     - Permutation traffic on VCs 0 and 1 with ``VC_MAP`` class c to VC c (classes 2 and 3 to VC 1, class 3 also to VC 2). One ``INJECT`` once on E, then 20 in a row on N, E, S, W and L under traffic from every input to every output, U-turns included. At the end, 260 ``INJECT`` writes of mode 1 on L in a row with no data traffic, so that each response meets the injection armed by the write before it.
-     - No loss, repeat or reorder of flits or credits across a mismatch that follows a committed flit, ``MISMATCH`` (one, twenty and 260 mismatches, the last holding at 255), no committed state that departs from the other copy when a mismatch meets any input and output pair, 300 flits in 300 cycles on every output afterwards, and exactly S flits into each output VC while the sinks hold their credits. DR-1, DR-2, R2-1.
+     - Permutation traffic on VCs 0 and 1 with ``VC_MAP`` class c to VC c (classes 2 and 3 to VC 1, class 3 also to VC 2). One ``INJECT`` once on E, then 20 in a row on N, E, S, W and L under traffic from every input to every output, U-turns included. Mode 1 on the grant bank of each input once. At the end, 260 ``INJECT`` writes of mode 1 on L in a row with no data traffic, so that each response meets the injection armed by the write before it.
+     - No loss, repeat or reorder of flits or credits across a mismatch that follows a committed flit, ``MISMATCH`` (one, twenty and 260 mismatches, the last holding at 255, and a grant mismatch trapped with its input port), no committed state that departs from the other copy when a mismatch meets any input and output pair, 300 flits in 300 cycles on every output afterwards, and exactly S flits into each output VC while the sinks hold their credits. DR-1, DR-2, R2-1.
    * - ``+test=fatal``
-     - ``INJECT`` every flit on E under traffic. Then ``scan_en`` high for 80 ns. After a reset, ``INJECT`` stuck valid on W of an idle router. Then a flit with both words uncorrectable on each input in turn, with a reset after each. Traffic after the last reset.
-     - ``STATUS``, ``MISMATCH``, ``UE_COUNT`` read after the fatal fault, no data flit and no data credit after it, ``safe_fatal``, both safety outputs low with ``scan_en`` high, recovery after ``rst_noc_n``. DR-5, DR-13, R2-2, R2-5.
+     - ``INJECT`` every flit on E under traffic. Then ``scan_en`` high for 80 ns. After a reset, ``INJECT`` stuck valid on W of an idle router, and after another, stuck valid on the grant bank of S. Then a flit with both words uncorrectable on each input in turn, with a reset after each. Traffic after the last reset.
+     - ``STATUS``, ``MISMATCH``, ``UE_COUNT`` read after the fatal fault, no data flit and no data credit after it, ``safe_fatal``, both safety outputs low with ``scan_en`` high, recovery after ``rst_noc_n``. Four mismatches to the fatal fault from an output register and from a grant register. DR-5, DR-13, R2-2, R2-5.
    * - ``+test=config``
-     - Reads of every register and of unused addresses after reset, a data packet queued on L VC 0 before ``run``, writes of all ones and of patterns, ``run`` set, the locked writes, data on every port and VC.
-     - Reset values, unused bits, ``run`` set-only, ``NODE`` and ``VC_MAP`` locked while ``run``, reads that leave registers alone whatever their data field, a kind-0 flit on VC V - 1 returned unchanged, S configuration credits within 60 cycles of reset and no data credit before ``run``. DR-7, DR-12, R2-3.
+     - Reads of every register and of unused addresses after reset, a data packet queued on L VC 0 before ``run``, writes of all ones and of patterns, a read and an ``INJECT`` write of mode 1 on L sent back to back, a clear of ``MISMATCH`` whose own response mode 1 inverts, ``run`` set, the locked writes, data on every port and VC.
+     - Reset values, unused bits, ``run`` set-only, ``NODE`` and ``VC_MAP`` locked while ``run``, reads that leave registers alone whatever their data field, a kind-0 flit on VC V - 1 returned unchanged, S configuration credits within 60 cycles of reset and no data credit before ``run``. One mismatch from the back-to-back pair (``MISMATCH`` [15:8] = 1), and the replayed clear keeping its own mismatch. DR-7, DR-12, R2-3, R3-4, R3-5.
    * - ``+test=reset_noc``
      - Traffic with errors, then ``rst_noc_n`` alone for 6 cycles with random flits and credits on every pin, then a request on the first configuration credit and a data flit on the first data credit of each port.
      - Quiet outputs in reset, register reset values, ``safe_error`` falling, the access in the first cycle that the protocol allows. DR-4, R2-3.
@@ -127,11 +127,17 @@ DR-12      ``test=config``
 DR-13      ``test=fatal`` for the effect of ``scan_en`` on the safety outputs, and the scan
            shift simulation for the shift through every chain.
 R2-1       ``test=retry`` (credits arrive in mismatch cycles, and the capacity check follows)
-R2-2       ``test=ecc`` (uncorrectable word 0 of a body and of a tail), ``test=fatal``
+R2-2       ``test=ecc`` (uncorrectable word 0 of a body and of a tail), ``test=fatal``, and
+           the fault-injection bench for both words found uncorrectable at EC
 R2-3       ``test=config``, ``test=reset_noc``
 R2-4       Not seen from the pins. The lockstep copy separation check on the netlist covers it.
-R2-5       ``test=fatal`` (stuck valid on an idle router)
-R2-6       Not covered by the testbench, because the committed state cannot be upset from the pins
+R2-5       ``test=fatal`` (stuck valid on an idle router, on an output and on a grant register)
+R2-6       The fault-injection bench, because the committed state cannot be upset from the pins
+R3-1       ``test=ecc`` (mismatch in the ST, EC and RD cycles of a CE flit and of a UE flit)
+R3-3       ``test=contention``, ``test=retry``
+R3-4       ``test=config`` (read and ``INJECT`` write back to back)
+R3-5       ``test=config`` (replayed clear of ``MISMATCH``), ``test=ecc`` (replayed clear of
+           ``UE_COUNT``)
 =========  ==================================================================================
 
 DR-9, DR-10, DR-14 and DR-15 are timing, clock tree, floorplan and power grid findings and have no bench run.
@@ -160,36 +166,36 @@ We settled these points as follows. Each is the least the specification allows, 
 Not covered by the testbench
 ----------------------------
 
-- An upset of the committed state and a difference between the two committed copies (R2-6), and logic shared by the two copies (R2-4).
-- A grant mismatch (``MISMATCH`` bit 1 = 0), because ``INJECT`` acts only on the output registers and the two copies receive the same inputs.
+- An upset of the committed state and a difference between the two committed copies (R2-6), which the fault-injection bench covers, and logic shared by the two copies (R2-4).
+- An upset of the speculative state, the front entries or a read pointer of copy A, so also a read and a write of one slot in one cycle (R3-2).
 - ``NUM_VCS`` other than 3 and 4.
-- The exact cycle from which ``THRESHOLD`` and ``INJECT`` act.
+- The exact cycle from which ``THRESHOLD`` and ``INJECT`` act, and two ``INJECT`` writes in flight at once.
 - Flits sent without a credit, which the router does not detect by its specification.
 - Unknown values, because Verilator has two states. The four-state reset simulation covers them.
 
 Results on the RTL
 ------------------
 
-These are from the RTL with ``NUM_VCS`` = 3 and allocation from registered front entries, run by ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage --out build/sig_tb``, which builds with Verilator from ``rtl/*.sv``, ``sim/*.v`` and ``tb/*.sv``. The design and bench checks pass, and lock has nothing to compare in this checkout.
+These are from the RTL of 300fbfd with ``NUM_VCS`` = 3, run by ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage``, which builds with Verilator from ``rtl/*.sv``, ``sim/*.v`` and ``tb/*.sv``. The design and bench checks pass, and lock has nothing to compare in this checkout. The wall times are those of the built bench run again alone, one run at a time.
 
 =========================  ======  =========  ======
 Run                        Cycles  Wall time  Result
 =========================  ======  =========  ======
-``test=workload``          1,210   0.15 s     pass
+``test=workload``          1,210   0.13 s     pass
 ``test=contention``        13,082  1.25 s     pass
 ``test=packets``           914     0.10 s     pass
-``test=ecc``               2,595   0.27 s     pass
-``test=retry``             7,252   0.77 s     pass
-``test=fatal``             1,906   0.20 s     pass
-``test=config``            638     0.06 s     pass
-``test=reset_noc``         950     0.16 s     pass
-``test=reset_safe``        662     0.06 s     pass
-``test=random +seed=1``    6,648   0.72 s     pass
-``test=random +seed=2``    4,945   0.56 s     pass
-``test=random +seed=4``    3,093   0.28 s     pass
+``test=ecc``               3,974   0.37 s     pass
+``test=retry``             8,027   0.70 s     pass
+``test=fatal``             2,045   0.19 s     pass
+``test=config``            793     0.08 s     pass
+``test=reset_noc``         950     0.10 s     pass
+``test=reset_safe``        662     0.07 s     pass
+``test=random +seed=1``    6,648   0.59 s     pass
+``test=random +seed=2``    4,945   0.43 s     pass
+``test=random +seed=4``    3,093   0.24 s     pass
 =========================  ======  =========  ======
 
-The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``, so both goals are met. The latency was 7 before the front entries were added. The retry run reads 1, 20 and then 255 mismatches from ``MISMATCH`` (0x0000FF23 after the 260 writes), and every output VC takes exactly 21 flits after the retries. The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E and 0x0433 after the stuck valid bit on W, four mismatches each. The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. The first eleven runs also passed with ``NUM_VCS`` set to 4 in both the router and the testbench, on the RTL before the front entries, and were not repeated at 4 since.
+The twelve runs take 4.2 s together. The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``, so both goals are met. The latency was 7 before the front entries were added. The retry run reads 1, 20 and then 255 mismatches from ``MISMATCH`` (0x0000FF23 after the 260 writes), and every output VC takes exactly 21 flits after the retries. Each grant bank traps its own input port (0x121, 0x125, 0x129, 0x12D and 0x131 for L, N, E, S and W). The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E, 0x0433 after the stuck valid bit on W and 0x042D after the stuck grant valid bit on S, four mismatches each. The new steps of ``test=ecc`` and ``test=config`` read ``MISMATCH`` as 0x123, one mismatch each. Each step that tests a fix of 300fbfd fails on the RTL before it (``runs/10_rtl_faults.rst``). The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. The first eleven runs also passed with ``NUM_VCS`` set to 4 in both the router and the testbench, on the RTL before the front entries, and were not repeated at 4 since.
 
 We ran ``test=random`` with seeds 1 to 40 from one build of the testbench, and all 40 pass. Seed 4 failed before the model held the trap window. In that run a read of ``ERROR_TRAP`` for N executes in the cycle after the buffer read of a flit with a CE on N, while the trap is empty, and the router returns 0. The interface specification (section Where requests meet) says that a trap read shows only errors read two or more cycles before it, so 0 is the only correct value and the fault was in the model. The RTL before the front entries passed seed 4 only because its timing did not meet the window. Seed 4 is now the run ``test=random +seed=4``, and ``test=ecc`` checks the same window on purpose. With the model as it was, the new ``test=ecc`` step fails at that read and nowhere else.
 
@@ -206,9 +212,10 @@ Testbench and RTL                    Lines                Branches
 Before the saturation steps          598 of 598, 100%     252 of 254, 99.2%
 With the saturation steps            598 of 598, 100%     254 of 254, 100%
 Twelve runs, RTL with front entries  615 of 615, 100%     264 of 264, 100%
+Twelve runs, RTL of 300fbfd          634 of 634, 100%     274 of 274, 100%
 ===================================  ===================  ===================
 
-The totals grew with the front entries in the RTL, not with the testbench. The last row is from ``--out build/sig_tb``.
+The totals grew with the front entries and with the fixes of 300fbfd in the RTL, not with the testbench.
 
 The two branches that were missed are the saturation of the error counters (``saturating_add`` in ``rtr_input_unit``) and of the mismatch count in ``MISMATCH`` (``rtr_lockstep``). Both can be reached from the pins, so they are covered by stimulus and not excluded:
 
@@ -222,7 +229,7 @@ The patch ``tests/cases/bench_counters_wrap.patch`` makes both counters wrap to 
 Mutants
 -------
 
-The mutant check draws 30 mutants over the whole design and 20 more in control logic, and the draw follows the RTL text. The last run was ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage --out build/sig_tb`` on the RTL with ``NUM_VCS`` = 3, allocation from registered front entries and this testbench with its twelve runs, and it passes both bars. Two other mutants of that draw were proved equivalent and replaced.
+The mutant check draws 30 mutants over the whole design and 20 more in control logic, and the draw follows the RTL text. The last run was ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage`` on the RTL of 300fbfd with this testbench and its twelve runs, and it passes both bars. Two other mutants of that draw were proved equivalent and replaced.
 
 =============================================  ==============  ==============
 Testbench and RTL                              All (bar 85%)   Control (70%)
@@ -232,6 +239,7 @@ Earlier testbench moved to 3 VCs, RTL at 3     23 of 30, 77%   13 of 20, 65%
 This testbench, RTL at 3                       29 of 30, 97%   19 of 20, 95%
 This testbench, RTL with front entries         29 of 30, 97%   19 of 20, 95%
 Twelve runs, RTL with front entries            29 of 30, 97%   19 of 20, 95%
+Twelve runs, RTL of 300fbfd                    30 of 30, 100%  19 of 20, 95%
 =============================================  ==============  ==============
 
 The survivors of the earlier draws were answered as follows:
@@ -243,14 +251,44 @@ The survivors of the earlier draws were answered as follows:
 - The class of a head waiting at the front of a full input VC is checked in ``test=contention``. A class-table write that ignores its enable lands on the slot at the write pointer, which is the slot of a waiting head only while its VC is full, so the groups move the heads over every slot. With such a fault placed on each slot in turn, in a build kept outside the repository, the run caught it on 284 of the 294 slots.
 - Reads carry random data, so a write enable stuck high turns a read of ``VC_MAP`` into a write that the response shows.
 
-Two survivors are left, and no test can reach them:
+- ``u_lockstep.grant_differs[4]`` stuck at 0 survived while ``INJECT`` reached only the output registers, because the grants of two fault-free copies never differ. ``INJECT`` bit 7 now selects a grant bank, and ``test=retry`` and ``test=fatal`` make each grant bank mismatch.
 
-- ``u_lockstep.grant_differs[4]`` stuck at 0. The registered grants of the two copies can only differ when one copy is faulty. ``INJECT`` acts on the output registers alone and both copies see the same inputs, so no stimulus at the pins makes the grants of a fault-free router differ.
-- Bit 1 of ``release_wait + 1`` inverted in the local input unit. The counter then steps 0, 3, 2 instead of 0, 1, 2, reaches 2 in the same cycle, and the initial credits leave at the same time. The mutant changes no output, but the proof did not finish in its time.
+One survivor is left, and no test can reach it. Bit 1 of ``release_wait + 1`` inverted in the local input unit makes the counter step 0, 3, 2 instead of 0, 1, 2. It reaches 2 in the same cycle, and the initial credits leave at the same time. The mutant changes no output, but the proof did not finish in its time.
 
 Two more that an earlier draw held are equally out of reach if they are drawn again. The port kept for body and tail flits (``packet_port``) is never read, because the allocator routes them by the output VC that their head holds. A stuck term in one step of the input stage's OR of the selected VC's fields changes the result only if the input arbiter grants two VCs at once, which it never does.
 
 Three stand-ins for the router, kept outside the repository, showed that the checks fire. One drives nothing, and every run fails on it. One is a behavioural router that follows the specification, and every run passes on it. Variants of it that lose a credit every 97 cycles, flip one data bit, write ``THRESHOLD`` one too high or take the type from an uncorrected word 0 each fail the runs that exercise the fault.
+
+Fault-injection bench
+---------------------
+
+Some faults cannot be caused from the pins: an upset of the committed state in one copy, which rule 6 turns into the fatal fault (R2-6), and two stored words upset in the buffer, which rule 2 also turns into the fatal fault (R2-2). ``scripts/fault_check.sh`` (``make fault``) builds the bench ``tests/fault/gaillardia_rtr_fault_tb.sv`` with the RTL in Icarus and runs it. The bench reaches inside the design to invert bits, so it cannot be a run of the sign-off command's bench, and it runs in CI beside the four-state reset simulation.
+
+Each case resets the router, sets the coordinates and run, makes its upset, and after 48 cycles reads ``STATUS`` and ``MISMATCH`` and samples ``safe_fatal``:
+
+==========================  =============================================================  ==========================
+Case                        Upset                                                          Expected
+==========================  =============================================================  ==========================
+no fault                    none                                                           no fatal fault
+committed upset 0 to 9      one bit of one committed register, copy A and copy B in turn:  fatal fault, ``MISMATCH`` 0
+                            read pointer, wrap bit, allocated VC, route port, route VC,
+                            input and output last-winner pointers, busy bit, credit
+                            counter, VC offer pointer
+UE in word 0 at EC          two bits of the stored word 0 of a waiting flit                no fatal fault, the flit
+                                                                                           leaves with the special-UE
+                                                                                           marking
+both words UE at EC         two bits of each stored word of a waiting flit                 fatal fault
+==========================  =============================================================  ==========================
+
+On the RTL of 300fbfd all 13 cases pass (``FAULT PASS 13 cases``) in about 7 s. On the RTL before it the last case failed, because only IN raised the fatal fault for two uncorrectable words. ``make fault-case`` applies ``tests/cases/fault_split_partial.patch`` to a copy of the RTL, which leaves the VC offer pointers out of the committed-state compare, and the check must fail at committed upset 9.
+
+The bench leaves out:
+
+- more than one bit of a field, and the other bits of each committed register
+- upsets with traffic in flight, so a restore from an upset checkpoint is not seen before the fatal fault
+- upsets of the speculative state, the front entries, the grant and output registers and the pin registers, whose effects the lockstep compare and ``INJECT`` already cover, and the same-slot read of R3-2
+- SRAM upsets on any input but N, and in any slot but 0
+- the error counters and traps after a UE found at EC, which it does not read
 
 Scan shift
 ----------

@@ -1,5 +1,5 @@
 RTL faults of the review, failing first
-======================================
+=======================================
 
 The RTL frozen at 4999eeb had four faults that the design review and the mutant check had found.
 Commit 300fbfd fixes them, and 5202f62 adds the bench steps and the fault-injection bench that
@@ -111,9 +111,53 @@ With the fixed RTL the mutant check catches 30 of 30 mutants of the whole design
 equivalent) and 19 of 20 in control logic, and ``grant_differs`` is no longer a survivor. Line and
 branch coverage are 634 of 634 and 274 of 274.
 
+Allocation on the placement
+---------------------------
+
+The flow placed the fixed RTL (``make repair``, fences at 52%, least density 0.70), and the
+repair stage ended without a setup violation. On a copy of its ``3_3_repair.odb`` we ran one
+OpenROAD session at the aged slow corner with ``constraints/func.sdc``, placement parasitics and
+ideal clocks, and asked for the worst path between the register groups of review row R3-7 with
+``find_timing_paths -from ... -to ...``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Path
+     - Copy A (ps)
+     - Copy B (ps)
+   * - front entry to speculative state (``front_*`` to ``spec_*``)
+     - +91.0
+     - +87.6
+   * - front entry to grant register (``front_*`` to ``grant_*``)
+     - +165.9
+     - +214.6
+   * - slot table or write pointer of an input unit to front entry
+     - +508.8
+     - +502.7
+
+The worst of these runs from ``front_port[8]`` through 22 cells, 10 of them buffers, to
+``spec_read_ptr[254]`` in copy B::
+
+         2   91.2   91.2 ^ u_switch_b/front_port[8]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+         6   52.7  144.0 ^ u_switch_b/place39669/Y (BUFx2_ASAP7_75t_L)
+    ...
+         1   10.3 1098.4 v u_switch_b/_26009_/Y (AOI21x1_ASAP7_75t_SL)
+              0.0 1098.4 v u_switch_b/spec_read_ptr[254]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                  1186.1   data required time
+                    87.6   slack (MET)
+
+The worst path of the whole design, +7.0 ps, is the allocation loop inside copy A from the
+speculative state (``spec_open``) back to it. The lookup from the input units, which limited the
+first placement, keeps about 500 ps.
+
+``scripts/lockstep_check.tcl`` passes on the synthesised netlist of the fixed RTL (copy A 17,173
+cells, copy B 16,908) and on this placement (18,858 and 18,617), with 2,044 registers in each copy.
+
 Not checked
 -----------
 
-- Gate-level runs, equivalence and the flow were not run on the fixed RTL here. The lock check had
-  nothing to compare in this checkout.
+- Gate-level runs and equivalence were not run on the fixed RTL here, and the flow only as far
+  as the placement above. The lock check had nothing to compare in this checkout.
 - The stall depth of 17 generic gate levels given with 300fbfd was not measured again.
