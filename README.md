@@ -4,7 +4,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 
 **Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. With the copy fences sized to hold each copy at 52%, placement and the clock tree stage meet setup at the aged slow corner and hold at both corners on placement parasitics. Global routing leaves 20,395 of overflow after its iterations, and the detailed router, bounded to two iterations, leaves 79,752 markers, so the routed database and its GDS are a first pass, far from clean. The whole `signoff` run on it passed the functional, netlist, placement, grid, power and parasitics checks, and the constraint, exception and goal checks, and failed routing, DRC, LVS, slack, slew, clock slew, IR drop and crossings (the last for names in the configuration, since corrected). It ended SIGNOFF FAIL after 64 minutes and wrote `runs/signoff.csv` (runs/08_fences_at_half.rst). Every miss stands in `signoff/pending`.
 
-**RTL freeze** is declared at commit 4999eeb, the last change to `rtl/`: later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
+**RTL freeze** is at commit 300fbfd, the last change to `rtl/`. The RTL was first frozen at 4999eeb and changed once since, for review rows R3-5 (a replayed clear erased the mismatch or UE that caused the replay, so writes now execute only at the first read of their slot), R3-4 (any configuration response armed the injection, so only the `INJECT` write's own response arms it now) and R2-2 (two uncorrectable words found at the buffer read now raise the fatal fault), and so that `INJECT` bit 7 reaches the grant banks, which no test could make mismatch before. Each new bench step fails on the RTL before 300fbfd (runs/10_rtl_faults.rst). Later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
 ![Placed design after the repair rounds, before the clock tree (runs/08_fences_at_half.rst)](runs/place_layout.png)
 
