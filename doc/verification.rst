@@ -229,7 +229,7 @@ The patch ``tests/cases/bench_counters_wrap.patch`` makes both counters wrap to 
 Mutants
 -------
 
-The mutant check draws 30 mutants over the whole design and 20 more in control logic, and the draw follows the RTL text. The last run was ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage`` on the RTL of 300fbfd with this testbench and its twelve runs, and it passes both bars. Two other mutants of that draw were proved equivalent and replaced.
+The mutant check draws 30 mutants over the whole design and 20 more in control logic, and the draw follows the RTL text. The last run was ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage`` on the RTL of 300fbfd with this testbench and its twelve runs, and it passes both bars. Two other mutants of that draw were proved equivalent and replaced. CI runs these checks beside the flow part. ``make -j2 ci-bench ci-xcheck``, which adds the four-state reset simulation and the fault-injection bench with its bad case, took 3 min 36 s while a flow run shared the machine (bench 74 s, coverage 85 s and mutants 214 s, side by side), well inside the 20 minutes that CI aims at.
 
 =============================================  ==============  ==============
 Testbench and RTL                              All (bar 85%)   Control (70%)

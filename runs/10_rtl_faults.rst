@@ -83,7 +83,7 @@ bench prints ``FAULT PASS 13 cases``.
      - 1, and ``safe_error`` high
    * - grant banks
      - ``test=retry``, grant banks
-     - bit 7 of ``INJECT`` read back as 0, output register L trapped for every port (0x123 to 0x133)
+     - bit 7 of ``INJECT`` read back as 0, and the output register of the named port trapped instead (0x123 to 0x133)
      - grant bank of each input trapped (0x121, 0x125, 0x129, 0x12D, 0x131)
    * - grant banks
      - ``test=fatal``, stuck grant
@@ -114,7 +114,7 @@ branch coverage are 634 of 634 and 274 of 274.
 Allocation on the placement
 ---------------------------
 
-The flow placed the fixed RTL (``make repair``, fences at 52%, least density 0.70), and the
+The flow placed the fixed RTL (``make repair``, timing-driven, least density 0.70), and the
 repair stage ended without a setup violation. On a copy of its ``3_3_repair.odb`` we ran one
 OpenROAD session at the aged slow corner with ``constraints/func.sdc``, placement parasitics and
 ideal clocks, and asked for the worst path between the register groups of review row R3-7 with
