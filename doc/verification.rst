@@ -49,7 +49,7 @@ From the edge after ``rst_noc_n`` falls until the fourth edge after it rises, ev
 Runs
 ----
 
-All runs together take about 4.6 s on the RTL, and each has a watchdog of 20,000 ``clk_noc`` cycles. ``+period_ns`` is appended to each.
+All runs together take about 4.2 s on the RTL, and each has a watchdog of 20,000 ``clk_noc`` cycles. ``+period_ns`` is appended to each.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ Run                        Cycles  Wall time  Result
 ``test=random +seed=4``    3,093   0.24 s     pass
 =========================  ======  =========  ======
 
-The twelve runs take 4.2 s together. The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``, so both goals are met. The latency was 7 before the front entries were added. The retry run reads 1, 20 and then 255 mismatches from ``MISMATCH`` (0x0000FF23 after the 260 writes), and every output VC takes exactly 21 flits after the retries. Each grant bank traps its own input port (0x121, 0x125, 0x129, 0x12D and 0x131 for L, N, E, S and W). The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E, 0x0433 after the stuck valid bit on W and 0x042D after the stuck grant valid bit on S, four mismatches each. The new steps of ``test=ecc`` and ``test=config`` read ``MISMATCH`` as 0x123, one mismatch each. Each step that tests a fix of 300fbfd fails on the RTL before it (``runs/10_rtl_faults.rst``). The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. The first eleven runs also passed with ``NUM_VCS`` set to 4 in both the router and the testbench, on the RTL before the front entries, and were not repeated at 4 since.
+The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``, so both goals are met. The latency was 7 before the front entries were added. The retry run reads 1, 20 and then 255 mismatches from ``MISMATCH`` (0x0000FF23 after the 260 writes), and every output VC takes exactly 21 flits after the retries. Each grant bank traps its own input port (0x121, 0x125, 0x129, 0x12D and 0x131 for L, N, E, S and W). The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E, 0x0433 after the stuck valid bit on W and 0x042D after the stuck grant valid bit on S, four mismatches each. The new steps of ``test=ecc`` and ``test=config`` read ``MISMATCH`` as 0x123, one mismatch each. Each step that tests a fix of 300fbfd fails on the RTL before it (``runs/10_rtl_faults.rst``). The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. The first eleven runs also passed with ``NUM_VCS`` set to 4 in both the router and the testbench, on the RTL before the front entries, and were not repeated at 4 since.
 
 We ran ``test=random`` with seeds 1 to 40 from one build of the testbench, and all 40 pass. Seed 4 failed before the model held the trap window. In that run a read of ``ERROR_TRAP`` for N executes in the cycle after the buffer read of a flit with a CE on N, while the trap is empty, and the router returns 0. The interface specification (section Where requests meet) says that a trap read shows only errors read two or more cycles before it, so 0 is the only correct value and the fault was in the model. The RTL before the front entries passed seed 4 only because its timing did not meet the window. Seed 4 is now the run ``test=random +seed=4``, and ``test=ecc`` checks the same window on purpose. With the model as it was, the new ``test=ecc`` step fails at that read and nowhere else.
 
