@@ -37,7 +37,7 @@ OPENROAD  = openroad -no_init -no_splash -threads $(THREADS) -exit
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.tcl constraints/kit_limits.tcl
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all model bench fault fault-case synth floorplan keepout pins macros regions pdn global_place place repair cts hold global_route \
+.PHONY: all model bench fault fault-case formal formal-case synth floorplan keepout pins macros regions pdn global_place place repair cts hold global_route \
         route eco finish gds views views-check views-check-cases timing-report timing-report-case congestion check-clock check-clock-case bumps \
         report image early check check-cases scan-shift \
         check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
@@ -64,6 +64,21 @@ fault-case:
 	@grep -m1 'FAULT FAIL committed upset 9' build/fault/case.log > build/fault/case.caught \
 	    || { echo "FAIL fault_split_partial.patch stopped the check without its finding"; exit 1; }
 	@echo "caught tests/cases/fault_split_partial.patch: $$(cat build/fault/case.caught)"
+
+# The mutant of release_wait bit 1 in the local input unit, proved equivalent at the unit's
+# signals, and a mutant of bit 0 that the proof must reject.
+formal:
+	@mkdir -p build/formal
+	yosys -q -c tests/formal/release_wait.tcl | tee build/formal/release_wait.log
+	@grep -q '^FORMAL PASS' build/formal/release_wait.log
+
+formal-case:
+	@mkdir -p build/formal
+	@if FORMAL_CASE=tests/cases/formal_release_bit0.tcl yosys -q -c tests/formal/release_wait.tcl > build/formal/case.log 2>&1; \
+	then echo "FAIL tests/cases/formal_release_bit0.tcl was not caught"; exit 1; fi
+	@grep -m1 'FORMAL FAIL' build/formal/case.log > build/formal/case.caught \
+	    || { echo "FAIL tests/cases/formal_release_bit0.tcl stopped the proof without its finding"; exit 1; }
+	@echo "caught tests/cases/formal_release_bit0.tcl: $$(cat build/formal/case.caught)"
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates.
@@ -378,6 +393,7 @@ ci-xcheck:
 	scripts/xcheck.sh
 	scripts/fault_check.sh
 	$(MAKE) fault-case
+	$(MAKE) formal formal-case
 
 ci-flow:
 	$(MAKE) check-synth

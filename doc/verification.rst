@@ -255,7 +255,7 @@ The survivors of the earlier draws were answered as follows:
 
 One survivor is left, bit 1 of ``release_wait + 1'b1`` inverted in ``u_input_l``, and it changes no output. The two-bit counter holds the initial credits for two cycles after reset. It is read in two places only, both as a compare with 2: its own enable (``release_wait != 2'd2``) and ``initial_ready`` (``release_wait == 2'd2``). Reset sets it to 0. The RTL counts 0, 1, 2 and then holds. With the mutant, 0 + 1 = 1 becomes 3, and 3 + 1 wraps to 0, which becomes 2, so the mutant counts 0, 3, 2 and then holds. Both values equal 2 from the same cycle on and differ from 2 before it, so every reader sees the same thing in every cycle. The sign-off command's proof of this mutant runs on the whole design and did not finish within its time.
 
-``tests/formal/release_wait.tcl`` proves it on the local input unit alone. Run by ``yosys -c tests/formal/release_wait.tcl``, it applies the mutant to a copy of ``rtr_input_unit.sv`` under ``build/formal``, reads the unit and the mutant with ``NUM_VCS`` = 3 and ``PORT`` = 0, and matches every signal of the same name in the two except the counter. ``equiv_simple -seq 4`` then proves each match over four cycles back, in which both counters reach 2 from any value, so the proof needs no assumption about the counters. It prints ``FORMAL PASS 14852 signals proved equal`` in about a minute. With ``FORMAL_CASE=tests/cases/formal_release_bit0.tcl``, which inverts bit 0 instead, so that the counter stays at 0 and no initial credit leaves, it prints ``FORMAL FAIL 1 of 14852 signals not proved equal`` for ``initial_ready`` and exits with 1. The check is not part of ``make`` or CI.
+``tests/formal/release_wait.tcl`` proves it on the local input unit alone. Run by ``yosys -c tests/formal/release_wait.tcl``, it applies the mutant to a copy of ``rtr_input_unit.sv`` under ``build/formal``, reads the unit and the mutant with ``NUM_VCS`` = 3 and ``PORT`` = 0, and matches every signal of the same name in the two except the counter. ``equiv_simple -seq 4`` then proves each match over four cycles back, in which both counters reach 2 from any value, so the proof needs no assumption about the counters. It prints ``FORMAL PASS 14852 signals proved equal`` in about a minute. With ``FORMAL_CASE=tests/cases/formal_release_bit0.tcl``, which inverts bit 0 instead, so that the counter stays at 0 and no initial credit leaves, it prints ``FORMAL FAIL 1 of 14852 signals not proved equal`` for ``initial_ready`` and exits with 1. ``make formal`` and ``make formal-case`` run both, and CI runs them beside the four-state check (about two minutes together).
 
 Two more that an earlier draw held are equally out of reach if they are drawn again. The port kept for body and tail flits (``packet_port``) is never read, because the allocator routes them by the output VC that their head holds. A stuck term in one step of the input stage's OR of the selected VC's fields changes the result only if the input arbiter grants two VCs at once, which it never does.
 
