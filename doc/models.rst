@@ -230,8 +230,10 @@ Decisions made for the model:
 
 Left out: other output ports (whose flits stall and replay with these), more
 VCs, faults in copy A, in the front entries, the read registers, the SRAMs
-or the committed state, the mismatch trap, configuration and the run bit,
-and reset.
+or the committed state, the mismatch trap, the run bit, and reset. The
+configuration write rule is checked in a run of its own,
+``retry_configuration`` (specification, section on the retry model's
+configuration run).
 
 Runs
 ----
@@ -252,7 +254,13 @@ link_mismatch_cancels_initial_credit   308 / < 1 s          134 / < 1 s         
 link_credit_at_release                 50 / < 1 s           50 / < 1 s           credit sent to a router in reset
 retry_read_pointer_at_rd               4,120 / < 1 s        452 / < 1 s          read of a slot that holds no flit
 retry_clean_cycles_6                   (new)                39,936 / 6 s         persistent-fault liveness violated
+retry_configuration                    (new)                181,899 / 29 s       no error
+retry_write_at_every_read              (new)                17,318               counter erased by a replayed clear
 =====================================  ===================  ===================  ==================================
+
+The two configuration runs come from a later ``make model`` run on three
+threads, after the RTL of commit 300fbfd, which took 4 min 6 s as a whole;
+the model's Makefile then compiles the verifiers three at a time.
 
 A failing run stops at its first error, so its count varies from run to run
 with thread timing. Most of the time goes into the liveness proofs, which
