@@ -9,7 +9,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M5 0.20
-set_global_routing_layer_adjustment M6-M7 0.20
+set_global_routing_layer_adjustment M6-M7 0.10
 global_route -allow_congestion -congestion_iterations 0 -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_[file rootname [file tail $::env(CONGESTION_DB)]].rpt
 

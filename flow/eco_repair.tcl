@@ -36,7 +36,8 @@ set before_nets [net_snapshot $block]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M4-M5 0.20
+set_global_routing_layer_adjustment M6-M7 0.10
 global_route -start_incremental
 
 # REPAIR AT THE SLOW CORNER

@@ -10,12 +10,15 @@ set reports $::env(REPORTS_DIR)
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # LAYER ADJUSTMENTS
-# M2 gives up half its tracks to the rails and the cells' pin access. The other layers keep a
-# fifth or more for the grid's straps and for the tree's wider spacing on M6 and M7.
+# M2 gives up half its tracks to the rails and the cells' pin access, and M3 to M5 keep a fifth
+# or more for pin access and the grid's via stacks. M6 and M7 carry no cell pins, and the tree's
+# double-spacing rule is dropped below, so they keep a tenth besides the straps that the router
+# counts itself. With a fifth there, 30 overflow iterations after the clock tree left 310 of
+# overflow, 276 of it on M6 and M7 around the north pair (runs/09_copies_north_south.rst).
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M5 0.20
-set_global_routing_layer_adjustment M6-M7 0.20
+set_global_routing_layer_adjustment M6-M7 0.10
 
 # GLOBAL ROUTE
 # The tree builder gives its upper nets a double-spacing rule. On overflow the router drops that

@@ -150,6 +150,72 @@ placement with the routing stage's layers and adjustments and up to 30 overflow 
 (four threads) ended with no overflow after 11 of them, in 6.6 minutes, with 934,986 um of wire.
 The routing stage now allows 30 iterations instead of eight.
 
+Timing-driven placement and the clock tree
+------------------------------------------
+
+The main flow on the fixed RTL (``make global_route``, eight threads): the timing-driven global
+placement took 13 minutes, and the repair stage met setup at the aged slow corner after its
+first round (-9.4 ps, then none). The design area was 13,722 um2 (57%), with 91,551 instances
+(41,700 RVT, 32,063 LVT and 12,515 SLVT cells). The clock tree stage took 12 minutes: registers
+of ``clk_noc`` clocked 327.2 to 397.9 ps after the pin (mean 360.1 ps), 3,890 hold buffers at the
+slow corner, and -1.45 ps of setup left after its two recovery rounds. The hold stage at the fast
+corner added 556 buffers for 477 endpoints (-18.1 ps before, +0.01 ps after), for 14,731 um2 (61%).
+
+The probe on the repaired placement gives 13,985 of overflow, against 8,129 for the placement
+without the timing-driven passes, and most of it is vertical (M3 6,605, M5 3,198, M7 1,631).
+The map (``runs/congestion_09_timing_driven.png``) shows it under the north pair and above the
+south pair, at the mouths of their channels, and at the east end of the compare channel. A
+routability-driven variant of the same placement gave 12,478, with the same spots.
+
+Global route after the clock tree
+---------------------------------
+
+With 30 overflow iterations and the layer adjustments of before (a fifth on M4 to M7), the
+global route took 48.4 minutes (2.7 GB) and left 310 of overflow in 79 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Overflow
+   * - M2
+     - 61.4%
+     - 6
+   * - M3
+     - 68.7%
+     - 8
+   * - M4
+     - 61.2%
+     - 16
+   * - M5
+     - 58.4%
+     - 4
+   * - M6
+     - 43.7%
+     - 163
+   * - M7
+     - 38.5%
+     - 113
+
+The routing stage refused it, as it should::
+
+    Error: route.tcl, 16 route: global routing left 79 congested cells
+
+The cells lie over and beside the north pair (x = 53 to 75 um, y = 113 to 158 um), along the
+south edge of the compare channel and in the east pair's gap. The wire grew to 1,305,060 um, and
+on the global route's parasitics setup fell to -517.9 ps (TNS -371.8 ns) and hold to -173.1 ps.
+The worst paths in copy A carry nets of 45 to 69 fF, such as ``u_switch_a/net28478`` from
+x = 44 to 86 um at y = 122 um. Copy A's fence reaches up to y = 125.0 um, past the bottom of the
+north pair (y = 117 um), so copy A has cells on both sides of the pair at that height. The SRAMs
+block M1 to M4, so a net from one side to the other can cross them only on M6, and the overflow
+iterations send the rest round the pair through the congested mouth of its channel. The same
+holds for copy B beside the south pair.
+
+M6 and M7 carry no cell pins, and the double-spacing rule of the tree is dropped before the
+route, so their adjustment is now a tenth. The next floorplan should keep each fence off the
+height of its pair, or keep cells of one copy from both sides of it.
+
 What went unchecked
 -------------------
 
