@@ -39,7 +39,7 @@ COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all model bench fault fault-case formal formal-case synth floorplan keepout pins macros regions pdn global_place place repair cts hold global_route \
         route eco finish gds views views-check views-check-cases timing-report timing-report-case congestion check-clock check-clock-case bumps \
-        report image early check check-cases scan-shift \
+        report image early check check-cases scan-shift ir-check ir-check-case \
         check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
 all: views
 
@@ -379,6 +379,34 @@ $(LOGS)/cases/clock_trunk_on_m3.caught: tests/cases/clock_trunk_on_m3.tcl $(CLOC
 	    scripts/clock_layers.tcl > $(@:.caught=.log) 2>&1; \
 	then echo "FAIL $< was not caught"; exit 1; fi
 	@grep -m1 'CLOCK LAYERS FAIL' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without a finding"; exit 1; }
+	@echo "caught $<: $$(cat $@)"
+
+# STATIC IR DROP
+# Both rails on the final database and its parasitics, each SRAM at 2 mW and the cells at the
+# workload's input activity, fed at the bump plan's pads. It reads the database as it stands and
+# rebuilds nothing. The case must fail on the drop of VDD with one bump a rail.
+IR_ODB     ?= $(RESULTS)/6_final.odb
+IR_SPEF    ?= $(RESULTS)/6_final.spef
+IR_OUT     ?= $(CURDIR)/build/ir
+IR_THREADS ?= 3
+IR_ENV      = $(STAGE_ENV) CHECK_DB=$(IR_ODB) IR_SPEF=$(IR_SPEF)
+IR_RUN      = openroad -no_init -no_splash -threads $(IR_THREADS) -exit
+
+ir-check:
+	@test -f $(IR_ODB) || { echo "IR FAIL missing file $(IR_ODB)"; exit 1; }
+	@mkdir -p $(IR_OUT)
+	@$(IR_ENV) IR_DIR=$(IR_OUT) $(IR_RUN) -log $(IR_OUT)/ir_check.log scripts/ir_check.tcl > /dev/null; status=$$?; \
+	grep -h '^IR' $(IR_OUT)/ir_check.log | tee $(IR_OUT)/summary.txt; \
+	[ $$status -eq 0 ] && tail -1 $(IR_OUT)/summary.txt | grep -qx 'IR PASS'
+
+ir-check-case: $(IR_OUT)/cases/ir_bumps_removed.caught
+
+$(IR_OUT)/cases/ir_bumps_removed.caught: tests/cases/ir_bumps_removed.tcl FORCE
+	@test -f $(IR_ODB) || { echo "IR FAIL missing file $(IR_ODB)"; exit 1; }
+	@mkdir -p $(@D)/ir_bumps_removed
+	@if $(IR_ENV) CHECK_CASE=$< IR_DIR=$(@D)/ir_bumps_removed $(IR_RUN) scripts/ir_check.tcl > $(@:.caught=.log) 2>&1; \
+	then echo "FAIL $< was not caught"; exit 1; fi
+	@grep -m1 'IR FAIL VDD drops' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without its finding"; exit 1; }
 	@echo "caught $<: $$(cat $@)"
 
 # CONTINUOUS INTEGRATION
