@@ -302,6 +302,61 @@ along each strap. With 8 um strap pairs a pad crosses two straps of its net, whi
 feed points a bump. ``flow/bumps.tcl`` prints these points from the grid for ``[power]`` in
 ``signoff/gaillardia_rtr.toml``.
 
+Static IR drop
+--------------
+
+The sign-off command gives no drop for this block, so ``make ir-check`` runs our own static
+analysis, ``scripts/ir_check.tcl``, on the final database and its SPEF. It uses OpenROAD's grid
+analysis at the slow corner and judges each rail against 3% of 0.63 V.
+
+- Each SRAM draws 2 mW, which replaces its Liberty power.
+- The cells draw the timer's power with every link input toggling at half the clock rate, as
+  the sustained workload's random payload does, the resets released and the scan inputs low.
+  The clocks keep their own activity.
+- Each bump is a 16 um pad at its place in the bump plan, and every M9 node of its net under
+  the pad is held at the rail's voltage.
+- M8 and M9 take the resistance of the kit's extraction rules at minimum width, because the
+  platform gives them none and the analysis stops without it (PSM-0021). The other layers and
+  vias keep the platform's values.
+
+The check prints each rail's worst drop, the supply pin where it occurs and the nearest SRAM.
+It also fails when a bump crosses no M9 strap of its net, a supply pin is on no net, the grid
+is not in one piece, or a figure is missing from the analysis report or the voltage file. The
+stages before routing leave their new buffers off the supply nets until ``global_connect``, so
+the check fails on those databases. ``make ir-check-case`` spreads the bumps to three times
+their pitch (``tests/cases/ir_bumps_removed.tcl``), which leaves one bump a rail, and the check
+must fail on VDD.
+
+The grid as built misses the limit on both rails. On a copy of the global route's database,
+with the cells that the stages after the grid added put on the supply nets in the session, the
+cells draw 53.3 mW by the timer (placement parasitics, no routed database was available).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - VDD
+     - VSS
+     - Worst place
+   * - SRAMs alone (``2_6_pdn.odb``)
+     - 30.2 mV, 4.79%
+     - 26.9 mV, 4.27%
+     - VDD at the east pair, VSS at the west pair
+   * - SRAMs and cells (``5_1_grt.odb``)
+     - 39.2 mV, 6.22%
+     - 43.8 mV, 6.95%
+     - pin registers west of the ``l_`` pair, at (9.7, 135.8) um
+
+Each rail is worst where its nearest bump column is farthest away: VDD at the east edge, 30 to
+45 um from the VDD bumps at x = 112.5 um, and VSS at the west edge, 20 to 35 um from the VSS
+bumps at x = 37.5 um. One or two M5 straps of each net meet the pins of an SRAM, and they reach
+M6 at two or three crossings. With the SRAMs alone, M5 carries 17 of the 30 mV on VDD, its
+M4 to M5 vias 8 mV and the straps and vias from M6 up 13 mV (each found by setting those
+layers to no resistance). With the cells, the worst pins are in the pin-register strips, where
+every link input toggles and the row rails run 2 to 4 um past the last M5 strap at an SRAM halo
+or the core edge. With the M5 to M7 straps and their vias at no resistance the worst pin reads
+14.1 mV, and with the rails at none the worst is back at the east SRAM pair (32.2 mV).
+
 Clocking
 --------
 
