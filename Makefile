@@ -397,7 +397,9 @@ ir-check:
 	@mkdir -p $(IR_OUT)
 	@$(IR_ENV) IR_DIR=$(IR_OUT) $(IR_RUN) -log $(IR_OUT)/ir_check.log scripts/ir_check.tcl > /dev/null; status=$$?; \
 	grep -h '^IR' $(IR_OUT)/ir_check.log | tee $(IR_OUT)/summary.txt; \
-	[ $$status -eq 0 ] && tail -1 $(IR_OUT)/summary.txt | grep -qx 'IR PASS'
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $(IR_OUT)/summary.txt)" = "IR PASS" ]; then exit 0; fi; \
+	grep -q '^IR FAIL' $(IR_OUT)/summary.txt || echo "IR FAIL the check stopped without a verdict (status $$status, $(IR_OUT)/ir_check.log)"; \
+	exit 1
 
 ir-check-case: $(IR_OUT)/cases/ir_bumps_removed.caught
 
