@@ -452,4 +452,4 @@ signoff: views
 	$(MAKE) check-clock check-clock-case
 	$(MAKE) scan-shift check-scan-cases
 	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) -k timing-report views-check || status=1; exit $$status
+	$(MAKE) -k timing-report views-check ir-check ir-check-case || status=1; exit $$status
