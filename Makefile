@@ -442,7 +442,7 @@ check-synth: $(RESULTS)/1_synth.odb
 # SIGN-OFF
 # The whole flow to GDS and the hand-off views, the project's own checks on the final database
 # and netlist, then the whole sign-off run, which records its figures in runs/signoff.csv, and
-# last the aged-corner timing report and the read-back of the views.
+# last the aged-corner timing report, the read-back of the views and the static IR check.
 FINAL_ODB := $(RESULTS)/6_final.odb
 
 signoff: views
