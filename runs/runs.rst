@@ -166,5 +166,65 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 79,752 router markers, 1,022 shorts
      - 14,433 um2, 60%
      - 08_fences_at_half.rst
+   * - copies north and south, probe
+     - front entries
+     - global placement without the timing-driven passes
+     - ``-``
+     - ``-``
+     - ``-``
+     - 6,849 (probe)
+     - ``-``
+     - ``-``
+     - 09_copies_north_south.rst
+   * - fixed RTL, placement
+     - 300fbfd
+     - repair on the legal placement
+     - met (no violation)
+     - 0
+     - ``-``
+     - 13,985 (probe)
+     - ``-``
+     - 13,722 um2, 57%
+     - 09_copies_north_south.rst
+   * - fixed RTL, clock tree
+     - 300fbfd
+     - clock tree and hold repair at SS and FF
+     - -1.5
+     - -0.007
+     - +0.01 at FF
+     - ``-``
+     - ``-``
+     - 14,731 um2, 61%
+     - 09_copies_north_south.rst
+   * - fixed RTL, global route, M6 and M7 at a fifth
+     - 300fbfd
+     - global route, 30 overflow iterations
+     - -517.9
+     - -371.8
+     - -173.1 at SS
+     - 310 left
+     - ``-``
+     - 95,294 routed nets
+     - 09_copies_north_south.rst
+   * - fixed RTL, global route, M6 and M7 at a tenth
+     - 300fbfd
+     - global route, 19 overflow iterations
+     - -253.8
+     - -83.0
+     - -155.7 at SS
+     - 0
+     - ``-``
+     - 95,294 routed nets
+     - 11_routed_fixed_rtl.rst
+   * - fixed RTL, repair on the global route
+     - 300fbfd
+     - repair and incremental global routes
+     - -32.9
+     - -0.253
+     - -72.4 at SS
+     - 0
+     - ``-``
+     - +2.2% and +0.8% of area in the two repairs
+     - 11_routed_fixed_rtl.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

@@ -1,0 +1,87 @@
+Routed pass on the fixed RTL
+============================
+
+This pass takes the RTL of commit 300fbfd through the north and south fences
+(``runs/09_copies_north_south.rst``) to a global route without overflow, repairs the design on
+the global route's parasitics, and routes it in detail with no iteration bound.
+
+Global route
+------------
+
+With a tenth of M6 and M7 held back in place of a fifth, ``make global_route`` (eight threads)
+reached no overflow at its 19th iteration, in 17.2 minutes of routing and 18.8 minutes for the
+stage (2.7 GB). The congestion report was not written, since no cell was congested.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use, M6 and M7 at a fifth
+     - Overflow
+     - Use, M6 and M7 at a tenth
+     - Overflow
+   * - M2
+     - 61.4%
+     - 6
+     - 60.4%
+     - 0
+   * - M3
+     - 68.7%
+     - 8
+     - 63.2%
+     - 0
+   * - M4
+     - 61.2%
+     - 16
+     - 52.2%
+     - 0
+   * - M5
+     - 58.4%
+     - 4
+     - 50.9%
+     - 0
+   * - M6
+     - 43.7%
+     - 163
+     - 41.8%
+     - 0
+   * - M7
+     - 38.5%
+     - 113
+     - 36.7%
+     - 0
+   * - wire
+     - 1,305,060 um
+     -
+     - 1,222,767 um
+     -
+
+On the global route's parasitics at the aged slow corner, setup was -253.8 ps (TNS -83.0 ns),
+hold -155.7 ps, and 3,648 pins were over their limits, the worst at 763 ps of slew in copy A.
+The placement parasitics of the clock tree stage had shown -1.45 ps and no hold miss. The worst
+hold paths end at scan inputs of ``u_input_l.read_flit``, whose gated read clock arrives 523 ps
+after the pin against 290 ps at the launching register, with 128 ps in one buffer of the gated
+tree (``clkbuf_3_6_0_u_input_l.read_clock``) that drives a long wire.
+
+Repair on the global route
+--------------------------
+
+``flow/route.tcl`` now repairs before the detailed route, on the global route's parasitics,
+and routes the changed nets again incrementally:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - electrical repair
+     - 1,511 slew violations, 2,810 buffers in 1,462 nets, 547 cells resized, +2.2% of area
+   * - setup repair
+     - 1,014 endpoints from -200.3 ps to -2.2 ps (2 left, the safety synchroniser's bounded
+       input), 89 buffers, 737 cells resized (656 of them to another threshold voltage)
+   * - hold repair at the slow corner
+     - 1,035 endpoints from -155.7 ps to -74.3 ps (TNS -29.9 to -0.404 ns), +0.8% of area,
+       ending with RSZ-0066 (unable to repair all hold violations)
+   * - after both incremental routes
+     - setup -32.9 ps (TNS -0.253 ns), hold -72.4 ps, 460 pins over their limits; neither
+       incremental route left overflow
