@@ -156,7 +156,9 @@ Timing-driven placement and the clock tree
 The main flow on the fixed RTL (``make global_route``, eight threads): the timing-driven global
 placement took 13 minutes, and the repair stage met setup at the aged slow corner after its
 first round (-9.4 ps, then none). The design area was 13,722 um2 (57%), with 91,551 instances
-(41,700 RVT, 32,063 LVT and 12,515 SLVT cells). The clock tree stage took 12 minutes: registers
+(41,700 RVT, 32,063 LVT and 12,515 SLVT cells). ``flow/report_place.tcl`` on that database, with
+ideal clocks, gives +40.3 ps on the compare-to-stall path and at least +464.0 ps at the clock-gate
+enables (+296.4 and +506.4 ps on the first pass's placement). The clock tree stage took 12 minutes: registers
 of ``clk_noc`` clocked 327.2 to 397.9 ps after the pin (mean 360.1 ps), 3,890 hold buffers at the
 slow corner, and -1.45 ps of setup left after its two recovery rounds. The hold stage at the fast
 corner added 556 buffers for 477 endpoints (-18.1 ps before, +0.01 ps after), for 14,731 um2 (61%).

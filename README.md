@@ -2,11 +2,11 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. With the copy fences sized to hold each copy at 52%, placement and the clock tree stage meet setup at the aged slow corner and hold at both corners on placement parasitics. Global routing leaves 20,395 of overflow after its iterations, and the detailed router, bounded to two iterations, leaves 79,752 markers, so the routed database and its GDS are a first pass, far from clean. The whole `signoff` run on it passed the functional, netlist, placement, grid, power and parasitics checks, and the constraint, exception and goal checks, and failed routing, DRC, LVS, slack, slew, clock slew, IR drop and crossings (the last for names in the configuration, since corrected). It ended SIGNOFF FAIL after 64 minutes and wrote `runs/signoff.csv` (runs/08_fences_at_half.rst). Every miss stands in `signoff/pending`.
+**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are now fenced north and south of a horizontal compare channel, and the global route after the clock tree ends with no overflow (19 overflow iterations, runs/11_routed_fixed_rtl.rst). The routing stage repairs on the global route's parasitics (setup -32.9 ps and hold -72.4 ps at the slow corner after it) and then routes in detail with no iteration bound. That route was still at 77,876 markers after its second iteration (24 minutes each, 37.5 GB), mostly end-of-line and short markers on M2 to M4 inside the fences, so no clean routed database exists yet and the sign-off run was not repeated on this pass. The sign-off figures below are those of the first routed pass (runs/08_fences_at_half.rst), whose misses stand in `signoff/pending`.
 
 **RTL freeze** is at commit 300fbfd, the last change to `rtl/`. The RTL was first frozen at 4999eeb and changed once since, for review rows R3-5 (a replayed clear erased the mismatch or UE that caused the replay, so writes now execute only at the first read of their slot), R3-4 (any configuration response armed the injection, so only the `INJECT` write's own response arms it now) and R2-2 (two uncorrectable words found at the buffer read now raise the fatal fault), and so that `INJECT` bit 7 reaches the grant banks, which no test could make mismatch before. Each new bench step fails on the RTL before 300fbfd (runs/10_rtl_faults.rst). Later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
-![Placed design after the repair rounds, before the clock tree (runs/08_fences_at_half.rst)](runs/place_layout.png)
+![Placed design of the fixed RTL, copies fenced north and south of the compare channel, after the repair rounds (runs/09_copies_north_south.rst)](runs/place_layout.png)
 
 ## Targets and results
 
@@ -14,28 +14,28 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 |---|---|---|---|
 | Throughput, permutation traffic, lowest of five outputs | at least 1000 flits per 1000 cycles | 1000 | `make bench` (signoff bench, `+test=workload`) |
 | Pin-to-pin latency without contention | at most 9 cycles | 8 | `make bench` (signoff bench, `+test=workload`) |
-| Bench runs on RTL | all pass | 12 of 12 | `make bench` |
-| Line and branch coverage of the RTL | at least 90% each | 100% and 100% (615 lines, 264 branches) | `signoff run ... --only coverage` (doc/verification.rst) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | `make bench` (signoff mutants, NUM_VCS 3) |
+| Bench runs on RTL | all pass | 12 of 12 on RTL 300fbfd | `make bench`, runs/10_rtl_faults.rst |
+| Line and branch coverage of the RTL | at least 90% each | 100% and 100% (634 lines, 274 branches, RTL 300fbfd) | `signoff run ... --only coverage` (doc/verification.rst) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (95%) on RTL 300fbfd; the survivor is proved equivalent on its unit | `make bench`, `make formal` (doc/verification.rst) |
 | Control outputs known after reset (four-state) | none unknown | none unknown | `scripts/xcheck.sh` |
-| Murphi models, link and retry pipeline with front entries | no error or deadlock | pass | `make model` (doc/models.rst) |
-| No gate shared by the lockstep copies (synthesised netlist) | none | none: copy A 17,082 cells, copy B 16,763 cells | `make check-synth` (`scripts/lockstep_check.tcl`) |
-| Synthesised cells (NUM_VCS 3) | at most 1.5 x 96,000 | 68,939 | `make synth`, runs/05_front_entries_placement.rst |
-| Setup at SS, 0.63 V, 100 C with 5% OCV and 7% aging, placed | WNS at least -62 ps (placement target) | +68.5 ps, estimated wires, ideal clocks | `make repair`, `make report`, runs/08_fences_at_half.rst |
-| Compare-to-stall path in one cycle, with the clock-gate setup | slack at least 0 | +296.4 ps, gate enables +506.4 ps (ideal clocks, placed) | `make report`, runs/08_fences_at_half.rst |
-| Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | met: no violating endpoint | `make cts`, runs/08_fences_at_half.rst |
-| Hold after the clock tree, placement parasitics | WNS at least 0 | +0.04 ps at SS after 3,800 buffers, +0.01 ps at FF after 774 more | `make cts`, `make hold`, runs/08_fences_at_half.rst |
-| Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | registers clocked 319.0 to 371.1 ps (mean 346.3 ps, placement parasitics); not judged by the sign-off command yet | `make cts`, runs/08_fences_at_half.rst |
-| Global route overflow, signals on M2 to M7 | none | 20,395 left after eight overflow iterations (64,074 before them): not met | `make global_route`, runs/08_fences_at_half.rst |
-| Detailed routing markers | none | 79,752 after the router's iterations 0 and 1: not met | `make route`, runs/08_fences_at_half.rst |
+| Murphi models, link, retry pipeline and configuration writes | no error or deadlock | pass, each bad variant fails | `make model` (doc/models.rst) |
+| No gate shared by the lockstep copies (synthesised netlist) | none | none: copy A 17,173 cells, copy B 16,908 cells (RTL 300fbfd) | `make check-synth` (`scripts/lockstep_check.tcl`), CI |
+| Synthesised cells (NUM_VCS 3) | at most 1.5 x 96,000 | 69,413 (RTL 300fbfd) | `make synth`, runs/09_copies_north_south.rst |
+| Setup at SS, 0.63 V, 100 C with 5% OCV and 7% aging, placed | WNS at least -62 ps (placement target) | met after the first repair round (RTL 300fbfd, estimated wires, ideal clocks) | `make repair`, runs/09_copies_north_south.rst |
+| Compare-to-stall path in one cycle, with the clock-gate setup | slack at least 0 | +40.3 ps, gate enables +464.0 ps (RTL 300fbfd, ideal clocks, placed); not reported after routing | `make report`, runs/09_copies_north_south.rst |
+| Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | -1.45 ps (RTL 300fbfd): not met | `make cts`, runs/09_copies_north_south.rst |
+| Hold after the clock tree, placement parasitics | WNS at least 0 | met at SS after 3,890 buffers, +0.01 ps at FF after 556 more (RTL 300fbfd) | `make cts`, `make hold`, runs/09_copies_north_south.rst |
+| Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | registers clocked 327.2 to 397.9 ps (mean 360.1 ps, placement parasitics, RTL 300fbfd); not judged by the sign-off command on this pass | `make cts`, runs/09_copies_north_south.rst |
+| Global route overflow, signals on M2 to M7 | none | none after 19 overflow iterations (RTL 300fbfd) | `make global_route`, runs/11_routed_fixed_rtl.rst |
+| Detailed routing markers | none | 77,876 after the router's iterations 0 and 1 with no iteration bound (RTL 300fbfd): not met | `make route`, runs/11_routed_fixed_rtl.rst |
 | Setup and hold after routing | WNS at least 0 | setup -57.6 ps at SS (29 endpoints); hold -141.0 ps at SS, -120.5 ps at FF (1,118 and 1,618 endpoints), on the first routed pass: not met | `signoff run` (slack), runs/08_fences_at_half.rst |
 | Max transition, data and clock nets | 90 ps and 50 ps | 7,980 pins over at SS, worst 635 ps, on the first routed pass: not met | `signoff run` (electrical), runs/08_fences_at_half.rst |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | 64 upper nets with wire on M2 to M5 away from their pins, 4 without a routed wire: not met | `make check-clock`, runs/08_fences_at_half.rst |
 | Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass on the final netlist (9,967 flops on chains of 1,245 and 1,246, outputs low in 6,250 samples) | `make scan-shift`, runs/08_fences_at_half.rst |
 | SLVT share | at most 32% of cells | 14.4% of 83,729 placed cells | `make check` on the placed database, runs/08_fences_at_half.rst |
-| Starting utilisation, square outline | 46% | 45.88% (155.25 um core), 55.77% placed, 60% after the clock tree | `make floorplan`, `make check` (doc/flow.rst) |
+| Starting utilisation, square outline | 46% | 46.06% (155.25 um core, RTL 300fbfd), 57% placed, 61% after the clock tree | `make floorplan`, `make check`, CI (runs/09_copies_north_south.rst) |
 | North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | empty on the placed database | `make check` |
-| Static IR drop, each rail, SRAMs at 2 mW | at most 3% | 4.43% on VDD, 4.08% on VSS: not met | `signoff run` (ir), runs/08_fences_at_half.rst |
+| Static IR drop, each rail, SRAMs at 2 mW | at most 3% | 6.22% on VDD, 6.95% on VSS on the global route's database (placement parasitics), 2.46% and 2.86% on a trial grid not yet in the flow: not met | `make ir-check` (doc/flow.rst, section Static IR drop); the command gives no figure (`signoff/pending`) |
 | DRC and LVS | no error beyond a stock block's | 16 DRC rule items fail (M4.S.2 1,531 and others), 1,022 shorts in LVS: not met | `signoff run` (drc, lvs), runs/08_fences_at_half.rst |
 
 ## Use
@@ -45,11 +45,13 @@ The test command, which CI runs, is `make ci`. It runs three parts side by side:
 | Command | What it does |
 |---|---|
 | `make bench` | the bench, mutant and coverage checks through `signoff` |
-| `make model` | both Murphi models (needs Debian's `rumur`; outside CI, about two minutes) |
+| `make model` | both Murphi models and their variants (needs Debian's `rumur`; outside CI, about four minutes) |
 | `make synth`, `make floorplan` ... `make repair`, `make cts` ... `make finish` | each flow stage, redone when its inputs' content changes |
 | `make views` | hand-off views: GDS, LEF, aged slow-corner Liberty, netlist, SPEF and SDC |
 | `make scan-shift` | shifts patterns through the eight chains of the final netlist |
 | `make check-clock` | clock nets above the leaves on M6 and M7 only |
+| `make ir-check` | static IR drop of both rails on the final database, SRAMs at 2 mW |
+| `make formal` | equivalence of the one surviving mutant on its unit |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | the CI test command |
 | `make check` | floorplan, scan and lockstep-separation checks on the placed database |
