@@ -70,7 +70,7 @@ The status column gives what has been run. Testbench runs are named by their plu
      - serious
      - Each SRAM clock pin has a leaf buffer of its own, and the SRAM clock arrives about 20 ps before its launching flops at FF.
      - CTS and routed timing at FF and aged SS, with the clock slew at the SRAM pins and the hold-buffer count in the run record.
-     - partly run, not met: each SRAM clock pin has its own BUFx12f 3 um away, with 26 to 28 ps of clock slew at the slow corner. On the placement with the fences at 52%, 3,800 hold buffers at SS and 774 at FF were added, and at FF the SRAMs are clocked between 4.1 ps after and 24.8 ps before their launching registers, against the 20 ps lead: the leaf buffer hangs on the nearest tap of the tree, whose arrivals are too coarse for a closer aim (``runs/08_fences_at_half.rst``). On the first routed pass, which still has 1,022 shorts, hold misses by 141.0 ps at SS and 120.5 ps at FF, the worst into scan inputs.
+     - partly run, not met: each SRAM clock pin has its own BUFx12f 3 um away, with 26 to 28 ps of clock slew at the slow corner. On the placement with the fences at 52%, 3,800 hold buffers at SS and 774 at FF were added, and at FF the SRAMs are clocked between 4.1 ps after and 24.8 ps before their launching registers, against the 20 ps lead: the leaf buffer hangs on the nearest tap of the tree, whose arrivals are too coarse for a closer aim (``runs/08_fences_at_half.rst``). On the first routed pass, which still has 1,022 shorts, hold misses by 141.0 ps at SS and 120.5 ps at FF, the worst into scan inputs. On the second pass (RTL 300fbfd, ``runs/09_copies_north_south.rst``) the SRAM clock pins are reached 325.3 to 364.6 ps after the pin at the slow corner, with 26.2 to 28.3 ps of slew, against a register mean of 360.1 ps. The routed SRAM input and read paths are reported by the ECO stage's checks, which that pass did not reach.
    * - DR-10
      - Sixty ``ICGx1`` gates for 1,400 flops give about 215 ps of clock slew against 50 ps, and a gate's enable needs about 130 ps of setup, not 33.
      - serious
