@@ -1,0 +1,119 @@
+Release notes
+=============
+
+This release of Gaillardia-RTR is the block as the chip team receives it: the frozen RTL, its
+bench and models, the constraints of both modes, the flow from synthesis to GDS, the sign-off
+configuration, and the hand-off views that ``make views`` writes from the final database. The
+block is **not signed off**. The integration notes give what the chip needs to place and connect
+it.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL, one module a file, ``NUM_VCS`` = 3
+     - ``rtl/``
+   * - testbench and reference model
+     - ``tb/``
+   * - Murphi models of the link and the retry pipeline
+     - ``model/``
+   * - scan, fault and four-state benches, and the bad cases of the project's checks
+     - ``tests/``
+   * - constraints, functional and scan shift
+     - ``constraints/``
+   * - flow from synthesis to GDS, with the ECO stage
+     - ``flow/``, ``Makefile``
+   * - sign-off configuration and open items
+     - ``signoff/``
+   * - specification, interface, review, flow, verification and integration notes
+     - ``doc/``
+   * - run table and run records
+     - ``runs/``
+   * - GDS, LEF, netlist, SPEF, SDC per mode, Liberty at the aged slow corner
+     - ``build/views``, written by ``make views`` and not kept in the repository
+
+The RTL was frozen at commit 4999eeb and changed once after that, at commit 300fbfd, for review
+rows R3-4, R3-5 and R2-2, with the bench runs that show each fix.
+
+Verdict
+-------
+
+The last whole ``signoff`` run was made on the first routed database, with the copies fenced side
+by side, and ended SIGNOFF FAIL. The functional, netlist, placement, grid and constraint checks
+passed, and routing, DRC, LVS, slack, electrical, clock slew and IR drop failed. Every miss stands
+in ``signoff/pending`` with its figure. The flow has since been rebuilt with the copies fenced north
+and south of the compare channel, and this release is built from that flow at commit 75b29dd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (the specification's)
+     - Limit
+     - This release
+     - Last measured
+   * - setup at SS, 0.63 V, 100 C, 5% OCV and 7% aging, extracted parasitics
+     - WNS at least 0
+     - not yet measured
+     - -57.6 ps, first routed pass
+   * - hold at the aged slow corner and at FF
+     - WNS at least 0
+     - not yet measured
+     - -141.0 ps at SS, -120.5 ps at FF, first routed pass
+   * - max transition, data and clock nets
+     - 90 ps and 50 ps
+     - not yet measured
+     - 7,980 pins over at SS, first routed pass
+   * - clock nets above the leaf buffers on M6 and M7
+     - no trunk below M6
+     - not yet measured
+     - 64 nets with wire below M6, first routed pass
+   * - static IR drop, each rail, SRAMs at 2 mW
+     - at most 3%
+     - not yet measured
+     - 4.43% and 4.08% with each SRAM at 6.43 mW, first routed pass
+   * - power on the sustained workload, SRAMs at 2 mW
+     - reported
+     - not yet measured
+     - 100.0 mW with each SRAM at 6.43 mW, first routed pass
+   * - DRC and LVS
+     - no error beyond a stock block's
+     - not yet measured
+     - 16 DRC rule items and 1,022 shorts, first routed pass
+   * - throughput and pin-to-pin latency
+     - 1,000 flits per 1,000 cycles, at most 9 cycles
+     - 1,000 and 8 (bench on the RTL)
+     -
+   * - scan
+     - eight balanced chains
+     - 1,248 and 1,249 flops (9,986), stitched at global placement
+     -
+   * - starting utilisation, square outline
+     - 46%
+     - 46.06% of a 155.25 um core
+     -
+
+The first routed pass is the run record "Fences sized for routing, and the first routed database".
+
+Known limits
+------------
+
+- The block is not signed off. The routed database of this release is the best one that the flow
+  has made, and the hand-off views are written from it as they stand.
+- ``signoff`` refuses the locked SRAM power share (``macro_mw`` = -2.43) and reports neither power
+  nor IR drop, so both stand in ``signoff/pending`` as faults of the command.
+- The ``fakeregfile_64x64`` SRAM has a typical Liberty view only and no layout. Every figure
+  through the SRAMs is an estimate, and the GDS holds them as empty cells for the chip's own
+  library to fill.
+- The timing model covers the functional mode at the aged slow corner only. Hold at the fast
+  corner and scan shift are timed on the netlist and SPEF.
+- The pins of facing edges do not line up, so the tiles need a routing channel between them, and
+  the links are longer than the 5 fF load that the tile was closed with.
+- The IR analysis assumes the bump grid of the integration notes and the whole 3% for the tile.
+  The chip has not yet confirmed either.
+- An input that sends to the local output on all its data VCs reaches about 998 flits in 1,000
+  cycles, because output L keeps one of its three VCs for configuration responses (an estimate,
+  not from a run).
