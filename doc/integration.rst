@@ -446,11 +446,12 @@ The tile is 159.57 um wide, so a chip-wide 50 um grid falls the same way on ever
 the tile pitch of the mesh (tile and channel) is a multiple of 50 um, for example 200 um with a
 40.43 um channel. Otherwise each position of the grid on the tile needs its own analysis.
 
-The specification allows 3% of static drop on each rail. We take the whole 3% for the tile,
-measured from the bump pads to the cell rails, with each SRAM at 2 mW. The drop above the pads
-(bumps, package, board and any chip-level grid) adds to it, so the chip must hold the supply at
-the pads, not only at its own pins, and budget its own drop in addition. If the chip keeps part
-of the 3% for its own levels, the tile's share shrinks by that much and must be measured again.
+The specification allows 3% of static drop on each rail, with each SRAM at 2 mW. The specification
+assumes that the tile takes the whole 3%, measured from its bump pads to the cell rails, and the
+chip has not confirmed this yet. The drop above the pads (bumps,
+package, board and any chip-level grid) adds to it and is the chip's to budget, so the supply must
+be within its own tolerance at the pads. If the chip keeps part of the 3% for its own levels, the
+tile's share shrinks by that much and the tile must be measured again against it.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +501,9 @@ load only the aged slow corner.
      - Extracted with the kit's rules.
    * - constraints
      - ``gaillardia_rtr_func.sdc``, ``gaillardia_rtr_shift.sdc``
-     - Each mode as the timer holds it at the aged slow corner, with the derates, uncertainty,
-       transition limits and port budgets written out.
+     - Each mode as the timer holds it at the aged slow corner: clocks, uncertainty, port budgets,
+       driving cells and loads, the reset and crossing exceptions, the derates and the transition
+       limits.
    * - timing model
      - ``gaillardia_rtr_ss.lib``, ``gaillardia_rtr_ss_early.lib``
      - Aged slow corner, late and early.
@@ -543,4 +545,7 @@ netlist and SPEF instead:
 - The SRAMs have only a typical Liberty view, so every path through them, and so the tile's own
   timing, is an estimate.
 - The SDC views name the register whose clock arrival is nearest the mean as the reference pin of
-  each port budget. They apply to the netlist, not to the model.
+  each port budget (on the clock tree stage's database, ``u_input_l.in_flit[0]`` for every link
+  port), so they apply to the netlist, not to the model. They also carry the slow corner's derates
+  (0.95 early, 1.12 late on cells, 1.05 late on nets, 0.90 and 1.17 on the SRAMs) as design-wide
+  commands. A chip that reads them at another corner, or at its own level, must replace those.

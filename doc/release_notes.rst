@@ -85,7 +85,7 @@ and south of the compare channel, and this release is built from that flow at co
      - 16 DRC rule items and 1,022 shorts, first routed pass
    * - throughput and pin-to-pin latency
      - 1,000 flits per 1,000 cycles, at most 9 cycles
-     - 1,000 and 8 (bench on the RTL)
+     - 1,000 and 8 (``signoff run --only bench`` on the RTL of this release)
      -
    * - scan
      - eight balanced chains
