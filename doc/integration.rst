@@ -235,9 +235,9 @@ on that port, so a packet whose destination lies outside the 4x4 mesh waits at t
 input VC for ever. The network interfaces must inject only destinations in columns and rows 0 to 3.
 
 **Pins across an abutment.** The pins of facing edges do not line up, so the tiles cannot abut
-directly. Each edge holds its received bus before its sent bus, so the sent bus of one tile stands
-opposite the sent bus, not the received bus, of its neighbour, and the two buses of a link cross
-between the tiles. The north and east pins also stop short of the keep-out, so their pitch differs
+directly. Every edge holds its received bus before its sent bus, reading west to east or south to
+north, so a sent bus never faces the received bus that it drives, and the two buses of a link
+cross between the tiles. The north and east pins also stop short of the keep-out, so their pitch differs
 from that of the south and west pins.
 
 .. list-table::
@@ -265,7 +265,7 @@ from that of the south and west pins.
      - 35.0 at bit 0, 8.2 at bit 127
 
 The chip therefore leaves a routing channel between neighbouring tiles, and every one of the 268
-nets of a link takes one track across it. On M4 alone that is about 13 um of channel, and on M4
+nets of a link takes a track along it. On M4 alone that is about 13 um of channel, and on M4
 and M6 together about 7.4 um, before spacing and the chip's own power (an estimate from the
 track pitches, not a routed result). Bits stay in order within each bus, so no bus crosses
 itself. A link wire runs up to 92 um along the channel, which loads its output with more than the
@@ -516,11 +516,12 @@ Timing model
 
 The model is written by ``write_timing_model`` from the functional constraints with their
 ``set_driving_cell`` commands left out, because the tool counts a port's driving cell into every
-arc. It also leaves the derates out of its arcs, so the setup and hold of each link and scan input
-and the clock to output of each output are then set from the tile's own timing at the aged slow
-corner, with 5% OCV and the 7% aging derate included, no clock uncertainty, a sharp clock edge and
-5 fF on each output. The late model takes the latest clock to output and the early model the
-earliest, and both take the same setup and hold.
+arc. It also leaves the derates out of its arcs, so the setup and hold of each input and the clock
+to output of each output that has a constrained path are then set from the tile's own timing at
+the aged slow corner, with 5% OCV and the 7% aging derate included, no clock uncertainty, a sharp
+clock edge and 5 fF on each output. The late model takes the latest clock to output and the early
+model the earliest, and both take the same setup and hold. The clock to output tables keep the
+load slope that ``write_timing_model`` gave them, so the load of the chip's link wire is counted.
 
 - Every arc counts from the ``clk_noc`` or ``clk_safe`` pin and contains the tile's clock
   insertion delay. The model's clock pins carry that delay as a clock tree path, so the chip must
@@ -529,8 +530,9 @@ earliest, and both take the same setup and hold.
 - The model already holds OCV and aging, so the chip must not derate its arcs again. The chip adds
   its own clock uncertainty and the skew of its tree between tiles.
 - A link between two tiles meets setup when the clock to output of the sending tile, the wire
-  between the pins and the setup of the receiving tile fit in 1,210 ps with the skew between their
-  ``clk_noc`` pins. Hold is checked with the early model in the same way.
+  between the pins and the setup of the receiving tile fit in the period less the chip's
+  uncertainty and the skew between the two ``clk_noc`` pins (1,210 ps with 40 ps and no skew).
+  Hold is checked with the early model in the same way.
 - The model is read with ``read_liberty -max`` for the late file and ``-min`` for the early file.
   ``make views-check`` holds it within 5 ps of the block at every port.
 
@@ -541,9 +543,9 @@ netlist and SPEF instead:
   on it). Hold at the fast corner has no model.
 - It holds the functional mode only. Scan shift is timed on the netlist with
   ``gaillardia_rtr_shift.sdc``.
-- The resets and ``scan_en`` keep the arcs as ``write_timing_model`` wrote them, without derates.
-- The SRAMs have only a typical Liberty view, so every path through them, and so the tile's own
-  timing, is an estimate.
+- The resets and ``scan_en`` are not set from the tile's timing. Any arc that the model gives them
+  is as ``write_timing_model`` wrote it, without derates.
+- The SRAMs have only a typical Liberty view, so every path through them is an estimate.
 - The SDC views name the register whose clock arrival is nearest the mean as the reference pin of
   each port budget (on the clock tree stage's database, ``u_input_l.in_flit[0]`` for every link
   port), so they apply to the netlist, not to the model. They also carry the slow corner's derates
