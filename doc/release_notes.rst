@@ -42,11 +42,21 @@ rows R3-4, R3-5 and R2-2, with the bench runs that show each fix.
 Verdict
 -------
 
-The last whole ``signoff`` run was made on the first routed database, with the copies fenced side
-by side, and ended SIGNOFF FAIL. The functional, netlist, placement, grid and constraint checks
-passed, and routing, DRC, LVS, slack, electrical, clock slew and IR drop failed. Every miss stands
-in ``signoff/pending`` with its figure. The flow has since been rebuilt with the copies fenced north
-and south of the compare channel, and this release is built from that flow at commit 75b29dd.
+The block is not signed off, and no final database of this release exists yet. The flow at commit
+75b29dd, with the copies fenced north and south of the compare channel, ran from synthesis to
+global routing. The clock tree stage ended with setup at -1.45 ps and hold met at both corners on
+placement parasitics. Global routing then left 310 of overflow in 79 congested cells (mostly on M6
+and M7) after 30 iterations, and the route stage stopped on it, as it must:
+
+.. code-block:: text
+
+   Total          3315555       1864620           56.24%             5 /  5 / 310
+   Error: route.tcl, 16 route: global routing left 79 congested cells
+
+The hand-off views are therefore not yet written for this release. The last whole ``signoff`` run
+was made on the first routed database, with the copies side by side, and ended SIGNOFF FAIL: the
+functional, netlist, placement, grid and constraint checks passed, and routing, DRC, LVS, slack,
+electrical, clock slew and IR drop failed. Every miss stands in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -54,55 +64,57 @@ and south of the compare channel, and this release is built from that flow at co
    * - Target (the specification's)
      - Limit
      - This release
-     - Last measured
-   * - setup at SS, 0.63 V, 100 C, 5% OCV and 7% aging, extracted parasitics
+     - Last routed pass
+   * - setup at SS, 0.63 V, 100 C, 5% OCV and 7% aging
      - WNS at least 0
-     - not yet measured
-     - -57.6 ps, first routed pass
+     - -1.45 ps after the clock tree (placement parasitics), -517.9 ps on global-route parasitics
+     - -57.6 ps
    * - hold at the aged slow corner and at FF
      - WNS at least 0
-     - not yet measured
-     - -141.0 ps at SS, -120.5 ps at FF, first routed pass
+     - +0.01 ps at FF after the clock tree, -173.1 ps at SS on global-route parasitics
+     - -141.0 ps at SS, -120.5 ps at FF
    * - max transition, data and clock nets
      - 90 ps and 50 ps
-     - not yet measured
-     - 7,980 pins over at SS, first routed pass
+     - not yet measured after routing
+     - 7,980 pins over at SS
    * - clock nets above the leaf buffers on M6 and M7
      - no trunk below M6
      - not yet measured
-     - 64 nets with wire below M6, first routed pass
+     - 64 nets with wire below M6
    * - static IR drop, each rail, SRAMs at 2 mW
      - at most 3%
      - not yet measured
-     - 4.43% and 4.08% with each SRAM at 6.43 mW, first routed pass
+     - 4.43% and 4.08% with each SRAM at 6.43 mW
    * - power on the sustained workload, SRAMs at 2 mW
      - reported
      - not yet measured
-     - 100.0 mW with each SRAM at 6.43 mW, first routed pass
-   * - DRC and LVS
+     - 100.0 mW with each SRAM at 6.43 mW
+   * - routing, DRC and LVS
      - no error beyond a stock block's
-     - not yet measured
-     - 16 DRC rule items and 1,022 shorts, first routed pass
+     - not routed: 310 of overflow after global routing
+     - 79,752 router markers, 16 DRC rule items, 1,022 shorts
    * - throughput and pin-to-pin latency
      - 1,000 flits per 1,000 cycles, at most 9 cycles
      - 1,000 and 8 (``signoff run --only bench`` on the RTL of this release)
-     -
+     - 1,000 and 8
    * - scan
      - eight balanced chains
      - 1,248 and 1,249 flops (9,986), stitched at global placement
-     -
+     - 1,245 and 1,246 flops (9,967)
    * - starting utilisation, square outline
      - 46%
      - 46.06% of a 155.25 um core
-     -
+     - 45.88%
 
-The first routed pass is the run record "Fences sized for routing, and the first routed database".
+The last routed pass is the run record "Fences sized for routing, and the first routed database".
+The figures of this release come from the logs and reports of its flow stages (``4_1_cts``,
+``4_2_hold`` and ``5_1_grt``).
 
 Known limits
 ------------
 
-- The block is not signed off. The routed database of this release is the best one that the flow
-  has made, and the hand-off views are written from it as they stand.
+- The block is not signed off. Once a routed database exists, the hand-off views are written from
+  the best one as it stands.
 - ``signoff`` refuses the locked SRAM power share (``macro_mw`` = -2.43) and reports neither power
   nor IR drop, so both stand in ``signoff/pending`` as faults of the command.
 - The ``fakeregfile_64x64`` SRAM has a typical Liberty view only and no layout. Every figure
