@@ -327,9 +327,9 @@ budgets.
 
 These figures come from the clock tree stage of the flow at commit 75b29dd (``4_2_hold.odb``,
 after hold repair at both corners), with placement parasitics and the clock wires estimated on M6
-and M7. The flow has not yet made a routed database, so the figures on extracted parasitics are not yet
-measured. The slow corner
-includes the 5% OCV and the 7% aging derate, so its late arrivals are the aged ones.
+and M7. The flow has not yet made a routed database, so the figures on extracted parasitics are
+not yet measured. The slow corner includes the 5% OCV and the 7% aging derate, so its late
+arrivals are the aged ones.
 
 The budgets of two facing ports overlap. Each tile may take up to 660 ps inside its pins (1,250 ps
 less the 550 ps outside and the 40 ps of uncertainty), and two such paths do not fit in one link.
