@@ -2,10 +2,11 @@ Gaillardia-RTR integration notes
 ================================
 
 Gaillardia-RTR is hardened once, flat, and the chip places sixteen copies of it in its 4x4 mesh.
-Every copy is the same layout in the same orientation. A tile learns its place in the mesh only
-from the ``NODE`` register, which the network interface writes over the local port after reset,
-so the chip gives no tile a strap or a tied pin of its own. Figures that come from a run name
-that run, and a figure that no run has measured yet is marked so.
+Every copy must be placed unrotated and unmirrored (R0), because each port belongs to its edge. A
+tile learns its place in the mesh only from the ``NODE`` register, which the network interface
+writes over the local port after reset, so the chip gives no tile a strap or a tied pin of its
+own. Figures that come from a run name that run, and a figure that no run has measured yet is
+marked so.
 
 Outline
 -------
@@ -36,7 +37,7 @@ Every link port is kept together in one order: the received valid, VC and flit, 
 comes back for what the tile sends, the sent valid, VC and flit, and the credit that the tile
 returns. Buses run from bit 0, and each edge is read from west to east (north and south) or from
 south to north (east and west). North and south pins are 0.024 x 0.24 um on M5, east and west
-pins 0.24 x 0.024 um on M4, all on the routing tracks. The positions below were read from the
+pins 0.24 x 0.024 um on M4, all on the routing tracks. The pin centres below were read from the
 pin stage's database (``2_3_pins.odb``) of the flow at commit 75b29dd, and they follow from
 ``flow/pins.tcl`` and the frozen outline alone.
 
@@ -237,8 +238,8 @@ input VC for ever. The network interfaces must inject only destinations in colum
 **Pins across an abutment.** The pins of facing edges do not line up, so the tiles cannot abut
 directly. Every edge holds its received bus before its sent bus, reading west to east or south to
 north, so a sent bus never faces the received bus that it drives, and the two buses of a link
-cross between the tiles. The north and east pins also stop short of the keep-out, so their pitch differs
-from that of the south and west pins.
+cross between the tiles. The north and east pins also stop short of the keep-out, so their pitch
+differs from that of the south and west pins.
 
 .. list-table::
    :header-rows: 1
