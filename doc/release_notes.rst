@@ -42,21 +42,27 @@ rows R3-4, R3-5 and R2-2, with the bench runs that show each fix.
 Verdict
 -------
 
-The block is not signed off, and no final database of this release exists yet. The flow at commit
-75b29dd, with the copies fenced north and south of the compare channel, ran from synthesis to
-global routing. The clock tree stage ended with setup at -1.45 ps and hold met at both corners on
-placement parasitics. Global routing then left 310 of overflow in 79 congested cells (mostly on M6
-and M7) after 30 iterations, and the route stage stopped on it, as it must:
+The block is not signed off, and no final database of this release exists yet. The flow of this
+release, with the copies fenced north and south of the compare channel, ran from synthesis to the
+clock tree at commit 75b29dd and from global routing on at commit 00c0ed5, which changed only the
+routing stages. The clock tree stage ended with setup at -1.45 ps and hold met at both corners on
+placement parasitics. With the routing adjustment of M6 and M7 lowered from a fifth to a tenth,
+global routing ended without overflow after 17.2 minutes, and detailed routing was still running
+when these notes were written:
 
 .. code-block:: text
 
-   Total          3315555       1864620           56.24%             5 /  5 / 310
-   Error: route.tcl, 16 route: global routing left 79 congested cells
+   Total          3460015       1758146           50.81%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1222767 um
+   wns max -253.75
+   worst slack min -155.71
 
-The hand-off views are therefore not yet written for this release. The last whole ``signoff`` run
-was made on the first routed database, with the copies side by side, and ended SIGNOFF FAIL: the
-functional, netlist, placement, grid and constraint checks passed, and routing, DRC, LVS, slack,
-electrical, clock slew and IR drop failed. Every miss stands in ``signoff/pending`` with its figure.
+With a fifth on M6 and M7, the first global route of this flow had left 310 of overflow in 79
+cells, and the route stage had refused it. The hand-off views are not yet written for this
+release. The last whole ``signoff`` run was made on the first routed database, with the copies side
+by side, and ended SIGNOFF FAIL: the functional, netlist, placement, grid and constraint checks
+passed, and routing, DRC, LVS, slack, electrical, clock slew and IR drop failed. Every miss stands
+in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +73,11 @@ electrical, clock slew and IR drop failed. Every miss stands in ``signoff/pendin
      - Last routed pass
    * - setup at SS, 0.63 V, 100 C, 5% OCV and 7% aging
      - WNS at least 0
-     - -1.45 ps after the clock tree (placement parasitics), -517.9 ps on global-route parasitics
+     - -1.45 ps after the clock tree (placement parasitics), -253.8 ps on global-route parasitics
      - -57.6 ps
    * - hold at the aged slow corner and at FF
      - WNS at least 0
-     - +0.01 ps at FF after the clock tree, -173.1 ps at SS on global-route parasitics
+     - +0.01 ps at FF after the clock tree, -155.7 ps at SS on global-route parasitics
      - -141.0 ps at SS, -120.5 ps at FF
    * - max transition, data and clock nets
      - 90 ps and 50 ps
@@ -91,7 +97,7 @@ electrical, clock slew and IR drop failed. Every miss stands in ``signoff/pendin
      - 100.0 mW with each SRAM at 6.43 mW
    * - routing, DRC and LVS
      - no error beyond a stock block's
-     - not routed: 310 of overflow after global routing
+     - not yet measured: no overflow after global routing, detailed routing not finished
      - 79,752 router markers, 16 DRC rule items, 1,022 shorts
    * - throughput and pin-to-pin latency
      - 1,000 flits per 1,000 cycles, at most 9 cycles
@@ -107,8 +113,8 @@ electrical, clock slew and IR drop failed. Every miss stands in ``signoff/pendin
      - 45.88%
 
 The last routed pass is the run record "Fences sized for routing, and the first routed database".
-The figures of this release come from the logs and reports of its flow stages (``4_1_cts``,
-``4_2_hold`` and ``5_1_grt``).
+The figures of this release come from the logs of its flow stages (``4_1_cts``, ``4_2_hold`` and
+``5_1_grt``) and from the run record "Copies north and south of the compare channel".
 
 Known limits
 ------------
