@@ -128,8 +128,10 @@ Known limits
   library to fill.
 - The timing model covers the functional mode at the aged slow corner only. Hold at the fast
   corner and scan shift are timed on the netlist and SPEF.
-- The pins of facing edges do not line up, so the tiles need a routing channel between them, and
-  the links are longer than the 5 fF load that the tile was closed with.
+- The pins of facing edges do not line up, so the tiles need a routing channel between them, and a
+  link wire loads its output with more than the 5 fF that the tile was closed with.
+- The clock insertion delay and pin transitions in the integration notes come from the clock tree
+  stage on placement parasitics, not from extracted parasitics.
 - The IR analysis assumes the bump grid of the integration notes and the whole 3% for the tile.
   The chip has not yet confirmed either.
 - An input that sends to the local output on all its data VCs reaches about 998 flits in 1,000
