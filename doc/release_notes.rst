@@ -47,8 +47,9 @@ release, with the copies fenced north and south of the compare channel, ran from
 clock tree at commit 75b29dd and from global routing on at commit 00c0ed5, which changed only the
 routing stages. The clock tree stage ended with setup at -1.45 ps and hold met at both corners on
 placement parasitics. With the routing adjustment of M6 and M7 lowered from a fifth to a tenth,
-global routing ended without overflow after 17.2 minutes, and detailed routing was still running
-when these notes were written:
+global routing ended without overflow after 17.2 minutes. The route stage then repaired slew,
+setup and hold on the global route's parasitics, and its detailed routing was still running when
+these notes were written:
 
 .. code-block:: text
 
@@ -56,6 +57,9 @@ when these notes were written:
    [INFO GRT-0018] Total wirelength: 1222767 um
    wns max -253.75
    worst slack min -155.71
+   ROUTE after repair on the global route
+   worst slack max -32.94
+   worst slack min -72.42
 
 With a fifth on M6 and M7, the first global route of this flow had left 310 of overflow in 79
 cells, and the route stage had refused it. The hand-off views are not yet written for this
@@ -73,11 +77,13 @@ in ``signoff/pending`` with its figure.
      - Last routed pass
    * - setup at SS, 0.63 V, 100 C, 5% OCV and 7% aging
      - WNS at least 0
-     - -1.45 ps after the clock tree (placement parasitics), -253.8 ps on global-route parasitics
+     - -1.45 ps after the clock tree (placement parasitics), -253.8 ps on global-route parasitics,
+       -32.9 ps after the route stage's repair on them
      - -57.6 ps
    * - hold at the aged slow corner and at FF
      - WNS at least 0
-     - +0.01 ps at FF after the clock tree, -155.7 ps at SS on global-route parasitics
+     - +0.01 ps at FF after the clock tree, -155.7 ps at SS on global-route parasitics, -72.4 ps
+       after the repair
      - -141.0 ps at SS, -120.5 ps at FF
    * - max transition, data and clock nets
      - 90 ps and 50 ps
@@ -113,8 +119,8 @@ in ``signoff/pending`` with its figure.
      - 45.88%
 
 The last routed pass is the run record "Fences sized for routing, and the first routed database".
-The figures of this release come from the logs of its flow stages (``4_1_cts``, ``4_2_hold`` and
-``5_1_grt``) and from the run record "Copies north and south of the compare channel".
+The figures of this release come from the logs of its flow stages (``4_1_cts``, ``4_2_hold``,
+``5_1_grt`` and ``5_2_route``) and from the run record "Copies north and south of the compare channel".
 
 Known limits
 ------------
