@@ -103,8 +103,10 @@ in ``signoff/pending`` with its figure.
      - 100.0 mW with each SRAM at 6.43 mW
    * - routing, DRC and LVS
      - no error beyond a stock block's
-     - not yet measured: no overflow after global routing, detailed routing not finished
-     - 79,752 router markers, 16 DRC rule items, 1,022 shorts
+     - not yet measured: no overflow after global routing, 115,269 router violations after the first
+       of the detailed router's iterations, which were still running
+     - 113,801 router violations after the first iteration and 79,752 after the second, 16 DRC
+       rule items, 1,022 shorts
    * - throughput and pin-to-pin latency
      - 1,000 flits per 1,000 cycles, at most 9 cycles
      - 1,000 and 8 (``signoff run --only bench`` on the RTL of this release)
