@@ -328,9 +328,11 @@ budgets.
 
 These figures come from the clock tree stage of the flow at commit 75b29dd (``4_2_hold.odb``,
 after hold repair at both corners), with placement parasitics and the clock wires estimated on M6
-and M7. The flow has not yet made a routed database, so the figures on extracted parasitics are
-not yet measured. The slow corner includes the 5% OCV and the 7% aging derate, so its late
-arrivals are the aged ones.
+and M7. The slow corner includes the 5% OCV and the 7% aging derate, so its late arrivals are the
+aged ones. The flow has not yet made a routed database, so the figures on extracted parasitics
+are not yet measured. They may well be higher: on the global route's parasitics, the gated read
+clock of ``u_input_l`` reaches some registers 523 ps after the pin (run record "Routed pass on the
+fixed RTL").
 
 The budgets of two facing ports overlap. Each tile may take up to 660 ps inside its pins (1,250 ps
 less the 550 ps outside and the 40 ps of uncertainty), and two such paths do not fit in one link.
@@ -461,17 +463,20 @@ tile's share shrinks by that much and the tile must be measured again against it
    * - Figure, each SRAM at 2 mW
      - Value
    * - static drop on ``VDD``
-     - not yet measured
+     - 39.2 mV (6.22%), at the pin registers west of the ``l_`` pair
    * - static drop on ``VSS``
-     - not yet measured
-   * - power on the sustained workload of the bench
-     - not yet measured
+     - 43.8 mV (6.95%), at the same place
+   * - power on the sustained workload (estimate)
+     - 73.3 mW, of which 53.3 mW in the cells and 20 mW in the ten SRAMs
 
-``signoff`` refuses the locked SRAM share and reports neither figure, so both stand in
-``signoff/pending``. The last figures that it gave came from the whole sign-off run on the first
-routed database, with the copies side by side, and took each SRAM at 6.43 mW: 100.0 mW on the
-bench's workload, and 4.43% of drop on ``VDD`` and 4.08% on ``VSS``. They are not the
-specification's case, and the layout has changed since.
+These figures come from the project's static IR check (``make ir-check``) on a global route's
+database of this flow (RTL 300fbfd, copies north and south), with placement parasitics, because
+no routed database exists yet. The cells draw the timer's power with every link input toggling at half the clock
+rate, as the workload's random payload does (physical design notes, section Static IR drop). The
+grid as built misses the 3% on both rails, and the drop on a routed database is not yet measured.
+
+``signoff`` gives neither figure: it refused the locked SRAM share on the first routed database,
+and it stops on a database without routed nets, so both stand in ``signoff/pending``.
 
 Hand-off views
 --------------
