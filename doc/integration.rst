@@ -471,9 +471,10 @@ tile's share shrinks by that much and the tile must be measured again against it
 
 These figures come from the project's static IR check (``make ir-check``) on a global route's
 database of this flow (RTL 300fbfd, copies north and south), with placement parasitics, because
-no routed database exists yet. The cells draw the timer's power with every link input toggling at half the clock
-rate, as the workload's random payload does (physical design notes, section Static IR drop). The
-grid as built misses the 3% on both rails, and the drop on a routed database is not yet measured.
+no routed database exists yet. The cells draw the timer's power with every link input toggling at
+half the clock rate, as the workload's random payload does (physical design notes, section Static
+IR drop). The grid as built misses the 3% on both rails, and the drop on a routed database is not
+yet measured.
 
 ``signoff`` gives neither figure: it refused the locked SRAM share on the first routed database,
 and it stops on a database without routed nets, so both stand in ``signoff/pending``.

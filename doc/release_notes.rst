@@ -36,8 +36,9 @@ Contents
    * - GDS, LEF, netlist, SPEF, SDC per mode, Liberty at the aged slow corner
      - ``build/views``, written by ``make views`` and not kept in the repository
 
-The RTL was frozen at commit 4999eeb and changed once after that, at commit 300fbfd, for review
-rows R3-4, R3-5 and R2-2, with the bench runs that show each fix.
+The RTL was first frozen at commit 4999eeb and changed once after that, at commit 300fbfd, for
+review rows R3-4, R3-5 and R2-2, with the bench runs that show each fix. It stands frozen at
+300fbfd.
 
 Verdict
 -------
@@ -95,16 +96,16 @@ in ``signoff/pending`` with its figure.
      - 64 nets with wire below M6
    * - static IR drop, each rail, SRAMs at 2 mW
      - at most 3%
-     - not yet measured
+     - 6.22% on VDD, 6.95% on VSS (``make ir-check`` on the global route's database)
      - 4.43% and 4.08% with each SRAM at 6.43 mW
    * - power on the sustained workload, SRAMs at 2 mW
      - reported
-     - not yet measured
+     - about 73.3 mW (53.3 mW of cells by the timer, placement parasitics, and 20 mW of SRAMs)
      - 100.0 mW with each SRAM at 6.43 mW
    * - routing, DRC and LVS
      - no error beyond a stock block's
-     - not yet measured: no overflow after global routing, 115,269 router violations after the first
-       of the detailed router's iterations, which were still running
+     - not yet measured: no overflow after global routing, and 115,269 router markers after the
+       detailed router's iteration 0 and 77,876 after iteration 1, with routing still running
      - 113,801 router violations after the first iteration and 79,752 after the second, 16 DRC
        rule items, 1,022 shorts
    * - throughput and pin-to-pin latency
@@ -122,15 +123,18 @@ in ``signoff/pending`` with its figure.
 
 The last routed pass is the run record "Fences sized for routing, and the first routed database".
 The figures of this release come from the logs of its flow stages (``4_1_cts``, ``4_2_hold``,
-``5_1_grt`` and ``5_2_route``) and from the run record "Copies north and south of the compare channel".
+``5_1_grt`` and ``5_2_route``), from the run records "Copies north and south of the compare
+channel" and "Routed pass on the fixed RTL", and from the physical design notes, section Static
+IR drop.
 
 Known limits
 ------------
 
 - The block is not signed off. Once a routed database exists, the hand-off views are written from
   the best one as it stands.
-- ``signoff`` refuses the locked SRAM power share (``macro_mw`` = -2.43) and reports neither power
-  nor IR drop, so both stand in ``signoff/pending`` as faults of the command.
+- ``signoff`` refused the locked SRAM power share (``macro_mw`` = -2.43) and reported neither power
+  nor IR drop, so both stand in ``signoff/pending`` as faults of the command. The project's static
+  IR check stands in, and the grid as built misses the 3% on both rails.
 - The ``fakeregfile_64x64`` SRAM has a typical Liberty view only and no layout. Every figure
   through the SRAMs is an estimate, and the GDS holds them as empty cells for the chip's own
   library to fill.
