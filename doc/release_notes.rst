@@ -105,7 +105,7 @@ in ``signoff/pending`` with its figure.
    * - routing, DRC and LVS
      - no error beyond a stock block's
      - not yet measured: no overflow after global routing, and 115,269 router markers after the
-       detailed router's iteration 0 and 77,876 after iteration 1, with routing still running
+       detailed router's iteration 0 and 77,876 after iteration 1, and no routed database yet
      - 113,801 router violations after the first iteration and 79,752 after the second, 16 DRC
        rule items, 1,022 shorts
    * - throughput and pin-to-pin latency
