@@ -85,3 +85,48 @@ and routes the changed nets again incrementally:
    * - after both incremental routes
      - setup -32.9 ps (TNS -0.253 ns), hold -72.4 ps, 460 pins over their limits; neither
        incremental route left overflow
+
+Detailed route
+--------------
+
+``make route`` on fourteen threads, with no iteration bound. The repair, the incremental routes,
+pin access and the router's set-up took about 40 minutes before its first iteration. Each iteration took 20 to 24 minutes and 37.5 GB at the
+peak (4 to 5 hours of processor time an iteration):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6 and M7
+   * - 0
+     - 115,269
+     - 46,081
+     - 32,838
+     - 19,645
+     - 7,027
+     - 2,765
+   * - 1
+     - 77,876
+     - 22,205
+     - 22,214
+     - 16,964
+     - 7,417
+     - 2,767
+   * - 2
+     - 77,694
+     - 21,793
+     - 21,790
+     - 16,826
+     - 7,876
+     - 3,043
+
+The via layers carry the rest. By kind, the markers after
+iteration 2 are end-of-line keep-out (36,331), shorts (19,684, vias included), metal spacing (7,894), end-of-line
+spacing (8,134) and cut spacing (5,327). They lie on the lower layers, where the cells' pins are
+reached, and not on M6 and M7, where the global route had been tight. The wire after iteration 0
+was 1,036,148 um with 1,278,662 vias.
