@@ -130,3 +130,16 @@ iteration 2 are end-of-line keep-out (36,331), shorts (19,684, vias included), m
 spacing (8,134) and cut spacing (5,327). They lie on the lower layers, where the cells' pins are
 reached, and not on M6 and M7, where the global route had been tight. The wire after iteration 0
 was 1,036,148 um with 1,278,662 vias.
+
+Larger fences
+-------------
+
+To see whether the markers come from the fences' density, one placement was made beside the
+route, from the same macros, with each fence sized for 45% in place of 52% (copy A from
+y = 84.8 to 132.3 um, copy B from 27.3 to 74.8 um) and a least target density of 0.60, through
+the repair stage on two threads. Setup was met after repair, at 14,135 um2 (59%), but the probe
+gave 34,357 of overflow against 13,985 (M3 15,207, M5 6,155, M4 5,215), with the layer
+adjustments of this pass. The map (``runs/congestion_11_fences_45.png``) shows why: the taller
+fences reach further past the north and south pairs' inner edges, so more of each copy lies
+beside its pair, and the crossings over the SRAMs and round them grow, most at the east end of
+the channel. Larger fences alone are therefore not the cure. This placement was not routed.
