@@ -125,7 +125,10 @@ peak (4 to 5 hours of processor time an iteration):
      - 7,876
      - 3,043
 
-The via layers carry the rest. By kind, the markers after
+The via layers carry the rest. Iteration 3 was at 72,331 markers when 30% of it was done.
+The count had stopped falling (77,876 after iteration 1 and 77,694 after iteration 2), and at
+about 20 minutes an iteration the route could not end within this pass, so it was stopped there,
+and no routed database was written. By kind, the markers after
 iteration 2 are end-of-line keep-out (36,331), shorts (19,684, vias included), metal spacing (7,894), end-of-line
 spacing (8,134) and cut spacing (5,327). They lie on the lower layers, where the cells' pins are
 reached, and not on M6 and M7, where the global route had been tight. The wire after iteration 0

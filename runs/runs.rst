@@ -226,5 +226,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - +2.2% and +0.8% of area in the two repairs
      - 11_routed_fixed_rtl.rst
+   * - fixed RTL, detailed route
+     - 300fbfd
+     - detailed route, stopped in iteration 3
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - 77,694 router markers after iteration 2
+     - ``-``
+     - 11_routed_fixed_rtl.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
