@@ -146,3 +146,27 @@ adjustments of this pass. The map (``runs/congestion_11_fences_45.png``) shows w
 fences reach further past the north and south pairs' inner edges, so more of each copy lies
 beside its pair, and the crossings over the SRAMs and round them grow, most at the east end of
 the channel. Larger fences alone are therefore not the cure. This placement was not routed.
+
+Power and IR in the sign-off command
+------------------------------------
+
+The command's power and IR checks need a routed database, and on the global route's database they
+stop with "extraction found no routed net". To try the ``tool:`` rows again, the repaired
+database was routed once more beside this pass with only the router's iteration 0 (ten threads,
+about 36 minutes, 115,269 markers as in the main route), filled and written outside the flow's
+results, and ``signoff run signoff/gaillardia_rtr.toml --only power,ir`` was pointed at it.
+signoff 1.6d still refuses the locked SRAM power in both checks::
+
+    OPEN  power        0 of 1 items passed, 356 s
+            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+    OPEN  ir           0 of 1 items passed, 356 s
+
+The two pending rows keep their ``tool:`` reasons, and ``make ir-check`` stands in for the drop.
+
+What went unchecked
+-------------------
+
+The ECO stages, the finish stage, the views, the aged-corner timing report, the
+project's checks on a final database and the whole sign-off run were not run on this pass, since
+no clean routed database exists. The clock-layer check and the clock slew at the SRAM and register
+pins after routing are therefore not known for this floorplan.

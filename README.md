@@ -62,7 +62,7 @@ Build outputs go under `build/`, which may be a link to a cache folder.
 
 ## Sign-off
 
-The `signoff` command's power and IR checks give no figure for this block. On the first routed database the command refused the specification's SRAM power, which the locked limits give as `macro_mw = -2.43` for `fakeregfile_64x64`, and on this pass no routed database was made to try it again, so both rows stand in `signoff/pending` as faults of the command. Our own static IR check stands in: `make ir-check` analyses both rails of the final database and its SPEF with OpenROAD's grid analysis at the slow corner, with each SRAM at 2 mW, the cells at the workload's input activity and the bump plan's pads as feed points, and fails above 3% of 0.63 V (`make ir-check-case` must fail with one bump a rail). On the global route's database, with its newer cells put on the supply nets in the session, it reads 6.22% on VDD and 6.95% on VSS, so the grid misses the limit (doc/flow.rst, section Static IR drop).
+The `signoff` command's power and IR checks give no figure for this block. On the first routed database the command refused the specification's SRAM power, which the locked limits give as `macro_mw = -2.43` for `fakeregfile_64x64`, and signoff 1.6d refused it again with the same line on a routed database of the second pass (the detailed router's first iteration, written only for this try, runs/11_routed_fixed_rtl.rst), so both rows stand in `signoff/pending` as faults of the command. Our own static IR check stands in: `make ir-check` analyses both rails of the final database and its SPEF with OpenROAD's grid analysis at the slow corner, with each SRAM at 2 mW, the cells at the workload's input activity and the bump plan's pads as feed points, and fails above 3% of 0.63 V (`make ir-check-case` must fail with one bump a rail). On the global route's database, with its newer cells put on the supply nets in the session, it reads 6.22% on VDD and 6.95% on VSS, so the grid misses the limit (doc/flow.rst, section Static IR drop).
 
 ## Tools
 
