@@ -412,24 +412,35 @@ Routing
 
 Signals route on M2 to M7, and M8 and M9 carry only the grid. The global router applies the
 clock range of ``set_routing_layers -clock M6-M7`` to clock nets that reach no register clock pin,
-which are the nets above the leaf buffers, so leaf nets take the signal range. This has not yet
-been seen on a routed database, and ``make check-clock`` checks it there. Global routing no
-longer stops on overflow (see below), so detailed routing may start from a congested route. The
-kit states no antenna rules, so the antenna step is ``check_antennas`` alone. After detailed routing the rows are filled with plain fillers, because
-decaps placed after routing can break spacing to the wires on M1. ``flow/finish.tcl`` writes the
-DEF without the keep-out's routing obstruction, the netlist without taps and fillers, and the
-SPEF from the kit's extraction rules.
+which are the nets above the leaf buffers, so leaf nets take the signal range. ``make check-clock``
+checks this on the routed database. The layer adjustments hold back half of M2 for the rails and
+pin access, 30% of M3, a fifth of M4 and M5, and a tenth of M6 and M7, which carry no cell pins.
+The kit states no antenna rules, so the antenna step is ``check_antennas`` alone.
 
 The tree builder's double-spacing rule on the upper clock nets is dropped before the global
-route: on overflow the router drops it net by net itself and starts its overflow iterations again
-each time, which kept a route of this design going for over 40 minutes. After eight overflow
-iterations the overflow that is left goes to the detailed router, which runs twenty iterations.
+route. On overflow the router drops it net by net itself and starts its overflow iterations again
+each time, which kept a route of this design going for over 40 minutes. The global route then
+runs up to 30 overflow iterations, and any overflow that is left is written to its congestion
+report. The routing stage refuses to start on such a report.
+
+The routing stage first repairs the design on the global route's parasitics. Detours of the
+global route stretch nets that the placement parasitics took for short, so slew, capacitance,
+setup and hold at the slow corner are repaired there, and the nets of new, resized and moved
+cells are routed again incrementally, with an overflow report that must be empty. The detailed
+router then runs with no iteration bound. After detailed routing the rows are filled with plain
+fillers, because decaps placed after routing can break spacing to the wires on M1. The ECO stage
+(``flow/eco.tcl``) repairs the routed database in rounds, and ``flow/finish.tcl`` writes the DEF
+without the keep-out's routing obstruction, the netlist without taps and fillers, and the SPEF
+from the kit's extraction rules.
 
 On the clock tree of the placement with front entries, global routing did not remove its
 overflow in 60 minutes. Without overflow iterations it leaves 553,944 of overflow, M2 at 105% of
 its adjusted capacity and M3 at 83%, mostly inside copy A's fence (``runs/07_global_route.rst``).
 With the fences at 52% it starts at 64,074 and eight iterations leave 20,395, in the column
 through the compare channel and the north and south pairs' channels (``runs/08_fences_at_half.rst``).
+With the copies north and south of the compare channel and the fixed RTL, the global route ends
+with no overflow after 19 iterations, but the detailed router stalls at about 77,700 markers on
+M2 to M4 after its third iteration (``runs/11_routed_fixed_rtl.rst``).
 
 Scan
 ----
