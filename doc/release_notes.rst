@@ -49,8 +49,9 @@ clock tree at commit 75b29dd and from global routing on at commit 00c0ed5, which
 routing stages. The clock tree stage ended with setup at -1.45 ps and hold met at both corners on
 placement parasitics. With the routing adjustment of M6 and M7 lowered from a fifth to a tenth,
 global routing ended without overflow after 17.2 minutes. The route stage then repaired slew,
-setup and hold on the global route's parasitics, and its detailed routing was still running when
-these notes were written:
+setup and hold on the global route's parasitics. Its detailed routing, with no iteration bound,
+stalled at 77,694 markers after iteration 2 and was stopped in iteration 3, so no routed database
+of this release exists (``runs/11_routed_fixed_rtl.rst``):
 
 .. code-block:: text
 
@@ -104,8 +105,9 @@ in ``signoff/pending`` with its figure.
      - 100.0 mW with each SRAM at 6.43 mW
    * - routing, DRC and LVS
      - no error beyond a stock block's
-     - not yet measured: no overflow after global routing, and 115,269 router markers after the
-       detailed router's iteration 0 and 77,876 after iteration 1, and no routed database yet
+     - not yet measured: no overflow after global routing, then 115,269 router markers after the
+       detailed router's iteration 0, 77,876 after iteration 1 and 77,694 after iteration 2, when
+       it was stopped; no routed database
      - 113,801 router violations after the first iteration and 79,752 after the second, 16 DRC
        rule items, 1,022 shorts
    * - throughput and pin-to-pin latency
@@ -145,7 +147,7 @@ Known limits
 - The clock insertion delay and pin transitions in the integration notes come from the clock tree
   stage on placement parasitics, not from extracted parasitics.
 - The IR analysis assumes the bump grid of the integration notes and the whole 3% for the tile.
-  The chip has not yet confirmed either.
+  Both are for the chip team to confirm.
 - An input that sends to the local output on all its data VCs reaches about 998 flits in 1,000
   cycles, because output L keeps one of its three VCs for configuration responses (an estimate,
   not from a run).
