@@ -74,5 +74,7 @@ The project needs the `signoff` command, which is the project's sign-off and is 
 - `doc/interface.rst`: ports, flit format, error code, registers and the outcome where requests meet
 - `doc/design_review.rst`: the review cases and what covers each
 - `doc/verification.rst`, `doc/models.rst`: the bench runs and the Murphi models
-- `doc/flow.rst`: synthesis, floorplan, power grid and placement
+- `doc/flow.rst`: synthesis, floorplan, power grid, placement, clocking and routing
+- `doc/integration.rst`: notes for the chip team (outline, pins, mesh abutment, clock, resets, scan, power and the timing model)
+- `doc/release_notes.rst`: draft release notes, contents, state and known limits
 - `runs/`: the runs table and a record of each run that decided something
