@@ -170,3 +170,20 @@ The ECO stages, the finish stage, the views, the aged-corner timing report, the
 project's checks on a final database and the whole sign-off run were not run on this pass, since
 no clean routed database exists. The clock-layer check and the clock slew at the SRAM and register
 pins after routing are therefore not known for this floorplan.
+
+Project checks on the routed try
+--------------------------------
+
+``make check`` on the database routed for that try (not a final database): the floorplan check
+passes (utilisation 63.00% from 46.06% at the start, 99,015 cells of which 14.1% SLVT, eight chains
+of 1,248 and 1,249 scan flops). The lockstep check fails, where it had passed on every placed
+database::
+
+    LOCKSTEP FAIL u_switch_b/delaybuf_4_clk_noc in copy B drives u_switch_a/gen_comm_input\[3\].u_gate.u_cell
+    LOCKSTEP FAIL u_switch_b/delaybuf_16_clk_noc in copy B drives u_switch_a/u_crossbar.gen_output\[4\].gen_word\[0\].u_gate.u_cell
+
+The two are delay buffers that the tree builder added to the free ``clk_noc`` tree and named in
+copy B's hierarchy. ``delaybuf_16_clk_noc`` hangs on ``clkbuf_leaf_16_clk_noc`` and clocks two of
+copy B's clock gates and one of copy A's, so one tree buffer below the trunk clocks gates of both
+copies. Whether the copies' gates must hang on separate branches of the tree, or the check must
+count tree buffers as outside both copies, is not yet decided.
