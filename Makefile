@@ -324,7 +324,8 @@ check: $(CHECK_ODB)
 
 # Each bad case must make its check fail. Four cases run at a time, two threads each.
 CASES := $(patsubst tests/cases/%.tcl,%,$(wildcard tests/cases/floorplan_*.tcl))
-check-cases: $(addprefix $(LOGS)/cases/,$(addsuffix .caught,$(CASES))) $(LOGS)/cases/lockstep_shared_gate.caught
+check-cases: $(addprefix $(LOGS)/cases/,$(addsuffix .caught,$(CASES))) $(LOGS)/cases/lockstep_shared_gate.caught \
+             $(LOGS)/cases/lockstep_clock_buffer.caught
 
 $(LOGS)/cases/%.caught: tests/cases/%.tcl $(CHECK_ODB) FORCE
 	@mkdir -p $(@D)
@@ -340,6 +341,15 @@ $(LOGS)/cases/lockstep_shared_gate.caught: tests/cases/lockstep_shared_gate.v FO
 	    scripts/lockstep_check.tcl > $(@:.caught=.log) 2>&1; \
 	then echo "FAIL $< was not caught"; exit 1; fi
 	@grep -m1 'LOCKSTEP FAIL' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without a finding"; exit 1; }
+	@echo "caught $<: $$(cat $@)"
+
+# A buffer on a clock net of one copy that also drives a gate input of the other.
+$(LOGS)/cases/lockstep_clock_buffer.caught: tests/cases/lockstep_clock_buffer.v tests/cases/lockstep_clock_buffer.tcl FORCE
+	@mkdir -p $(@D)
+	@if $(STAGE_ENV) CHECK_DB=$< CHECK_CASE=tests/cases/lockstep_clock_buffer.tcl openroad -no_init -no_splash -threads 2 -exit \
+	    scripts/lockstep_check.tcl > $(@:.caught=.log) 2>&1; \
+	then echo "FAIL $< was not caught"; exit 1; fi
+	@grep -m1 'LOCKSTEP FAIL u_switch_b/u_clock_buffer' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without its finding"; exit 1; }
 	@echo "caught $<: $$(cat $@)"
 
 # SCAN SHIFT
