@@ -238,7 +238,7 @@ Rules 1 to 9 close the failing cases listed in the design review, and rules 10 t
 #. A credit received on ``P_tx_crd`` is added to both the committed and the speculative counter of its output VC in the cycle that it leaves the input register, a mismatch cycle included. A restore sets the speculative counter from the committed counter after that addition, so it rolls back only the decrements of flits that had not passed compare.
 #. A flit repeats its type in word 1 (``type_copy``). IN takes the type from word 0 when word 0 is correctable and from ``type_copy`` otherwise, so a body or tail flit with a bad word 0 follows its packet and a tail still frees its output VC. A flit with both words uncorrectable, found at IN or at EC, raises the fatal fault.
 #. After ``rst_noc_n``, only the local configuration VC returns its credits. The other VCs of all ports return their S credits once run is first set, at most one a cycle on each port. Run can only be set, and stays set until ``rst_noc_n``. ``NODE`` and ``VC_MAP`` are locked from then on, so data flits are routed only with the final coordinates and maps.
-#. ``u_switch_a`` and ``u_switch_b`` are synthesised as two separate, kept hierarchies of ``rtr_switch`` (``flow/synth_keep.tcl``), with no optimisation across their boundaries. ``scripts/lockstep_check.tcl`` checks each netlist from synthesis onward and shows that no gate of one copy drives a pin of the other. The copies share only their inputs, which come from outside both.
+#. ``u_switch_a`` and ``u_switch_b`` are synthesised as two separate, kept hierarchies of ``rtr_switch`` (``flow/synth_keep.tcl``), with no optimisation across their boundaries. ``scripts/lockstep_check.tcl`` checks each netlist from synthesis onward and shows that no gate of one copy drives a pin of the other. The copies share only their inputs, which come from outside both. The ``clk_noc`` tree is one of those inputs, so its buffers count as outside both copies even where the tree builder names them in a copy's hierarchy, as long as they drive only clock pins and other tree buffers.
 #. Each mismatch counts as a failed retry, whether or not a valid flit is present. The count clears when a flit passes compare, or after 8 cycles in a row without a mismatch. The mismatch that finds the count at 3 raises the fatal fault. A replayed flit reaches CMP seven cycles after the mismatch that restored it, after six clean compares, so a replay that fails again finds the count of the previous try still standing. The limit of 8 leaves one cycle of margin.
 #. Each copy keeps its committed state, and ``u_lockstep`` compares the two in each cycle through a registered check. The committed registers are XORed and reduced into one flop, and the fatal fault follows from that flop a cycle later. The check is outside the one-cycle stall path. A difference raises the fatal fault, because no clean checkpoint is left to retry from.
 #. The errors of a buffer slot are counted and trapped only on the first read after the slot was written. The slot's first-read flag is set by the write and cleared at EC by a read of the slot whose EC valid bit is set. A read that the stall cancels at RD leaves the flag set, so the replay counts the errors. A flit that was already counted is corrected again on replay without being counted twice.
@@ -363,15 +363,15 @@ The west edge carries more than twice the pins of any other edge, two SRAM pairs
    * - Pair
      - Place
    * - ``u_input_n``
-     - under the north pins, west of the keep-out
+     - under the west part of the north pins, a decoder lane east of the ``u_input_l`` pair
    * - ``u_input_s``
-     - above the south pins
+     - above the west part of the south pins, a decoder lane east of the ``u_input_w`` pair
    * - ``u_input_e``
      - beside the east pins, south of the keep-out
    * - ``u_input_w``, ``u_input_l``
      - on the west side, one above the other
 
-**Middle.** The middle of the die holds both copies and ``u_lockstep``. Copy A is placed in a region north of the middle and copy B in one south of it, with a horizontal channel between them, so that one local defect cannot upset both copies in the same way. Each copy's grant and output registers line its side of the channel, and the compare sits in the channel (10 um tall and as wide as the middle). The XOR and OR reduction of each of the ten banks sit next to the bank, and the final OR and the stall drivers sit at the middle of the channel. The channel is at the height of the west and east pairs' gaps, so the west, local and east units feed both copies from its ends, and the north and south units feed the far copy across it on the vertical layers. The pin registers of ``u_tx_pins`` sit at their edges.
+**Middle.** The area east of the north and south pairs holds both copies and ``u_lockstep``. Copy A is placed in a region north of the middle and copy B in one south of it, each reaching from the outer edge of its port's pair to a horizontal channel between them, so that one local defect cannot upset both copies in the same way. Each region lies on one side of its pair, so no bus of a copy crosses an SRAM. Each copy's grant and output registers line its side of the channel, and the compare sits in the channel (10 um tall and as wide as the regions). The XOR and OR reduction of each of the ten banks sit next to the bank, and the final OR and the stall drivers sit at the middle of the channel. The channel is at the height of the west and east pairs' gaps. The north, south, west and local units stand west of the regions and feed both copies from there, and the east unit feeds them from their east ends. The pin registers of ``u_tx_pins`` sit at their edges.
 
 **Layers.** Signals use M1 to M7. M8 and M9 carry power only.
 
