@@ -363,15 +363,15 @@ The west edge carries more than twice the pins of any other edge, two SRAM pairs
    * - Pair
      - Place
    * - ``u_input_n``
-     - under the west part of the north pins, a decoder lane east of the ``u_input_l`` pair
+     - under the north pins, west of the keep-out
    * - ``u_input_s``
-     - above the west part of the south pins, a decoder lane east of the ``u_input_w`` pair
+     - above the south pins
    * - ``u_input_e``
      - beside the east pins, south of the keep-out
    * - ``u_input_w``, ``u_input_l``
      - on the west side, one above the other
 
-**Middle.** The area east of the north and south pairs holds both copies and ``u_lockstep``. Copy A is placed in a region north of the middle and copy B in one south of it, each reaching from the outer edge of its port's pair to a horizontal channel between them, so that one local defect cannot upset both copies in the same way. Each region lies on one side of its pair, so no bus of a copy crosses an SRAM. Each copy's grant and output registers line its side of the channel, and the compare sits in the channel (10 um tall and as wide as the regions). The XOR and OR reduction of each of the ten banks sit next to the bank, and the final OR and the stall drivers sit at the middle of the channel. The channel is at the height of the west and east pairs' gaps. The north, south, west and local units stand west of the regions and feed both copies from there, and the east unit feeds them from their east ends. The pin registers of ``u_tx_pins`` sit at their edges.
+**Middle.** The middle of the die holds both copies and ``u_lockstep``. Copy A is placed in a region north of the middle and copy B in one south of it, with a horizontal channel between them, so that one local defect cannot upset both copies in the same way. Each copy's grant and output registers line its side of the channel, and the compare sits in the channel (10 um tall and as wide as the middle). The XOR and OR reduction of each of the ten banks sit next to the bank, and the final OR and the stall drivers sit at the middle of the channel. The channel is at the height of the west and east pairs' gaps, so the west, local and east units feed both copies from its ends, and the north and south units feed the far copy across it on the vertical layers. The pin registers of ``u_tx_pins`` sit at their edges.
 
 **Layers.** Signals use M1 to M7. M8 and M9 carry power only.
 

@@ -28,13 +28,8 @@ puts [format "PLACE density %.2f" $density]
 # Two timing updates in place of six keep the placer's virtual repair within minutes. CI places
 # without them (FLOW_PLACE_TIMING is 0), which saves about a quarter of an hour. With
 # FLOW_PLACE_ROUTABILITY at 1 the placer also inflates cells where its congestion estimate is high.
-# The virtual repair only weights the nets and its cells are not kept, since the tenth of area
-# that it added at the second update made the placer diverge (GPL-0307) with the copies east of
-# the north and south pairs. The repair stage adds them on the legal placement.
 set options [list -density $density]
-if {$::env(FLOW_PLACE_TIMING)} {
-    lappend options -timing_driven -timing_driven_net_reweight_overflow {64 29} -keep_resize_below_overflow 0
-}
+if {$::env(FLOW_PLACE_TIMING)} { lappend options -timing_driven -timing_driven_net_reweight_overflow {64 29} }
 if {$::env(FLOW_PLACE_ROUTABILITY)} { lappend options -routability_driven }
 global_placement {*}$options
 

@@ -7,6 +7,7 @@ set core [$block getCoreArea]
 set origin_x [expr {double([$core xMin]) / $dbu}]
 set origin_y [expr {double([$core yMin]) / $dbu}]
 set side [expr {double([$core dx]) / $dbu}]
+set keepout [expr {double([[[lindex [$block getObstructions] 0] getBBox] getDX]) / $dbu}]
 
 # SRAM PAIRS
 # Each input unit owns two SRAMs, one a codeword half. Found by name, since the netlist may flatten the wrapper.
@@ -25,21 +26,17 @@ set height [expr {double([$master getHeight]) / $dbu}]
 
 # PLACEMENT
 # All pins of the SRAM are on its left edge, so R0 faces west and MY faces east. A strip between
-# each pair and the core edge holds the pin registers. The two SRAMs of the north and of the south
-# pair face each other across a channel for their decoders, which opens toward the middle. The east
-# pair and the west column stand upright against their edge and face the middle, with the gap of
-# the east pair and the gap between the west and local pairs at the height of the compare channel,
-# so that those units reach both copies alike.
-# The north and south pairs stand at the west end of their edges, a decoder lane clear of the west
-# column, so that each copy's fence can take the whole height beside its pair on the east side.
-# With the pairs at the middle of their edges, the fences wrapped round both sides of them and their
-# channel mouths, where the detailed router left most of its markers (runs/12_pairs_west.rst).
+# each pair and the core edge holds the pin registers. The north and south pairs face each other
+# across a channel for their decoders, which opens toward the middle. The east pair and the west
+# column stand upright against their edge and face the middle, with the gap of the east pair and
+# the gap between the west and local pairs at the height of the compare channel, so that those
+# units reach both copies alike.
 set strip 10.0
 set channel 12.0
 set gap 2.0
-set lane 8.0
-set north_x [expr {$strip + $width + $lane}]
-set south_x $north_x
+set pair_width [expr {2 * $width + $channel}]
+set north_x [expr {($side - $keepout) / 2 - $pair_width / 2}]
+set south_x [expr {$side / 2 - $pair_width / 2}]
 set east_y [expr {$side / 2 - $height - $gap / 2}]
 set west_y [expr {$side / 2 - 3.0 - 2 * $height - $gap}]
 set places [dict create \

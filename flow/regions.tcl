@@ -5,17 +5,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # MIDDLE
-# The middle is the free core east of the north and south pairs and west of the east pair, less a
-# halo along each, and between the north and south pairs' outer edges. The compare channel is
-# centred between the pairs' inner edges.
+# The middle is the free core between the SRAM pairs, less a halo along each of them. The copy
+# fences may reach up and down past it, to the outer edges of the north and south pairs.
 set halo 4.0
 set core [$block getCoreArea]
+set left [expr {double([$core xMin]) / $dbu}]
 set right [expr {double([$core xMax]) / $dbu}]
 set bottom [expr {double([$core yMin]) / $dbu}]
 set top [expr {double([$core yMax]) / $dbu}]
 set outer_bottom $top
 set outer_top $bottom
-set pairs_east [expr {double([$core xMin]) / $dbu}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -26,14 +25,13 @@ foreach inst [$block getInsts] {
         n {
             set top [expr {min($top, double([$box yMin]) / $dbu - $halo)}]
             set outer_top [expr {max($outer_top, double([$box yMax]) / $dbu)}]
-            set pairs_east [expr {max($pairs_east, double([$box xMax]) / $dbu + $halo)}]
         }
         s {
             set bottom [expr {max($bottom, double([$box yMax]) / $dbu + $halo)}]
             set outer_bottom [expr {min($outer_bottom, double([$box yMin]) / $dbu)}]
-            set pairs_east [expr {max($pairs_east, double([$box xMax]) / $dbu + $halo)}]
         }
         e { set right [expr {min($right, double([$box xMin]) / $dbu - $halo)}] }
+        w - l { set left [expr {max($left, double([$box xMax]) / $dbu + $halo)}] }
     }
 }
 foreach obstruction [$block getObstructions] {
@@ -75,27 +73,33 @@ if {![llength $compare]} { error "regions: no cell of u_lockstep" }
 
 # COPY REGIONS
 # Copy A and copy B are fenced apart, so that one local defect cannot upset both the same way.
-# Copy A takes the north part of the middle east of the north pair, and copy B the south part east
-# of the south pair, each from its pair's outer edge to the compare channel, which runs between
+# Copy A takes the north half of the middle and copy B the south half, each as wide as the core
+# between the west and east SRAM columns, and the compare logic takes a horizontal channel between
 # them at the height of the west and east pairs' gaps. Every input unit feeds both copies: the
-# north, south, west and local units from the free area west of the fences, and the east unit
-# from the fences' east ends. Each fence lies on one side of its pair, so no bus of a copy has to
-# cross an SRAM, whose obstructions reach M4, and the pairs' channel mouths open onto the units'
-# own area. Fences that wrapped round the pairs left the detailed router's markers at the mouths
-# (runs/12_pairs_west.rst).
-# A fence may be at most 52% full of its copy (the SRAMs and the keep-out that stand in it are
-# obstacles). The regions are inclusive, so the placer may put other cells in them too, and
+# north and south units reach the far copy across the channel on the vertical layers, and the
+# west, local and east units split at the channel's ends. With the copies side by side and a
+# vertical channel, those buses all met at the channel's two ends on the horizontal layers, and
+# global routing overflowed there (runs/08_fences_at_half.rst).
+# Each fence reaches out from the channel until its copy fills at most 52% of it (the SRAMs and
+# the keep-out that stand in a fence are obstacles in it). The global placer keeps the other
+# cells outside the fences, so a fuller fence leaves the rest of the core emptier and the other
+# way round. The regions are inclusive, so the placer may put other cells in them too, and
 # join_fences then adds those to the fence's group before each legalisation. With exclusive
 # regions the legaliser ran for over 20 minutes and moved cells up to 131 um.
 set channel 10.0
 set target_fill 0.52
 set centre_y [expr {($bottom + $top) / 2}]
-set boxes [dict create \
-    a [list $pairs_east [expr {$centre_y + $channel / 2}] $right $outer_top] \
-    b [list $pairs_east $outer_bottom $right [expr {$centre_y - $channel / 2}]] \
-    compare [list $pairs_east [expr {$centre_y - $channel / 2}] $right [expr {$centre_y + $channel / 2}]]]
-foreach copy {a b} {
-    set fill [expr {[dict get $copy_area $copy] / [free_area [dict get $boxes $copy] $macro_boxes]}]
+for {set reach 0.0} {1} {set reach [expr {$reach + 0.27}]} {
+    set low [expr {max($outer_bottom, $centre_y - $channel / 2 - $reach)}]
+    set high [expr {min($outer_top, $centre_y + $channel / 2 + $reach)}]
+    set boxes [dict create \
+        a [list $left [expr {$centre_y + $channel / 2}] $right $high] \
+        b [list $left $low $right [expr {$centre_y - $channel / 2}]] \
+        compare [list $left [expr {$centre_y - $channel / 2}] $right [expr {$centre_y + $channel / 2}]]]
+    set fills [lmap copy {a b} {expr {[dict get $copy_area $copy] / [free_area [dict get $boxes $copy] $macro_boxes]}}]
+    if {max([lindex $fills 0], [lindex $fills 1]) <= $target_fill || ($low == $outer_bottom && $high == $outer_top)} break
+}
+foreach copy {a b} fill $fills {
     puts [format "REGION copy %s fills %.1f%% of its fence" $copy [expr {100 * $fill}]]
     if {$fill > $target_fill} { error "regions: copy $copy fills [format %.0f [expr {100 * $fill}]]% of its fence" }
 }
