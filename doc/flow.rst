@@ -216,6 +216,12 @@ the probe route gives 6,849 of overflow, against 39,048 and 38,301 for two varia
 side-by-side fences on the same kind of placement and 49,627 for the side-by-side fences of the
 first pass with the timing-driven passes (``runs/09_copies_north_south.rst``).
 
+A third arrangement moved the north and south pairs to the west end of their edges and fenced
+each copy in one rectangle east of its pair, so that no copy wrapped round a pair. The probe
+gave 28,071 to 37,610 of overflow on its timing-driven placements, against 13,985 for this
+floorplan's, because four of the five units then fed both copies from the west and their buses
+met at the west end of the compare channel (``runs/12_pairs_west.rst``).
+
 Fences of the middle alone held their copies at 85% after repair in the first layout, and
 global routing overflowed inside them (``runs/07_global_route.rst``). The global placer keeps
 the cells of no copy, about as much area as one copy, outside the fences, so larger fences

@@ -236,5 +236,45 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 77,694 router markers after iteration 2
      - ``-``
      - 11_routed_fixed_rtl.rst
+   * - pairs west, density 0.60, virtual repair kept
+     - 300fbfd
+     - global placement, stopped by GPL-0307
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - +10.5% of area in the virtual repair
+     - 12_pairs_west.rst
+   * - pairs west, density 0.70, virtual repair not kept
+     - 300fbfd
+     - repair, probe
+     - 0.0
+     - 0.0
+     - ``-``
+     - 37,610 probe
+     - ``-``
+     - 14,123 um2, 59%
+     - 12_pairs_west.rst
+   * - pairs west, density 0.60
+     - 300fbfd
+     - repair, probe
+     - 0.0
+     - 0.0
+     - ``-``
+     - 30,742 probe
+     - ``-``
+     - 14,209 um2, 59%
+     - 12_pairs_west.rst
+   * - pairs west, density 0.60, routability-driven
+     - 300fbfd
+     - repair, probe
+     - 0.0
+     - 0.0
+     - ``-``
+     - 28,071 probe
+     - ``-``
+     - 14,186 um2, 59%
+     - 12_pairs_west.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
