@@ -185,5 +185,9 @@ database::
 The two are delay buffers that the tree builder added to the free ``clk_noc`` tree and named in
 copy B's hierarchy. ``delaybuf_16_clk_noc`` hangs on ``clkbuf_leaf_16_clk_noc`` and clocks two of
 copy B's clock gates and one of copy A's, so one tree buffer below the trunk clocks gates of both
-copies. Whether the copies' gates must hang on separate branches of the tree, or the check must
-count tree buffers as outside both copies, is not yet decided.
+copies. The rule was then settled in the specification (rule 4): ``clk_noc`` is an input that
+both copies share from one root, so a buffer of its tree that drives only clock pins and other
+tree cells counts as outside both copies, whatever hierarchy it was named in. The check on the
+same database then passes (``LOCKSTEP copy A 19909 cells 2044 registers, copy B 19427 cells 2044
+registers``), and a new bad case, a clock buffer of copy B that also drives a gate input of copy
+A, must fail it (``tests/cases/lockstep_clock_buffer.v``).
