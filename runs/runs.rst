@@ -276,5 +276,25 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - 14,186 um2, 59%
      - 12_pairs_west.rst
+   * - fixed RTL, global route with M2 to M5 held back more
+     - 300fbfd
+     - global route, 30 overflow iterations
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1,120 left
+     - ``-``
+     - 1,375,535 um of wire
+     - 13_pin_access.rst
+   * - fixed RTL, global route with pin access
+     - 300fbfd
+     - detailed route, iterations 0 and 1
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - 31,026 router markers after iteration 1
+     - 1,220,298 um of wire
+     - 13_pin_access.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
