@@ -427,7 +427,11 @@ The tree builder's double-spacing rule on the upper clock nets is dropped before
 route. On overflow the router drops it net by net itself and starts its overflow iterations again
 each time, which kept a route of this design going for over 40 minutes. The global route then
 runs up to 30 overflow iterations, and any overflow that is left is written to its congestion
-report. The routing stage refuses to start on such a report.
+report. The routing stage refuses to start on such a report. Before the global route, the
+detailed router's pin access analysis (``pin_access``) finds the access points of every pin,
+so that the guides start where the pins can be reached. On the same placement this halved the
+detailed router's markers after its first iteration and cut them to 40% after its second
+(``runs/13_pin_access.rst``).
 
 The routing stage first repairs the design on the global route's parasitics. Detours of the
 global route stretch nets that the placement parasitics took for short, so slew, capacitance,
@@ -446,7 +450,9 @@ With the fences at 52% it starts at 64,074 and eight iterations leave 20,395, in
 through the compare channel and the north and south pairs' channels (``runs/08_fences_at_half.rst``).
 With the copies north and south of the compare channel and the fixed RTL, the global route ends
 with no overflow after 19 iterations, but the detailed router stalls at about 77,700 markers on
-M2 to M4 after its third iteration (``runs/11_routed_fixed_rtl.rst``).
+M2 to M4 after its third iteration (``runs/11_routed_fixed_rtl.rst``). A third floorplan, with the
+north and south pairs at the west end of their edges, was judged at the probe and not routed
+(``runs/12_pairs_west.rst``).
 
 Scan
 ----
