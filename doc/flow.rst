@@ -363,6 +363,39 @@ every link input toggles and the row rails run 2 to 4 um past the last M5 strap 
 or the core edge. With the M5 to M7 straps and their vias at no resistance the worst pin reads
 14.1 mV, and with the rails at none the worst is back at the east SRAM pair (32.2 mV).
 
+Denser grids were tried on a copy of the hold stage's database, with the grid rebuilt and the
+same loads (73.3 mW with the SRAMs). None of them is in the flow, because each takes tracks that
+the detailed router needs first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - as built
+     - 6.22%
+     - 6.95%
+   * - M8 and M9 straps 2.0 um wide at 6.0 um pitch
+     - 5.13%
+     - 5.92%
+   * - and M7 straps at 5.4 um pitch
+     - 4.71%
+     - 5.25%
+   * - and M5 straps at 3.6 um pitch
+     - 3.84%
+     - 3.67%
+   * - and M5 straps at 2.7 um pitch
+     - 3.98%
+     - 4.75%
+   * - and M5 straps at 1.8 um pitch
+     - 2.46%
+     - 2.86%
+
+The 2.7 um pitch reads worse than 3.6 um because fewer of its straps cross the SRAMs' M4
+supply stripes. Only the densest M5 meets 3% on both rails, and it takes 19% of M5's tracks,
+against 6% today.
+
 Clocking
 --------
 
