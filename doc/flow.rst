@@ -392,9 +392,8 @@ the detailed router needs first.
      - 2.46%
      - 2.86%
 
-The 2.7 um pitch reads worse than 3.6 um because fewer of its straps cross the SRAMs' M4
-supply stripes. Only the densest M5 meets 3% on both rails, and it takes 19% of M5's tracks,
-against 6% today.
+The 2.7 um pitch reads worse than 3.6 um, and the cause was not traced. Only the densest M5
+meets 3% on both rails, and it takes 19% of M5's tracks, against 6% today.
 
 Clocking
 --------
