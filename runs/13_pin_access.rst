@@ -81,3 +81,44 @@ The markers halved in the first iteration and fell by 48% in the second, where t
 fell by 32% and then stopped. ``flow/global_route.tcl`` now runs ``pin_access`` before the
 global route. The congestion probe (``flow/congestion.tcl``) does not, so that it stays a
 quick judge of placements, and its figures stay comparable with the earlier records.
+
+With the routing stage's repair
+-------------------------------
+
+The routing stage (``flow/route.tcl``) was then run as it stands on the global route with pin
+access, with 14 threads: the repair on the global route's parasitics, then the detailed router.
+The repair inserted 2,901 buffers and resized 539 cells for slew, then repaired setup and hold,
+each step followed by legalisation and an incremental global route. Its first iteration left
+118,066 markers, as many as the last pass's. A second try ran ``pin_access`` again at the start
+of the routing stage, so that the incremental routes had access points too, and its first
+iteration left 116,782.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup / hold before repair (ps)
+     - After repair (ps)
+     - Markers after iteration 0
+   * - global route with pin access, no repair
+     - ``-``
+     - ``-``
+     - 59,943
+   * - and the routing stage's repair
+     - -366.5 / -108.4
+     - -128.4 / -26.8 (TNS -1.47 ns)
+     - 118,066
+   * - and pin access again before the repair
+     - -366.5 / -108.4
+     - -87.5 / -3.9 (TNS -0.74 ns, 2,705 slew buffers, 978 hold buffers)
+     - 116,782
+
+An incremental global route with nothing changed took 2 s and left all 1,150,567 guides as they
+were, so the incremental routes do not route the whole design again. The repair itself doubles
+the first iteration's markers. Its cause is not yet traced: the candidates are the legaliser's
+moves around some 3,000 new buffers in the full fences, and the incremental routes of the nets
+that those moves touch. The routing stage was not changed. The next pass has to choose between
+routing without the repair on the global route, with the timing repaired by the ECO stage on
+the routed database, and a repair before the global route with margin for the global route's
+detours (setup read -1.45 ps after the clock tree on placement parasitics and -366.5 ps on the
+global route's).
