@@ -462,8 +462,10 @@ runs up to 30 overflow iterations, and any overflow that is left is written to i
 report. The routing stage refuses to start on such a report. Before the global route, the
 detailed router's pin access analysis (``pin_access``) finds the access points of every pin,
 so that the guides start where the pins can be reached. On the same placement this halved the
-detailed router's markers after its first iteration and cut them to 40% after its second
-(``runs/13_pin_access.rst``).
+detailed router's markers after its first iteration and cut them to 40% after its second, when
+the router ran on the global route alone. The routing stage's repair on the global route's
+parasitics doubles them again, whether or not pin access runs before it, and its cause is not
+yet traced (``runs/13_pin_access.rst``).
 
 The routing stage first repairs the design on the global route's parasitics. Detours of the
 global route stretch nets that the placement parasitics took for short, so slew, capacitance,

@@ -296,5 +296,25 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 31,026 router markers after iteration 1
      - 1,220,298 um of wire
      - 13_pin_access.rst
+   * - fixed RTL, pin access, routing stage's repair
+     - 300fbfd
+     - detailed route, iteration 0
+     - -128.4
+     - -1.47
+     - -26.8 at SS
+     - 0
+     - 118,066 router markers after iteration 0
+     - 2,901 slew buffers
+     - 13_pin_access.rst
+   * - fixed RTL, pin access also before the repair
+     - 300fbfd
+     - detailed route, iteration 0
+     - -87.5
+     - -0.74
+     - -3.9 at SS
+     - 0
+     - 116,782 router markers after iteration 0
+     - 2,705 slew and 978 hold buffers
+     - 13_pin_access.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
