@@ -129,8 +129,8 @@ The status column gives what has been run. Testbench runs are named by their plu
      - Flat synthesis can merge equal logic of the two copies, so one gate feeds both and its fault never shows at the compare.
      - serious
      - Rule 4. The copies are synthesised as separate kept hierarchies (``flow/synth_keep.tcl``).
-     - ``scripts/lockstep_check.tcl`` on the synthesised netlist (``make check-synth``, in CI) and the placed database (``make check``), with the bad case ``tests/cases/lockstep_shared_gate.v``.
-     - Closed. The check passes on the placed databases of ``runs/05_front_entries_placement.rst`` (22,099 and 18,358 cells) and ``runs/08_fences_at_half.rst`` (18,797 and 17,761 cells), and for the RTL of 300fbfd on its synthesised netlist (copy A 17,173 cells, copy B 16,908) and its repaired placement (18,858 and 18,617), with 2,044 registers in each copy. The bad case fails it.
+     - ``scripts/lockstep_check.tcl`` on the synthesised netlist (``make check-synth``, in CI) and the placed database (``make check``), with the bad cases ``tests/cases/lockstep_shared_gate.v`` and ``tests/cases/lockstep_clock_buffer.v``.
+     - Closed. The check passes on the placed databases of ``runs/05_front_entries_placement.rst`` (22,099 and 18,358 cells) and ``runs/08_fences_at_half.rst`` (18,797 and 17,761 cells), and for the RTL of 300fbfd on its synthesised netlist (copy A 17,173 cells, copy B 16,908) and its repaired placement (18,858 and 18,617), with 2,044 registers in each copy. On a routed try of the second pass it passes once the clock tree's buffers count as part of the shared clock input (19,909 and 19,427 cells, ``runs/11_routed_fixed_rtl.rst``). Both bad cases fail it.
    * - R2-5
      - A permanent mismatch with no valid flit (copy B's valid bit stuck at 1) stalls the router in each cycle, but no replayed flit mismatches, so the retry count never grows and the router stops without a fatal fault.
      - serious
