@@ -77,6 +77,9 @@ of area on the last pass):
     Short                0   1950    122   1714     40   1375     48    477     16    187     10     26
     eolKeepOut           0   6153      0   2991      0   4412      0   1517      0    330      0     72
 
+The same route repeated on 10 threads gave 59,943 markers after iteration 0, exactly as on 14,
+and 31,749 after iteration 1. It was stopped during iteration 2, when the session ended its runs.
+
 The markers halved in the first iteration and fell by 48% in the second, where the last pass's
 fell by 32% and then stopped. ``flow/global_route.tcl`` now runs ``pin_access`` before the
 global route. The congestion probe (``flow/congestion.tcl``) does not, so that it stays a
