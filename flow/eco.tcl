@@ -36,7 +36,7 @@ proc checks {round database spef} {
             set log $::logs/5_3_eco_${round}_check_${mode}_$corner.log
             set command [session_command $log eco_check.tcl $corner constraints/$mode.sdc \
                 [list ECO_INPUT=$database ECO_SPEF=$spef]]
-            lappend pipes [open "|$command >& /dev/null"] $log
+            lappend pipes [open "|$command >& /dev/null" w] $log
         }
         foreach {pipe log} $pipes {
             catch {close $pipe}

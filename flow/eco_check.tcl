@@ -60,13 +60,14 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $p
 if {$mode eq "func" && $corner eq "SS"} {
     report_checks -path_delay max -through [get_nets stall] -fields {fanout cap slew} -digits 1 > $reports/5_3_eco_stall.rpt
     report_checks -path_delay max -through [get_nets stall] -group_path_count 10 -format end >> $reports/5_3_eco_stall.rpt
-    set stall [lindex [find_timing_paths -path_delay max -through [get_nets stall]] 0]
+    # Each search frees the path ends of the one before, so every slack is read at once: the
+    # session crashed on reading the stall path's slack after the clock-gate search.
+    set stall [get_property [lindex [find_timing_paths -path_delay max -through [get_nets stall]] 0] slack]
     set gates [get_cells -hierarchical -filter "ref_name =~ ICGx*" *]
     set enables [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
     report_checks -path_delay max -to $enables -group_path_count 10 -format end > $reports/5_3_eco_clock_gates.rpt
-    set enable [lindex [find_timing_paths -path_delay max -to $enables] 0]
-    puts [format "ECO compare to stall %.1f ps, clock-gate enables %.1f ps" \
-        [get_property $stall slack] [get_property $enable slack]]
+    set enable [get_property [lindex [find_timing_paths -path_delay max -to $enables] 0] slack]
+    puts [format "ECO compare to stall %.1f ps, clock-gate enables %.1f ps" $stall $enable]
 }
 
 # SRAM PATHS
