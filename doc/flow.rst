@@ -463,16 +463,15 @@ report. The routing stage refuses to start on such a report. Before the global r
 detailed router's pin access analysis (``pin_access``) finds the access points of every pin,
 so that the guides start where the pins can be reached. On the same placement this halved the
 detailed router's markers after its first iteration and cut them to 40% after its second, when
-the router ran on the global route alone. The routing stage's repair on the global route's
-parasitics doubles them again, whether or not pin access runs before it, and its cause is not
-yet traced (``runs/13_pin_access.rst``).
+the router ran on the global route alone. A repair on the global route's parasitics, with the
+legaliser free to move every cell, doubled them again: it moved 13,177 cells and added 3,771 at
+the densest places (``runs/13_pin_access.rst``, ``runs/14_route_without_repair.rst``).
 
-The routing stage first repairs the design on the global route's parasitics. Detours of the
-global route stretch nets that the placement parasitics took for short, so slew, capacitance,
-setup and hold at the slow corner are repaired there, and the nets of new, resized and moved
-cells are routed again incrementally, with an overflow report that must be empty. The detailed
-router then runs with no iteration bound. After detailed routing the rows are filled with plain
-fillers, because decaps placed after routing can break spacing to the wires on M1. The ECO stage
+The routing stage therefore runs the detailed router on the global route as it is, with no
+iteration bound, and leaves slew, capacitance, setup and hold to the ECO stage, which repairs
+the routed and extracted block with every cell locked but the new and resized ones. After
+detailed routing the rows are filled with plain fillers, because decaps placed after routing can
+break spacing to the wires on M1. The ECO stage
 (``flow/eco.tcl``) repairs the routed database in rounds, and ``flow/finish.tcl`` writes the DEF
 without the keep-out's routing obstruction, the netlist without taps and fillers, and the SPEF
 from the kit's extraction rules.

@@ -19,42 +19,13 @@ if {[set cells [congested_cells $reports/5_1_congestion.rpt]]} {
     error "route: global routing left $cells congested cells ($reports/5_1_congestion.rpt)"
 }
 
-# REPAIR ON THE GLOBAL ROUTE
-# The global route's detours stretch nets that placement parasitics took for short. On the fixed
-# RTL's route, 3,648 pins were over the slew limit (763 ps at worst) and setup was -253.8 ps,
-# with hold -155.7 ps at this corner on scan inputs. Slew, capacitance, setup and hold are
-# repaired on the global route's parasitics, and the nets of new, resized and moved cells are
-# routed again incrementally, each time with an overflow report.
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M5 0.20
-set_global_routing_layer_adjustment M6-M7 0.10
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_2_congestion_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_iterations 300
-repair_timing -hold -max_buffer_percent 5
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_2_congestion_repair_timing.rpt
-estimate_parasitics -global_routing
-puts "ROUTE after repair on the global route"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_repair_electrical.rpt
-check_placement -verbose
-foreach report [list $reports/5_2_congestion_repair_design.rpt $reports/5_2_congestion_repair_timing.rpt] {
-    if {[set cells [congested_cells $report]]} { error "route: the incremental global route left $cells congested cells ($report)" }
-}
-write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
+# NO REPAIR BEFORE THE DETAILED ROUTE
+# Slew, capacitance, setup and hold are repaired by the ECO stage on the routed, extracted
+# database, where only new and resized cells may move. Repaired here on the global route's
+# parasitics, with the legaliser free to move every cell, the repair moved 13,177 cells and added
+# 3,771, and the detailed router's first iteration left 116,782 markers against 59,943 on the
+# global route alone; a fresh global route of that placement ended with 330 of overflow after 30
+# iterations (runs/13_pin_access.rst, runs/14_route_without_repair.rst).
 
 set start [clock seconds]
 set_routing_layers -signal M2-M7 -clock M6-M7

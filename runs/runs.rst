@@ -316,5 +316,25 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 116,782 router markers after iteration 0
      - 2,705 slew and 978 hold buffers
      - 13_pin_access.rst
+   * - fixed RTL, pin access, no repair before the detailed route
+     - 300fbfd
+     - detailed route, iterations 0 to 8, stopped in iteration 9
+     - -366.5 (global route)
+     - -120.0 (global route)
+     - -108.4 at SS (global route)
+     - 0
+     - 9,936 router markers after iteration 8
+     - 1,220,298 um of global-route wire
+     - 14_route_without_repair.rst
+   * - fresh global route after the routing stage's repair
+     - 300fbfd
+     - global route, 30 overflow iterations
+     - -1,494 (not traced)
+     - ``-``
+     - ``-``
+     - 330 left
+     - ``-``
+     - 1,343,675 um of wire
+     - 14_route_without_repair.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

@@ -1,0 +1,224 @@
+Detailed route without the routing stage's repair
+==================================================
+
+``runs/13_pin_access.rst`` found that the routing stage's repair on the global route's
+parasitics doubled the detailed router's first-iteration markers (116,782 against 59,943 on the
+global route alone). This record traces where the doubling comes from, takes the repair out of
+the routing stage, and routes the design with no iteration bound. Timing, slew and capacitance
+are then repaired by the ECO stage on the routed, extracted database.
+
+Rebuild
+-------
+
+``make THREADS=8 LATE_THREADS=8 global_route`` rebuilt the stages from the macro placement to the
+global route in 34.5 minutes (global placement 7 min, clock tree 7 min, global route 13.5 min),
+after the floorplan of ``runs/09_copies_north_south.rst`` was restored. The global route ended
+with no overflow and 1,220,298 um of wire, the same figure to the micrometre as the route of
+``runs/13_pin_access.rst`` made outside ``make`` from the second pass's hold-stage database. Setup
+read -366.5 ps (TNS -120.0 ns) and hold -108.4 ps at the slow corner on the global route's
+parasitics.
+
+Where the doubling comes from
+-----------------------------
+
+The routing stage's repair (``repair_design``, then setup and hold) ends each step with
+``detailed_placement`` of the whole block and an incremental global route. Comparing every
+instance of the global route's database with the database after that repair (both with pin
+access before the repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Count
+   * - moved by the legaliser
+     - 13,177 (median 0.81 um, 90% within 4.48 um, at most 18.4 um)
+   * - resized
+     - 1,249
+   * - added
+     - 3,771
+   * - removed
+     - 76
+
+A fresh global route of the repaired placement, with pin access and the same layer adjustments,
+in place of the incremental routes, ended with 330 of overflow after its 30 overflow iterations
+(23.7 min) and 1,343,675 um of wire, 10% more than before the repair; it read setup at -1,494 ps
+on its own parasitics, which was not traced further. The repaired placement is therefore harder
+to route in itself, and not only through the incremental guides: the repair adds and widens
+cells in fences that stand at 71 to 88% cell density at the north and south pairs' mouths
+(``runs/12_pairs_west.rst``), and the legaliser pushes about a quarter of the block's cells
+aside to make room. That route was stopped before the detailed router, since it did not meet
+the routing stage's condition of no overflow.
+
+The routing stage now routes the global route as it is. The ECO stage repairs the routed block
+with every cell locked except the new and resized ones (``flow/eco_repair.tcl``), so its
+legaliser moves only those.
+
+Detailed route
+--------------
+
+``make THREADS=8 LATE_THREADS=14 route``, with no iteration bound, from 00:41 to 02:25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers
+     - Minutes
+   * - 0
+     - 59,943
+     - 8.6
+   * - 1
+     - 31,026
+     - 10.2
+   * - 2
+     - 31,749
+     - 8.7
+   * - 3
+     - 16,787
+     - 13.0
+   * - 4
+     - 13,704
+     - 12.5
+   * - 5
+     - 12,558
+     - 10.9
+   * - 6
+     - 11,242
+     - 10.4
+   * - 7
+     - 10,858
+     - 9.2
+   * - 8
+     - 9,936
+     -
+
+From iteration 3 on, each iteration took off only 3 to 18% of the markers, and the router's CPU
+time per iteration fell to 43 to 59 minutes over 9 to 12 minutes of wall time, so that fewer
+than five of the 14 threads were busy: a few regions held most of the work. At about 8% an
+iteration the route would not have ended within the session, so it was stopped during
+iteration 9, and no routed database was written. The peak memory was 34.9 GB.
+
+Where the markers are
+---------------------
+
+The router's report after iteration 5 (12,558 markers) counted in 10 um squares (x to the right,
+y upwards, each figure the square's lower-left corner in um):
+
+::
+
+          x=40   50    60    70    80    90   100
+    y=120  232    0    36     0   123   677    46
+    y=110  385 1340  2115   646   290    92     0
+    y=100    0  193   444     0     0     0     0
+    y= 40    0  183   624  2322   760    97    92
+    y= 30    0  771    14     0     0    93   750
+
+All other squares hold 111 markers or fewer, and most none. Nine in ten markers lie in a band
+about 10 um deep along the inner edges of the north pair (SRAMs at y = 119.4 to 147.4 um,
+x = 52.9 to 81.6 um) and the south pair (y = 12.2 to 40.2 um, x = 65.4 to 94.2 um), most at the
+mouth of the channel between each pair's two SRAMs: the square at x = 60 to 70 um under the
+north pair's channel (2,115) and the square at x = 70 to 80 um over the south pair's channel
+(2,322). By kind they are end-of-line keep-out, shorts, metal spacing and cut spacing on M2 to
+M4, with M5 to M7 nearly clean.
+
+Cell area in the same squares, against the square's area, on the databases of ``make``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Square (x, y in um)
+     - After global placement
+     - After the repair stage
+     - After hold repair
+   * - 70, 40 (over the south pair's channel)
+     - 80%
+     - 83%
+     - 83%
+   * - 60, 110 (under the north pair's channel)
+     - 88%
+     - 88%
+     - 88%
+   * - 50, 30 (west of the south pair)
+     - 70%
+     - 72%
+     - 80%
+   * - 100, 30 (east of the south pair)
+     - 68%
+     - 71%
+     - 78%
+   * - 60, 70 (in the compare channel, for comparison)
+     - 58%
+     - 66%
+     - 69%
+
+The densest squares are dense from global placement on, so the cause lies in the placement and
+not in the repairs that follow it. Seven of their cells in eight belong to the copy whose fence
+edge they stand at (``u_switch_a`` north, ``u_switch_b`` south). Denser squares elsewhere hold no
+markers (84 to 89% at x = 30 to 40 um, y = 120 to 140 um), because no bus passes through them:
+the markers need both the density and the buses that enter each pair's channel.
+
+Placement trials
+----------------
+
+Three ways to thin the mouths were tried on the placement stages alone, each in a folder of its
+own from the databases of ``make``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - partial placement blockages of 50% at the two mouths (x = 40 to 100 um under the north
+       pair, x = 50 to 110 um over the south pair, 14 to 15 um deep)
+     - the global placer stopped with GPL-0301 (utilisation 133.7%): it takes the blockages as
+       full, which leaves a fence too small for its copy
+   * - a stopping overflow of 0.05 for the global placer in place of 0.10
+     - the two worst squares went from 88% to 86% and from 80% to 79%; squares over 75% fell
+       from 11 to 7
+   * - one site of padding on each side of the 12,821 cells in the 22 squares over 72%, at the
+       placement stage's legalisation
+     - 16 squares stayed over 72%, since the legaliser moved the padded cells within their
+       squares, and the legaliser's checks then failed (DPL-0033)
+
+None of the three thins the mouths enough to route, so none is in the flow.
+
+The ECO stage on a partly routed database
+------------------------------------------
+
+The ECO stage (``flow/eco.tcl``) had not yet run on this design. It was tried, on one thread a
+session and outside ``make``, on the database that the detailed router wrote after iteration 1
+in ``runs/13_pin_access.rst`` (31,026 markers), to find faults in the scripts before a clean route
+needs them. It found two, both fixed:
+
+- the checks open each session as a pipe, and Tcl refuses a pipe opened for reading whose output
+  is redirected, so the stage stopped before its first check; the pipes are now opened for
+  writing;
+- the slow-corner check of the functional mode crashed (signal 11 in
+  ``sta::Properties::getProperty``), because it read the compare-to-stall path's slack after a
+  second path search had freed that path; each slack is now read as soon as its path is found.
+
+The checks on that database's extraction, before any repair, at the three corners in the
+functional mode, on a route that still had 31,026 markers:
+
+::
+
+    ECO compare to stall -389.6 ps, clock-gate enables 160.1 ps
+    ECO SRAM inputs hold 2.6 ps, setup -124.3 ps, read paths setup -19.2 ps
+    ECO CHECK func SS setup -435.7 ps hold -131.2 ps slew 7966 capacitance 0 fanout 0 unclocked 0 fail
+    ECO CHECK func TT setup -9.4 ps hold -108.0 ps slew 2542 capacitance 0 fanout 0 unclocked 0 fail
+    ECO CHECK func FF setup 184.9 ps hold -103.5 ps slew 1861 capacitance 0 fanout 0 unclocked 0 fail
+
+The worst compare-to-stall path runs from a grant register of copy A through an INVx2 with
+315 ps of slew and a BUFx2 driving 40 fF, so the slew repair comes first. The first round's
+slow-corner session enlarged 20 clock buffers and changed 11,741 nets; its fast-corner session
+changed 4,858 more. The round's incremental route was stopped, since a route of 31,026 markers
+says nothing of the ECO's own markers.
+
+What was not run
+----------------
+
+No routed database was written, so the ECO stage on a routed route, the finish stage, GDS, the
+views, the aged-corner timing report, the project's checks on a final database, the static IR
+check on routed parasitics and the whole sign-off run were not run on this pass. The ``tool:``
+rows for power and IR were not tried again, for the same reason.
