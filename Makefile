@@ -22,10 +22,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        WORK_HOME=$(WORK) NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)" VERILOG_FILES="$(VERILOG_FILES)" \
        TMPDIR=/tmp
 
-# CI places without the timing-driven passes (PLACE_TIMING=0), which the stamps record.
+# CI places without the timing-driven and routability-driven passes (PLACE_TIMING=0,
+# PLACE_ROUTABILITY=0), which the stamps record.
 PLACE_TIMING ?= 1
 # Routability-driven global placement and the least target density, recorded in the stamps too.
-PLACE_ROUTABILITY ?= 0
+# With the placer's congestion-driven inflation, the global route after the clock tree took 4.3%
+# less wire and setup read -121.4 ps against -366.5 ps (runs/14_route_without_repair.rst).
+PLACE_ROUTABILITY ?= 1
 PLACE_DENSITY     ?= 0.70
 
 STAGE_ENV = FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -437,8 +440,8 @@ ci-xcheck:
 
 ci-flow:
 	$(MAKE) check-synth
-	$(MAKE) global_place PLACE_TIMING=0
-	$(MAKE) -j6 early check check-cases PLACE_TIMING=0 \
+	$(MAKE) global_place PLACE_TIMING=0 PLACE_ROUTABILITY=0
+	$(MAKE) -j6 early check check-cases PLACE_TIMING=0 PLACE_ROUTABILITY=0 \
 	    EARLY_ODB=$(RESULTS)/3_1_global_place.odb CHECK_ODB=$(RESULTS)/3_1_global_place.odb
 
 # No gate of one lockstep copy may drive the other in the synthesised netlist.

@@ -227,7 +227,13 @@ global routing overflowed inside them (``runs/07_global_route.rst``). The global
 the cells of no copy, about as much area as one copy, outside the fences, so larger fences
 crowd the rest of the core. The least target density is 0.70, because at 0.64 the placer's
 timing-driven repair made the fences infeasible and the placement diverged
-(``runs/08_fences_at_half.rst``).
+(``runs/08_fences_at_half.rst``). The global placement is timing-driven and routability-driven
+(``PLACE_TIMING=1``, ``PLACE_ROUTABILITY=1``; CI places with neither, to save time). The
+routability-driven passes inflate cells where the placer's congestion estimate is high; on this
+floorplan they raised the target density outside the fences from 0.70 to 0.77 and left the
+fences at 0.70. After the clock tree, the global route then took 4.3% less wire and read setup
+at -121.4 ps against -366.5 ps, and the detailed router left about 40% fewer markers at each of
+its iterations 3 to 5 (``runs/14_route_without_repair.rst``).
 
 The legaliser keeps every cell outside a group out of every region, whatever the region's type,
 and the resizer puts the cells that it adds in no group. ``join_fences`` in ``flow/setup.tcl``

@@ -28,6 +28,8 @@ puts [format "PLACE density %.2f" $density]
 # Two timing updates in place of six keep the placer's virtual repair within minutes. CI places
 # without them (FLOW_PLACE_TIMING is 0), which saves about a quarter of an hour. With
 # FLOW_PLACE_ROUTABILITY at 1 the placer also inflates cells where its congestion estimate is high.
+# On this design the target density outside the fences rose from 0.70 to 0.77 while the fences'
+# stayed at 0.70 (GPL-0057), so the inflation seems to act outside the fences only.
 set options [list -density $density]
 if {$::env(FLOW_PLACE_TIMING)} { lappend options -timing_driven -timing_driven_net_reweight_overflow {64 29} }
 if {$::env(FLOW_PLACE_ROUTABILITY)} { lappend options -routability_driven }

@@ -36,7 +36,8 @@ file delete -force $reports/5_1_congestion.rpt
 # The detailed router's access points are found first, so that each guide starts where its pin
 # can be reached. On this placement the detailed router's first two iterations on the global
 # route alone then left 59,943 and 31,026 markers, against 115,269 and 77,876 without them after
-# the routing stage's repair. That repair still doubles them (runs/13_pin_access.rst).
+# the routing stage's repair. That repair doubled them again, so the routing stage no longer
+# repairs before the detailed route (runs/13_pin_access.rst, runs/14_route_without_repair.rst).
 pin_access
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 

@@ -183,6 +183,113 @@ own from the databases of ``make``:
 
 None of the three thins the mouths enough to route, so none is in the flow.
 
+A fourth trial left the placement alone and held the lower layers back in the global route over
+the two mouth bands (x = 40 to 100 um, y = 100 to 130 um and x = 50 to 110 um, y = 30 to 50 um;
+region adjustments of 0.70, 0.60, 0.50 and 0.40 on M2 to M5, against 0.50, 0.30, 0.20 and 0.20
+elsewhere), so that wires passing through would keep off the tracks that the cells' pins need.
+It ended its 30 overflow iterations with 19,882 of overflow after about 50 minutes, against none
+in 13.5 minutes: the buses between the pairs and the copies have no way round the mouths. A
+stronger setting (0.80, 0.75, 0.65 and 0.50) was stopped before it ended.
+
+Routability-driven global placement
+-----------------------------------
+
+The flow's global placement has a routability-driven mode (``PLACE_ROUTABILITY=1``), in which the
+placer inflates cells where its congestion estimate is high. It was run on the same floorplan
+and power grid, through the placement, repair, clock tree, hold and global route stages with the
+committed scripts, outside ``make`` in a folder of its own, on eight threads. The placer raised
+the target density outside the fences from 0.70 to 0.77, but kept the fences at 0.70 (GPL-0057),
+and stopped its routability passes when its congestion estimate stopped falling (1.015 at best).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route after the clock tree
+     - Timing-driven placement (``make``)
+     - Timing- and routability-driven
+   * - overflow iterations
+     - 18 (13.5 min for the stage)
+     - 13 (9.3 min for the stage)
+   * - overflow left
+     - 0
+     - 0
+   * - wire
+     - 1,220,298 um
+     - 1,168,211 um
+   * - M2 / M3 / M4 / M5 / M6 / M7 use
+     - 60.7 / 63.2 / 51.9 / 50.9 / 41.5 / 36.4%
+     - 59.5 / 62.3 / 48.5 / 49.3 / 38.1 / 34.6%
+   * - setup WNS and TNS, SS, global-route parasitics
+     - -366.5 ps, -120.0 ns
+     - -121.4 ps, -39.0 ns
+   * - hold WNS, SS
+     - -108.4 ps
+     - -63.4 ps
+   * - cell area after hold repair
+     - 14,731 um2, 61% of the core
+     - 14,734 um2, 61% of the core
+
+The mouths were thinner after global placement (79% and 72% in the two worst squares, against
+88% and 80%), but the repair, clock tree and hold stages filled them again to 88% and 81%, and
+27 squares stood over 75% after hold repair, against 31 with the timing-driven placement alone.
+
+The detailed router then ran on that global route, as the routing stage does (no repair before
+it, no iteration bound, 14 threads), outside ``make``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Timing-driven placement (``make``)
+     - Timing- and routability-driven
+   * - 0
+     - 59,943
+     - 53,208 (8.1 min)
+   * - 1
+     - 31,026
+     - 24,926 (9.5 min)
+   * - 2
+     - 31,749
+     - 25,077 (8.1 min)
+   * - 3
+     - 16,787
+     - 10,878 (13.0 min)
+   * - 4
+     - 13,704
+     - 8,289 (12.0 min)
+   * - 5
+     - 12,558
+     - 7,467 (9.0 min)
+   * - 6
+     - 11,242
+     - 7,041 (7.4 min)
+   * - 7
+     - 10,858
+     - 6,766
+
+From iteration 3 on the routability-driven placement left 35 to 43% fewer markers at each
+iteration, but the count fell by only 4 to 6% an iteration from iteration 5 on, so the route
+was stopped during iteration 8 and wrote no database. After iteration 5, 7,467
+markers, 73% of them lay in three 10 um squares: under the north pair's channel
+(x = 60 to 70 um, y = 110 to 120 um, 2,066) and over the south pair's channel (x = 70 to 90 um,
+y = 40 to 50 um, 2,072 and 1,298). Elsewhere the router cleared far more than before: the
+squares west and east of the south pair, which held 771 and 750 markers after iteration 5 of the
+timing-driven placement, held 39 and 535, and the squares along the north pair's inner edge
+other than the channel's held 144, 173 and 246 against 1,340, 646 and 290. What is left is the
+mouth of each pair's channel, where the cells stand at 88% and 81% after hold repair and every
+bus between the pair and the copies passes.
+
+Not yet tried at the mouths
+---------------------------
+
+Each of these acts on the two channel mouths alone and none was run: a hard placement blockage
+across each channel's mouth, as wide as the channel and a few rows deep, so that the buses
+enter over rows without cells; a soft blockage over each channel, so that the input unit's logic
+leaves it and the copy's cells stop piling against their fence edge below it; channels wider than
+the 12 um between each pair's SRAMs; and keeping the repair and hold buffers that the later
+stages add out of the mouth squares, which took them from 79% and 72% after global placement back
+to 88% and 81%.
+
 The ECO stage on a partly routed database
 ------------------------------------------
 
@@ -220,5 +327,13 @@ What was not run
 
 No routed database was written, so the ECO stage on a routed route, the finish stage, GDS, the
 views, the aged-corner timing report, the project's checks on a final database, the static IR
-check on routed parasitics and the whole sign-off run were not run on this pass. The ``tool:``
-rows for power and IR were not tried again, for the same reason.
+check on routed parasitics and the whole sign-off run were not run on this pass.
+
+The ``tool:`` rows for power and IR were tried again on the routed database of
+``runs/13_pin_access.rst`` (iteration 1, copied in as the final database for the try and removed
+after it), with ``signoff run signoff/gaillardia_rtr.toml --only power,ir``. signoff 1.6d refuses
+the locked SRAM power as before::
+
+    OPEN  power        0 of 1 items passed, 200 s
+            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+    OPEN  ir           0 of 1 items passed, 200 s

@@ -336,5 +336,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - 1,343,675 um of wire
      - 14_route_without_repair.rst
+   * - routability-driven global placement, no repair before the detailed route
+     - 300fbfd
+     - detailed route, iterations 0 to 7, stopped in iteration 8
+     - -121.4 (global route)
+     - -39.0 (global route)
+     - -63.4 at SS (global route)
+     - 0
+     - 6,766 router markers after iteration 7
+     - 1,168,211 um of global-route wire
+     - 14_route_without_repair.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
