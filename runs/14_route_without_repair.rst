@@ -279,13 +279,22 @@ other than the channel's held 144, 173 and 246 against 1,340, 646 and 290. What 
 mouth of each pair's channel, where the cells stand at 88% and 81% after hold repair and every
 bus between the pair and the copies passes.
 
-Not yet tried at the mouths
----------------------------
+Blockages at the mouths
+-----------------------
 
-Each of these acts on the two channel mouths alone and none was run: a hard placement blockage
-across each channel's mouth, as wide as the channel and a few rows deep, so that the buses
-enter over rows without cells; a soft blockage over each channel, so that the input unit's logic
-leaves it and the copy's cells stop piling against their fence edge below it; channels wider than
+One trial put a hard placement blockage across each channel's mouth, as wide as the channel and
+10 um deep (x = 61.28 to 73.28 um, y = 109.38 to 119.38 um under the north pair; x = 73.81 to
+85.81 um, y = 40.19 to 50.19 um over the south pair), before the routability-driven global
+placement. After global placement no 10 um square of the column stood over 69%, and the mouth
+squares held 38% and 40%: the pile-up against the fence edges was gone, not moved. But the
+legaliser had put 488 and 373 cells on the two blockages, inside the fences, and the placement
+stage's check then failed (DPL-0004, 1,233 cells not in rows, DPL-0033), so the trial stopped
+there. The fences' rows seem to win over the blockage in the legaliser; removing the rows under
+each mouth, as the SRAMs' halos do, is the form of this fix still to try.
+
+Three more act on the two channel mouths alone and none was run: a soft blockage over each
+channel, so that the input unit's logic leaves it and the copy's cells stop piling against
+their fence edge below it; channels wider than
 the 12 um between each pair's SRAMs; and keeping the repair and hold buffers that the later
 stages add out of the mouth squares, which took them from 79% and 72% after global placement back
 to 88% and 81%.
