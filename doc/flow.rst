@@ -234,6 +234,11 @@ floorplan they raised the target density outside the fences from 0.70 to 0.77 an
 fences at 0.70. After the clock tree, the global route then took 4.3% less wire and read setup
 at -121.4 ps against -366.5 ps, and the detailed router left about 40% fewer markers at each of
 its iterations 3 to 5 (``runs/14_route_without_repair.rst``).
+The router's remaining markers follow the squares whose cell density is highest after the hold
+stage, which the repairs and the tree raise by 15 to 25 points over global placement. Rows cut
+under the pairs' channel mouths, wider channels, padding at global placement and an incremental
+global placement after the hold stage were tried and left out of the flow
+(``runs/15_placement_density.rst``).
 
 The legaliser keeps every cell outside a group out of every region, whatever the region's type,
 and the resizer puts the cells that it adds in no group. ``join_fences`` in ``flow/setup.tcl``

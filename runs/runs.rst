@@ -346,5 +346,25 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 6,766 router markers after iteration 7
      - 1,168,211 um of global-route wire
      - 14_route_without_repair.rst
+   * - rows cut and blockage under the pairs' channel mouths
+     - 300fbfd
+     - detailed route, iterations 0 to 5, stopped in iteration 6
+     - -192.7 (global route)
+     - -79.3 (global route)
+     - -56.9 at SS (global route)
+     - 0
+     - 11,797 router markers after iteration 5
+     - 1,195,940 um of global-route wire
+     - 15_placement_density.rst
+   * - routability-driven placement, incremental global placement after the hold stage
+     - 300fbfd
+     - global route, 30 overflow iterations
+     - -629.2
+     - -1,194.8
+     - -247.4 at SS
+     - 319 left
+     - ``-``
+     - 1,293,951 um of wire
+     - 15_placement_density.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
