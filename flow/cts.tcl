@@ -161,6 +161,149 @@ while {$found} {
 }
 puts "CTS removed $removed unused tree buffers"
 
+# SCAN ORDER
+# Stitched by placement alone, a chain steps between registers of different leaf buffers at most
+# stages, and at the aged slow corner the early and late derates on the branches below the split
+# leave such a stage short of hold: the tree stage added 3,673 hold buffers, most on scan inputs.
+# With the tree built, the chains are stitched again: the registers of each clock net together,
+# the clock nets along the same serpentine of bands as before, cut into eight chains of equal
+# length. The port ends of each chain stay as they are. On the same placement the tree stage
+# then added 1,755 hold buffers and the fast-corner stage 299 (484 before), for the same slack
+# (runs/16_fence_spread.rst).
+proc scan_through {net} {
+    # The nets that a signal reaches from net through buffers and inverters.
+    set found [list $net]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} { lappend found [$output getNet]; lappend pending [$output getNet] }
+        }
+    }
+    return $found
+}
+proc scan_reorder {} {
+    set block [ord::get_db_block]
+    set chains 8
+    set bands 32
+    set die [$block getDieArea]
+    set band_height [expr {double([$die dy]) / $bands}]
+    # Chain ends: the net on the first scan input of each chain, and the pin that leads from the
+    # last stage to the scan_out port.
+    set heads {}
+    set tails {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set head ""
+        foreach net [scan_through [[$block findBTerm "scan_in\[$chain\]"] getNet]] {
+            foreach term [$net getITerms] {
+                if {[string match SDFH* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "SI"} {
+                    if {$head ne ""} { error "scan order: chain $chain forks at its input" }
+                    set head $net
+                }
+            }
+        }
+        if {$head eq ""} { error "scan order: chain $chain has no first stage" }
+        lappend heads $head
+        # Backwards from the port through buffers and inverters to the last stage's output net.
+        set sink [$block findBTerm "scan_out\[$chain\]"]
+        set net [$sink getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { error "scan order: scan_out\[$chain\] has no driver" }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} break
+            if {![regexp {^(BUF|INV|HB)} $master]} { error "scan order: scan_out\[$chain\] is driven by $master" }
+            set sink [$inst findITerm A]
+            set net [$sink getNet]
+        }
+        lappend tails $sink
+    }
+    # Registers grouped by the net on their clock pin, the groups ordered by their centres.
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        dict lappend groups [[$inst findITerm CLK] getNet] $inst
+    }
+    set keyed {}
+    dict for {net insts} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        set members {}
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            set band [expr {int($y / $band_height)}]
+            lappend members [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+        }
+        set x [expr {$sum_x / [llength $insts]}]
+        set y [expr {$sum_y / [llength $insts]}]
+        set band [expr {int($y / $band_height)}]
+        # Within a group the registers follow the band direction of the group's centre.
+        set members [lsort -real -index 1 $members]
+        if {$band % 2} { set members [lreverse $members] }
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $members]
+    }
+    set keyed [lsort -real -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    set flops {}
+    foreach group $keyed { foreach member [lindex $group 2] { lappend flops [lindex $member 2] } }
+    set count [llength $flops]
+    # Buffers and inverters without loads before the stitch.
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || ([$net getITermCount] <= 1 && [$net getBTermCount] == 0)} { dict set idle $inst 1 }
+    }
+    # Stitch.
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $count / $chains}]
+        set last [expr {($chain + 1) * $count / $chains - 1}]
+        set net [lindex $heads $chain]
+        for {set index $first} {$index <= $last} {incr index} {
+            set inst [lindex $flops $index]
+            set term [$inst findITerm SI]
+            $term disconnect
+            $term connect $net
+            set term [$inst findITerm QN]
+            set net [$term getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_[$inst getName]"]
+                $term connect $net
+            }
+        }
+        set sink [lindex $tails $chain]
+        $sink disconnect
+        $sink connect $net
+        lappend lengths [expr {$last - $first + 1}]
+    }
+    # Buffers and inverters that the new stitch leaves without loads go, with their nets. Those
+    # that had no load before, such as the inverters that synthesis keeps, stay.
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [dict exists $idle $inst]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [$net getITermCount] > 1 || [$net getBTermCount] > 0} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set found 1
+        }
+    }
+    puts "SCAN reordered [dict size $groups] clock nets into $chains chains of $lengths, removed $removed buffers"
+}
+scan_reorder
+
 estimate_parasitics -placement
 
 # TREE REPORT

@@ -35,6 +35,18 @@ if {$::env(FLOW_PLACE_TIMING)} { lappend options -timing_driven -timing_driven_n
 if {$::env(FLOW_PLACE_ROUTABILITY)} { lappend options -routability_driven }
 global_placement {*}$options
 
+# FENCE MEMBERSHIP OF THE PLACER'S REPAIR
+# The timing-driven passes keep the buffers of the resizer's repair, but the resizer puts them in
+# no group, so the placer spreads them over the whole core: 5,558 of them stood outside their
+# copy's or the compare's fence, and the legaliser pulled them to the fence's nearest edge, up to
+# 83 um, where they piled up. They join their fence here, at its nearest point, and a second
+# placement from these positions, with neither timing-driven nor routability-driven passes,
+# spreads each fence again (50 s). On the same first placement the legalised half-perimeter wire
+# fell from 757,199 to 647,962 um, no 10 um square stood over 75% after the placement stage
+# (14 before, up to 87%), and setup was met after it (-10.4 ps before) (runs/16_fence_spread.rst).
+join_fences
+global_placement -skip_initial_place -density $density
+
 # SCAN CHAINS
 # The scan flops are ordered along a serpentine of horizontal bands and cut into eight chains of
 # equal length. SDFH has only QN, so each stage inverts the shifted data.
