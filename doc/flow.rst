@@ -240,6 +240,19 @@ under the pairs' channel mouths, wider channels, padding at global placement and
 global placement after the hold stage were tried and left out of the flow
 (``runs/15_placement_density.rst``).
 
+The placer's timing-driven passes keep the buffers of the resizer's repair (about 15,000), and the
+resizer puts them in no group, so the placer spreads them over the whole core: 5,558 of them stood
+outside their copy's or the compare's fence, and the legaliser pulled them to the fence's nearest
+edge, by up to 83 um, where they piled up beside the pairs' channel mouths and along the fence
+edges. ``flow/global_place.tcl`` therefore adds them to their fences after the first global
+placement and runs a second one from those positions, with neither timing-driven nor
+routability-driven passes, which spreads each fence again in under a minute. On the same first
+placement the legalised half-perimeter wire fell from 757,199 to 647,962 um, no 10 um square was
+over 75% after the placement stage (14 before, up to 87%), and setup was met after that stage
+(-10.4 ps before). After the hold stage 11 squares were over 75% (27 before), and the global route
+after the clock tree took 945,567 um of wire against 1,168,211 um, with setup at -46.9 ps against
+-121.4 ps (``runs/16_fence_spread.rst``).
+
 The legaliser keeps every cell outside a group out of every region, whatever the region's type,
 and the resizer puts the cells that it adds in no group. ``join_fences`` in ``flow/setup.tcl``
 therefore adds cells to groups before every legalisation: a new cell joins the fence of its copy
@@ -433,6 +446,7 @@ of its domain.
   comes nearest to clocking the SRAM 55 ps before the registers that launch into it at the slow
   corner, which eases the SRAM's 50 ps hold time. At 40 ps the lead at the fast corner was -3 to
   +15 ps, against the 20 ps aimed for.
+- The scan chains are stitched again over the built tree (section Scan).
 - The constraints are read again with ``clock_tree_built`` set, so port budgets count from the
   built tree, and the stage repairs slew, setup and hold at the slow corner. Two recovery rounds
   of slew and setup repair, each legalised, follow the hold buffers, and a last hold repair
@@ -509,7 +523,13 @@ five minutes instead of 21 seconds, and a check on the constrained design then f
 through global placement, so that ``scan_en`` is not one net of ten thousand pins while the placer
 repairs its nets. The reset synchronisers use DFFASRHQNx1 and the synchronisers are in ``clk_safe``,
 so both stay off the chains. After global placement the scan flops are ordered along a serpentine
-of 32 horizontal bands and cut into eight chains of equal length. SDFH has only QN, so each stage
+of 32 horizontal bands and cut into eight chains of equal length. Once the clock tree is built,
+``flow/cts.tcl`` stitches them again: the flops of each clock net together, the clock nets in the
+same serpentine by their centres, cut again into eight chains of equal length, with each chain's
+port ends kept. A stage between flops of two leaf buffers sees the early and late derates on the
+branches below their split, which at the aged slow corner left most such stages short of hold;
+on the same placement the tree stage then added 1,755 hold buffers at the slow corner against
+3,709, and the fast-corner stage 299 against 474 (``runs/16_fence_spread.rst``). SDFH has only QN, so each stage
 inverts the shifted data. SE then joins ``scan_en``, and since the resizer takes many minutes on a
 net of ten thousand loads, ``scan_en`` gets a two-level tree by location: a BUFx4f for each of 16 x 16 bins and a BUFx8 for
 each of 4 x 4 groups.

@@ -164,11 +164,11 @@ puts "CTS removed $removed unused tree buffers"
 # SCAN ORDER
 # Stitched by placement alone, a chain steps between registers of different leaf buffers at most
 # stages, and at the aged slow corner the early and late derates on the branches below the split
-# leave such a stage short of hold: the tree stage added 3,673 hold buffers, most on scan inputs.
+# leave such a stage short of hold: the tree stage added 3,709 hold buffers, most on scan inputs.
 # With the tree built, the chains are stitched again: the registers of each clock net together,
 # the clock nets along the same serpentine of bands as before, cut into eight chains of equal
 # length. The port ends of each chain stay as they are. On the same placement the tree stage
-# then added 1,755 hold buffers and the fast-corner stage 299 (484 before), for the same slack
+# then added 1,755 hold buffers and the fast-corner stage 299 (474 before), for the same slack
 # (runs/16_fence_spread.rst).
 proc scan_through {net} {
     # The nets that a signal reaches from net through buffers and inverters.

@@ -1,0 +1,171 @@
+Fence membership of the placer's repair, and scan order over the tree
+=====================================================================
+
+``runs/15_placement_density.rst`` found that the detailed router's markers follow the squares
+whose cell density is highest after the hold stage, and that the growth after global placement
+raises them. This record finds where the worst of that growth comes from and removes it, and
+stitches the scan chains again over the built tree so that the tree stage needs fewer hold
+buffers. Both changes entered the flow at commit 09bcef3.
+
+The density maps count the area of each standard cell, by its centre, in 10 um squares of the
+die; "squares over 75%" counts the whole die. The reference, called V5 as before, is the committed
+flow at 19ede44, rebuilt here from synthesis by ``make THREADS=8 global_route`` on a new machine:
+its placement stage gave the same figures as V5 in ``runs/14_route_without_repair.rst`` (5,461
+buffers in 2,823 nets, setup -10.36 ps), and it was stopped in its clock tree stage.
+
+Where the pile-up came from
+---------------------------
+
+The global placement is timing-driven, and its two timing-driven passes keep the resizer's
+changes (``GPL-0101 ... keep resizer changes at: 1``): the pass at 63% overflow alone inserted
+8,018 buffers and resized 3,706 cells, and 14,962 buffers named ``place*`` stood in the database
+after the stage. The resizer puts its new cells in no group, so the placer spreads them as
+top-level cells over the whole core. Before legalisation, ``join_fences`` adds each cell of a copy
+or of the compare to its fence by name and moves it to the fence's nearest point, and the
+legaliser takes it from there. Comparing the database before legalisation with the one after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells that joined a fence at legalisation
+     - Count
+     - Median move
+     - 90th percentile
+     - Largest
+   * - into copy A's fence
+     - 2,406
+     - 3.6 um
+     - 42.1 um
+     - 83.2 um
+   * - into copy B's fence
+     - 2,381
+     - 3.8 um
+     - 52.6 um
+     - 82.9 um
+   * - into the compare channel
+     - 771
+     - 31.5 um
+     - 46.2 um
+     - 62.0 um
+
+Nearly all are ``place*`` buffers of the two copies and the compare, with about a hundred
+``scan_en`` tree buffers. Cells that were already in a fence moved 0.2 um at the median. The
+squares that gained most of these cells were the squares of the fence edges and the north pair's
+channel mouth (x 60 to 70, y 110 to 120: 143 of 710 cells there had been moved in from outside
+the fence).
+
+Second global placement
+-----------------------
+
+``flow/global_place.tcl`` now adds the cells to their fences right after the first global
+placement (``join_fences``, which moves each to the nearest point of its fence) and runs a second
+global placement from those positions (``-skip_initial_place``, same target density, with neither
+timing-driven nor routability-driven passes). It took 50 s on eight threads. Two forms that take
+the moved cells off the placement first and place them again with ``-incremental`` failed: the
+placer put all 4,595 of them at their region's centre, ended two regions at iteration 0 with
+the cells still there, and then stopped on divergence (``GPL-0307``), with and without the
+routability-driven passes.
+
+The runs below are outside ``make``, with the committed scripts of 09bcef3, on six threads from
+the reference's power grid database (the first global placement of the trial was written to a
+database and the rest of the stage was run from it). "Scan order" is the change to the tree
+stage described in the next section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - V5 (reference)
+     - scan order alone, on V5's placement
+     - second global placement and scan order
+   * - legalised half-perimeter wire at the end of global placement
+     - 757,199 um
+     - as V5
+     - 647,962 um
+   * - legalisation's largest move at the end of global placement
+     - 17.1 um
+     - as V5
+     - 13.0 um
+   * - placement stage: buffers, setup after it
+     - 5,461, -10.36 ps
+     - as V5
+     - 5,490, met
+   * - squares over 75% after the placement stage (highest)
+     - 14 (87%, north mouth)
+     - as V5
+     - 0 (75%)
+   * - tree stage: slew buffers, hold buffers at the slow corner
+     - 1,141, 3,709
+     - 1,478, 1,755
+     - 1,045, 1,815
+   * - fast-corner hold buffers (hold stage)
+     - 474
+     - 299
+     - 577
+   * - squares over 75% after the hold stage (highest)
+     - 22 (90%)
+     - 22 (89%)
+     - 11 (81%)
+   * - north mouth, south mouth after the hold stage
+     - 88%, 80%
+     - 88%, 80%
+     - 81%, 74% (80% in the square west of it)
+   * - cell area after the hold stage
+     - 14,734 um2
+     - 14,599 um2
+     - 14,538 um2
+   * - global route: overflow iterations, overflow left
+     - 11 to 19, 0
+     - ``-``, 0
+     - 7, 0
+   * - global route: wire
+     - 1,168,211 um
+     - 1,165,719 um
+     - 945,567 um
+   * - setup after global route, WNS and TNS at SS
+     - -121.4 ps, -39.0 ns
+     - -227.1 ps, -61.2 ns
+     - -46.9 ps, -0.97 ns
+   * - hold after global route at SS (scan enable free)
+     - -63.4 ps
+     - -57.7 ps
+     - -24.9 ps
+
+V5's tree and hold stages were run again here, outside ``make`` with the scripts of 19ede44 on two
+threads, from the rebuilt reference's placement; its global-route figures are those of
+``runs/14_route_without_repair.rst``. (``runs/15_placement_density.rst`` gave V5 27 squares over
+75% after the hold stage, counted by another script, and 3,673 and 484 hold buffers for the
+rows-cut run.) The fast-corner hold stage ended at -0.05 ps for V5, -0.09 ps
+for the last run.
+
+After the hold stage the highest squares are still the two channel mouths, at 81% and 80%, but
+they are the only ones over 77%; the rest of the 11 squares over 75% lie in the two fences
+beside the compare channel (x 50 to 100, y 60 to 70 and 90 to 100), at 75 to 77%.
+
+Scan order over the tree
+------------------------
+
+The chains were stitched after global placement along a serpentine of 32 bands, so most stages
+joined flops of different leaf buffers. At the aged slow corner a hold check between two such
+flops sees the early derate (0.95) on the launching branch and the late one (1.05, and 1.12 for
+aging on cells) on the capturing branch below their split, and with a QN-to-SI stage of no logic
+that left most such stages short. ``flow/cts.tcl`` now stitches the chains again once the tree is
+built: the flops of each clock net together, the 1,217 clock nets in the same serpentine by their
+centres, cut into eight chains of equal length (1,248 or 1,249 flops), with each chain's port ends
+(the scan-in port's buffer and the buffer before the scan-out port) kept. Buffers and inverters
+that the new stitch leaves without a load are removed with their nets (43 on the last run); the
+126 inverters that had no load before, which synthesis keeps, stay.
+
+On V5's placement this more than halved the tree stage's slow-corner hold buffers (3,709 to
+1,755) and cut the fast-corner stage's from 474 to 299, with setup after the tree at -2.04 ps.
+The global route of that run read setup 106 ps worse than V5's, with its 20 worst endpoints on
+``front_port`` and ``front_vcs`` registers in copy B; the cause was not looked into, since the
+run with both changes read -46.9 ps.
+
+The scan shift check traced the eight chains of the last run's hold-stage database: 9,986 flops
+on chains of 1,248 and 1,249, each ending at its own port.
+
+Detailed route
+--------------
+
+To be added.
