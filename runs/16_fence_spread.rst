@@ -168,4 +168,60 @@ on chains of 1,248 and 1,249, each ending at its own port.
 Detailed route
 --------------
 
-To be added.
+The global route of bb75227, rebuilt by ``make THREADS=6 LATE_THREADS=7 global_route``, gave the
+same figures as the trial above (945,567 um, setup -46.9 ps, TNS -0.97 ns, hold -24.9 ps, 14,538 um2
+of cells after the hold stage). The detailed router ran on the trial's identical global route
+with the committed ``flow/route.tcl`` (no iteration bound), outside ``make`` on eight threads,
+beside other runs. Markers after each iteration, against V5's
+(``runs/14_route_without_repair.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - bb75227
+     - 35,061
+     - 8,629
+     - 8,424
+     - 698
+     - 135
+     - 74
+     - 40
+     - 39
+     - 39
+     - 0
+   * - V5
+     - 53,208
+     - 24,926
+     - 25,077
+     - 10,878
+     - 8,289
+     - 7,467
+     - ``-``
+     - 6,766
+     - stopped
+     - ``-``
+
+The router ended with no marker after ten iterations: ``ROUTE detailed routing took 116.1 min``,
+``ROUTE 0 violations after detailed routing``, 780,883 um of wire and 1,030,320 vias, 29.9 GB at
+its peak, and ``check_antennas`` found no net or pin violation. Pin access took 7.4 minutes and
+iteration 2 took 25 minutes; iterations 5 to 8 took about a minute each. The 74 markers left
+after iteration 5 stood in three squares: 29 at the south mouth's west side (x 60 to 70, y 40
+to 50), 29 at the north mouth (x 60 to 70, y 110 to 120) and 15 beside it (x 50 to 60), mostly
+end-of-line keep-outs and shorts on M2 and M3, which the last iteration cleared.
+
+The routed database was taken into ``build/`` as the routing stage's output: the stage's content
+stamp was written by ``make`` from the committed files, and the database, its reports and its log
+were copied from the trial, whose global route and scripts are those of bb75227. The route was made
+on eight threads, where ``make route`` uses ``LATE_THREADS``; the router is not known here to give
+the same wires on another thread count.

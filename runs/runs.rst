@@ -366,5 +366,25 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - 1,293,951 um of wire
      - 15_placement_density.rst
+   * - scan chains stitched again over the tree, on the reference placement (outside ``make``)
+     - 300fbfd
+     - global route, 30 overflow iterations allowed
+     - -227.1 (global route)
+     - -61.2 (global route)
+     - -57.7 at SS (global route)
+     - 0
+     - ``-``
+     - 14,599 um2 of cells after the hold stage
+     - 16_fence_spread.rst
+   * - repair buffers join their fences, second global placement, scan order over the tree (bb75227)
+     - 300fbfd
+     - detailed route, ten iterations, no marker left
+     - -46.9 (global route)
+     - -0.97 (global route)
+     - -24.9 at SS (global route)
+     - 0 after 7 iterations
+     - 0 router markers after iteration 9 (35,061 after iteration 0)
+     - 945,567 um of global-route wire, 780,883 um routed, 14,538 um2 of cells
+     - 16_fence_spread.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

@@ -2,7 +2,7 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel, and the global route after the clock tree, with the detailed router's pin access analysis first, ends with no overflow (runs/11_routed_fixed_rtl.rst, runs/13_pin_access.rst). No clean routed database exists yet, so the sign-off run was not repeated after the first routed pass, whose figures stand below and whose misses stand in `signoff/pending`. The routing stage now routes the global route without a repair first, since that repair doubled the markers (runs/14_route_without_repair.rst); with no iteration bound the detailed router went from 59,943 markers to 9,936 in nine iterations of about ten minutes each and was stopped. Nine in ten of its markers lie in a band about 10 um deep along the inner edges of the north and south SRAM pairs, where each copy's allocator logic stands at 80 to 88% cell area against its fence edge and the buses enter the pairs' channels. Global placement is now routability-driven as well, which took the router to 6,766 markers after eight iterations; after its sixth, 73% of them lay in the three squares at the mouths of the two pairs' channels, where it stalls (runs/14_route_without_repair.rst). A third floorplan, with the north and south pairs at the west end, doubled the probe's overflow and was dropped (runs/12_pairs_west.rst). Four ways of thinning the squares beside the pairs were tried and none entered the flow: rows cut under the mouths with a blockage (the cells piled beside them, and the router left 11,797 markers after six iterations against 7,467), channels widened to 20 um (the placer filled them), padding at global placement (setup -147.5 ps after the placement stage) and an incremental global placement after the hold stage (319 of global-route overflow, setup -629.2 ps) (runs/15_placement_density.rst).
+**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. No clean routed database exists yet, so the sign-off run was not repeated after the first routed pass, whose figures stand below and whose misses stand in `signoff/pending`. Earlier passes left the detailed router stalling at the mouths of the north and south pairs' channels, where cell density after the hold stage stood at 80 to 90% (runs/14_route_without_repair.rst, runs/15_placement_density.rst). The cause was found in global placement: its timing-driven passes keep the resizer's buffers in no fence, and 5,558 of them were placed outside their copy's fence and pulled to its edges at legalisation. They now join their fences after the first global placement and a second one spreads each fence; the tree stage also stitches the scan chains again by clock net, which halved its hold buffers. At commit bb75227 the global route after the clock tree ends with no overflow after 7 iterations, with 945,567 um of wire against 1,168,211 um and setup at -46.9 ps against -121.4 ps, and the detailed router ended with no marker after ten iterations (116 minutes on eight threads), where earlier passes stalled at 6,766 and more (runs/16_fence_spread.rst). The post-route repair, finish and sign-off run on that database come next.
 
 **RTL freeze** is at commit 300fbfd, the last change to `rtl/`. The RTL was first frozen at 4999eeb and changed once since, for review rows R3-5 (a replayed clear erased the mismatch or UE that caused the replay, so writes now execute only at the first read of their slot), R3-4 (any configuration response armed the injection, so only the `INJECT` write's own response arms it now) and R2-2 (two uncorrectable words found at the buffer read now raise the fatal fault), and so that `INJECT` bit 7 reaches the grant banks, which no test could make mismatch before. Each new bench step fails on the RTL before 300fbfd (runs/10_rtl_faults.rst). Later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
@@ -23,11 +23,11 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Synthesised cells (NUM_VCS 3) | at most 1.5 x 96,000 | 69,413 (RTL 300fbfd) | `make synth`, runs/09_copies_north_south.rst |
 | Setup at SS, 0.63 V, 100 C with 5% OCV and 7% aging, placed | WNS at least -62 ps (placement target) | met after the first repair round (RTL 300fbfd, estimated wires, ideal clocks) | `make repair`, runs/09_copies_north_south.rst |
 | Compare-to-stall path in one cycle, with the clock-gate setup | slack at least 0 | +40.3 ps, gate enables +464.0 ps (RTL 300fbfd, ideal clocks, placed); not reported after routing | `make report`, runs/09_copies_north_south.rst |
-| Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | -1.45 ps (RTL 300fbfd): not met | `make cts`, runs/09_copies_north_south.rst |
-| Hold after the clock tree, placement parasitics | WNS at least 0 | met at SS after 3,890 buffers, +0.01 ps at FF after 556 more (RTL 300fbfd) | `make cts`, `make hold`, runs/09_copies_north_south.rst |
-| Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | registers clocked 327.2 to 397.9 ps (mean 360.1 ps, placement parasitics, RTL 300fbfd); not judged by the sign-off command on this pass | `make cts`, runs/09_copies_north_south.rst |
-| Global route overflow, signals on M2 to M7 | none | none after 19 overflow iterations (RTL 300fbfd) | `make global_route`, runs/11_routed_fixed_rtl.rst |
-| Detailed routing markers | none | 6,766 after eight iterations with no bound, on the routability-driven placement (a run outside `make` with the committed scripts), against 10,858 after as many on the timing-driven one; both stopped there, most markers at the mouths of the north and south pairs' channels (RTL 300fbfd); with rows cut under the mouths, 11,797 after six iterations, the markers moved with the cells: not met | `make route`, runs/14_route_without_repair.rst, runs/15_placement_density.rst |
+| Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | met (RTL 300fbfd, commit bb75227) | `make cts`, runs/16_fence_spread.rst |
+| Hold after the clock tree, placement parasitics | WNS at least 0 | +0.11 ps at SS after 1,815 buffers; -0.09 ps at FF after 577 more (commit bb75227): not met at FF by 0.09 ps | `make cts`, `make hold`, runs/16_fence_spread.rst |
+| Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | registers clocked 320.7 to 428.0 ps (mean 363.5 ps, placement parasitics, commit bb75227); not judged by the sign-off command on this pass | `make cts`, runs/16_fence_spread.rst |
+| Global route overflow, signals on M2 to M7 | none | none after 7 overflow iterations, 945,567 um of wire (commit bb75227) | `make global_route`, runs/16_fence_spread.rst |
+| Detailed routing markers | none | none after ten iterations with no bound (commit bb75227, 780,883 um of wire; routed on eight threads outside `make` from its global route and taken in as the routing stage's output); earlier floorplans stalled at 6,766 and more | `make route`, runs/16_fence_spread.rst |
 | Setup and hold after routing | WNS at least 0 | setup -57.6 ps at SS (29 endpoints); hold -141.0 ps at SS, -120.5 ps at FF (1,118 and 1,618 endpoints), on the first routed pass: not met | `signoff run` (slack), runs/08_fences_at_half.rst |
 | Max transition, data and clock nets | 90 ps and 50 ps | 7,980 pins over at SS, worst 635 ps, on the first routed pass: not met | `signoff run` (electrical), runs/08_fences_at_half.rst |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | 64 upper nets with wire on M2 to M5 away from their pins, 4 without a routed wire: not met | `make check-clock`, runs/08_fences_at_half.rst |
