@@ -225,3 +225,61 @@ stamp was written by ``make`` from the committed files, and the database, its re
 were copied from the trial, whose global route and scripts are those of bb75227. The route was made
 on eight threads, where ``make route`` uses ``LATE_THREADS``; the router is not known here to give
 the same wires on another thread count.
+
+Denser grid on the new placement
+--------------------------------
+
+The denser grid that met 3% in the trial of ``doc/flow.rst`` (section Static IR drop) was built
+into a copy of ``flow/pdn.tcl`` (M5 straps at 1.8 um pitch, M7 at 5.4 um, M8 and M9 straps 2.0 um
+wide at 6.0 um pitch) and the flow of bb75227 was run on it from the regions stage to the global
+route, outside ``make`` on six threads. The static IR check (``scripts/ir_check.tcl``) then ran on a
+copy of each global route's database with its cells put on the supply nets in the session, on
+placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - grid of the flow
+     - denser grid
+   * - global route: overflow iterations, overflow left
+     - 7, 0
+     - 12, 0
+   * - global route: wire
+     - 945,567 um
+     - 964,893 um
+   * - setup after global route, WNS and TNS at SS
+     - -46.9 ps, -0.97 ns
+     - -138.8 ps, -3.35 ns
+   * - hold after global route at SS
+     - -24.9 ps
+     - -58.6 ps
+   * - M5 use in the global route
+     - 39.3%
+     - 43.7%
+   * - IR drop, VDD
+     - 49.10 mV, 7.79% (beside ``u_input_e.u_sram_word1``)
+     - 14.90 mV, 2.37%
+   * - IR drop, VSS
+     - 38.50 mV, 6.11% (beside ``u_input_w.u_sram_word1``)
+     - 17.20 mV, 2.73%
+
+The denser grid routes globally without overflow on this placement and meets 3% on both rails
+by the project's check, but it was not routed in detail, and it is not in the flow: the routed
+database above was made on the grid of the flow.
+
+Post-route repair
+-----------------
+
+``make LATE_THREADS=6 eco`` ran on the routed database. Its first extraction and checks, on the
+routed wires, read at the aged slow corner in the functional mode setup -72.9 ps, hold -43.8 ps
+and 1,345 pins over their slew limits; hold -25.7 ps at the typical corner and -31.8 ps at the
+fast one; the compare-to-stall path -48.5 ps and the clock-gate enables +227.0 ps; the SRAM
+inputs' hold +5.8 ps and setup -72.9 ps, and the SRAM read paths -22.1 ps at the slow corner
+(``ECO CHECK`` and ``ECO compare`` lines of the stage). The round's slow-corner repair changed
+4,000 nets and enlarged 12 clock buffers, and its fast-corner repair changed 1,457; the
+session that routes the changed nets then stopped on a segmentation fault of OpenROAD inside
+``detailed_route``, right after the router had read the global route (``Init gr pin query``), so the
+stage failed and wrote no database. Its log had said ``ECO 0 wires removed of 4961 changed
+nets``, which suggests that the incremental global route of the repair sessions had already
+taken the changed nets' wires off; the cause of the fault was not found in this pass.
