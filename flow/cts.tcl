@@ -208,7 +208,11 @@ proc scan_reorder {} {
         }
         if {$head eq ""} { error "scan order: chain $chain has no first stage" }
         lappend heads $head
-        # Backwards from the port through buffers and inverters to the last stage's output net.
+        # Backwards from the port through buffers and inverters that serve the port alone. A buffer
+        # whose output also feeds other logic stays on the old stage, and the pin after it moves:
+        # moving that buffer's input changed a functional load on the first routed pass of this
+        # order (a register of u_input_l whose next state then differed, found by the sign-off
+        # equivalence check, runs/16_fence_spread.rst).
         set sink [$block findBTerm "scan_out\[$chain\]"]
         set net [$sink getNet]
         while {1} {
@@ -218,6 +222,9 @@ proc scan_reorder {} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master]} break
             if {![regexp {^(BUF|INV|HB)} $master]} { error "scan order: scan_out\[$chain\] is driven by $master" }
+            set loads [$net getBTermCount]
+            foreach term [$net getITerms] { if {[$term isInputSignal]} { incr loads } }
+            if {$loads > 1} break
             set sink [$inst findITerm A]
             set net [$sink getNet]
         }

@@ -283,3 +283,24 @@ session that routes the changed nets then stopped on a segmentation fault of Ope
 stage failed and wrote no database. Its log had said ``ECO 0 wires removed of 4961 changed
 nets``, which suggests that the incremental global route of the repair sessions had already
 taken the changed nets' wires off; the cause of the fault was not found in this pass.
+
+Sign-off run on the routed database
+-----------------------------------
+
+With the ECO stage failed, ``signoff run signoff/gaillardia_rtr.toml`` (signoff 1.6d) was run on
+the routed database itself, outside ``make``: the finish stage's script and the GDS rule's two
+commands were run by hand in a separate checkout of c4ef36e, on a copy of ``5_2_route.odb`` taken
+as ``5_3_eco.odb``, so it judges the route before any post-route repair. No ``--record`` was given,
+and the lock was not compared in that checkout (it has no lock folder beside it).
+
+The equivalence check failed on one register: ``1 of 9994 registers' next states differ from the
+synthesised netlist: u_input_l.g_config.request_table[1013]``. The cause is the scan order of the
+tree stage. To keep each chain's port end, the stage walked back from each ``scan_out`` port
+through buffers and inverters to the last stage and moved the first pin of that path to the new
+last stage. On chain 6 the path ran through a slew buffer (``load_slew46231``) whose output also
+fed functional logic, so moving that buffer's input gave that logic the new last flop's output
+in place of ``request_table[1013]``'s. The walk now stops at a net with more than one load and
+moves only the pin after it. On the repair stage's database of this run, the corrected order
+changed no input pin other than SI pins and the eight port-end pins, each on a path that serves
+its port alone, where the old one also moved ``load_slew46231/A``. The corrected stage was not
+run through the tree stage, the route or the equivalence check in this pass.
