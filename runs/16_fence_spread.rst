@@ -304,3 +304,29 @@ moves only the pin after it. On the repair stage's database of this run, the cor
 changed no input pin other than SI pins and the eight port-end pins, each on a path that serves
 its port alone, where the old one also moved ``load_slew46231/A``. The corrected stage was not
 run through the tree stage, the route or the equivalence check in this pass.
+
+Results of that run, by check (``PASS`` lines and the failing items as the command printed them):
+
+- Passed: ``placement``, ``size``, ``structure``, ``design``, ``grid``, ``macros``, ``bench`` (16 of
+  16), ``crossings``, ``coverage``, ``mutants``, ``parasitics``, ``corners`` (11 of 11), ``gatesim``
+  (24 of 24). ``antenna`` is not applicable (the kit has no antenna rules).
+- ``routing``, ``drc`` and ``lvs`` failed only on their pending rows: ``nothing fails under the
+  pending row gaillardia_rtr:drc: remove the row`` (and the same for ``lvs`` and ``routing``). The
+  deck ran on 52 of the die's 256 windows; 31,988 markers lie in 15 rules that the command does
+  not judge because stock blocks break them too. The three rows were removed from
+  ``signoff/pending``.
+- ``slack``: ``setup/func/SS: -0.072924 ns``, from ``u_input_l.in_flit[22]`` to write-data pin 3 of
+  ``u_input_l.u_sram_word0``, 163 of 20,820 endpoints; hold -32.1 ps at SS (196 endpoints, worst
+  into an SI pin of ``u_tx_pins``), -16.1 ps at TT (109), -23.1 ps at FF (250, worst from the
+  port ``e_rx_flit[112]``).
+- ``electrical``: 1,345 pins over the 90 ps slew limit at SS, 202 at TT and 141 at FF, worst
+  0.2183 ns at ``u_switch_b/place37175/A``.
+- ``power`` and ``ir``: ``power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a
+  power above zero``, as on every earlier try; the ``tool:`` rows stay.
+- ``equiv``: 1 of 9,994 registers differs, ``u_input_l.g_config.request_table[1013]`` (cause above).
+  ``rtl``: the same register differs from the RTL, and 40 of 1,440 SRAM inputs are undecided,
+  with differences elsewhere.
+
+The routed layout, as streamed to GDS (the fillers cover the cells):
+
+.. image:: route_layout.png

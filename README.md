@@ -2,7 +2,7 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. No clean routed database exists yet, so the sign-off run was not repeated after the first routed pass, whose figures stand below and whose misses stand in `signoff/pending`. Earlier passes left the detailed router stalling at the mouths of the north and south pairs' channels, where cell density after the hold stage stood at 80 to 90% (runs/14_route_without_repair.rst, runs/15_placement_density.rst). The cause was found in global placement: its timing-driven passes keep the resizer's buffers in no fence, and 5,558 of them were placed outside their copy's fence and pulled to its edges at legalisation. They now join their fences after the first global placement and a second one spreads each fence; the tree stage also stitches the scan chains again by clock net, which halved its hold buffers. At commit bb75227 the global route after the clock tree ends with no overflow after 7 iterations, with 945,567 um of wire against 1,168,211 um and setup at -46.9 ps against -121.4 ps, and the detailed router ended with no marker after ten iterations (116 minutes on eight threads), where earlier passes stalled at 6,766 and more (runs/16_fence_spread.rst). The post-route repair, finish and sign-off run on that database come next.
+**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. No clean routed database exists yet, so the sign-off run was not repeated after the first routed pass, whose figures stand below and whose misses stand in `signoff/pending`. Earlier passes left the detailed router stalling at the mouths of the north and south pairs' channels, where cell density after the hold stage stood at 80 to 90% (runs/14_route_without_repair.rst, runs/15_placement_density.rst). The cause was found in global placement: its timing-driven passes keep the resizer's buffers in no fence, and 5,558 of them were placed outside their copy's fence and pulled to its edges at legalisation. They now join their fences after the first global placement and a second one spreads each fence; the tree stage also stitches the scan chains again by clock net, which halved its hold buffers. At commit bb75227 the global route after the clock tree ends with no overflow after 7 iterations, with 945,567 um of wire against 1,168,211 um and setup at -46.9 ps against -121.4 ps, and the detailed router ended with no marker after ten iterations (116 minutes on eight threads), where earlier passes stalled at 6,766 and more (runs/16_fence_spread.rst). A sign-off run on that route, before any post-route repair and outside `make`, passed routing, DRC, LVS, gate simulation and the bench, and failed on slack and slew (to be repaired by the ECO stage, whose first routing session stopped on a fault of OpenROAD) and on equivalence: the tree stage's new scan order had moved a shared slew buffer's input, which changed one register's next state; that was corrected at commit 9cf64ca and is not yet run again. The `power` and `ir` checks still refuse the locked SRAM power (`signoff/pending`), and the project's IR check reads 7.79% and 6.11%; a denser grid reads 2.37% and 2.73% and routes globally, and is not yet in the flow (runs/16_fence_spread.rst).
 
 **RTL freeze** is at commit 300fbfd, the last change to `rtl/`. The RTL was first frozen at 4999eeb and changed once since, for review rows R3-5 (a replayed clear erased the mismatch or UE that caused the replay, so writes now execute only at the first read of their slot), R3-4 (any configuration response armed the injection, so only the `INJECT` write's own response arms it now) and R2-2 (two uncorrectable words found at the buffer read now raise the fatal fault), and so that `INJECT` bit 7 reaches the grant banks, which no test could make mismatch before. Each new bench step fails on the RTL before 300fbfd (runs/10_rtl_faults.rst). Later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
@@ -28,15 +28,15 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | registers clocked 320.7 to 428.0 ps (mean 363.5 ps, placement parasitics, commit bb75227); not judged by the sign-off command on this pass | `make cts`, runs/16_fence_spread.rst |
 | Global route overflow, signals on M2 to M7 | none | none after 7 overflow iterations, 945,567 um of wire (commit bb75227) | `make global_route`, runs/16_fence_spread.rst |
 | Detailed routing markers | none | none after ten iterations with no bound (commit bb75227, 780,883 um of wire; routed on eight threads outside `make` from its global route and taken in as the routing stage's output); earlier floorplans stalled at 6,766 and more | `make route`, runs/16_fence_spread.rst |
-| Setup and hold after routing | WNS at least 0 | setup -57.6 ps at SS (29 endpoints); hold -141.0 ps at SS, -120.5 ps at FF (1,118 and 1,618 endpoints), on the first routed pass: not met | `signoff run` (slack), runs/08_fences_at_half.rst |
-| Max transition, data and clock nets | 90 ps and 50 ps | 7,980 pins over at SS, worst 635 ps, on the first routed pass: not met | `signoff run` (electrical), runs/08_fences_at_half.rst |
+| Setup and hold after routing | WNS at least 0 | before post-route repair, on the clean route of bb75227's flow: setup -72.9 ps at SS (163 endpoints), hold -32.1 ps at SS, -16.1 ps at TT, -23.1 ps at FF; the repair stage stopped on a fault of OpenROAD: not met | `signoff run` (slack), outside `make`, runs/16_fence_spread.rst |
+| Max transition, data and clock nets | 90 ps and 50 ps | before post-route repair, on the same route: 1,345 pins over at SS, worst 218 ps: not met | `signoff run` (electrical), runs/16_fence_spread.rst |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | 64 upper nets with wire on M2 to M5 away from their pins, 4 without a routed wire: not met | `make check-clock`, runs/08_fences_at_half.rst |
 | Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass on the final netlist (9,967 flops on chains of 1,245 and 1,246, outputs low in 6,250 samples) | `make scan-shift`, runs/08_fences_at_half.rst |
 | SLVT share | at most 32% of cells | 14.4% of 83,729 placed cells | `make check` on the placed database, runs/08_fences_at_half.rst |
 | Starting utilisation, square outline | 46% | 46.06% (155.25 um core, RTL 300fbfd), 57% placed, 61% after the clock tree | `make floorplan`, `make check`, CI (runs/09_copies_north_south.rst) |
 | North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | empty on the placed database | `make check` |
-| Static IR drop, each rail, SRAMs at 2 mW | at most 3% | 6.22% on VDD, 6.95% on VSS on the global route's database (placement parasitics), 2.46% and 2.86% on a trial grid not yet in the flow: not met | `make ir-check` (doc/flow.rst, section Static IR drop); the command gives no figure (`signoff/pending`) |
-| DRC and LVS | no error beyond a stock block's | 16 DRC rule items fail (M4.S.2 1,531 and others), 1,022 shorts in LVS: not met | `signoff run` (drc, lvs), runs/08_fences_at_half.rst |
+| Static IR drop, each rail, SRAMs at 2 mW | at most 3% | 7.79% on VDD, 6.11% on VSS on the global route of bb75227's flow (placement parasitics); 2.37% and 2.73% with a denser grid that routes globally without overflow, not yet in the flow: not met | `make ir-check` (doc/flow.rst, section Static IR drop), runs/16_fence_spread.rst; the command gives no figure (`signoff/pending`) |
+| DRC and LVS | no error beyond a stock block's | pass (`drc`, `lvs` and `routing` of `signoff run`) on the clean route of bb75227's flow, before post-route repair; the first routed pass failed 16 DRC rule items and had 1,022 shorts | `signoff run`, outside `make`, runs/16_fence_spread.rst |
 
 ## Use
 
