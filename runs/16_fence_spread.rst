@@ -327,6 +327,18 @@ Results of that run, by check (``PASS`` lines and the failing items as the comma
   ``rtl``: the same register differs from the RTL, and 40 of 1,440 SRAM inputs are undecided,
   with differences elsewhere.
 
+- ``clocks``: 14 of 16 items pass; clock slew 66.493 ps at the typical corner at
+  ``u_input_l.read_flit[90]$_SDFF_PP0_/CLK``, 9 of 9,994 pins over 50 ps, in both modes.
+- ``exceptions``, ``constrained`` and ``sdc`` pass; ``goals`` passes.
+- ``record`` fails because the run's figures differ from those recorded for the first routed
+  pass (``hold_slack_ns`` -0.032097 against -0.14097, ``wire_length_um`` 7.8088e+05 against
+  9.5586e+05) and ``power_mw`` was not measured; ``runs/signoff.csv`` was not rewritten, since
+  this run was not made with ``--record``.
+
+The run ended ``SIGNOFF FAIL gaillardia_rtr (not signed off): 17 passed; failed: equiv, rtl,
+routing, drc, lvs, record; open: power, ir, slack, clocks, electrical`` in 43 minutes, where
+routing, drc and lvs failed only on their pending rows.
+
 The routed layout, as streamed to GDS (the fillers cover the cells):
 
 .. image:: route_layout.png
