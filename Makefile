@@ -127,9 +127,10 @@ $(eval $(call stage,repair,3_3_repair,place,3_2_place))
 
 # Stages after placement run on six threads. The fifth argument is the corner, the sixth the
 # constraints: flow.sdc leaves the scan enable free for repair, func.sdc is what sign-off reads.
+# A seventh names further scripts that the stage sources.
 define late_stage
 $(STAMPS)/$(1).hash: $(STAMPS)/$(3).hash FORCE
-	$$(call stamp,$(STAMPS)/$(3).hash flow/$(1).tcl $(COMMON) constraints/flow.sdc)
+	$$(call stamp,$(STAMPS)/$(3).hash flow/$(1).tcl $(7) $(COMMON) constraints/flow.sdc)
 
 $(RESULTS)/$(2).odb: $(STAMPS)/$(1).hash | $(RESULTS)/$(4).odb
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -143,14 +144,15 @@ endef
 LATE_THREADS := 6
 $(eval $(call late_stage,cts,4_1_cts,repair,3_3_repair,SS,flow))
 $(eval $(call late_stage,hold,4_2_hold,cts,4_1_cts,FF,flow))
-$(eval $(call late_stage,global_route,5_1_grt,hold,4_2_hold,SS,flow))
+$(eval $(call late_stage,global_route,5_1_grt,hold,4_2_hold,SS,flow,flow/eco_common.tcl))
 $(eval $(call late_stage,route,5_2_route,global_route,5_1_grt,SS,flow))
 
 # ECO
-# Post-route repair in rounds, each in sessions of one corner, until the checks hold on the
-# extracted parasitics or ECO_ROUNDS have run.
-ECO_ROUNDS  ?= 3
-ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_check.tcl
+# Threshold-voltage swaps in rounds, each in sessions of one corner, until the checks hold on the
+# extracted parasitics or ECO_ROUNDS have run. A second round gained little on the first clean
+# route (runs/17_repair_before_route.rst).
+ECO_ROUNDS  ?= 2
+ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_check.tcl
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$(STAMPS)/route.hash $(ECO_SCRIPTS) $(COMMON) constraints/flow.sdc <(echo '$(ECO_ROUNDS)'))
 

@@ -291,8 +291,8 @@ Power grid
    * - M5
      - vertical
      - 0.12 um, 0.072 um apart
-     - 5.4 um
-     - 7 of 112
+     - 1.8 um
+     - 21 of 112
    * - M6
      - horizontal
      - 0.288 um, 0.096 um apart
@@ -301,25 +301,26 @@ Power grid
    * - M7
      - vertical
      - 0.288 um, 0.096 um apart
-     - 10.8 um
-     - 12 of 168
+     - 5.4 um
+     - 24 of 168
    * - M8
      - horizontal
-     - 1.6 um, 2.4 um apart
-     - 8 um
+     - 2.0 um, 1.0 um apart
+     - 6 um
      - power only
    * - M9
      - vertical
-     - 1.6 um, 2.4 um apart
-     - 8 um
+     - 2.0 um, 1.0 um apart
+     - 6 um
      - power only
 
 The M5 straps cross every SRAM's M4 supply stripes, and the SRAM grid adds the M4 to M5 vias.
-M6 and M7 are kept at half the stock density, so that about 7% of their tracks carry power and
-the clock trunks and the crossbar buses keep the rest. The rule deck wants wider via spacing
-above M6 than the grid generator's default arrays, so the M6 to M7 and M7 to M8 connections use
-a 0.08 um cut pitch and M8 to M9 uses 0.114 um. ``flow/pdn.tcl`` stops on a supply pin that is
-not on its net and on a net that ``check_power_grid`` finds in pieces.
+M5 gives 19% of its tracks to power and M7 14%, since the static drop missed 3% with every
+sparser grid tried (section Static IR drop). M6 is kept at half the stock density, so that
+about 7% of its tracks carry power and the clock trunks keep the rest. The rule deck wants
+wider via spacing above M6 than the grid generator's default arrays, so the M6 to M7 and M7
+to M8 connections use a 0.08 um cut pitch and M8 to M9 uses 0.114 um. ``flow/pdn.tcl`` stops
+on a supply pin that is not on its net and on a net that ``check_power_grid`` finds in pieces.
 
 Bumps
 -----
@@ -328,9 +329,9 @@ The chip gives each tile its power through micro-bumps. VDD bumps sit on a 50 um
 (12.5, 12.5) um of the tile, and VSS bumps on the same grid from (37.5, 37.5) um, each with a
 16 um pad. The plan found that one feed point a bump reads about 3.4% of drop at 2 W/mm2, over
 the 3% limit, so each bump feeds every M9 strap of its net that crosses its pad, at four points
-along each strap. With 8 um strap pairs a pad crosses two straps of its net, which gives eight
-feed points a bump. ``flow/bumps.tcl`` prints these points from the grid for ``[power]`` in
-``signoff/gaillardia_rtr.toml``.
+along each strap. With 6 um strap pairs a pad crosses two or three straps of its net, which
+gives eight or twelve feed points a bump. ``flow/bumps.tcl`` prints these points from the grid
+for ``[power]`` in ``signoff/gaillardia_rtr.toml``.
 
 Static IR drop
 --------------
@@ -492,14 +493,30 @@ the router ran on the global route alone. A repair on the global route's parasit
 legaliser free to move every cell, doubled them again: it moved 13,177 cells and added 3,771 at
 the densest places (``runs/13_pin_access.rst``, ``runs/14_route_without_repair.rst``).
 
-The routing stage therefore runs the detailed router on the global route as it is, with no
-iteration bound, and leaves slew, capacitance, setup and hold to the ECO stage, which repairs
-the routed and extracted block with every cell locked but the new and resized ones. After
-detailed routing the rows are filled with plain fillers, because decaps placed after routing can
-break spacing to the wires on M1. The ECO stage
-(``flow/eco.tcl``) repairs the routed database in rounds, and ``flow/finish.tcl`` writes the DEF
-without the keep-out's routing obstruction, the netlist without taps and fillers, and the SPEF
-from the kit's extraction rules.
+The global routing stage repairs on its own parasitics all the same, but with only new and
+resized cells free to move (``legalise_new_cells`` locks every other cell around the legaliser),
+and routes the changed nets again incrementally. It first enlarges each clock buffer whose loads
+see more than the clock limit less 8 ps, then runs ``repair_design`` with a fifth of each slew
+and capacitance limit as margin, setup repair with a 30 ps margin and hold repair with a 20 ps
+margin at the slow corner. The margins cover the difference between the global route's estimate
+and the extraction after detailed routing, which was 26 ps of setup on the first clean route
+(``runs/16_fence_spread.rst``). The routing stage then runs the detailed router with no
+iteration bound. After detailed routing the rows are filled with plain fillers, because decaps
+placed after routing can break spacing to the wires on M1.
+
+The ECO stage (``flow/eco.tcl``) extracts the routed database with the kit's rules and checks
+setup, hold, slew, capacitance and fanout in both modes at SS, TT and FF. While a check fails, a
+round swaps threshold voltages (``flow/eco_swap.tcl``): a data cell on a failing setup path or
+driving a pin over the slew limit becomes SLVT, unless it is on a failing hold path or has
+under 15 ps of hold slack at SS, and a data cell on a failing hold path at SS or FF becomes RVT
+where it has 40 ps of setup slack at SS. Registers, clock gates, SRAMs and the clock tree keep
+their masters, and SLVT stops at 30% of the cells. The forms of a cell share footprint and pins,
+so a swap changes no wire and the extraction stays valid. The stage routes nothing again: on
+the first clean route, the detailed router run again on a repaired database counted 1,345,953
+markers at 30% of its first iteration and 2,151,864 at 60%, where the first route had 7,549
+and 14,659 (``runs/17_repair_before_route.rst``). ``flow/finish.tcl`` writes the DEF without
+the keep-out's routing obstruction, the netlist without taps and fillers, and the SPEF from the
+kit's extraction rules.
 
 On the clock tree of the placement with front entries, global routing did not remove its
 overflow in 60 minutes. Without overflow iterations it leaves 553,944 of overflow, M2 at 105% of

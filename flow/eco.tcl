@@ -55,14 +55,21 @@ proc checks {round database spef} {
 }
 
 # INPUT PARASITICS
-session 5_3_eco_0_extract eco_route.tcl SS constraints/flow.sdc ECO_INPUT=$results/5_2_route.odb \
-    ECO_CHANGED=$results/5_3_eco_0.nets ECO_OUTPUT=$results/5_3_eco_0.odb
+session 5_3_eco_0_extract eco_extract.tcl SS constraints/flow.sdc ECO_INPUT=$results/5_2_route.odb \
+    ECO_OUTPUT=$results/5_3_eco_0.odb
 set database $results/5_3_eco_0.odb
 set spef $results/5_3_eco_0.spef
 
 # ROUNDS
-# Each round repairs at the slow corner, then hold at the fast corner, routes the changed nets
-# and extracts the whole block again. The rounds end when every check holds, or at the limit.
+# Each round lists the cells on failing hold paths at the fast corner, then swaps threshold
+# voltages at the slow corner (flow/eco_swap.tcl). A swap keeps the footprint and the pins, so
+# no net is routed again and the extraction stays valid. The rounds end when every check holds,
+# or at the limit.
+# Routing changed nets again is not done: on the first clean route, the detailed router, run
+# again on the repaired and re-read database, counted 1,345,953 markers at 30% of its first
+# iteration and 2,151,864 at 60%, with or without the guides of the nets that kept their wires,
+# where the first route had 7,549 and 14,659 (runs/17_repair_before_route.rst). Slew, hold and
+# setup are therefore repaired with margins on the global route, before the detailed router.
 set passed 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts "ECO round $round"
@@ -70,16 +77,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         set passed 1
         break
     }
-    set changed $results/5_3_eco_$round.nets
-    file delete $changed
-    session 5_3_eco_${round}_slow eco_repair.tcl SS constraints/flow.sdc ECO_INPUT=$database \
-        ECO_SPEF=$spef ECO_CHANGED=$changed ECO_OUTPUT=$results/5_3_eco_${round}_slow.odb
-    session 5_3_eco_${round}_fast eco_repair.tcl FF constraints/flow.sdc ECO_INPUT=$results/5_3_eco_${round}_slow.odb \
-        ECO_SPEF=$spef ECO_CHANGED=$changed ECO_OUTPUT=$results/5_3_eco_${round}_fast.odb
-    session 5_3_eco_${round}_route eco_route.tcl SS constraints/flow.sdc ECO_INPUT=$results/5_3_eco_${round}_fast.odb \
-        ECO_CHANGED=$changed ECO_OUTPUT=$results/5_3_eco_$round.odb
+    set cells $results/5_3_eco_$round.hold_cells
+    file delete $cells
+    session 5_3_eco_${round}_fast eco_swap.tcl FF constraints/flow.sdc ECO_INPUT=$database \
+        ECO_SPEF=$spef ECO_HOLD_CELLS=$cells
+    session 5_3_eco_${round}_slow eco_swap.tcl SS constraints/flow.sdc ECO_INPUT=$database \
+        ECO_SPEF=$spef ECO_HOLD_CELLS=$cells ECO_OUTPUT=$results/5_3_eco_$round.odb
     set database $results/5_3_eco_$round.odb
-    set spef $results/5_3_eco_$round.spef
 }
 if {!$passed} {
     puts "ECO final checks after the last round"

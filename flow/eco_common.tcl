@@ -1,5 +1,5 @@
-# CELL AND NET SNAPSHOTS
-# A net must be routed again when a pin joins or leaves it, or when a cell on it is resized or moved.
+# CELL SNAPSHOTS
+# A cell has changed when it was added, resized or moved.
 proc cell_state {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
@@ -10,40 +10,21 @@ proc cell_snapshot {block} {
     return $cells
 }
 
-proc net_pins {net} {
-    set pins {}
-    foreach term [$net getITerms] { lappend pins [[$term getInst] getName]/[[$term getMTerm] getName] }
-    foreach term [$net getBTerms] { lappend pins [$term getName] }
-    lsort $pins
-}
-
-proc net_snapshot {block} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} { dict set nets [$net getName] [net_pins $net] }
-    }
-    return $nets
-}
-
-proc changed_nets {block before_cells before_nets} {
-    set changed {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-            dict set changed $name 1
-            continue
-        }
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            set cell [$inst getName]
-            if {![dict exists $before_cells $cell] || [dict get $before_cells $cell] ne [cell_state $inst]} {
-                dict set changed $name 1
-                break
-            }
+# LEGALISATION OF NEW CELLS
+# Only new and resized cells may move, so every other placed cell is locked around the legaliser.
+proc legalise_new_cells {before_cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    dict keys $changed
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
 }
 
 proc read_names {path} {
@@ -51,41 +32,6 @@ proc read_names {path} {
     set names [lsearch -all -inline -not [split [read $handle] \n] {}]
     close $handle
     return $names
-}
-
-# SPEF WITHOUT CHANGED NETS
-# Copies a SPEF without the nets that were changed since it was extracted, whose pins no longer
-# match. Names are compared without the SPEF's escapes. Returns the number of nets left out.
-proc drop_from_spef {source target names} {
-    set wanted {}
-    foreach name $names { dict set wanted [string map {\\ ""} $name] 1 }
-    set input [open $source]
-    set output [open $target w]
-    fconfigure $input -buffersize 1048576
-    fconfigure $output -buffersize 1048576
-    set indices {}
-    set skipping 0
-    set dropped 0
-    while {[gets $input line] >= 0} {
-        if {$skipping} {
-            if {[string match {\*END*} $line]} { set skipping 0 }
-            continue
-        }
-        if {[string match {\*D_NET *} $line]} {
-            set key [lindex [split $line] 1]
-            if {[dict exists $indices $key]} {
-                set skipping 1
-                incr dropped
-                continue
-            }
-        } elseif {[regexp {^(\*[0-9]+) (.*)$} $line -> index name]} {
-            if {[dict exists $wanted [string map {\\ ""} $name]]} { dict set indices $index 1 }
-        }
-        puts $output $line
-    }
-    close $input
-    close $output
-    return $dropped
 }
 
 # LIMIT VIOLATIONS

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
+source $::env(FLOW_DIR)/eco_common.tcl
 load_stage $::env(RESULTS_DIR)/4_2_hold.odb
 set reports $::env(REPORTS_DIR)
 
@@ -43,6 +44,25 @@ global_route -allow_congestion -congestion_iterations 30 -congestion_report_file
 
 # ROUTED PARASITICS
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# REPAIR ON THE GLOBAL ROUTE
+# The first clean route, unrepaired here, read -72.9 ps of setup, -32.1 to -43.8 ps of hold and
+# 1,345 slew violations at SS after extraction, 26 ps of setup worse than this stage's estimate
+# (runs/16_fence_spread.rst). The routing stage's repair of runs/13 legalised with every cell
+# free, moved 13,177 cells and doubled the detailed router's markers; here only new and resized
+# cells move (the fences were removed at the tree stage), and the changed nets are routed again
+# incrementally. The margins cover the estimate's error: 30 ps of setup, 20 ps of hold at this
+# corner and a fifth of each slew and capacitance limit.
+report_worst_slack -max
+report_worst_slack -min
+set before [cell_snapshot [ord::get_db_block]]
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_iterations 300
+repair_timing -hold -hold_margin 20 -max_buffer_percent 5
+legalise_new_cells $before
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 
 # ANTENNAS

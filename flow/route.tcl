@@ -19,13 +19,10 @@ if {[set cells [congested_cells $reports/5_1_congestion.rpt]]} {
     error "route: global routing left $cells congested cells ($reports/5_1_congestion.rpt)"
 }
 
-# NO REPAIR BEFORE THE DETAILED ROUTE
-# Slew, capacitance, setup and hold are repaired by the ECO stage on the routed, extracted
-# database, where only new and resized cells may move. Repaired here on the global route's
-# parasitics, with the legaliser free to move every cell, the repair moved 13,177 cells and added
-# 3,771, and the detailed router's first iteration left 116,782 markers against 59,943 on the
-# global route alone; a fresh global route of that placement ended with 330 of overflow after 30
-# iterations (runs/13_pin_access.rst, runs/14_route_without_repair.rst).
+# REPAIR
+# Slew, capacitance, setup and hold are repaired with margins on the global route, where only
+# new and resized cells move (flow/global_route.tcl). After the detailed route, the ECO stage
+# only swaps threshold voltages, which changes no wire.
 
 set start [clock seconds]
 set_routing_layers -signal M2-M7 -clock M6-M7

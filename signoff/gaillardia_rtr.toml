@@ -75,5 +75,5 @@ reason = "the sticky fatal level and the error summary enter clk_safe through tw
 # flow/bumps.tcl prints these from the power grid: VDD bumps on a 50 um grid from (12.5, 12.5) um,
 # VSS bumps on the same grid from (37.5, 37.5) um.
 [power]
-sources.VDD = [["M9", 15.160, 6.500], ["M9", 15.160, 10.500], ["M9", 15.160, 14.500], ["M9", 15.160, 18.500], ["M9", 7.160, 6.500], ["M9", 7.160, 10.500], ["M9", 7.160, 14.500], ["M9", 7.160, 18.500], ["M9", 15.160, 56.500], ["M9", 15.160, 60.500], ["M9", 15.160, 64.500], ["M9", 15.160, 68.500], ["M9", 7.160, 56.500], ["M9", 7.160, 60.500], ["M9", 7.160, 64.500], ["M9", 7.160, 68.500], ["M9", 15.160, 106.500], ["M9", 15.160, 110.500], ["M9", 15.160, 114.500], ["M9", 15.160, 118.500], ["M9", 7.160, 106.500], ["M9", 7.160, 110.500], ["M9", 7.160, 114.500], ["M9", 7.160, 118.500], ["M9", 63.160, 6.500], ["M9", 63.160, 10.500], ["M9", 63.160, 14.500], ["M9", 63.160, 18.500], ["M9", 55.160, 6.500], ["M9", 55.160, 10.500], ["M9", 55.160, 14.500], ["M9", 55.160, 18.500], ["M9", 63.160, 56.500], ["M9", 63.160, 60.500], ["M9", 63.160, 64.500], ["M9", 63.160, 68.500], ["M9", 55.160, 56.500], ["M9", 55.160, 60.500], ["M9", 55.160, 64.500], ["M9", 55.160, 68.500], ["M9", 63.160, 106.500], ["M9", 63.160, 110.500], ["M9", 63.160, 114.500], ["M9", 63.160, 118.500], ["M9", 55.160, 106.500], ["M9", 55.160, 110.500], ["M9", 55.160, 114.500], ["M9", 55.160, 118.500], ["M9", 119.160, 6.500], ["M9", 119.160, 10.500], ["M9", 119.160, 14.500], ["M9", 119.160, 18.500], ["M9", 111.160, 6.500], ["M9", 111.160, 10.500], ["M9", 111.160, 14.500], ["M9", 111.160, 18.500], ["M9", 119.160, 56.500], ["M9", 119.160, 60.500], ["M9", 119.160, 64.500], ["M9", 119.160, 68.500], ["M9", 111.160, 56.500], ["M9", 111.160, 60.500], ["M9", 111.160, 64.500], ["M9", 111.160, 68.500], ["M9", 119.160, 106.500], ["M9", 119.160, 110.500], ["M9", 119.160, 114.500], ["M9", 119.160, 118.500], ["M9", 111.160, 106.500], ["M9", 111.160, 110.500], ["M9", 111.160, 114.500], ["M9", 111.160, 118.500]]
-sources.VSS = [["M9", 43.160, 31.500], ["M9", 43.160, 35.500], ["M9", 43.160, 39.500], ["M9", 43.160, 43.500], ["M9", 35.160, 31.500], ["M9", 35.160, 35.500], ["M9", 35.160, 39.500], ["M9", 35.160, 43.500], ["M9", 43.160, 81.500], ["M9", 43.160, 85.500], ["M9", 43.160, 89.500], ["M9", 43.160, 93.500], ["M9", 35.160, 81.500], ["M9", 35.160, 85.500], ["M9", 35.160, 89.500], ["M9", 35.160, 93.500], ["M9", 43.160, 131.500], ["M9", 43.160, 135.500], ["M9", 43.160, 139.500], ["M9", 43.160, 143.500], ["M9", 35.160, 131.500], ["M9", 35.160, 135.500], ["M9", 35.160, 139.500], ["M9", 35.160, 143.500], ["M9", 91.160, 31.500], ["M9", 91.160, 35.500], ["M9", 91.160, 39.500], ["M9", 91.160, 43.500], ["M9", 83.160, 31.500], ["M9", 83.160, 35.500], ["M9", 83.160, 39.500], ["M9", 83.160, 43.500], ["M9", 91.160, 81.500], ["M9", 91.160, 85.500], ["M9", 91.160, 89.500], ["M9", 91.160, 93.500], ["M9", 83.160, 81.500], ["M9", 83.160, 85.500], ["M9", 83.160, 89.500], ["M9", 83.160, 93.500], ["M9", 91.160, 131.500], ["M9", 91.160, 135.500], ["M9", 91.160, 139.500], ["M9", 91.160, 143.500], ["M9", 83.160, 131.500], ["M9", 83.160, 135.500], ["M9", 83.160, 139.500], ["M9", 83.160, 143.500], ["M9", 139.160, 31.500], ["M9", 139.160, 35.500], ["M9", 139.160, 39.500], ["M9", 139.160, 43.500], ["M9", 131.160, 31.500], ["M9", 131.160, 35.500], ["M9", 131.160, 39.500], ["M9", 131.160, 43.500], ["M9", 139.160, 81.500], ["M9", 139.160, 85.500], ["M9", 139.160, 89.500], ["M9", 139.160, 93.500], ["M9", 131.160, 81.500], ["M9", 131.160, 85.500], ["M9", 131.160, 89.500], ["M9", 131.160, 93.500], ["M9", 139.160, 131.500], ["M9", 139.160, 135.500], ["M9", 139.160, 139.500], ["M9", 139.160, 143.500], ["M9", 131.160, 131.500], ["M9", 131.160, 135.500], ["M9", 131.160, 139.500], ["M9", 131.160, 143.500]]
+sources.VDD = [["M9", 18.160, 6.500], ["M9", 18.160, 10.500], ["M9", 18.160, 14.500], ["M9", 18.160, 18.500], ["M9", 12.160, 6.500], ["M9", 12.160, 10.500], ["M9", 12.160, 14.500], ["M9", 12.160, 18.500], ["M9", 6.160, 6.500], ["M9", 6.160, 10.500], ["M9", 6.160, 14.500], ["M9", 6.160, 18.500], ["M9", 18.160, 56.500], ["M9", 18.160, 60.500], ["M9", 18.160, 64.500], ["M9", 18.160, 68.500], ["M9", 12.160, 56.500], ["M9", 12.160, 60.500], ["M9", 12.160, 64.500], ["M9", 12.160, 68.500], ["M9", 6.160, 56.500], ["M9", 6.160, 60.500], ["M9", 6.160, 64.500], ["M9", 6.160, 68.500], ["M9", 18.160, 106.500], ["M9", 18.160, 110.500], ["M9", 18.160, 114.500], ["M9", 18.160, 118.500], ["M9", 12.160, 106.500], ["M9", 12.160, 110.500], ["M9", 12.160, 114.500], ["M9", 12.160, 118.500], ["M9", 6.160, 106.500], ["M9", 6.160, 110.500], ["M9", 6.160, 114.500], ["M9", 6.160, 118.500], ["M9", 66.160, 6.500], ["M9", 66.160, 10.500], ["M9", 66.160, 14.500], ["M9", 66.160, 18.500], ["M9", 60.160, 6.500], ["M9", 60.160, 10.500], ["M9", 60.160, 14.500], ["M9", 60.160, 18.500], ["M9", 66.160, 56.500], ["M9", 66.160, 60.500], ["M9", 66.160, 64.500], ["M9", 66.160, 68.500], ["M9", 60.160, 56.500], ["M9", 60.160, 60.500], ["M9", 60.160, 64.500], ["M9", 60.160, 68.500], ["M9", 66.160, 106.500], ["M9", 66.160, 110.500], ["M9", 66.160, 114.500], ["M9", 66.160, 118.500], ["M9", 60.160, 106.500], ["M9", 60.160, 110.500], ["M9", 60.160, 114.500], ["M9", 60.160, 118.500], ["M9", 120.160, 6.500], ["M9", 120.160, 10.500], ["M9", 120.160, 14.500], ["M9", 120.160, 18.500], ["M9", 114.160, 6.500], ["M9", 114.160, 10.500], ["M9", 114.160, 14.500], ["M9", 114.160, 18.500], ["M9", 108.160, 6.500], ["M9", 108.160, 10.500], ["M9", 108.160, 14.500], ["M9", 108.160, 18.500], ["M9", 120.160, 56.500], ["M9", 120.160, 60.500], ["M9", 120.160, 64.500], ["M9", 120.160, 68.500], ["M9", 114.160, 56.500], ["M9", 114.160, 60.500], ["M9", 114.160, 64.500], ["M9", 114.160, 68.500], ["M9", 108.160, 56.500], ["M9", 108.160, 60.500], ["M9", 108.160, 64.500], ["M9", 108.160, 68.500], ["M9", 120.160, 106.500], ["M9", 120.160, 110.500], ["M9", 120.160, 114.500], ["M9", 120.160, 118.500], ["M9", 114.160, 106.500], ["M9", 114.160, 110.500], ["M9", 114.160, 114.500], ["M9", 114.160, 118.500], ["M9", 108.160, 106.500], ["M9", 108.160, 110.500], ["M9", 108.160, 114.500], ["M9", 108.160, 118.500]]
+sources.VSS = [["M9", 45.160, 31.500], ["M9", 45.160, 35.500], ["M9", 45.160, 39.500], ["M9", 45.160, 43.500], ["M9", 39.160, 31.500], ["M9", 39.160, 35.500], ["M9", 39.160, 39.500], ["M9", 39.160, 43.500], ["M9", 33.160, 31.500], ["M9", 33.160, 35.500], ["M9", 33.160, 39.500], ["M9", 33.160, 43.500], ["M9", 45.160, 81.500], ["M9", 45.160, 85.500], ["M9", 45.160, 89.500], ["M9", 45.160, 93.500], ["M9", 39.160, 81.500], ["M9", 39.160, 85.500], ["M9", 39.160, 89.500], ["M9", 39.160, 93.500], ["M9", 33.160, 81.500], ["M9", 33.160, 85.500], ["M9", 33.160, 89.500], ["M9", 33.160, 93.500], ["M9", 45.160, 131.500], ["M9", 45.160, 135.500], ["M9", 45.160, 139.500], ["M9", 45.160, 143.500], ["M9", 39.160, 131.500], ["M9", 39.160, 135.500], ["M9", 39.160, 139.500], ["M9", 39.160, 143.500], ["M9", 33.160, 131.500], ["M9", 33.160, 135.500], ["M9", 33.160, 139.500], ["M9", 33.160, 143.500], ["M9", 93.160, 31.500], ["M9", 93.160, 35.500], ["M9", 93.160, 39.500], ["M9", 93.160, 43.500], ["M9", 87.160, 31.500], ["M9", 87.160, 35.500], ["M9", 87.160, 39.500], ["M9", 87.160, 43.500], ["M9", 81.160, 31.500], ["M9", 81.160, 35.500], ["M9", 81.160, 39.500], ["M9", 81.160, 43.500], ["M9", 93.160, 81.500], ["M9", 93.160, 85.500], ["M9", 93.160, 89.500], ["M9", 93.160, 93.500], ["M9", 87.160, 81.500], ["M9", 87.160, 85.500], ["M9", 87.160, 89.500], ["M9", 87.160, 93.500], ["M9", 81.160, 81.500], ["M9", 81.160, 85.500], ["M9", 81.160, 89.500], ["M9", 81.160, 93.500], ["M9", 93.160, 131.500], ["M9", 93.160, 135.500], ["M9", 93.160, 139.500], ["M9", 93.160, 143.500], ["M9", 87.160, 131.500], ["M9", 87.160, 135.500], ["M9", 87.160, 139.500], ["M9", 87.160, 143.500], ["M9", 81.160, 131.500], ["M9", 81.160, 135.500], ["M9", 81.160, 139.500], ["M9", 81.160, 143.500], ["M9", 141.160, 31.500], ["M9", 141.160, 35.500], ["M9", 141.160, 39.500], ["M9", 141.160, 43.500], ["M9", 135.160, 31.500], ["M9", 135.160, 35.500], ["M9", 135.160, 39.500], ["M9", 135.160, 43.500], ["M9", 141.160, 81.500], ["M9", 141.160, 85.500], ["M9", 141.160, 89.500], ["M9", 141.160, 93.500], ["M9", 135.160, 81.500], ["M9", 135.160, 85.500], ["M9", 135.160, 89.500], ["M9", 135.160, 93.500], ["M9", 141.160, 131.500], ["M9", 141.160, 135.500], ["M9", 141.160, 139.500], ["M9", 141.160, 143.500], ["M9", 135.160, 131.500], ["M9", 135.160, 135.500], ["M9", 135.160, 139.500], ["M9", 135.160, 143.500]]

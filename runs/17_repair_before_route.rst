@@ -1,0 +1,97 @@
+Denser grid, repair on the global route, threshold-voltage ECO
+==============================================================
+
+The first clean route (``runs/16_fence_spread.rst``) left setup, hold and slew to the ECO stage,
+whose first routing session stopped on a fault of OpenROAD. This record finds why routing again
+after the route cannot serve here, moves the repair before the detailed router, replaces the
+ECO stage's buffering with threshold-voltage swaps that change no wire, and takes the denser
+power grid into the flow.
+
+Routing again after the route
+-----------------------------
+
+The ECO stage's first round on the clean route (commit cffdf4d's flow) repaired 4,000 nets at
+SS and 1,457 at FF and then wrote the database for a session of its own that destroys the
+changed nets' wires and runs the detailed router. That session stopped on a segmentation fault.
+Run again here on the same database, under a debugger with six threads, it did not stop, but
+the detailed router worked through the whole block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route
+     - Track assignment
+     - Markers at 30% of iteration 0
+     - at 50%
+     - at 60%
+   * - first route, from the global route (8 threads)
+     - whole block
+     - 7,549
+     - 7,549
+     - 14,659
+   * - ECO session, every guide of the database kept
+     - 452,750 vertical and 328,720 horizontal wires
+     - 1,345,953
+     - stopped
+     - ``-``
+   * - ECO session, guides kept only on the 4,961 nets without a wire
+     - 24,800 vertical and 18,482 horizontal wires
+     - 1,346,607
+     - 1,346,607
+     - 2,151,864
+
+Clearing the guides of the nets that kept their wires cut the track assignment to the changed
+nets, but the marker count stayed the same, so the markers come from the wires read back from
+the database, not from the new routes. Every marker printed lies on a net that the round did
+not change (for example ``u_switch_b/_01054_``, on M3), in boxes of one or two wire widths. The
+sign-off DRC of that same route found nothing (``runs/16_fence_spread.rst``). Both runs were
+stopped, the second after 45 minutes and 31 GB. The cause inside the router was not found.
+
+The ECO stage therefore changes no wire. It swaps threshold voltages only, since the LVT, RVT
+and SLVT forms of a cell share footprint and pins (``flow/eco_swap.tcl``), and slew, setup and
+hold are repaired with margins on the global route, before the detailed router
+(``flow/global_route.tcl``), where only new and resized cells may move.
+
+The swaps on the clean route
+----------------------------
+
+The new ECO stage ran outside ``make`` on the same clean route and its extraction (commit
+cffdf4d's flow for everything before the ECO), with two rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks at SS, func
+     - Setup (ps)
+     - Hold (ps)
+     - Pins over the slew limit
+     - Swaps
+   * - before
+     - -72.9
+     - -43.8
+     - 1,345
+     - ``-``
+   * - after round 1
+     - -16.3
+     - -37.0
+     - 666
+     - 517 cells to RVT, 516 to SLVT
+   * - after round 2
+     - -16.3
+     - -37.0
+     - 673
+     - 4 to RVT, 15 to SLVT
+
+The first round took setup from -72.9 to -16.3 ps (the compare-to-stall path from -48.5 to
++52.8 ps), and the second found little left to swap: the worst setup paths are SRAM read paths
+whose cells are SLVT already. Hold hardly moved. Its worst endpoints are the east input unit's
+pin registers (``u_input_e.in_flit[*]``, -37.0 ps at SS and -29.8 ps at FF after the round),
+fed from the ports through a buffer or two, and the shift paths from one flop's QN to the next
+flop's SI, which have no data cell to swap. Those need hold buffers, which is why hold is now
+repaired before the detailed router.
+
+During the first session the timer of the same session read a worst setup slack of -868.7 ps
+after the swaps, with ``replace_cell`` and with the database's own ``swapMaster`` alike, while
+the written database read -16.3 ps when loaded again with the same extraction. The stage
+therefore judges every round by the checks of fresh sessions (``flow/eco.tcl``), never by the
+swapping session's own figures.
