@@ -358,9 +358,11 @@ the check fails on those databases. ``make ir-check-case`` spreads the bumps to 
 their pitch (``tests/cases/ir_bumps_removed.tcl``), which leaves one bump a rail, and the check
 must fail on VDD.
 
-The grid as built misses the limit on both rails. On a copy of the global route's database,
-with the cells that the stages after the grid added put on the supply nets in the session, the
-cells draw 53.3 mW by the timer (placement parasitics, no routed database was available).
+The sparser grid that the flow built before commit 97fd61f (M5 at 5.4 um, M7 at 10.8 um, M8
+and M9 1.6 um wide at 8 um) missed the limit on both rails. On a copy of its global route's
+database, with the cells that the stages after the grid added put on the supply nets in the
+session, the cells drew 53.3 mW by the timer (placement parasitics, no routed database was
+available).
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +391,7 @@ or the core edge. With the M5 to M7 straps and their vias at no resistance the w
 14.1 mV, and with the rails at none the worst is back at the east SRAM pair (32.2 mV).
 
 Denser grids were tried on a copy of the hold stage's database, with the grid rebuilt and the
-same loads (73.3 mW with the SRAMs). None of them is in the flow, because each takes tracks that
-the detailed router needs first.
+same loads (73.3 mW with the SRAMs).
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +419,12 @@ the detailed router needs first.
      - 2.86%
 
 The 2.7 um pitch reads worse than 3.6 um, and the cause was not traced. Only the densest M5
-meets 3% on both rails, and it takes 19% of M5's tracks, against 6% today.
+meets 3% on both rails, and it takes 19% of M5's tracks, against 6% before. It is the flow's
+grid since commit 97fd61f. On that commit's hold-stage database (``make hold``, the cells put
+on the supply nets in the session, placement parasitics) the check reads 14.90 mV (2.37%) on
+VDD, worst at the east SRAM pair's VDD pins, and 17.20 mV (2.73%) on VSS, worst 5 um from the
+``l_`` pair, with the cells at 52.08 mW (``runs/17_repair_before_route.rst``). Its global route
+ended without overflow (same record).
 
 Clocking
 --------

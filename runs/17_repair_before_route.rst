@@ -95,3 +95,52 @@ after the swaps, with ``replace_cell`` and with the database's own ``swapMaster`
 the written database read -16.3 ps when loaded again with the same extraction. The stage
 therefore judges every round by the checks of fresh sessions (``flow/eco.tcl``), never by the
 swapping session's own figures.
+
+The denser grid in the flow
+---------------------------
+
+Commit 97fd61f takes the grid of the trial in ``runs/16_fence_spread.rst`` into
+``flow/pdn.tcl``: M5 straps at a 1.8 um pitch, M7 at 5.4 um, M8 and M9 2.0 um wide at 6.0 um.
+M5 gives 19% of its tracks to power and M7 14%. ``flow/bumps.tcl`` gave the new feed points of
+``[power]`` (two or three straps a pad). The flow was rebuilt from the grid stage by ``make
+THREADS=6 LATE_THREADS=10 global_route``, with the tree stage's scan order of commit 9cf64ca.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (commit 97fd61f's flow)
+     - Figure
+   * - placement
+     - legal wire 646,772 um
+   * - tree
+     - register clock arrivals 329.4 to 400.5 ps, mean 360.2 ps; 1,840 hold buffers at SS
+   * - hold (FF)
+     - 364 hold buffers, hold 0.00 ps, setup +339.9 ps (placement parasitics); SRAM clocks
+       0.7 to 20.5 ps ahead of their launching registers
+   * - static IR on the hold stage's database
+     - 14.90 mV (2.37%) on VDD, 17.20 mV (2.73%) on VSS: pass
+   * - global route, before repair
+     - no overflow after 12 iterations, 965,549 um; setup -99.7 ps, hold -75.2 ps at SS
+   * - repair on the global route
+     - 1,805 slew misses: 504 cells resized, 3,015 buffers in 1,534 nets; setup -163.1 ps to
+       -11.2 ps with the 30 ps margin (70 buffers, 532 cells resized, 447 of them by threshold
+       voltage, 32 pin swaps); hold 418 endpoints under the 20 ps margin, 30 buffers, to +4.0 ps
+   * - legalisation of the 4,594 new and resized cells
+     - 0.1 um mean and 22.5 um largest move, wire +1%
+   * - incremental global route
+     - no overflow; setup -64.2 ps (TNS -2.21 ns), hold +9.9 ps, 103 pins over the slew limit,
+       cells 14,861 um2 (62%)
+
+The repair met its margin before legalisation, but the legaliser moved new buffers up to
+22.5 um and the incremental route put the changed nets on new paths, which took setup back to
+-64.2 ps. The worst endpoints are in the local input unit: the write data of
+``u_input_l.u_sram_word0`` (-64.2 ps) and the ``slot_port`` registers (-47.1 ps), the same
+paths as on the first clean route. A second repair after the incremental route was not tried,
+since each run of the stage takes 54 minutes (of which pin access 10 and ``repair_design``
+about 25).
+
+The two stops of the stage before this run: ``join_fences`` ran after the tree stage, which
+removes the fences, and stopped on the missing group; and a clock-buffer enlargement by
+``replace_cell`` within the incremental global route made ``repair_design`` stop with
+``EST-0104 inconsistent parasitics state``. Both were taken out; the clock slew of the first
+clean route (66.5 ps at TT on nine pins) is therefore not repaired by this flow.
