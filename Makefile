@@ -152,7 +152,7 @@ $(eval $(call late_stage,route,5_2_route,global_route,5_1_grt,SS,flow))
 # extracted parasitics or ECO_ROUNDS have run. A second round gained little on the first clean
 # route (runs/17_repair_before_route.rst).
 ECO_ROUNDS  ?= 2
-ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_check.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/eco_load.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_check.tcl
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$(STAMPS)/route.hash $(ECO_SCRIPTS) $(COMMON) constraints/flow.sdc <(echo '$(ECO_ROUNDS)'))
 

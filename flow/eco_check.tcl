@@ -1,9 +1,4 @@
-source $::env(FLOW_DIR)/setup.tcl
-source $::env(FLOW_DIR)/eco_common.tcl
-set ::clock_tree_built 1
-load_stage $::env(ECO_INPUT)
-set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
+source $::env(FLOW_DIR)/eco_load.tcl
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
 set reports $::env(REPORTS_DIR)
 set prefix $reports/5_3_eco_${mode}_$corner

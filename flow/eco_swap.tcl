@@ -1,9 +1,4 @@
-source $::env(FLOW_DIR)/setup.tcl
-source $::env(FLOW_DIR)/eco_common.tcl
-set ::clock_tree_built 1
-load_stage $::env(ECO_INPUT)
-set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
+source $::env(FLOW_DIR)/eco_load.tcl
 set block [ord::get_db_block]
 set candidates $::env(ECO_HOLD_CELLS)
 
