@@ -144,3 +144,66 @@ removes the fences, and stopped on the missing group; and a clock-buffer enlarge
 ``replace_cell`` within the incremental global route made ``repair_design`` stop with
 ``EST-0104 inconsistent parasitics state``. Both were taken out; the clock slew of the first
 clean route (66.5 ps at TT on nine pins) is therefore not repaired by this flow.
+
+Detailed route
+--------------
+
+``make THREADS=6 LATE_THREADS=12 route`` on that global route ended with no marker after 22
+iterations, in 121.4 minutes on twelve threads (34.2 GB at most), with 812,146 um of wire and
+1,121,607 vias. Markers after each iteration:
+
+47,903, 15,482, 14,649, 1,932, 567, 350, 242, 175, 107, 48, 17, 17, 2, 2, 2, 2, 1, 1, 1, 1, 1, 0.
+
+The first route (``runs/16_fence_spread.rst``, the sparser grid, no repair before the router)
+started at 35,061 and ended after ten iterations with 780,883 um. The denser grid and the 4,594
+new and resized cells cost a third more markers after the first iteration and twelve more
+iterations, eleven of them on 17 markers or fewer.
+
+ECO stage on the new route
+--------------------------
+
+``make LATE_THREADS=7 eco`` (two rounds of swaps) on that route, with the checks of
+``flow/eco_check.tcl`` on the extraction of the routed block (``flow.sdc`` for func, so the scan
+enable is free there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After round 1
+     - After round 2
+   * - setup, func, SS
+     - -97.9 ps
+     - -86.9 ps
+     - no swap made
+   * - hold, func, SS / TT / FF
+     - -3.2 / -1.0 / -21.3 ps
+     - +3.3 / +2.9 / -16.6 ps
+     - no swap made
+   * - hold, shift, SS / TT / FF
+     - -19.1 / -7.0 / -21.3 ps
+     - -18.5 / -6.8 / -16.6 ps
+     - no swap made
+   * - pins over the slew limit, SS / TT / FF
+     - 495 / 83 / 69
+     - 170 / 77 / 67
+     - no swap made
+   * - compare to stall, SS
+     - -78.4 ps
+     - +46.9 ps
+     - ``-``
+   * - swaps
+     - ``-``
+     - 440 cells to RVT, 308 to SLVT
+     - none (467 hold candidates, 370 setup or slew cells, none eligible)
+
+Against the first clean route after its own swaps (``runs/16`` and above), hold at SS and the
+slew misses are much better, since they were repaired before the router; setup is worse. The
+worst setup endpoints are again the local input unit's: the write data of
+``u_input_l.u_sram_word0`` (-86.9 ps, from ``u_input_l.in_flit[22]`` through the check tree of
+the flit) and its ``slot_port`` registers (-74.1 ps). Every cell on those paths is SLVT already,
+so the swaps can do no more there; the path needs a change of placement or of the SRAM's clock
+arrival, which this run did not try. The worst hold endpoints at FF are SRAM inputs (-16.6 ps).
+The stage wrote its database; finish, GDS and the sign-off run were not run on it in this
+session.

@@ -386,5 +386,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 0 router markers after iteration 9 (35,061 after iteration 0)
      - 945,567 um of global-route wire, 780,883 um routed, 14,538 um2 of cells
      - 16_fence_spread.rst
+   * - denser grid, repair with margins on the global route, threshold-voltage ECO (97fd61f)
+     - 300fbfd
+     - detailed route, 22 iterations, no marker left; ECO stage, two rounds of swaps
+     - -64.2 (global route); -97.9 routed, -86.9 after the swaps
+     - -2.21 (global route)
+     - +9.9 at SS (global route); routed after the swaps +3.3 at SS, -16.6 at FF (func), -18.5 at SS (shift)
+     - 0 after 12 iterations, and after the incremental route of the repair
+     - 0 router markers after iteration 21 (47,903 after iteration 0)
+     - 965,549 um of global-route wire, 812,146 um routed, 14,861 um2 of cells
+     - 17_repair_before_route.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

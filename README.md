@@ -2,7 +2,7 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. No clean routed database exists yet, so the sign-off run was not repeated after the first routed pass, whose figures stand below and whose misses stand in `signoff/pending`. Earlier passes left the detailed router stalling at the mouths of the north and south pairs' channels, where cell density after the hold stage stood at 80 to 90% (runs/14_route_without_repair.rst, runs/15_placement_density.rst). The cause was found in global placement: its timing-driven passes keep the resizer's buffers in no fence, and 5,558 of them were placed outside their copy's fence and pulled to its edges at legalisation. They now join their fences after the first global placement and a second one spreads each fence; the tree stage also stitches the scan chains again by clock net, which halved its hold buffers. At commit bb75227 the global route after the clock tree ends with no overflow after 7 iterations, with 945,567 um of wire against 1,168,211 um and setup at -46.9 ps against -121.4 ps, and the detailed router ended with no marker after ten iterations (116 minutes on eight threads), where earlier passes stalled at 6,766 and more (runs/16_fence_spread.rst). A sign-off run on that route, before any post-route repair and outside `make`, passed routing, DRC, LVS, gate simulation and the bench, and failed on slack and slew (to be repaired by the ECO stage, whose first routing session stopped on a fault of OpenROAD) and on equivalence: the tree stage's new scan order had moved a shared slew buffer's input, which changed one register's next state; that was corrected at commit 9cf64ca and is not yet run again. The `power` and `ir` checks still refuse the locked SRAM power (`signoff/pending`), and the project's IR check reads 7.79% and 6.11%; a denser grid reads 2.37% and 2.73% and routes globally, and is not yet in the flow (runs/16_fence_spread.rst).
+**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. No clean routed database exists yet, so the sign-off run was not repeated after the first routed pass, whose figures stand below and whose misses stand in `signoff/pending`. Earlier passes left the detailed router stalling at the mouths of the north and south pairs' channels, where cell density after the hold stage stood at 80 to 90% (runs/14_route_without_repair.rst, runs/15_placement_density.rst). The cause was found in global placement: its timing-driven passes keep the resizer's buffers in no fence, and 5,558 of them were placed outside their copy's fence and pulled to its edges at legalisation. They now join their fences after the first global placement and a second one spreads each fence; the tree stage also stitches the scan chains again by clock net, which halved its hold buffers. At commit bb75227 the global route after the clock tree ends with no overflow after 7 iterations, with 945,567 um of wire against 1,168,211 um and setup at -46.9 ps against -121.4 ps, and the detailed router ended with no marker after ten iterations (116 minutes on eight threads), where earlier passes stalled at 6,766 and more (runs/16_fence_spread.rst). A sign-off run on that route, before any post-route repair and outside `make`, passed routing, DRC, LVS, gate simulation and the bench, and failed on slack and slew (to be repaired by the ECO stage, whose first routing session stopped on a fault of OpenROAD) and on equivalence: the tree stage's new scan order had moved a shared slew buffer's input, which changed one register's next state; that was corrected at commit 9cf64ca and is not yet run again. The `power` and `ir` checks still refuse the locked SRAM power (`signoff/pending`), and the project's IR check reads 7.79% and 6.11%; a denser grid reads 2.37% and 2.73% and routes globally, and is not yet in the flow (runs/16_fence_spread.rst). Since commit 97fd61f the denser grid is in the flow (the project's IR check reads 2.37% and 2.73% on its hold-stage database), slew, setup and hold are repaired with margins on the global route, and the ECO stage only swaps threshold voltages, because the detailed router run again on a re-read routed database counted over a million markers (runs/17_repair_before_route.rst). That flow routed with no marker after 22 iterations (812,146 um); after the swaps hold is within 18.5 ps and 170 pins miss the slew limit at SS, but setup misses by 86.9 ps at SS on the local input unit's SRAM write data and slot registers, whose cells are all SLVT already. Finish, GDS and the sign-off run were not run on that database yet.
 
 **RTL freeze** is at commit 300fbfd, the last change to `rtl/`. The RTL was first frozen at 4999eeb and changed once since, for review rows R3-5 (a replayed clear erased the mismatch or UE that caused the replay, so writes now execute only at the first read of their slot), R3-4 (any configuration response armed the injection, so only the `INJECT` write's own response arms it now) and R2-2 (two uncorrectable words found at the buffer read now raise the fatal fault), and so that `INJECT` bit 7 reaches the grant banks, which no test could make mismatch before. Each new bench step fails on the RTL before 300fbfd (runs/10_rtl_faults.rst). Later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
@@ -26,16 +26,16 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | met (RTL 300fbfd, commit bb75227) | `make cts`, runs/16_fence_spread.rst |
 | Hold after the clock tree, placement parasitics | WNS at least 0 | +0.11 ps at SS after 1,815 buffers; -0.09 ps at FF after 577 more (commit bb75227): not met at FF by 0.09 ps | `make cts`, `make hold`, runs/16_fence_spread.rst |
 | Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | registers clocked 320.7 to 428.0 ps (mean 363.5 ps, placement parasitics, commit bb75227); not judged by the sign-off command on this pass | `make cts`, runs/16_fence_spread.rst |
-| Global route overflow, signals on M2 to M7 | none | none after 7 overflow iterations, 945,567 um of wire (commit bb75227) | `make global_route`, runs/16_fence_spread.rst |
-| Detailed routing markers | none | none after ten iterations with no bound (commit bb75227, 780,883 um of wire; routed on eight threads outside `make` from its global route and taken in as the routing stage's output); earlier floorplans stalled at 6,766 and more | `make route`, runs/16_fence_spread.rst |
-| Setup and hold after routing | WNS at least 0 | before post-route repair, on the clean route of bb75227's flow: setup -72.9 ps at SS (163 endpoints), hold -32.1 ps at SS, -16.1 ps at TT, -23.1 ps at FF; the repair stage stopped on a fault of OpenROAD: not met | `signoff run` (slack), outside `make`, runs/16_fence_spread.rst |
-| Max transition, data and clock nets | 90 ps and 50 ps | before post-route repair, on the same route: 1,345 pins over at SS, worst 218 ps: not met | `signoff run` (electrical), runs/16_fence_spread.rst |
+| Global route overflow, signals on M2 to M7 | none | none after 12 overflow iterations, 965,549 um of wire, and none after the repair's incremental route (commit 97fd61f's flow) | `make global_route`, runs/17_repair_before_route.rst |
+| Detailed routing markers | none | none after 22 iterations with no bound (commit 97fd61f's flow, 812,146 um of wire, 121 minutes on twelve threads); at commit bb75227 none after ten; earlier floorplans stalled at 6,766 and more | `make route`, runs/17_repair_before_route.rst, runs/16_fence_spread.rst |
+| Setup and hold after routing | WNS at least 0 | after the ECO stage's swaps on the route of commit 97fd61f's flow (project checks on the kit's extraction): setup -86.9 ps at SS (u_input_l SRAM write data); hold +3.3 ps at SS, +2.9 ps at TT, -16.6 ps at FF in func, -18.5 ps at SS in shift: not met. Not yet judged by the sign-off command on this route | `make eco`, runs/17_repair_before_route.rst |
+| Max transition, data and clock nets | 90 ps and 50 ps | after the ECO stage on the route of commit 97fd61f's flow: 170 pins over at SS, 77 at TT, 67 at FF (project checks); clock slew not repaired by this flow (66.5 ps at TT on nine pins on the route of bb75227's flow, runs/16): not met | `make eco`, runs/17_repair_before_route.rst |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | 64 upper nets with wire on M2 to M5 away from their pins, 4 without a routed wire: not met | `make check-clock`, runs/08_fences_at_half.rst |
 | Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass on the final netlist (9,967 flops on chains of 1,245 and 1,246, outputs low in 6,250 samples) | `make scan-shift`, runs/08_fences_at_half.rst |
 | SLVT share | at most 32% of cells | 14.4% of 83,729 placed cells | `make check` on the placed database, runs/08_fences_at_half.rst |
 | Starting utilisation, square outline | 46% | 46.06% (155.25 um core, RTL 300fbfd), 57% placed, 61% after the clock tree | `make floorplan`, `make check`, CI (runs/09_copies_north_south.rst) |
 | North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | empty on the placed database | `make check` |
-| Static IR drop, each rail, SRAMs at 2 mW | at most 3% | 7.79% on VDD, 6.11% on VSS on the global route of bb75227's flow (placement parasitics); 2.37% and 2.73% with a denser grid that routes globally without overflow, not yet in the flow: not met | `make ir-check` (doc/flow.rst, section Static IR drop), runs/16_fence_spread.rst; the command gives no figure (`signoff/pending`) |
+| Static IR drop, each rail, SRAMs at 2 mW | at most 3% | 2.37% on VDD, 2.73% on VSS on the hold stage's database of commit 97fd61f's flow (placement parasitics, cells at 52.08 mW); not yet on the routed database and its SPEF | `make ir-check` run by hand on that database (doc/flow.rst, section Static IR drop), runs/17_repair_before_route.rst; the command gives no figure (`signoff/pending`) |
 | DRC and LVS | no error beyond a stock block's | pass (`drc`, `lvs` and `routing` of `signoff run`) on the clean route of bb75227's flow, before post-route repair; the first routed pass failed 16 DRC rule items and had 1,022 shorts | `signoff run`, outside `make`, runs/16_fence_spread.rst |
 
 ## Use
@@ -62,7 +62,7 @@ Build outputs go under `build/`, which may be a link to a cache folder.
 
 ## Sign-off
 
-The `signoff` command's power and IR checks give no figure for this block. On the first routed database the command refused the specification's SRAM power, which the locked limits give as `macro_mw = -2.43` for `fakeregfile_64x64`, and signoff 1.6d refused it again with the same line on a routed database of the second pass (the detailed router's first iteration, written only for this try, runs/11_routed_fixed_rtl.rst), so both rows stand in `signoff/pending` as faults of the command. Our own static IR check stands in: `make ir-check` analyses both rails of the final database and its SPEF with OpenROAD's grid analysis at the slow corner, with each SRAM at 2 mW, the cells at the workload's input activity and the bump plan's pads as feed points, and fails above 3% of 0.63 V (`make ir-check-case` must fail with one bump a rail). On the global route's database, with its newer cells put on the supply nets in the session, it reads 6.22% on VDD and 6.95% on VSS, so the grid misses the limit (doc/flow.rst, section Static IR drop).
+The `signoff` command's power and IR checks give no figure for this block. On the first routed database the command refused the specification's SRAM power, which the locked limits give as `macro_mw = -2.43` for `fakeregfile_64x64`, and signoff 1.6d refused it again with the same line on a routed database of the second pass (the detailed router's first iteration, written only for this try, runs/11_routed_fixed_rtl.rst), so both rows stand in `signoff/pending` as faults of the command. Our own static IR check stands in: `make ir-check` analyses both rails of the final database and its SPEF with OpenROAD's grid analysis at the slow corner, with each SRAM at 2 mW, the cells at the workload's input activity and the bump plan's pads as feed points, and fails above 3% of 0.63 V (`make ir-check-case` must fail with one bump a rail). With the grid of commit 97fd61f (M5 straps at 1.8 um) it reads 2.37% on VDD and 2.73% on VSS on the hold stage's database, with its newer cells put on the supply nets in the session; the sparser grid before it read 6.22% and 6.95% (doc/flow.rst, section Static IR drop). It has not yet been run on a routed database with its SPEF.
 
 ## Tools
 
