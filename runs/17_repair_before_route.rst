@@ -207,3 +207,27 @@ so the swaps can do no more there; the path needs a change of placement or of th
 arrival, which this run did not try. The worst hold endpoints at FF are SRAM inputs (-16.6 ps).
 The stage wrote its database; finish, GDS and the sign-off run were not run on it in this
 session.
+
+Sign-off run on the ECO stage's database
+----------------------------------------
+
+``make LATE_THREADS=6 gds`` wrote the finish stage and the GDS from the ECO stage's database,
+and ``signoff run signoff/gaillardia_rtr.toml`` (signoff 1.6d, without ``--record``) ran on it.
+The figures below are from the checks that had ended when this record was written; the run
+was not recorded, so ``runs/signoff.csv`` is unchanged.
+
+- equiv and rtl pass: the register that the scan-order fault changed on the first clean route
+  now matches, which confirms the correction of commit 9cf64ca through the tree stage, the
+  route and the comparison. Their pending rows are removed.
+- slack: setup -86.9 ps at SS (109 of 20,820 endpoints, worst ``u_input_l.in_flit[41]`` to
+  ``u_input_l.u_sram_word0`` write data), hold -9.4 ps at SS (49 endpoints, worst
+  ``n_rx_flit[10]`` into ``u_input_n.in_flit[10]``), -0.3 ps at TT (one endpoint) and -16.6 ps
+  at FF (280 endpoints, worst into ``u_input_s.u_sram_word1`` write data), both modes alike.
+- electrical: 170 pins over the slew limit at SS, 77 at TT, 67 at FF, worst
+  ``u_switch_a/_21006_/B1`` at 416 ps.
+- drc fails, where the first clean route passed: 19,687 of V1.M2.EN.2, 2,017 of M3.S.6, 511 of
+  M2.S.6, 8 of V1.S.3, 4 of M4.S.2 and 1 of M3.S.2, most of them around (80 to 90, 70 to 80) um,
+  and 9 wires, vias or pins of the database on M2 missing from the GDS (gds/wires), which fails
+  lvs too. The detailed router reported no marker, so these come from the router's last
+  iterations, the denser grid or the GDS writing; the cause was not looked into.
+- power and ir refuse ``macro_mw = -2.43`` again (tool rows kept).

@@ -2,7 +2,7 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. No clean routed database exists yet, so the sign-off run was not repeated after the first routed pass, whose figures stand below and whose misses stand in `signoff/pending`. Earlier passes left the detailed router stalling at the mouths of the north and south pairs' channels, where cell density after the hold stage stood at 80 to 90% (runs/14_route_without_repair.rst, runs/15_placement_density.rst). The cause was found in global placement: its timing-driven passes keep the resizer's buffers in no fence, and 5,558 of them were placed outside their copy's fence and pulled to its edges at legalisation. They now join their fences after the first global placement and a second one spreads each fence; the tree stage also stitches the scan chains again by clock net, which halved its hold buffers. At commit bb75227 the global route after the clock tree ends with no overflow after 7 iterations, with 945,567 um of wire against 1,168,211 um and setup at -46.9 ps against -121.4 ps, and the detailed router ended with no marker after ten iterations (116 minutes on eight threads), where earlier passes stalled at 6,766 and more (runs/16_fence_spread.rst). A sign-off run on that route, before any post-route repair and outside `make`, passed routing, DRC, LVS, gate simulation and the bench, and failed on slack and slew (to be repaired by the ECO stage, whose first routing session stopped on a fault of OpenROAD) and on equivalence: the tree stage's new scan order had moved a shared slew buffer's input, which changed one register's next state; that was corrected at commit 9cf64ca and is not yet run again. The `power` and `ir` checks still refuse the locked SRAM power (`signoff/pending`), and the project's IR check reads 7.79% and 6.11%; a denser grid reads 2.37% and 2.73% and routes globally, and is not yet in the flow (runs/16_fence_spread.rst). Since commit 97fd61f the denser grid is in the flow (the project's IR check reads 2.37% and 2.73% on its hold-stage database), slew, setup and hold are repaired with margins on the global route, and the ECO stage only swaps threshold voltages, because the detailed router run again on a re-read routed database counted over a million markers (runs/17_repair_before_route.rst). That flow routed with no marker after 22 iterations (812,146 um); after the swaps hold is within 18.5 ps and 170 pins miss the slew limit at SS, but setup misses by 86.9 ps at SS on the local input unit's SRAM write data and slot registers, whose cells are all SLVT already. Finish, GDS and the sign-off run were not run on that database yet.
+**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. No clean routed database exists yet, so the sign-off run was not repeated after the first routed pass, whose figures stand below and whose misses stand in `signoff/pending`. Earlier passes left the detailed router stalling at the mouths of the north and south pairs' channels, where cell density after the hold stage stood at 80 to 90% (runs/14_route_without_repair.rst, runs/15_placement_density.rst). The cause was found in global placement: its timing-driven passes keep the resizer's buffers in no fence, and 5,558 of them were placed outside their copy's fence and pulled to its edges at legalisation. They now join their fences after the first global placement and a second one spreads each fence; the tree stage also stitches the scan chains again by clock net, which halved its hold buffers. At commit bb75227 the global route after the clock tree ends with no overflow after 7 iterations, with 945,567 um of wire against 1,168,211 um and setup at -46.9 ps against -121.4 ps, and the detailed router ended with no marker after ten iterations (116 minutes on eight threads), where earlier passes stalled at 6,766 and more (runs/16_fence_spread.rst). A sign-off run on that route, before any post-route repair and outside `make`, passed routing, DRC, LVS, gate simulation and the bench, and failed on slack and slew (to be repaired by the ECO stage, whose first routing session stopped on a fault of OpenROAD) and on equivalence: the tree stage's new scan order had moved a shared slew buffer's input, which changed one register's next state; that was corrected at commit 9cf64ca and is not yet run again. The `power` and `ir` checks still refuse the locked SRAM power (`signoff/pending`), and the project's IR check reads 7.79% and 6.11%; a denser grid reads 2.37% and 2.73% and routes globally, and is not yet in the flow (runs/16_fence_spread.rst). Since commit 97fd61f the denser grid is in the flow (the project's IR check reads 2.37% and 2.73% on its hold-stage database), slew, setup and hold are repaired with margins on the global route, and the ECO stage only swaps threshold voltages, because the detailed router run again on a re-read routed database counted over a million markers (runs/17_repair_before_route.rst). That flow routed with no marker after 22 iterations (812,146 um); after the swaps hold is within 18.5 ps and 170 pins miss the slew limit at SS, but setup misses by 86.9 ps at SS on the local input unit's SRAM write data and slot registers, whose cells are all SLVT already. A sign-off run on that database (not recorded) passed equivalence and the RTL comparison, which confirms the scan-order correction of commit 9cf64ca, and failed DRC and LVS: 19,687 V1-in-M2 enclosure markers and other spacing markers, mostly around (80 to 90, 70 to 80) um, and 9 database wires missing from the GDS, where the first clean route was clean (runs/17_repair_before_route.rst).
 
 **RTL freeze** is at commit 300fbfd, the last change to `rtl/`. The RTL was first frozen at 4999eeb and changed once since, for review rows R3-5 (a replayed clear erased the mismatch or UE that caused the replay, so writes now execute only at the first read of their slot), R3-4 (any configuration response armed the injection, so only the `INJECT` write's own response arms it now) and R2-2 (two uncorrectable words found at the buffer read now raise the fatal fault), and so that `INJECT` bit 7 reaches the grant banks, which no test could make mismatch before. Each new bench step fails on the RTL before 300fbfd (runs/10_rtl_faults.rst). Later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
@@ -36,7 +36,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Starting utilisation, square outline | 46% | 46.06% (155.25 um core, RTL 300fbfd), 57% placed, 61% after the clock tree | `make floorplan`, `make check`, CI (runs/09_copies_north_south.rst) |
 | North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | empty on the placed database | `make check` |
 | Static IR drop, each rail, SRAMs at 2 mW | at most 3% | 2.37% on VDD, 2.73% on VSS on the hold stage's database of commit 97fd61f's flow (placement parasitics, cells at 52.08 mW); not yet on the routed database and its SPEF | `make ir-check` run by hand on that database (doc/flow.rst, section Static IR drop), runs/17_repair_before_route.rst; the command gives no figure (`signoff/pending`) |
-| DRC and LVS | no error beyond a stock block's | pass (`drc`, `lvs` and `routing` of `signoff run`) on the clean route of bb75227's flow, before post-route repair; the first routed pass failed 16 DRC rule items and had 1,022 shorts | `signoff run`, outside `make`, runs/16_fence_spread.rst |
+| DRC and LVS | no error beyond a stock block's | on the ECO stage's database of commit 97fd61f's flow: drc fails (19,687 V1.M2.EN.2, 2,017 M3.S.6, 511 M2.S.6 and 13 more markers) and lvs fails on 9 database wires missing from the GDS: not met. The clean route of bb75227's flow passed `drc`, `lvs` and `routing` before post-route repair | `signoff run` (not recorded), runs/17_repair_before_route.rst, runs/16_fence_spread.rst |
 
 ## Use
 
