@@ -231,3 +231,6 @@ was not recorded, so ``runs/signoff.csv`` is unchanged.
   lvs too. The detailed router reported no marker, so these come from the router's last
   iterations, the denser grid or the GDS writing; the cause was not looked into.
 - power and ir refuse ``macro_mw = -2.43`` again (tool rows kept).
+- routing fails 17 of its 22 rule items, where the first clean route passed: corner spacing
+  on M2 to M7 (1,611, 8,535, 4,863, 696, 23 and 11) and end-of-line keep-out on M3 and M4
+  (12 and 18), all on a route whose router reported no marker. A pending row stands for it.
