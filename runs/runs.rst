@@ -396,5 +396,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 0 router markers after iteration 21 (47,903 after iteration 0)
      - 965,549 um of global-route wire, 812,146 um routed, 14,861 um2 of cells
      - 17_repair_before_route.rst
+   * - ECO stage writes its database before the extraction, which dropped the router's patches (this commit)
+     - 300fbfd
+     - the route of 97fd61f's flow; ECO stage, two rounds of swaps; sign-off run of routing, drc, lvs, slack, electrical and clocks
+     - -86.9 routed, after the swaps
+     - ``-``
+     - +3.3 at SS (func, project's check); -9.4 at SS, -16.6 at FF (sign-off)
+     - ``-``
+     - routing, drc and lvs pass, where the same route failed them with the patches dropped
+     - ``-``
+     - 18_eco_reroute.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
