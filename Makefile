@@ -148,17 +148,19 @@ $(eval $(call late_stage,global_route,5_1_grt,hold,4_2_hold,SS,flow,flow/eco_com
 $(eval $(call late_stage,route,5_2_route,global_route,5_1_grt,SS,flow))
 
 # ECO
-# Threshold-voltage swaps in rounds, each in sessions of one corner, until the checks hold on the
-# extracted parasitics or ECO_ROUNDS have run. A second round gained little on the first clean
-# route (runs/17_repair_before_route.rst).
-ECO_ROUNDS  ?= 2
-ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/eco_load.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_check.tcl
+# One round of repair with routing (ECO_REPAIR), then threshold-voltage swaps in rounds, each in
+# sessions of one corner, until the checks hold on the extracted parasitics or ECO_ROUNDS have
+# run. A second round of swaps found nothing to swap on the route of commit 97fd61f's flow
+# (runs/17_repair_before_route.rst).
+ECO_ROUNDS  ?= 1
+ECO_REPAIR  ?= 1
+ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/eco_load.tcl flow/eco_repair.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_check.tcl
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call stamp,$(STAMPS)/route.hash $(ECO_SCRIPTS) $(COMMON) constraints/flow.sdc <(echo '$(ECO_ROUNDS)'))
+	$(call stamp,$(STAMPS)/route.hash $(ECO_SCRIPTS) $(COMMON) constraints/flow.sdc <(echo '$(ECO_ROUNDS) $(ECO_REPAIR)'))
 
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_2_route.odb
 	@mkdir -p $(LOGS) $(REPORTS)
-	env $(STAGE_ENV) ECO_LOGS=$(LOGS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_THREADS=$(LATE_THREADS) tclsh flow/eco.tcl
+	env $(STAGE_ENV) ECO_LOGS=$(LOGS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_REPAIR=$(ECO_REPAIR) ECO_THREADS=$(LATE_THREADS) tclsh flow/eco.tcl
 
 eco: $(RESULTS)/5_3_eco.odb
 

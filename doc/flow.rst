@@ -501,8 +501,7 @@ the densest places (``runs/13_pin_access.rst``, ``runs/14_route_without_repair.r
 
 The global routing stage repairs on its own parasitics all the same, but with only new and
 resized cells free to move (``legalise_new_cells`` locks every other cell around the legaliser),
-and routes the changed nets again incrementally. It first enlarges each clock buffer whose loads
-see more than the clock limit less 8 ps, then runs ``repair_design`` with a fifth of each slew
+and routes the changed nets again incrementally. It runs ``repair_design`` with a fifth of each slew
 and capacitance limit as margin, setup repair with a 30 ps margin and hold repair with a 20 ps
 margin at the slow corner. The margins cover the difference between the global route's estimate
 and the extraction after detailed routing, which was 26 ps of setup on the first clean route
@@ -511,16 +510,29 @@ iteration bound. After detailed routing the rows are filled with plain fillers, 
 placed after routing can break spacing to the wires on M1.
 
 The ECO stage (``flow/eco.tcl``) extracts the routed database with the kit's rules and checks
-setup, hold, slew, capacitance and fanout in both modes at SS, TT and FF. While a check fails, a
-round swaps threshold voltages (``flow/eco_swap.tcl``): a data cell on a failing setup path or
+setup, hold, slew, capacitance and fanout in both modes at SS, TT and FF. The extraction session
+writes its database before it extracts, since the extraction drops the router's patches from the
+block, and a database written after it failed the routing, DRC and LVS checks
+(``runs/18_eco_reroute.rst``).
+
+One round then repairs with routing (``flow/eco_repair.tcl``; ``ECO_REPAIR=0`` leaves it out).
+The checks of the routed block list the SDFHx1 registers that launch failing setup paths at SS,
+the tree buffers that drive a register clock pin over 45 ps at TT, and the failing hold
+endpoints at FF in both modes. One session at SS makes those registers SDFHx3 and those buffers
+BUFx16f, before the incremental global route starts (a cell replaced inside it stops the
+resizer with ``EST-0104``), reads the global route back from the database's guides and times on
+its parasitics, repairs slew and capacitance with a 10% margin, setup with 10 ps and hold with
+20 ps, and puts one BUFx2 of RVT, or two for a miss over 10 ps, in front of each listed
+fast-corner hold endpoint whose setup slack at SS is at least 30 ps a buffer. It legalises only
+the new and changed cells, routes the changed nets globally and in detail while every other wire
+stays, fills the rows, and the block is extracted again.
+
+While a check still fails, a round swaps threshold voltages (``flow/eco_swap.tcl``): a data cell on a failing setup path or
 driving a pin over the slew limit becomes SLVT, unless it is on a failing hold path or has
 under 15 ps of hold slack at SS, and a data cell on a failing hold path at SS or FF becomes RVT
 where it has 40 ps of setup slack at SS. Registers, clock gates, SRAMs and the clock tree keep
 their masters, and SLVT stops at 30% of the cells. The forms of a cell share footprint and pins,
-so a swap changes no wire and the extraction stays valid. The stage routes nothing again: on
-the first clean route, the detailed router run again on a repaired database counted 1,345,953
-markers at 30% of its first iteration and 2,151,864 at 60%, where the first route had 7,549
-and 14,659 (``runs/17_repair_before_route.rst``). ``flow/finish.tcl`` writes the DEF without
+so a swap changes no wire and the extraction stays valid. ``flow/finish.tcl`` writes the DEF without
 the keep-out's routing obstruction, the netlist without taps and fillers, and the SPEF from the
 kit's extraction rules.
 

@@ -28,14 +28,15 @@ proc report_lines {log} {
 # Setup, hold, slew, capacitance and fanout in both sign-off modes at the aged slow corner, the
 # typical corner and the fast corner, on the extracted parasitics. Two sessions run at a time,
 # to stay within memory. A session that ends without its verdict counts as a failure.
-proc checks {round database spef} {
+proc checks {round database spef {lists ""}} {
     set passed 1
+    set settings [list ECO_INPUT=$database ECO_SPEF=$spef]
+    if {$lists ne ""} { lappend settings ECO_LISTS=$lists }
     foreach corner {SS TT FF} {
         set pipes {}
         foreach mode {func shift} {
             set log $::logs/5_3_eco_${round}_check_${mode}_$corner.log
-            set command [session_command $log eco_check.tcl $corner constraints/$mode.sdc \
-                [list ECO_INPUT=$database ECO_SPEF=$spef]]
+            set command [session_command $log eco_check.tcl $corner constraints/$mode.sdc $settings]
             lappend pipes [open "|$command >& /dev/null" w] $log
         }
         foreach {pipe log} $pipes {
@@ -60,16 +61,29 @@ session 5_3_eco_0_extract eco_extract.tcl SS constraints/flow.sdc ECO_INPUT=$res
 set database $results/5_3_eco_0.odb
 set spef $results/5_3_eco_0.spef
 
+# REPAIR AND ROUTE
+# One round of repair with routing, on the routed database and its extraction (flow/eco_repair.tcl):
+# electrical, setup and hold repair at SS, larger launch registers and clock buffers, and buffers
+# on the fast corner's hold endpoints, chosen from the checks of the routed block. The changed
+# nets are routed again and the block is extracted again.
+# ECO_REPAIR = 0 leaves this round out.
+if {$::env(ECO_REPAIR)} {
+    puts "ECO repair round"
+    foreach path [glob -nocomplain $results/5_3_eco_r.*] { file delete $path }
+    checks r $database $spef $results/5_3_eco_r
+    session 5_3_eco_r_repair eco_repair.tcl SS constraints/flow.sdc ECO_INPUT=$database \
+        ECO_LISTS=$results/5_3_eco_r ECO_OUTPUT=$results/5_3_eco_r_routed.odb
+    session 5_3_eco_r_extract eco_extract.tcl SS constraints/flow.sdc ECO_INPUT=$results/5_3_eco_r_routed.odb \
+        ECO_OUTPUT=$results/5_3_eco_r.odb
+    set database $results/5_3_eco_r.odb
+    set spef $results/5_3_eco_r.spef
+}
+
 # ROUNDS
 # Each round lists the cells on failing hold paths at the fast corner, then swaps threshold
 # voltages at the slow corner (flow/eco_swap.tcl). A swap keeps the footprint and the pins, so
 # no net is routed again and the extraction stays valid. The rounds end when every check holds,
 # or at the limit.
-# Routing changed nets again is not done: on the first clean route, the detailed router, run
-# again on the repaired and re-read database, counted 1,345,953 markers at 30% of its first
-# iteration and 2,151,864 at 60%, with or without the guides of the nets that kept their wires,
-# where the first route had 7,549 and 14,659 (runs/17_repair_before_route.rst). Slew, hold and
-# setup are therefore repaired with margins on the global route, before the detailed router.
 set passed 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts "ECO round $round"

@@ -82,6 +82,46 @@ if {$mode eq "func"} {
     puts [format "ECO SRAM inputs hold %.1f ps, setup %.1f ps, read paths setup %.1f ps" {*}$slacks]
 }
 
+# LISTS FOR THE REPAIR SESSION
+# The repair session of the ECO stage (flow/eco_repair.tcl) reads what these checks found: the
+# SDFHx1 registers that launch failing setup paths at SS, the drivers of register clock pins
+# over 45 ps at TT, and the failing hold endpoints at FF in each mode, with their slack in ps.
+proc write_list {path names} {
+    set handle [open $path w]
+    puts -nonewline $handle [join [lsort -unique $names] \n]
+    close $handle
+    puts "ECO LIST [llength [lsort -unique $names]] in [file tail $path]"
+}
+if {[info exists ::env(ECO_LISTS)]} {
+    set lists $::env(ECO_LISTS)
+    if {$mode eq "func" && $corner eq "SS"} {
+        set names {}
+        foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+            set cell [get_cells -of_objects [get_property $path startpoint]]
+            if {[string match SDFHx1_* [get_property $cell ref_name]]} { lappend names [get_full_name $cell] }
+        }
+        write_list $lists.flops $names
+    }
+    if {$mode eq "func" && $corner eq "TT"} {
+        set names {}
+        foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input" *] {
+            set pin_slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$pin_slew <= $::clock_transition_ps - 5.0} continue
+            foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                lappend names [get_full_name [get_cells -of_objects $driver]]
+            }
+        }
+        write_list $lists.clock_drivers $names
+    }
+    if {$corner eq "FF"} {
+        set names {}
+        foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+            lappend names [format "%s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        }
+        write_list $lists.fast_hold_$mode $names
+    }
+}
+
 # VERDICT
 set verdict [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $fanout == 0 && $unclocked == 0 ? "pass" : "fail"}]
 puts [format "ECO CHECK %s %s setup %.1f ps hold %.1f ps slew %d capacitance %d fanout %d unclocked %d %s" \
