@@ -396,7 +396,7 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 0 router markers after iteration 21 (47,903 after iteration 0)
      - 965,549 um of global-route wire, 812,146 um routed, 14,861 um2 of cells
      - 17_repair_before_route.rst
-   * - ECO stage writes its database before the extraction, which dropped the router's patches (this commit)
+   * - ECO stage writes its database before the extraction, which dropped the router's patches (6c804c9)
      - 300fbfd
      - the route of 97fd61f's flow; ECO stage, two rounds of swaps; sign-off run of routing, drc, lvs, slack, electrical and clocks
      - -86.9 routed, after the swaps
