@@ -148,12 +148,12 @@ $(eval $(call late_stage,global_route,5_1_grt,hold,4_2_hold,SS,flow,flow/eco_com
 $(eval $(call late_stage,route,5_2_route,global_route,5_1_grt,SS,flow))
 
 # ECO
-# One round of repair with routing (ECO_REPAIR), then threshold-voltage swaps in rounds, each in
-# sessions of one corner, until the checks hold on the extracted parasitics or ECO_ROUNDS have
-# run. A second round of swaps found nothing to swap on the route of commit 97fd61f's flow
-# (runs/17_repair_before_route.rst).
-ECO_ROUNDS  ?= 1
-ECO_REPAIR  ?= 1
+# Threshold-voltage swaps in rounds, each in sessions of one corner, until the checks hold on the
+# extracted parasitics or ECO_ROUNDS have run (runs/17_repair_before_route.rst). ECO_REPAIR=1 adds
+# one round of repair with routing before the swaps (flow/eco_repair.tcl); it is off, since its
+# only full try left 5,132 router markers, 2,536 of them shorts (runs/18_eco_reroute.rst).
+ECO_ROUNDS  ?= 2
+ECO_REPAIR  ?= 0
 ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/eco_load.tcl flow/eco_repair.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_check.tcl
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$(STAMPS)/route.hash $(ECO_SCRIPTS) $(COMMON) constraints/flow.sdc <(echo '$(ECO_ROUNDS) $(ECO_REPAIR)'))

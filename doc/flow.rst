@@ -515,7 +515,9 @@ writes its database before it extracts, since the extraction drops the router's 
 block, and a database written after it failed the routing, DRC and LVS checks
 (``runs/18_eco_reroute.rst``).
 
-One round then repairs with routing (``flow/eco_repair.tcl``; ``ECO_REPAIR=0`` leaves it out).
+With ``ECO_REPAIR=1``, one round then repairs with routing (``flow/eco_repair.tcl``). It is off
+by default: its only full try left 5,132 router markers, 2,536 of them shorts, after the router
+stopped on a pin without an access point (``runs/18_eco_reroute.rst``).
 The checks of the routed block list the SDFHx1 registers that launch failing setup paths at SS,
 the tree buffers that drive a register clock pin over 45 ps at TT, and the failing hold
 endpoints at FF in both modes. One session at SS makes those registers SDFHx3 and those buffers
@@ -525,7 +527,9 @@ its parasitics, repairs slew and capacitance with a 10% margin, setup with 10 ps
 20 ps, and puts one BUFx2 of RVT, or two for a miss over 10 ps, in front of each listed
 fast-corner hold endpoint whose setup slack at SS is at least 30 ps a buffer. It legalises only
 the new and changed cells, routes the changed nets globally and in detail while every other wire
-stays, fills the rows, and the block is extracted again.
+stays, fills the rows, and the block is extracted again. Should the router stop with
+``DRT-1231``, the session takes the wire off the stuck pin's net, writes the database and
+stops, since the router run again in the same session cleared nothing.
 
 While a check still fails, a round swaps threshold voltages (``flow/eco_swap.tcl``): a data cell on a failing setup path or
 driving a pin over the slew limit becomes SLVT, unless it is on a failing hold path or has

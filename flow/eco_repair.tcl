@@ -173,13 +173,14 @@ foreach name $changed {
 puts "ECO REPAIR [llength $changed] nets changed, $removed wires taken off here"
 # The router can stop with DRT-1231 (a pin without an access point) on a pin next to a moved
 # cell, after its first iteration over the whole block: u_switch_a/u_crossbar.out_tail[0]'s SE
-# did so on the first try, 16 minutes in. The net of each such pin loses its wire too and the
-# router is run again, at most twice more.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/5_3_eco_route_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
+# did so twice, 16 and about 40 minutes in. Run again in the same session after the wire of that
+# pin's net was taken off, the router went through 64 iterations without clearing one of the
+# 5,132 markers of its first (runs/18_eco_reroute.rst). So the session now takes those wires off,
+# writes the database, and stops; a new session must route from that database.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/5_3_eco_route_drc.rpt -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
     set stuck 0
     foreach {all name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
         set name [string map {\\ {}} $name]
@@ -195,8 +196,8 @@ for {set attempt 1} {1} {incr attempt} {
         odb::dbWire_destroy [[$term getNet] getWire]
         incr stuck
     }
-    puts "ECO REPAIR detailed route attempt $attempt stopped ($message), $stuck more wires taken off"
-    if {!$stuck || $attempt == 3} { error "eco_repair: detailed route stopped: $message" }
+    write_db [file rootname $::env(ECO_OUTPUT)]_stopped.odb
+    error "eco_repair: detailed route stopped ($message); $stuck more wires taken off in [file rootname $::env(ECO_OUTPUT)]_stopped.odb"
 }
 stage_time "detailed route"
 write_db [file rootname $::env(ECO_OUTPUT)]_unfilled.odb

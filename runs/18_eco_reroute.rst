@@ -99,8 +99,8 @@ With the patches kept, the detailed router was run on a repaired copy of the sam
 changed nets, outside ``make``): it reported "Completing 10% with 0 violations" and "20% with 0
 violations" of its first iteration after four minutes, where the runs of ``runs/17`` had counted
 1,345,953 at 30%. That run was stopped by the memory limit at 26 GB, with a sign-off run beside
-it. The ECO stage therefore routes again (``flow/eco_repair.tcl``), as one round ahead of the
-swaps:
+it. A round of repair with routing was therefore written (``flow/eco_repair.tcl``), to run ahead
+of the swaps:
 
 - the checks of the routed block list the SDFHx1 registers that launch failing setup paths at
   SS, the tree buffers that drive a register clock pin over 45 ps at TT, and the failing hold
@@ -128,8 +128,43 @@ estimate (-19.7 ps of setup, -5.3 ps of hold at SS, TNS -213.0 ps), with 1,737 c
 The detailed router's first iteration read 0 markers at 10% and 20%, 2,166 at 30%, 3,682 at 60%
 and 5,132 at 80% and 90% (32.8 GB at most, 16 minutes on ten threads), and then stopped with
 ``DRT-1231``: the SE pin of ``u_switch_a/u_crossbar.out_tail[0]`` had no access point. That pin's
-net was not among the changed ones. The session now takes the wire off the net of each pin so
-named and runs the router again, at most three times in all, as the kit's notes advise.
+net was not among the changed ones.
+
+The third try (``make LATE_THREADS=10 gds``, commit ebef352) took the wire off the net of each
+pin so named and ran the router again in the same session, as the kit's notes advise. The first
+run stopped on ``DRT-1231`` on the same pin after about 40 minutes; the second ran 64
+iterations, each ending at 5,132 markers, the count of the first run's first iteration, and
+ended there after 88 minutes in all. Its markers: 2,536 shorts, 1,457 end-of-line keep-out,
+492 metal spacing, 358 cut spacing, 225 end-of-line spacing, 63 cut shorts and one corner
+spacing. The extraction and the checks of the stage on that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (project's, on the extraction)
+     - Before the round
+     - After the round, 5,132 markers
+   * - setup, func, SS
+     - -97.9 ps
+     - -69.8 ps
+   * - hold, func, SS / TT
+     - -3.2 / -1.0 ps
+     - -23.0 / -29.3 ps
+   * - pins over the slew limit, SS / TT
+     - 495 / 83
+     - 380 / 13
+   * - compare to stall, SS
+     - -78.4 ps
+     - -34.3 ps
+
+With shorts on 2,536 nets these figures do not stand for a routed block, and the run was stopped
+before its swap round. The router, run again in the session where it stopped, repaired nothing,
+so ``flow/eco_repair.tcl`` now writes the database with the stuck pin's wires taken off and
+stops, for a new session to route from. The round is off by default (``ECO_REPAIR ?= 0`` in the
+``Makefile``, with ``ECO_ROUNDS`` back at 2), so ``make`` builds the database that the sign-off
+run and the project's checks above were run on. Whether a fresh router session clears the
+markers left by an interrupted one, and why the pin loses its access point at all, were not
+found in this session.
 
 The local input unit's setup paths
 ----------------------------------

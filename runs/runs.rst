@@ -406,5 +406,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - routing, drc and lvs pass, where the same route failed them with the patches dropped
      - ``-``
      - 18_eco_reroute.rst
+   * - ECO round of repair with routing before the swaps (ebef352), off by default since
+     - 300fbfd
+     - the route of 97fd61f's flow; repair at SS on the global route's parasitics, incremental global and detailed route
+     - -19.7 (session estimate); -69.8 on the extraction with router markers left
+     - -0.21 (session estimate)
+     - -5.3 at SS (session estimate); -23.0 at SS on the extraction
+     - 0 after the incremental route
+     - 5,132 router markers (2,536 shorts): the router stopped on DRT-1231 and, run again in the same session, cleared none in 64 iterations
+     - 754 hold buffers on 614 fast-corner endpoints, 1,737 changed nets
+     - 18_eco_reroute.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
