@@ -69,7 +69,8 @@ recorded):
        over the slew limit
      - the same figures: the swaps were the same
 
-The drc, lvs and routing rows of ``signoff/pending`` are removed.
+The drc, lvs and routing rows of ``signoff/pending`` are removed. The power and ir checks, run
+again on the rebuilt database (``--only power,ir``), refuse ``macro_mw = -2.43`` as before.
 
 The project's own checks on the same database (``6_final.odb`` and its SPEF, run by hand with
 the commands of ``make check``, ``make check-clock`` and ``make ir-check``):
