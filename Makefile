@@ -125,9 +125,10 @@ $(eval $(call stage,global_place,3_1_global_place,pdn,2_6_pdn))
 $(eval $(call stage,place,3_2_place,global_place,3_1_global_place))
 $(eval $(call stage,repair,3_3_repair,place,3_2_place))
 
-# Stages after placement run on six threads. The fifth argument is the corner, the sixth the
-# constraints: flow.sdc leaves the scan enable free for repair, func.sdc is what sign-off reads.
-# A seventh names further scripts that the stage sources.
+# Stages after placement run on twelve threads, which leaves three of the machine's fifteen cores
+# free, as the routing stage of runs/17_repair_before_route.rst did (121 minutes). The fifth argument
+# is the corner, the sixth the constraints: flow.sdc leaves the scan enable free for repair,
+# func.sdc is what sign-off reads. A seventh names further scripts that the stage sources.
 define late_stage
 $(STAMPS)/$(1).hash: $(STAMPS)/$(3).hash FORCE
 	$$(call stamp,$(STAMPS)/$(3).hash flow/$(1).tcl $(7) $(COMMON) constraints/flow.sdc)
@@ -141,7 +142,7 @@ $(RESULTS)/$(2).odb: $(STAMPS)/$(1).hash | $(RESULTS)/$(4).odb
 $(1): $(RESULTS)/$(2).odb
 endef
 
-LATE_THREADS := 6
+LATE_THREADS := 12
 $(eval $(call late_stage,cts,4_1_cts,repair,3_3_repair,SS,flow))
 $(eval $(call late_stage,hold,4_2_hold,cts,4_1_cts,FF,flow))
 $(eval $(call late_stage,global_route,5_1_grt,hold,4_2_hold,SS,flow,flow/eco_common.tcl))

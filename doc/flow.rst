@@ -71,7 +71,7 @@ inputs include the hash of the stage before, so an edit anywhere reruns everythi
    * - global route
      - ``flow/global_route.tcl``
      - ``5_1_grt.odb``
-     - routing layers and adjustments, overflow, antenna check
+     - routing layers and adjustments, overflow, repair on the route's parasitics, antenna check
    * - route
      - ``flow/route.tcl``
      - ``5_2_route.odb``
@@ -446,10 +446,17 @@ of its domain.
 - The copy fences are removed first. Copy A's is 85% full after placement, and a legalisation
   inside it failed in this stage on the earlier netlist (DPL-0016). The tree is then legalised
   before anything is measured.
-- The builder balances the gated branches only as a group, which left 117 ps between the
-  earliest and the latest gate. Each gate's clock pin is moved to the buffer of the free tree
-  within 60 um whose arrival brings that gate's registers to the mean of the free registers.
-- Each SRAM clock pin gets a BUFx12f 3 um from the pin, hung on the buffer of the free tree that
+- The builder takes the clock gates for macros: it gives them a tree of their own, which parts
+  from the register tree at the ``clk_noc`` port, and puts five delay buffers on the register
+  tree's trunk to balance the two. A path between a gated and a free register then has no common
+  clock buffer, so the early and late derates act on both whole insertion delays: on the route of
+  commit 97fd61f's flow that cost the worst setup paths about 85 ps (``runs/18_eco_reroute.rst``).
+  Each gate's clock pin is therefore moved to the buffer of the register tree (or of its trunk)
+  within 80 um whose arrival brings that gate's registers to the mean of the free registers, in
+  two passes, since the gates load the buffers that they join; the gates' own tree is removed.
+  The gates then hang mostly on the tree's second level, and the clock reconvergence credit on
+  such a path is about 49 ps at the slow corner (``runs/19_tree_trunk.rst``).
+- Each SRAM clock pin gets a BUFx12f 3 um from the pin, hung on the buffer of the register tree that
   comes nearest to clocking the SRAM 55 ps before the registers that launch into it at the slow
   corner, which eases the SRAM's 50 ps hold time. At 40 ps the lead at the fast corner was -3 to
   +15 ps, against the 20 ps aimed for.
@@ -505,8 +512,12 @@ and routes the changed nets again incrementally. It runs ``repair_design`` with 
 and capacitance limit as margin, setup repair with a 30 ps margin and hold repair with a 20 ps
 margin at the slow corner. The margins cover the difference between the global route's estimate
 and the extraction after detailed routing, which was 26 ps of setup on the first clean route
-(``runs/16_fence_spread.rst``). The routing stage then runs the detailed router with no
-iteration bound. After detailed routing the rows are filled with plain fillers, because decaps
+(``runs/16_fence_spread.rst``). The incremental route of the changed nets goes round full
+spots however far: on the tree of ``runs/19_tree_trunk.rst`` it gave 65 nets guides over twice
+their half-perimeter plus 40 um (7,253 um more in all), and setup fell from within the repair's
+margin to -290.3 ps. The stage therefore routes the whole block globally once more after the
+repair, and reports the detoured nets after each of its three routes. The routing stage then
+runs the detailed router with no iteration bound. After detailed routing the rows are filled with plain fillers, because decaps
 placed after routing can break spacing to the wires on M1.
 
 The ECO stage (``flow/eco.tcl``) extracts the routed database with the kit's rules and checks

@@ -37,28 +37,47 @@ detailed_placement -max_displacement {80 80}
 estimate_parasitics -placement
 
 # TREE TAPS
-# Each buffer of the free clk_noc tree, above the clock gates, with the arrival at its output.
-set taps {}
-set nets [list [[$block findBTerm clk_noc] getNet]]
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [$inst findITerm Y]
-        if {[$output getNet] eq "NULL"} continue
-        lassign [$inst getLocation] x y
-        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-        lappend taps [list $arrival $x $y [$output getNet]]
-        lappend nets [$output getNet]
+# The tree builder takes the 62 clock gates for macros: it gives them a tree of their own, which
+# parts from the register tree at the clk_noc port, and puts delay buffers on the register tree's
+# trunk to balance the two. A path from a gated register to a free one then has no common clock
+# buffer, so the early and late derates act on the whole insertion delay of both, and the slow
+# corner's worst paths lost about 85 ps to it (runs/18_eco_reroute.rst). The gates and the SRAM
+# leaf buffers are therefore hung on the register tree alone, and the gates' own tree goes.
+# A tap is a buffer of the register tree or of its trunk, with the arrival at its output.
+proc register_taps {} {
+    set block [ord::get_db_block]
+    set root [$block findInst clkbuf_regs_0_clk_noc]
+    if {$root eq "NULL"} { error "CTS: the tree builder made no register tree (clkbuf_regs_0_clk_noc)" }
+    set taps {}
+    set net [[$root findITerm A] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        lappend taps [tap_at [$driver getInst]]
+        set net [[[$driver getInst] findITerm A] getNet]
     }
+    lappend taps [tap_at $root]
+    set nets [list [[$root findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            if {[[$inst findITerm Y] getNet] eq "NULL"} continue
+            lappend taps [tap_at $inst]
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+    return $taps
 }
-puts "CTS [llength $taps] taps on the free tree"
+proc tap_at {inst} {
+    lassign [$inst getLocation] x y
+    list [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $x $y [[$inst findITerm Y] getNet]
+}
 
-# The tap within 60 um of (x, y) whose arrival is nearest the target, in ps.
+# The tap within 80 um of (x, y) whose arrival is nearest the target, in ps. On the tree of the
+# route of runs/18, register taps within 60 um missed the gates' targets by 9.6 ps on average and
+# 58.5 ps at most, and within 80 um by 6.2 and 21.2 ps.
 proc nearest_tap {taps x y target} {
-    set reach [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set reach [expr {80 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set best {}
     foreach tap $taps {
         lassign $tap arrival tap_x tap_y net
@@ -84,25 +103,58 @@ proc gate_above {pin} {
 
 proc mean {values} { expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])} }
 
+# UNUSED TREE BUFFERS
+# A tree or delay buffer of the gates' old tree that has lost all its loads is removed, with its net.
+proc remove_unused_tree_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            set output [$inst findITerm Y]
+            if {![regexp {(^|/)(clkbuf|delaybuf)_} [$inst getName]] || $output eq "NULL"} continue
+            set net [$output getNet]
+            if {$net ne "NULL" && [$net getITermCount] > 1} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set found 1
+        }
+    }
+    puts "CTS removed $removed unused tree buffers"
+}
+
 # GATE BALANCE
-# The tree builder balances the gated branches only as a group, which left 117 ps between the
-# earliest and the latest gate. Each gate moves to the tap that brings its registers to the
-# mean arrival of the free ones.
-set arrivals {}
-foreach pin [all_registers -clock clk_noc -clock_pins] {
-    dict lappend arrivals [gate_above $pin] [get_property $pin arrival_max_rise]
+# Each gate moves to the register tap that brings its registers to the mean arrival of the free
+# ones. The gates load the taps that they join, so the arrivals are measured again and the gates
+# placed a second time.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set taps [register_taps]
+    set arrivals {}
+    foreach pin [all_registers -clock clk_noc -clock_pins] {
+        dict lappend arrivals [gate_above $pin] [get_property $pin arrival_max_rise]
+    }
+    set free_mean [mean [dict get $arrivals free]]
+    set misses {}
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+        set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        lappend misses [expr {abs([mean [dict get $arrivals [get_full_name $gate]]] - $free_mean)}]
+        set below [expr {[mean [dict get $arrivals [get_full_name $gate]]] - [get_property $clock_pin arrival_max_rise]}]
+        set term [sta::sta_to_db_pin $clock_pin]
+        lassign [[$term getInst] getLocation] x y
+        lassign [nearest_tap $taps $x $y [expr {$free_mean - $below}]] miss arrival net
+        if {$net eq ""} { error "CTS: no register tap within reach of [get_full_name $gate]" }
+        if {$net eq [$term getNet]} continue
+        $term disconnect
+        $term connect $net
+    }
+    remove_unused_tree_buffers
+    puts [format "CTS gate balance pass %d: %d taps, gated registers off the free mean by %.1f ps on average, %.1f at most, before the pass" \
+        $pass [llength $taps] [mean $misses] [tcl::mathfunc::max {*}$misses]]
+    estimate_parasitics -placement
 }
-set free_mean [mean [dict get $arrivals free]]
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-    set below [expr {[mean [dict get $arrivals [get_full_name $gate]]] - [get_property $clock_pin arrival_max_rise]}]
-    set term [sta::sta_to_db_pin $clock_pin]
-    lassign [[$term getInst] getLocation] x y
-    lassign [nearest_tap $taps $x $y [expr {$free_mean - $below}]] miss arrival net
-    if {$net eq "" || $net eq [$term getNet]} continue
-    $term disconnect
-    $term connect $net
-}
+set taps [register_taps]
 
 # SRAM LEAF BUFFERS
 # Each SRAM clock pin loads 25 fF, so each gets a leaf buffer of its own beside it. The buffer
@@ -141,25 +193,6 @@ foreach sram $srams {
         incr index
     }
 }
-
-# UNUSED TREE BUFFERS
-# A buffer of the gates' old tree that has lost all its loads is removed, with its net.
-set removed 0
-set found 1
-while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-        set output [$inst findITerm Y]
-        if {![string match clkbuf* [$inst getName]] || $output eq "NULL"} continue
-        set net [$output getNet]
-        if {$net ne "NULL" && [$net getITermCount] > 1} continue
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} { odb::dbNet_destroy $net }
-        incr removed
-        set found 1
-    }
-}
-puts "CTS removed $removed unused tree buffers"
 
 # SCAN ORDER
 # Stitched by placement alone, a chain steps between registers of different leaf buffers at most

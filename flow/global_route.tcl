@@ -42,6 +42,35 @@ file delete -force $reports/5_1_congestion.rpt
 pin_access
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
+# DETOURS
+# Signal nets whose guides on M2 and above run over twice their pins' half-perimeter plus 40 um.
+proc detours {} {
+    set count 0
+    set extra 0.0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set xs {}
+        set ys {}
+        foreach term [$net getITerms] { lassign [[$term getInst] getLocation] x y; lappend xs $x; lappend ys $y }
+        foreach term [$net getBTerms] { set box [$term getBBox]; lappend xs [$box xMin]; lappend ys [$box yMin] }
+        if {[llength $xs] < 2} continue
+        set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set length 0
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] < 2} continue
+            set box [$guide getBox]
+            set length [expr {$length + max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+        }
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        if {$length > 2 * $hpwl + 40 * $dbu} {
+            incr count
+            set extra [expr {$extra + double($length - $hpwl) / $dbu}]
+        }
+    }
+    return [format "%d nets with detours, %.0f um over their half-perimeters" $count $extra]
+}
+puts "GRT after the first global route: [detours]"
+
 # ROUTED PARASITICS
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -62,7 +91,19 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 legalise_new_cells $before
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt
+global_route -end_incremental -allow_congestion
+puts "GRT after the incremental route: [detours]"
+
+# GLOBAL ROUTE AGAIN
+# The incremental route puts each changed net into the capacity that the others left. On the
+# tree of runs/19_tree_trunk.rst it sent 65 nets around full spots, up to 214 um more than their
+# half-perimeter of 23 um (7,256 um in all), and one of them, the output of the local unit's
+# SDFHx1 register in_flit[41], then carried 28.1 fF with a 365 ps transition: setup went from
+# within the repair's margin to -290.3 ps. The whole block is therefore routed globally once
+# more, which spreads the changed nets with the rest; overflow left after it goes to the report
+# that the routing stage reads.
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+puts "GRT after the second global route: [detours]"
 estimate_parasitics -global_routing
 
 # ANTENNAS

@@ -416,5 +416,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 5,132 router markers (2,536 shorts): the router stopped on DRT-1231 and, run again in the same session, cleared none in 64 iterations
      - 754 hold buffers on 614 fast-corner endpoints, 1,737 changed nets
      - 18_eco_reroute.rst
+   * - A: clock gates and SRAM leaves on the register tree, with hold margins on the link inputs and SRAM pins
+     - 300fbfd
+     - global route and its repair; stopped there
+     - -71.0 before the repair; -290.3 after its incremental route
+     - -31.27 (after the repair)
+     - -31.0 at SS before the repair; +20.0 after it
+     - 0
+     - ``-``
+     - 3,097 hold buffers at the tree stage, 1,076 at the hold stage; 65 nets with detoured guides after the incremental route
+     - 19_tree_trunk.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
