@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/route_common.tcl
 set ::clock_tree_built 1
 load_stage $::env(ECO_INPUT)
 set_propagated_clock [all_clocks]
@@ -201,17 +202,6 @@ if {$failed} {
 }
 stage_time "detailed route"
 write_db [file rootname $::env(ECO_OUTPUT)]_unfilled.odb
-if {[file exists $reports/5_3_eco_route_drc.rpt]} {
-    set handle [open $reports/5_3_eco_route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-    puts "ECO REPAIR $markers violations after detailed routing"
-} else {
-    puts "ECO REPAIR the router wrote no marker report ($reports/5_3_eco_route_drc.rpt)"
-}
-check_antennas -report_file $reports/5_3_eco_antennas.rpt
-
-filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
+check_route "ECO REPAIR" $reports/5_3_eco_route_drc.rpt $reports/5_3_eco_antennas.rpt
+fill_rows
 write_db $::env(ECO_OUTPUT)

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/route_common.tcl
 set ::clock_tree_built 1
 load_stage $::env(RESULTS_DIR)/5_1_grt.odb
 set reports $::env(REPORTS_DIR)
@@ -31,25 +32,9 @@ puts [format "ROUTE detailed routing took %.1f min" [expr {([clock seconds] - $s
 # The routed database is kept before fill, so that a failure below costs no routing.
 write_db $::env(RESULTS_DIR)/5_2_route_unfilled.odb
 
-# ROUTING CHECKS
-# The router's last report holds one entry for each marker that it could not clear. A missing
-# report is said as such, not counted as zero.
-if {[file exists $reports/5_2_route_drc.rpt]} {
-    set handle [open $reports/5_2_route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-    puts "ROUTE $markers violations after detailed routing"
-} else {
-    puts "ROUTE the router wrote no marker report ($reports/5_2_route_drc.rpt)"
-}
-check_antennas -report_file $reports/5_2_antennas.rpt
-
-# FILL
-# Plain fillers only, because decaps placed after routing can break spacing to the wires on M1.
-# The legaliser fills each threshold-voltage implant with fillers of its own, so all three are named.
-filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
+# ROUTING CHECKS AND FILL
+check_route ROUTE $reports/5_2_route_drc.rpt $reports/5_2_antennas.rpt
+fill_rows
 report_design_area
 
 write_db $::env(RESULTS_DIR)/5_2_route.odb
