@@ -124,9 +124,52 @@ Run B
 -----
 
 The global-route stage now routes the whole block globally once more after the incremental
-route of its repair, and counts the detoured nets after each of its three routes. Run B has the
-tree change and this second route, and neither hold margin, so that the tree's effect is seen
+route of its repair, and counts the detoured nets after each of its three routes. Run B
+(commit 567efb9's flow, ``make global_route`` and then ``make gds`` with ``LATE_THREADS`` 12) has
+the tree change and this second route, and neither hold margin, so that the tree's effect is seen
 against commit 97fd61f's flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run B
+     - Commit 97fd61f's flow (``runs/17_repair_before_route.rst``)
+   * - tree: register clock arrivals, SS, placement parasitics
+     - 327.6 to 475.9 ps, mean 410.7 ps (the same tree as run A)
+     - 329.4 to 400.5 ps, mean 360.2 ps
+   * - tree: hold buffers at SS
+     - 2,771 and 3 more at the end of the stage
+     - 1,840
+   * - hold stage (FF): hold buffers; SRAM clock lead
+     - 321; -7.7 to +18.5 ps
+     - 364; +0.7 to +20.5 ps
+   * - first global route
+     - no overflow, 973,117 um; 103 detoured nets (11,682 um); setup -31.4 ps, hold -65.9 ps at SS
+     - no overflow, 965,549 um; setup -99.7 ps, hold -75.2 ps at SS
+   * - repair
+     - 1,825 slew misses, 558 cells resized, 2,987 buffers in 1,537 nets; setup within the 30 ps
+       margin (+30.3 ps with it; 28 buffers, 299 cells resized, 262 of them by threshold
+       voltage); 652 hold endpoints under the 20 ps margin, 330 buffers, +20.1 ps
+     - 1,805 slew misses, 3,015 buffers; setup -11.2 ps with the margin; 30 hold buffers
+   * - legalisation of the new and resized cells
+     - 4,539 cells, 0.1 um mean and 22.2 um largest move
+     - 4,594 cells, 0.1 um mean and 22.5 um largest move
+   * - incremental global route
+     - 33 detoured nets (3,445 um); not timed
+     - setup -64.2 ps (TNS -2.21 ns), hold +9.9 ps
+   * - second global route
+     - no overflow, 985,981 um; 56 detoured nets (6,446 um); setup -4.6 ps (TNS -0.03 ns), hold
+       -1.8 ps at SS; cells 14,925 um2 (62%)
+     - ``-``
+
+At the first global route, before any repair, the new tree reads 68.3 ps better setup and 9.3 ps
+better hold than the old one; after the repair the stage ends at -4.6 ps where the old flow
+ended at -64.2 ps. The detour counts show that the full global route makes detours too (103 nets
+in the first route, 56 in the second), so the count does not show the second route to be better
+than the incremental one, and the incremental route's timing was not read in run B. What the
+second route is shown to give is only that the stage no longer ends on the incremental route,
+which in run A gave -290.3 ps.
 
 Power and IR tried again
 ------------------------

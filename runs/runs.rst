@@ -426,5 +426,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - 3,097 hold buffers at the tree stage, 1,076 at the hold stage; 65 nets with detoured guides after the incremental route
      - 19_tree_trunk.rst
+   * - B: clock gates and SRAM leaves on the register tree, second global route after the repair (567efb9)
+     - 300fbfd
+     - global route
+     - -31.4 before the repair; -4.6 after the second global route
+     - -0.03
+     - -65.9 at SS before the repair; -1.8 after
+     - 0 after each of the three routes
+     - ``-``
+     - 2,771 hold buffers at the tree stage, 321 at the hold stage; 14,925 um2 of cells
+     - 19_tree_trunk.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

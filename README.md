@@ -4,7 +4,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 
 **Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. With the denser power grid and repair with margins on the global route (commit 97fd61f), the flow routes with no router marker after 22 iterations (812,146 um, runs/17_repair_before_route.rst). The ECO stage had written its database after the kit's extraction, which drops the router's patches; that made the sign-off routing, DRC and LVS checks fail and the detailed router, run again, count over a million markers. With the database written first (commit 6c804c9), a sign-off run on the ECO stage's database (signoff 1.6d, not recorded) passes routing, DRC and LVS, as well as equivalence and the RTL comparison of the run before, and the project's lockstep, floorplan and static IR checks pass on it (2.43% and 2.79%). Still open on that database: setup -86.9 ps at SS on the local input unit (a register of its gated receive clock against the register tree, with no common clock buffer to take the derates off), hold -9.4 ps at SS and -16.6 ps at FF, 170 pins over the slew limit at SS, one clock pin at 53.25 ps at TT, clock nets above the leaves with wire below M6, and the command's `power` and `ir` checks, which refuse the locked SRAM power (all in `signoff/pending`). A round of repair with routing before the swaps is in the ECO stage but off by default (`ECO_REPAIR=1`): its detailed router stopped on a pin without an access point, and run again in the same session it left 5,132 markers, 2,536 of them shorts (runs/18_eco_reroute.rst). The whole sign-off run with `--record` has not been repeated since the first routed pass.
 
-The flow changed after those figures: the tree stage now hangs the clock gates and the SRAM leaf buffers on the register tree, so that gated and free registers share the tree's trunk and upper levels (the tree builder had given the gates a tree of their own from the clock port, which took about 85 ps from the worst setup paths), and the global-route stage routes the whole block again after its repair, since the incremental route of the repaired nets sent 65 of them on detours of up to 214 um (runs/19_tree_trunk.rst). The figures in the table below come from the flow of commit 1608298 unless a row says otherwise.
+The flow changed after those figures: the tree stage now hangs the clock gates and the SRAM leaf buffers on the register tree, so that gated and free registers share the tree's trunk and upper levels (the tree builder had given the gates a tree of their own from the clock port, which took about 85 ps from the worst setup paths), and the global-route stage routes the whole block again after its repair, since the incremental route of the repaired nets sent 65 of them on detours of up to 214 um (runs/19_tree_trunk.rst). On the new tree the global route reads setup -31.4 ps and hold -65.9 ps at SS before the stage's repair, against -99.7 ps and -75.2 ps on the old tree, and the stage ends at setup -4.6 ps and hold -1.8 ps, against -64.2 ps and +9.9 ps (run B of runs/19_tree_trunk.rst, commit 567efb9's flow); its detailed route was running when this was written. The figures in the table below come from the flow of commit 1608298 unless a row says otherwise.
 
 **RTL freeze** is at commit 300fbfd, the last change to `rtl/`. The RTL was first frozen at 4999eeb and changed once since, for review rows R3-5 (a replayed clear erased the mismatch or UE that caused the replay, so writes now execute only at the first read of their slot), R3-4 (any configuration response armed the injection, so only the `INJECT` write's own response arms it now) and R2-2 (two uncorrectable words found at the buffer read now raise the fatal fault), and so that `INJECT` bit 7 reaches the grant banks, which no test could make mismatch before. Each new bench step fails on the RTL before 300fbfd (runs/10_rtl_faults.rst). Later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
@@ -28,7 +28,7 @@ The flow changed after those figures: the tree stage now hangs the clock gates a
 | Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | met (RTL 300fbfd, commit bb75227) | `make cts`, runs/16_fence_spread.rst |
 | Hold after the clock tree, placement parasitics | WNS at least 0 | +0.11 ps at SS after 1,815 buffers; -0.09 ps at FF after 577 more (commit bb75227): not met at FF by 0.09 ps | `make cts`, `make hold`, runs/16_fence_spread.rst |
 | Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | registers clocked 320.7 to 428.0 ps (mean 363.5 ps, placement parasitics, commit bb75227); not judged by the sign-off command on this pass | `make cts`, runs/16_fence_spread.rst |
-| Global route overflow, signals on M2 to M7 | none | none after 12 overflow iterations, 965,549 um of wire, and none after the repair's incremental route (commit 97fd61f's flow) | `make global_route`, runs/17_repair_before_route.rst |
+| Global route overflow, signals on M2 to M7 | none | none after each of the stage's three routes, 985,981 um of wire at the end (commit 567efb9's flow); none after 12 overflow iterations, 965,549 um, and after the repair's incremental route (commit 97fd61f's flow) | `make global_route`, runs/19_tree_trunk.rst, runs/17_repair_before_route.rst |
 | Detailed routing markers | none | none after 22 iterations with no bound (commit 97fd61f's flow, 812,146 um of wire, 121 minutes on twelve threads); at commit bb75227 none after ten; earlier floorplans stalled at 6,766 and more | `make route`, runs/17_repair_before_route.rst, runs/16_fence_spread.rst |
 | Setup and hold after routing | WNS at least 0 | on the ECO stage's database of the route of commit 97fd61f's flow, with the patches kept (commit 6c804c9): setup -86.9 ps at SS (109 endpoints, u_input_l SRAM write data and slot registers); hold -9.4 ps at SS, -0.3 ps at TT, -16.6 ps at FF, both modes: not met | `signoff run ... --only routing,drc,lvs,slack,electrical,clocks` (not recorded), runs/18_eco_reroute.rst |
 | Max transition, data and clock nets | 90 ps and 50 ps | on the same database: 170 pins over at SS, 77 at TT, 67 at FF (worst 416 ps); clock slew 53.25 ps at TT on 1 of 9,994 register clock pins: not met | same run, runs/18_eco_reroute.rst |
