@@ -171,6 +171,53 @@ than the incremental one, and the incremental route's timing was not read in run
 second route is shown to give is only that the stage no longer ends on the incremental route,
 which in run A gave -290.3 ps.
 
+Run B's detailed route and ECO stage
+------------------------------------
+
+The routing stage (twelve threads) ended with no router marker after its iterations, in 121.5
+minutes, with 817,907 um of wire (commit 97fd61f's flow: none after 22 iterations, 812,146 um,
+121 minutes). The ECO stage's checks on the extracted route, before any swap (round 0), and
+after its first round of threshold-voltage swaps (432 cells to SLVT, 225 to RVT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (ECO stage, func)
+     - Run B, before the swaps
+     - Run B, after round 1
+     - Commit 97fd61f's flow, before / after its swaps (``runs/17``)
+   * - setup, SS
+     - -37.4 ps
+     - -21.0 ps (``u_input_l.slot_port[79]``)
+     - -97.9 / -86.9 ps
+   * - hold, SS / TT / FF
+     - -9.7 / -18.3 / -29.3 ps
+     - -9.7 / -18.3 / -29.3 ps
+     - -3.2 / -1.0 / -21.3 ps; +3.3 / +2.9 / -16.6 ps
+   * - pins over the slew limit, SS / TT / FF
+     - 913 / 322 / 256
+     - 490 / 294 / 244
+     - 495 / 83 / 69; 170 / 77 / 67
+   * - SRAM write inputs: hold at FF; setup at SS
+     - -10.9 ps; -35.7 ps
+     - -7.4 ps; +4.1 ps
+     - ``-``
+   * - compare to stall, SS
+     - +60.8 ps
+     - +57.2 ps
+     - -78.4 / +46.9 ps
+
+Shift mode reads the same hold figures. The worst hold endpoints at every corner are scan
+inputs of ``u_switch_a`` registers (``gen_comm_output[0].busy_q[2]``, ``committed[95]``,
+``committed[254]``), which have no data cell to swap; the worst slew pins (356.6 ps at
+``u_switch_a/_28322_/A2``) are again on nets of the switch copies. So the tree change took setup
+from -86.9 to -21.0 ps after the first swap round, while hold at FF and the slew misses are
+worse than on the old flow's route. Whether that comes from the wider spread of the tree's
+arrivals or from the second global route, which re-routed the nets that the repair had sized
+on the first, was not separated. The stage's second round, the finish stage, the sign-off run
+and the project's checks on this database were still running or not yet run when this record
+was written.
+
 Power and IR tried again
 ------------------------
 

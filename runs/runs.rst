@@ -436,5 +436,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - 2,771 hold buffers at the tree stage, 321 at the hold stage; 14,925 um2 of cells
      - 19_tree_trunk.rst
+   * - B, detailed route and the ECO stage's first round
+     - 300fbfd
+     - detailed route; ECO stage, one round of swaps (the second still running)
+     - -37.4 routed; -21.0 after the first swaps
+     - ``-``
+     - -9.7 at SS, -18.3 at TT, -29.3 at FF (func, project's check)
+     - ``-``
+     - 0 router markers, 121.5 minutes on twelve threads
+     - 817,907 um routed; 490 / 294 / 244 pins over the slew limit at SS / TT / FF
+     - 19_tree_trunk.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
