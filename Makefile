@@ -155,7 +155,7 @@ $(eval $(call late_stage,route,5_2_route,global_route,5_1_grt,SS,flow,flow/route
 # only full try left 5,132 router markers, 2,536 of them shorts (runs/18_eco_reroute.rst).
 ECO_ROUNDS  ?= 2
 ECO_REPAIR  ?= 0
-ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/route_common.tcl flow/eco_load.tcl flow/eco_repair.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_check.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/route_common.tcl flow/eco_load.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_check.tcl
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$(STAMPS)/route.hash $(ECO_SCRIPTS) $(COMMON) constraints/flow.sdc <(echo '$(ECO_ROUNDS) $(ECO_REPAIR)'))
 

@@ -464,7 +464,14 @@ of its domain.
 - The constraints are read again with ``clock_tree_built`` set, so port budgets count from the
   built tree, and the stage repairs slew, setup and hold at the slow corner. Two recovery rounds
   of slew and setup repair, each legalised, follow the hold buffers, and a last hold repair
-  closes the stage. ``flow/hold.tcl`` repairs hold at the fast corner in a session of its own.
+  closes the stage. ``flow/hold.tcl`` repairs hold at the fast corner in a session of its own,
+  to zero on the placement's parasitics, and then gives every scan input with under 15 ps of hold
+  slack a BUFx2 of RVT in front of it, in up to two passes. The routed block of run B of
+  ``runs/19_tree_trunk.rst`` read -29.3 ps at FF on scan inputs of ``u_switch_a``, and the
+  global-route stage repairs hold at SS only. The margin is kept to scan inputs because a scan
+  input starts no functional path: a 15 ps margin for every endpoint took 4,786 buffers, 1,180 of
+  them on data paths and SRAM write inputs, and the first global route after it read -183.5 ps
+  of setup at SS against -31.4 ps without it (``runs/20_scan_hold_margin.rst``).
 
 On the placement with front entries (``runs/06_clock_tree.rst``), at the slow corner with
 placement parasitics, the registers are clocked 309.6 to 386.7 ps after the pin (mean 342.4 ps,
@@ -527,20 +534,26 @@ block, and a database written after it failed the routing, DRC and LVS checks
 (``runs/18_eco_reroute.rst``).
 
 With ``ECO_REPAIR=1``, one round then repairs with routing (``flow/eco_repair.tcl``). It is off
-by default: its only full try left 5,132 router markers, 2,536 of them shorts, after the router
+by default: its first full try left 5,132 router markers, 2,536 of them shorts, after the router
 stopped on a pin without an access point (``runs/18_eco_reroute.rst``).
 The checks of the routed block list the SDFHx1 registers that launch failing setup paths at SS,
 the tree buffers that drive a register clock pin over 45 ps at TT, and the failing hold
 endpoints at FF in both modes. One session at SS makes those registers SDFHx3 and those buffers
 BUFx16f, before the incremental global route starts (a cell replaced inside it stops the
-resizer with ``EST-0104``), reads the global route back from the database's guides and times on
-its parasitics, repairs slew and capacitance with a 10% margin, setup with 10 ps and hold with
-20 ps, and puts one BUFx2 of RVT, or two for a miss over 10 ps, in front of each listed
-fast-corner hold endpoint whose setup slack at SS is at least 30 ps a buffer. It legalises only
-the new and changed cells, routes the changed nets globally and in detail while every other wire
-stays, fills the rows, and the block is extracted again. Should the router stop with
-``DRT-1231``, the session takes the wire off the stuck pin's net, writes the database and
-stops, since the router run again in the same session cleared nothing.
+resizer with ``EST-0104``), and times on the extraction of the routed block, as the checks do;
+the first try timed on the global route read back from the guides and changed 1,737 nets. It
+repairs slew and capacitance with a 10% margin, setup with 10 ps and hold with 10 ps, and puts
+one BUFx2 of RVT, or two for a miss over 10 ps, in front of each listed fast-corner hold
+endpoint whose setup slack at SS is at least 30 ps a buffer. It legalises only the new and
+changed cells and routes the changed nets globally. Before the detailed route it takes the wires
+off the changed nets and off the signal nets of every cell within 0.1 um of a new or changed
+cell, since the first try kept every other wire and its router cleared none of its markers in
+64 iterations; the router then routes those nets from their guides while every other wire
+stays, and the rows are filled. Should the router stop with ``DRT-1231`` (a pin without an
+access point), the session takes the wire off the stuck pin's net, writes the database and
+stops, since the router run again in the same session cleared nothing, and the stage routes
+from that database in a new session (``flow/eco_route.tcl``), twice at most. The block is then
+extracted again.
 
 While a check still fails, a round swaps threshold voltages (``flow/eco_swap.tcl``): a data cell on a failing setup path or
 driving a pin over the slew limit becomes SLVT, unless it is on a failing hold path or has

@@ -71,9 +71,20 @@ if {$::env(ECO_REPAIR)} {
     puts "ECO repair round"
     foreach path [glob -nocomplain $results/5_3_eco_r.*] { file delete $path }
     checks r $database $spef $results/5_3_eco_r
-    session 5_3_eco_r_repair eco_repair.tcl SS constraints/flow.sdc ECO_INPUT=$database \
-        ECO_LISTS=$results/5_3_eco_r ECO_OUTPUT=$results/5_3_eco_r_routed.odb
-    session 5_3_eco_r_extract eco_extract.tcl SS constraints/flow.sdc ECO_INPUT=$results/5_3_eco_r_routed.odb \
+    set routed $results/5_3_eco_r_routed.odb
+    set stopped [file rootname $routed]_stopped.odb
+    set failed [catch {session 5_3_eco_r_repair eco_repair.tcl SS constraints/flow.sdc ECO_INPUT=$database \
+        ECO_SPEF=$spef ECO_LISTS=$results/5_3_eco_r ECO_OUTPUT=$routed} message]
+    # A router that stopped on a pin without an access point left its database with the stuck
+    # pins' wires taken off; a new session routes from it, twice at most.
+    for {set retry 1} {$failed && [file exists $stopped] && $retry <= 2} {incr retry} {
+        puts "ECO repair round: router stopped ($message), routing again in a new session"
+        file rename -force $stopped $results/5_3_eco_r_retry.odb
+        set failed [catch {session 5_3_eco_r_route_$retry eco_route.tcl SS constraints/flow.sdc \
+            ECO_INPUT=$results/5_3_eco_r_retry.odb ECO_OUTPUT=$routed} message]
+    }
+    if {$failed} { error "ECO repair round failed: $message" }
+    session 5_3_eco_r_extract eco_extract.tcl SS constraints/flow.sdc ECO_INPUT=$routed \
         ECO_OUTPUT=$results/5_3_eco_r.odb
     set database $results/5_3_eco_r.odb
     set spef $results/5_3_eco_r.spef

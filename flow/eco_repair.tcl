@@ -48,6 +48,45 @@ proc changed_nets {block before_cells before_nets} {
     dict keys $changed
 }
 
+# Signal nets of the cells whose outline comes within 0.1 um of a new or changed cell.
+proc neighbour_nets {block before_cells} {
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {$dbu / 10}]
+    set bin [expr {5 * $dbu}]
+    set bins {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_state $inst]} continue
+        set box [$inst getBBox]
+        set outline [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        lassign $outline x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} { dict lappend bins $bx,$by $outline }
+        }
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set touches 0
+        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin && !$touches} {incr bx} {
+            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin && !$touches} {incr by} {
+                if {![dict exists $bins $bx,$by]} continue
+                foreach outline [dict get $bins $bx,$by] {
+                    lassign $outline x0 y0 x1 y1
+                    if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} { set touches 1; break }
+                }
+            }
+        }
+        if {!$touches} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            dict set nets [$net getName] 1
+        }
+    }
+    dict keys $nets
+}
+
 # REPAIR AND ROUTE ON THE ROUTED BLOCK
 # One session at the aged slow corner on the routed database: the cells are changed, only new
 # and changed cells move, the changed nets get a new global route, and the detailed router
@@ -95,17 +134,20 @@ puts "ECO REPAIR [swap_listed $lists.flops {^(SDFH)x1_ASAP7_75t_(.+)$} x3] launc
 # over 45 ps at TT (the limit is 50 ps there) becomes the next larger clock buffer.
 puts "ECO REPAIR [swap_listed $lists.clock_drivers {^(BUF)x(?:8|10|12)f?_ASAP7_75t_(.+)$} x16f] clock buffers to BUFx16f"
 
-# TIMING ON THE GLOBAL ROUTE
-# The database's guides give the global route back; its parasitics time every net alike, the
-# changed ones too. The estimate is made with the route closed, since an estimate inside the
-# incremental route stops the repair with EST-0104.
+# TIMING ON THE EXTRACTION
+# The repair times on the extraction of the routed block (ECO_SPEF), as the checks do. The first
+# try timed on the global route read back from the database's guides, which differ from the
+# detailed route: it changed 1,737 nets where the extraction's checks had listed 614 hold
+# endpoints and a few registers (runs/18_eco_reroute.rst). A net whose pins change loses its
+# extracted parasitics and is timed on its pins' load alone, which is short of its new wire.
+# The router's state is read back from the database's guides first, by an empty incremental route.
 global_route -start_incremental
 global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
+read_spef $::env(ECO_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-stage_time "global route read"
+stage_time "extraction read"
 global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
@@ -114,7 +156,7 @@ stage_time "electrical repair"
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300
 report_worst_slack -max
 stage_time "setup repair"
-repair_timing -hold -hold_margin 20 -max_buffer_percent 2
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 stage_time "hold repair at SS"
 
 # HOLD AT THE FAST CORNER
@@ -153,55 +195,27 @@ puts "ECO REPAIR $buffered buffers on [dict size $worst] fast-corner hold endpoi
 
 legalise_new_cells $before_cells
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_eco_congestion.rpt
-estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
 stage_time "legalised and routed globally"
 
-# DETAILED ROUTE OF THE CHANGED NETS
+# DETAILED ROUTE OF THE CHANGED NETS AND THEIR NEIGHBOURS
 # The incremental global route takes the wires off the nets whose pins changed or moved; any
-# left are taken off here, and the detailed router routes those nets.
+# left are taken off here. The first try kept every other wire, and its router left 5,132
+# markers spread over the block, none of which 64 more iterations cleared, and lost the access
+# point of a pin beside a moved cell whose net it had not changed (runs/18_eco_reroute.rst). So
+# the wires of the signal nets of every cell that touches a new or changed cell are taken off
+# too, and the router routes them again from their guides; clock nets keep their wires.
 set changed [changed_nets $block $before_cells $before_nets]
+set neighbours [neighbour_nets $block $before_cells]
 set removed 0
-foreach name $changed {
+foreach name [lsort -unique [concat $changed $neighbours]] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr removed
 }
-puts "ECO REPAIR [llength $changed] nets changed, $removed wires taken off here"
-# The router can stop with DRT-1231 (a pin without an access point) on a pin next to a moved
-# cell, after its first iteration over the whole block: u_switch_a/u_crossbar.out_tail[0]'s SE
-# did so twice, 16 and about 40 minutes in. Run again in the same session after the wire of that
-# pin's net was taken off, the router went through 64 iterations without clearing one of the
-# 5,132 markers of its first (runs/18_eco_reroute.rst). So the session now takes those wires off,
-# writes the database, and stops; a new session must route from that database.
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $reports/5_3_eco_route_drc.rpt -verbose 1} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-    set stuck 0
-    foreach {all name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-        set name [string map {\\ {}} $name]
-        set slash [string last / $name]
-        set inst [string range $name 0 [expr {$slash - 1}]]
-        if {[dict exists $masters $inst]} {
-            set found [dict get $masters $inst]
-        } elseif {[set found [$block findInst $inst]] eq "NULL"} {
-            continue
-        }
-        set term [$found findITerm [string range $name [expr {$slash + 1}] end]]
-        if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getWire] eq "NULL"} continue
-        odb::dbWire_destroy [[$term getNet] getWire]
-        incr stuck
-    }
-    write_db [file rootname $::env(ECO_OUTPUT)]_stopped.odb
-    error "eco_repair: detailed route stopped ($message); $stuck more wires taken off in [file rootname $::env(ECO_OUTPUT)]_stopped.odb"
-}
-stage_time "detailed route"
-write_db [file rootname $::env(ECO_OUTPUT)]_unfilled.odb
-check_route "ECO REPAIR" $reports/5_3_eco_route_drc.rpt $reports/5_3_eco_antennas.rpt
-fill_rows
-write_db $::env(ECO_OUTPUT)
+puts "ECO REPAIR [llength $changed] nets changed, [llength $neighbours] nets of neighbouring cells, $removed wires taken off here"
+eco_detailed_route $block $reports 5_3_eco $::env(ECO_OUTPUT)

@@ -26,6 +26,29 @@ report_worst_slack -min
 report_tns -min
 repair_timing -hold -max_buffer_percent 10
 
+# SCAN INPUTS
+# Repaired to zero here on the placement's parasitics, the routed block of run B read -29.3 ps
+# of hold at FF, on scan inputs in u_switch_a (runs/19_tree_trunk.rst), while the global-route
+# stage repairs hold at SS only. A margin of 15 ps for every endpoint took 4,786 buffers, 1,180
+# of them on data paths and SRAM inputs, and the first global route then read -183.5 ps of setup
+# at SS, against -31.4 ps in run B. So only the scan inputs keep the margin: a scan input whose
+# hold slack here is under 15 ps gets a BUFx2 of RVT (about 12 ps at FF) in front of it, in up
+# to two passes. A scan input starts no functional path, so these buffers cost no setup.
+set si_buffers 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set short {}
+    foreach pin [get_pins -hierarchical -filter "lib_pin_name == SI" *] {
+        if {[get_property $pin slack_min] < 15.0} { lappend short $pin }
+    }
+    foreach pin $short {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+            -buffer_name hold_si_$si_buffers -net_name hold_si_net_$si_buffers
+        incr si_buffers
+    }
+    puts "HOLD pass $pass: [llength $short] scan inputs under 15 ps of hold slack, one buffer each"
+    estimate_parasitics -placement
+}
+
 # LEGALISATION
 # Only the hold buffers are placed.
 detailed_placement -incremental -max_displacement {80 80}

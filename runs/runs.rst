@@ -446,5 +446,25 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 0 router markers, 121.5 minutes on twelve threads
      - 817,907 um routed; 490 / 294 / 244 pins over the slew limit at SS / TT / FF
      - 19_tree_trunk.rst
+   * - run B with a 15 ps hold margin at FF on every endpoint, before run C (not kept)
+     - 300fbfd
+     - hold stage and first global route; stopped there
+     - -63.0 at the hold stage (placement parasitics); -183.5 at the first global route
+     - ``-``
+     - -43.4 at SS at the first global route
+     - ``-``
+     - ``-``
+     - 4,786 hold buffers at the hold stage, 1,180 of them on data paths and SRAM inputs
+     - 20_scan_hold_margin.rst
+   * - C: run B with a 15 ps hold margin at FF on scan inputs only
+     - 300fbfd
+     - global route
+     - -66.0 before the repair; -20.4 after the second global route
+     - -0.38
+     - -17.7 at SS before the repair; +10.5 after
+     - none left after each route; the first and the second needed overflow iterations
+     - ``-``
+     - 321 hold buffers and 3,841 on scan inputs at the hold stage; 15,202 um2 of cells; 449 pins over the slew limit after the second route
+     - 20_scan_hold_margin.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

@@ -4,7 +4,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 
 **Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. With the denser power grid and repair with margins on the global route (commit 97fd61f), the flow routes with no router marker after 22 iterations (812,146 um, runs/17_repair_before_route.rst). The ECO stage had written its database after the kit's extraction, which drops the router's patches; that made the sign-off routing, DRC and LVS checks fail and the detailed router, run again, count over a million markers. With the database written first (commit 6c804c9), a sign-off run on the ECO stage's database (signoff 1.6d, not recorded) passes routing, DRC and LVS, as well as equivalence and the RTL comparison of the run before, and the project's lockstep, floorplan and static IR checks pass on it (2.43% and 2.79%). Still open on that database: setup -86.9 ps at SS on the local input unit (a register of its gated receive clock against the register tree, with no common clock buffer to take the derates off), hold -9.4 ps at SS and -16.6 ps at FF, 170 pins over the slew limit at SS, one clock pin at 53.25 ps at TT, clock nets above the leaves with wire below M6, and the command's `power` and `ir` checks, which refuse the locked SRAM power (all in `signoff/pending`). A round of repair with routing before the swaps is in the ECO stage but off by default (`ECO_REPAIR=1`): its detailed router stopped on a pin without an access point, and run again in the same session it left 5,132 markers, 2,536 of them shorts (runs/18_eco_reroute.rst). The whole sign-off run with `--record` has not been repeated since the first routed pass.
 
-The flow changed after those figures: the tree stage now hangs the clock gates and the SRAM leaf buffers on the register tree, so that gated and free registers share the tree's trunk and upper levels (the tree builder had given the gates a tree of their own from the clock port, which took about 85 ps from the worst setup paths), and the global-route stage routes the whole block again after its repair, since the incremental route of the repaired nets sent 65 of them on detours of up to 214 um (runs/19_tree_trunk.rst). On the new tree the global route reads setup -31.4 ps and hold -65.9 ps at SS before the stage's repair, against -99.7 ps and -75.2 ps on the old tree, and the stage ends at setup -4.6 ps and hold -1.8 ps, against -64.2 ps and +9.9 ps (run B of runs/19_tree_trunk.rst, commit 567efb9's flow). Its detailed route ends with no router marker, and after the ECO stage's first round of swaps the project's checks on the extracted route read setup -21.0 ps at SS (against -86.9 ps on the old tree), hold -9.7, -18.3 and -29.3 ps at SS, TT and FF (scan inputs in `u_switch_a`), and 490, 294 and 244 pins over the slew limit; the sign-off run on this flow's database has not been made. The figures in the table below come from the flow of commit 1608298 unless a row says otherwise.
+The flow changed after those figures: the tree stage now hangs the clock gates and the SRAM leaf buffers on the register tree, so that gated and free registers share the tree's trunk and upper levels (the tree builder had given the gates a tree of their own from the clock port, which took about 85 ps from the worst setup paths), and the global-route stage routes the whole block again after its repair, since the incremental route of the repaired nets sent 65 of them on detours of up to 214 um (runs/19_tree_trunk.rst). On the new tree the global route reads setup -31.4 ps and hold -65.9 ps at SS before the stage's repair, against -99.7 ps and -75.2 ps on the old tree, and the stage ends at setup -4.6 ps and hold -1.8 ps, against -64.2 ps and +9.9 ps (run B of runs/19_tree_trunk.rst, commit 567efb9's flow). Its detailed route ends with no router marker, and after the ECO stage's first round of swaps the project's checks on the extracted route read setup -21.0 ps at SS (against -86.9 ps on the old tree), hold -9.7, -18.3 and -29.3 ps at SS, TT and FF (scan inputs in `u_switch_a`), and 490, 294 and 244 pins over the slew limit; the sign-off run on this flow's database has not been made. Run C (runs/20_scan_hold_margin.rst) gives the scan inputs a 15 ps hold margin at the fast-corner hold stage, since the scan inputs were the worst hold endpoints of run B's route: its global-route stage ends at setup -20.4 ps and hold +10.5 ps at SS, with 449 pins over the slew limit on the second global route's estimate, which sends the nets of the worst of them along guides of about three times their half-perimeter. A margin for every endpoint had put 1,180 buffers on data paths and SRAM inputs and was dropped. The figures in the table below come from the flow of commit 1608298 unless a row says otherwise.
 
 **RTL freeze** is at commit 300fbfd, the last change to `rtl/`. The RTL was first frozen at 4999eeb and changed once since, for review rows R3-5 (a replayed clear erased the mismatch or UE that caused the replay, so writes now execute only at the first read of their slot), R3-4 (any configuration response armed the injection, so only the `INJECT` write's own response arms it now) and R2-2 (two uncorrectable words found at the buffer read now raise the fatal fault), and so that `INJECT` bit 7 reaches the grant banks, which no test could make mismatch before. Each new bench step fails on the RTL before 300fbfd (runs/10_rtl_faults.rst). Later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
