@@ -42,7 +42,7 @@ COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all model bench fault fault-case formal formal-case synth floorplan keepout pins macros regions pdn global_place place repair cts hold global_route \
         route eco finish gds views views-check views-check-cases timing-report timing-report-case congestion check-clock check-clock-case bumps \
-        report image early check check-cases scan-shift ir-check ir-check-case \
+        report image route-image early check check-cases scan-shift ir-check ir-check-case \
         check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
 all: views
 
@@ -317,6 +317,10 @@ congestion:
 image: $(RESULTS)/3_3_repair.odb
 	$(STAGE_ENV) $(OPENROAD) flow/write_def.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/3_3_repair.def runs/place_layout.png
+
+# The routed layout of the README, from the finish stage's DEF.
+route-image: $(RESULTS)/6_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/6_final.def runs/route_layout_20.png
 
 # EARLY SIGN-OFF
 EARLY_ODB ?= $(RESULTS)/3_3_repair.odb

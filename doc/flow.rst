@@ -471,7 +471,10 @@ of its domain.
   global-route stage repairs hold at SS only. The margin is kept to scan inputs because a scan
   input starts no functional path: a 15 ps margin for every endpoint took 4,786 buffers, 1,180 of
   them on data paths and SRAM write inputs, and the first global route after it read -183.5 ps
-  of setup at SS against -31.4 ps without it (``runs/20_scan_hold_margin.rst``).
+  of setup at SS against -31.4 ps without it (``runs/20_scan_hold_margin.rst``). After its
+  incremental legalisation the stage turns every cell to its row's orientation, since the
+  legaliser left one hold buffer R0 in a flipped row in run C, with its supply pins on the other
+  rails (not yet run).
 
 On the placement with front entries (``runs/06_clock_tree.rst``), at the slow corner with
 placement parasitics, the registers are clocked 309.6 to 386.7 ps after the pin (mean 342.4 ps,
@@ -523,7 +526,10 @@ and the extraction after detailed routing, which was 26 ps of setup on the first
 spots however far: on the tree of ``runs/19_tree_trunk.rst`` it gave 65 nets guides over twice
 their half-perimeter plus 40 um (7,253 um more in all), and setup fell from within the repair's
 margin to -290.3 ps. The stage therefore routes the whole block globally once more after the
-repair, and reports the detoured nets after each of its three routes. The routing stage then
+repair, and reports the detoured nets after each of its three routes. That second route weighs
+each layer's resistance when it assigns layers (``-resistance_aware``): on run C's database it read
+setup +5.2 ps and 346 pins over the slew limit at SS, against -20.4 ps and 449 without it
+(``runs/20_scan_hold_margin.rst``); no detailed route has been made with it yet. The routing stage then
 runs the detailed router with no iteration bound. After detailed routing the rows are filled with plain fillers, because decaps
 placed after routing can break spacing to the wires on M1.
 

@@ -329,10 +329,14 @@ budgets.
 These figures come from the clock tree stage of the flow at commit 75b29dd (``4_2_hold.odb``,
 after hold repair at both corners), with placement parasitics and the clock wires estimated on M6
 and M7. The slow corner includes the 5% OCV and the 7% aging derate, so its late arrivals are the
-aged ones. The flow has not yet made a routed database, so the figures on extracted parasitics
-are not yet measured. They may well be higher: on the global route's parasitics, the gated read
-clock of ``u_input_l`` reaches some registers 523 ps after the pin (run record "Routed pass on the
-fixed RTL").
+aged ones. On a routed database, the final database of run C (commit e9a8551's flow, with its
+extraction, ``make timing-report``; ``runs/20_scan_hold_margin.rst``), the figures are higher: the
+mean register arrival of ``clk_noc`` is 382.6 ps at SS and 220.3 ps at FF, the register clock pins
+are reached between 278.8 ps (earliest, early) and 489.9 ps (latest, late) at SS and between 160.6
+and 292.5 ps at FF, and the transition at the ``clk_noc`` pin is 51.2 ps at SS and 20.6 ps at FF.
+``clk_safe`` reaches its registers at 39.0 ps (SS) and 22.4 ps (FF) on average, with 16.4 and
+7.7 ps at its pin. That database does not meet its timing (``signoff/pending``), so these are
+not yet the figures of a signed-off tile.
 
 The budgets of two facing ports overlap. Each tile may take up to 660 ps inside its pins (1,250 ps
 less the 550 ps outside and the 40 ps of uncertainty), and two such paths do not fit in one link.
@@ -470,11 +474,14 @@ tile's share shrinks by that much and the tile must be measured again against it
      - 73.3 mW, of which 53.3 mW in the cells and 20 mW in the ten SRAMs
 
 These figures come from the project's static IR check (``make ir-check``) on a global route's
-database of this flow (RTL 300fbfd, copies north and south), with placement parasitics, because
-no routed database exists yet. The cells draw the timer's power with every link input toggling at
-half the clock rate, as the workload's random payload does (physical design notes, section Static
-IR drop). The grid as built misses the 3% on both rails, and the drop on a routed database is not
-yet measured.
+database of the sparser grid (RTL 300fbfd, copies north and south), with placement parasitics.
+The cells draw the timer's power with every link input toggling at half the clock rate, as the
+workload's random payload does (physical design notes, section Static IR drop). With the denser
+grid, the same check on a routed database (the ECO stage's database of the route of commit
+97fd61f's flow, with its extraction) read 15.30 mV (2.43%) on ``VDD`` and 17.60 mV (2.79%) on
+``VSS``, 76.30 mW in all, worst at the east unit's second SRAM and beside the local unit's first
+(``runs/18_eco_reroute.rst``). On the final database of run C the check stopped on one cell whose
+supply pins lie on the other rails (``runs/20_scan_hold_margin.rst``), so it gave no figure there.
 
 ``signoff`` gives neither figure: it refused the locked SRAM share on the first routed database,
 and it stops on a database without routed nets, so both stand in ``signoff/pending``.

@@ -101,8 +101,10 @@ puts "GRT after the incremental route: [detours]"
 # SDFHx1 register in_flit[41], then carried 28.1 fF with a 365 ps transition: setup went from
 # within the repair's margin to -290.3 ps. The whole block is therefore routed globally once
 # more, which spreads the changed nets with the rest; overflow left after it goes to the report
-# that the routing stage reads.
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+# that the routing stage reads. This route weighs each layer's resistance when it assigns layers:
+# on run C's database it took setup from -20.4 to +5.2 ps at SS and the pins over the slew limit
+# from 449 to 346, where -critical_nets_percentage 10 changed nothing (runs/20_scan_hold_margin.rst).
+global_route -allow_congestion -congestion_iterations 30 -resistance_aware -congestion_report_file $reports/5_1_congestion.rpt -verbose
 puts "GRT after the second global route: [detours]"
 estimate_parasitics -global_routing
 

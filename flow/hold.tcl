@@ -50,8 +50,28 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # LEGALISATION
-# Only the hold buffers are placed.
+# Only the hold buffers are placed. The incremental legaliser leaves a new cell that already
+# stands on a free site as it is, in the orientation that the resizer gave it: in run C one hold
+# buffer (hold51225) stayed R0 in a flipped row, so its supply pins lay on the other rails, and
+# the project's IR check stopped on it after routing (runs/20_scan_hold_margin.rst). Every cell
+# then takes the orientation of its row.
 detailed_placement -incremental -max_displacement {80 80}
+set rows {}
+foreach row [[ord::get_db_block] getRows] { dict set rows [lindex [$row getOrigin] 1] [$row getOrient] }
+set flipped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || ![dict exists $rows [lindex [$inst getLocation] 1]]} continue
+    set want [dict get {R0 {R0 R0 MY MY MX R0 R180 MY} MX {R0 MX MY R180 MX MX R180 R180}} [dict get $rows [lindex [$inst getLocation] 1]]]
+    set orient [dict get $want [$inst getOrient]]
+    if {$orient ne [$inst getOrient]} {
+        # The database keeps the origin, not the lower-left corner, so the corner is set again.
+        lassign [$inst getLocation] x y
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr flipped
+    }
+}
+puts "HOLD $flipped cells turned to their row's orientation"
 check_placement -verbose
 estimate_parasitics -placement
 

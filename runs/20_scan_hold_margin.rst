@@ -95,3 +95,166 @@ half-perimeter. So the slew misses that the routed block of run B showed (913 pi
 the swaps) are already in the global route that the detailed router follows: the second route
 sends these nets round the places that its overflow iterations cleared, after the repair had sized
 them on the first route.
+
+Two options of the global router
+--------------------------------
+
+A session read the stage's database (``5_1_grt.odb``, SS, ``flow.sdc``, three threads), set the
+stage's layers and adjustments, and routed the whole block globally once more, as the stage's
+second route does, with one option of the router added. The stage's route itself is the control:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second global route
+     - Wire
+     - Detoured nets
+     - Setup, TNS at SS
+     - Hold at SS
+     - Pins over the slew limit
+   * - the stage's (no option)
+     - 998,166 um
+     - 47 (5,329 um)
+     - -20.4 ps, -0.38 ns
+     - +10.5 ps
+     - 449
+   * - ``-critical_nets_percentage 10``
+     - 998,166 um
+     - 47 (5,329 um)
+     - -20.4 ps, -0.38 ns
+     - +10.5 ps
+     - 449
+   * - ``-resistance_aware``
+     - 994,758 um
+     - 38 (4,393 um)
+     - +5.2 ps, 0
+     - +10.2 ps
+     - 346
+
+The first option changed nothing at all; the session's route without it was not run again,
+since the option's figures equal the stage's to the last digit. The resistance-aware route, which
+weighs each layer's resistance when it assigns layers, took setup from -20.4 to +5.2 ps and a
+quarter of the slew misses away, on the same placement and repair. The global-route stage now
+routes its second route so (``flow/global_route.tcl``); run C was made before that change, and
+no detailed route has been made with it.
+
+Run C's detailed route and ECO stage
+------------------------------------
+
+The routing stage ended with no router marker after 17 iterations (48,739 markers after the
+first, 1,786 after the fourth, 9 at the fifteenth) in 65.7 minutes on twelve threads, 34.6 GB at
+most, with 831,484 um of wire (run B: 121.5 minutes, 817,907 um). The ECO stage's checks on the
+extraction, before the swaps and after its two rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (ECO stage, func)
+     - Run C, before the swaps
+     - Run C, after two rounds
+     - Run B, before / after the first round
+   * - setup, SS
+     - -61.0 ps
+     - -60.8 ps (``u_input_l.slot_port[106]``, 59 endpoints)
+     - -37.4 / -21.0 ps
+   * - hold, SS / TT / FF
+     - -1.3 / -9.3 / -25.3 ps
+     - +10.7 / +5.6 / -14.7 ps (119 endpoints at FF)
+     - -9.7 / -18.3 / -29.3 ps, both
+   * - pins over the slew limit, SS / TT / FF
+     - 845 / 293 / 215
+     - 480 / 263 / 205
+     - 913 / 322 / 256; 490 / 294 / 244
+   * - SRAM write inputs: hold at FF; setup at SS
+     - -11.7 ps; -28.0 ps
+     - -6.4 ps; -27.7 ps
+     - -10.9 ps; -35.7 ps
+   * - compare to stall, SS
+     - +0.9 ps
+     - +14.9 ps
+     - +60.8 / +57.2 ps
+
+The swaps made 302 cells RVT and 371 SLVT (SLVT 14.0% of 100,492 cells). The worst hold
+endpoints at FF are no longer scan inputs but data inputs of the output words of
+``u_switch_b``'s crossbar (``gen_output[0].gen_word[1].word_q[16]``, -25.3 ps before the swaps).
+The worst setup path runs from ``u_input_l.in_flit[3]``, a register of the unit's gated receive
+clock reached 440.4 ps after the pin at SS, through the flit check's XNOR tree, all SLVT, to
+``u_input_l.slot_port[106]``, reached at 322.8 ps: the 117.6 ps between the two clock arrivals,
+less 47.1 ps of reconvergence credit, is more than the path misses by. The swaps cannot mend it.
+Setup lost 40.6 ps between the global route's estimate and the extraction (run B: 32.8 ps).
+
+A cell in the orientation of the other row
+------------------------------------------
+
+The project's IR check stopped on this database with PSM-0069 on both rails: ``hold51225``, a
+BUFx2 that the hold stage's repair added at (26.41, 114.21) um beside the local unit's first
+SRAM, stands R0 in a row whose orientation is MX, so its VDD pin lies on the VSS rail and its VSS
+pin on the VDD rail. A session that compared each core cell's orientation with its row's found
+none such in the tree stage's database and this one cell in the hold stage's and every later
+database. The hold stage legalises with ``detailed_placement -incremental``, which leaves a new
+cell that already stands on a free site where the resizer put it, in the orientation that the
+resizer gave it. The sign-off run's LVS fails on the same cell (two shorts of VDD to VSS, and
+its two supply pins open). ``flow/hold.tcl`` now turns every cell to its row's orientation after
+its legalisation (one cell on run C's hold database, with its corner kept in place); that change
+came after run C and has not been through a run.
+
+The ECO stage's repair with routing, on the extraction
+------------------------------------------------------
+
+The round of repair with routing (``ECO_REPAIR=1``, off by default) was run on run C's routed
+database outside ``make`` (``flow/eco.tcl`` with its own results folder, eight threads), with the
+changes of this commit: the repair times on the extraction, and the wires of the signal nets of
+every cell within 0.1 um of a new or changed cell are taken off before the detailed route.
+
+- The checks listed 2 launch registers, 7 tree buffers and 227 fast-corner hold endpoints. With
+  the registers made SDFHx3 and the buffers BUFx16f, setup on the extraction read -79.3 ps at SS,
+  against -61.0 ps before.
+- ``repair_design`` found 649 slew misses and put 631 buffers in 610 nets (182 cells resized);
+  setup repair then read +10.3 ps and SS hold repair added 20 buffers, and the fast-corner list
+  330 buffers. Setup here is read with the changed nets unannotated, which is short of their
+  wire.
+- 2,206 nets changed and 11,088 more belong to neighbouring cells: 8,931 wires were taken off.
+- The detailed router stopped on ``DRT-1231`` 2.5 minutes into its first iteration, on the SE
+  pin of ``u_input_n.slot_port[154]``, whose net had not changed. The stage took that net's wire
+  off and routed again in a new session: 8,189 markers in the report of its first iteration,
+  1,054 after the third, 9 after the eleventh, and none at the end, after 55.9 minutes, 33 GB at
+  most. So with the neighbours' wires off and a new session after the stop, the router converges
+  where the first try's (``runs/18_eco_reroute.rst``) stayed at 5,132.
+
+The checks on the new extraction, before the round's swaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (func)
+     - Before the round
+     - After the round
+   * - setup, SS
+     - -61.0 ps
+     - -145.8 ps
+   * - hold, SS / TT / FF
+     - -1.3 / -9.3 / -25.3 ps
+     - +5.2 / -3.9 / -23.3 ps
+   * - pins over the slew limit, SS / TT / FF
+     - 845 / 293 / 215
+     - 337 / 136 / 117
+   * - SRAM write inputs: setup at SS; hold at FF
+     - -28.0 ps; -11.7 ps
+     - -59.1 ps; -23.3 ps
+   * - compare to stall, SS
+     - +0.9 ps
+     - -36.2 ps
+
+Slew misses fell by 60%, but setup is far worse. On the worst path, the same as before the
+round, the launch register made SDFHx3 takes 104.9 ps from its clock, against 67.2 ps as SDFHx1,
+and its larger clock pin brings its clock 16.4 ps later (456.8 against 440.4 ps); a BUFx2 that
+the electrical repair put on the path takes 60.1 ps. So the register swap, chosen for a weak
+driver on the old route, costs here, and the repair's buffers were timed without their wires.
+After the first round of swaps that followed, the checks read setup -135.4 ps at SS, hold +5.1,
+-4.0 and -13.6 ps at SS, TT and FF, and 271, 130 and 117 slew pins. The round stays off by
+default; its database did not go on to the finish stage.
+
+.. image:: route_layout_20.png
+
+Run C's final database as drawn by ``flow/layout_image.py`` from the finish stage's DEF (``make
+route-image``).

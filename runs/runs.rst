@@ -466,5 +466,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - 321 hold buffers and 3,841 on scan inputs at the hold stage; 15,202 um2 of cells; 449 pins over the slew limit after the second route
      - 20_scan_hold_margin.rst
+   * - C, detailed route and the ECO stage
+     - 300fbfd
+     - to GDS; sign-off run stopped by the memory limit
+     - -61.0 routed; -60.8 after two swap rounds
+     - -1.77
+     - +10.7 at SS, +5.6 at TT, -14.7 at FF (func, project's check)
+     - ``-``
+     - 0 router markers, 65.7 minutes on twelve threads
+     - 831,484 um routed; 480 / 263 / 205 pins over the slew limit at SS / TT / FF; one hold buffer in the other row's orientation (grid, LVS and IR checks fail on it)
+     - 20_scan_hold_margin.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
