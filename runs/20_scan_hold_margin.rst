@@ -254,6 +254,70 @@ After the first round of swaps that followed, the checks read setup -135.4 ps at
 -4.0 and -13.6 ps at SS, TT and FF, and 271, 130 and 117 slew pins. The round stays off by
 default; its database did not go on to the finish stage.
 
+The sign-off run on run C's final database
+------------------------------------------
+
+A first ``signoff run ... --record`` (``-j 4``) was made while the ECO experiment's detailed
+router ran beside it: with the router at 33 GB and sign-off's own process at 7 GB the machine ran
+out of memory, and the kernel ended sign-off's main process. An ``--only
+slack,electrical,clocks,power,ir`` run (``-j 2``, not recorded) then gave the slack and slew
+figures, and after the experiment the whole run was made again with ``--record`` (``-j 4``,
+2,001 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, placement, crossings, equiv, rtl, bench, coverage,
+       mutants, gatesim, macros, parasitics, corners, exceptions, constrained, sdc, goals
+     - pass
+   * - drc
+     - pass (52 of 256 windows drawn)
+   * - routing
+     - fail: one short of VDD to VSS on M1 at (26.406, 114.210) um, ``hold51225``
+   * - grid, lvs
+     - open: the same cell's supply pins cut off, two shorts of VDD to VSS
+   * - slack
+     - open: setup -60.8 ps at SS (59 of 20,820 endpoints); hold -14.7 ps at FF (119 endpoints)
+       in both modes; hold at SS passes
+   * - electrical
+     - open: 480 / 263 / 205 pins over the slew limit at SS / TT / FF, worst
+       ``u_switch_b/place36393/A`` at 323.1 ps
+   * - clocks
+     - open: clock slew 115.34 ps at TT at ``u_input_e.slot_port[77]``, 3 of 9,994 register clock
+       pins over 50 ps; port skew passes
+   * - power, ir
+     - open: the same refusal of ``macro_mw = -2.43`` as on every routed database
+
+Verdict: SIGNOFF FAIL, with routing failed and grid, power, ir, lvs, slack, clocks and
+electrical open. ``runs/signoff.csv`` holds the run's figures (setup -0.060774 ns, hold
+-0.014682 ns, 829,417 um of wire, 12,727.2 um2 of cells). The hold miss at SS of the old route
+(-9.4 ps, on a link input) is gone.
+
+Views and checks on run C's final database
+------------------------------------------
+
+``make views`` and ``make views-check`` (after the sign-off run, whose netlist the check reads)
+on run C's final database:
+
+- the LEF and the GDS agree: 159.570 um square, 1,365 of 1,365 pins found by label and shape on
+  M4, M5 and M9, the keep-out 25 um square at (132.41, 132.41) um open on M1 to M4 with no shape
+  below M5, and the ten SRAMs left as empty cells;
+- the netlist view equals the one written from the database and the one that sign-off simulated
+  and compared (101,160 instances, 1,365 ports);
+- each mode's SDC reads back (func 1,250 ps with ``scan_en`` 0, shift 10,000 ps with 1; 678 input
+  and 680 output budgets);
+- the aged slow-corner Liberty model equals the block's own timing within 5 ps at every port
+  (680 ports for clock to output, 678 for setup and hold).
+
+The project's other checks on it: ``make scan-shift`` passes (9,986 flops on eight chains of
+1,248 and 1,249, no mismatch, safety outputs low in 6,265 samples), ``make check`` passes
+(utilisation 63.07%, SLVT 14.0% of 100,492 cells; copies 19,345 and 18,857 cells with 2,044
+registers each), ``make timing-report`` fails with the slack and slew misses above, and ``make
+check-clock`` fails: 80 of the 261 nets above the leaf buffers have wire on M2 to M5 away from
+their pins (156, 301, 484 and 631 um, against 4,018 and 3,016 um on M6 and M7).
+
 .. image:: route_layout_20.png
 
 Run C's final database as drawn by ``flow/layout_image.py`` from the finish stage's DEF (``make

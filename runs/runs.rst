@@ -468,7 +468,7 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 20_scan_hold_margin.rst
    * - C, detailed route and the ECO stage
      - 300fbfd
-     - to GDS; sign-off run stopped by the memory limit
+     - to GDS and the whole sign-off run (recorded): SIGNOFF FAIL
      - -61.0 routed; -60.8 after two swap rounds
      - -1.77
      - +10.7 at SS, +5.6 at TT, -14.7 at FF (func, project's check)

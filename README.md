@@ -2,9 +2,9 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. With the denser power grid and repair with margins on the global route (commit 97fd61f), the flow routes with no router marker after 22 iterations (812,146 um, runs/17_repair_before_route.rst). The ECO stage had written its database after the kit's extraction, which drops the router's patches; that made the sign-off routing, DRC and LVS checks fail and the detailed router, run again, count over a million markers. With the database written first (commit 6c804c9), a sign-off run on the ECO stage's database (signoff 1.6d, not recorded) passes routing, DRC and LVS, as well as equivalence and the RTL comparison of the run before, and the project's lockstep, floorplan and static IR checks pass on it (2.43% and 2.79%). Still open on that database: setup -86.9 ps at SS on the local input unit (a register of its gated receive clock against the register tree, with no common clock buffer to take the derates off), hold -9.4 ps at SS and -16.6 ps at FF, 170 pins over the slew limit at SS, one clock pin at 53.25 ps at TT, clock nets above the leaves with wire below M6, and the command's `power` and `ir` checks, which refuse the locked SRAM power (all in `signoff/pending`). A round of repair with routing before the swaps is in the ECO stage but off by default (`ECO_REPAIR=1`): its detailed router stopped on a pin without an access point, and run again in the same session it left 5,132 markers, 2,536 of them shorts (runs/18_eco_reroute.rst). The whole sign-off run with `--record` has not been repeated since the first routed pass.
+**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. With the denser power grid and repair with margins on the global route (commit 97fd61f), the flow routes with no router marker after 22 iterations (812,146 um, runs/17_repair_before_route.rst). The ECO stage had written its database after the kit's extraction, which drops the router's patches; that made the sign-off routing, DRC and LVS checks fail and the detailed router, run again, count over a million markers. With the database written first (commit 6c804c9), a sign-off run on the ECO stage's database (signoff 1.6d, not recorded) passes routing, DRC and LVS, as well as equivalence and the RTL comparison of the run before, and the project's lockstep, floorplan and static IR checks pass on it (2.43% and 2.79%). Still open on that database: setup -86.9 ps at SS on the local input unit (a register of its gated receive clock against the register tree, with no common clock buffer to take the derates off), hold -9.4 ps at SS and -16.6 ps at FF, 170 pins over the slew limit at SS, one clock pin at 53.25 ps at TT, clock nets above the leaves with wire below M6, and the command's `power` and `ir` checks, which refuse the locked SRAM power (all in `signoff/pending`). A round of repair with routing before the swaps is in the ECO stage but off by default (`ECO_REPAIR=1`): its detailed router stopped on a pin without an access point, and run again in the same session it left 5,132 markers, 2,536 of them shorts (runs/18_eco_reroute.rst). The whole sign-off run with `--record` was repeated on run C's database (below).
 
-The flow changed after those figures: the tree stage now hangs the clock gates and the SRAM leaf buffers on the register tree, so that gated and free registers share the tree's trunk and upper levels (the tree builder had given the gates a tree of their own from the clock port, which took about 85 ps from the worst setup paths), and the global-route stage routes the whole block again after its repair, since the incremental route of the repaired nets sent 65 of them on detours of up to 214 um (runs/19_tree_trunk.rst). On the new tree the global route reads setup -31.4 ps and hold -65.9 ps at SS before the stage's repair, against -99.7 ps and -75.2 ps on the old tree, and the stage ends at setup -4.6 ps and hold -1.8 ps, against -64.2 ps and +9.9 ps (run B of runs/19_tree_trunk.rst, commit 567efb9's flow). Its detailed route ends with no router marker, and after the ECO stage's first round of swaps the project's checks on the extracted route read setup -21.0 ps at SS (against -86.9 ps on the old tree), hold -9.7, -18.3 and -29.3 ps at SS, TT and FF (scan inputs in `u_switch_a`), and 490, 294 and 244 pins over the slew limit; the sign-off run on this flow's database has not been made. Run C (runs/20_scan_hold_margin.rst, commit e9a8551's flow, rebuilt from synthesis on a new machine) gives the scan inputs a 15 ps hold margin at the fast-corner hold stage, since they were the worst hold endpoints of run B's route; a margin for every endpoint had put 1,180 buffers on data paths and SRAM inputs and was dropped. Its global-route stage ends at setup -20.4 ps and hold +10.5 ps at SS, with 449 pins over the slew limit on the second global route's estimate, whose worst nets run along guides of about three times their half-perimeter. It routes with no router marker in 65.7 minutes, and after the ECO stage's swaps the project's checks on the extracted route read setup -60.8 ps at SS (a gated launch register of `u_input_l` clocked 117.6 ps after its capture register), hold +10.7, +5.6 and -14.7 ps at SS, TT and FF (data inputs of `u_switch_b`'s crossbar at FF), and 480, 263 and 205 pins over the slew limit. One hold buffer of the hold stage stands in the orientation of the other row, so its supply pins short VDD to VSS: sign-off's grid and LVS checks and the project's IR check fail on it, and the hold stage now turns every cell to its row's orientation (not yet run). The whole sign-off run on run C's database was stopped by the memory limit while a routing experiment ran beside it. On the same global-route database a resistance-aware second global route reads setup +5.2 ps and 346 slew pins, and the global-route stage now routes so; no detailed route has been made with it. The figures in the table below come from the flow of commit 1608298 unless a row says otherwise.
+The flow changed after those figures: the tree stage now hangs the clock gates and the SRAM leaf buffers on the register tree, so that gated and free registers share the tree's trunk and upper levels (the tree builder had given the gates a tree of their own from the clock port, which took about 85 ps from the worst setup paths), and the global-route stage routes the whole block again after its repair, since the incremental route of the repaired nets sent 65 of them on detours of up to 214 um (runs/19_tree_trunk.rst). On the new tree the global route reads setup -31.4 ps and hold -65.9 ps at SS before the stage's repair, against -99.7 ps and -75.2 ps on the old tree, and the stage ends at setup -4.6 ps and hold -1.8 ps, against -64.2 ps and +9.9 ps (run B of runs/19_tree_trunk.rst, commit 567efb9's flow). Its detailed route ends with no router marker, and after the ECO stage's first round of swaps the project's checks on the extracted route read setup -21.0 ps at SS (against -86.9 ps on the old tree), hold -9.7, -18.3 and -29.3 ps at SS, TT and FF (scan inputs in `u_switch_a`), and 490, 294 and 244 pins over the slew limit; the sign-off run on this flow's database has not been made. Run C (runs/20_scan_hold_margin.rst, commit e9a8551's flow, rebuilt from synthesis on a new machine) gives the scan inputs a 15 ps hold margin at the fast-corner hold stage, since they were the worst hold endpoints of run B's route; a margin for every endpoint had put 1,180 buffers on data paths and SRAM inputs and was dropped. Its global-route stage ends at setup -20.4 ps and hold +10.5 ps at SS, with 449 pins over the slew limit on the second global route's estimate, whose worst nets run along guides of about three times their half-perimeter. It routes with no router marker in 65.7 minutes, and after the ECO stage's swaps the project's checks on the extracted route read setup -60.8 ps at SS (a gated launch register of `u_input_l` clocked 117.6 ps after its capture register), hold +10.7, +5.6 and -14.7 ps at SS, TT and FF (data inputs of `u_switch_b`'s crossbar at FF), and 480, 263 and 205 pins over the slew limit. One hold buffer of the hold stage stands in the orientation of the other row, so its supply pins short VDD to VSS: sign-off's grid and LVS checks and the project's IR check fail on it, and the hold stage now turns every cell to its row's orientation (not yet run). The whole sign-off run with `--record` on run C's final database (signoff 1.6d) ends SIGNOFF FAIL: 20 checks pass, DRC among them; routing fails and grid and LVS are open on that one cell; slack, electrical and clocks are open with the figures above and a clock slew of 115.34 ps at TT on 3 of 9,994 register clock pins; and power and IR refuse the locked SRAM power as before. The hand-off views of that database are written and pass their read-back (`make views-check`). On the same global-route database a resistance-aware second global route reads setup +5.2 ps and 346 slew pins, and the global-route stage now routes so; no detailed route has been made with it. The figures in the table below come from the flow of commit 1608298 unless a row says otherwise.
 
 **RTL freeze** is at commit 300fbfd, the last change to `rtl/`. The RTL was first frozen at 4999eeb and changed once since, for review rows R3-5 (a replayed clear erased the mismatch or UE that caused the replay, so writes now execute only at the first read of their slot), R3-4 (any configuration response armed the injection, so only the `INJECT` write's own response arms it now) and R2-2 (two uncorrectable words found at the buffer read now raise the fatal fault), and so that `INJECT` bit 7 reaches the grant banks, which no test could make mismatch before. Each new bench step fails on the RTL before 300fbfd (runs/10_rtl_faults.rst). Later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
@@ -28,17 +28,17 @@ The flow changed after those figures: the tree stage now hangs the clock gates a
 | Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | met (RTL 300fbfd, commit bb75227) | `make cts`, runs/16_fence_spread.rst |
 | Hold after the clock tree, placement parasitics | WNS at least 0 | +0.11 ps at SS after 1,815 buffers; -0.09 ps at FF after 577 more (commit bb75227): not met at FF by 0.09 ps | `make cts`, `make hold`, runs/16_fence_spread.rst |
 | Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | registers clocked 320.7 to 428.0 ps (mean 363.5 ps, placement parasitics, commit bb75227); not judged by the sign-off command on this pass | `make cts`, runs/16_fence_spread.rst |
-| Global route overflow, signals on M2 to M7 | none | none after each of the stage's three routes, 985,981 um of wire at the end (commit 567efb9's flow); none after 12 overflow iterations, 965,549 um, and after the repair's incremental route (commit 97fd61f's flow) | `make global_route`, runs/19_tree_trunk.rst, runs/17_repair_before_route.rst |
+| Global route overflow, signals on M2 to M7 | none | none left after each of the stage's three routes in run C (998,166 um at the end; its first and second routes needed overflow iterations, runs/20_scan_hold_margin.rst); none after each route of run B (985,981 um, commit 567efb9's flow) | `make global_route`, runs/20_scan_hold_margin.rst, runs/19_tree_trunk.rst |
 | Detailed routing markers | none | none after 17 iterations with no bound in 65.7 minutes on twelve threads (run C, commit e9a8551's flow, 831,484 um of wire); none after 22 iterations (commit 97fd61f's flow, 812,146 um, 121 minutes); earlier floorplans stalled at 6,766 and more | `make route`, runs/20_scan_hold_margin.rst, runs/17_repair_before_route.rst |
 | Setup and hold after routing | WNS at least 0 | run C's final database (commit e9a8551's flow), the project's aged-corner report on its extraction: setup -60.8 ps at SS (59 endpoints, `u_input_l.slot_port`, launched by a register of the unit's gated receive clock); hold +17.1 ps at SS and -14.7 ps at FF (119 endpoints, `u_switch_b` crossbar words), both modes: not met. The old tree's route (commit 97fd61f's flow): setup -86.9 ps, hold -9.4 ps at SS and -16.6 ps at FF in sign-off | `make timing-report`, runs/20_scan_hold_margin.rst, runs/18_eco_reroute.rst |
-| Max transition, data and clock nets | 90 ps and 50 ps | run C: 480 pins over at SS, 263 at TT, 205 at FF (worst 323.2 ps, on nets routed along detoured guides); clock slew not read on run C (the old route: 53.25 ps at TT on 1 of 9,994 register clock pins): not met | `make timing-report`, runs/20_scan_hold_margin.rst, runs/18_eco_reroute.rst |
+| Max transition, data and clock nets | 90 ps and 50 ps | run C: 480 pins over at SS, 263 at TT, 205 at FF (worst 323.2 ps, on nets routed along detoured guides); clock slew 115.34 ps at TT on 3 of 9,994 register clock pins (the old route: 53.25 ps on 1): not met | `make timing-report`, runs/20_scan_hold_margin.rst, runs/18_eco_reroute.rst |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | 80 of 261 upper nets with wire on M2 to M5 away from their pins on run C's final database (79 of 298 on the old route): not met | `make check-clock`, runs/20_scan_hold_margin.rst |
 | Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass on run C's final netlist (9,986 flops on chains of 1,248 and 1,249, outputs low in 6,265 samples) | `make scan-shift`, runs/20_scan_hold_margin.rst |
 | SLVT share | at most 32% of cells | 14.0% of 100,492 cells on run C's final database; 15.1% of 95,797 on the old route | `make check`, runs/20_scan_hold_margin.rst, runs/18_eco_reroute.rst |
 | Starting utilisation, square outline | 46% | 46.06% (155.25 um core, RTL 300fbfd), 57% placed, 61% after the clock tree | `make floorplan`, `make check`, CI (runs/09_copies_north_south.rst) |
 | North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | empty on the placed database | `make check` |
 | Static IR drop, each rail, SRAMs at 2 mW | at most 3% | run C's final database: no figure, the check stopped on one cell whose supply pins lie on the other rails (runs/20_scan_hold_margin.rst); 2.43% on VDD, 2.79% on VSS on the ECO stage's routed database of commit 97fd61f's flow with its SPEF (76.30 mW); 2.37% and 2.73% on its hold stage's database | `scripts/ir_check.tcl` (the command of `make ir-check`) by hand, runs/18_eco_reroute.rst, runs/17_repair_before_route.rst; the command gives no figure (`signoff/pending`) |
-| DRC and LVS | no error beyond a stock block's | run C: LVS fails on one hold buffer left in the other row's orientation (two shorts of VDD to VSS, its supply pins open; sign-off's grid check fails on the same cell), DRC not read (the run was stopped by the memory limit); the old route passed DRC, LVS and the routing check | `signoff run ...` (not recorded), runs/20_scan_hold_margin.rst, runs/18_eco_reroute.rst |
+| DRC and LVS | no error beyond a stock block's | run C: LVS fails on one hold buffer left in the other row's orientation (two shorts of VDD to VSS, its supply pins open; sign-off's grid check fails on the same cell), DRC passes; routing fails on the same cell's short; the old route passed DRC, LVS and the routing check | `signoff run ... --record`, runs/20_scan_hold_margin.rst, runs/18_eco_reroute.rst |
 
 ## Use
 
