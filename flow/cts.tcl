@@ -61,6 +61,8 @@ proc register_taps {} {
         foreach term [$net getITerms] {
             set inst [$term getInst]
             if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            # A gate's own driver is no tap for others.
+            if {[string match clkbuf_gate_* [$inst getName]]} continue
             if {[[$inst findITerm Y] getNet] eq "NULL"} continue
             lappend taps [tap_at $inst]
             lappend nets [[$inst findITerm Y] getNet]
@@ -127,33 +129,167 @@ proc remove_unused_tree_buffers {} {
 
 # GATE BALANCE
 # Each gate moves to the register tap that brings its registers to the mean arrival of the free
-# ones. The gates load the taps that they join, so the arrivals are measured again and the gates
-# placed a second time.
-for {set pass 1} {$pass <= 2} {incr pass} {
-    set taps [register_taps]
+# ones. On run C's tree the earliest taps within reach, the four nets of the tree's second level,
+# took 13 to 24 gates each: their slew at the gates' clock pins was 84 to 168 ps on this stage's
+# estimate and up to 244 ps when routed, and the gated registers ended 75 ps before to 73 ps after
+# the free mean when routed. Run C's setup misses (u_input_l's receive registers, +26 ps) and its
+# hold misses at FF (u_switch_b's crossbar, +73 ps) lay on those gates (runs/21_gate_taps.rst).
+# So a gate now either joins a tap's net directly, at most three gates to a net and within
+# 80 um, or takes a driver of its own, a BUFx12f placed at the tap's buffer, so that the tap's
+# net carries a short stub and the driver one wire to its gate. A driver with its wire adds 33 to
+# 45 ps on this stage's estimate, the gaps between the levels of the tree, and with one load it
+# may reach a gate 120 um away. After each pass the arrivals are measured again, since the gates
+# and drivers load the taps that they join; a later pass moves a gate that misses by more than
+# 10 ps when the move is predicted to gain 5 ps, from the delay that its present connection gave.
+# A pass that leaves the largest miss larger is undone, and the passes end there.
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set driver_index 0
+set direct_limit 3
+proc gate_misses {} {
     set arrivals {}
     foreach pin [all_registers -clock clk_noc -clock_pins] {
         dict lappend arrivals [gate_above $pin] [get_property $pin arrival_max_rise]
     }
     set free_mean [mean [dict get $arrivals free]]
-    set misses {}
+    set result {}
     foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-        set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-        lappend misses [expr {abs([mean [dict get $arrivals [get_full_name $gate]]] - $free_mean)}]
-        set below [expr {[mean [dict get $arrivals [get_full_name $gate]]] - [get_property $clock_pin arrival_max_rise]}]
-        set term [sta::sta_to_db_pin $clock_pin]
-        lassign [[$term getInst] getLocation] x y
-        lassign [nearest_tap $taps $x $y [expr {$free_mean - $below}]] miss arrival net
-        if {$net eq ""} { error "CTS: no register tap within reach of [get_full_name $gate]" }
-        if {$net eq [$term getNet]} continue
+        set gated [mean [dict get $arrivals [get_full_name $gate]]]
+        lappend result $gate [expr {$gated - $free_mean}] $free_mean $gated
+    }
+    return $result
+}
+proc report_gate_misses {label misses} {
+    set values {}
+    foreach {gate miss free_mean gated} $misses { lappend values [expr {abs($miss)}] }
+    set worst [tcl::mathfunc::max {*}$values]
+    puts [format "CTS gate balance %s: gated registers off the free mean by %.1f ps on average, %.1f at most" \
+        $label [mean $values] $worst]
+    return $worst
+}
+proc output_arrival {inst} { get_property [get_pins [$inst getName]/Y] arrival_max_rise }
+proc gate_term {gate} { sta::sta_to_db_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] }
+# A gate's own driver, or NULL.
+proc gate_driver {term} {
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_gate_* [[$driver getInst] getName]]} { return NULL }
+    return [$driver getInst]
+}
+# How each gate is connected, to undo a pass.
+proc gate_state {} {
+    set state {}
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+        set term [gate_term $gate]
+        set driver [gate_driver $term]
+        if {$driver eq "NULL"} {
+            dict set state [get_full_name $gate] [list [$term getNet]]
+        } else {
+            dict set state [get_full_name $gate] [list [$term getNet] $driver [[$driver findITerm A] getNet] {*}[$driver getLocation]]
+        }
+    }
+    return $state
+}
+proc restore_gates {state} {
+    dict for {name connection} $state {
+        set term [gate_term [get_cells $name]]
+        lassign $connection net driver input x y
         $term disconnect
         $term connect $net
+        if {$driver ne ""} {
+            [$driver findITerm A] disconnect
+            [$driver findITerm A] connect $input
+            $driver setLocation $x $y
+        }
     }
-    remove_unused_tree_buffers
-    puts [format "CTS gate balance pass %d: %d taps, gated registers off the free mean by %.1f ps on average, %.1f at most, before the pass" \
-        $pass [llength $taps] [mean $misses] [tcl::mathfunc::max {*}$misses]]
-    estimate_parasitics -placement
 }
+set misses [gate_misses]
+set worst [report_gate_misses "before" $misses]
+set first 1
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set state [gate_state]
+    set taps [register_taps]
+    set direct_loads {}
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+        set term [gate_term $gate]
+        if {[gate_driver $term] eq "NULL"} { dict incr direct_loads [$term getNet] }
+    }
+    set moved 0
+    foreach {gate miss free_mean gated} $misses {
+        if {$pass > 1 && abs($miss) <= 10.0} continue
+        set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        set term [sta::sta_to_db_pin $clock_pin]
+        lassign [[$term getInst] getLocation] x y
+        set clock_arrival [get_property $clock_pin arrival_max_rise]
+        set wanted [expr {$clock_arrival - $miss}]
+        set driver [gate_driver $term]
+        # The delay from a tap's output to the clock pin: measured through the present connection,
+        # unless on the tree builder's own tree, and shifted by the estimated change of wire.
+        set measured ""
+        if {$pass > 1} {
+            set source [expr {$driver eq "NULL" ? [[$term getNet] getFirstOutput] : [[[$driver findITerm A] getNet] getFirstOutput]}]
+            lassign [[$source getInst] getLocation] source_x source_y
+            set measured [expr {$clock_arrival - [output_arrival [$source getInst]]}]
+            set measured_distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($dbu)}]
+        }
+        set best {}
+        foreach tap $taps {
+            lassign $tap arrival tap_x tap_y net
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+            foreach use_driver {0 1} {
+                if {$distance > ($use_driver ? 120 : 80)} continue
+                if {!$use_driver && $net ne [$term getNet] && [dict exists $direct_loads $net] && [dict get $direct_loads $net] >= $direct_limit} continue
+                if {$measured ne "" && $use_driver == ($driver ne "NULL")} {
+                    set delay [expr {$measured + ($use_driver ? 0.1 : 0.15) * ($distance - $measured_distance)}]
+                } else {
+                    set delay [expr {$use_driver ? 35.0 + 0.1 * $distance : 5.0 + 0.15 * $distance}]
+                }
+                set score [expr {abs($arrival + $delay - $wanted)}]
+                if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $net $tap_x $tap_y $use_driver] }
+            }
+        }
+        if {$best eq ""} { error "CTS: no register tap within reach of [get_full_name $gate]" }
+        lassign $best score net tap_x tap_y use_driver
+        if {$pass > 1 && $score > abs($miss) - 5.0} continue
+        if {$driver eq "NULL"} { dict incr direct_loads [$term getNet] -1 }
+        if {!$use_driver} {
+            $term disconnect
+            $term connect $net
+            dict incr direct_loads $net
+        } else {
+            if {$driver eq "NULL"} {
+                set driver [odb::dbInst_create [ord::get_db_block] $driver_master clkbuf_gate_$driver_index]
+                set output [odb::dbNet_create [ord::get_db_block] clkbuf_gate_net_$driver_index]
+                incr driver_index
+                $output setSigType CLOCK
+                [$driver findITerm Y] connect $output
+                $term disconnect
+                $term connect $output
+            }
+            [$driver findITerm A] disconnect
+            [$driver findITerm A] connect $net
+            $driver setLocation $tap_x $tap_y
+            $driver setPlacementStatus PLACED
+        }
+        incr moved
+    }
+    # The tree builder's own tree for the gates goes after the first pass; drivers that lose their
+    # gate stay until the passes end, so that a pass can be undone.
+    if {$first} { remove_unused_tree_buffers; set first 0 }
+    estimate_parasitics -placement
+    set new_misses [gate_misses]
+    set new_worst [report_gate_misses "pass $pass, $moved gates moved" $new_misses]
+    if {$pass > 1 && $new_worst > $worst} {
+        restore_gates $state
+        estimate_parasitics -placement
+        set misses [gate_misses]
+        report_gate_misses "pass $pass undone" $misses
+        break
+    }
+    set misses $new_misses
+    if {$pass > 1 && $new_worst >= $worst - 1.0} { set worst $new_worst; break }
+    set worst $new_worst
+}
+remove_unused_tree_buffers
+estimate_parasitics -placement
 set taps [register_taps]
 
 # SRAM LEAF BUFFERS
