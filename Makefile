@@ -320,7 +320,7 @@ image: $(RESULTS)/3_3_repair.odb
 
 # The routed layout of the README, from the finish stage's DEF.
 route-image: $(RESULTS)/6_final.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/6_final.def runs/route_layout_20.png
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/6_final.def runs/route_layout_21.png
 
 # EARLY SIGN-OFF
 EARLY_ODB ?= $(RESULTS)/3_3_repair.odb

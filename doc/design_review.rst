@@ -70,13 +70,13 @@ The status column gives what has been run. Testbench runs are named by their plu
      - serious
      - Each SRAM clock pin has a leaf buffer of its own, and the SRAM clock arrives about 20 ps before its launching flops at FF.
      - CTS and routed timing at FF and aged SS, with the clock slew at the SRAM pins and the hold-buffer count in the run record.
-     - partly run, not met: each SRAM clock pin has its own BUFx12f 3 um away, with 26 to 28 ps of clock slew at the slow corner. On the placement with the fences at 52%, 3,800 hold buffers at SS and 774 at FF were added, and at FF the SRAMs are clocked between 4.1 ps after and 24.8 ps before their launching registers, against the 20 ps lead: the leaf buffer hangs on the nearest tap of the tree, whose arrivals are too coarse for a closer aim (``runs/08_fences_at_half.rst``). On the first routed pass, which still has 1,022 shorts, hold misses by 141.0 ps at SS and 120.5 ps at FF, the worst into scan inputs. On the second pass (RTL 300fbfd, ``runs/09_copies_north_south.rst``) the SRAM clock pins are reached 325.3 to 364.6 ps after the pin at the slow corner, with 26.2 to 28.3 ps of slew, against a register mean of 360.1 ps. The routed SRAM input and read paths are reported by the ECO stage's checks, which that pass did not reach. On run C (``runs/20_scan_hold_margin.rst``) the hold stage's FF leads are -7.7 to +18.5 ps, and the final database's routed checks read SRAM write-input hold -6.4 ps at FF and setup -27.7 ps at SS, read paths -3.8 ps at SS: not met.
+     - partly run, not met: each SRAM clock pin has its own BUFx12f 3 um away, with 26 to 28 ps of clock slew at the slow corner. On the placement with the fences at 52%, 3,800 hold buffers at SS and 774 at FF were added, and at FF the SRAMs are clocked between 4.1 ps after and 24.8 ps before their launching registers, against the 20 ps lead: the leaf buffer hangs on the nearest tap of the tree, whose arrivals are too coarse for a closer aim (``runs/08_fences_at_half.rst``). On the first routed pass, which still has 1,022 shorts, hold misses by 141.0 ps at SS and 120.5 ps at FF, the worst into scan inputs. On the second pass (RTL 300fbfd, ``runs/09_copies_north_south.rst``) the SRAM clock pins are reached 325.3 to 364.6 ps after the pin at the slow corner, with 26.2 to 28.3 ps of slew, against a register mean of 360.1 ps. The routed SRAM input and read paths are reported by the ECO stage's checks, which that pass did not reach. On run C (``runs/20_scan_hold_margin.rst``) the hold stage's FF leads are -7.7 to +18.5 ps, and the final database's routed checks read SRAM write-input hold -6.4 ps at FF and setup -27.7 ps at SS, read paths -3.8 ps at SS: not met. On run E (``runs/21_gate_taps.rst``) the hold stage's FF leads are -2.8 to +19.2 ps, and the project's report on the final database reads SRAM write-input hold -16.4 ps at FF (80 endpoints) and the worst setup path of the block, -45.7 ps at SS, on an SRAM read path of ``u_input_l``: not met.
    * - DR-10
      - Sixty ``ICGx1`` gates for 1,400 flops give about 215 ps of clock slew against 50 ps, and a gate's enable needs about 130 ps of setup, not 33.
      - serious
      - Each gate drives a leaf buffer and the gated nets are listed for the tree builder. The stall drives no gate enable, because the restore goes through D-input multiplexers a cycle after the mismatch, from a register. The gate's setup is therefore off the compare-to-stall path.
      - CTS and routed timing at FF and aged SS, with the compare-to-stall path through the gate setup and the clock slew report.
-     - partly run: on the placed database the compare-to-stall path has +152.1 ps and the gate enables at least +323.5 ps with ideal clocks (``runs/05_front_entries_placement.rst``). After the clock tree of ``runs/08_fences_at_half.rst`` each of the 62 gates drives only buffers of its own tree, none a register directly, with 28.9 ps of slew at the gate output and at most 52.8 ps at a register clock pin at the typical corner (placement parasitics, against 60 ps). The gated nets are not listed to the tree builder, which builds a tree under each gate by itself. On run C's final database, routed and extracted, the compare-to-stall path has +14.9 ps and the gate enables +249.9 ps at SS (``runs/20_scan_hold_margin.rst``); the clock slew at the register pins was not read there.
+     - partly run: on the placed database the compare-to-stall path has +152.1 ps and the gate enables at least +323.5 ps with ideal clocks (``runs/05_front_entries_placement.rst``). After the clock tree of ``runs/08_fences_at_half.rst`` each of the 62 gates drives only buffers of its own tree, none a register directly, with 28.9 ps of slew at the gate output and at most 52.8 ps at a register clock pin at the typical corner (placement parasitics, against 60 ps). The gated nets are not listed to the tree builder, which builds a tree under each gate by itself. On run C's final database, routed and extracted, the compare-to-stall path has +14.9 ps and the gate enables +249.9 ps at SS (``runs/20_scan_hold_margin.rst``); the clock slew at the register pins was not read there. On run E's final database the compare-to-stall path has +36.4 ps and the gate enables +259.7 ps at SS, and sign-off reads at most 42.16 ps of clock slew at the register clock pins at TT (``runs/21_gate_taps.rst``).
    * - DR-11
      - With ``NUM_VCS`` = 5 a VC has 12 slots against the 14-cycle credit loop, so one VC alone carries 857 flits in 1,000 cycles.
      - minor

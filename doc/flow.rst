@@ -451,11 +451,23 @@ of its domain.
   tree's trunk to balance the two. A path between a gated and a free register then has no common
   clock buffer, so the early and late derates act on both whole insertion delays: on the route of
   commit 97fd61f's flow that cost the worst setup paths about 85 ps (``runs/18_eco_reroute.rst``).
-  Each gate's clock pin is therefore moved to the buffer of the register tree (or of its trunk)
-  within 80 um whose arrival brings that gate's registers to the mean of the free registers, in
-  two passes, since the gates load the buffers that they join; the gates' own tree is removed.
-  The gates then hang mostly on the tree's second level, and the clock reconvergence credit on
-  such a path is about 49 ps at the slow corner (``runs/19_tree_trunk.rst``).
+  Each gate is therefore hung on the register tree (or its trunk), and the gates' own tree is
+  removed. Run C hung each gate's clock pin straight on the tree buffer within 80 um whose arrival
+  came nearest the gate's target, in two passes. The earliest such buffers, the four of the
+  tree's second level, then took 13 to 24 gates each, and their nets reached 84 to 168 ps of slew
+  at the gates on this stage's estimate and up to 244 ps routed. Routed, the gated registers of
+  run C lay 66 ps before to 73 ps after the mean of the free ones, and its setup misses
+  (``u_input_l``'s receive registers) and fast-corner hold misses (``u_switch_b``'s crossbar
+  words) lay on those gates (``runs/21_gate_taps.rst``). Now a gate either joins a tree buffer's
+  net directly, at most three gates to a net and within 80 um, or takes a BUFx12f driver of its
+  own, placed at the tree buffer, so that the buffer's net carries short stubs and each driver one
+  wire to its gate (within 120 um). A driver and its wire add 33 to 45 ps, about the step between
+  two levels of the tree. The choice is made again in up to six passes from the measured arrivals,
+  a later pass moving only a gate that misses by more than 10 ps when the move is predicted to
+  gain 5 ps; a pass that leaves the largest miss larger is undone. On run C's tree the gated
+  registers then lie 9.8 ps from the free mean on average and 26.4 ps at most, on this stage's
+  estimate. The clock reconvergence credit on a path between a gate's registers and free ones
+  covers the tree down to the buffer where the gate joins.
 - Each SRAM clock pin gets a BUFx12f 3 um from the pin, hung on the buffer of the register tree that
   comes nearest to clocking the SRAM 55 ps before the registers that launch into it at the slow
   corner, which eases the SRAM's 50 ps hold time. At 40 ps the lead at the fast corner was -3 to
@@ -474,7 +486,7 @@ of its domain.
   of setup at SS against -31.4 ps without it (``runs/20_scan_hold_margin.rst``). After its
   incremental legalisation the stage turns every cell to its row's orientation, since the
   legaliser left one hold buffer R0 in a flipped row in run C, with its supply pins on the other
-  rails (not yet run).
+  rails. In runs D and E of ``runs/21_gate_taps.rst`` the step turned one cell and none.
 
 On the placement with front entries (``runs/06_clock_tree.rst``), at the slow corner with
 placement parasitics, the registers are clocked 309.6 to 386.7 ps after the pin (mean 342.4 ps,

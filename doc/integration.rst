@@ -39,7 +39,8 @@ returns. Buses run from bit 0, and each edge is read from west to east (north an
 south to north (east and west). North and south pins are 0.024 x 0.24 um on M5, east and west
 pins 0.24 x 0.024 um on M4, all on the routing tracks. The pin centres below were read from the
 pin stage's database (``2_3_pins.odb``) of the flow at commit 75b29dd, and they follow from
-``flow/pins.tcl`` and the frozen outline alone.
+``flow/pins.tcl`` and the frozen outline alone. Every row was read again on run E's final
+database (``runs/21_gate_taps.rst``), with the same first and last centres and counts.
 
 .. list-table::
    :header-rows: 1
@@ -329,14 +330,13 @@ budgets.
 These figures come from the clock tree stage of the flow at commit 75b29dd (``4_2_hold.odb``,
 after hold repair at both corners), with placement parasitics and the clock wires estimated on M6
 and M7. The slow corner includes the 5% OCV and the 7% aging derate, so its late arrivals are the
-aged ones. On a routed database, the final database of run C (commit e9a8551's flow, with its
-extraction, ``make timing-report``; ``runs/20_scan_hold_margin.rst``), the figures are higher: the
-mean register arrival of ``clk_noc`` is 382.6 ps at SS and 220.3 ps at FF, the register clock pins
-are reached between 278.8 ps (earliest, early) and 489.9 ps (latest, late) at SS and between 160.6
-and 292.5 ps at FF, and the transition at the ``clk_noc`` pin is 51.2 ps at SS and 20.6 ps at FF.
-``clk_safe`` reaches its registers at 39.0 ps (SS) and 22.4 ps (FF) on average, with 16.4 and
-7.7 ps at its pin. That database does not meet its timing (``signoff/pending``), so these are
-not yet the figures of a signed-off tile.
+aged ones. On a routed database, the final database of run E (commit 3c5bc94's flow, with its
+extraction, ``make timing-report``; ``runs/21_gate_taps.rst``), the mean register arrival of
+``clk_noc`` is 376.3 ps at SS and 214.9 ps at FF, and the transition at the ``clk_noc`` pin is
+44.2 ps at SS and 22.2 ps at FF. ``clk_safe`` reaches its registers at 38.9 ps (SS) and 22.3 ps
+(FF) on average, with 16.4 and 7.7 ps at its pin. The sign-off run on that database puts every
+port register within 30.98 ps of the mean at SS. That database does not meet its timing
+(``signoff/pending``), so these are not yet the figures of a signed-off tile.
 
 The budgets of two facing ports overlap. Each tile may take up to 660 ps inside its pins (1,250 ps
 less the 550 ps outside and the 40 ps of uncertainty), and two such paths do not fit in one link.
@@ -416,9 +416,10 @@ first shift edge and before the capture edge.
    * - all eight
      - 9,986
 
-These lengths were stitched by the global placement stage of the flow at commit 75b29dd
-(``SCAN chains 8 lengths ...`` in its log). The chains are cut from one serpentine through the
-placed flops, so their order and their lengths change with each placement. The test program must
+These lengths are those of run E's final netlist (``make scan-shift`` and ``make check``,
+``runs/21_gate_taps.rst``). The chains are stitched at global placement and stitched again by the
+clock tree stage, register by register along each clock net, and cut into eight of equal length,
+so their order changes with each placement and tree. The test program must
 take them from the netlist of the release, from which ``scripts/scan_chains.tcl`` prints each
 chain's length and whether it inverts, and ``make scan-shift`` shifts patterns through all eight.
 

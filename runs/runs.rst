@@ -476,5 +476,25 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 0 router markers, 65.7 minutes on twelve threads
      - 831,484 um routed; 480 / 263 / 205 pins over the slew limit at SS / TT / FF; one hold buffer in the other row's orientation (grid, LVS and IR checks fail on it)
      - 20_scan_hold_margin.rst
+   * - D: run C's tree, cells turned to their rows' orientation, resistance-aware second global route
+     - 300fbfd
+     - global route; stopped in the detailed route
+     - -66.0 before the repair; -5.7 after the second global route
+     - -0.055
+     - -17.7 at SS before the repair; +10.1 after
+     - none left after each route
+     - ``-``
+     - one cell turned at the hold stage
+     - 21_gate_taps.rst
+   * - E: gates on taps of their own (at most three to a net, or a driver of their own)
+     - 300fbfd
+     - to GDS and the whole sign-off run (recorded): SIGNOFF FAIL on four stale pending rows, then SIGNOFF OPEN (24 pass; power, ir, slack, electrical open)
+     - -23.7 after the second global route; -57.6 routed; -45.7 after two swap rounds
+     - -0.47
+     - +1.7 at SS, -16.4 at FF (project's report; SRAM write inputs at FF)
+     - none left after each route
+     - 0 router markers, 72.5 minutes on twelve threads
+     - 99,627 cells; 822,018 um routed; 330 / 150 / 112 pins over the slew limit at SS / TT / FF; clock slew 42.16 ps at TT
+     - 21_gate_taps.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
