@@ -468,6 +468,14 @@ of its domain.
   registers then lie 9.8 ps from the free mean on average and 26.4 ps at most, on this stage's
   estimate. The clock reconvergence credit on a path between a gate's registers and free ones
   covers the tree down to the buffer where the gate joins.
+  Each gate is aimed off the free mean by half the difference between the worst setup slack of
+  the paths that its registers launch and of those that they capture, on this stage's estimate
+  before the gates move, at most 30 ps either way: the read registers of the input units, which
+  capture the SRAM read paths, are clocked later, and the receive and crossbar registers, which
+  launch the tighter paths, earlier. Run E, balanced to the mean, ended with the SRAM read paths
+  of ``u_input_l`` as its worst routed paths (-45.7 ps); with the offsets, run F's global route
+  read -9.35 ps on one endpoint, against -23.7 ps (TNS -0.41 ns) in run E. No detailed route has
+  been made with them (``runs/21_gate_taps.rst``).
 - Each SRAM clock pin gets a BUFx12f 3 um from the pin, hung on the buffer of the register tree that
   comes nearest to clocking the SRAM 55 ps before the registers that launch into it at the slow
   corner, which eases the SRAM's 50 ps hold time. At 40 ps the lead at the fast corner was -3 to

@@ -145,6 +145,32 @@ proc remove_unused_tree_buffers {} {
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set driver_index 0
 set direct_limit 3
+# GATE OFFSETS
+# Balanced to the free mean, run E's gate of u_input_l's read registers sat on the tree's first
+# level, and the SRAM read paths into those registers became the block's worst (-45.7 ps routed),
+# while the paths that the registers launch had 640 to 810 ps to spare (runs/21_gate_taps.rst).
+# So each gate is aimed off the free mean by half the difference between the worst setup slack
+# of the paths that its registers launch and of those that they capture, at most 30 ps either
+# way: later when its registers capture the tighter paths, earlier when they launch them. The
+# slacks are those of this stage's estimate before the gates move.
+set members {}
+foreach pin [all_registers -clock clk_noc -clock_pins] {
+    set gate [gate_above $pin]
+    if {$gate ne "free"} { dict lappend members $gate [get_cells -of_objects $pin] }
+}
+set gate_offsets {}
+dict for {gate cells} $members {
+    set capture 1e9
+    set launch 1e9
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell -filter "lib_pin_name == D"] { set capture [expr {min($capture, [get_property $pin slack_max])}] }
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] { set launch [expr {min($launch, [get_property $pin slack_max])}] }
+    }
+    dict set gate_offsets $gate [expr {max(-30.0, min(30.0, ($launch - $capture) / 2.0))}]
+    puts [format "CTS gate offset %s: capture %.1f ps, launch %.1f ps, offset %+.1f ps" $gate $capture $launch \
+        [dict get $gate_offsets $gate]]
+}
+# Each gate's miss is measured from the free mean plus its offset.
 proc gate_misses {} {
     set arrivals {}
     foreach pin [all_registers -clock clk_noc -clock_pins] {
@@ -154,7 +180,8 @@ proc gate_misses {} {
     set result {}
     foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
         set gated [mean [dict get $arrivals [get_full_name $gate]]]
-        lappend result $gate [expr {$gated - $free_mean}] $free_mean $gated
+        set aim [expr {$free_mean + [dict get $::gate_offsets [get_full_name $gate]]}]
+        lappend result $gate [expr {$gated - $aim}] $aim $gated
     }
     return $result
 }

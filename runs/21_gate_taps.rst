@@ -235,14 +235,57 @@ it ended SIGNOFF OPEN (1,675 s): 24 checks passed, grid, routing, lvs and clocks
 open are power, ir, slack and electrical. runs/signoff.csv holds its figures (setup -0.045746 ns,
 hold -0.016395 ns, 822,020 um of wire).
 
+Run F: gate offsets, to the global route
+----------------------------------------
+
+Run E's worst routed paths are the SRAM read paths into ``u_input_l``'s read registers, which it
+clocks early, while run C had that gate 60.2 ps late by chance. The tree stage now aims each gate
+off the free mean by half the difference between the worst setup slack of the paths that its
+registers launch and of those that they capture, on the stage's estimate before the gates move,
+at most 30 ps either way (``flow/cts.tcl``, section Gate offsets). Most gates took the full 30 ps:
+the input units' read gates and the copies' communication gates later, the receive gates, the
+crossbar words and the link output words earlier. Run F ran the tree, hold and global-route
+stages of this flow outside ``make``, in a folder of its own, on eight threads, from run E's
+placement; it was not routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run F
+     - Run E
+   * - gates against their aim, after the passes (estimate)
+     - 20.2 ps on average, 47.5 ps at most (the fourth pass undone)
+     - 9.8 ps and 26.4 ps, against the free mean
+   * - register arrivals at the tree stage (estimate)
+     - 338.3 to 482.4 ps, mean 415.4 ps
+     - 377.2 to 440.8 ps, mean 407.5 ps
+   * - hold buffers: tree stage at SS; hold stage at FF and on scan inputs
+     - 1,504 and 9; none and 156
+     - 2,530 and 7; 197 and 3,859
+   * - first global route
+     - 103 detoured nets (11,811 um); setup -54.7 ps, hold -24.6 ps at SS
+     - 109 (12,770 um); -67.7 ps, -24.9 ps
+   * - repair on the global route
+     - 1,860 slew misses, 3,067 buffers; 194 setup endpoints; 465 hold endpoints, 476 buffers
+     - 1,835, 3,009; 260; 25, 27
+   * - second global route
+     - 47 detoured nets (5,664 um), 973,068 um, no overflow left; setup -9.35 ps on one endpoint
+       (``u_input_l.read_flit[123]``), hold +11.0 ps at SS; 298 pins over the slew limit; 42.9
+       minutes on eight threads beside other runs
+     - 43 (4,889 um), 989,434 um; -23.7 ps (TNS -0.41 ns), -3.0 ps; 291 pins
+
+The far smaller count of scan-input buffers at the hold stage was not traced to its cause, and the
+fast corner's hold after routing is not known for run F. The flow of this commit includes the
+offsets, so ``make`` reruns from the tree stage; run E's figures above are those of commit
+3c5bc94's flow.
+
 What is left
 ------------
 
-- Capture clocks by slack: the gates and leaf buffers whose registers capture failing paths and
-  launch paths with hundreds of picoseconds to spare (the read and slot registers of
-  ``u_input_l``) should be clocked later than the free mean, the way run C's unbalanced read gate
-  was by chance. The tree stage's gate targets, or a step after the global route, can take an
-  offset from the slack of the registers' launch and capture paths.
+- Route run F's flow (``make gds``) and judge the gate offsets on the routed block, at FF too.
+- Capture clocks by slack for free registers: the slot registers of ``u_input_l`` hang on free
+  leaf buffers and launch paths with about 700 ps to spare.
 - SRAM write-input hold at FF (-16.4 ps): the SRAM clock leads are aimed at SS.
 - Slew: the detoured nets in the compare channel.
 - Clock nets above the leaves below M6.

@@ -496,5 +496,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 0 router markers, 72.5 minutes on twelve threads
      - 99,627 cells; 822,018 um routed; 330 / 150 / 112 pins over the slew limit at SS / TT / FF; clock slew 42.16 ps at TT
      - 21_gate_taps.rst
+   * - F: gates aimed up to 30 ps off the free mean by their registers' slack (outside make, eight threads)
+     - 300fbfd
+     - global route
+     - -54.7 before the repair; -9.35 after the second global route (one endpoint)
+     - -0.009
+     - -24.6 at SS before the repair; +11.0 after
+     - none left after each route
+     - ``-``
+     - 1,504 hold buffers at the tree stage, 156 on scan inputs at the hold stage; 298 pins over the slew limit after the second route
+     - 21_gate_taps.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

@@ -4,7 +4,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 
 **Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. The last full run, run E (runs/21_gate_taps.rst, commit 3c5bc94's flow, from the tree stage on), routes with no router marker in 72.5 minutes (822,018 um). On its final database the whole sign-off run (signoff 1.6d, `--record`) ends SIGNOFF OPEN: 24 checks pass, among them DRC, LVS, the grid, routing, clock and equivalence checks, the gate-level simulation and the mutants; slack and electrical stay open with the figures of the table, and power and IR stay open because the command refuses the locked SRAM power (`signoff/pending`). The misses left are setup -45.7 ps at SS on SRAM read paths of `u_input_l`, hold -16.4 ps at FF on SRAM write inputs, 330 pins over the slew limit at SS, and clock nets above the leaves with wire below M6.
 
-Run E changed the tree stage: each clock gate now joins the register tree directly (at most three to a net) or through a BUFx12f driver of its own placed at the tree buffer, chosen from measured arrivals. Run C had hung up to 24 gates on each of the tree's four second-level nets, whose routed slew reached 244 ps at the gates, and its gated registers lay 66 ps before to 73 ps after the free registers' mean; its setup and fast-corner hold misses lay on those gates. Against run C (runs/20_scan_hold_margin.rst), run E reads setup -45.7 ps against -60.8 ps, 330 slew pins against 480, clock slew 42.2 ps at TT against 115.34 ps, and hold at FF -16.4 ps against -14.7 ps. The hold stage now turns every cell to its row's orientation, which removed run C's grid, LVS and routing failures. Run D, run C's tree with that fix and a resistance-aware second global route, read setup -5.7 ps at its global route and was stopped in detailed routing for run E; run E read -23.7 ps there, since its balanced gates moved the capture registers of the SRAM read paths earlier. The figures in the table below come from run E unless a row says otherwise.
+Run E changed the tree stage: each clock gate now joins the register tree directly (at most three to a net) or through a BUFx12f driver of its own placed at the tree buffer, chosen from measured arrivals. Run C had hung up to 24 gates on each of the tree's four second-level nets, whose routed slew reached 244 ps at the gates, and its gated registers lay 66 ps before to 73 ps after the free registers' mean; its setup and fast-corner hold misses lay on those gates. Against run C (runs/20_scan_hold_margin.rst), run E reads setup -45.7 ps against -60.8 ps, 330 slew pins against 480, clock slew 42.2 ps at TT against 115.34 ps, and hold at FF -16.4 ps against -14.7 ps. The hold stage now turns every cell to its row's orientation, which removed run C's grid, LVS and routing failures. Run D, run C's tree with that fix and a resistance-aware second global route, read setup -5.7 ps at its global route and was stopped in detailed routing for run E; run E read -23.7 ps there, since its balanced gates moved the capture registers of the SRAM read paths earlier. The tree stage of this commit also aims each gate up to 30 ps off the free mean, from the setup slack of the paths that its registers launch and capture: run F, this flow to the global route only, read setup -9.35 ps on one endpoint and hold +11.0 ps at SS there, against run E's -23.7 ps (TNS -0.41 ns) and -3.0 ps; it has not been routed, so `make` now reruns from the tree stage and its routed figures are not known. The figures in the table below come from run E (commit 3c5bc94's flow) unless a row says otherwise.
 
 **RTL freeze** is at commit 300fbfd, the last change to `rtl/`. The RTL was first frozen at 4999eeb and changed once since, for review rows R3-5 (a replayed clear erased the mismatch or UE that caused the replay, so writes now execute only at the first read of their slot), R3-4 (any configuration response armed the injection, so only the `INJECT` write's own response arms it now) and R2-2 (two uncorrectable words found at the buffer read now raise the fatal fault), and so that `INJECT` bit 7 reaches the grant banks, which no test could make mismatch before. Each new bench step fails on the RTL before 300fbfd (runs/10_rtl_faults.rst). Later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
 
