@@ -182,8 +182,9 @@ module gaillardia_rtr #(
   logic [3:0][V-1:0]         vc_map;
   logic                      cfg_inject;
   logic                      read_inject;
+  logic                      inject_armed;
   logic                      inject_done;
-  logic                      error_summary;
+  logic                      error_level;
   logic [15:0]               mismatch_trap;
   logic                      clear_mismatch;
 
@@ -439,9 +440,10 @@ module gaillardia_rtr #(
     .vc_map         (vc_map),
     .threshold      (),
     .cfg_inject     (cfg_inject),
+    .inject_armed   (inject_armed),
     .inject_done    (inject_done),
     .fatal          (fatal),
-    .error_summary  (error_summary),
+    .error_level    (error_level),
     .mismatch_trap  (mismatch_trap),
     .clear_mismatch (clear_mismatch),
     .ce_count       (ce_count),
@@ -541,6 +543,7 @@ module gaillardia_rtr #(
     .committed_b     (committed_b),
     .double_ue       (double_ue),
     .read_inject     (read_inject),
+    .inject_armed    (inject_armed),
     .inject_done     (inject_done),
     .clear_mismatch  (clear_mismatch),
     .mismatch_trap   (mismatch_trap),
@@ -574,7 +577,7 @@ module gaillardia_rtr #(
     .clk_noc       (clk_noc),
     .scan_en       (scan_en),
     .fatal         (fatal),
-    .error_summary (error_summary),
+    .error_level   (error_level),
     .clk_safe      (clk_safe),
     .reset_safe    (reset_safe),
     .safe_fatal    (safe_fatal),

@@ -16,9 +16,10 @@ module rtr_config #(
   output logic [3:0][NUM_VCS-1:0]       vc_map,
   output logic [7:0]                    threshold,
   output logic                          cfg_inject,
+  input  logic                          inject_armed,
   input  logic                          inject_done,
   input  logic                          fatal,
-  output logic                          error_summary,
+  output logic                          error_level,
   input  logic [15:0]                   mismatch_trap,
   output logic                          clear_mismatch,
   input  logic [4:0][7:0]               ce_count,
@@ -59,6 +60,10 @@ module rtr_config #(
   logic [1:0]              inject_mode_after;
   logic [2:0]              inject_port_after;
   logic                    inject_grant_after;
+  logic [2:0]              inject_waiting;     // executed INJECT writes not yet armed
+  logic                    error_summary;
+  logic                    summary_next;
+  logic [4:0]              hold_count;
   logic [4:0]              ue_nonzero;
   logic [4:0]              ce_over;
 
@@ -75,7 +80,7 @@ module rtr_config #(
   assign node_x_after = request_node ? cfg_wdata[2:0] : node_x;
   assign node_y_after = request_node ? cfg_wdata[6:4] : node_y;
   assign threshold_after = request_threshold ? cfg_wdata[7:0] : threshold;
-  assign inject_mode_idle = inject_done && inject_mode == 2'd1 ? 2'd0 : inject_mode;
+  assign inject_mode_idle = inject_done && inject_mode == 2'd1 && inject_waiting == '0 ? 2'd0 : inject_mode;
   assign inject_mode_after = request_inject ? cfg_wdata[1:0] : inject_mode_idle;
   assign inject_port_after = request_inject ? cfg_wdata[6:4] : inject_port;
   assign inject_grant_after = request_inject ? cfg_wdata[7] : inject_grant;
@@ -142,19 +147,43 @@ module rtr_config #(
     else
       inject_mode <= inject_mode_idle;
 
-  // ERROR SUMMARY
-  always_comb
-    for (int port = 0; port < 5; port++) begin
-      ue_nonzero[port] = ue_count[port] != '0;
-      ce_over[port] = ce_count[port] > threshold;
-    end
-
-  // Registered so that the clk_safe synchroniser sees a single flop.
+  // INJECTION IN FLIGHT
+  // The mode reads 1 until the injection armed by the held value has acted.
+  // An injection that acts while a later INJECT write waits for its response
+  // to pass compare was armed by an earlier value, so it leaves the mode alone.
   always_ff @(posedge clk)
     if (reset)
-      error_summary <= 1'b0;
+      inject_waiting <= '0;
     else
-      error_summary <= |ue_nonzero | |ce_over;
+      inject_waiting <= inject_waiting + 3'(write & request_inject) - 3'(inject_armed);
+
+  // ERROR SUMMARY
+  // A clear drops the error flags still waiting to be added, so the summary
+  // applies it as the read data does.
+  always_comb
+    for (int port = 0; port < 5; port++) begin
+      ue_nonzero[port] = ue_count[port] != '0 && !clear_ue[port];
+      ce_over[port] = ce_count[port] > threshold && !clear_ce[port];
+    end
+
+  assign summary_next = |ue_nonzero | |ce_over;
+
+  // The clk_safe synchroniser samples every 8 cycles, so its level is held
+  // for 16 cycles after the summary falls. It is a single flop for the crossing.
+  always_ff @(posedge clk)
+    if (reset) begin
+      error_summary <= 1'b0;
+      error_level <= 1'b0;
+      hold_count <= '0;
+    end
+    else begin
+      error_summary <= summary_next;
+      error_level <= summary_next | hold_count != '0;
+      if (summary_next)
+        hold_count <= 5'd16;
+      else if (hold_count != '0)
+        hold_count <= hold_count - 1'b1;
+    end
 
   // READ DATA
   always_comb begin

@@ -352,7 +352,12 @@ module rtr_input_unit #(
     request_t              ec_request;
     logic                  table_clock;
     logic                  request_clock;
+    logic                  response_clock;
     logic [PW-1:0]         read_index;
+    logic [PW-1:0]         ec_index;
+    logic [SLOTS-1:0][31:0] response_table;
+    logic [31:0]           ec_response;
+    logic [31:0]           response_data;
     logic [7:0]            response_check;
 
     rtr_ecc_encode u_encode_rest (
@@ -386,8 +391,10 @@ module rtr_input_unit #(
       .gclk    (request_clock)
     );
 
-    always_ff @(posedge request_clock)
+    always_ff @(posedge request_clock) begin
       ec_request <= request_table[read_index];
+      ec_response <= response_table[read_index];
+    end
 
     assign cfg_valid = ec_valid && ec_slot >= CONFIG_BASE && ec_request.eligible && !ec_bad0 && !ec_bad1;
     assign cfg_first = ec_first;
@@ -395,17 +402,36 @@ module rtr_input_unit #(
     assign cfg_address = ec_request.address;
     assign cfg_wdata = ec_request.data;
 
+    // RESPONSE DATA
+    // The data of the first execution is kept per slot, so that a replay
+    // after a mismatch returns it rather than the registers as they stand.
+    assign ec_index = PW'(ec_slot - CONFIG_BASE);
+
+    rtr_clock_gate u_gate_response (
+      .clk     (clk),
+      .enable  (cfg_valid & cfg_first),
+      .scan_en (scan_en),
+      .gclk    (response_clock)
+    );
+
+    always_ff @(posedge response_clock)
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (ec_index == PW'(slot))
+          response_table[slot] <= cfg_rdata;
+
+    assign response_data = cfg_first ? cfg_rdata : ec_response;
+
     rtr_ecc_update #(
       .LOW   (2),
       .WIDTH (32)
     ) u_update_response (
       .check     (ec_request.rest_check),
       .old_field ('0),
-      .new_field (cfg_rdata),
+      .new_field (response_data),
       .check_out (response_check)
     );
 
-    assign ec_flit = cfg_valid ? {response_check, ec_word1[55:34], cfg_rdata, ec_word1[1:0], ec_word0} : {ec_word1, ec_word0};
+    assign ec_flit = cfg_valid ? {response_check, ec_word1[55:34], response_data, ec_word1[1:0], ec_word0} : {ec_word1, ec_word0};
   end
   else begin : g_no_config
     assign cfg_valid = 1'b0;

@@ -39,6 +39,7 @@ module rtr_lockstep #(
   // FAULTS AND REGISTERS
   input  logic [4:0]           double_ue,
   input  logic                 read_inject,     // the local read register holds an INJECT response
+  output logic                 inject_armed,
   output logic                 inject_done,
   input  logic                 clear_mismatch,
   output logic [15:0]          mismatch_trap,
@@ -108,13 +109,15 @@ module rtr_lockstep #(
       response_inject_q <= read_inject;
   end
 
+  assign inject_armed = config_passes & response_inject_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       flip_q <= '0;
       stuck_q <= '0;
       once_q <= 1'b0;
     end
-    else if (config_passes && response_inject_q) begin
+    else if (inject_armed) begin
       flip_q <= inject_mode == 2'd1 || inject_mode == 2'd2 ? inject_bank : '0;
       stuck_q <= inject_mode == 2'd3 ? inject_bank : '0;
       once_q <= inject_mode == 2'd1;

@@ -67,8 +67,8 @@ reason = "each reset asserts asynchronously and is released through its own two-
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lockstep.fatal", "u_config.error_summary"]
-reason = "the sticky fatal level and the error summary enter clk_safe through two-flop synchronisers; named by their registers, as the netlist names them"
+from = ["u_lockstep.fatal", "u_config.error_level"]
+reason = "the sticky fatal level and the held error level enter clk_safe through two-flop synchronisers; named by their registers, as the netlist names them"
 
 # POWER
 # Each micro-bump feeds the M9 straps of its net that cross its 16 um pad, at four points a strap.
