@@ -360,8 +360,9 @@ synchroniser of its own clock, two edges after the pin rises.
      - ``clk_noc``
      - Every control flop is reset at the first ``clk_noc`` edge, so the clock must run. No port
        accepts a flit or a credit. The safety outputs fall within three ``clk_safe`` cycles.
-     - The local port returns the credits of its configuration VC, one a cycle, from the third
-       cycle. The other VCs return theirs only once the run bit is set.
+     - The local port returns the credits of its configuration VC, one a cycle, from the cycle
+       that the interface specification gives (section Link protocol). The other VCs return
+       theirs only once the run bit is set.
    * - ``rst_safe_n``
      - ``clk_safe``
      - ``safe_fatal`` and ``safe_error`` are low at once. Traffic is not affected.
@@ -374,8 +375,9 @@ take it as the power-up order. Neither reset acts on the other domain, so other 
 but the safety outputs follow flops that are reset synchronously, and the safety island should
 not read them before ``clk_noc`` has run through its reset.
 
-A tile returns its first initial credit in the third cycle after its own synchroniser releases,
-so a link partner may come out of reset up to two cycles later and still see every credit. The
+A tile holds back its first initial credit after its own synchroniser releases, until the edge
+that the interface specification gives (section Link protocol), so a link partner may come out of
+reset up to two cycles later and still see every credit. The
 chip must therefore release ``rst_noc_n`` of all tiles and network interfaces so that their
 synchronisers release within two ``clk_noc`` cycles of each other, which one reset net with its
 release timed to ``clk_noc`` gives. ``rst_noc_n`` must never reach a tile alone while its

@@ -48,7 +48,7 @@ A sender may drive ``P_rx_valid`` for VC v only while it holds a credit for v, a
 
 The router holds one credit counter per output VC. It starts at zero and counts the credits on ``P_tx_crd_*``. The neighbour must never return more than S credits for one VC in total. The flits of one packet leave on one output VC without other packets in between, and flits on one input VC leave in the order in which they arrived.
 
-Initial credits. The first initial credit leaves no earlier than the third cycle after the router's reset synchroniser releases, because a link partner's synchroniser can release up to two cycles later and would miss it. The local port then returns the S credits of its configuration VC (V - 1), one a cycle. A mismatch does not cancel an initial credit. The credits of every other input VC on every port are returned only after the run bit is first set (see ``CONTROL``), one a cycle on each port, VCs in any order. No flit can therefore arrive before the router has its coordinates, apart from configuration requests. The first cycle in which a sender may send after reset is the cycle after it sees the first credit.
+Initial credits. The first initial credit is driven just after the fifth rising edge of ``clk_noc`` at which ``rst_noc_n`` is high. The router's reset synchroniser releases at the second such edge, and the wait lets a link partner whose synchroniser releases up to two cycles later than the router's see every credit. The local port then returns the S credits of its configuration VC (V - 1), one a cycle. A mismatch does not cancel an initial credit. The credits of every other input VC on every port are returned only after the run bit is first set (see ``CONTROL``), one a cycle on each port, VCs in any order. No flit can therefore arrive before the router has its coordinates, apart from configuration requests. The first cycle in which a sender may send after reset is the cycle after it sees the first credit.
 
 Latency. A head flit that is driven on ``P_rx_*`` in cycle c (and sampled at the clock edge that ends it), and that meets no contention for its output, its output VC or its credits, is driven on ``P_tx_*`` in cycle c + 8. The latency is therefore 8 cycles, and the specification allows at most 9.
 
@@ -90,7 +90,7 @@ Special cases at the input register:
 - A head whose word 0 is uncorrectable, or whose corrected ``port`` is 5, 6 or 7, is sent to the local output with word 0 unchanged.
 - The flit type is taken from word 0 when word 0 is correctable, otherwise from ``type_copy`` in word 1. A body or tail flit with an uncorrectable word 0 therefore follows its packet.
 - A flit whose words are both uncorrectable raises the fatal fault (its type is unknown, so its VC can no longer be followed). So does a flit whose two stored words are both uncorrectable when it is read from the buffer.
-- Flits on the local port's VC V - 1 are configuration requests and always go to output L (see Configuration).
+- Flits on the local port's VC V - 1 are configuration requests and always go to output L (see Configuration). Their ``port`` field is not rewritten, so an error in it is corrected and counted when the request is read.
 - A body or tail flit takes the output port of the last head received on its VC, and leaves on the output VC that its packet holds. A flit that reaches the front of an input VC whose packet has ended is taken as the start of a new packet, whatever its type.
 
 Error code
@@ -112,12 +112,12 @@ any other value                     uncorrectable error (UE)
 
 Each input unit decodes both words of every flit again when it reads them from its buffer. A CE is corrected and the corrected codeword is forwarded. A UE is counted, trapped and forwarded with its data as read and check bits equal to the check bits of that data XOR 0xFF, so the next router sees a special UE. A special UE is counted as forwarded, is not trapped and is forwarded unchanged. No double-bit error can produce 0xFF.
 
-Note that an error in the ``port`` bits of a head is removed when the field is rewritten at the input register, so it is not counted. Every other error is counted once, at the first read of the flit from the buffer that a mismatch does not cancel (see Where requests meet for the cycle in which a read sees it). A mismatch in the cycle in which the buffer is addressed cancels that read, and the replayed read counts the error instead. When both words of one read have an error and ``ERROR_TRAP`` is empty, word 0 is trapped.
+Note that an error in the ``port`` bits of a data head is removed when the field is rewritten at the input register, so it is not counted. Every other error is counted once, at the first read of the flit from the buffer that a mismatch does not cancel (see Where requests meet for the cycle in which a read sees it). A mismatch in the cycle in which the buffer is addressed cancels that read, and the replayed read counts the error instead. When both words of one read have an error and ``ERROR_TRAP`` is empty, word 0 is trapped.
 
 Configuration
 -------------
 
-Configuration requests are single-flit packets (type 3) on VC V - 1 of the local input. The router executes each request when it reads it from its buffer, and sends the same flit back on ``l_tx`` on VC V - 1 as the response, with ``data`` set to the register's value after the request. The response's word 1 check bits are updated incrementally, so the response decodes clean when the request did. A flit on VC V - 1 of the local input whose ``kind`` is 0, or whose type is not 3, is not executed and is returned with its errors corrected. A request with an uncorrectable word is not executed and is returned as a special UE.
+Configuration requests are single-flit packets (type 3) on VC V - 1 of the local input. The router executes each request when it reads it from its buffer, and sends the same flit back on ``l_tx`` on VC V - 1 as the response, with ``data`` set to the register's value after the request. The response's word 1 check bits are updated incrementally, so the response decodes clean when the request did. A flit on VC V - 1 of the local input whose ``kind`` is 0, or whose type is not 3, is not executed and is returned with its errors corrected. A request with an uncorrectable word is not executed and is returned as a special UE. This holds also when both words are uncorrectable, which raises the fatal fault.
 
 =============  =============  ========================================
 Field          Bits           Meaning
@@ -149,6 +149,8 @@ Address  Name             Access  Fields                                        
 0x04     ``INJECT``       RW      [1:0] mode: 0 off, 1 once, 2 every flit, 3 stuck valid;                  0
                                   [6:4] port; [7] bank: 0 the output register of output port [6:4],
                                   1 the grant register of input port [6:4]. See Mismatch injection.
+                                  [1:0] reads 0 once the mode 1 injection armed by this value has
+                                  acted.
 0x05     ``STATUS``       RO      [0] fatal, [1] error summary, [2] run
 0x06     ``MISMATCH``     RW      [0] trapped, [1] 1 output register, 0 grant, [4:2] port (output          0
                                   port of an output register, input port of a grant), [7:5] retry
@@ -185,7 +187,7 @@ Mode   Effect on the bank
 =====  ===========================================================================================
 0      none
 1      bit 0 of the next valid entry is inverted (the flit's bit 0 in an output register, the tail
-       flag in a grant register), then the mode returns to 0
+       flag in a grant register), then the injection ends
 2      bit 0 of every valid entry is inverted
 3      copy B's valid bit of the bank is held at 1 in every cycle
 =====  ===========================================================================================
@@ -210,37 +212,49 @@ Each reset is asserted asynchronously and released synchronously in its own doma
 Where requests meet
 -------------------
 
-=============================================================  =====================================================================================
-Case                                                           Outcome
-=============================================================  =====================================================================================
-Two inputs request one output in one cycle                     Round robin among inputs. Which one goes first is free. Both are delivered.
-Two VCs of one input are ready in one cycle                    Round robin among the input's VCs. The order between VCs is free.
-Two packets want one output VC                                 One packet holds the output VC from head to tail. The order between packets is free.
-Configuration write against traffic                            Coordinates and VC maps cannot change while traffic flows (run is set).
-                                                               ``THRESHOLD`` acts from the cycle after the write executes. ``INJECT`` acts from the
-                                                               cycle after the write's own response passes compare (see Mismatch injection).
-                                                               Which flit or grant the injection meets first is free.
-``INJECT`` write and other requests in flight                  Only the write's own response arms the injection, so each write arms one, and a
-                                                               read or write just ahead of it arms nothing. A read and a mode 1 write on L sent
-                                                               back to back give ``MISMATCH`` [15:8] = 1.
-Two ``INJECT`` writes in flight                                Each arms the injection when its own response passes, and the later one replaces
-                                                               an injection of the earlier one that has not acted yet.
-Counter read and a new error                                   The read includes errors of flits read from the buffer one or more cycles before
-                                                               it, and not those read in its own cycle.
-Trap read and a new error                                      The read shows errors of flits read from the buffer two or more cycles before it,
-                                                               and not those read in the cycle before or in its own cycle.
-Counter or trap cleared and a new error in one cycle           The clear wins, and that error is not counted or trapped.
-``MISMATCH`` cleared and a mismatch                            The clear wins over a mismatch in the cycle in which the write executes and in
-                                                               the cycle after it.
-Clear and a mismatch before its response passes                A mismatch in the cycle in which a clear executes, or in the two cycles after it,
-                                                               replays the clear, which is not executed again. The register keeps all that it
-                                                               gathered once the clear acted: in ``MISMATCH`` every mismatch from the second cycle
-                                                               after the execution on, the one that hits the response included, and in the
-                                                               counters and traps the errors of flits read from the buffer from the cycle after
-                                                               the execution on. A UE counted this way keeps the error summary, and so
-                                                               ``safe_error``, high.
-Credit from a neighbour in a mismatch cycle                    The credit is counted.
-Retry and a credit return to the upstream sender               A credit is returned only for a flit that passed compare, once.
-``rst_noc_n`` against a transfer                               No transfer is accepted while the router is in reset.
-Fatal fault against traffic in flight                          Flits that have not passed compare are not sent.
-=============================================================  =====================================================================================
+=====================================================================  =====================================================================================
+Case                                                                   Outcome
+=====================================================================  =====================================================================================
+Two inputs request one output in one cycle                             Round robin among inputs. Which one goes first is free. Both are delivered.
+Two VCs of one input are ready in one cycle                            Round robin among the input's VCs. The order between VCs is free.
+Two packets want one output VC                                         One packet holds the output VC from head to tail. The order between packets is free.
+Configuration write against traffic                                    Coordinates and VC maps cannot change while traffic flows (run is set).
+                                                                       ``THRESHOLD`` acts from the cycle after the write executes. ``INJECT`` acts from the
+                                                                       cycle after the write's own response passes compare (see Mismatch injection).
+                                                                       Which flit or grant the injection meets first is free.
+``INJECT`` write and other requests in flight                          Only the write's own response arms the injection, so each write arms one, and a
+                                                                       read or write just ahead of it arms nothing. A read and a mode 1 write on L sent
+                                                                       back to back give ``MISMATCH`` [15:8] = 1.
+Two ``INJECT`` writes in flight                                        Each arms the injection when its own response passes, and the later one replaces
+                                                                       an injection of the earlier one that has not acted yet.
+Counter read and a new error                                           The read includes errors of flits read from the buffer one or more cycles before
+                                                                       it, and not those read in its own cycle.
+Trap read and a new error                                              The read shows errors of flits read from the buffer two or more cycles before it,
+                                                                       and not those read in the cycle before or in its own cycle.
+``STATUS`` read and a change of the error summary or the fatal fault   [1] shows a change of the error summary that errors of flits read from the buffer,
+                                                                       counter clears or ``THRESHOLD`` writes make two or more cycles before the read, and
+                                                                       not one made in the cycle before or in its own cycle. [0] shows a fatal fault raised
+                                                                       by a mismatch one or more cycles before the read, and one raised by a flit with both
+                                                                       words uncorrectable that was read from the buffer, or was in the input register, two
+                                                                       or more cycles before it. A read in the cycle of that mismatch is replayed and shows
+                                                                       no fault.
+Counter or trap cleared and a new error in one cycle                   The clear wins, and that error is not counted or trapped.
+``MISMATCH`` cleared and a mismatch                                    The clear wins over a mismatch in the cycle in which the write executes and in
+                                                                       the cycle after it.
+Clear and a mismatch before its response passes                        A mismatch in the cycle in which a clear executes, or in the two cycles after it,
+                                                                       replays the clear, which is not executed again. The register keeps all that it
+                                                                       gathered once the clear acted: in ``MISMATCH`` every mismatch from the second cycle
+                                                                       after the execution on, the one that hits the response included, and in the
+                                                                       counters and traps the errors of flits read from the buffer from the cycle after
+                                                                       the execution on. A UE counted this way keeps the error summary, and so
+                                                                       ``safe_error``, high.
+Credit from a neighbour in a mismatch cycle                            The credit is counted.
+Retry and a credit return to the upstream sender                       A credit is returned only for a flit that passed compare, once.
+``rst_noc_n`` against a transfer                                       No transfer is accepted while the router is in reset.
+Fatal fault against traffic in flight                                  Data flits that have not passed compare are not sent. The allocators see the fault in
+                                                                       the cycle after the first one in which a ``STATUS`` read shows it. A data flit
+                                                                       granted before the allocators see the fault, the flit that raised it included, is
+                                                                       still read from the buffer, so its errors are counted and trapped, but it is not
+                                                                       sent. When a mismatch raises the fault, the flits whose reads or grants it cancels
+                                                                       are not read again, so their errors are not counted.
+=====================================================================  =====================================================================================

@@ -209,7 +209,7 @@ At IN, ``u_input_l`` stores the corrected fields of each request in a request ta
 A write executes once, at the first read of its slot whose EC valid bit is set (rule 8). The first-read flag is the one that counts the slot's errors (rule 7), so a request and its errors follow the same rule. A replayed request returns its response again without executing, so:
 
 - A clear that is replayed does not clear again, so ``MISMATCH`` keeps the mismatch that caused the replay and ``UE_COUNT`` a UE counted after the clear. The error summary and ``safe_error`` stay high for that UE.
-- ``INJECT`` takes its new value at EC. The read register marks the response of an ``INJECT`` write (``read_inject``), and ``u_lockstep`` arms the injection only from that response, in the cycle after it passes compare, with the mode, port and bank decoded from its data field. A write whose response mismatches arms nothing until its replayed response passes, so each write arms one injection. Mode 1 returns to 0 after the entry that it inverted.
+- ``INJECT`` takes its new value at EC. The read register marks the response of an ``INJECT`` write (``read_inject``), and ``u_lockstep`` arms the injection only from that response, in the cycle after it passes compare, with the mode, port and bank decoded from its data field. A write whose response mismatches arms nothing until its replayed response passes, so each write arms one injection. A mode 1 injection ends after the entry that it inverted.
 
 A ``VC_MAP`` class written as zero keeps its old map, so that no class is left without a VC.
 
@@ -245,7 +245,7 @@ Rules 1 to 9 close the failing cases listed in the design review, and rules 10 t
 #. A configuration write acts at the read stage, ahead of the compare, and only at the first read of its slot whose EC valid bit is set. A replay returns the response without executing the write again, so a replayed clear keeps the mismatch or error that caused the replay.
 #. Mismatch injection acts on copy B's side of the compare, inside ``u_lockstep``, on any of the ten banks (five output registers and five grant registers). Only the response of an ``INJECT`` write arms it. Both copies stay identical instances of ``rtr_switch`` with no test logic inside, and an injected fault cannot reach the pins.
 #. A mismatch does not cancel an initial credit. The stall holds back only the slot credits of flits that did not pass compare, so an initial credit leaves in its cycle whatever the compare does.
-#. No initial credit leaves before the third cycle after the router's reset synchroniser releases. A two-cycle counter after the synchroniser holds the initial return, because a link partner can leave reset up to two cycles later and would drop the credit.
+#. The first initial credit leaves in the cycle that the interface specification gives (section Link protocol). A two-cycle counter after the reset synchroniser holds the initial return until then, because a link partner can leave reset up to two cycles later and would drop an early credit.
 #. The speculative read pointer moves at SA, and the grant register carries the slot address. RD sends that address to the SRAMs with the grant valid bit alone as the read enable, and the grant compare covers it. The stall cancels the read at the EC valid bit, and every use of the read data needs that bit.
 
 With rule 5, a fault that mismatches in each cycle (mode 3 of ``INJECT``) raises the fatal fault on its fourth mismatch. Where flits of other outputs pass compare between two retries, the count is cleared and a persistent fault can take more mismatches to reach the fatal fault.
@@ -285,7 +285,7 @@ Each reset is asserted asynchronously and released through a two-flop synchronis
 
 The interface specification, section Resets, gives what each reset does at the pins. Inside the router:
 
-- ``rst_noc_n`` alone resets the ``clk_noc`` flops at the first edge after assertion. The input registers and the credit input registers load their valid bits as 0 and the SRAMs are not written while it is held, so no port accepts a transfer. Pointers, counters, traps, registers and the fatal fault return to reset. The sticky fatal and error levels fall, and the ``clk_safe`` side follows within three of its cycles without being reset. After release, the configuration credits of the local port are returned one a cycle, starting in the third cycle out of reset (rule 11).
+- ``rst_noc_n`` alone resets the ``clk_noc`` flops at the first edge after assertion. The input registers and the credit input registers load their valid bits as 0 and the SRAMs are not written while it is held, so no port accepts a transfer. Pointers, counters, traps, registers and the fatal fault return to reset. The sticky fatal and error levels fall, and the ``clk_safe`` side follows within three of its cycles without being reset. After release, the configuration credits of the local port are returned one a cycle, starting in the cycle of rule 11.
 - ``rst_safe_n`` alone clears the two ``clk_safe`` synchronisers at once, so both safety outputs fall. Nothing in ``clk_noc`` is affected. After release the synchronisers pass the current levels again.
 
 Scan

@@ -24,7 +24,7 @@ The packages must be compiled ahead of the modules, which the alphabetical order
 
 Each sender keeps one credit counter per VC, which starts at zero after reset. It sends on a VC only while it holds a credit for it, and the earliest it sends is the cycle after it sees the credit. By default it sends the oldest queued flit whose VC has a credit, so a waiting data flit never blocks a configuration request, as in a network interface with a queue per VC. Some runs pick a random VC instead.
 
-Each sink plays a neighbour router. After ``rst_noc_n`` rises it returns S credits per VC, one a cycle, the first sampled at the third ``clk_noc`` edge after the pin rises. That is what a partner whose reset synchroniser released one cycle before the router's would do. The local sink can be given fewer credits. A sink returns the credit of each flit 7 cycles after the flit, or after a random delay in some runs, and can hold all its credits back. A flit that arrives on a VC for which the sink has no free slot is an error.
+Each sink plays a neighbour router. After ``rst_noc_n`` rises it returns S credits per VC, one a cycle, the first sampled at the third ``clk_noc`` edge after the pin rises. That is the first edge at which the router takes a credit. The local sink can be given fewer credits. A sink returns the credit of each flit 7 cycles after the flit, or after a random delay in some runs, and can hold all its credits back. A flit that arrives on a VC for which the sink has no free slot is an error.
 
 Reference model
 ---------------
@@ -147,17 +147,12 @@ Where the specification leaves a choice
 
 We settled these points as follows. Each is the least the specification allows, so a router that follows it passes.
 
-- A flit whose words are both uncorrectable still takes the next slot of its VC. The fatal fault and a reset follow, so this never shows in a trap.
 - When both words of one flit have errors and the trap is empty, either word may be the one trapped.
 - The retry count that ``MISMATCH`` keeps for its first mismatch may be 0 or 1. The RTL gives 1.
 - A persistent fault must count at least four mismatches, because the replay timing is not fixed.
 - A received special UE in word 0 of a head counts as uncorrectable, so the head goes to L unchanged. The class of such a head cannot be read, so any VC of L but VC V - 1 is accepted.
-- Whether a flit with both words uncorrectable is counted is not stated. After such a flit the error summary is not checked until the next reset.
-- Configuration requests carry ``port`` = 0, so it does not matter whether the router rewrites it.
 - A configuration response and a data flit that are read in the same cycle leave in the same cycle. The bench orders counter events by the cycle in which flits leave.
-- ``STATUS`` may show the old error summary for up to three cycles after a change.
 - After ``rst_safe_n`` rises, the safety outputs must show the current levels within five ``clk_safe`` cycles, two for the release and three for the synchroniser.
-- The reset synchroniser releases at the second ``clk_noc`` edge at which ``rst_noc_n`` is high, so the first initial credit, driven no earlier than the third cycle after that, is sampled from the fifth edge on. The RTL gives its first credit one cycle later than that.
 - After a ``STATUS`` response shows the fatal fault, no data flit may leave on any output, L included, and only L VC V - 1 may return credits.
 - Round robin is checked only as a share. Each of five inputs must get at least 10% of a shared output, and each VC at least 15% of its input.
 - The specification says that a class must keep at least one VC, but not what a ``VC_MAP`` write with an empty class field does. The testbench never writes one.
