@@ -388,8 +388,8 @@ Safety outputs
 --------------
 
 ``safe_fatal`` follows the tile's sticky fatal fault and ``safe_error`` its error summary, each
-through a two-flop synchroniser in ``clk_safe``, so each is a level that changes two to three
-``clk_safe`` cycles after its source. Both are held low while ``scan_en`` is high. Only
+as a level in ``clk_safe`` with the delays that the interface specification gives (section Safety
+outputs). Both are held low while ``scan_en`` is high. Only
 ``rst_noc_n`` clears the fatal fault. The safety island sees sixteen pairs, and the pair that rose
 names the tile. The traps that give the cause are read over that tile's local port, which still
 answers configuration requests after the fatal fault.

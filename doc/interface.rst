@@ -33,7 +33,7 @@ Signal             Dir    Width  Meaning
 ``clk_safe``       in     1      safety island clock, 10 ns, asynchronous to ``clk_noc``
 ``rst_safe_n``     in     1      safety reset, active low, asynchronous assertion
 ``safe_fatal``     out    1      fatal lockstep or checkpoint fault (level, ``clk_safe``)
-``safe_error``     out    1      error summary (level, ``clk_safe``)
+``safe_error``     out    1      error summary, held after it falls (level, ``clk_safe``)
 ``scan_en``        in     1      scan shift enable; must be 0 in functional mode
 ``scan_in``        in     8      scan chain inputs
 ``scan_out``       out    8      scan chain outputs
@@ -128,7 +128,7 @@ Field          Bits           Meaning
 ``data``       word 1, 33:2   write data, and the response's read data
 =============  =============  ========================================
 
-Configuration requests pass through the allocators, the crossbar and the lockstep compare like traffic. A write takes effect when the request is read from the buffer, ahead of the compare, and only at the first read of its slot that a mismatch does not cancel. When a mismatch makes the request replay, the replayed request returns a response with the same data but is not executed again, so a clear never removes what its register gathered after the first execution. The ``INJECT`` value is read back at once, and the injection is armed when the write's own response passes compare (see Mismatch injection).
+Configuration requests pass through the allocators, the crossbar and the lockstep compare like traffic. A write takes effect when the request is read from the buffer, ahead of the compare, and only at the first read of its slot that a mismatch does not cancel. When a mismatch makes a request replay, the replay executes nothing, and its response carries exactly the data of the first execution, for reads and writes alike. A clear therefore never removes what its register gathered after the first execution. The ``INJECT`` value is read back at once, and the injection is armed when the write's own response passes compare (see Mismatch injection).
 
 VC V - 1 of output L carries configuration responses only. Data packets bound for L use the other VCs that ``VC_MAP`` allows, so a class must keep at least one VC other than V - 1. A class field written as zero keeps its old map.
 
@@ -149,8 +149,9 @@ Address  Name             Access  Fields                                        
 0x04     ``INJECT``       RW      [1:0] mode: 0 off, 1 once, 2 every flit, 3 stuck valid;                  0
                                   [6:4] port; [7] bank: 0 the output register of output port [6:4],
                                   1 the grant register of input port [6:4]. See Mismatch injection.
-                                  [1:0] reads 0 once the mode 1 injection armed by this value has
-                                  acted.
+                                  [1:0] written as 1 reads 1 until the injection armed by this value
+                                  has acted, and 0 from then on. An injection armed by an earlier
+                                  write does not clear it.
 0x05     ``STATUS``       RO      [0] fatal, [1] error summary, [2] run
 0x06     ``MISMATCH``     RW      [0] trapped, [1] 1 output register, 0 grant, [4:2] port (output          0
                                   port of an output register, input port of a grant), [7:5] retry
@@ -199,7 +200,7 @@ Mode 1 on port L meets the next flit that leaves on L. A read R1 and a write W2 
 Safety outputs
 --------------
 
-``safe_fatal`` follows the fatal fault and ``safe_error`` the error summary, each through a two-flop synchroniser in ``clk_safe``, so they change two to three ``clk_safe`` cycles after the ``clk_noc`` level. Both synchroniser inputs are held at 0 while ``scan_en`` is 1.
+``safe_fatal`` follows the fatal fault through a two-flop synchroniser in ``clk_safe``, so it changes two to three ``clk_safe`` cycles after the fault. ``safe_error`` follows the error summary in the same way, except that the level which it synchronises stays high for 16 ``clk_noc`` cycles (20 ns) after the summary falls. Every rise of the summary therefore shows on ``safe_error`` within three ``clk_safe`` cycles, and ``safe_error`` falls four to five ``clk_safe`` cycles after the summary. After a summary of L cycles, ``safe_error`` stays high for (L + 16) / 8 ``clk_safe`` cycles rounded down or up. A summary shorter than 8 cycles thus gives two or three ``clk_safe`` cycles, and one of 8 to 15 cycles gives three or four. ``STATUS`` [1] shows the summary itself, without the hold. Both synchroniser inputs are held at 0 while ``scan_en`` is 1.
 
 Resets
 ------
@@ -238,7 +239,8 @@ Trap read and a new error                                              The read 
                                                                        words uncorrectable that was read from the buffer, or was in the input register, two
                                                                        or more cycles before it. A read in the cycle of that mismatch is replayed and shows
                                                                        no fault.
-Counter or trap cleared and a new error in one cycle                   The clear wins, and that error is not counted or trapped.
+Counter or trap cleared and a new error in one cycle                   The clear wins, and that error is not counted or trapped and does not raise the
+                                                                       error summary.
 ``MISMATCH`` cleared and a mismatch                                    The clear wins over a mismatch in the cycle in which the write executes and in
                                                                        the cycle after it.
 Clear and a mismatch before its response passes                        A mismatch in the cycle in which a clear executes, or in the two cycles after it,

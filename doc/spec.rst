@@ -15,7 +15,7 @@ Units
    * - Instance
      - Holds
    * - ``u_input_n``, ``u_input_e``, ``u_input_s``, ``u_input_w``, ``u_input_l``
-     - The ``P_rx_*`` input register and the ``P_rx_crd_*`` credit pin register of the port. The header check and route rewrite of IN. A write pointer and a packet port for each VC, and a slot table with one entry per slot (type, this router's output port, class and a first-read flag). Two ``fakeregfile_64x64`` macros behind the SRAM wrapper, ``u_sram_word0`` and ``u_sram_word1``, one for each codeword. Two decoders with correction on read, the read register, and the port's error counters and error trap. The initial credit return. ``u_input_l`` also holds the configuration request table and executes the requests.
+     - The ``P_rx_*`` input register and the ``P_rx_crd_*`` credit pin register of the port. The header check and route rewrite of IN. A write pointer and a packet port for each VC, and a slot table with one entry per slot (type, this router's output port, class and a first-read flag). Two ``fakeregfile_64x64`` macros behind the SRAM wrapper, ``u_sram_word0`` and ``u_sram_word1``, one for each codeword. Two decoders with correction on read, the read register, and the port's error counters and error trap. The initial credit return. ``u_input_l`` also holds the configuration request and response tables and executes the requests.
    * - ``u_switch_a``, ``u_switch_b`` (module ``rtr_switch``)
      - Copy A and copy B. Switch allocation, separable and round robin, with VC allocation folded into it. The read pointers, output VC state, credit counters and arbiter pointers, each in a speculative and a committed version, and the commit record. The 5x5 crossbar (128 bits and sideband) and the grant and output registers.
    * - ``u_lockstep``
@@ -23,9 +23,9 @@ Units
    * - ``u_tx_pins``
      - The ``P_tx_*`` pin registers of all five ports, loaded from copy A, and the ``P_tx_crd_*`` input registers.
    * - ``u_config``
-     - The configuration registers, the register read multiplexer, the registered clears of the counters and traps, and the error-summary level.
+     - The configuration registers, the register read multiplexer, the registered clears of the counters and traps, the error summary, and the held error level (``error_level``) for ``u_safety``.
    * - ``u_safety``
-     - The two ``clk_safe`` synchronisers for the fatal and error-summary levels, with the ``scan_en`` gating in front of them.
+     - The two ``clk_safe`` synchronisers for the fatal and error levels, with the ``scan_en`` gating in front of them.
    * - ``u_reset_noc``, ``u_reset_safe``
      - The reset synchronisers of ``rst_noc_n`` and ``rst_safe_n``.
 
@@ -57,7 +57,7 @@ Pipeline
      - Switch allocation, with VC allocation folded in, in both copies, from the front entries and the speculative state. The speculative read pointer moves, and the grant register takes the slot address.
    * - 4
      - RD
-     - The slot address in copy A's grant register goes to both SRAMs of the input, which sample it at the end of the cycle. The stall cancels the read at the EC valid bit, and the SRAMs read anyway. ``u_input_l`` loads the request fields of the slot.
+     - The slot address in copy A's grant register goes to both SRAMs of the input, which sample it at the end of the cycle. The stall cancels the read at the EC valid bit, and the SRAMs read anyway. ``u_input_l`` loads the request fields and the kept response data of the slot.
    * - 5
      - EC
      - SRAM data (218 ps typical clock to output) through the two decoders into the read register. Configuration requests executed. Error flags registered.
@@ -204,12 +204,12 @@ Configuration
 
 Configuration requests arrive on the local input on VC ``NUM_VCS`` - 1 (VC 2 in this build). They go through the allocators, the crossbars and the compare like traffic, always to output L on VC 2. That output VC is kept for them and is not given to data packets, whatever ``VC_MAP`` says, so a data packet left half sent on L cannot block a response.
 
-At IN, ``u_input_l`` stores the corrected fields of each request in a request table with one entry for each of the 21 slots of VC 2. An entry holds about 50 flops: whether the flit is an executable request, the write bit, the address, the write data, and the check bits of word 1 computed with its data field at zero. At RD the entry of the granted slot is loaded into a register. At EC the request executes if both words read back without an uncorrectable error and the slot's first-read flag is set (``cfg_first``). A write is applied to the register at the end of EC. The register's value after the request is merged into word 1, with the table's check bits updated for the data field, and the flit then leaves on ``l_tx`` as the response. The register access and the check-bit update start from flops rather than from the SRAM decoders, so the merge fits in EC. The request and register formats are in the interface specification, sections Configuration and Registers.
+At IN, ``u_input_l`` stores the corrected fields of each request in a request table with one entry for each of the 21 slots of VC 2. An entry holds about 50 flops: whether the flit is an executable request, the write bit, the address, the write data, and the check bits of word 1 computed with its data field at zero. At RD the entry of the granted slot is loaded into a register. At EC the request executes if both words read back without an uncorrectable error and the slot's first-read flag is set (``cfg_first``). A write is applied to the register at the end of EC. The register's value after the request is merged into word 1, with the table's check bits updated for the data field, and the flit then leaves on ``l_tx`` as the response. The register access and the check-bit update start from flops rather than from the SRAM decoders, so the merge fits in EC. At the first execution the merged value is also written into a response table, one 32-bit word for each slot, which is loaded beside the request entry at RD. A replay executes nothing and merges that word in place of the register's value, so its response carries the data of the first execution. The request and register formats are in the interface specification, sections Configuration and Registers.
 
 A write executes once, at the first read of its slot whose EC valid bit is set (rule 8). The first-read flag is the one that counts the slot's errors (rule 7), so a request and its errors follow the same rule. A replayed request returns its response again without executing, so:
 
 - A clear that is replayed does not clear again, so ``MISMATCH`` keeps the mismatch that caused the replay and ``UE_COUNT`` a UE counted after the clear. The error summary and ``safe_error`` stay high for that UE.
-- ``INJECT`` takes its new value at EC. The read register marks the response of an ``INJECT`` write (``read_inject``), and ``u_lockstep`` arms the injection only from that response, in the cycle after it passes compare, with the mode, port and bank decoded from its data field. A write whose response mismatches arms nothing until its replayed response passes, so each write arms one injection. A mode 1 injection ends after the entry that it inverted.
+- ``INJECT`` takes its new value at EC. The read register marks the response of an ``INJECT`` write (``read_inject``), and ``u_lockstep`` arms the injection only from that response, in the cycle after it passes compare, with the mode, port and bank decoded from its data field. A write whose response mismatches arms nothing until its replayed response passes, so each write arms one injection. A mode 1 injection ends after the entry that it inverted. ``u_config`` counts the executed ``INJECT`` writes whose responses have not yet armed an injection (``inject_waiting``), and it returns the mode field from 1 to 0 only when an injection acts while that count is zero, so an injection armed by an earlier write leaves the field alone.
 
 A ``VC_MAP`` class written as zero keeps its old map, so that no class is left without a VC.
 
@@ -226,7 +226,7 @@ At IN, each input unit decodes both words and uses only the corrected header fie
 
 At EC, two full decoders in each input unit (ten in the router) decode both words of each flit read from the buffer. A CE is corrected and the corrected codeword is forwarded. A UE is counted, trapped and forwarded with the special-UE marking. A special UE is counted as forwarded and passed on unchanged. The decoders and read registers sit at their SRAM pair, not in the middle of the die.
 
-The error flags of a first read are registered and counted in the next cycle, which keeps the counters off the path from the SRAM through the decoders. The counts that ``u_config`` reads include the flags still waiting, so a read in the cycle after the flit's read already sees them. The trap is loaded from the same registered flags at the end of that cycle. When both words of one read have errors, word 0 is trapped.
+The error flags of a first read are registered and counted in the next cycle, which keeps the counters off the path from the SRAM through the decoders. The counts that ``u_config`` reads include the flags still waiting, so a read in the cycle after the flit's read already sees them. The trap is loaded from the same registered flags at the end of that cycle. When both words of one read have errors, word 0 is trapped. ``u_config`` registers the error summary from the counts as it reads them, and applies a registered clear that has not yet reached its counter, as the read data does, so an error that a clear wins over never raises the summary.
 
 This follows the practice described in "RAS design for the IBM eServer z900", section Cache: errors are corrected when the data is fetched, the failing location is trapped for later analysis, and data with an uncorrectable error is marked so that later readers know it was already bad. The lockstep and retry follow section Processor subsystem of the same paper, in which a processor carries duplicated execution engines, a difference between them sends it back to its last checkpoint, and repeated failure stops it.
 
@@ -279,7 +279,7 @@ Clocks and resets
      - 10 ns
      - Asynchronous to ``clk_noc``. Only the two synchronisers in ``u_safety`` and ``u_reset_safe``.
 
-Only the fatal and error-summary levels cross. Each comes from a ``clk_noc`` flop on the scan chains (the fatal flop in ``u_lockstep``, the error-summary flop in ``u_config``). In ``u_safety`` it is ANDed with the inverse of ``scan_en``, so that shifting cannot pulse the safety outputs, and then passes a two-flop synchroniser in ``clk_safe`` that drives ``safe_fatal`` or ``safe_error``. The synchroniser sees one flop through one gate, whose other input is static in functional mode.
+Only the fatal and error levels cross. Each comes from a single ``clk_noc`` flop on the scan chains (the fatal flop in ``u_lockstep``, the ``error_level`` flop in ``u_config``). ``error_level`` is high while the error summary is high and for 16 cycles after it falls. ``clk_safe`` samples only once in eight ``clk_noc`` cycles, so a shorter summary could fall between two samples, and the hold gives every rise at least two samples. In ``u_safety`` each level is ANDed with the inverse of ``scan_en``, so that shifting cannot pulse the safety outputs, and then passes a two-flop synchroniser in ``clk_safe`` that drives ``safe_fatal`` or ``safe_error``. The synchroniser sees one flop through one gate, whose other input is static in functional mode.
 
 Each reset is asserted asynchronously and released through a two-flop synchroniser in its domain. The reset synchroniser flops and the ``clk_safe`` synchroniser flops use the kit's flop with asynchronous reset (``DFFASRHQNx1``), which is allowed because they are off the scan chains. The other flops are reset synchronously from the synchronised reset, because ASAP7 has no scan flop with an asynchronous reset. Only control flops have a reset. Flit data and SRAM contents do not.
 
