@@ -226,15 +226,23 @@ views-check:
 	@grep -h '^VIEWS' $(VIEWS)/check/netlist.log $(VIEWS)/check/block.log > $(VIEWS)/check/summary.txt
 	@cat $(VIEWS)/check/layout.txt $(VIEWS)/check/liberty.txt >> $(VIEWS)/check/summary.txt
 
-# Each bad case edits one view in a copy of the folder, and its check must fail with its finding.
-VIEWS_CASES := views_pin_moved views_model_setup views_netlist_cell
+# Each bad case edits one view in a copy of the folder, a text view by sed and the GDS by a
+# KLayout script, and its check must fail with its finding.
+VIEWS_CASES := views_pin_moved views_keepout_sealed views_shape_in_margin views_model_setup views_netlist_cell
 views-check-cases: $(addprefix $(VIEWS)/cases/,$(addsuffix .caught,$(VIEWS_CASES)))
 
-$(VIEWS)/cases/views_pin_moved.caught: VIEW = gaillardia_rtr.lef
-$(VIEWS)/cases/views_pin_moved.caught: FINDING = VIEWS FAIL pin clk_noc
-$(VIEWS)/cases/views_pin_moved.caught: CHECK = python3 scripts/views_layout.py --lef $$folder/gaillardia_rtr.lef \
+LAYOUT_CASE_CHECK = python3 scripts/views_layout.py --lef $$folder/gaillardia_rtr.lef \
     --gds $$folder/gaillardia_rtr.gds --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
     --top gaillardia_rtr --macro fakeregfile_64x64 --summary $$folder/check/layout.txt
+$(VIEWS)/cases/views_pin_moved.caught: VIEW = gaillardia_rtr.lef
+$(VIEWS)/cases/views_pin_moved.caught: FINDING = VIEWS FAIL pin clk_noc
+$(VIEWS)/cases/views_pin_moved.caught: CHECK = $(LAYOUT_CASE_CHECK)
+$(VIEWS)/cases/views_keepout_sealed.caught: VIEW = gaillardia_rtr.lef
+$(VIEWS)/cases/views_keepout_sealed.caught: FINDING = VIEWS FAIL the LEF blocks M1 over .* of the keep-out, along its north and east edges
+$(VIEWS)/cases/views_keepout_sealed.caught: CHECK = $(LAYOUT_CASE_CHECK)
+$(VIEWS)/cases/views_shape_in_margin.caught: VIEW = gaillardia_rtr.gds
+$(VIEWS)/cases/views_shape_in_margin.caught: FINDING = VIEWS FAIL keep-out .* holds shapes on GDS layers 30/0
+$(VIEWS)/cases/views_shape_in_margin.caught: CHECK = $(LAYOUT_CASE_CHECK)
 $(VIEWS)/cases/views_model_setup.caught: VIEW = gaillardia_rtr_ss.lib
 $(VIEWS)/cases/views_model_setup.caught: FINDING = VIEWS FAIL n_rx_valid setup
 $(VIEWS)/cases/views_model_setup.caught: CHECK = VIEWS_DIR=$$folder sta -no_init -no_splash -exit scripts/views_model_check.tcl
@@ -248,6 +256,15 @@ $(VIEWS)/cases/%.caught: tests/cases/%.sed FORCE
 	for view in $(VIEWS)/gaillardia_rtr*; do ln -s $$view $$folder/; done; \
 	cp $(VIEWS)/check/block_ports.tsv $$folder/check/; \
 	rm $$folder/$(VIEW); sed -f $< $(VIEWS)/$(VIEW) > $$folder/$(VIEW); \
+	if $(CHECK) > $$folder/check.log 2>&1; then echo "FAIL $< was not caught"; exit 1; fi; \
+	grep -m1 '$(FINDING)' $$folder/check.log > $@ || { echo "FAIL $< stopped the check without its finding"; exit 1; }
+	@echo "caught $<: $$(cat $@)"
+
+$(VIEWS)/cases/%.caught: tests/cases/%.py FORCE
+	@folder=$(VIEWS)/cases/$*; rm -rf $$folder; mkdir -p $$folder/check; \
+	for view in $(VIEWS)/gaillardia_rtr*; do ln -s $$view $$folder/; done; \
+	cp $(VIEWS)/check/block_ports.tsv $$folder/check/; \
+	rm $$folder/$(VIEW); python3 $< $(VIEWS)/$(VIEW) $$folder/$(VIEW); \
 	if $(CHECK) > $$folder/check.log 2>&1; then echo "FAIL $< was not caught"; exit 1; fi; \
 	grep -m1 '$(FINDING)' $$folder/check.log > $@ || { echo "FAIL $< stopped the check without its finding"; exit 1; }
 	@echo "caught $<: $$(cat $@)"
@@ -334,17 +351,21 @@ check: $(CHECK_ODB)
 	$(STAGE_ENV) CHECK_DB=$(CHECK_ODB) $(OPENROAD) -log $(LOGS)/lockstep_check.log scripts/lockstep_check.tcl
 	$(STAGE_ENV) CHECK_DB=$(RESULTS)/1_2_yosys.v $(OPENROAD) -log $(LOGS)/lockstep_check_synth.log scripts/lockstep_check.tcl
 
-# Each bad case must make its check fail. Four cases run at a time, two threads each.
+# Each bad case must make its check fail. Four cases run at a time, two threads each. A case that
+# names its finding must fail with that finding, the others with any.
 CASES := $(patsubst tests/cases/%.tcl,%,$(wildcard tests/cases/floorplan_*.tcl))
 check-cases: $(addprefix $(LOGS)/cases/,$(addsuffix .caught,$(CASES))) $(LOGS)/cases/lockstep_shared_gate.caught \
              $(LOGS)/cases/lockstep_clock_buffer.caught
+
+$(LOGS)/cases/floorplan_keepout_at_core.caught: FINDING = FLOORPLAN FAIL no placement blockage covers the keep-out
+$(LOGS)/cases/floorplan_rail_in_margin.caught: FINDING = FLOORPLAN FAIL VSS has a M2 shape in the keep-out
 
 $(LOGS)/cases/%.caught: tests/cases/%.tcl $(CHECK_ODB) FORCE
 	@mkdir -p $(@D)
 	@if $(STAGE_ENV) CHECK_CASE=$< CHECK_DB=$(CHECK_ODB) openroad -no_init -no_splash -threads 2 -exit \
 	    scripts/floorplan_check.tcl > $(@:.caught=.log) 2>&1; \
 	then echo "FAIL $< was not caught"; exit 1; fi
-	@grep -m1 'FLOORPLAN FAIL' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without a finding"; exit 1; }
+	@grep -m1 '$(or $(FINDING),FLOORPLAN FAIL)' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without its finding"; exit 1; }
 	@echo "caught $<: $$(cat $@)"
 
 $(LOGS)/cases/lockstep_shared_gate.caught: tests/cases/lockstep_shared_gate.v FORCE

@@ -131,10 +131,13 @@ outline follows it.
 Keep-out
 --------
 
-The chip's process and aging monitor takes a 25 um square at the north-east corner of the core.
-Rows are cut back to its west edge, so no cell, tap or rail is made there, and routing
-obstructions cover it on M1 to M4. A placement blockage is added only after global placement,
-because the global placer counts a blockage's area inside every fence.
+The chip's process and aging monitor takes a 25 um square at the north-east corner of the die,
+from (134.57, 134.57) to (159.57, 159.57) um. It takes in the 2.16 um pin margin, so it reaches
+the north and east die edges, where the monitor's wiring comes in on M1 to M4. Rows are cut back
+to its west edge, so no cell, tap or rail is made there, and routing obstructions cover it on M1
+to M4 up to the die edges. A placement blockage is added only after global placement, because
+the global placer counts a blockage's area inside every fence. The abstract leaves M1 to M4 open
+over the whole square (``flow/views.tcl``).
 
 Pins
 ----
@@ -152,13 +155,13 @@ to the 48 nm tracks of M5 (north and south) or M4 (east and west).
      - Span
    * - north
      - ``n_`` (268)
-     - core west edge to 2 um short of the keep-out
+     - core west edge to 4.16 um short of the keep-out
    * - south
      - ``s_`` (268)
      - whole core edge
    * - east
      - ``e_`` (268)
-     - core south edge to 2 um short of the keep-out
+     - core south edge to 4.16 um short of the keep-out
    * - west
      - ``w_`` (268) below the middle, ``l_`` (268) above it
      - whole core edge
@@ -675,13 +678,14 @@ Checks
 ------
 
 ``make check`` runs two scripts on the placed database. ``scripts/floorplan_check.tcl`` holds it
-to the floorplan and scan targets: a square core at 46% starting utilisation, the keep-out free
-of cells and of M1 to M4 shapes, every pin on its edge, the SRAMs upright on their sides and
-facing the logic, eight chains through every scan flop balanced to one flop, signals on M1 to
-M7 only, SLVT at most 32% of the cells, and the derates and transition limits as the timer holds
-them. ``scripts/lockstep_check.tcl`` checks that no cell of one copy drives the other, directly
-or through buffers. ``make check-cases`` runs each against the bad inputs in ``tests/cases``,
-and each must fail.
+to the floorplan and scan targets: a square core at 46% starting utilisation, the keep-out at the
+die corner free of cells and of M1 to M4 shapes (the pin margin included) with its blockage and
+obstructions reaching the north and east die edges, every pin on its edge, the SRAMs upright on
+their sides and facing the logic, eight chains through every scan flop balanced to one flop,
+signals on M1 to M7 only, SLVT at most 32% of the cells, and the derates and transition limits
+as the timer holds them. ``scripts/lockstep_check.tcl`` checks that no cell of one copy drives
+the other, directly or through buffers. ``make check-cases`` runs each against the bad inputs in
+``tests/cases``, and each must fail.
 
 ``make check-clock`` runs ``scripts/clock_layers.tcl`` on the final database. It traces the
 tree from the clock ports through buffers, inverters and clock gates. A net that reaches a

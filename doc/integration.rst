@@ -24,7 +24,7 @@ The block is a square with its origin at the lower-left corner of the die. The c
    * - core
      - (2.16, 2.16) to (157.41, 157.41) um
    * - keep-out for the monitor
-     - (132.41, 132.41) to (157.41, 157.41) um
+     - (134.57, 134.57) to (159.57, 159.57) um
    * - layers used by the block
      - M1 to M7 for signals, M8 and M9 for power only, and the grid also on M1, M2 and M5 to M7
    * - power pins
@@ -276,15 +276,21 @@ itself. A link wire runs up to 92 um along the channel, which loads its output w
 Keep-out
 --------
 
-The north-east 25 um square of the core is left to the chip's process and aging monitor. The
-block has no cell, tap or row there, and no wire or via of its own on M1 to M4. Its power grid
-runs on through the square on M5 to M9, because the straps are generated over the whole core,
-so the monitor's own wiring must stay on M1 to M4 and connect to its supply from there or from
-the straps above it. The LEF abstract leaves M1 to M4 open over the square and blocks every
-other layer there, as it does over the rest of the tile.
+The north-east 25 um square of the die, from (134.57, 134.57) to (159.57, 159.57) um, is left
+to the chip's process and aging monitor. It takes in the 2.16 um pin margin, so it reaches the
+north and east die edges. The block has no cell, tap, row, rail or pin there, and no wire or via
+of its own on M1 to M4.
 
-The north pins stop 2 um west of the square and the east pins 2 um south of it. In every tile the
-monitor therefore sits at the corner where the north and east channels meet.
+The LEF abstract leaves M1 to M4 open over the whole square, right up to the north and east die
+edges, and blocks M5 to M9 over it as over the rest of the tile. The block's power grid runs on
+through the square on M5 to M9, because the straps are generated over the whole core. The
+monitor's wiring, its supply included, must therefore stay on M1 to M4 and come in across the
+north or east die edge from the channels between the tiles. Nothing can reach the monitor from
+the tile's layers above it.
+
+The north pins end 4.37 um west of the square (the last pin edge at x = 130.20 um) and the east
+pins 4.37 um south of it (y = 130.20 um). In every tile the monitor therefore sits at the corner
+where the north and east channels meet, and its wiring can come from either channel.
 
 Clocks
 ------
@@ -508,7 +514,7 @@ load only the aged slow corner.
    * - abstract
      - ``gaillardia_rtr.lef``
      - Pins as placed. Every layer that the block uses is blocked over the whole outline, except
-       M1 to M4 over the keep-out.
+       M1 to M4 over the keep-out, which stay open up to the north and east die edges.
    * - netlist
      - ``gaillardia_rtr.v``
      - Without taps and fillers.
@@ -525,7 +531,9 @@ load only the aged slow corner.
      - Aged slow corner, late and early.
 
 ``make views-check`` reads each view back: the LEF against the GDS, the netlist against the one
-that the sign-off run writes from the same database, and the timing model against the block.
+that the sign-off run writes from the same database, and the timing model against the block. The
+layout check also holds both the LEF and the GDS to the keep-out at the die corner: no LEF
+obstruction on M1 to M4 and no GDS shape below M5 may lie in the square.
 
 Timing model
 ~~~~~~~~~~~~

@@ -3,15 +3,17 @@ load_stage $::env(RESULTS_DIR)/2_1_floorplan.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
+set die [$block getDieArea]
 
 # MONITOR KEEP-OUT
-# The chip's process and aging monitor takes a 25 um square at the north-east corner of the core.
+# The chip's process and aging monitor takes a 25 um square at the north-east corner of the die.
+# The square takes in the pin margin, so that the monitor's wiring can reach it on M1 to M4
+# across the north and east die edges.
 set size [expr {round(25.0 * $dbu)}]
-set x1 [expr {[$core xMax] - $size}]
-set y1 [expr {[$core yMax] - $size}]
-set x2 [$core xMax]
-set y2 [$core yMax]
+set x1 [expr {[$die xMax] - $size}]
+set y1 [expr {[$die yMax] - $size}]
+set x2 [$die xMax]
+set y2 [$die yMax]
 
 # ROWS
 # Rows are cut back to the keep-out's edge, so that no tap, filler or rail is made inside it.

@@ -11,10 +11,12 @@ set core_low [expr {double([$core xMin]) / $dbu}]
 set core_high [expr {double([$core xMax]) / $dbu}]
 
 # KEEP-OUT
-# North and east pins stop short of the keep-out by a clearance.
+# North and east pins end 27 um, the keep-out's side and 2 um, short of the core's north-east
+# corner. The keep-out reaches 2.16 um further, to the die corner, so no pin enters its edge spans
+# and the pin spans end 4.16 um short of it.
 set keepout [[lindex [$block getObstructions] 0] getBBox]
-set keepout_x [expr {double([$keepout xMin]) / $dbu - 2.0}]
-set keepout_y [expr {double([$keepout yMin]) / $dbu - 2.0}]
+set keepout_x [expr {$core_high - double([$keepout getDX]) / $dbu - 2.0}]
+set keepout_y [expr {$core_high - double([$keepout getDY]) / $dbu - 2.0}]
 
 # PORT ORDER
 # Each link port is kept together in bus order: received flit and credit in, then sent flit and credit out.

@@ -10,7 +10,9 @@ set dbu [$block getDbUnitsPerMicron]
 # ABSTRACT
 # Every layer that the block uses is blocked over the whole outline, except that the layers
 # below M5 stay open over the monitor keep-out, which the final database still holds as
-# routing obstructions on M1 to M4.
+# routing obstructions on M1 to M4. The keep-out is the die's north-east corner, so two boxes,
+# one south of it and one west of it, block the rest of the outline, and the opening reaches
+# the north and east die edges.
 set keepout {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -29,16 +31,10 @@ file delete $bloated
 
 set die [$block getDieArea]
 lassign $keepout kx1 ky1 kx2 ky2
+if {$kx2 != [$die xMax] || $ky2 != [$die yMax]} { error "views: the keep-out does not reach the north-east corner of the die" }
 set pieces {}
-foreach box [list \
-        [list [$die xMin] [$die yMin] [$die xMax] $ky1] \
-        [list [$die xMin] $ky1 $kx1 [$die yMax]] \
-        [list $kx2 $ky1 [$die xMax] [$die yMax]] \
-        [list $kx1 $ky2 $kx2 [$die yMax]]] {
-    lassign $box x1 y1 x2 y2
-    if {$x2 > $x1 && $y2 > $y1} {
-        lappend pieces [format "      RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box { expr {double($value) / $dbu} }]]
-    }
+foreach box [list [list [$die xMin] [$die yMin] [$die xMax] $ky1] [list [$die xMin] $ky1 $kx1 [$die yMax]]] {
+    lappend pieces [format "      RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box { expr {double($value) / $dbu} }]]
 }
 set tech [ord::get_db_tech]
 set upper [[$tech findLayer M5] getRoutingLevel]

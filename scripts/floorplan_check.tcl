@@ -77,18 +77,20 @@ puts [format "FLOORPLAN core %.3f um square, starting utilisation %.2f%%, now %.
     [microns [$core dx]] $starting [expr {100.0 * $placed_area / $core_area}]]
 
 # KEEP-OUT
-# A 25 um square at the core's north-east corner holds no cell and no shape on M1 to M4.
+# A 25 um square at the die's north-east corner holds no cell and no shape on M1 to M4, the pin
+# margin between core and die included. Its placement blockage and its M1 to M4 obstructions
+# reach the north and east die edges, where the monitor's wiring comes in.
 set size [expr {round(25.0 * $dbu)}]
-set x1 [expr {[$core xMax] - $size}]
-set y1 [expr {[$core yMax] - $size}]
-set x2 [$core xMax]
-set y2 [$core yMax]
+set x1 [expr {[$die xMax] - $size}]
+set y1 [expr {[$die yMax] - $size}]
+set x2 [$die xMax]
+set y2 [$die yMax]
 set blocked 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} { set blocked 1 }
 }
-if {!$blocked} { fail "no placement blockage covers the keep-out" }
+if {!$blocked} { fail "no placement blockage covers the keep-out up to the north and east die edges" }
 foreach name {M1 M2 M3 M4} {
     set covered 0
     foreach obstruction [$block getObstructions] {
@@ -97,7 +99,7 @@ foreach name {M1 M2 M3 M4} {
             set covered 1
         }
     }
-    if {!$covered} { fail "no $name routing obstruction covers the keep-out" }
+    if {!$covered} { fail "no $name routing obstruction covers the keep-out up to the north and east die edges" }
 }
 foreach inst [$block getInsts] {
     if {[overlaps [$inst getBBox] $x1 $y1 $x2 $y2]} { fail "[$inst getName] lies in the keep-out" }

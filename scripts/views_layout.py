@@ -180,33 +180,44 @@ for name in blocked:
     note(f"{text}, empty in the GDS")
 
 # KEEP-OUT
-# The monitor keep-out is where the LEF leaves M1 open. Nothing of the block may stand there on
-# any layer of the kit's layer table below M5, base and implant layers included. Other layers
-# are markers of the DEF reader, such as the placement blockage, and are only listed.
-keepout = (db.Region(die) - boxes(obstructions.get("M1", []))).bbox()
-if keepout.empty():
-    fail("the LEF leaves no keep-out open on M1")
-else:
-    upper = {mapping[name] for name in mapping if re.fullmatch(r"(M[5-9]|V[4-9]|DIEAREA|BOUNDARY)(\.\w+)?", name)}
-    crowded = []
-    markers = []
-    for number in layout.layer_indexes():
-        info = layout.get_info(number)
-        if (info.layer, info.datatype) in upper:
-            continue
-        shapes = db.Region(top.begin_shapes_rec_touching(number, keepout)) & db.Region(keepout)
-        if shapes.is_empty():
-            continue
-        if (info.layer, info.datatype) in process:
-            crowded.append(f"{info.layer}/{info.datatype}")
-        else:
-            markers.append(f"{info.layer}/{info.datatype}")
-    text = (f"keep-out {keepout.width() * dbu:.3f} x {keepout.height() * dbu:.3f} um at "
-            f"{keepout.left * dbu:.3f} {keepout.bottom * dbu:.3f}")
-    if crowded:
-        fail(f"{text} holds shapes on GDS layers {', '.join(crowded)}")
-    marked = f", markers outside the kit's layer table on {', '.join(markers)}" if markers else ""
-    note(f"{text}, no shape below M5 in the GDS{marked}")
+# The monitor keep-out is the 25 um square at the north-east corner of the outline. The LEF must
+# leave it open on M1 to M4 right up to the north and east edges, since the monitor's wiring
+# comes in across them. Nothing of the block may stand there on any layer of the kit's layer
+# table below M5, base and implant layers included. Other layers are markers of the DEF reader,
+# such as the placement blockage, and are only listed.
+side = round(25.0 / dbu)
+keepout = db.Box(die.right - side, die.top - side, die.right, die.top)
+corner = f"{keepout.left * dbu:.3f} {keepout.bottom * dbu:.3f} {keepout.right * dbu:.3f} {keepout.top * dbu:.3f} um"
+sealed = []
+for name in ("M1", "M2", "M3", "M4"):
+    inside = boxes(obstructions.get(name, [])) & db.Region(keepout)
+    if inside.is_empty():
+        continue
+    sealed.append(name)
+    box = inside.bbox()
+    edges = [edge for edge, reached in (("north", box.top == keepout.top), ("east", box.right == keepout.right)) if reached]
+    along = f", along its {' and '.join(edges)} edge{'s' if len(edges) > 1 else ''}" if edges else ""
+    fail(f"the LEF blocks {name} over {inside.area() * dbu * dbu:.1f} um2 of the keep-out{along}")
+if not sealed:
+    note(f"keep-out {corner} open in the LEF on M1 to M4 up to the north and east edges")
+upper = {mapping[name] for name in mapping if re.fullmatch(r"(M[5-9]|V[4-9]|DIEAREA|BOUNDARY)(\.\w+)?", name)}
+crowded = []
+markers = []
+for number in layout.layer_indexes():
+    info = layout.get_info(number)
+    if (info.layer, info.datatype) in upper:
+        continue
+    shapes = db.Region(top.begin_shapes_rec_touching(number, keepout)) & db.Region(keepout)
+    if shapes.is_empty():
+        continue
+    if (info.layer, info.datatype) in process:
+        crowded.append(f"{info.layer}/{info.datatype}")
+    else:
+        markers.append(f"{info.layer}/{info.datatype}")
+if crowded:
+    fail(f"keep-out {corner} holds shapes on GDS layers {', '.join(crowded)}")
+marked = f", markers outside the kit's layer table on {', '.join(markers)}" if markers else ""
+note(f"keep-out {corner}, no shape below M5 in the GDS{marked}")
 
 # SRAMS
 # The SRAM macros are placed as empty cells for the integrator's own library to fill.
