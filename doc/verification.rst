@@ -69,7 +69,9 @@ All runs together take about 4.2 s on the RTL, and each has a watchdog of 20,000
      - Output port and rewritten ``port`` field of each packet. DR-6.
    * - ``+test=ecc``
      - Single errors in each of the 64 bits of word 0 of heads, of bodies and tails, and of word 1. On every input, single errors in each ``port``, ``dest_x`` and ``dest_y`` bit of heads bound for every output, with destinations one hop past the next router and random ones. Both words with a CE. Double errors in payload, in a head's word 0 (with its body) and in the type bits of a body and a tail. Heads with port 5, 6 and 7. Special-UE words in word 0 and word 1. Requests with a UE. Counter and trap reads and clears from one cycle before to two cycles after an error, with the trap cleared before each trap access and read back after it. Then 260 CEs into N, 260 UEs into E and 260 special-UE words into S. Then a response on L that mode 1 inverts in the ST, EC or RD cycle of a flit from N with a CE or a UE in word 1, each cycle in turn. Last, every counter cleared, and the same with the response of a clear of ``UE_COUNT`` of N just ahead of a UE flit.
-     - Correction, routing from corrected fields and the lookahead port for every corrected header bit, special-UE marking, all counters and traps read back with slot addresses, counters holding at 255, ``THRESHOLD`` against ``STATUS`` and ``safe_error``, responses decoding clean. An error flit replayed by a mismatch in any of its three cycles is counted once and trapped. A replayed clear keeps the UE counted after it, and ``safe_error`` rises. DR-3, DR-7, DR-8, R2-2, R3-1, R3-5.
+       With ``THRESHOLD`` at 0, a CE and then a UE on N that enter in the same cycle as a clear of their counter, each in every ``clk_noc`` cycle of the ``clk_safe`` period, with ``STATUS`` read in the four cycles after.
+     - Correction, routing from corrected fields and the lookahead port for every corrected header bit, special-UE marking, all counters and traps read back with slot addresses, counters holding at 255, ``THRESHOLD`` against ``STATUS`` and ``safe_error``, responses decoding clean. An error flit replayed by a mismatch in any of its three cycles is counted once and trapped. A replayed clear keeps the UE counted after it, and ``safe_error`` rises.
+       An error that a clear wins over raises neither ``STATUS`` [1] nor ``safe_error``. DR-3, DR-7, DR-8, R2-2, R3-1, R3-5.
    * - ``+test=retry``
      - Permutation traffic on VCs 0 and 1 with ``VC_MAP`` class c to VC c (classes 2 and 3 to VC 1, class 3 also to VC 2). One ``INJECT`` once on E, then 20 in a row on N, E, S, W and L under traffic from every input to every output, U-turns included. Mode 1 on the grant bank of each input once. At the end, 260 ``INJECT`` writes of mode 1 on L in a row with no data traffic, so that each response meets the injection armed by the write before it.
      - No loss, repeat or reorder of flits or credits across a mismatch that follows a committed flit, ``MISMATCH`` (one, twenty and 260 mismatches, the last holding at 255, and a grant mismatch trapped with its input port), no committed state that departs from the other copy when a mismatch meets any input and output pair, 300 flits in 300 cycles on every output afterwards, and exactly S flits into each output VC while the sinks hold their credits. DR-1, DR-2, R2-1.
@@ -77,14 +79,20 @@ All runs together take about 4.2 s on the RTL, and each has a watchdog of 20,000
      - ``INJECT`` every flit on E under traffic. Then ``scan_en`` high for 80 ns. After a reset, ``INJECT`` stuck valid on W of an idle router, and after another, stuck valid on the grant bank of S. Then a flit with both words uncorrectable on each input in turn, with a reset after each. Traffic after the last reset.
      - ``STATUS``, ``MISMATCH``, ``UE_COUNT`` read after the fatal fault, no data flit and no data credit after it, ``safe_fatal``, both safety outputs low with ``scan_en`` high, recovery after ``rst_noc_n``. Four mismatches to the fatal fault from an output register and from a grant register. DR-5, DR-13, R2-2, R2-5.
    * - ``+test=config``
-     - Reads of every register and of unused addresses after reset, a data packet queued on L VC 0 before ``run``, writes of all ones and of patterns, a read and an ``INJECT`` write of mode 1 on L sent back to back, a clear of ``MISMATCH`` whose own response mode 1 inverts, ``run`` set, the locked writes, data on every port and VC.
-     - Reset values, unused bits, ``run`` set-only, ``NODE`` and ``VC_MAP`` locked while ``run``, reads that leave registers alone whatever their data field, a kind-0 flit on VC V - 1 returned unchanged, S configuration credits within 60 cycles of reset and no data credit before ``run``. One mismatch from the back-to-back pair (``MISMATCH`` [15:8] = 1), and the replayed clear keeping its own mismatch. DR-7, DR-12, R2-3, R3-4, R3-5.
+     - Reads of every register and of unused addresses after reset, a data packet queued on L VC 0 before ``run``, writes of all ones and of patterns, a read of ``STATUS``, an ``INJECT`` write of mode 1 on L and a read of ``MISMATCH`` sent back to back, a clear of ``MISMATCH`` whose own response mode 1 inverts, ``run`` set, the locked writes, data on every port and VC.
+       Then three times, after 3, 5 and 7 CEs on N, an ``INJECT`` write of mode 1 on L, a read of ``CE_COUNT`` of N and a clear of it, back to back.
+       Then ``INJECT`` writes of mode 1 on L and on E, a read of ``INJECT``, one flit out of E and a second read.
+     - Reset values, unused bits, ``run`` set-only, ``NODE`` and ``VC_MAP`` locked while ``run``, reads that leave registers alone whatever their data field, a kind-0 flit on VC V - 1 returned unchanged, S configuration credits within 60 cycles of reset and no data credit before ``run``. One mismatch from the back-to-back pair (``MISMATCH`` [15:8] = 1), and the replayed clear keeping its own mismatch.
+       A replayed read returns the data of its first execution, so the ``MISMATCH`` read reads 0 and the ``CE_COUNT`` read the count that its clear erased before the replay.
+       ``INJECT`` reads mode 1 (0x21) while the injection of E that the replayed write armed waits, and mode 0 once that flit has met it. DR-7, DR-12, R2-3, R3-4, R3-5.
    * - ``+test=reset_noc``
      - Traffic with errors, then ``rst_noc_n`` alone for 6 cycles with random flits and credits on every pin, then a request on the first configuration credit and a data flit on the first data credit of each port.
      - Quiet outputs in reset, register reset values, ``safe_error`` falling, the access in the first cycle that the protocol allows. DR-4, R2-3.
    * - ``+test=reset_safe``
      - ``rst_safe_n`` alone twice in mid-traffic, once with the summary set and once while a UE arrives.
+       Then 112 short summaries, each started in one of the eight ``clk_noc`` cycles of the ``clk_safe`` period: a UE on N ended by a clear of ``UE_COUNT`` 1 to 7 cycles later, and a CE on N above ``THRESHOLD`` 0 ended by a ``THRESHOLD`` write 1 to 7 cycles later.
      - Safety outputs low while it is low and back within five ``clk_safe`` cycles of the pin rising, traffic at full rate throughout.
+       Every short summary raises ``safe_error`` within three ``clk_safe`` cycles, and ``safe_error`` is low again three ``clk_safe`` cycles after the 16 ``clk_noc`` cycles that the error level is held.
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random node, ``VC_MAP`` (one class on every VC) and ``THRESHOLD``, local credits of 2 to S, random credit delays and holds, traffic with 6% errors, random counter reads and clears, one injection among the errors and three on clean traffic. The first round keeps to legal XY turns, and the second sends every input to every output.
      - Everything above, ``MISMATCH`` counting three injections.

@@ -45,6 +45,7 @@ package gaillardia_rtr_model_pkg;
     logic [31:0] value;
     bit done;
     logic [31:0] data;
+    int rx_edge;
     int tx_edge;
   } request_t;
 
@@ -418,6 +419,8 @@ package gaillardia_rtr_model_pkg;
       entry.vc_mask = ALL_VCS;
 
       if (entry.is_config) begin
+        if (request.exists(int'(data0[54:23])))
+          request[int'(data0[54:23])].rx_edge = edge_index;
         if (!entry.head || !entry.tail)
           fail($sformatf("bench sent a flit of type %0d on the configuration VC", flit_type));
         entry.out_port = PORT_L;

@@ -138,6 +138,7 @@ module gaillardia_rtr_tb;
   bit safe_on;
   realtime safe_skip_until;
   realtime scan_rise_time;
+  bit safe_error_seen;
 
   int feed_mode [NUM_PORTS];        // 0 off, 1 fixed output, 2 random output
   int feed_out [NUM_PORTS];
@@ -249,7 +250,8 @@ module gaillardia_rtr_tb;
             model.fail($sformatf("safe_fatal %b safe_error %b three clk_safe cycles after scan_en rose",
                                  safe_fatal, safe_error));
         end else begin
-          if (model.summary_known && now - model.summary_time >= 40.0 && safe_error != model.summary)
+          if (model.summary_known && now - model.summary_time >= summary_settle(model.summary)
+              && safe_error != model.summary)
             model.fail($sformatf("safe_error is %b, error summary has been %b since %0.3f ns",
                                  safe_error, model.summary, model.summary_time));
           if (model.fatal_known && now - model.fatal_time >= 40.0 && safe_fatal != model.fatal)
@@ -259,6 +261,14 @@ module gaillardia_rtr_tb;
       end
     end
   end
+
+  // The error level behind safe_error stays up for 16 clk_noc cycles after the summary falls
+  function automatic realtime summary_settle(bit level);
+    return level ? 40.0 : 40.0 + 16 * period_ns;
+  endfunction
+
+  always @(posedge safe_error)
+    safe_error_seen = 1;
 
   // TRAFFIC FEEDERS
   always @(posedge clk_noc) begin
@@ -360,6 +370,7 @@ module gaillardia_rtr_tb;
     entry.value = expected;
     entry.done = 0;
     entry.data = 0;
+    entry.rx_edge = -1;
     entry.tx_edge = -1;
     model.request[tag] = entry;
 
@@ -1196,6 +1207,20 @@ module gaillardia_rtr_tb;
         model.fail("safe_error low with a UE counted after a replayed clear");
     end
     read_all_registers();
+
+    // An error and a clear of its counter read from the buffers in one cycle, at every clk_safe
+    // phase. THRESHOLD is 0, so the error would raise the summary if it were counted.
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < 2; k++)
+        cfg_write(8'(16 + k + 4 * p), 0);
+    cfg_write(8'h03, 32'd0);
+    #(summary_settle(0));
+    for (int ue = 0; ue < 2; ue++)
+      for (int phase = 0; phase < 8; phase++) begin
+        model.phase = $sformatf("ecc clear against a %s, phase %0d", ue ? "UE" : "CE", phase);
+        clear_against_error(ue, phase);
+      end
+    drain("ecc clear against an error");
   endtask
 
   // Arms mode 1 on output L, then sends a configuration request and, offset cycles after it, a
@@ -1504,6 +1529,7 @@ module gaillardia_rtr_tb;
 
   // CONFIGURATION
   task automatic run_config();
+    flit_queue_t flits;
     logic [31:0] data;
     int tags [$];
     int addresses [$];
@@ -1564,16 +1590,19 @@ module gaillardia_rtr_tb;
     tick(100);
 
     // An INJECT write right behind a read arms one injection, from its own response. The read
-    // of MISMATCH that follows is the flit that it inverts.
+    // of MISMATCH right behind them is the flit that it inverts, and its replay must return
+    // what its first execution read, before that mismatch.
     model.phase = "config inject behind a read";
     cfg_write(8'h06, 0);
     model.mismatch_known = 0;
     tags.delete();
-    tags.push_back(cfg_request(0, 8'h03, 0));
+    tags.push_back(cfg_request(0, 8'h05, 0));
     tags.push_back(cfg_request(1, 8'h04, {25'd0, 3'(PORT_L), 4'd1}));
+    tags.push_back(cfg_request(0, 8'h06, 0, 1, 32'd0, 32'd0));
     foreach (tags[i])
       cfg_wait(tags[i], data);
-    check_mismatch_trap("inject behind a read", PORT_L, 1, 1);
+    check_back_to_back("inject behind a read", tags);
+    expect_equal("replayed MISMATCH read behind a read and an INJECT write", data, 32'd0);
     tick(20);
     check_mismatch_trap("inject behind a read, read again", PORT_L, 1, 1);
 
@@ -1612,7 +1641,69 @@ module gaillardia_rtr_tb;
       for (int v = 0; v < data_vcs(p); v++)
         if (first_credit_edge[p][v] < 0)
           model.fail($sformatf("no data credit on %s VC %0d after run", port_name(p), v));
+
+    // A counter read replayed by a mismatch, with a clear of that counter right behind it. The
+    // clear executes before the replay, and the replay must still return the count.
+    for (int round = 0; round < 3; round++) begin
+      int count;
+      model.phase = $sformatf("config replayed read %0d", round);
+      count = 3 + 2 * round;
+      for (int i = 0; i < count; i++) begin
+        flits = packet(PORT_S, 0, 1);
+        flits[0] = flip(flits[0], 64 + 10 + i);
+        send(PORT_N, i % data_vcs(PORT_N), flits);
+      end
+      drain(model.phase);
+      model.mismatch_known = 0;
+      tags.delete();
+      tags.push_back(cfg_request(1, 8'h04, {25'd0, 3'(PORT_L), 4'd1}));
+      tags.push_back(cfg_request(0, 8'(16 + 4 * PORT_N), 0));
+      tags.push_back(cfg_request(1, 8'(16 + 4 * PORT_N), 0));
+      foreach (tags[i])
+        cfg_wait(tags[i], data);
+      check_back_to_back(model.phase, tags);
+      data = model.request.exists(tags[1]) ? model.request[tags[1]].data : 'x;
+      expect_equal($sformatf("CE_COUNT N after %0d CEs, read replayed ahead of its clear", count), data,
+                   32'(count));
+      check_mismatch_trap(model.phase, PORT_L, 1, 1);
+      model.inject_mode = 0;
+      model.inject_known = 1;
+      cfg_write(8'h06, 0);
+      model.mismatch_known = 1;
+      cfg_read(8'(16 + 4 * PORT_N), data);
+    end
+
+    // INJECT keeps mode 1 until the injection armed by the value that it holds has acted. The
+    // response of the second write meets the injection of the first and is replayed, and only
+    // the replay arms the injection on E.
+    model.phase = "config inject read back";
+    model.mismatch_known = 0;
+    cfg_write(8'h04, {25'd0, 3'(PORT_L), 4'd1});
+    cfg_write(8'h04, {25'd0, 3'(PORT_E), 4'd1});
+    cfg_read(8'h04, data);
+    expect_equal("INJECT while the injection on E is armed", data, {25'd0, 3'(PORT_E), 4'd1});
+    send(PORT_W, 0, packet(PORT_E, 0, 1));
+    drain(model.phase);
+    model.inject_mode = 0;
+    model.inject_known = 1;
+    cfg_read(8'h04, data);
+    expect_equal("INJECT after the injection on E acted", data, {25'd0, 3'(PORT_E), 4'd0});
+    check_mismatch_trap(model.phase, PORT_L, 2, 2);
+    cfg_write(8'h06, 0);
+    model.mismatch_known = 1;
+    drain(model.phase);
   endtask
+
+  // Requests queued together must enter on successive cycles for the timing of a step to hold
+  function automatic void check_back_to_back(string what, int tags [$]);
+    int edges [$];
+    foreach (tags[i])
+      if (model.request.exists(tags[i]))
+        edges.push_back(model.request[tags[i]].rx_edge);
+    foreach (edges[i])
+      if (i > 0 && edges[i] != edges[i - 1] + 1)
+        model.fail($sformatf("%s: requests entered at edges %p, meant back to back", what, edges));
+  endfunction
 
   // FABRIC RESET ALONE
   function automatic void check_first_access(string what, int port, int vc);
@@ -1679,6 +1770,9 @@ module gaillardia_rtr_tb;
   // SAFETY RESET ALONE
   task automatic run_reset_safe();
     flit_queue_t flits;
+    logic [31:0] data;
+    int tags [$];
+    int shown [2];
     int earlier [NUM_PORTS];
     int during [NUM_PORTS];
     realtime released;
@@ -1720,8 +1814,10 @@ module gaillardia_rtr_tb;
     // The summary clears and sets again while the safety reset is held
     model.phase = "reset_safe with summary changing";
     for (int p = 0; p < NUM_PORTS; p++)
-      void'(cfg_request(1, 8'(17 + 4 * p), 0));
-    tick(60);
+      tags.push_back(cfg_request(1, 8'(17 + 4 * p), 0));
+    foreach (tags[i])
+      cfg_wait(tags[i], data);
+    #(summary_settle(0));
     if (safe_error !== 1'b0)
       model.fail("safe_error still high with every UE count cleared");
     #1.7;
@@ -1739,6 +1835,127 @@ module gaillardia_rtr_tb;
     tick(100);
     drain("reset_safe");
     read_all_registers();
+
+    // Summaries of a few cycles at every clk_safe phase, ended by a UE_COUNT clear or by a
+    // THRESHOLD write above a CE. Every case is reported.
+    model.shown_limit = 200;
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < 2; k++)
+        cfg_write(8'(16 + k + 4 * p), 0);
+    cfg_write(8'h03, 32'd0);
+    #(summary_settle(0));
+    for (int threshold_end = 0; threshold_end < 2; threshold_end++) begin
+      shown[threshold_end] = 0;
+      for (int gap = 1; gap <= 7; gap++)
+        for (int phase = 0; phase < 8; phase++) begin
+          bit seen;
+          model.phase = $sformatf("reset_safe short summary, %s, gap %0d, phase %0d", ending(threshold_end), gap,
+                                  phase);
+          short_summary(threshold_end, gap, phase, seen);
+          shown[threshold_end] += seen;
+        end
+    end
+    $display("reset_safe: safe_error showed %0d of 56 summaries ended by a UE_COUNT clear", shown[0]);
+    $display("reset_safe: safe_error showed %0d of 56 summaries ended by a THRESHOLD write", shown[1]);
+    drain("reset_safe short summaries");
+  endtask
+
+  // ERROR SUMMARY AND SAFE_ERROR
+  function automatic string ending(bit threshold_end);
+    if (threshold_end)
+      return "CE then THRESHOLD write";
+    return "UE then UE_COUNT clear";
+  endfunction
+
+  // Starts a step in a given clk_noc cycle of the clk_safe period
+  task automatic align_to_safe(int phase);
+    @(posedge clk_safe);
+    tick(phase + 1);
+  endtask
+
+  function automatic logic [127:0] error_flit(bit ue);
+    flit_queue_t flits;
+    flits = packet(PORT_S, 0, 1);
+    flits[0] = flip(flits[0], 64 + 20);
+    if (ue)
+      flits[0] = flip(flits[0], 64 + 33);
+    return flits[0];
+  endfunction
+
+  // THRESHOLD is 0, so a single error would raise the summary. The clear wins over it, so the
+  // summary must stay low in STATUS and on safe_error.
+  task automatic clear_against_error(bit ue, int phase);
+    logic [31:0] data;
+    int tags [$];
+    string kind;
+    realtime deadline;
+    kind = ue ? "UE" : "CE";
+    align_to_safe(phase);
+    safe_error_seen = 0;
+    u_sender.push(PORT_N, 0, error_flit(ue));
+    tags.push_back(cfg_request(1, 8'(16 + ue + 4 * PORT_N), 0));
+    for (int i = 0; i < 4; i++)
+      tags.push_back(cfg_request(0, 8'h05, 0));
+    foreach (tags[i]) begin
+      cfg_wait(tags[i], data);
+      if (i > 0)
+        expect_equal($sformatf("STATUS %0d cycles after a %s and a clear of %s_COUNT in one cycle", i, kind, kind),
+                     data, 32'h4);
+    end
+    check_back_to_back(model.phase, tags);
+    if (model.request.exists(tags[0]) && model.request[tags[0]].rx_edge != last_rx_edge[PORT_N])
+      model.fail($sformatf("error flit entered at edge %0d, the clear at %0d, meant in one cycle",
+                           last_rx_edge[PORT_N], model.request[tags[0]].rx_edge));
+
+    // A summary raised in the seventh cycle after the error would have reached safe_error by now
+    deadline = $realtime + (last_rx_edge[PORT_N] + 7 - edge_index) * period_ns + 30.0;
+    if (deadline > $realtime)
+      #(deadline - $realtime);
+    if (safe_error_seen)
+      model.fail($sformatf("safe_error rose for a %s that a clear of %s_COUNT in the same cycle wins over", kind,
+                           kind));
+    cfg_read(8'(16 + ue + 4 * PORT_N), data);
+  endtask
+
+  // An error on N, and gap cycles later the request that ends the summary. However short the
+  // summary, it must show on safe_error within three clk_safe cycles of rising.
+  task automatic short_summary(bit threshold_end, int gap, int phase, output bit seen);
+    logic [31:0] data;
+    int tag;
+    int error_edge;
+    realtime deadline;
+    align_to_safe(phase);
+    safe_error_seen = 0;
+    u_sender.push(PORT_N, 0, error_flit(!threshold_end));
+    tick(gap);
+    if (threshold_end)
+      tag = cfg_request(1, 8'h03, 32'd255);
+    else
+      tag = cfg_request(1, 8'(17 + 4 * PORT_N), 0);
+    cfg_wait(tag, data);
+    error_edge = last_rx_edge[PORT_N];
+    if (model.request.exists(tag) && model.request[tag].rx_edge - error_edge != gap)
+      model.fail($sformatf("request entered %0d cycles after the error flit, meant %0d",
+                           model.request[tag].rx_edge - error_edge, gap));
+
+    // The summary rises in the seventh cycle after the error flit is sampled
+    deadline = $realtime + (error_edge + 7 - edge_index) * period_ns + 30.0;
+    if (deadline > $realtime)
+      #(deadline - $realtime);
+    seen = safe_error_seen;
+    if (!seen)
+      model.fail($sformatf("safe_error stayed low for a short summary (gap %0d, phase %0d)", gap, phase));
+
+    // The error level is held for 16 cycles after the summary falls
+    deadline = $realtime + (error_edge + gap + 7 + 16 - edge_index) * period_ns + 30.0;
+    if (deadline > $realtime)
+      #(deadline - $realtime);
+    if (safe_error !== 1'b0)
+      model.fail("safe_error still high three clk_safe cycles after the error level fell");
+    if (threshold_end) begin
+      cfg_write(8'(16 + 4 * PORT_N), 0);
+      cfg_write(8'h03, 32'd0);
+    end
   endtask
 
   // RANDOM
