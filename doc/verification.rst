@@ -44,12 +44,12 @@ The model follows each flit from the cycle in which the router samples it to the
 
 From the edge after ``rst_noc_n`` falls until the fourth edge after it rises, every ``P_tx_valid`` and ``P_rx_crd_valid`` must be 0, and flits offered during that time are ignored by the model. The outputs sampled at the assertion edge still belong to the traffic before the reset.
 
-``safe_error`` must equal the model's error summary, and ``safe_fatal`` the fatal fault, at every ``clk_safe`` edge once the level has been steady for 40 ns (three ``clk_safe`` cycles plus the read pipeline). Both must be 0 while ``rst_safe_n`` is low, and 31 ns after ``scan_en`` rises.
+``safe_error`` must equal the model's error summary, and ``safe_fatal`` the fatal fault, at every ``clk_safe`` edge once the level has been steady for 40 ns (three ``clk_safe`` cycles plus the read pipeline). A fall of the error summary is given 20 ns more, the 16 ``clk_noc`` cycles for which the level behind ``safe_error`` is held. Both must be 0 while ``rst_safe_n`` is low, and 31 ns after ``scan_en`` rises.
 
 Runs
 ----
 
-All runs together take about 4.2 s on the RTL, and each has a watchdog of 20,000 ``clk_noc`` cycles. ``+period_ns`` is appended to each.
+All runs together take about 5.3 s on the RTL, and each has a watchdog of 20,000 ``clk_noc`` cycles. ``+period_ns`` is appended to each.
 
 .. list-table::
    :header-rows: 1
@@ -179,23 +179,23 @@ Not covered by the testbench
 Results on the RTL
 ------------------
 
-These are from the RTL of 300fbfd with ``NUM_VCS`` = 3, run by ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage``, which builds with Verilator from ``rtl/*.sv``, ``sim/*.v`` and ``tb/*.sv``. The design and bench checks pass, and lock has nothing to compare in this checkout. The wall times are those of the built bench run again alone, one run at a time.
+These are from the RTL of 6173463 with ``NUM_VCS`` = 3, run by ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage``, which builds with Verilator from ``rtl/*.sv``, ``sim/*.v`` and ``tb/*.sv``. The design and bench checks pass, and lock has nothing to compare in this checkout. The wall times are those of the built bench run again alone, one run at a time.
 
 =========================  ======  =========  ======
 Run                        Cycles  Wall time  Result
 =========================  ======  =========  ======
-``test=workload``          1,210   0.13 s     pass
-``test=contention``        13,082  1.25 s     pass
-``test=packets``           914     0.10 s     pass
-``test=ecc``               3,974   0.37 s     pass
-``test=retry``             8,027   0.70 s     pass
-``test=fatal``             2,045   0.19 s     pass
-``test=config``            793     0.08 s     pass
-``test=reset_noc``         950     0.10 s     pass
-``test=reset_safe``        662     0.07 s     pass
-``test=random +seed=1``    6,648   0.59 s     pass
-``test=random +seed=2``    4,945   0.43 s     pass
-``test=random +seed=4``    3,093   0.24 s     pass
+``test=workload``          1,210   0.14 s     pass
+``test=contention``        13,082  1.23 s     pass
+``test=packets``           914     0.08 s     pass
+``test=ecc``               5,001   0.45 s     pass
+``test=retry``             8,027   0.73 s     pass
+``test=fatal``             2,045   0.20 s     pass
+``test=config``            1,324   0.13 s     pass
+``test=reset_noc``         950     0.11 s     pass
+``test=reset_safe``        8,866   0.85 s     pass
+``test=random +seed=1``    6,648   0.60 s     pass
+``test=random +seed=2``    4,945   0.45 s     pass
+``test=random +seed=4``    3,093   0.29 s     pass
 =========================  ======  =========  ======
 
 The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``, so both goals are met. The latency was 7 before the front entries were added. The retry run reads 1, 20 and then 255 mismatches from ``MISMATCH`` (0x0000FF23 after the 260 writes), and every output VC takes exactly 21 flits after the retries. Each grant bank traps its own input port (0x121, 0x125, 0x129, 0x12D and 0x131 for L, N, E, S and W). The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E, 0x0433 after the stuck valid bit on W and 0x042D after the stuck grant valid bit on S, four mismatches each. The new steps of ``test=ecc`` and ``test=config`` read ``MISMATCH`` as 0x123, one mismatch each. Each step that tests a fix of 300fbfd fails on the RTL before it (``runs/10_rtl_faults.rst``). The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. The first eleven runs also passed with ``NUM_VCS`` set to 4 in both the router and the testbench, on the RTL before the front entries, and were not repeated at 4 since.
@@ -243,6 +243,7 @@ This testbench, RTL at 3                       29 of 30, 97%   19 of 20, 95%
 This testbench, RTL with front entries         29 of 30, 97%   19 of 20, 95%
 Twelve runs, RTL with front entries            29 of 30, 97%   19 of 20, 95%
 Twelve runs, RTL of 300fbfd                    30 of 30, 100%  19 of 20, 95%
+Twelve runs, RTL of 6173463                    30 of 30, 100%  19 of 20, 95%
 =============================================  ==============  ==============
 
 The survivors of the earlier draws were answered as follows:
@@ -258,7 +259,13 @@ The survivors of the earlier draws were answered as follows:
 
 One survivor is left, bit 1 of ``release_wait + 1'b1`` inverted in ``u_input_l``, and it changes no output. The two-bit counter holds the initial credits for two cycles after reset. It is read in two places only, both as a compare with 2: its own enable (``release_wait != 2'd2``) and ``initial_ready`` (``release_wait == 2'd2``). Reset sets it to 0. The RTL counts 0, 1, 2 and then holds. With the mutant, 0 + 1 = 1 becomes 3, and 3 + 1 wraps to 0, which becomes 2, so the mutant counts 0, 3, 2 and then holds. Both values equal 2 from the same cycle on and differ from 2 before it, so every reader sees the same thing in every cycle. The sign-off command's proof of this mutant runs on the whole design and did not finish within its time.
 
-``tests/formal/release_wait.tcl`` proves it on the local input unit alone. Run by ``yosys -c tests/formal/release_wait.tcl``, it applies the mutant to a copy of ``rtr_input_unit.sv`` under ``build/formal``, reads the unit and the mutant with ``NUM_VCS`` = 3 and ``PORT`` = 0, and matches every signal of the same name in the two except the counter. ``equiv_simple -seq 4`` then proves each match over four cycles back, in which both counters reach 2 from any value, so the proof needs no assumption about the counters. It prints ``FORMAL PASS 14852 signals proved equal`` in about a minute. With ``FORMAL_CASE=tests/cases/formal_release_bit0.tcl``, which inverts bit 0 instead, so that the counter stays at 0 and no initial credit leaves, it prints ``FORMAL FAIL 1 of 14852 signals not proved equal`` for ``initial_ready`` and exits with 1. ``make formal`` and ``make formal-case`` run both, and CI runs them beside the four-state check (about two minutes together).
+``tests/formal/release_wait.tcl`` proves it on the local input unit alone. Run by ``yosys -c tests/formal/release_wait.tcl``, it applies the mutant to a copy of ``rtr_input_unit.sv`` under ``build/formal``, reads the unit and the mutant with ``NUM_VCS`` = 3 and ``PORT`` = 0, and matches every signal of the same name in the two except the counter. ``equiv_simple -seq 4`` then proves each match over four cycles back, in which both counters reach 2 from any value, so the proof needs no assumption about the counters. It prints ``FORMAL PASS 15603 signals proved equal`` in about a minute. With ``FORMAL_CASE=tests/cases/formal_release_bit0.tcl``, which inverts bit 0 instead, so that the counter stays at 0 and no initial credit leaves, it prints ``FORMAL FAIL 1 of 15603 signals not proved equal`` for ``initial_ready`` and exits with 1. ``make formal`` and ``make formal-case`` run both, and CI runs them beside the four-state check (about two minutes together).
+
+The steps for the configuration repairs of 6173463 were also run against hand mutants of the new logic, in a copy outside the repository. Removing the summary's clear mask, changing the hold to 0, 4 or 31 cycles, stopping its count, inverting its test, any change to the count of ``INJECT`` writes waiting for their responses, and a broken slot index or bypass of the response table each fail a run. Three kinds pass every run, and are left as known gaps:
+
+- The response table written at every read of a slot rather than at the first. This shows only when one request is replayed twice with a register changing in between, which the runs never cause.
+- ``error_level`` set from the registered summary instead of the next one, which delays its rise by one ``clk_noc`` cycle.
+- A hold of 7 to 17 cycles instead of 16. The runs judge ``safe_error`` at ``clk_safe`` edges with 20 ns of allowance, so they cannot tell these lengths apart.
 
 Two more that an earlier draw held are equally out of reach if they are drawn again. The port kept for body and tail flits (``packet_port``) is never read, because the allocator routes them by the output VC that their head holds. A stuck term in one step of the input stage's OR of the selected VC's fields changes the result only if the input arbiter grants two VCs at once, which it never does.
 
