@@ -42,7 +42,7 @@ COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all model bench fault fault-case formal formal-case synth floorplan keepout pins macros regions pdn global_place place repair cts hold global_route \
         route eco finish gds views views-check views-check-cases timing-report timing-report-case congestion check-clock check-clock-case bumps \
-        report image route-image early check check-cases scan-shift ir-check ir-check-case \
+        report image route-image early check check-cases scan-shift ir-check ir-check-case clock-transition clock-transition-case \
         check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
 all: views
 
@@ -403,6 +403,39 @@ $(LOGS)/cases/clock_trunk_on_m3.caught: tests/cases/clock_trunk_on_m3.tcl $(CLOC
 	@grep -m1 'CLOCK LAYERS FAIL' $(@:.caught=.log) > $@ || { echo "FAIL $< stopped the check without a finding"; exit 1; }
 	@echo "caught $<: $$(cat $@)"
 
+# CLOCK TRANSITION
+# Every pin of the clk_noc and clk_safe networks at the aged slow corner, from the clock ports
+# through the tree buffers and clock gates to the register and SRAM clock pins, on the final
+# database and its parasitics. TRANSITION_PARASITICS=placement estimates the wires as the tree
+# stage does, for a database without an extraction. The case must fail on the clock net of the
+# leaf buffer that it weakens.
+TRANSITION_ODB        ?= $(RESULTS)/6_final.odb
+TRANSITION_PARASITICS ?= $(RESULTS)/6_final.spef
+TRANSITION_OUT        ?= $(CURDIR)/build/clock_transition
+TRANSITION_ENV         = $(STAGE_ENV) CHECK_DB=$(TRANSITION_ODB) TRANSITION_PARASITICS=$(TRANSITION_PARASITICS)
+TRANSITION_RUN         = openroad -no_init -no_splash -threads 2 -exit
+
+clock-transition:
+	@mkdir -p $(TRANSITION_OUT)
+	@$(TRANSITION_ENV) TRANSITION_DIR=$(TRANSITION_OUT) $(TRANSITION_RUN) -log $(TRANSITION_OUT)/clock_transition.log \
+	    scripts/clock_transition.tcl > /dev/null; status=$$?; \
+	grep -h '^CLOCK TRANSITION' $(TRANSITION_OUT)/clock_transition.log | tee $(TRANSITION_OUT)/summary.txt; \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $(TRANSITION_OUT)/summary.txt)" = "CLOCK TRANSITION PASS" ]; then exit 0; fi; \
+	grep -q '^CLOCK TRANSITION FAIL' $(TRANSITION_OUT)/summary.txt || \
+	    echo "CLOCK TRANSITION FAIL the check stopped without a verdict (status $$status, $(TRANSITION_OUT)/clock_transition.log)"; \
+	exit 1
+
+clock-transition-case: $(TRANSITION_OUT)/cases/clock_leaf_weak_buffer.caught
+
+$(TRANSITION_OUT)/cases/clock_leaf_weak_buffer.caught: tests/cases/clock_leaf_weak_buffer.tcl FORCE
+	@mkdir -p $(@D)/clock_leaf_weak_buffer
+	@if $(TRANSITION_ENV) CHECK_CASE=$< TRANSITION_DIR=$(@D)/clock_leaf_weak_buffer $(TRANSITION_RUN) \
+	    scripts/clock_transition.tcl > $(@:.caught=.log) 2>&1; \
+	then echo "FAIL $< was not caught"; exit 1; fi
+	@grep -m1 'CLOCK TRANSITION FAIL .*HB1xp67_ASAP7_75t_R' $(@:.caught=.log) > $@ || \
+	    { echo "FAIL $< stopped the check without its finding"; exit 1; }
+	@echo "caught $<: $$(cat $@)"
+
 # STATIC IR DROP
 # Both rails on the final database and its parasitics, each SRAM at 2 mW and the cells at the
 # workload's input activity, fed at the bump plan's pads. It reads the database as it stands and
@@ -464,7 +497,8 @@ check-synth: $(RESULTS)/1_synth.odb
 # SIGN-OFF
 # The whole flow to GDS and the hand-off views, the project's own checks on the final database
 # and netlist, then the whole sign-off run, which records its figures in runs/signoff.csv, and
-# last the aged-corner timing report, the read-back of the views and the static IR check.
+# last the aged-corner timing report, the read-back of the views, the static IR check and the
+# clock transition at the aged corner.
 FINAL_ODB := $(RESULTS)/6_final.odb
 
 signoff: views
@@ -474,4 +508,4 @@ signoff: views
 	$(MAKE) check-clock check-clock-case
 	$(MAKE) scan-shift check-scan-cases
 	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) -k timing-report views-check ir-check ir-check-case || status=1; exit $$status
+	$(MAKE) -k timing-report views-check ir-check ir-check-case clock-transition clock-transition-case || status=1; exit $$status
