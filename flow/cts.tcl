@@ -36,6 +36,95 @@ set_propagated_clock [all_clocks]
 detailed_placement -max_displacement {80 80}
 estimate_parasitics -placement
 
+# CLOCK NET SLEW
+# Every buffer and clock gate of the built tree whose clock net ends above 45 ps on this
+# estimate is upsized, a buffer to BUFx24 and a gate to ICGx3. Both have the input capacitance
+# of the BUFx12f and ICGx1 that they replace, so no net above them gains load. The
+# specification allows 50 ps on clock nets at SS, and the margin is left for the routed wires.
+# On the first tree the gates' own trees reached 60 ps below four of the input units' gates,
+# and the ICGx1 of u_input_l's table 66 ps at its tree's root buffer 11 um away. The sizes are
+# chosen here, before the taps change the tree: after the gate balance this session's timer
+# no longer followed a swapped cell.
+proc clock_net_slews {} {
+    set result {}
+    set queue {}
+    foreach port {clk_noc clk_safe} { lappend queue [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]] }
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        set driver ""
+        set worst 0.0
+        foreach pin [sta::net_pins $net] {
+            if {[$pin is_top_level_port]} continue
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $pin direction] eq "output"} {
+                set driver $cell
+                continue
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            if {![regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} continue
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                set next [get_nets -quiet -of_objects $output]
+                if {$next ni {"" NULL}} { lappend queue $next }
+            }
+        }
+        if {$driver ne ""} { lappend result $driver $worst }
+    }
+    return $result
+}
+# A net that is still above 45 ps behind a BUFx24 is long rather than heavy: its loads more than
+# 40 um from the driver move to a BUFx24 beside the driver on the same input net. On the first
+# tree this was one register of u_input_l's read clock, 74 um from its tree buffer.
+proc split_far_loads {inst} {
+    set block [ord::get_db_block]
+    set name clkbuf_far_[$inst getName]
+    if {[$block findInst $name] ne "NULL"} { return 0 }
+    set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+    lassign [$inst getLocation] x y
+    set far {}
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$term isInputSignal]} continue
+        lassign [[$term getInst] getLocation] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $reach} { lappend far $term }
+    }
+    if {![llength $far]} { return 0 }
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set output [odb::dbNet_create $block clkbuf_far_net_[$inst getName]]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach term $far {
+        $term disconnect
+        $term connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return 1
+}
+set upsized 0
+set split 0
+for {set round 1} {$round <= 3} {incr round} {
+    set changed 0
+    foreach {driver worst} [clock_net_slews] {
+        set master [get_property $driver ref_name]
+        if {$worst <= 45.0 || ![regexp {^(BUF|ICG)\S*_ASAP7_75t_(\S)$} $master -> kind vt]} continue
+        set larger [expr {$kind eq "BUF" ? "BUFx24_ASAP7_75t_$vt" : "ICGx3_ASAP7_75t_$vt"}]
+        if {$larger ne $master} {
+            replace_cell $driver [lindex [get_lib_cells */$larger] 0]
+            incr upsized
+            incr changed
+        } elseif {$kind eq "BUF" && [split_far_loads [sta::sta_to_db_inst $driver]]} {
+            incr split
+            incr changed
+        }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+puts "CTS upsized $upsized clock buffers and gates, split $split long clock nets"
+
 # TREE TAPS
 # The tree builder takes the 62 clock gates for macros: it gives them a tree of their own, which
 # parts from the register tree at the clk_noc port, and puts delay buffers on the register tree's
@@ -61,8 +150,8 @@ proc register_taps {} {
         foreach term [$net getITerms] {
             set inst [$term getInst]
             if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-            # A gate's own driver is no tap for others.
-            if {[string match clkbuf_gate_* [$inst getName]]} continue
+            # A gate's own driver and a tap's twin are no taps.
+            if {[regexp {^clkbuf_(gate|twin)_} [$inst getName]]} continue
             if {[[$inst findITerm Y] getNet] eq "NULL"} continue
             lappend taps [tap_at $inst]
             lappend nets [[$inst findITerm Y] getNet]
@@ -73,6 +162,35 @@ proc register_taps {} {
 proc tap_at {inst} {
     lassign [$inst getLocation] x y
     list [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $x $y [[$inst findITerm Y] getNet]
+}
+
+# TAP TWINS
+# The gates and SRAM leaf buffers that join a tap hang on its twin, a buffer beside the tap's
+# buffer on the same input net, so that the tap's own net keeps only the loads that the tree
+# builder gave it. Hung on the taps' own nets, they left the tree's first two levels with up to
+# 26 loads over 127 um and 110 ps of transition at SS on this stage's estimate, against the
+# 50 ps that the specification allows on clock nets. A twin is a BUFx24, because it may carry
+# twenty gate drivers, or SRAM leaf buffers 80 um away.
+set twin_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+proc existing_twin {net {kind gate}} {
+    set tap [[$net getFirstOutput] getInst]
+    set twin [[ord::get_db_block] findInst clkbuf_twin_${kind}_[$tap getName]]
+    if {$twin eq "NULL"} { return "" }
+    return [[$twin findITerm Y] getNet]
+}
+proc twin_net {net {kind gate}} {
+    set found [existing_twin $net $kind]
+    if {$found ne ""} { return $found }
+    set block [ord::get_db_block]
+    set tap [[$net getFirstOutput] getInst]
+    set twin [odb::dbInst_create $block $::twin_master clkbuf_twin_${kind}_[$tap getName]]
+    set output [odb::dbNet_create $block clkbuf_twin_net_${kind}_[$tap getName]]
+    $output setSigType CLOCK
+    [$twin findITerm A] connect [[$tap findITerm A] getNet]
+    [$twin findITerm Y] connect $output
+    $twin setLocation {*}[$tap getLocation]
+    $twin setPlacementStatus PLACED
+    return $output
 }
 
 # The tap within 80 um of (x, y) whose arrival is nearest the target, in ps. On the tree of the
@@ -135,14 +253,15 @@ proc remove_unused_tree_buffers {} {
 # the free mean when routed. Run C's setup misses (u_input_l's receive registers, +26 ps) and its
 # hold misses at FF (u_switch_b's crossbar, +73 ps) lay on those gates (runs/21_gate_taps.rst).
 # So a gate now either joins a tap's net directly, at most three gates to a net and within
-# 80 um, or takes a driver of its own, a BUFx12f placed at the tap's buffer, so that the tap's
+# 80 um, or takes a driver of its own, a BUFx12 placed at the tap's buffer, so that the tap's
 # net carries a short stub and the driver one wire to its gate. A driver with its wire adds 33 to
 # 45 ps on this stage's estimate, the gaps between the levels of the tree, and with one load it
-# may reach a gate 120 um away. After each pass the arrivals are measured again, since the gates
+# may reach a gate 100 um away. The BUFx12 drives like a BUFx12f with half its input
+# capacitance, and beyond 100 um the driver's wire alone took its gate past 50 ps at SS. After each pass the arrivals are measured again, since the gates
 # and drivers load the taps that they join; a later pass moves a gate that misses by more than
 # 10 ps when the move is predicted to gain 5 ps, from the delay that its present connection gave.
 # A pass that leaves the largest miss larger is undone, and the passes end there.
-set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set driver_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set driver_index 0
 set direct_limit 3
 # GATE OFFSETS
@@ -262,8 +381,9 @@ for {set pass 1} {$pass <= 6} {incr pass} {
             lassign $tap arrival tap_x tap_y net
             set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
             foreach use_driver {0 1} {
-                if {$distance > ($use_driver ? 120 : 80)} continue
-                if {!$use_driver && $net ne [$term getNet] && [dict exists $direct_loads $net] && [dict get $direct_loads $net] >= $direct_limit} continue
+                if {$distance > ($use_driver ? 100 : 80)} continue
+                set twin [existing_twin $net]
+                if {!$use_driver && $twin ne "" && $twin ne [$term getNet] && [dict exists $direct_loads $twin] && [dict get $direct_loads $twin] >= $direct_limit} continue
                 if {$measured ne "" && $use_driver == ($driver ne "NULL")} {
                     set delay [expr {$measured + ($use_driver ? 0.1 : 0.15) * ($distance - $measured_distance)}]
                 } else {
@@ -276,6 +396,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         if {$best eq ""} { error "CTS: no register tap within reach of [get_full_name $gate]" }
         lassign $best score net tap_x tap_y use_driver
         if {$pass > 1 && $score > abs($miss) - 5.0} continue
+        set net [twin_net $net]
         if {$driver eq "NULL"} { dict incr direct_loads [$term getNet] -1 }
         if {!$use_driver} {
             $term disconnect
@@ -348,13 +469,38 @@ foreach sram $srams {
         set buffer [odb::dbInst_create $block $leaf_master sram_clock_leaf_$index]
         set output [odb::dbNet_create $block sram_clock_leaf_net_$index]
         $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
+        [$buffer findITerm A] connect [twin_net $net sram]
         [$buffer findITerm Y] connect $output
         $term connect $output
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         incr index
     }
+}
+
+# CLOCK PORT BUFFERS
+# The trunk runs about 80 um from the west-edge pin to the root buffer, too long for the
+# constraints' driving cell to keep its far end under 50 ps (54.8 ps), so a BUFx24 beside each
+# clock pin drives the port's net.
+set port_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach port {clk_noc clk_safe} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set output [odb::dbNet_create $block clkbuf_port_net_$port]
+    $output setSigType CLOCK
+    foreach load [$net getITerms] {
+        $load disconnect
+        $load connect $output
+    }
+    set buffer [odb::dbInst_create $block $port_master clkbuf_port_$port]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 }
 
 # SCAN ORDER

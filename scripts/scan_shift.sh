@@ -28,7 +28,8 @@ for tool in openroad yosys verilator; do
     command -v $tool > /dev/null || cannot_run "$tool not found"
 done
 [ -f "$netlist" ] || cannot_run "no netlist $netlist"
-for file in "$bench" "$root"/sim/ICGx1_ASAP7_75t_R.v "$root"/sim/fakeregfile_64x64.v; do
+gates=("$root"/sim/ICGx1_ASAP7_75t_R.v "$root"/sim/ICGx3_ASAP7_75t_R.v)
+for file in "$bench" "${gates[@]}" "$root"/sim/fakeregfile_64x64.v; do
     [ -f "$file" ] || cannot_run "no $file"
 done
 
@@ -71,7 +72,7 @@ grep -q '^SCAN FAIL' "$out/chains.log" && { echo "SCAN FAIL"; exit 1; }
 trace_time=$(seconds $step)
 
 # CELL MODELS
-# Functions come from the kit's Liberty. Yosys leaves out the clock gate, whose model is in sim/.
+# Functions come from the kit's Liberty. Yosys leaves out the clock gates, whose models are in sim/.
 libraries=()
 for vt in $ASAP7_USE_VT; do
     for group in AO INVBUF OA SIMPLE SEQ; do
@@ -93,7 +94,7 @@ step=$(date +%s)
 timeout 1800 verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --x-initial unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module gaillardia_rtr_scan_tb -Mdir "$out/obj" -o scan_sim \
-    "$out/cells.v" "$root"/sim/ICGx1_ASAP7_75t_R.v "$root"/sim/fakeregfile_64x64.v "$simulated" "$bench" \
+    "$out/cells.v" "${gates[@]}" "$root"/sim/fakeregfile_64x64.v "$simulated" "$bench" \
     > "$out/build.log" 2>&1
 status=$?
 [ $status -eq 124 ] && cannot_run "build time-out"
