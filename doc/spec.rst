@@ -522,4 +522,10 @@ The RTL was first frozen at commit 4999eeb, once the placement with front entrie
 - The grant banks could not be made to mismatch from the pins, so a fault in their compare could not be tested. ``INJECT`` bit 7 selects them.
 - R2-2: rule 2 asks for the fatal fault when both words are uncorrectable at EC, and only IN raised it.
 
-The RTL is frozen again at 300fbfd. Each new bench step fails on the RTL before that commit (``runs/10_rtl_faults.rst``). From here on, an RTL change needs a reason from a report, a review or a failing test, and goes in as an ECO on the frozen design.
+It was changed a second time, at commit 6173463, for three faults against the interface specification:
+
+- A replayed configuration read returned the registers as they stood at the replay. The response data of each request's first execution is now kept per slot.
+- The error summary rose for one cycle for an error that a clear in the same cycle wins over, and a summary shorter than a ``clk_safe`` period could miss ``safe_error``. The summary now applies the pending clear, and the synchroniser takes ``error_level``, held for 16 cycles after the summary falls.
+- ``INJECT`` read mode 0 while the injection of its last write was still armed, because any injection that acted cleared it. The mode now clears only when the injection armed by the value that it holds has acted.
+
+The RTL is frozen again at 6173463. Each new bench step fails on the RTL before that commit and passes on it (``runs/22_config_repairs.rst``). The response table adds about 500 flops, so the change was laid out by a new run from synthesis rather than as an ECO. From here on, an RTL change needs a reason from a report, a review or a failing test.

@@ -445,12 +445,16 @@ set taps [register_taps]
 # hangs on the tap that clocks the SRAM 55 ps ahead of the registers that launch into it at
 # this corner, which eases the SRAM's 50 ps hold time. At 40 ps the lead at the fast corner was
 # -3 to +15 ps on the first tree, against the 20 ps that the plan asks, so the lead is 55 ps here.
+# Each SRAM's leaf buffers hang on a twin of their own: a twin shared by the six leaf buffers of
+# three SRAMs, 93 um apart, reached 72.9 ps at SS on this stage's estimate.
 set noc_clock_pins {}
 foreach pin [all_registers -clock clk_noc -clock_pins] { dict set noc_clock_pins [get_full_name $pin] 1 }
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set leaf_delay 25.0
 set index 0
+set sram_index 0
 foreach sram $srams {
+    incr sram_index
     set launch {}
     foreach start [get_fanin -to [get_pins -of_objects $sram -filter "direction == input"] -startpoints_only -flat] {
         if {[dict exists $noc_clock_pins [get_full_name $start]]} { lappend launch [get_property $start arrival_max_rise] }
@@ -469,7 +473,7 @@ foreach sram $srams {
         set buffer [odb::dbInst_create $block $leaf_master sram_clock_leaf_$index]
         set output [odb::dbNet_create $block sram_clock_leaf_net_$index]
         $output setSigType CLOCK
-        [$buffer findITerm A] connect [twin_net $net sram]
+        [$buffer findITerm A] connect [twin_net $net sram$sram_index]
         [$buffer findITerm Y] connect $output
         $term connect $output
         $buffer setLocation $x $y
