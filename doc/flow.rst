@@ -444,11 +444,17 @@ of its domain.
 - The 20 SRAM clock pins are taken off ``clk_noc``, since the tree builder would give them a macro
   tree of their own, clocked well before the registers.
 - ``clock_tree_synthesis`` builds the tree from both ports with BUFx4, BUFx8 and BUFx12f (LVT),
-  and runs through the 62 clock gates, so that each gate's net gets its own tree. Wires are
+  and runs through the 63 clock gates, so that each gate's net gets its own tree. Wires are
   estimated with the mean resistance and capacitance of M6 and M7.
 - The copy fences are removed first. Copy A's is 85% full after placement, and a legalisation
   inside it failed in this stage on the earlier netlist (DPL-0016). The tree is then legalised
   before anything is measured.
+- Every tree buffer and gate whose net ends above 45 ps at SS on this stage's estimate is upsized
+  to BUFx24 or ICGx3, which have the input capacitance of the BUFx12f and ICGx1 that they replace.
+  A net still above 45 ps behind a BUFx24 is long rather than heavy, and its loads beyond 40 um
+  move to a second BUFx24 beside the driver. The specification allows 50 ps on clock nets at SS,
+  and the margin is left for the routed wires. This is done before the gates move, because this
+  session's timer did not follow a cell swapped after the gate balance.
 - The builder takes the clock gates for macros: it gives them a tree of their own, which parts
   from the register tree at the ``clk_noc`` port, and puts five delay buffers on the register
   tree's trunk to balance the two. A path between a gated and a free register then has no common
@@ -462,9 +468,12 @@ of its domain.
   run C lay 66 ps before to 73 ps after the mean of the free ones, and its setup misses
   (``u_input_l``'s receive registers) and fast-corner hold misses (``u_switch_b``'s crossbar
   words) lay on those gates (``runs/21_gate_taps.rst``). Now a gate either joins a tree buffer's
-  net directly, at most three gates to a net and within 80 um, or takes a BUFx12f driver of its
-  own, placed at the tree buffer, so that the buffer's net carries short stubs and each driver one
-  wire to its gate (within 120 um). A driver and its wire add 33 to 45 ps, about the step between
+  twin directly, at most three gates to a twin and within 80 um, or takes a BUFx12 driver of its
+  own, placed at the tree buffer, within 100 um. The twin is a BUFx24 beside the tree buffer on the
+  same input net, so the tree buffer's own net keeps the loads that the builder gave it. With the
+  gates and drivers on the tree buffers' own nets, the first two levels carried up to 28 loads over
+  155 um and read 117.5 ps at SS on run G's placement (``runs/22_config_repairs.rst``). Beyond
+  100 um a driver's wire alone took its gate past 50 ps. A driver and its wire add 33 to 45 ps, about the step between
   two levels of the tree. The choice is made again in up to six passes from the measured arrivals,
   a later pass moving only a gate that misses by more than 10 ps when the move is predicted to
   gain 5 ps; a pass that leaves the largest miss larger is undone. On run C's tree the gated
@@ -479,10 +488,13 @@ of its domain.
   of ``u_input_l`` as its worst routed paths (-45.7 ps); with the offsets, run F's global route
   read -9.35 ps on one endpoint, against -23.7 ps (TNS -0.41 ns) in run E. No detailed route has
   been made with them (``runs/21_gate_taps.rst``).
-- Each SRAM clock pin gets a BUFx12f 3 um from the pin, hung on the buffer of the register tree that
-  comes nearest to clocking the SRAM 55 ps before the registers that launch into it at the slow
+- Each SRAM clock pin gets a BUFx12f 3 um from the pin, hung on a twin of its own SRAM beside the
+  buffer of the register tree that comes nearest to clocking the SRAM 55 ps before the registers that launch into it at the slow
   corner, which eases the SRAM's 50 ps hold time. At 40 ps the lead at the fast corner was -3 to
-  +15 ps, against the 20 ps aimed for.
+  +15 ps, against the 20 ps aimed for. A twin shared by three SRAMs' leaf buffers, 93 um apart,
+  read 72.9 ps.
+- A BUFx24 beside each clock pin drives the port's net, since the 80 um from the west-edge pin to
+  the root buffer left the far end at 54.8 ps behind the constraints' driving cell.
 - The scan chains are stitched again over the built tree (section Scan).
 - The constraints are read again with ``clock_tree_built`` set, so port budgets count from the
   built tree, and the stage repairs slew, setup and hold at the slow corner. Two recovery rounds
@@ -695,3 +707,11 @@ within 1.5 um of a pin of its own net: the via stack down to the pin and the rou
 beside it. The check also prints the clock wire length on each layer. ``make check-clock-case``
 adds 20 um of M3 to the ``clk_noc`` trunk (``tests/cases/clock_trunk_on_m3.tcl``), and the check
 must fail on it.
+
+``make clock-transition`` runs ``scripts/clock_transition.tcl`` on the final database and its SPEF
+at SS. It walks both clock networks from the ports through buffers and gates, reads the
+transition at every pin, and fails above the 50 ps of the limits file, on a clock net without
+parasitics, or on a pin without a transition. It prints the worst pin, a table by kind of pin and
+every net over the limit. ``TRANSITION_PARASITICS=placement`` reads an earlier stage's database on
+placement estimates instead. ``make clock-transition-case`` swaps a leaf buffer for an HB1xp67
+(``tests/cases/clock_leaf_weak_buffer.tcl``), and the check must fail on it.

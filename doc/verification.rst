@@ -216,9 +216,10 @@ Before the saturation steps          598 of 598, 100%     252 of 254, 99.2%
 With the saturation steps            598 of 598, 100%     254 of 254, 100%
 Twelve runs, RTL with front entries  615 of 615, 100%     264 of 264, 100%
 Twelve runs, RTL of 300fbfd          634 of 634, 100%     274 of 274, 100%
+Twelve runs, RTL of 6173463          652 of 652, 100%     283 of 283, 100%
 ===================================  ===================  ===================
 
-The totals grew with the front entries and with the fixes of 300fbfd in the RTL, not with the testbench.
+The totals grew with the front entries and with the fixes of 300fbfd and 6173463 in the RTL, not with the testbench.
 
 The two branches that were missed are the saturation of the error counters (``saturating_add`` in ``rtr_input_unit``) and of the mismatch count in ``MISMATCH`` (``rtr_lockstep``). Both can be reached from the pins, so they are covered by stimulus and not excluded:
 

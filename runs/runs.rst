@@ -506,5 +506,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - ``-``
      - 1,504 hold buffers at the tree stage, 156 on scan inputs at the hold stage; 298 pins over the slew limit after the second route
      - 21_gate_taps.rst
+   * - G: RTL 6173463, keep-out at the die corner, tree stage with twins and clock-net slew repair
+     - 6173463
+     - from synthesis; past the tree stage at this commit
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - clock transition at the tree stage 47.9 ps at worst at SS on placement parasitics, 0 of 14,913 pins over 50 ps
+     - 22_config_repairs.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

@@ -1,0 +1,114 @@
+Configuration repairs, keep-out at the die corner and clock transition at SS
+============================================================================
+
+Three faults of the RTL against the interface specification, one fault of the floorplan's
+keep-out and an unmeasured target are mended together here, so that the block is laid out once.
+The RTL changes at 6173463 and the floorplan changes, so run G lays the block out again from
+synthesis.
+
+RTL repairs
+-----------
+
+- A replayed configuration read returned the registers as they stood at the replay, because
+  ``rtr_config`` computes the read data at every read of the slot. A read of ``CE_COUNT`` behind an
+  ``INJECT`` write and ahead of a clear of that count came back as 0 and the clear erased the
+  count. ``u_input_l`` now keeps the response data of each request's first execution per slot
+  (21 slots of 24 used bits) and a replay returns it.
+- The error summary was registered from the counts with the flags still waiting to be added, but
+  without the pending clear, so an error that a clear wins over raised it for one cycle. It now
+  applies ``clear_ue`` and ``clear_ce`` as the read data does.
+- A summary shorter than a ``clk_safe`` period reached ``safe_error`` only when an edge fell in
+  it. The synchroniser now takes ``error_level``, a flop of ``u_config`` held 16 ``clk_noc``
+  cycles after the summary falls. ``STATUS`` still reads the summary itself.
+- ``INJECT`` cleared its mode on any injection that acted. A count of ``INJECT`` writes whose
+  responses have not yet armed now keeps the mode while a later write waits, so the field returns
+  to 0 only when the injection armed by the held value has acted. ``u_lockstep`` gives the arm
+  pulse (``inject_armed``).
+
+Each has a bench step that fails on the RTL of 6bfc41d and passes on 6173463:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - On 6bfc41d
+     - On 6173463
+   * - ``test=config``, inject behind a read
+     - ``read 00000123, expected 00000000``
+     - pass
+   * - ``test=config``, replayed read 0 to 2 (3, 5 and 7 CEs)
+     - ``CE_COUNT N after 3 CEs, read replayed ahead of its clear: read 00000000, expected 00000003``
+     - pass
+   * - ``test=ecc``, clear against a CE or UE, eight ``clk_safe`` phases
+     - ``STATUS 2 cycles after a UE and a clear of UE_COUNT in one cycle: read 00000006, expected 00000004``
+     - pass
+   * - ``test=reset_safe``, short summary, d = 1 to 7, eight phases, UE and CE
+     - ``safe_error`` showed 35 of 56 summaries ended by a clear and 28 of 56 ended by a ``THRESHOLD`` write
+     - 56 of 56 and 56 of 56
+   * - ``test=config``, inject read back
+     - ``INJECT while the injection on E is armed: read 00000020, expected 00000021``
+     - pass
+
+Two older steps encoded the faulty behaviour (a replayed ``MISMATCH`` read expected 0x123, and a
+fixed 60-cycle wait for ``safe_error`` to fall) and now follow the specification. On 6173463 the
+sign-off command's bench, coverage and mutant checks pass: 12 of 12 runs, 652 of 652 lines and 283
+of 283 branches, 30 of 30 mutants and 19 of 20 in control, with the known survivor in
+``release_wait``. Three hand mutants of the new logic pass every run (doc/verification.rst,
+section Mutants). ``make ci-xcheck`` passes: the four-state reset check, the fault-injection bench
+with its bad case, and the proof of the surviving mutant (15,603 signals).
+
+Keep-out at the die corner
+--------------------------
+
+``flow/keepout.tcl`` took the 25 um square from the core's corner, 2.16 um inside the die, and the
+abstract blocked M1 to M4 over the rest of the outline, so two strips of obstruction sealed the
+square from the north and east edges. The square is now (134.57, 134.57) to (159.57, 159.57) um,
+from the die corner, and the abstract leaves it open on M1 to M4 to both edges. The pins keep
+their places. The floorplan check and the layout check of the views test the corner and the
+opening, and four new bad cases fail them (``floorplan_keepout_at_core``,
+``floorplan_rail_in_margin``, ``views_keepout_sealed``, ``views_shape_in_margin``).
+
+Clock transition at SS
+----------------------
+
+The 50 ps clock limit had only been read at TT, at register clock pins, by the sign-off command.
+``make clock-transition`` now reads every pin of both clock networks at SS, on the final database
+with its SPEF (or on placement parasitics when asked), and fails above 50 ps. Its bad case, a leaf
+buffer swapped for an HB1xp67, fails it at 236.3 ps.
+
+On the tree stage of the previous flow, run on run G's placement, the estimate read 117.5 ps at
+worst and 172 pins over 50 ps. Most lay on the first two levels of the register tree, which
+carried the gates and their drivers (up to 28 loads over 155 um), and the rest on the gates' own
+leaf nets and the clock port's 80 um net. The tree stage now:
+
+- hangs the gates and SRAM leaf buffers on a BUFx24 twin beside their tap, not on the tap's net,
+  each SRAM on a twin of its own;
+- uses BUFx12 gate drivers, within 100 um;
+- drives each clock port's net from a BUFx24 beside the pin;
+- upsizes tree buffers and gates whose nets end above 45 ps to BUFx24 and ICGx3, or splits off
+  their loads beyond 40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, run G's placement, placement parasitics
+     - Worst
+     - Pins over 50 ps
+   * - previous flow
+     - 117.5 ps
+     - 172
+   * - new flow, SRAM leaf buffers of three SRAMs on one twin
+     - 72.9 ps
+     - 4
+   * - new flow, a twin for each SRAM
+     - 47.9 ps (a read-clock tree buffer of ``u_input_s``)
+     - 0 of 14,913
+
+The tree stage's log reads the gated registers 10.8 ps off their aim on average and 86.3 ps at
+most, and the registers clocked 323.0 to 447.5 ps after the pin.
+
+Run G
+-----
+
+Run G is ``make gds`` at this flow from synthesis. It had passed the tree stage when this record
+was written, and its routed figures are not yet known.

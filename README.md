@@ -2,11 +2,9 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place, and the RTL changed once after freeze for three review findings. The copies are fenced north and south of a horizontal compare channel. The last full run, run E (runs/21_gate_taps.rst, commit 3c5bc94's flow, from the tree stage on), routes with no router marker in 72.5 minutes (822,018 um). On its final database the whole sign-off run (signoff 1.6d, `--record`) ends SIGNOFF OPEN: 24 checks pass, among them DRC, LVS, the grid, routing, clock and equivalence checks, the gate-level simulation and the mutants; slack and electrical stay open with the figures of the table, and power and IR stay open because the command refuses the locked SRAM power (`signoff/pending`). The misses left are setup -45.7 ps at SS on SRAM read paths of `u_input_l`, hold -16.4 ps at FF on SRAM write inputs, 330 pins over the slew limit at SS, and clock nets above the leaves with wire below M6.
+**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. The RTL changed at 6173463 for three faults against the interface specification (replayed configuration reads, the error summary and `safe_error`, and the `INJECT` read-back), the monitor keep-out now sits at the die's north-east corner and is open on M1 to M4 to the die edges, and the tree stage keeps clock nets under the 50 ps clock transition limit at SS on its estimate (runs/22_config_repairs.rst). These need a new layout from synthesis, run G, which has not finished at this commit, so no routed database of this RTL has been signed off. The figures below marked run E come from the last routed run, on the RTL and floorplan before 6173463 (runs/21_gate_taps.rst, commit 3c5bc94's flow). On run E's final database the whole sign-off run (signoff 1.6d, `--record`) ended SIGNOFF OPEN: 24 checks passed; slack and electrical stayed open, and power and IR stayed open because the command refuses the locked SRAM power (`signoff/pending`). Run E missed setup by 45.7 ps at SS on SRAM read paths of `u_input_l`, hold by 16.4 ps at FF on SRAM write inputs, had 330 pins over the slew limit at SS, and had clock nets above the leaves with wire below M6. Its clock-net transition at SS was never measured.
 
-Run E changed the tree stage: each clock gate now joins the register tree directly (at most three to a net) or through a BUFx12f driver of its own placed at the tree buffer, chosen from measured arrivals. Run C had hung up to 24 gates on each of the tree's four second-level nets, whose routed slew reached 244 ps at the gates, and its gated registers lay 66 ps before to 73 ps after the free registers' mean; its setup and fast-corner hold misses lay on those gates. Against run C (runs/20_scan_hold_margin.rst), run E reads setup -45.7 ps against -60.8 ps, 330 slew pins against 480, clock slew 42.2 ps at TT against 115.34 ps, and hold at FF -16.4 ps against -14.7 ps. The hold stage now turns every cell to its row's orientation, which removed run C's grid, LVS and routing failures. Run D, run C's tree with that fix and a resistance-aware second global route, read setup -5.7 ps at its global route and was stopped in detailed routing for run E; run E read -23.7 ps there, since its balanced gates moved the capture registers of the SRAM read paths earlier. The tree stage of this commit also aims each gate up to 30 ps off the free mean, from the setup slack of the paths that its registers launch and capture: run F, this flow to the global route only, read setup -9.35 ps on one endpoint and hold +11.0 ps at SS there, against run E's -23.7 ps (TNS -0.41 ns) and -3.0 ps; it has not been routed, so `make` now reruns from the tree stage and its routed figures are not known. The figures in the table below come from run E (commit 3c5bc94's flow) unless a row says otherwise.
-
-**RTL freeze** is at commit 300fbfd, the last change to `rtl/`. The RTL was first frozen at 4999eeb and changed once since, for review rows R3-5 (a replayed clear erased the mismatch or UE that caused the replay, so writes now execute only at the first read of their slot), R3-4 (any configuration response armed the injection, so only the `INJECT` write's own response arms it now) and R2-2 (two uncorrectable words found at the buffer read now raise the fatal fault), and so that `INJECT` bit 7 reaches the grant banks, which no test could make mismatch before. Each new bench step fails on the RTL before 300fbfd (runs/10_rtl_faults.rst). Later RTL changes need a reason from a report, a review or a failing test (doc/spec.rst, section RTL freeze).
+**RTL freeze** is at commit 6173463, the last change to `rtl/`. The RTL was first frozen at 4999eeb, changed at 300fbfd for review rows R3-5, R3-4 and R2-2 (runs/10_rtl_faults.rst), and changed again at 6173463: a replayed configuration response now carries the data of its request's first execution, the error summary applies a pending counter clear and reaches `safe_error` through a level held 16 cycles, and `INJECT` keeps mode 1 until the injection armed by its value has acted. Each new bench step fails on the RTL before the change and passes on it (doc/spec.rst, section RTL freeze; runs/22_config_repairs.rst).
 
 ![Routed layout of run E, the ten SRAMs on the edges and the keep-out in the north-east corner, drawn by flow/layout_image.py from the finish stage's DEF (make route-image, runs/21_gate_taps.rst)](runs/route_layout_21.png)
 
@@ -16,9 +14,9 @@ Run E changed the tree stage: each clock gate now joins the register tree direct
 |---|---|---|---|
 | Throughput, permutation traffic, lowest of five outputs | at least 1000 flits per 1000 cycles | 1000 | `make bench` (signoff bench, `+test=workload`) |
 | Pin-to-pin latency without contention | at most 9 cycles | 8 | `make bench` (signoff bench, `+test=workload`) |
-| Bench runs on RTL | all pass | 12 of 12 on RTL 300fbfd | `make bench`, runs/10_rtl_faults.rst |
-| Line and branch coverage of the RTL | at least 90% each | 100% and 100% (634 lines, 274 branches, RTL 300fbfd) | `signoff run ... --only coverage` (doc/verification.rst) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (95%) on RTL 300fbfd; the survivor is proved equivalent on its unit | `make bench`, `make formal` (doc/verification.rst) |
+| Bench runs on RTL | all pass | 12 of 12 on RTL 6173463 | `make bench`, runs/22_config_repairs.rst |
+| Line and branch coverage of the RTL | at least 90% each | 100% and 100% (652 lines, 283 branches, RTL 6173463) | `signoff run ... --only coverage` (doc/verification.rst) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (95%) on RTL 6173463; the survivor is proved equivalent on its unit | `make bench`, `make formal` (doc/verification.rst) |
 | Control outputs known after reset (four-state) | none unknown | none unknown | `scripts/xcheck.sh` |
 | Murphi models, link, retry pipeline and configuration writes | no error or deadlock | pass, each bad variant fails | `make model` (doc/models.rst) |
 | No gate shared by the lockstep copies | none | none in the synthesised netlist (copy A 17,173 cells, copy B 16,908, RTL 300fbfd), on every placed database, and on run E's final database (copy A 19,337 cells, copy B 18,868), with clock-tree buffers counted as part of the shared clock input | `make check-synth`, `make check`, CI, runs/21_gate_taps.rst |
@@ -31,12 +29,13 @@ Run E changed the tree stage: each clock gate now joins the register tree direct
 | Global route overflow, signals on M2 to M7 | none | none left after each of the stage's three routes in run E (989,434 um at the end; its first and second routes needed overflow iterations) | `make global_route`, runs/21_gate_taps.rst |
 | Detailed routing markers | none | none after 14 iterations with no bound in 72.5 minutes on twelve threads (run E, commit 3c5bc94's flow, 822,018 um of wire, 34.9 GB); none in run C (65.7 minutes) | `make route`, runs/21_gate_taps.rst, runs/20_scan_hold_margin.rst |
 | Setup and hold after routing | WNS at least 0 | run E's final database, the project's aged-corner report on its extraction: setup -45.7 ps at SS (36 endpoints, SRAM read paths of `u_input_l` into `read_flit`); hold +1.7 ps at SS and -16.4 ps at FF (80 endpoints, SRAM write inputs), both modes: not met. Run C: setup -60.8 ps, hold -14.7 ps at FF | `make timing-report`, runs/21_gate_taps.rst, runs/20_scan_hold_margin.rst |
-| Max transition, data and clock nets | 90 ps and 50 ps | run E: 330 pins over at SS, 150 at TT, 112 at FF (worst 464 ps, a BUFx3 net routed 218 um for a half-perimeter of 47.6 um): not met; clock slew 42.16 ps at TT at worst over 9,994 register clock pins: met (run C: 115.34 ps on 3 pins) | `make timing-report`, `signoff run ... --record`, runs/21_gate_taps.rst |
+| Max transition, data nets | 90 ps | run E: 330 pins over at SS, 150 at TT, 112 at FF (worst 464 ps, a BUFx3 net routed 218 um for a half-perimeter of 47.6 um): not met | `make timing-report`, runs/21_gate_taps.rst |
+| Max transition, clock nets at SS | 50 ps | not measured on a routed database: run E was not measured at SS (the sign-off command's clock slew, 42.16 ps, is at TT and at register clock pins only); on run G's tree stage estimate, see runs/22_config_repairs.rst | `make clock-transition`, runs/22_config_repairs.rst |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | 78 findings on the 309 upper nets of run E's final database, with 1,015 um on M2 to M5 away from their pins against 9,855 um on M6 and M7 (run C: 80 of 261): not met | `make check-clock`, runs/21_gate_taps.rst |
 | Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass on run E's final netlist (9,986 flops on chains of 1,248 and 1,249) | `make scan-shift`, runs/21_gate_taps.rst |
 | SLVT share | at most 32% of cells | 14.5% of 99,627 cells on run E's final database (run C: 14.0% of 100,492) | `make check`, runs/21_gate_taps.rst |
 | Starting utilisation, square outline | 46% | 46.06% (155.25 um core, RTL 300fbfd), 57% placed, 61% after the clock tree | `make floorplan`, `make check`, CI (runs/09_copies_north_south.rst) |
-| North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty | empty on the placed database | `make check` |
+| North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty, open to the die edges | at the die corner, (134.57, 134.57) to (159.57, 159.57) um, empty and open on M1 to M4 to the north and east edges on a placed database of the new floorplan and in the abstract written from it | `make check`, `make views-check` |
 | Static IR drop, each rail, SRAMs at 2 mW | at most 3% | run E's final database with its SPEF: 15.30 mV (2.43%) on VDD and 17.50 mV (2.78%) on VSS, cells at 56.88 mW | `make ir-check`, runs/21_gate_taps.rst; the command gives no figure (`signoff/pending`) |
 | DRC and LVS | no error beyond a stock block's | run E: DRC (52 of 256 windows), LVS, grid and routing pass in sign-off; run C failed LVS, grid and routing on one hold buffer in the other row's orientation | `signoff run ... --record`, runs/21_gate_taps.rst, runs/20_scan_hold_margin.rst |
 
@@ -53,6 +52,7 @@ The test command, which CI runs, is `make ci`. It runs three parts side by side:
 | `make views` | hand-off views: GDS, LEF, aged slow-corner Liberty, netlist, SPEF and SDC |
 | `make scan-shift` | shifts patterns through the eight chains of the final netlist |
 | `make check-clock` | clock nets above the leaves on M6 and M7 only |
+| `make clock-transition` | worst transition of every clock pin at SS on the final database and its SPEF, against 50 ps |
 | `make ir-check` | static IR drop of both rails on the final database, SRAMs at 2 mW |
 | `make formal` | equivalence of the one surviving mutant on its unit |
 | `make early` | `signoff run --early` on the placed database |
