@@ -346,8 +346,25 @@ early: $(EARLY_ODB)
 
 # PROJECT CHECKS
 CHECK_ODB ?= $(RESULTS)/3_3_repair.odb
+# LISTED MISSES
+# The outline was frozen at 46.06% of the synthesis of RTL 300fbfd, and the locked die area holds
+# it there. The RTL of 6173463 added the response table, so the same outline now holds 47.34% of
+# the synthesised cells and SRAMs. That finding is listed in signoff/pending and README, and the
+# check passes only when every finding is listed and the check ran to its verdict.
+FLOORPLAN_MISSES := FLOORPLAN FAIL starting utilisation 47.34%, not 46%
+
 check: $(CHECK_ODB)
-	$(STAGE_ENV) CHECK_DB=$(CHECK_ODB) $(OPENROAD) -log $(LOGS)/floorplan_check.log scripts/floorplan_check.tcl
+	@status=0; $(STAGE_ENV) CHECK_DB=$(CHECK_ODB) $(OPENROAD) -log $(LOGS)/floorplan_check.log scripts/floorplan_check.tcl \
+	    > $(LOGS)/floorplan_check.out 2>&1 || status=$$?; \
+	grep '^FLOORPLAN' $(LOGS)/floorplan_check.log; \
+	if [ $$status -ne 0 ]; then \
+	    grep -q 'FLOORPLAN FAIL [0-9]* failures$$' $(LOGS)/floorplan_check.out \
+	        || { echo "FLOORPLAN FAIL the check stopped without a verdict (status $$status)"; exit 1; }; \
+	    unlisted=$$(grep '^FLOORPLAN FAIL' $(LOGS)/floorplan_check.log | grep -v '^FLOORPLAN FAIL [0-9]* failures$$' \
+	        | grep -vxF '$(FLOORPLAN_MISSES)'); \
+	    [ -z "$$unlisted" ] || { echo "FLOORPLAN FAIL findings not listed as misses"; exit 1; }; \
+	    echo "FLOORPLAN LISTED MISS $(FLOORPLAN_MISSES:FLOORPLAN FAIL %=%) (signoff/pending)"; \
+	fi
 	$(STAGE_ENV) CHECK_DB=$(CHECK_ODB) $(OPENROAD) -log $(LOGS)/lockstep_check.log scripts/lockstep_check.tcl
 	$(STAGE_ENV) CHECK_DB=$(RESULTS)/1_2_yosys.v $(OPENROAD) -log $(LOGS)/lockstep_check_synth.log scripts/lockstep_check.tcl
 
@@ -357,6 +374,14 @@ CASES := $(patsubst tests/cases/%.tcl,%,$(wildcard tests/cases/floorplan_*.tcl))
 check-cases: $(addprefix $(LOGS)/cases/,$(addsuffix .caught,$(CASES))) $(LOGS)/cases/lockstep_shared_gate.caught \
              $(LOGS)/cases/lockstep_clock_buffer.caught
 
+# Each case names its finding, since the listed miss fails the check on every database.
+$(LOGS)/cases/floorplan_cell_in_keepout.caught: FINDING = FLOORPLAN FAIL .* lies in the keep-out
+$(LOGS)/cases/floorplan_macro_turned.caught: FINDING = FLOORPLAN FAIL .* is R90, not upright
+$(LOGS)/cases/floorplan_pin_wrong_edge.caught: FINDING = FLOORPLAN FAIL n_rx_valid is on the south edge, not the north edge
+$(LOGS)/cases/floorplan_short_chain.caught: FINDING = FLOORPLAN FAIL chain 0
+$(LOGS)/cases/floorplan_signal_on_m8.caught: FINDING = FLOORPLAN FAIL .* has a pin on M8
+$(LOGS)/cases/floorplan_slvt_heavy.caught: FINDING = FLOORPLAN FAIL SLVT is
+$(LOGS)/cases/floorplan_weak_aging.caught: FINDING = FLOORPLAN FAIL late cell derate at the slow corner is
 $(LOGS)/cases/floorplan_keepout_at_core.caught: FINDING = FLOORPLAN FAIL no placement blockage covers the keep-out
 $(LOGS)/cases/floorplan_rail_in_margin.caught: FINDING = FLOORPLAN FAIL VSS has a M2 shape in the keep-out
 

@@ -34,7 +34,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | 78 findings on the 309 upper nets of run E's final database, with 1,015 um on M2 to M5 away from their pins against 9,855 um on M6 and M7 (run C: 80 of 261): not met | `make check-clock`, runs/21_gate_taps.rst |
 | Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass on run E's final netlist (9,986 flops on chains of 1,248 and 1,249) | `make scan-shift`, runs/21_gate_taps.rst |
 | SLVT share | at most 32% of cells | 14.5% of 99,627 cells on run E's final database (run C: 14.0% of 100,492) | `make check`, runs/21_gate_taps.rst |
-| Starting utilisation, square outline | 46% | 46.06% (155.25 um core, RTL 300fbfd), 57% placed, 61% after the clock tree | `make floorplan`, `make check`, CI (runs/09_copies_north_south.rst) |
+| Starting utilisation, square outline | 46% | 47.34% of the synthesis of RTL 6173463 in the outline sized at 46.06% for RTL 300fbfd (155.25 um core), which the locked die area (25,463 um2) holds: not met, a listed miss of `make check` (`signoff/pending`) | `make floorplan`, `make check`, CI (runs/22_config_repairs.rst) |
 | North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty, open to the die edges | at the die corner, (134.57, 134.57) to (159.57, 159.57) um, empty and open on M1 to M4 to the north and east edges on a placed database of the new floorplan and in the abstract written from it | `make check`, `make views-check` |
 | Static IR drop, each rail, SRAMs at 2 mW | at most 3% | run E's final database with its SPEF: 15.30 mV (2.43%) on VDD and 17.50 mV (2.78%) on VSS, cells at 56.88 mW | `make ir-check`, runs/21_gate_taps.rst; the command gives no figure (`signoff/pending`) |
 | DRC and LVS | no error beyond a stock block's | run E: DRC (52 of 256 windows), LVS, grid and routing pass in sign-off; run C failed LVS, grid and routing on one hold buffer in the other row's orientation | `signoff run ... --record`, runs/21_gate_taps.rst, runs/20_scan_hold_margin.rst |
