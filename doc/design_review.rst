@@ -194,9 +194,9 @@ We checked each case against the RTL. R3-1, R3-2 and R3-3 were faults of the tex
      - errors and modes
      - serious
      - A replayed clear erases what caused the replay. With a mode-1 injection armed on L, a clear of ``MISMATCH`` has its own response inverted, and the replayed clear erases that mismatch. In a second case a clear of ``UE_COUNT`` is followed by a counted UE flit and an unrelated mismatch that kills the clear's response. The replayed clear erases the count, the replayed UE flit is not counted again, and the error summary is high for 6 cycles (7.5 ns), shorter than one ``clk_safe`` period, so ``safe_error`` may never rise.
-     - Fixed in 300fbfd: every write executes only at the first read of its slot (``cfg_first``, from the first-read flag of rule 7), so a replay returns the response without executing again.
-     - test=config, step "replayed clear" (the clear's own response inverted, ``MISMATCH`` must keep that mismatch). test=ecc, step "replayed clear" at offsets 1 to 3 (every counter cleared first, then ``UE_COUNT`` must keep the UE and ``safe_error`` must rise). Murphi model ``retry``, configuration run, with the rule as it was as the failing variant ``retry_write_at_every_read``.
-     - Closed. Both steps pass, and the model finds no error. On the RTL before 300fbfd ``MISMATCH`` read 0 and ``UE_COUNT`` 0 with ``safe_error`` low.
+     - Fixed in 300fbfd: every write executes only at the first read of its slot (``cfg_first``, from the first-read flag of rule 7), so a replay returns the response without executing again. A summary shorter than a ``clk_safe`` period, from any cause, reaches ``safe_error`` since 6173463, where the synchroniser takes a level held 16 ``clk_noc`` cycles after the summary falls, and a replay returns the data of the first execution.
+     - test=config, step "replayed clear" (the clear's own response inverted, ``MISMATCH`` must keep that mismatch). test=ecc, step "replayed clear" at offsets 1 to 3 (every counter cleared first, then ``UE_COUNT`` must keep the UE and ``safe_error`` must rise). Murphi model ``retry``, configuration run, with the rule as it was as the failing variant ``retry_write_at_every_read``. test=reset_safe, step "short summary" (summaries of 2 to 8 cycles at eight ``clk_safe`` phases must each show on ``safe_error``).
+     - Closed. Both steps pass, and the model finds no error. On the RTL before 300fbfd ``MISMATCH`` read 0 and ``UE_COUNT`` 0 with ``safe_error`` low. On the RTL before 6173463 ``safe_error`` showed 35 of 56 short summaries (``runs/22_config_repairs.rst``).
    * - R3-6
      - budgets
      - minor
