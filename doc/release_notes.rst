@@ -36,9 +36,10 @@ Contents
    * - GDS, LEF, netlist, SPEF, SDC per mode, Liberty at the aged slow corner
      - ``build/views``, written by ``make views`` and not kept in the repository
 
-The RTL was first frozen at commit 4999eeb and changed once after that, at commit 300fbfd, for
-review rows R3-4, R3-5 and R2-2, with the bench runs that show each fix. It stands frozen at
-300fbfd.
+The RTL was first frozen at commit 4999eeb and changed twice after that, at commit 300fbfd for
+review rows R3-4, R3-5 and R2-2, and at commit 6173463 for replayed configuration reads, the error
+summary and ``INJECT`` read-back, each with the bench steps that show the fix. It stands frozen at
+6173463.
 
 Verdict
 -------

@@ -107,8 +107,71 @@ leaf nets and the clock port's 80 um net. The tree stage now:
 The tree stage's log reads the gated registers 10.8 ps off their aim on average and 86.3 ps at
 most, and the registers clocked 323.0 to 447.5 ps after the pin.
 
+Outline
+-------
+
+The outline stays as it was frozen for RTL 300fbfd (575 rows, a 155.25 um core, a 159.57 um die),
+because the locked limits hold the die area at 25,463 um2. The response table raises the
+synthesised cells to 9,068.8 um2, so the starting utilisation in that outline is now 47.34%
+against the specification's 46%. ``make check`` lists that one finding as a miss and fails on any
+other finding, and every floorplan bad case now has to fail with its own finding:
+
+.. code-block:: text
+
+   FLOORPLAN FAIL starting utilisation 47.34%, not 46%
+   FLOORPLAN LISTED MISS starting utilisation 47.34%, not 46% (signoff/pending)
+
+With ``CHECK_CASE=tests/cases/floorplan_slvt_heavy.tcl`` the same target prints
+``FLOORPLAN FAIL findings not listed as misses`` and fails. The pins of run G's floorplan are
+those of the earlier flow box for box (1,363 pin shapes compared).
+
 Run G
 -----
 
-Run G is ``make gds`` at this flow from synthesis. It had passed the tree stage when this record
-was written, and its routed figures are not yet known.
+Run G is ``make gds`` from synthesis at commit 9c82326's flow, on twelve threads.
+
+.. code-block:: text
+
+   GRT after the first global route: 101 nets with detours, 12039 um over their half-perimeters
+   worst slack max -77.65
+   worst slack min -26.75
+   GRT after the second global route: 38 nets with detours, 4387 um over their half-perimeters
+   [INFO GRT-0018] Total wirelength: 1022722 um
+   tns max -388.74
+   wns max -32.62
+   worst slack min 8.51
+
+At the global route the worst setup paths end at the SRAM write inputs of word 0 in ``u_input_l``
+and ``u_input_n`` (-32.6 ps), the port rewrite of the stored word, whose SRAMs are clocked ahead
+of the registers for their hold time. The switch copies' front entries and speculative read
+pointers follow at -7 to -17 ps.
+
+The detailed route started at 19:52 on twelve threads (27 GB). Its markers fell slowly after the
+third iteration, unlike run E's, which had none after 72.5 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 52683.
+   [INFO DRT-0199]   Number of violations = 20265.
+   [INFO DRT-0199]   Number of violations = 18547.
+   [INFO DRT-0199]   Number of violations = 3859.
+   ...
+   [INFO DRT-0199]   Number of violations = 313.
+   [INFO DRT-0199]   Number of violations = 233.
+   [INFO DRT-0199]   Number of violations = 196.
+
+The session ended the run there, so run G has no routed database. Its routed timing, the clock
+transition at SS on its extraction, the ECO stage and the whole sign-off run are not known, and
+``make`` at this commit resumes from the detailed route. The cause of the slower convergence was
+not traced; the twins and split buffers add 20 BUFx24 and the tree's wiring beside the taps, and
+the placement is 2.2% fuller than run E's.
+
+Not run or not checked
+----------------------
+
+- The detailed route, the ECO stage, the finish stage and every check of the final database of
+  run G: timing report, clock layers, clock transition on the extraction, scan shift, IR drop,
+  views and the whole sign-off run.
+- The tree stage's log reads one gate 86.3 ps from its aim; which gate it is was not traced.
+- A further variant of the tree stage, which also makes every buffer that drives a twin a BUFx24,
+  was tried outside the repository on the previous netlist and is not part of this flow.

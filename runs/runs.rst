@@ -508,12 +508,12 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 21_gate_taps.rst
    * - G: RTL 6173463, keep-out at the die corner, tree stage with twins and clock-net slew repair
      - 6173463
-     - from synthesis; past the tree stage at this commit
-     - ``-``
-     - ``-``
-     - ``-``
-     - ``-``
-     - ``-``
+     - from synthesis; stopped in the detailed route at 196 markers after 1 h 35 min
+     - -77.65 before the repair; -32.6 after the second global route
+     - -0.39
+     - -26.75 at SS before the repair; +8.5 after
+     - none left after each route
+     - 52,683 after iteration 0, 196 after iteration 12
      - clock transition at the tree stage 47.9 ps at worst at SS on placement parasitics, 0 of 14,913 pins over 50 ps
      - 22_config_repairs.rst
 

@@ -2,7 +2,7 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. The RTL changed at 6173463 for three faults against the interface specification (replayed configuration reads, the error summary and `safe_error`, and the `INJECT` read-back), the monitor keep-out now sits at the die's north-east corner and is open on M1 to M4 to the die edges, and the tree stage keeps clock nets under the 50 ps clock transition limit at SS on its estimate (runs/22_config_repairs.rst). These need a new layout from synthesis, run G, which has not finished at this commit, so no routed database of this RTL has been signed off. The figures below marked run E come from the last routed run, on the RTL and floorplan before 6173463 (runs/21_gate_taps.rst, commit 3c5bc94's flow). On run E's final database the whole sign-off run (signoff 1.6d, `--record`) ended SIGNOFF OPEN: 24 checks passed; slack and electrical stayed open, and power and IR stayed open because the command refuses the locked SRAM power (`signoff/pending`). Run E missed setup by 45.7 ps at SS on SRAM read paths of `u_input_l`, hold by 16.4 ps at FF on SRAM write inputs, had 330 pins over the slew limit at SS, and had clock nets above the leaves with wire below M6. Its clock-net transition at SS was never measured.
+**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. The RTL changed at 6173463 for three faults against the interface specification (replayed configuration reads, the error summary and `safe_error`, and the `INJECT` read-back), the monitor keep-out now sits at the die's north-east corner and is open on M1 to M4 to the die edges, and the tree stage keeps clock nets under the 50 ps clock transition limit at SS on its estimate (runs/22_config_repairs.rst). These need a new layout from synthesis. Run G, `make gds` from synthesis at this flow, reached detailed routing: its global route ended with no overflow (1,022,722 um), setup -32.6 ps at SS (TNS -0.39 ns, SRAM write inputs of `u_input_l` and `u_input_n`) and hold +8.5 ps, and its detailed route was at 196 markers after 1 h 35 min when this commit was made, so no routed database of this RTL exists and none has been signed off (runs/22_config_repairs.rst). The figures below marked run E come from the last routed run, on the RTL and floorplan before 6173463 (runs/21_gate_taps.rst, commit 3c5bc94's flow). On run E's final database the whole sign-off run (signoff 1.6d, `--record`) ended SIGNOFF OPEN: 24 checks passed; slack and electrical stayed open, and power and IR stayed open because the command refuses the locked SRAM power (`signoff/pending`). Run E missed setup by 45.7 ps at SS on SRAM read paths of `u_input_l`, hold by 16.4 ps at FF on SRAM write inputs, had 330 pins over the slew limit at SS, and had clock nets above the leaves with wire below M6. Its clock-net transition at SS was never measured.
 
 **RTL freeze** is at commit 6173463, the last change to `rtl/`. The RTL was first frozen at 4999eeb, changed at 300fbfd for review rows R3-5, R3-4 and R2-2 (runs/10_rtl_faults.rst), and changed again at 6173463: a replayed configuration response now carries the data of its request's first execution, the error summary applies a pending counter clear and reaches `safe_error` through a level held 16 cycles, and `INJECT` keeps mode 1 until the injection armed by its value has acted. Each new bench step fails on the RTL before the change and passes on it (doc/spec.rst, section RTL freeze; runs/22_config_repairs.rst).
 
@@ -26,11 +26,11 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | met (RTL 300fbfd, commit bb75227) | `make cts`, runs/16_fence_spread.rst |
 | Hold after the clock tree, placement parasitics | WNS at least 0 | +0.11 ps at SS after 1,815 buffers; -0.09 ps at FF after 577 more (commit bb75227): not met at FF by 0.09 ps | `make cts`, `make hold`, runs/16_fence_spread.rst |
 | Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | run E's final database in sign-off: port registers within 30.98 ps of the mean (376.3 ps) at SS, against the command's 62.5 ps; the tree stage's estimate clocks the registers 377.2 to 440.8 ps after the pin (run C: 327.6 to 475.9 ps) | `signoff run ... --record`, `make cts`, runs/21_gate_taps.rst |
-| Global route overflow, signals on M2 to M7 | none | none left after each of the stage's three routes in run E (989,434 um at the end; its first and second routes needed overflow iterations) | `make global_route`, runs/21_gate_taps.rst |
+| Global route overflow, signals on M2 to M7 | none | none left after each of the stage's three routes in run G (1,022,722 um at the end), and in run E | `make global_route`, runs/22_config_repairs.rst, runs/21_gate_taps.rst |
 | Detailed routing markers | none | none after 14 iterations with no bound in 72.5 minutes on twelve threads (run E, commit 3c5bc94's flow, 822,018 um of wire, 34.9 GB); none in run C (65.7 minutes) | `make route`, runs/21_gate_taps.rst, runs/20_scan_hold_margin.rst |
 | Setup and hold after routing | WNS at least 0 | run E's final database, the project's aged-corner report on its extraction: setup -45.7 ps at SS (36 endpoints, SRAM read paths of `u_input_l` into `read_flit`); hold +1.7 ps at SS and -16.4 ps at FF (80 endpoints, SRAM write inputs), both modes: not met. Run C: setup -60.8 ps, hold -14.7 ps at FF | `make timing-report`, runs/21_gate_taps.rst, runs/20_scan_hold_margin.rst |
 | Max transition, data nets | 90 ps | run E: 330 pins over at SS, 150 at TT, 112 at FF (worst 464 ps, a BUFx3 net routed 218 um for a half-perimeter of 47.6 um): not met | `make timing-report`, runs/21_gate_taps.rst |
-| Max transition, clock nets at SS | 50 ps | not measured on a routed database: run E was not measured at SS (the sign-off command's clock slew, 42.16 ps, is at TT and at register clock pins only); on run G's tree stage estimate, see runs/22_config_repairs.rst | `make clock-transition`, runs/22_config_repairs.rst |
+| Max transition, clock nets at SS | 50 ps | not measured on a routed database: run G's tree stage reads 47.9 ps at worst over 14,913 clock pins on placement parasitics, and run G has not been routed; run E was never measured at SS (the sign-off command's clock slew, 42.16 ps, is at TT and at register clock pins only) | `make clock-transition`, runs/22_config_repairs.rst |
 | Clock nets above the leaves on M6 and M7 | no trunk below M6 | 78 findings on the 309 upper nets of run E's final database, with 1,015 um on M2 to M5 away from their pins against 9,855 um on M6 and M7 (run C: 80 of 261): not met | `make check-clock`, runs/21_gate_taps.rst |
 | Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass on run E's final netlist (9,986 flops on chains of 1,248 and 1,249) | `make scan-shift`, runs/21_gate_taps.rst |
 | SLVT share | at most 32% of cells | 14.5% of 99,627 cells on run E's final database (run C: 14.0% of 100,492) | `make check`, runs/21_gate_taps.rst |
