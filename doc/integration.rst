@@ -342,7 +342,7 @@ extraction, ``make timing-report``; ``runs/21_gate_taps.rst``), the mean registe
 44.2 ps at SS and 22.2 ps at FF. ``clk_safe`` reaches its registers at 38.9 ps (SS) and 22.3 ps
 (FF) on average, with 16.4 and 7.7 ps at its pin. The sign-off run on that database puts every
 port register within 30.98 ps of the mean at SS. That database does not meet its timing
-(``signoff/pending``), so these are not yet the figures of a signed-off tile.
+(``signoff/pending``), so these are not yet the figures of a signed-off tile. Run E's tree is the one before the twins of the tree stage and the RTL of 6173463, so the figures of the next routed database will differ.
 
 The budgets of two facing ports overlap. Each tile may take up to 660 ps inside its pins (1,250 ps
 less the 550 ps outside and the 40 ps of uncertainty), and two such paths do not fit in one link.
@@ -417,15 +417,13 @@ first shift edge and before the capture edge.
 
    * - Chain
      - Scan flops
-   * - 0, 1, 2, 4, 5, 6
-     - 1,248 each
-   * - 3, 7
-     - 1,249 each
+   * - 0 to 7
+     - 1,310 each
    * - all eight
-     - 9,986
+     - 10,480
 
-These lengths are those of run E's final netlist (``make scan-shift`` and ``make check``,
-``runs/21_gate_taps.rst``). The chains are stitched at global placement and stitched again by the
+These lengths are those of the RTL of 6173463 at global placement (``make check`` in CI,
+``runs/22_config_repairs.rst``). No final netlist of that RTL has been shifted yet. The chains are stitched at global placement and stitched again by the
 clock tree stage, register by register along each clock net, and cut into eight of equal length,
 so their order changes with each placement and tree. The test program must
 take them from the netlist of the release, from which ``scripts/scan_chains.tcl`` prints each
