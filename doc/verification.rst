@@ -49,7 +49,7 @@ From the edge after ``rst_noc_n`` falls until the fourth edge after it rises, ev
 Runs
 ----
 
-All runs together take about 5.3 s on the RTL, and each has a watchdog of 20,000 ``clk_noc`` cycles. ``+period_ns`` is appended to each.
+All runs together take about 5.4 s on the RTL, and each has a watchdog of 20,000 ``clk_noc`` cycles. ``+period_ns`` is appended to each.
 
 .. list-table::
    :header-rows: 1
@@ -81,18 +81,21 @@ All runs together take about 5.3 s on the RTL, and each has a watchdog of 20,000
    * - ``+test=config``
      - Reads of every register and of unused addresses after reset, a data packet queued on L VC 0 before ``run``, writes of all ones and of patterns, a read of ``STATUS``, an ``INJECT`` write of mode 1 on L and a read of ``MISMATCH`` sent back to back, a clear of ``MISMATCH`` whose own response mode 1 inverts, ``run`` set, the locked writes, data on every port and VC.
        Then three times, after 3, 5 and 7 CEs on N, an ``INJECT`` write of mode 1 on L, a read of ``CE_COUNT`` of N and a clear of it, back to back.
+       Then twice, two ``INJECT`` writes of mode 1 on L followed by a read and a write of one register, back to back: a read of ``CE_COUNT`` of N after 4 CEs and its clear, and a read of ``THRESHOLD`` and a write of 0x2A.
        Then ``INJECT`` writes of mode 1 on L and on E, a read of ``INJECT``, one flit out of E and a second read.
      - Reset values, unused bits, ``run`` set-only, ``NODE`` and ``VC_MAP`` locked while ``run``, reads that leave registers alone whatever their data field, a kind-0 flit on VC V - 1 returned unchanged, S configuration credits within 60 cycles of reset and no data credit before ``run``. One mismatch from the back-to-back pair (``MISMATCH`` [15:8] = 1), and the replayed clear keeping its own mismatch.
        A replayed read returns the data of its first execution, so the ``MISMATCH`` read reads 0 and the ``CE_COUNT`` read the count that its clear erased before the replay.
+       The first write's injection inverts the second write's response, and the replay of the second write arms an injection that inverts the read's first replay (``MISMATCH`` [15:8] = 2). The read's second replay must still return the count of 4 and the old ``THRESHOLD``, although the write behind it changed the register before either replay.
        ``INJECT`` reads mode 1 (0x21) while the injection of E that the replayed write armed waits, and mode 0 once that flit has met it. DR-7, DR-12, R2-3, R3-4, R3-5.
    * - ``+test=reset_noc``
      - Traffic with errors, then ``rst_noc_n`` alone for 6 cycles with random flits and credits on every pin, then a request on the first configuration credit and a data flit on the first data credit of each port.
      - Quiet outputs in reset, register reset values, ``safe_error`` falling, the access in the first cycle that the protocol allows. DR-4, R2-3.
    * - ``+test=reset_safe``
      - ``rst_safe_n`` alone twice in mid-traffic, once with the summary set and once while a UE arrives.
-       Then 112 short summaries, each started in one of the eight ``clk_noc`` cycles of the ``clk_safe`` period: a UE on N ended by a clear of ``UE_COUNT`` 1 to 7 cycles later, and a CE on N above ``THRESHOLD`` 0 ended by a ``THRESHOLD`` write 1 to 7 cycles later.
+       Then 128 short summaries, each started in one of the eight ``clk_noc`` cycles of the ``clk_safe`` period: a UE on N ended by a clear of ``UE_COUNT`` 1 to 8 cycles later, and a CE on N above ``THRESHOLD`` 0 ended by a ``THRESHOLD`` write 1 to 8 cycles later.
      - Safety outputs low while it is low and back within five ``clk_safe`` cycles of the pin rising, traffic at full rate throughout.
        Every short summary raises ``safe_error`` within three ``clk_safe`` cycles, and ``safe_error`` is low again three ``clk_safe`` cycles after the 16 ``clk_noc`` cycles that the error level is held.
+       ``safe_error`` rises once for each summary, and the ``clk_safe`` edges that find it high must match the length that the interface specification gives for a summary of L cycles (section Safety outputs). L is the number of cycles between the error flit and the response of the request that ends the summary, both taken at the pins. A summary of 8 cycles allows exactly three, so a hold other than 16 cycles shows at some phase.
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random node, ``VC_MAP`` (one class on every VC) and ``THRESHOLD``, local credits of 2 to S, random credit delays and holds, traffic with 6% errors, random counter reads and clears, one injection among the errors and three on clean traffic. The first round keeps to legal XY turns, and the second sends every input to every output.
      - Everything above, ``MISMATCH`` counting three injections.
@@ -172,7 +175,7 @@ Not covered by the testbench
 - An upset of the committed state and a difference between the two committed copies (R2-6), which the fault-injection bench covers, and logic shared by the two copies (R2-4).
 - An upset of the speculative state, the front entries or a read pointer of copy A, so also a read and a write of one slot in one cycle (R3-2).
 - ``NUM_VCS`` other than 3 and 4.
-- The exact cycle from which ``THRESHOLD`` and ``INJECT`` act, and two ``INJECT`` writes in flight at once.
+- The exact cycle from which ``THRESHOLD`` and ``INJECT`` act, and an ``INJECT`` write that replaces an injection of an earlier write before it has acted.
 - Flits sent without a credit, which the router does not detect by its specification.
 - Unknown values, because Verilator has two states. The four-state reset simulation covers them.
 
@@ -190,15 +193,15 @@ Run                        Cycles  Wall time  Result
 ``test=ecc``               5,001   0.45 s     pass
 ``test=retry``             8,027   0.73 s     pass
 ``test=fatal``             2,045   0.20 s     pass
-``test=config``            1,324   0.13 s     pass
+``test=config``            1,487   0.14 s     pass
 ``test=reset_noc``         950     0.11 s     pass
-``test=reset_safe``        8,866   0.85 s     pass
+``test=reset_safe``        10,067  0.92 s     pass
 ``test=random +seed=1``    6,648   0.60 s     pass
 ``test=random +seed=2``    4,945   0.45 s     pass
 ``test=random +seed=4``    3,093   0.29 s     pass
 =========================  ======  =========  ======
 
-The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``, so both goals are met. The latency was 7 before the front entries were added. The retry run reads 1, 20 and then 255 mismatches from ``MISMATCH`` (0x0000FF23 after the 260 writes), and every output VC takes exactly 21 flits after the retries. Each grant bank traps its own input port (0x121, 0x125, 0x129, 0x12D and 0x131 for L, N, E, S and W). The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E, 0x0433 after the stuck valid bit on W and 0x042D after the stuck grant valid bit on S, four mismatches each. The new steps of ``test=ecc`` and ``test=config`` read ``MISMATCH`` as 0x123, one mismatch each. Each step that tests a fix of 300fbfd fails on the RTL before it (``runs/10_rtl_faults.rst``). The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. The first eleven runs also passed with ``NUM_VCS`` set to 4 in both the router and the testbench, on the RTL before the front entries, and were not repeated at 4 since.
+The workload prints ``FIGURE flits_per_kcycle 1000`` and ``FIGURE latency_cycles 8``, so both goals are met. The latency was 7 before the front entries were added. The retry run reads 1, 20 and then 255 mismatches from ``MISMATCH`` (0x0000FF23 after the 260 writes), and every output VC takes exactly 21 flits after the retries. Each grant bank traps its own input port (0x121, 0x125, 0x129, 0x12D and 0x131 for L, N, E, S and W). The fatal run reads ``MISMATCH`` as 0x042B after the persistent injection on E, 0x0433 after the stuck valid bit on W and 0x042D after the stuck grant valid bit on S, four mismatches each. The new steps of ``test=ecc`` and ``test=config`` read ``MISMATCH`` as 0x123, one mismatch each, and the two reads replayed twice read it as 0x223. Each step that tests a fix of 300fbfd fails on the RTL before it (``runs/10_rtl_faults.rst``). The first configuration credit is sampled at the sixth edge after ``rst_noc_n`` rises. The first eleven runs also passed with ``NUM_VCS`` set to 4 in both the router and the testbench, on the RTL before the front entries, and were not repeated at 4 since.
 
 We ran ``test=random`` with seeds 1 to 40 from one build of the testbench, and all 40 pass. Seed 4 failed before the model held the trap window. In that run a read of ``ERROR_TRAP`` for N executes in the cycle after the buffer read of a flit with a CE on N, while the trap is empty, and the router returns 0. The interface specification (section Where requests meet) says that a trap read shows only errors read two or more cycles before it, so 0 is the only correct value and the fault was in the model. The RTL before the front entries passed seed 4 only because its timing did not meet the window. Seed 4 is now the run ``test=random +seed=4``, and ``test=ecc`` checks the same window on purpose. With the model as it was, the new ``test=ecc`` step fails at that read and nowhere else.
 
@@ -233,7 +236,7 @@ The patch ``tests/cases/bench_counters_wrap.patch`` makes both counters wrap to 
 Mutants
 -------
 
-The mutant check draws 30 mutants over the whole design and 20 more in control logic, and the draw follows the RTL text. The last run was ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage`` on the RTL of 300fbfd with this testbench and its twelve runs, and it passes both bars. Two other mutants of that draw were proved equivalent and replaced. CI runs these checks beside the flow part. ``make -j2 ci-bench ci-xcheck``, which adds the four-state reset simulation and the fault-injection bench with its bad case, took 3 min 36 s while a flow run shared the machine (bench 74 s, coverage 85 s and mutants 214 s, side by side), well inside the 20 minutes that CI aims at.
+The mutant check draws 30 mutants over the whole design and 20 more in control logic, and the draw follows the RTL text. The last run was ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage`` on the RTL of 6173463 with this testbench and its twelve runs, and it passes both bars. With three cores on a machine that a layout run shared, it took 8 minutes (bench 236 s, coverage 244 s and mutants 479 s, side by side). Two other mutants of that draw were proved equivalent and replaced. CI runs these checks beside the flow part. ``make -j2 ci-bench ci-xcheck``, which adds the four-state reset simulation and the fault-injection bench with its bad case, took 3 min 36 s while a flow run shared the machine (bench 74 s, coverage 85 s and mutants 214 s, side by side), well inside the 20 minutes that CI aims at.
 
 =============================================  ==============  ==============
 Testbench and RTL                              All (bar 85%)   Control (70%)
@@ -262,11 +265,11 @@ One survivor is left, bit 1 of ``release_wait + 1'b1`` inverted in ``u_input_l``
 
 ``tests/formal/release_wait.tcl`` proves it on the local input unit alone. Run by ``yosys -c tests/formal/release_wait.tcl``, it applies the mutant to a copy of ``rtr_input_unit.sv`` under ``build/formal``, reads the unit and the mutant with ``NUM_VCS`` = 3 and ``PORT`` = 0, and matches every signal of the same name in the two except the counter. ``equiv_simple -seq 4`` then proves each match over four cycles back, in which both counters reach 2 from any value, so the proof needs no assumption about the counters. It prints ``FORMAL PASS 15603 signals proved equal`` in about a minute. With ``FORMAL_CASE=tests/cases/formal_release_bit0.tcl``, which inverts bit 0 instead, so that the counter stays at 0 and no initial credit leaves, it prints ``FORMAL FAIL 1 of 15603 signals not proved equal`` for ``initial_ready`` and exits with 1. ``make formal`` and ``make formal-case`` run both, and CI runs them beside the four-state check (about two minutes together).
 
-The steps for the configuration repairs of 6173463 were also run against hand mutants of the new logic, in a copy outside the repository. Removing the summary's clear mask, changing the hold to 0, 4 or 31 cycles, stopping its count, inverting its test, any change to the count of ``INJECT`` writes waiting for their responses, and a broken slot index or bypass of the response table each fail a run. Three kinds pass every run, and are left as known gaps:
+The steps for the configuration repairs of 6173463 were also run against hand mutants of the new logic, in a copy outside the repository. Removing the summary's clear mask, changing the hold to 0, 4 or 31 cycles, stopping its count, inverting its test, any change to the count of ``INJECT`` writes waiting for their responses, and a broken slot index or bypass of the response table each fail a run. Three more kinds passed every run until the read replayed twice and the length of ``safe_error`` were checked. Each now fails one run, and every other run passes on it:
 
-- The response table written at every read of a slot rather than at the first. This shows only when one request is replayed twice with a register changing in between, which the runs never cause.
-- ``error_level`` set from the registered summary instead of the next one, which delays its rise by one ``clk_noc`` cycle.
-- A hold of 7 to 17 cycles instead of 16. The runs judge ``safe_error`` at ``clk_safe`` edges with 20 ns of allowance, so they cannot tell these lengths apart.
+- The response table written at every read of a slot rather than at the first fails ``test=config``. The read's first replay still returns the kept data, but it overwrites the table with the register as it stands, so the second replay returns 0 for ``CE_COUNT`` and 0x2A for ``THRESHOLD``.
+- A hold of 0 to 15 or 17 to 31 cycles instead of 16 fails ``test=reset_safe`` on the length of ``safe_error``. A hold of 15 or 17 fails only with a summary of 8 cycles, at one phase for each kind of summary (2 and 4 ``clk_safe`` cycles against 3). Holds of 7 to 14 and 18 to 26 fail only on the length, and those further off fail the older checks of the step as well.
+- ``error_level`` set from the registered summary instead of the next one fails the same check with a summary of 8 cycles, at one phase for each kind. Its rise comes one ``clk_noc`` cycle later but its fall does not, so the level lasts L + 15 cycles and ``safe_error`` reads 2 where 3 is due.
 
 Two more that an earlier draw held are equally out of reach if they are drawn again. The port kept for body and tail flits (``packet_port``) is never read, because the allocator routes them by the output VC that their head holds. A stuck term in one step of the input stage's OR of the selected VC's fields changes the result only if the input arbiter grants two VCs at once, which it never does.
 

@@ -139,6 +139,8 @@ module gaillardia_rtr_tb;
   realtime safe_skip_until;
   realtime scan_rise_time;
   bit safe_error_seen;
+  int safe_error_rises;
+  int safe_error_cycles;            // clk_safe edges that found safe_error high
 
   int feed_mode [NUM_PORTS];        // 0 off, 1 fixed output, 2 random output
   int feed_out [NUM_PORTS];
@@ -267,8 +269,14 @@ module gaillardia_rtr_tb;
     return level ? 40.0 : 40.0 + 16 * period_ns;
   endfunction
 
-  always @(posedge safe_error)
+  always @(posedge safe_error) begin
     safe_error_seen = 1;
+    safe_error_rises++;
+  end
+
+  always @(posedge clk_safe)
+    if (safe_error === 1'b1)
+      safe_error_cycles++;
 
   // TRAFFIC FEEDERS
   always @(posedge clk_noc) begin
@@ -1673,6 +1681,49 @@ module gaillardia_rtr_tb;
       cfg_read(8'(16 + 4 * PORT_N), data);
     end
 
+    // A read replayed twice. The response of the first INJECT write arms an injection that
+    // inverts the response of the second, and the replay of the second arms one that inverts
+    // the read's first replay. The write right behind the read changes its register before
+    // either replay, and both replays must still return the data of the first execution.
+    for (int round = 0; round < 2; round++) begin
+      logic [7:0] address;
+      logic [31:0] value;
+      logic [31:0] expected;
+      if (round == 0) begin
+        model.phase = "config read replayed twice, CE_COUNT and its clear";
+        address = 8'(16 + 4 * PORT_N);
+        value = 0;
+        expected = 4;
+        for (int i = 0; i < 4; i++) begin
+          flits = packet(PORT_S, 0, 1);
+          flits[0] = flip(flits[0], 64 + 20 + i);
+          send(PORT_N, i % data_vcs(PORT_N), flits);
+        end
+        drain(model.phase);
+      end else begin
+        model.phase = "config read replayed twice, THRESHOLD and its write";
+        address = 8'h03;
+        value = 32'h0000_002A;
+        expected = 32'(model.threshold);
+      end
+      model.mismatch_known = 0;
+      tags.delete();
+      tags.push_back(cfg_request(1, 8'h04, {25'd0, 3'(PORT_L), 4'd1}));
+      tags.push_back(cfg_request(1, 8'h04, {25'd0, 3'(PORT_L), 4'd1}));
+      tags.push_back(cfg_request(0, address, 0));
+      tags.push_back(cfg_request(1, address, value));
+      foreach (tags[i])
+        cfg_wait(tags[i], data);
+      check_back_to_back(model.phase, tags);
+      data = model.request.exists(tags[2]) ? model.request[tags[2]].data : 'x;
+      expect_equal($sformatf("register %02h read twice replayed ahead of a write to it", address), data, expected);
+      check_mismatch_trap(model.phase, PORT_L, 2, 2);
+      model.inject_mode = 0;
+      model.inject_known = 1;
+      cfg_write(8'h06, 0);
+      model.mismatch_known = 1;
+    end
+
     // INJECT keeps mode 1 until the injection armed by the value that it holds has acted. The
     // response of the second write meets the injection of the first and is replayed, and only
     // the replay arms the injection on E.
@@ -1837,7 +1888,8 @@ module gaillardia_rtr_tb;
     read_all_registers();
 
     // Summaries of a few cycles at every clk_safe phase, ended by a UE_COUNT clear or by a
-    // THRESHOLD write above a CE. Every case is reported.
+    // THRESHOLD write above a CE. Every case is reported. A summary of 8 cycles allows one
+    // length of safe_error only, so that every other hold of the error level shows at some phase.
     model.shown_limit = 200;
     for (int p = 0; p < NUM_PORTS; p++)
       for (int k = 0; k < 2; k++)
@@ -1846,7 +1898,7 @@ module gaillardia_rtr_tb;
     #(summary_settle(0));
     for (int threshold_end = 0; threshold_end < 2; threshold_end++) begin
       shown[threshold_end] = 0;
-      for (int gap = 1; gap <= 7; gap++)
+      for (int gap = 1; gap <= 8; gap++)
         for (int phase = 0; phase < 8; phase++) begin
           bit seen;
           model.phase = $sformatf("reset_safe short summary, %s, gap %0d, phase %0d", ending(threshold_end), gap,
@@ -1855,8 +1907,8 @@ module gaillardia_rtr_tb;
           shown[threshold_end] += seen;
         end
     end
-    $display("reset_safe: safe_error showed %0d of 56 summaries ended by a UE_COUNT clear", shown[0]);
-    $display("reset_safe: safe_error showed %0d of 56 summaries ended by a THRESHOLD write", shown[1]);
+    $display("reset_safe: safe_error showed %0d of 64 summaries ended by a UE_COUNT clear", shown[0]);
+    $display("reset_safe: safe_error showed %0d of 64 summaries ended by a THRESHOLD write", shown[1]);
     drain("reset_safe short summaries");
   endtask
 
@@ -1926,6 +1978,8 @@ module gaillardia_rtr_tb;
     realtime deadline;
     align_to_safe(phase);
     safe_error_seen = 0;
+    safe_error_rises = 0;
+    safe_error_cycles = 0;
     u_sender.push(PORT_N, 0, error_flit(!threshold_end));
     tick(gap);
     if (threshold_end)
@@ -1952,11 +2006,32 @@ module gaillardia_rtr_tb;
       #(deadline - $realtime);
     if (safe_error !== 1'b0)
       model.fail("safe_error still high three clk_safe cycles after the error level fell");
+    check_error_length(tag);
     if (threshold_end) begin
       cfg_write(8'(16 + 4 * PORT_N), 0);
       cfg_write(8'h03, 32'd0);
     end
   endtask
+
+  // A summary of L cycles keeps safe_error high for (L + 16) / 8 clk_safe cycles, rounded down or
+  // up. L is taken between the two responses at the pins, which follow their reads equally late.
+  function automatic void check_error_length(int tag);
+    int length;
+    int shortest;
+    int longest;
+    if (!model.request.exists(tag) || model.request[tag].tx_edge < 0) begin
+      model.fail("no response to the request that ends the summary, so its length is unknown");
+      return;
+    end
+    length = model.request[tag].tx_edge - model.last_error_edge[PORT_N];
+    shortest = (length + 16) / 8;
+    longest = (length + 16 + 7) / 8;
+    if (safe_error_rises != 1)
+      model.fail($sformatf("safe_error rose %0d times for one summary", safe_error_rises));
+    else if (safe_error_cycles < shortest || safe_error_cycles > longest)
+      model.fail($sformatf("safe_error high for %0d clk_safe cycles after a summary of %0d cycles, expected %0d to %0d",
+                           safe_error_cycles, length, shortest, longest));
+  endfunction
 
   // RANDOM
   task automatic run_random();
