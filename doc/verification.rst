@@ -265,7 +265,7 @@ One survivor is left, bit 1 of ``release_wait + 1'b1`` inverted in ``u_input_l``
 
 ``tests/formal/release_wait.tcl`` proves it on the local input unit alone. Run by ``yosys -c tests/formal/release_wait.tcl``, it applies the mutant to a copy of ``rtr_input_unit.sv`` under ``build/formal``, reads the unit and the mutant with ``NUM_VCS`` = 3 and ``PORT`` = 0, and matches every signal of the same name in the two except the counter. ``equiv_simple -seq 4`` then proves each match over four cycles back, in which both counters reach 2 from any value, so the proof needs no assumption about the counters. It prints ``FORMAL PASS 15603 signals proved equal`` in about a minute. With ``FORMAL_CASE=tests/cases/formal_release_bit0.tcl``, which inverts bit 0 instead, so that the counter stays at 0 and no initial credit leaves, it prints ``FORMAL FAIL 1 of 15603 signals not proved equal`` for ``initial_ready`` and exits with 1. ``make formal`` and ``make formal-case`` run both, and CI runs them beside the four-state check (about two minutes together).
 
-The steps for the configuration repairs of 6173463 were also run against hand mutants of the new logic, in a copy outside the repository. Removing the summary's clear mask, changing the hold to 0, 4 or 31 cycles, stopping its count, inverting its test, any change to the count of ``INJECT`` writes waiting for their responses, and a broken slot index or bypass of the response table each fail a run. Three more kinds passed every run until the read replayed twice and the length of ``safe_error`` were checked. Each now fails one run, and every other run passes on it:
+The steps for the configuration repairs of 6173463 were also run against hand mutants of the new logic, in a copy outside the repository. Removing the summary's clear mask, changing the hold to 0, 4 or 31 cycles, stopping its count, inverting its test, any change to the count of ``INJECT`` writes waiting for their responses, and a broken slot index or bypass of the response table each fail a run. Three more kinds each fail one run and pass every other:
 
 - The response table written at every read of a slot rather than at the first fails ``test=config``. The read's first replay still returns the kept data, but it overwrites the table with the register as it stands, so the second replay returns 0 for ``CE_COUNT`` and 0x2A for ``THRESHOLD``.
 - A hold of 0 to 15 or 17 to 31 cycles instead of 16 fails ``test=reset_safe`` on the length of ``safe_error``. A hold of 15 or 17 fails only with a summary of 8 cycles, at one phase for each kind of summary (2 and 4 ``clk_safe`` cycles against 3). Holds of 7 to 14 and 18 to 26 fail only on the length, and those further off fail the older checks of the step as well.
