@@ -57,6 +57,16 @@ of 283 branches, 30 of 30 mutants and 19 of 20 in control, with the known surviv
 section Mutants). ``make ci-xcheck`` passes: the four-state reset check, the fault-injection bench
 with its bad case, and the proof of the surviving mutant (15,603 signals).
 
+Three hand mutants of the new logic passed every run of that bench: the response table written at
+every read of a slot, a hold of 7 to 17 cycles instead of 16, and ``error_level`` set from the
+registered summary. Two steps were then added at commit 35a0ce3. In ``test=config`` one read is
+replayed twice, with a write to its register right behind it, and in ``test=reset_safe`` the length
+of ``safe_error`` is checked against the interface specification's (L + 16) / 8 rule over summaries
+of 1 to 8 cycles at every phase. Each mutant fails one of them, every hold from 0 to 31 cycles other
+than 16 fails, and the RTL of 6173463 passes all twelve runs with 30 of 30 and 19 of 20 mutants and
+full line and branch coverage (``--only lock,design,bench,mutants,coverage``, 482 s on three cores
+beside run G's detailed route).
+
 Keep-out at the die corner
 --------------------------
 
