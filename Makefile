@@ -336,8 +336,9 @@ image: $(RESULTS)/3_3_repair.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/3_3_repair.def runs/place_layout.png
 
 # The routed layout of the README, from the finish stage's DEF.
+ROUTE_IMAGE ?= runs/route_layout_22.png
 route-image: $(RESULTS)/6_final.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/6_final.def runs/route_layout_21.png
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/6_final.def $(ROUTE_IMAGE)
 
 # EARLY SIGN-OFF
 EARLY_ODB ?= $(RESULTS)/3_3_repair.odb
@@ -547,11 +548,14 @@ check-synth: $(RESULTS)/1_synth.odb
 # clock transition at the aged corner.
 FINAL_ODB := $(RESULTS)/6_final.odb
 
+# A failing check of the project does not stop the others or the sign-off run, and the target
+# fails if any of them failed.
 signoff: views
-	scripts/xcheck.sh
-	scripts/fault_check.sh
-	$(MAKE) check check-cases CHECK_ODB=$(FINAL_ODB)
-	$(MAKE) check-clock check-clock-case
-	$(MAKE) scan-shift check-scan-cases
-	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) -k timing-report views-check ir-check ir-check-case clock-transition clock-transition-case || status=1; exit $$status
+	status=0; \
+	scripts/xcheck.sh || status=1; \
+	scripts/fault_check.sh || status=1; \
+	$(MAKE) -k check check-cases CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) -k check-clock check-clock-case scan-shift check-scan-cases || status=1; \
+	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) -k timing-report views-check ir-check ir-check-case clock-transition clock-transition-case || status=1; \
+	exit $$status

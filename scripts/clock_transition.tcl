@@ -176,6 +176,27 @@ dict for {name entry} $pins {
 set over_count 0
 dict for {kind names} $over { incr over_count [llength $names] }
 
+# ROUTED LENGTH
+# dbWire's getLength hands Tcl a pointer, so the segments are summed from the decoder.
+proc routed_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set point {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set next [lrange [$decoder getPoint] 0 1]
+            if {[llength $point]} {
+                incr length [expr {abs([lindex $next 0] - [lindex $point 0]) + abs([lindex $next 1] - [lindex $point 1])}]
+            }
+            set point $next
+        } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set point {}
+        }
+    }
+    return $length
+}
+
 # NET DETAILS
 # Driver, fanout, span of the pins and routed length, of the worst net and of every net with a
 # pin over the limit.
@@ -193,7 +214,7 @@ proc net_details {entry} {
     set box [$db_net getTermBBox]
     set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
     set wire [$db_net getWire]
-    set routed [expr {$wire eq "NULL" ? "unrouted" : [format "%.1f um routed" [expr {[$wire getLength] / double($dbu)}]]}]
+    set routed [expr {$wire eq "NULL" ? "unrouted" : [format "%.1f um routed" [expr {[routed_length $wire] / double($dbu)}]]}]
     set worst 0.0
     set over 0
     foreach pin [concat [list $driver] $loads] {
