@@ -453,7 +453,9 @@ of its domain.
   to BUFx24 or ICGx3, which have the input capacitance of the BUFx12f and ICGx1 that they replace.
   A net still above 45 ps behind a BUFx24 is long rather than heavy, and its loads beyond 40 um
   move to a second BUFx24 beside the driver. The specification allows 50 ps on clock nets at SS,
-  and the margin is left for the routed wires. This is done before the gates move, because this
+  and the margin is left for the routed wires. It is too small: routed, run G read up to 71.7 ps
+  at 48 inputs of tree buffers and gates, on nets of 41 to 185 um of wire (``signoff/pending``, row
+  ``clock_transition``). This is done before the gates move, because this
   session's timer did not follow a cell swapped after the gate balance.
 - The builder takes the clock gates for macros: it gives them a tree of their own, which parts
   from the register tree at the ``clk_noc`` port, and puts five delay buffers on the register
@@ -486,8 +488,12 @@ of its domain.
   capture the SRAM read paths, are clocked later, and the receive and crossbar registers, which
   launch the tighter paths, earlier. Run E, balanced to the mean, ended with the SRAM read paths
   of ``u_input_l`` as its worst routed paths (-45.7 ps); with the offsets, run F's global route
-  read -9.35 ps on one endpoint, against -23.7 ps (TNS -0.41 ns) in run E. No detailed route has
-  been made with them (``runs/21_gate_taps.rst``).
+  read -9.35 ps on one endpoint, against -23.7 ps (TNS -0.41 ns) in run E
+  (``runs/21_gate_taps.rst``). Run G, the first routed with them, missed setup only at eight SRAM
+  write inputs of ``u_input_n`` (-47.5 ps), and its SRAM read paths kept +80.7 ps
+  (``runs/22_config_repairs.rst``). The receive and output-register gates, which clock the port
+  registers, are aimed 30 ps early, so run G's port registers lie up to 74.5 ps from their mean
+  at SS, beyond the 62.5 ps that sign-off allows (``signoff/pending``).
 - Each SRAM clock pin gets a BUFx12f 3 um from the pin, hung on a twin of its own SRAM beside the
   buffer of the register tree that comes nearest to clocking the SRAM 55 ps before the registers that launch into it at the slow
   corner, which eases the SRAM's 50 ps hold time. At 40 ps the lead at the fast corner was -3 to

@@ -39,8 +39,9 @@ returns. Buses run from bit 0, and each edge is read from west to east (north an
 south to north (east and west). North and south pins are 0.024 x 0.24 um on M5, east and west
 pins 0.24 x 0.024 um on M4, all on the routing tracks. The pin centres below were read from the
 pin stage's database (``2_3_pins.odb``) of the flow at commit 75b29dd, and they follow from
-``flow/pins.tcl`` and the frozen outline alone. Every row was read again on run E's final
-database (``runs/21_gate_taps.rst``), with the same first and last centres and counts.
+``flow/pins.tcl`` and the frozen outline alone. On run G's final database
+(``runs/22_config_repairs.rst``) all 1,363 signal pin shapes are those of its pin stage box for
+box, and the supply adds 26 M9 pins each for VDD and VSS.
 
 .. list-table::
    :header-rows: 1
@@ -336,13 +337,15 @@ budgets.
 These figures come from the clock tree stage of the flow at commit 75b29dd (``4_2_hold.odb``,
 after hold repair at both corners), with placement parasitics and the clock wires estimated on M6
 and M7. The slow corner includes the 5% OCV and the 7% aging derate, so its late arrivals are the
-aged ones. On a routed database, the final database of run E (commit 3c5bc94's flow, with its
-extraction, ``make timing-report``; ``runs/21_gate_taps.rst``), the mean register arrival of
-``clk_noc`` is 376.3 ps at SS and 214.9 ps at FF, and the transition at the ``clk_noc`` pin is
-44.2 ps at SS and 22.2 ps at FF. ``clk_safe`` reaches its registers at 38.9 ps (SS) and 22.3 ps
-(FF) on average, with 16.4 and 7.7 ps at its pin. The sign-off run on that database puts every
-port register within 30.98 ps of the mean at SS. That database does not meet its timing
-(``signoff/pending``), so these are not yet the figures of a signed-off tile. Run E's tree is the one before the twins of the tree stage and the RTL of 6173463, so the figures of the next routed database will differ.
+aged ones. On a routed database, the final database of run G (RTL 6173463, with its extraction,
+``make timing-report``; ``runs/22_config_repairs.rst``), the mean register arrival of ``clk_noc``
+is 352.2 ps at SS and 213.2 ps at FF, from 247.8 to 451.1 ps at SS. Each clock pin now drives a
+BUFx24, so the transition at the ``clk_noc`` pin is 16.3 ps at SS and 7.6 ps at FF. ``clk_safe``
+reaches its registers at 63.5 ps (SS) and 36.9 ps (FF) on average, with 16.2 and 7.5 ps at its
+pin. The port registers of ``clk_noc`` lie up to 74.5 ps from their mean at SS in the sign-off
+run, more than the 62.5 ps allowed, because the receive and output-register gates are clocked
+early for setup. That database does not meet its timing (``signoff/pending``), so these
+are not yet the figures of a signed-off tile.
 
 The budgets of two facing ports overlap. Each tile may take up to 660 ps inside its pins (1,250 ps
 less the 550 ps outside and the 40 ps of uncertainty), and two such paths do not fit in one link.

@@ -170,18 +170,118 @@ third iteration, unlike run E's, which had none after 72.5 minutes:
    [INFO DRT-0199]   Number of violations = 233.
    [INFO DRT-0199]   Number of violations = 196.
 
-The session ended the run there, so run G has no routed database. Its routed timing, the clock
-transition at SS on its extraction, the ECO stage and the whole sign-off run are not known, and
-``make`` at this commit resumes from the detailed route. The cause of the slower convergence was
-not traced; the twins and split buffers add 20 BUFx24 and the tree's wiring beside the taps, and
-the placement is 2.2% fuller than run E's.
+The session ended that detailed route at iteration 14. ``make gds`` then resumed from the
+detailed route in a new session, on the same database and threads, and ran the same iterations to
+the same counts. It reached no markers after 32 iterations and 170.8 minutes (34.7 GB at peak),
+with 847,439 um of wire and 1,211,975 vias:
+
+.. code-block:: text
+
+   iteration   0     1     2     3     4     5    10    13    14    16    19    21    27    28    32
+   markers  52683 20265 18547  3859  2239  1433   313   145   113    72    30    24    23     6     0
+
+The last 24 markers stood from iteration 21 to 27, most of them at spacing to the VDD and VSS via
+stacks on M3. After iteration 14, 49 of 84 markers lay in one 8 x 10 um window of copy A, from
+(63, 113) to (71, 123) um, 2 um inside the north edge of its fence, and 15 in a 6 um square of copy
+B at (73, 38) um, by its south edge. The first window holds 75.4 um2 of cells in 80 um2 (94%)
+after global routing, and was 95% full in the detailed placement already, so the tree and hold
+stages did not cause it. The fences are filled to 52% on average, and the placer packs the cells
+that take the north and south input units' buses against the fence edges nearest those units.
+Run E had the same fences and routed without markers in 72.5 minutes. No change was made for this.
+
+The ECO stage (``ECO_REPAIR`` = 0, two rounds of threshold-voltage swaps) moved 52 cells to RVT for
+hold and 374 to SLVT for setup and slew, which took setup at SS from -72.6 to -47.5 ps and the
+slew misses at SS from 650 to 317 pins:
+
+.. code-block:: text
+
+   ECO CHECK func SS setup -72.6 ps hold 1.5 ps slew 650 capacitance 0 fanout 0 unclocked 0 fail
+   ECO CHECK func SS setup -47.5 ps hold 1.5 ps slew 317 capacitance 0 fanout 0 unclocked 0 fail
+   ECO CHECK func TT setup 328.1 ps hold 11.4 ps slew 148 capacitance 0 fanout 0 unclocked 0 fail
+   ECO CHECK func FF setup 455.5 ps hold -4.4 ps slew 109 capacitance 0 fanout 0 unclocked 0 fail
+   ECO compare to stall 237.4 ps, clock-gate enables 241.7 ps
+   ECO SRAM inputs hold 51.2 ps, setup -47.5 ps, read paths setup 80.7 ps
+
+Checks of the final database
+----------------------------
+
+Each was run by its ``make`` target on run G's ``6_final.odb`` and ``6_final.spef``.
+
+.. code-block:: text
+
+   TIMING func SS setup worst -47.5 ps, total -0.203 ns, 8 violating endpoints
+   TIMING func SS hold worst -3.5 ps, total -0.006 ns, 2 violating endpoints
+   TIMING func SS transition 317 pins over their limit
+   TIMING func FF hold worst -4.4 ps, total -0.040 ns, 25 violating endpoints
+   TIMING func FF transition 109 pins over their limit
+   TIMING func SS clock clk_noc mean register arrival 352.2 ps, transition at the pin 16.3 ps
+   CLOCK TRANSITION 1665 clock nets, 14913 pins, 48 pins over 50.0 ps
+   CLOCK TRANSITION FAIL 48 pins over 50.0 ps, worst 71.7 ps at clkbuf_leaf_18_clk_noc/A on delaynet_30_clk_noc, clk_noc, driver delaybuf_30_clk_noc BUFx24_ASAP7_75t_L, fanout 4, span 165.3 um, 184.8 um routed
+   CLOCK LAYERS 337 nets above the leaf buffers, 1328 leaf nets
+   CLOCK LAYERS FAIL 89 findings
+   IR VDD worst drop 16.00 mV (2.54% of 0.63 V), average 3.70 mV, 83.90 mW through 341064 pins
+   IR VSS worst drop 17.10 mV (2.71% of 0.63 V), average 3.33 mV, 83.90 mW through 341064 pins
+   SCAN PASS
+   LOCKSTEP copy A 19552 cells 2044 registers, copy B 18718 cells 2044 registers
+   FLOORPLAN LISTED MISS FLOORPLAN FAIL starting utilisation 47.34%, not 46% (signoff/pending)
+
+- Setup misses only at eight write inputs of ``u_input_n.u_sram_word0``, worst ``wdata_in[60]``.
+  The SRAM read paths, run E's worst, keep +80.7 ps. Hold misses by 3.5 ps at SS on two receive
+  registers and by 4.4 ps at FF on 25 SRAM write inputs.
+- The clock transition misses at SS by 21.7 ps. Every pin over 50 ps is the input of a tree
+  buffer (35) or a clock gate (13), on the trunk's delay buffers, the twins and the gates'
+  BUFx12 drivers, whose nets run 41 to 185 um. Register and SRAM clock pins read 33.6 and 30.6 ps
+  at worst. The tree stage's estimate read 47.9 ps on the same tree, so the routed wires added
+  about 24 ps. The check's first run on this database stopped without a verdict, because
+  ``dbWire getLength`` hands Tcl a pointer. The script now sums the wire's segments, and its bad
+  case fails at 232.7 ps on the same database.
+- The monitor keep-out holds no cell and no wire below M5, and the abstract leaves it open to the
+  north and east edges (``make views-check``).
+- Every signal pin is where the pin stage put it, 1,363 shapes compared box for box.
+- ``make signoff`` stopped at ``make check-clock``, before the sign-off run. The target now runs
+  every check and the sign-off run, and fails at the end if any of them failed.
+
+Sign-off run
+------------
+
+``signoff run signoff/gaillardia_rtr.toml --record --out build/signoff/full`` on run G's final
+database took 28 minutes:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 1696 s
+           fail port_skew/func/SS/clk_noc: 0.07448 ns (at most 0.0625), u_input_l.in_flit[95]$_DFF_P_/CLK at 0.2777, mean 0.3522; 260 of 1352 port registers over
+   OPEN  electrical   7 of 13 items passed, 427 s
+   OPEN  slack        43 of 48 items passed, 438 s
+   OPEN  power        0 of 1 items passed, 635 s
+   OPEN  ir           0 of 1 items passed, 635 s
+   PASS  drc          3 of 3 items passed, 620 s
+   PASS  lvs          7 of 7 items passed, 376 s
+   PASS  routing      6 of 6 items passed, 1043 s
+   SIGNOFF FAIL gaillardia_rtr (not signed off): 23 passed; failed: clocks; open: power, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- The command's slack and slew agree with ``make timing-report``: setup -47.5 ps at SS, hold
+  -3.5 ps at SS and -4.4 ps at FF, and 317, 148 and 109 pins over the transition limits at SS, TT
+  and FF. Its clock slew item reads 28.5 ps at TT at register clock pins.
+- Power and IR: the command refused the locked ``macro_mw`` = -2.43 again, with the same line.
+- Port skew at SS is new. Run E's tree put every port register within 30.98 ps of the mean. The
+  tree stage of this flow aims the receive-register gates of all five input units and the ten
+  output-register gates of ``u_tx_pins`` 30 ps before the free mean, because the paths that those
+  registers launch have the least setup slack. Those gates clock the port registers, which thus
+  lie 75 ps before the mean at worst. At TT and FF the spread is 53.9 and 43.9 ps and passes.
+  Aiming those gates at the mean would move the receive registers later by up to 30 ps, and
+  they launch the SRAM write paths of ``u_input_n`` that miss setup already. The miss is listed
+  in ``signoff/pending`` as ``gaillardia_rtr:clocks``.
+- ``make views`` and ``make views-check`` pass on this database, and the views' netlist equals the
+  one that the sign-off run simulated.
+
+.. image:: route_layout_22.png
 
 Not run or not checked
 ----------------------
 
-- The detailed route, the ECO stage, the finish stage and every check of the final database of
-  run G: timing report, clock layers, clock transition on the extraction, scan shift, IR drop,
-  views and the whole sign-off run.
 - The tree stage's log reads one gate 86.3 ps from its aim; which gate it is was not traced.
 - A further variant of the tree stage, which also makes every buffer that drives a twin a BUFx24,
   was tried outside the repository on the previous netlist and is not part of this flow.
+- No change was tried for the dense windows by the fence edges or for the clock transition: each
+  needs a new layout from placement or from the tree stage.

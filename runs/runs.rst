@@ -508,13 +508,13 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 21_gate_taps.rst
    * - G: RTL 6173463, keep-out at the die corner, tree stage with twins and clock-net slew repair
      - 6173463
-     - from synthesis; stopped in the detailed route at 196 markers after 1 h 35 min
-     - -77.65 before the repair; -32.6 after the second global route
-     - -0.39
-     - -26.75 at SS before the repair; +8.5 after
+     - from synthesis to GDS and the whole sign-off run (recorded): SIGNOFF FAIL on port skew at SS (74.5 ps); slack, electrical, power, ir open
+     - -77.65 before the repair; -32.6 after the second global route; -72.6 routed; -47.5 after two swap rounds
+     - -0.20
+     - -3.5 at SS, -4.4 at FF (SRAM write inputs at FF)
      - none left after each route
-     - 52,683 after iteration 0, 196 after iteration 12
-     - clock transition at the tree stage 47.9 ps at worst at SS on placement parasitics, 0 of 14,913 pins over 50 ps
+     - 0 router markers after 32 iterations, 170.8 minutes on twelve threads (the first try was ended at 196 after iteration 12)
+     - 102,590 cells; 847,439 um routed; 317 / 148 / 109 pins over the transition limits at SS / TT / FF; clock transition 71.7 ps at SS, 48 of 14,913 clock pins over 50 ps (47.9 ps at the tree stage)
      - 22_config_repairs.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.
