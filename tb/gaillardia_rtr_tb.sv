@@ -749,6 +749,15 @@ module gaillardia_rtr_tb;
       model.fail($sformatf("%s: MISMATCH unused bits set: %08h", what, data));
   endtask
 
+  // Output L's injection spent: trap checked, INJECT cleared and MISMATCH cleared
+  task automatic end_injection_on_l(int mismatches);
+    check_mismatch_trap(model.phase, PORT_L, mismatches, mismatches);
+    model.inject_mode = 0;
+    model.inject_known = 1;
+    cfg_write(8'h06, 0);
+    model.mismatch_known = 1;
+  endtask
+
   // WORKLOAD
   task automatic run_workload();
     int lowest;
@@ -1259,11 +1268,7 @@ module gaillardia_rtr_tb;
     if (last_rx_edge[PORT_N] - last_rx_edge[PORT_L] != offset)
       model.fail($sformatf("error flit sent %0d cycles after the request, meant %0d",
                            last_rx_edge[PORT_N] - last_rx_edge[PORT_L], offset));
-    check_mismatch_trap(model.phase, PORT_L, 1, 1);
-    model.inject_mode = 0;
-    model.inject_known = 1;
-    cfg_write(8'h06, 0);
-    model.mismatch_known = 1;
+    end_injection_on_l(1);
   endtask
 
   // RETRY
@@ -1673,11 +1678,7 @@ module gaillardia_rtr_tb;
       data = model.request.exists(tags[1]) ? model.request[tags[1]].data : 'x;
       expect_equal($sformatf("CE_COUNT N after %0d CEs, read replayed ahead of its clear", count), data,
                    32'(count));
-      check_mismatch_trap(model.phase, PORT_L, 1, 1);
-      model.inject_mode = 0;
-      model.inject_known = 1;
-      cfg_write(8'h06, 0);
-      model.mismatch_known = 1;
+      end_injection_on_l(1);
       cfg_read(8'(16 + 4 * PORT_N), data);
     end
 
@@ -1717,11 +1718,7 @@ module gaillardia_rtr_tb;
       check_back_to_back(model.phase, tags);
       data = model.request.exists(tags[2]) ? model.request[tags[2]].data : 'x;
       expect_equal($sformatf("register %02h read twice replayed ahead of a write to it", address), data, expected);
-      check_mismatch_trap(model.phase, PORT_L, 2, 2);
-      model.inject_mode = 0;
-      model.inject_known = 1;
-      cfg_write(8'h06, 0);
-      model.mismatch_known = 1;
+      end_injection_on_l(2);
     end
 
     // INJECT keeps mode 1 until the injection armed by the value that it holds has acted. The
