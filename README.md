@@ -41,7 +41,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 
 ## Use
 
-The test command, which CI runs, is `make ci`. It runs three parts side by side: `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage` (coverage since RTL freeze); the four-state reset check, the fault-injection bench and the proof of the surviving mutant, each with its bad case; and the flow from synthesis through global placement, with the check that no gate of one lockstep copy drives the other, `signoff run --early` on the placed database, and the floorplan checks with their bad cases. CI places without the timing-driven passes. A clean-clone run of `.ci/run` with an empty HOME passed in 14.6 minutes at commit ee5ea36 while a detailed route shared the machine, and in 12.0 minutes at 75b29dd, before the proof joined it.
+The test command, which CI runs, is `make ci`. It runs three parts side by side: `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage` (coverage since RTL freeze); the four-state reset check, the fault-injection bench and the proof of the surviving mutant, each with its bad case; and the flow from synthesis through global placement, with the check that no gate of one lockstep copy drives the other, `signoff run --early` on the placed database, and the floorplan checks with their bad cases. CI places without the timing-driven passes. A clean-clone run of `.ci/run` with an empty HOME passed in 9.6 minutes at commit 290abc7 while a sign-off run shared the machine, and in 14.6 minutes at commit ee5ea36 beside a detailed route.
 
 | Command | What it does |
 |---|---|
