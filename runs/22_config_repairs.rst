@@ -271,7 +271,10 @@ database took 28 minutes:
   lie 75 ps before the mean at worst. At TT and FF the spread is 53.9 and 43.9 ps and passes.
   Aiming those gates at the mean would move the receive registers later by up to 30 ps, and
   they launch the SRAM write paths of ``u_input_n`` that miss setup already. The miss is listed
-  in ``signoff/pending`` as ``gaillardia_rtr:clocks``.
+  in ``signoff/pending`` as ``gaillardia_rtr:clocks``. ``signoff run ... --only clocks`` with that
+  row then reads ``OPEN clocks 15 of 16 items passed`` (27.5 minutes).
+- ``.ci/run`` on a clean clone with an empty HOME passed at commit 290abc7 (9.6 minutes beside the
+  ``--only clocks`` run) and again at 7b134ae.
 - ``make views`` and ``make views-check`` pass on this database, and the views' netlist equals the
   one that the sign-off run simulated.
 
