@@ -40,7 +40,7 @@ OPENROAD  = openroad -no_init -no_splash -threads $(THREADS) -exit
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.tcl constraints/kit_limits.tcl
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all model bench fault fault-case formal formal-case synth floorplan keepout pins macros regions pdn global_place place repair cts hold global_route \
+.PHONY: all model bench fault fault-case formal formal-case synth floorplan keepout pins macros regions pdn global_place place repair cts cts_repair hold global_route \
         route eco finish gds views views-check views-check-cases timing-report timing-report-case congestion check-clock check-clock-case bumps \
         report image route-image early check check-cases scan-shift ir-check ir-check-case clock-transition clock-transition-case \
         check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
@@ -143,8 +143,9 @@ $(1): $(RESULTS)/$(2).odb
 endef
 
 LATE_THREADS := 12
-$(eval $(call late_stage,cts,4_1_cts,repair,3_3_repair,SS,flow))
-$(eval $(call late_stage,hold,4_2_hold,cts,4_1_cts,FF,flow))
+$(eval $(call late_stage,cts,4_1_cts_tree,repair,3_3_repair,SS,flow))
+$(eval $(call late_stage,cts_repair,4_1_cts,cts,4_1_cts_tree,SS,flow))
+$(eval $(call late_stage,hold,4_2_hold,cts_repair,4_1_cts,FF,flow))
 $(eval $(call late_stage,global_route,5_1_grt,hold,4_2_hold,SS,flow,flow/eco_common.tcl))
 $(eval $(call late_stage,route,5_2_route,global_route,5_1_grt,SS,flow,flow/route_common.tcl))
 
@@ -347,25 +348,8 @@ early: $(EARLY_ODB)
 
 # PROJECT CHECKS
 CHECK_ODB ?= $(RESULTS)/3_3_repair.odb
-# LISTED MISSES
-# The outline was frozen at 46.06% of the synthesis of RTL 300fbfd, and the locked die area holds
-# it there. The RTL of 6173463 added the response table, so the same outline now holds 47.34% of
-# the synthesised cells and SRAMs. That finding is listed in signoff/pending and README, and the
-# check passes only when every finding is listed and the check ran to its verdict.
-FLOORPLAN_MISSES := FLOORPLAN FAIL starting utilisation 47.34%, not 46%
-
 check: $(CHECK_ODB)
-	@status=0; $(STAGE_ENV) CHECK_DB=$(CHECK_ODB) $(OPENROAD) -log $(LOGS)/floorplan_check.log scripts/floorplan_check.tcl \
-	    > $(LOGS)/floorplan_check.out 2>&1 || status=$$?; \
-	grep '^FLOORPLAN' $(LOGS)/floorplan_check.log; \
-	if [ $$status -ne 0 ]; then \
-	    grep -q 'FLOORPLAN FAIL [0-9]* failures$$' $(LOGS)/floorplan_check.out \
-	        || { echo "FLOORPLAN FAIL the check stopped without a verdict (status $$status)"; exit 1; }; \
-	    unlisted=$$(grep '^FLOORPLAN FAIL' $(LOGS)/floorplan_check.log | grep -v '^FLOORPLAN FAIL [0-9]* failures$$' \
-	        | grep -vxF '$(FLOORPLAN_MISSES)'); \
-	    [ -z "$$unlisted" ] || { echo "FLOORPLAN FAIL findings not listed as misses"; exit 1; }; \
-	    echo "FLOORPLAN LISTED MISS $(FLOORPLAN_MISSES:FLOORPLAN FAIL %=%) (signoff/pending)"; \
-	fi
+	$(STAGE_ENV) CHECK_DB=$(CHECK_ODB) $(OPENROAD) -log $(LOGS)/floorplan_check.log scripts/floorplan_check.tcl
 	$(STAGE_ENV) CHECK_DB=$(CHECK_ODB) $(OPENROAD) -log $(LOGS)/lockstep_check.log scripts/lockstep_check.tcl
 	$(STAGE_ENV) CHECK_DB=$(RESULTS)/1_2_yosys.v $(OPENROAD) -log $(LOGS)/lockstep_check_synth.log scripts/lockstep_check.tcl
 
@@ -375,7 +359,7 @@ CASES := $(patsubst tests/cases/%.tcl,%,$(wildcard tests/cases/floorplan_*.tcl))
 check-cases: $(addprefix $(LOGS)/cases/,$(addsuffix .caught,$(CASES))) $(LOGS)/cases/lockstep_shared_gate.caught \
              $(LOGS)/cases/lockstep_clock_buffer.caught
 
-# Each case names its finding, since the listed miss fails the check on every database.
+# Each case names its finding, so that a case is caught only by what it damages.
 $(LOGS)/cases/floorplan_cell_in_keepout.caught: FINDING = FLOORPLAN FAIL .* lies in the keep-out
 $(LOGS)/cases/floorplan_macro_turned.caught: FINDING = FLOORPLAN FAIL .* is R90, not upright
 $(LOGS)/cases/floorplan_pin_wrong_edge.caught: FINDING = FLOORPLAN FAIL n_rx_valid is on the south edge, not the north edge
@@ -385,6 +369,7 @@ $(LOGS)/cases/floorplan_slvt_heavy.caught: FINDING = FLOORPLAN FAIL SLVT is
 $(LOGS)/cases/floorplan_weak_aging.caught: FINDING = FLOORPLAN FAIL late cell derate at the slow corner is
 $(LOGS)/cases/floorplan_keepout_at_core.caught: FINDING = FLOORPLAN FAIL no placement blockage covers the keep-out
 $(LOGS)/cases/floorplan_rail_in_margin.caught: FINDING = FLOORPLAN FAIL VSS has a M2 shape in the keep-out
+$(LOGS)/cases/floorplan_outline_575_rows.caught: FINDING = FLOORPLAN FAIL starting utilisation
 
 $(LOGS)/cases/%.caught: tests/cases/%.tcl $(CHECK_ODB) FORCE
 	@mkdir -p $(@D)

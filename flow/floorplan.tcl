@@ -47,11 +47,12 @@ foreach cell [all_registers -clock clk_noc -cells] {
 }
 
 # OUTLINE
-# The outline is frozen with the RTL. It was sized at RTL freeze as a square core at 46% of the
-# synthesised cells and SRAMs, rounded up to whole rows (575 rows), with a margin for the pins, and
-# it stays so whatever a later synthesis gives. The starting utilisation is printed for the record.
+# The outline is frozen with the RTL. It is sized for the RTL of 6173463 as a square core at 46%
+# of the synthesised cells and SRAMs (9,068.8 and 2,340.8 um2), rounded up to whole rows (583 rows,
+# 157.41 um), with a margin for the pins, and it stays so whatever a later synthesis gives. The
+# starting utilisation is printed for the record.
 set row_height 0.270
-set side [expr {575 * $row_height}]
+set side [expr {583 * $row_height}]
 set margin 2.16
 set die [expr {$side + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $die $die" \
