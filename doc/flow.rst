@@ -62,8 +62,13 @@ inputs include the hash of the stage before, so an edit anywhere reruns everythi
      - three rounds of setup repair and legalisation on the legal placement
    * - clock tree
      - ``flow/cts.tcl``
+     - ``4_1_cts_tree.odb``
+     - tree, gate balance, SRAM leaf buffers, clock port buffers, scan order
+   * - tree repair
+     - ``flow/cts_repair.tcl``
      - ``4_1_cts.odb``
-     - tree, gate balance, SRAM leaf buffers, electrical, setup and hold repair at the slow corner
+     - port budgets over the tree; electrical, setup and hold repair at the slow corner, in a
+       session of its own
    * - hold
      - ``flow/hold.tcl``
      - ``4_2_hold.odb``
@@ -105,34 +110,34 @@ Outline
 -------
 
 The core is square and sized for a starting utilisation of 46% of the synthesised cells and
-SRAMs, rounded up to whole rows (0.27 um). A margin of 2.16 um (eight rows) around the core
-holds the pins.
+SRAMs, to the nearest whole row (0.27 um). A margin of 2.16 um (eight rows) around the core holds
+the pins. The outline is frozen with the RTL, and ``make check`` fails on any other starting
+utilisation than 46% (within half a point).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - synthesised cells
-     - 68,816 (9,935 flops, 62 clock gates)
+   * - synthesised cells, RTL 6173463
+     - 71,892 (62 clock gates)
    * - cell area (LEF)
-     - 8,690.9 um2
+     - 9,068.8 um2
    * - SRAM area, 10 x 8.36 x 28 um
      - 2,340.8 um2
-   * - core side, sqrt((8,690.9 + 2,340.8) / 0.46) = 154.86 um, up to 574 rows
-     - 154.98 um
+   * - core side, sqrt((9,068.8 + 2,340.8) / 0.46) = 157.49 um, 583.3 rows
+     - 583 rows, 157.41 um (46.05%)
    * - die side, core plus two margins
-     - 159.30 um
+     - 161.73 um
 
 The plan estimated 48,000 placed instances and 6,000 to 7,500 um2 of cells. Synthesis gives more,
-mainly in the two copies of the switch (16,857 and 16,655 cells, 2,070 and 2,090 um2), and the
-outline follows it.
+mainly in the two copies of the switch, and the outline follows it.
 
 Keep-out
 --------
 
 The chip's process and aging monitor takes a 25 um square at the north-east corner of the die,
-from (134.57, 134.57) to (159.57, 159.57) um. It takes in the 2.16 um pin margin, so it reaches
+from (136.73, 136.73) to (161.73, 161.73) um. It takes in the 2.16 um pin margin, so it reaches
 the north and east die edges, where the monitor's wiring comes in on M1 to M4. Rows are cut back
 to its west edge, so no cell, tap or rail is made there, and routing obstructions cover it on M1
 to M4 up to the die edges. A placement blockage is added only after global placement, because
@@ -485,15 +490,12 @@ of its domain.
   Each gate is aimed off the free mean by half the difference between the worst setup slack of
   the paths that its registers launch and of those that they capture, on this stage's estimate
   before the gates move, at most 30 ps either way: the read registers of the input units, which
-  capture the SRAM read paths, are clocked later, and the receive and crossbar registers, which
-  launch the tighter paths, earlier. Run E, balanced to the mean, ended with the SRAM read paths
-  of ``u_input_l`` as its worst routed paths (-45.7 ps); with the offsets, run F's global route
-  read -9.35 ps on one endpoint, against -23.7 ps (TNS -0.41 ns) in run E
-  (``runs/21_gate_taps.rst``). Run G, the first routed with them, missed setup only at eight SRAM
-  write inputs of ``u_input_n`` (-47.5 ps), and its SRAM read paths kept +80.7 ps
-  (``runs/22_config_repairs.rst``). The receive and output-register gates, which clock the port
-  registers, are aimed 30 ps early, so run G's port registers lie up to 74.5 ps from their mean
-  at SS, beyond the 62.5 ps that sign-off allows (``signoff/pending``).
+  capture the SRAM read paths, are clocked later, and the crossbar registers, which launch the
+  tighter paths, earlier (``runs/21_gate_taps.rst``). A gate that clocks a port register, found
+  through the buffers next to the link ports, stays on the free mean: the receive gates of the
+  input units and the output-register gates of ``u_tx_pins``. The port budgets count from the
+  mean register arrival, and sign-off allows a port register 62.5 ps from it
+  (``runs/23_outline_port_skew.rst``).
 - Each SRAM clock pin gets a BUFx12f 3 um from the pin, hung on a twin of its own SRAM beside the
   buffer of the register tree that comes nearest to clocking the SRAM 55 ps before the registers that launch into it at the slow
   corner, which eases the SRAM's 50 ps hold time. At 40 ps the lead at the fast corner was -3 to

@@ -272,6 +272,43 @@ set direct_limit 3
 # of the paths that its registers launch and of those that they capture, at most 30 ps either
 # way: later when its registers capture the tighter paths, earlier when they launch them. The
 # slacks are those of this stage's estimate before the gates move.
+# A gate that clocks a port register stays on the free mean: the specification's input and output
+# delays are taken against the mean register arrival, and sign-off allows a port register 62.5 ps
+# from it. Aimed 30 ps early, the receive gates and the gates of u_tx_pins took port registers
+# 74.5 ps from that mean at SS (runs/22_config_repairs.rst).
+# The port registers are found through the buffers and inverters next to the link ports.
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![regexp {^[nsewl]_(rx|tx)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                set master [[$inst getMaster] getName]
+                if {[$bterm getIoType] eq "INPUT"} {
+                    if {![$term isInputSignal]} continue
+                    if {[regexp {^(BUF|INV)} $master]} {
+                        lappend nets [[$inst findITerm Y] getNet]
+                    } elseif {[regexp {^(SDFH|DFF)} $master]} {
+                        dict set found [$inst getName] 1
+                    }
+                } elseif {[$term isOutputSignal]} {
+                    if {[regexp {^(BUF|INV)} $master]} {
+                        lappend nets [[$inst findITerm A] getNet]
+                    } elseif {[regexp {^(SDFH|DFF)} $master]} {
+                        dict set found [$inst getName] 1
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+set port_registers [port_registers]
+puts "CTS port registers [dict size $port_registers]"
+if {[dict size $port_registers] < 1000} { error "cts: only [dict size $port_registers] port registers found" }
 set members {}
 foreach pin [all_registers -clock clk_noc -clock_pins] {
     set gate [gate_above $pin]
@@ -285,7 +322,11 @@ dict for {gate cells} $members {
         foreach pin [get_pins -of_objects $cell -filter "lib_pin_name == D"] { set capture [expr {min($capture, [get_property $pin slack_max])}] }
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] { set launch [expr {min($launch, [get_property $pin slack_max])}] }
     }
-    dict set gate_offsets $gate [expr {max(-30.0, min(30.0, ($launch - $capture) / 2.0))}]
+    set offset [expr {max(-30.0, min(30.0, ($launch - $capture) / 2.0))}]
+    foreach cell $cells {
+        if {[dict exists $port_registers [[sta::sta_to_db_inst $cell] getName]]} { set offset 0.0 }
+    }
+    dict set gate_offsets $gate $offset
     puts [format "CTS gate offset %s: capture %.1f ps, launch %.1f ps, offset %+.1f ps" $gate $capture $launch \
         [dict get $gate_offsets $gate]]
 }
@@ -680,53 +721,9 @@ foreach pin [get_pins -of_objects $srams -filter "is_clock == 1"] {
 report_clock_latency > $reports/4_1_cts_latency.rpt
 report_check_types -max_slew -violators > $reports/4_1_cts_slew.rpt
 
-# PORT BUDGETS
-# The port delays count from the mean register arrival, so the constraints are read again
-# over the built tree.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# ELECTRICAL REPAIR
-# Legalisation after the placement stage's repair stretched many nets past the 90 ps limit,
-# and the scan enable is timed from here on.
-repair_design -slew_margin 10 -cap_margin 10
-
-# TIMING REPAIR
-# Setup is repaired at the aged slow corner, with bounded passes because the worst paths are
-# logic depth. Hold is repaired at this corner here and at the fast corner in the next stage.
-repair_timing -setup -repair_tns 5 -max_iterations 200
-repair_timing -hold -max_buffer_percent 10
-detailed_placement -max_displacement {80 80}
-
-# RECOVERY ROUNDS
-# The legalisation of about 3,000 hold buffers (mostly on the scan paths) stretched nets, and
-# setup fell from -31 to -169 ps with 914 pins over their limits on the first clock tree. Two
-# rounds of electrical and setup repair on the legal placement win most of that back; hold is
-# then repaired again at this corner.
-for {set round 1} {$round <= 2} {incr round} {
-    estimate_parasitics -placement
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -repair_tns 5 -max_iterations 200
-    detailed_placement -max_displacement {80 80}
-    estimate_parasitics -placement
-    puts "CTS recovery round $round"
-    report_wns
-    report_tns
-}
-repair_timing -hold -max_buffer_percent 2
-detailed_placement -max_displacement {80 80}
-check_placement -verbose
-estimate_parasitics -placement
-
-# REPORTS
-report_tns
-report_wns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 20 -format end > $reports/4_1_cts_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/4_1_cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_1_cts_electrical.rpt
-report_design_area
-
-write_db $::env(RESULTS_DIR)/4_1_cts.odb
+# SECOND SESSION
+# The repair runs in a session of its own, from the database written here (flow/cts_repair.tcl).
+# On the tree of run H, repair_design in this session stopped at its start with a segmentation
+# fault (odb::dbModITerm::getParent, from sta::dbNetwork::findFlatDbNet), twice alike, and ran to
+# its end on the same database read again.
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
