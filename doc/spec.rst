@@ -515,17 +515,7 @@ The base run ``retry`` leaves configuration out as before, and its state space i
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 4999eeb, once the placement with front entries met its timing target and the review of that change was recorded. It was changed once since, at commit 300fbfd, for these reasons:
-
-- R3-5: a replayed clear erased the mismatch or the UE that caused the replay. Writes now execute only at the first read of their slot.
-- R3-4: any configuration response armed the injection, so one ``INJECT`` write could cost two mismatches. Only the write's own response arms it now.
-- The grant banks could not be made to mismatch from the pins, so a fault in their compare could not be tested. ``INJECT`` bit 7 selects them.
-- R2-2: rule 2 asks for the fatal fault when both words are uncorrectable at EC, and only IN raised it.
-
-It was changed a second time, at commit 6173463, for three faults against the interface specification:
-
-- A replayed configuration read returned the registers as they stood at the replay. The response data of each request's first execution is now kept per slot.
-- The error summary rose for one cycle for an error that a clear in the same cycle wins over, and a summary shorter than a ``clk_safe`` period could miss ``safe_error``. The summary now applies the pending clear, and the synchroniser takes ``error_level``, held for 16 cycles after the summary falls.
-- ``INJECT`` read mode 0 while the injection of its last write was still armed, because any injection that acted cleared it. The mode now clears only when the injection armed by the value that it holds has acted.
-
-The RTL is frozen again at 6173463. Each new bench step fails on the RTL before that commit and passes on it (``runs/22_config_repairs.rst``). The response table adds about 500 flops, so the change was laid out by a new run from synthesis rather than as an ECO. From here on, an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 6173463, the last change to ``rtl/``. A later RTL change needs a reason
+from a report, a review or a failing test. It comes with a bench step that fails on the RTL before
+the change and passes on it, every earlier bench step keeps passing, and the changed RTL is laid
+out again from synthesis unless the change fits an ECO.

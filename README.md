@@ -4,7 +4,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 
 **Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. Run G is the layout of RTL 6173463 from synthesis at this flow, with the repairs of replayed configuration reads, the error summary and `safe_error` and the `INJECT` read-back, the monitor keep-out at the die's north-east corner open on M1 to M4 to the die edges, and the tree stage's twins and port buffers (runs/22_config_repairs.rst). Its detailed route ended without markers. On its final database the whole sign-off run (signoff 1.6d, `--record`) ended SIGNOFF FAIL: 23 checks passed, clocks failed on the port registers' skew at SS (74.5 ps against 62.5 ps), slack and electrical stayed open, and power and IR stayed open because the command refuses the locked SRAM power. Run G misses setup by 47.5 ps at SS on eight SRAM write inputs of `u_input_n`, hold by 3.5 ps at SS and 4.4 ps at FF, the transition limits at 317 pins at SS, the 50 ps clock transition at 48 clock pins (71.7 ps), and keeps clock wire below M6 above the leaves. Every miss stands in `signoff/pending` with its figure, the port skew among them since this run.
 
-**RTL freeze** is at commit 6173463, the last change to `rtl/`. The RTL was first frozen at 4999eeb, changed at 300fbfd for review rows R3-5, R3-4 and R2-2 (runs/10_rtl_faults.rst), and changed again at 6173463: a replayed configuration response now carries the data of its request's first execution, the error summary applies a pending counter clear and reaches `safe_error` through a level held 16 cycles, and `INJECT` keeps mode 1 until the injection armed by its value has acted. Each new bench step fails on the RTL before the change and passes on it (doc/spec.rst, section RTL freeze; runs/22_config_repairs.rst).
+**RTL freeze** is at commit 6173463, the last change to `rtl/`. A later RTL change needs a reason from a report, a review or a failing test, and a bench step that fails on the RTL before the change and passes on it (doc/spec.rst, section RTL freeze).
 
 ![Routed layout of run G, the ten SRAMs on the edges and the keep-out at the north-east corner of the die, drawn by flow/layout_image.py from the finish stage's DEF (make route-image, runs/22_config_repairs.rst)](runs/route_layout_22.png)
 
