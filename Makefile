@@ -151,11 +151,13 @@ $(eval $(call late_stage,route,5_2_route,global_route,5_1_grt,SS,flow,flow/route
 
 # ECO
 # Threshold-voltage swaps in rounds, each in sessions of one corner, until the checks hold on the
-# extracted parasitics or ECO_ROUNDS have run (runs/17_repair_before_route.rst). ECO_REPAIR=1 adds
-# one round of repair with routing before the swaps (flow/eco_repair.tcl); it is off, since its
-# only full try left 5,132 router markers, 2,536 of them shorts (runs/18_eco_reroute.rst).
+# extracted parasitics or ECO_ROUNDS have run (runs/17_repair_before_route.rst). Before the swaps,
+# ECO_REPAIR=hold buffers the endpoints that miss hold at the fast corner and routes the changed
+# nets (flow/eco_repair.tcl): run H's swaps left the receive registers of u_input_s at -9.7 ps
+# there (runs/23_outline_port_skew.rst). ECO_REPAIR=1 adds the whole repair at SS to that round;
+# its only full try left 5,132 router markers, 2,536 of them shorts (runs/18_eco_reroute.rst).
 ECO_ROUNDS  ?= 2
-ECO_REPAIR  ?= 0
+ECO_REPAIR  ?= hold
 ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/route_common.tcl flow/eco_load.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_check.tcl
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$(STAMPS)/route.hash $(ECO_SCRIPTS) $(COMMON) constraints/flow.sdc <(echo '$(ECO_ROUNDS) $(ECO_REPAIR)'))
@@ -337,7 +339,7 @@ image: $(RESULTS)/3_3_repair.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/3_3_repair.def runs/place_layout.png
 
 # The routed layout of the README, from the finish stage's DEF.
-ROUTE_IMAGE ?= runs/route_layout_22.png
+ROUTE_IMAGE ?= runs/route_layout_23.png
 route-image: $(RESULTS)/6_final.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/6_final.def $(ROUTE_IMAGE)
 

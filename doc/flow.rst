@@ -458,9 +458,8 @@ of its domain.
   to BUFx24 or ICGx3, which have the input capacitance of the BUFx12f and ICGx1 that they replace.
   A net still above 45 ps behind a BUFx24 is long rather than heavy, and its loads beyond 40 um
   move to a second BUFx24 beside the driver. The specification allows 50 ps on clock nets at SS,
-  and the margin is left for the routed wires. It is too small: routed, run G read up to 71.7 ps
-  at 48 inputs of tree buffers and gates, on nets of 41 to 185 um of wire (``signoff/pending``, row
-  ``clock_transition``). This is done before the gates move, because this
+  and the margin is left for the routed wires. It is too small: routed, run H read up to 68.3 ps
+  at 29 inputs of tree buffers and gates (``signoff/pending``, row ``clock_transition``). This is done before the gates move, because this
   session's timer did not follow a cell swapped after the gate balance.
 - The builder takes the clock gates for macros: it gives them a tree of their own, which parts
   from the register tree at the ``clk_noc`` port, and puts five delay buffers on the register

@@ -11,7 +11,7 @@ marked so.
 Outline
 -------
 
-The block is a square with its origin at the lower-left corner of the die. The core is 575 rows of
+The block is a square with its origin at the lower-left corner of the die. The core is 583 rows of
 0.27 um, frozen with the RTL, and a margin of eight rows on every side holds the pins.
 
 .. list-table::
@@ -20,11 +20,11 @@ The block is a square with its origin at the lower-left corner of the die. The c
    * - Item
      - Value
    * - die
-     - 159.57 x 159.57 um (25,462.6 um2)
+     - 161.73 x 161.73 um (26,156.6 um2)
    * - core
-     - (2.16, 2.16) to (157.41, 157.41) um
+     - (2.16, 2.16) to (159.57, 159.57) um
    * - keep-out for the monitor
-     - (134.57, 134.57) to (159.57, 159.57) um
+     - (136.73, 136.73) to (161.73, 161.73) um
    * - layers used by the block
      - M1 to M7 for signals, M8 and M9 for power only, and the grid also on M1, M2 and M5 to M7
    * - power pins
@@ -38,10 +38,10 @@ comes back for what the tile sends, the sent valid, VC and flit, and the credit 
 returns. Buses run from bit 0, and each edge is read from west to east (north and south) or from
 south to north (east and west). North and south pins are 0.024 x 0.24 um on M5, east and west
 pins 0.24 x 0.024 um on M4, all on the routing tracks. The pin centres below were read from the
-pin stage's database (``2_3_pins.odb``) of the flow at commit 75b29dd, and they follow from
-``flow/pins.tcl`` and the frozen outline alone. On run G's final database
-(``runs/22_config_repairs.rst``) all 1,363 signal pin shapes are those of its pin stage box for
-box, and the supply adds 26 M9 pins each for VDD and VSS.
+pin stage's database (``2_3_pins.odb``) of run H, and they follow from ``flow/pins.tcl`` and the
+frozen outline alone. On run H's final database (``runs/23_outline_port_skew.rst``) all 1,363
+signal pin shapes are those of its pin stage box for box, and the supply adds 26 M9 pins for VDD
+and 27 for VSS.
 
 .. list-table::
    :header-rows: 1
@@ -56,144 +56,144 @@ box, and the supply adds 26 M9 pins each for VDD and VSS.
      - ``n_rx_valid``, ``n_rx_vc``, ``n_rx_flit``
      - 131
      - 2.412
-     - 64.620
-     - 0.48
+     - 65.676
+     - 0.49
    * -
      - ``n_tx_crd_valid``, ``n_tx_crd_vc``
      - 3
-     - 65.100
-     - 66.060
+     - 66.156
+     - 67.116
      - 0.48
    * -
      - ``n_tx_valid``, ``n_tx_vc``, ``n_tx_flit``
      - 131
-     - 66.540
-     - 128.748
-     - 0.48
+     - 67.596
+     - 130.860
+     - 0.49
    * -
      - ``n_rx_crd_valid``, ``n_rx_crd_vc``
      - 3
-     - 129.228
-     - 130.188
-     - 0.48
+     - 131.340
+     - 132.348
+     - 0.50
    * - south, M5
      - ``s_rx_valid``, ``s_rx_vc``, ``s_rx_flit``
      - 131
      - 2.460
-     - 77.772
-     - 0.58
+     - 78.828
+     - 0.59
    * -
      - ``s_tx_crd_valid``, ``s_tx_crd_vc``
      - 3
-     - 78.348
-     - 79.500
+     - 79.404
+     - 80.556
      - 0.58
    * -
      - ``s_tx_valid``, ``s_tx_vc``, ``s_tx_flit``
      - 131
-     - 80.076
-     - 155.388
-     - 0.58
+     - 81.180
+     - 157.500
+     - 0.59
    * -
      - ``s_rx_crd_valid``, ``s_rx_crd_vc``
      - 3
-     - 155.964
-     - 157.116
+     - 158.124
+     - 159.276
      - 0.58
    * - east, M4
      - ``e_rx_valid``, ``e_rx_vc``, ``e_rx_flit``
      - 131
      - 2.412
-     - 64.620
-     - 0.48
+     - 65.676
+     - 0.49
    * -
      - ``e_tx_crd_valid``, ``e_tx_crd_vc``
      - 3
-     - 65.100
-     - 66.060
+     - 66.156
+     - 67.116
      - 0.48
    * -
      - ``e_tx_valid``, ``e_tx_vc``, ``e_tx_flit``
      - 131
-     - 66.540
-     - 128.748
-     - 0.48
+     - 67.596
+     - 130.860
+     - 0.49
    * -
      - ``e_rx_crd_valid``, ``e_rx_crd_vc``
      - 3
-     - 129.228
-     - 130.188
-     - 0.48
+     - 131.340
+     - 132.348
+     - 0.50
    * - west, M4
      - ``w_rx_valid``, ``w_rx_vc``, ``w_rx_flit``
      - 131
      - 2.316
-     - 37.020
+     - 37.548
      - 0.27
    * -
      - ``w_tx_crd_valid``, ``w_tx_crd_vc``
      - 3
-     - 37.308
      - 37.836
-     - 0.27
+     - 38.364
+     - 0.26
    * -
      - ``w_tx_valid``, ``w_tx_vc``, ``w_tx_flit``
      - 131
-     - 38.124
-     - 72.828
+     - 38.652
+     - 73.932
      - 0.27
    * -
      - ``w_rx_crd_valid``, ``w_rx_crd_vc``
      - 3
-     - 73.116
-     - 73.644
-     - 0.27
+     - 74.172
+     - 74.748
+     - 0.29
    * -
      - ``scan_in[0]`` to ``[3]``, ``scan_out[0]`` to ``[3]``
      - 8
-     - 74.028
-     - 77.676
-     - 0.53
+     - 75.132
+     - 78.780
+     - 0.52
    * -
      - ``scan_en``, ``rst_noc_n``, ``safe_fatal``, ``clk_noc``, ``safe_error``, ``rst_safe_n``,
        ``clk_safe``
      - 7
-     - 78.204
-     - 81.372
-     - 0.53
+     - 79.308
+     - 82.428
+     - 0.52
    * -
      - ``scan_in[4]`` to ``[7]``, ``scan_out[4]`` to ``[7]``
      - 8
-     - 81.852
-     - 85.548
-     - 0.53
+     - 82.956
+     - 86.604
+     - 0.52
    * -
      - ``l_rx_valid``, ``l_rx_vc``, ``l_rx_flit``
      - 131
-     - 85.932
-     - 120.684
+     - 86.988
+     - 122.268
      - 0.27
    * -
      - ``l_tx_crd_valid``, ``l_tx_crd_vc``
      - 3
-     - 120.924
-     - 121.452
-     - 0.27
+     - 122.556
+     - 123.084
+     - 0.26
    * -
      - ``l_tx_valid``, ``l_tx_vc``, ``l_tx_flit``
      - 131
-     - 121.740
-     - 156.492
+     - 123.372
+     - 158.604
      - 0.27
    * -
      - ``l_rx_crd_valid``, ``l_rx_crd_vc``
      - 3
-     - 156.732
-     - 157.260
-     - 0.27
+     - 158.892
+     - 159.420
+     - 0.26
 
 A pitch is the mean step. Pins stand on whole tracks, so single steps differ from it by up to one
-track. ``clk_noc`` is at y = 79.788 um, which is the middle of the core.
+track. ``clk_noc`` is at y = 80.844 um, which is the middle of the core.
 
 Mesh
 ----
@@ -277,7 +277,7 @@ itself. A link wire runs up to 92 um along the channel, which loads its output w
 Keep-out
 --------
 
-The north-east 25 um square of the die, from (134.57, 134.57) to (159.57, 159.57) um, is left
+The north-east 25 um square of the die, from (136.73, 136.73) to (161.73, 161.73) um, is left
 to the chip's process and aging monitor. It takes in the 2.16 um pin margin, so it reaches the
 north and east die edges. The block has no cell, tap, row, rail or pin there, and no wire or via
 of its own on M1 to M4.
@@ -337,15 +337,14 @@ budgets.
 These figures come from the clock tree stage of the flow at commit 75b29dd (``4_2_hold.odb``,
 after hold repair at both corners), with placement parasitics and the clock wires estimated on M6
 and M7. The slow corner includes the 5% OCV and the 7% aging derate, so its late arrivals are the
-aged ones. On a routed database, the final database of run G (RTL 6173463, with its extraction,
-``make timing-report``; ``runs/22_config_repairs.rst``), the mean register arrival of ``clk_noc``
-is 352.2 ps at SS and 213.2 ps at FF, from 247.8 to 451.1 ps at SS. Each clock pin now drives a
-BUFx24, so the transition at the ``clk_noc`` pin is 16.3 ps at SS and 7.6 ps at FF. ``clk_safe``
-reaches its registers at 63.5 ps (SS) and 36.9 ps (FF) on average, with 16.2 and 7.5 ps at its
-pin. The port registers of ``clk_noc`` lie up to 74.5 ps from their mean at SS in the sign-off
-run, more than the 62.5 ps allowed, because the receive and output-register gates are clocked
-early for setup. That database does not meet its timing (``signoff/pending``), so these
-are not yet the figures of a signed-off tile.
+aged ones. On a routed database, the final database of run H (RTL 6173463, with its extraction,
+``make timing-report``; ``runs/23_outline_port_skew.rst``), the mean register arrival of
+``clk_noc`` is 360.9 ps at SS and 212.0 ps at FF. Each clock pin drives a BUFx24, so the
+transition at the ``clk_noc`` pin is 16.2 ps at SS and 7.5 ps at FF. ``clk_safe`` reaches its
+registers at 63.1 ps (SS) and 36.7 ps (FF) on average, with the same transitions at its pin. The
+port registers of ``clk_noc`` lie within 53.7 ps of their mean at SS, 40.1 ps at TT and 34.0 ps at
+FF in the sign-off run, inside the 62.5 ps allowed. That database is not signed off
+(``signoff/pending``), so these are not yet the figures of a signed-off tile.
 
 The budgets of two facing ports overlap. Each tile may take up to 660 ps inside its pins (1,250 ps
 less the 550 ps outside and the 40 ps of uncertainty), and two such paths do not fit in one link.
@@ -425,8 +424,8 @@ first shift edge and before the capture edge.
    * - all eight
      - 10,480
 
-These lengths are those of the RTL of 6173463 at global placement (``make check`` in CI,
-``runs/22_config_repairs.rst``). No final netlist of that RTL has been shifted yet. The chains are stitched at global placement and stitched again by the
+These are the chains of run H's final netlist, through which ``make scan-shift`` shifted its
+patterns (``runs/23_outline_port_skew.rst``). The chains are stitched at global placement and stitched again by the
 clock tree stage, register by register along each clock net, and cut into eight of equal length,
 so their order changes with each placement and tree. The test program must
 take them from the netlist of the release, from which ``scripts/scan_chains.tcl`` prints each
@@ -460,9 +459,9 @@ grid in the tile's own coordinates:
 Each bump is fed across its pad through the M9 straps of its rail that cross it, two straps at
 four points each (``flow/bumps.tcl`` prints the points). Where the chip's bump grid actually falls
 on the tile is not fixed yet, and a grid that is shifted against the straps changes the result.
-The tile is 159.57 um wide, so a chip-wide 50 um grid falls the same way on every tile only when
+The tile is 161.73 um wide, so a chip-wide 50 um grid falls the same way on every tile only when
 the tile pitch of the mesh (tile and channel) is a multiple of 50 um, for example 200 um with a
-40.43 um channel. Otherwise each position of the grid on the tile needs its own analysis.
+38.27 um channel. Otherwise each position of the grid on the tile needs its own analysis.
 
 The specification allows 3% of static drop on each rail, with each SRAM at 2 mW. The specification
 assumes that the tile takes the whole 3%, measured from its bump pads to the cell rails, and the

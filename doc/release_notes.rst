@@ -44,23 +44,24 @@ summary and ``INJECT`` read-back, each with the bench steps that show the fix. I
 Verdict
 -------
 
-The block is not signed off. Run G is the layout of this release, ``make gds`` from synthesis on
-the RTL of 6173463, routed without markers (``runs/22_config_repairs.rst``). The whole ``signoff``
-run on its final database ended SIGNOFF FAIL on the port registers' clock skew, with slack,
-electrical, power and IR open. It misses setup by 47.5 ps at SS on SRAM write inputs, hold by
-3.5 ps at SS and 4.4 ps at FF, the data transition limit at 317 pins, the 50 ps clock transition
-at 48 clock pins (71.7 ps) and the port skew at SS (74.5 ps against 62.5 ps). The
-README's table gives each target with the run that measured it, and every miss stands in
+The block is not signed off. Run H is the layout of this release, ``make gds`` from the floorplan
+on the synthesis of RTL 6173463, routed without markers (``runs/23_outline_port_skew.rst``).
+Setup and hold are met at every corner in the project's report and in the ``signoff`` run, and
+the port registers lie within 53.7 ps of their mean. The whole ``signoff`` run on its final
+database ends SIGNOFF FAIL, with electrical, power and IR open. It misses the data transition
+limit at 190 pins at SS, the 50 ps clock transition at 29 clock pins (68.3 ps) and the rule that
+keeps the clock nets above the leaves on M6 and M7 (90 findings). The README's table gives each
+target with the run that measured it, and every miss stands in
 ``signoff/pending`` with its figure. ``make views`` writes the hand-off views from this database.
 
 Known limits
 ------------
 
-- The block is not signed off, and the hand-off views are written from run G's database as it
+- The block is not signed off, and the hand-off views are written from run H's database as it
   stands.
 - ``signoff`` refused the locked SRAM power share (``macro_mw`` = -2.43) and reported neither power
   nor IR drop, so both stand in ``signoff/pending`` as faults of the command. The project's static
-  IR check stands in, and reads 2.54% on VDD and 2.71% on VSS on run G, within the 3%.
+  IR check stands in, and reads 2.70% on VDD and 2.59% on VSS on run H, within the 3%.
 - The ``fakeregfile_64x64`` SRAM has a typical Liberty view only and no layout. Every figure
   through the SRAMs is an estimate, and the GDS holds them as empty cells for the chip's own
   library to fill.
@@ -69,7 +70,7 @@ Known limits
 - The pins of facing edges do not line up, so the tiles need a routing channel between them, and a
   link wire loads its output with more than the 5 fF that the tile was closed with.
 - The table of clock insertion delays and pin transitions in the integration notes comes from the
-  clock tree stage of an earlier flow on placement parasitics. Run G's extracted figures follow it
+  clock tree stage of an earlier flow on placement parasitics. Run H's extracted figures follow it
   in the text.
 - The IR analysis assumes the bump grid of the integration notes and the whole 3% for the tile.
   Both are for the chip team to confirm.

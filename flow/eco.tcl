@@ -66,8 +66,9 @@ set spef $results/5_3_eco_0.spef
 # electrical, setup and hold repair at SS, larger launch registers and clock buffers, and buffers
 # on the fast corner's hold endpoints, chosen from the checks of the routed block. The changed
 # nets are routed again and the block is extracted again.
-# ECO_REPAIR = 0 leaves this round out.
-if {$::env(ECO_REPAIR)} {
+# ECO_REPAIR = hold makes only the buffers on the fast corner's hold endpoints; 0 leaves this
+# round out.
+if {$::env(ECO_REPAIR) ne "0"} {
     puts "ECO repair round"
     foreach path [glob -nocomplain $results/5_3_eco_r.*] { file delete $path }
     checks r $database $spef $results/5_3_eco_r

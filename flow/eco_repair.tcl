@@ -123,16 +123,20 @@ proc swap_listed {path pattern size} {
     return $count
 }
 
+# ECO_REPAIR = hold leaves out every repair up to the fast corner's hold buffers below: the
+# launch registers, the clock buffers, and the electrical, setup and hold repair at SS.
+set full [expr {$::env(ECO_REPAIR) ne "hold"}]
+
 # WEAK LAUNCH REGISTERS
 # SDFHx1 drives a long net slowly: u_input_l.in_flit[41] took 128.5 ps with a 144 ps transition
 # into the flit check tree of the local unit's SRAM write path. The scan flip-flops that launch a
 # failing setup path at SS become SDFHx3, which has the same pins.
-puts "ECO REPAIR [swap_listed $lists.flops {^(SDFH)x1_ASAP7_75t_(.+)$} x3] launch registers to SDFHx3"
+if {$full} { puts "ECO REPAIR [swap_listed $lists.flops {^(SDFH)x1_ASAP7_75t_(.+)$} x3] launch registers to SDFHx3" }
 
 # CLOCK TRANSITION
 # repair_design leaves clock nets alone. A buffer of the tree that drives a register clock pin
 # over 45 ps at TT (the limit is 50 ps there) becomes the next larger clock buffer.
-puts "ECO REPAIR [swap_listed $lists.clock_drivers {^(BUF)x(?:8|10|12)f?_ASAP7_75t_(.+)$} x16f] clock buffers to BUFx16f"
+if {$full} { puts "ECO REPAIR [swap_listed $lists.clock_drivers {^(BUF)x(?:8|10|12)f?_ASAP7_75t_(.+)$} x16f] clock buffers to BUFx16f" }
 
 # TIMING ON THE EXTRACTION
 # The repair times on the extraction of the routed block (ECO_SPEF), as the checks do. The first
@@ -150,14 +154,16 @@ report_tns
 stage_time "extraction read"
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10
-report_worst_slack -max
-stage_time "electrical repair"
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300
-report_worst_slack -max
-stage_time "setup repair"
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2
-stage_time "hold repair at SS"
+if {$full} {
+    repair_design -slew_margin 10 -cap_margin 10
+    report_worst_slack -max
+    stage_time "electrical repair"
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300
+    report_worst_slack -max
+    stage_time "setup repair"
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+    stage_time "hold repair at SS"
+}
 
 # HOLD AT THE FAST CORNER
 # The fast corner's failing hold endpoints come from its check sessions. Each gets a BUFx2 of

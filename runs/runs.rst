@@ -516,5 +516,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 0 router markers after 32 iterations, 170.8 minutes on twelve threads (the first try was ended at 196 after iteration 12)
      - 102,590 cells; 847,439 um routed; 317 / 148 / 109 pins over the transition limits at SS / TT / FF; clock transition 71.7 ps at SS, 48 of 14,913 clock pins over 50 ps (47.9 ps at the tree stage)
      - 22_config_repairs.rst
+   * - H: outline at 46% (157.41 um core), port-register gates on the free mean, tree repair in its own session, fast-corner hold buffers by ECO
+     - 6173463
+     - from the floorplan to GDS and the whole sign-off run (recorded)
+     - -34.52 before the repair; -8.52 after the second global route (one endpoint); -3.2 routed; +18.2 after the hold buffers and two swap rounds
+     - 0
+     - +8.2 at SS, +0.1 at FF
+     - none left after each route
+     - 0 router markers after 30 iterations, 83.6 minutes on twelve threads; the ECO's route of 139 hold buffers 0 after 6 iterations, 20.8 minutes
+     - 102,001 cells; 810,084 um routed; 190 / 63 / 36 pins over the transition limits at SS / TT / FF; clock transition 68.3 ps at SS, 29 of 14,935 clock pins over 50 ps; port skew 53.7 ps at SS
+     - 23_outline_port_skew.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

@@ -2,11 +2,11 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. Run G is the layout of RTL 6173463 from synthesis at this flow, with the repairs of replayed configuration reads, the error summary and `safe_error` and the `INJECT` read-back, the monitor keep-out at the die's north-east corner open on M1 to M4 to the die edges, and the tree stage's twins and port buffers (runs/22_config_repairs.rst). Its detailed route ended without markers. On its final database the whole sign-off run (signoff 1.6d, `--record`) ended SIGNOFF FAIL: 23 checks passed, clocks failed on the port registers' skew at SS (74.5 ps against 62.5 ps), slack and electrical stayed open, and power and IR stayed open because the command refuses the locked SRAM power. Run G misses setup by 47.5 ps at SS on eight SRAM write inputs of `u_input_n`, hold by 3.5 ps at SS and 4.4 ps at FF, the transition limits at 317 pins at SS, the 50 ps clock transition at 48 clock pins (71.7 ps), and keeps clock wire below M6 above the leaves. Every miss stands in `signoff/pending` with its figure, the port skew among them since this run.
+**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. Run H is the layout of RTL 6173463 at this flow, from the floorplan on: an outline at 46% of the synthesis (a 157.41 um core in a 161.73 um die), the clock gates of the port registers on the free mean, and an ECO round that buffers the fast corner's hold endpoints (runs/23_outline_port_skew.rst). Its detailed route ended without markers. On its final database setup and hold are met at every corner, in the project's report and in the sign-off run, and the port registers lie within 53.7 ps of their mean at SS. The whole sign-off run (signoff 1.6d, `--record`) ends SIGNOFF FAIL: slack failed only because its pending row no longer covered a failure, and electrical stays open on 190 pins over the transition limits at SS; power and IR stay open because the command refuses the locked SRAM power. Run H also misses the 50 ps clock transition at 29 clock pins (68.3 ps) and keeps clock wire below M6 above the leaves (90 findings, more than run E's 78). Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is at commit 6173463, the last change to `rtl/`. A later RTL change needs a reason from a report, a review or a failing test, and a bench step that fails on the RTL before the change and passes on it (doc/spec.rst, section RTL freeze).
 
-![Routed layout of run G, the ten SRAMs on the edges and the keep-out at the north-east corner of the die, drawn by flow/layout_image.py from the finish stage's DEF (make route-image, runs/22_config_repairs.rst)](runs/route_layout_22.png)
+![Routed layout of run H, the ten SRAMs on the edges and the keep-out at the north-east corner of the die, drawn by flow/layout_image.py from the finish stage's DEF (make route-image, runs/23_outline_port_skew.rst)](runs/route_layout_23.png)
 
 ## Targets and results
 
@@ -19,25 +19,25 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (95%) on RTL 6173463; the survivor is proved equivalent on its unit | `make bench`, `make formal` (doc/verification.rst) |
 | Control outputs known after reset (four-state) | none unknown | none unknown | `scripts/xcheck.sh` |
 | Murphi models, link, retry pipeline and configuration writes | no error or deadlock | pass, each bad variant fails | `make model` (doc/models.rst) |
-| No gate shared by the lockstep copies | none | none in the synthesised netlist (copy A 17,111 cells, copy B 16,806, RTL 6173463), on every placed database, and on run G's final database (copy A 19,552 cells, copy B 18,718), with clock-tree buffers counted as part of the shared clock input | `make check-synth`, `make check`, CI, runs/22_config_repairs.rst |
+| No gate shared by the lockstep copies | none | none in the synthesised netlist (copy A 17,111 cells, copy B 16,806, RTL 6173463), on every placed database, and on run H's final database (copy A 19,139 cells, copy B 18,522), with clock-tree buffers counted as part of the shared clock input | `make check-synth`, `make check`, CI, runs/23_outline_port_skew.rst |
 | Synthesised cells (NUM_VCS 3) | at most 1.5 x 96,000 | 71,892 (RTL 6173463) | `make synth`, runs/22_config_repairs.rst |
 | Setup at SS, 0.63 V, 100 C with 5% OCV and 7% aging, placed | WNS at least -62 ps (placement target) | met after the first repair round (RTL 300fbfd, estimated wires, ideal clocks) | `make repair`, runs/09_copies_north_south.rst |
-| Compare-to-stall path in one cycle, with the clock-gate setup | slack at least 0 | +237.4 ps, gate enables +241.7 ps on run G's final database and extraction at SS (+40.3 ps and +464.0 ps placed with ideal clocks, RTL 300fbfd) | the ECO stage's checks (`make eco`), runs/22_config_repairs.rst, runs/09_copies_north_south.rst |
+| Compare-to-stall path in one cycle, with the clock-gate setup | slack at least 0 | +177.3 ps, gate enables +189.4 ps on run H's final database and extraction at SS (+40.3 ps and +464.0 ps placed with ideal clocks, RTL 300fbfd) | the ECO stage's checks (`make eco`), runs/23_outline_port_skew.rst, runs/09_copies_north_south.rst |
 | Setup after the clock tree, SS aged, placement parasitics | WNS at least 0 | met (RTL 300fbfd, commit bb75227) | `make cts`, runs/16_fence_spread.rst |
 | Hold after the clock tree, placement parasitics | WNS at least 0 | +0.11 ps at SS after 1,815 buffers; -0.09 ps at FF after 577 more (commit bb75227): not met at FF by 0.09 ps | `make cts`, `make hold`, runs/16_fence_spread.rst |
-| Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | run G's final database in sign-off: port registers up to 74.48 ps from the mean (352.2 ps) at SS, 260 of 1,352 over the command's 62.5 ps; 53.9 ps at TT and 43.9 ps at FF: not met at SS, a listed miss (`signoff/pending`). Run E read 30.98 ps | `signoff run ... --record`, runs/22_config_repairs.rst, runs/21_gate_taps.rst |
-| Global route overflow, signals on M2 to M7 | none | none left after each of the stage's three routes in run G (1,022,722 um at the end), and in run E | `make global_route`, runs/22_config_repairs.rst, runs/21_gate_taps.rst |
-| Detailed routing markers | none | none after 32 iterations with no bound in 170.8 minutes on twelve threads (run G, 847,439 um of wire, 34.7 GB); run E needed 14 iterations and 72.5 minutes | `make route`, runs/22_config_repairs.rst, runs/21_gate_taps.rst |
-| Setup and hold after routing | WNS at least 0 | run G's final database, the project's aged-corner report on its extraction and the sign-off run alike: setup -47.5 ps at SS (8 endpoints, TNS -0.20 ns, SRAM write inputs of `u_input_n` word 0); hold -3.5 ps at SS (2 endpoints) and -4.4 ps at FF (25 endpoints, SRAM write inputs), both modes: not met. Run E: setup -45.7 ps, hold -16.4 ps at FF | `make timing-report`, runs/22_config_repairs.rst, runs/21_gate_taps.rst |
-| Max transition, data nets | 90 ps | run G: 317 pins over the transition limits at SS, 148 at TT, 109 at FF (worst 439 ps, at `u_switch_b/_26515_/B1`): not met. Run E: 330, 150 and 112 | `make timing-report`, runs/22_config_repairs.rst |
-| Max transition, clock nets at SS | 50 ps | run G's final database and extraction: 71.7 ps at worst, 48 of 14,913 clock pins over, all inputs of tree buffers and clock gates; register clock pins 33.6 ps and SRAM clock pins 30.6 ps at worst: not met, a listed miss (`signoff/pending`). The tree stage's estimate on placement parasitics read 47.9 ps | `make clock-transition`, runs/22_config_repairs.rst |
-| Clock nets above the leaves on M6 and M7 | no trunk below M6 | 89 findings on the 337 upper nets of run G's final database, with 1,134 um on M2 to M5 away from their pins against 8,977 um on M6 and M7 (run E: 78 of 309): not met | `make check-clock`, runs/22_config_repairs.rst |
-| Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass on run G's final netlist (10,480 flops on eight chains of 1,310) | `make scan-shift`, runs/22_config_repairs.rst |
-| SLVT share | at most 32% of cells | 14.5% of 102,590 cells on run G's final database (run E: 14.5% of 99,627) | `make check`, runs/22_config_repairs.rst |
-| Starting utilisation, square outline | 46% | 47.34% of the synthesis of RTL 6173463 in the outline sized at 46.06% for RTL 300fbfd (155.25 um core), which the locked die area (25,463 um2) holds: not met, a listed miss of `make check` (`signoff/pending`) | `make floorplan`, `make check`, CI (runs/22_config_repairs.rst) |
-| North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty, open to the die edges | at the die corner, (134.57, 134.57) to (159.57, 159.57) um, empty and open on M1 to M4 to the north and east edges on run G's final database and in the abstract written from it | `make check`, `make views-check`, runs/22_config_repairs.rst |
-| Static IR drop, each rail, SRAMs at 2 mW | at most 3% | run G's final database with its SPEF: 16.00 mV (2.54%) on VDD and 17.10 mV (2.71%) on VSS, cells at 63.95 mW | `make ir-check`, runs/22_config_repairs.rst; the command gives no figure (`signoff/pending`) |
-| DRC and LVS | no error beyond a stock block's | run G: DRC, LVS, grid and routing pass in sign-off (run E likewise) | `signoff run ... --record`, runs/22_config_repairs.rst |
+| Clock skew at the slow corner | within 5% of the period or 30 ps of the mean at port registers | run H's final database in sign-off: port registers within 53.7 ps of their mean (360.9 ps) at SS, 0 of 1,353 over the command's 62.5 ps; 40.1 ps at TT and 34.0 ps at FF: met (5% of the period, the command's 62.5 ps) | `signoff run ... --record`, runs/23_outline_port_skew.rst |
+| Global route overflow, signals on M2 to M7 | none | none left after each of the stage's three routes in run H (978,709 um at the end) | `make global_route`, runs/23_outline_port_skew.rst |
+| Detailed routing markers | none | none after 30 iterations in 83.6 minutes on twelve threads (run H, 810,084 um of wire, 35.7 GB); the ECO's routing of its hold buffers, none after 6 iterations in 20.8 minutes | `make route`, `make eco`, runs/23_outline_port_skew.rst |
+| Setup and hold after routing | WNS at least 0 | run H's final database, the project's aged-corner report on its extraction and the sign-off run alike: setup +18.2 ps at SS; hold +8.2 ps at SS and +0.1 ps at FF, both modes: met | `make timing-report`, `signoff run ... --record`, runs/23_outline_port_skew.rst |
+| Max transition, data nets | 90 ps | run H: 190 pins over the transition limits at SS, 63 at TT, 36 at FF (worst 254.5 ps, at `u_switch_a/place39049/A`): not met, a listed miss (`signoff/pending`). Run G: 317, 148 and 109 | `make timing-report`, runs/23_outline_port_skew.rst |
+| Max transition, clock nets at SS | 50 ps | run H's final database and extraction: 68.3 ps at worst, 29 of 14,935 clock pins over, all inputs of tree buffers (20) and clock gates (9); register clock pins 46.4 ps and SRAM clock pins 27.5 ps at worst: not met, a listed miss (`signoff/pending`). Run G: 71.7 ps, 48 pins | `make clock-transition`, runs/23_outline_port_skew.rst |
+| Clock nets above the leaves on M6 and M7 | no trunk below M6 | 90 findings on the 348 upper nets of run H's final database, with 1,318 um on M2 to M5 away from their pins against 9,284 um on M6 and M7 (run E: 78 of 309, run G: 89 of 337): not met, and worse than run E | `make check-clock`, runs/23_outline_port_skew.rst |
+| Scan shift through eight chains, safety outputs low in shift | every bit, both low | pass on run H's final netlist (10,480 flops on eight chains of 1,310) | `make scan-shift`, runs/23_outline_port_skew.rst |
+| SLVT share | at most 32% of cells | 13.4% of 102,001 cells on run H's final database | `make check`, runs/23_outline_port_skew.rst |
+| Starting utilisation, square outline | 46% | 46.05% of the synthesis of RTL 6173463 in a 157.41 um core (583 rows) and a 161.73 um die; the check fails on any other figure | `make floorplan`, `make check`, CI, runs/23_outline_port_skew.rst |
+| North-east keep-out, 25 um, no cells, no routing on M1 to M4 | empty, open to the die edges | at the die corner, (136.73, 136.73) to (161.73, 161.73) um, empty and open on M1 to M4 to the north and east edges on run H's final database and in the abstract written from it | `make check`, `make views-check`, runs/23_outline_port_skew.rst |
+| Static IR drop, each rail, SRAMs at 2 mW | at most 3% | run H's final database with its SPEF: 17.00 mV (2.70%) on VDD and 16.30 mV (2.59%) on VSS, cells at 59.67 mW | `make ir-check`, runs/23_outline_port_skew.rst; the command gives no figure (`signoff/pending`) |
+| DRC and LVS | no error beyond a stock block's | run H: DRC, LVS, grid and routing pass in sign-off | `signoff run ... --record`, runs/23_outline_port_skew.rst |
 
 ## Use
 
@@ -65,7 +65,7 @@ Build outputs go under `build/`, which may be a link to a cache folder.
 
 ## Sign-off
 
-The `signoff` command's power and IR checks give no figure for this block. On the first routed database the command refused the specification's SRAM power, which the locked limits give as `macro_mw = -2.43` for `fakeregfile_64x64`, and signoff 1.6d refused it again with the same line on a routed database of the second pass (the detailed router's first iteration, written only for this try, runs/11_routed_fixed_rtl.rst), so both rows stand in `signoff/pending` as faults of the command. Our own static IR check stands in: `make ir-check` analyses both rails of the final database and its SPEF with OpenROAD's grid analysis at the slow corner, with each SRAM at 2 mW, the cells at the workload's input activity and the bump plan's pads as feed points, and fails above 3% of 0.63 V (`make ir-check-case` must fail with one bump a rail). With the grid of commit 97fd61f (M5 straps at 1.8 um) it reads 2.37% on VDD and 2.73% on VSS on the hold stage's database, with its newer cells put on the supply nets in the session; the sparser grid before it read 6.22% and 6.95% (doc/flow.rst, section Static IR drop). On the ECO stage's routed database of that flow, with its SPEF, it reads 2.43% and 2.79% (runs/18_eco_reroute.rst). On run E's final database and SPEF it read 2.43% and 2.78% (runs/21_gate_taps.rst), and on run G's it reads 2.54% and 2.71% (runs/22_config_repairs.rst). The command refused the SRAM power on both.
+The `signoff` command's power and IR checks give no figure for this block. On the first routed database the command refused the specification's SRAM power, which the locked limits give as `macro_mw = -2.43` for `fakeregfile_64x64`, and signoff 1.6d refused it again with the same line on a routed database of the second pass (the detailed router's first iteration, written only for this try, runs/11_routed_fixed_rtl.rst), so both rows stand in `signoff/pending` as faults of the command. Our own static IR check stands in: `make ir-check` analyses both rails of the final database and its SPEF with OpenROAD's grid analysis at the slow corner, with each SRAM at 2 mW, the cells at the workload's input activity and the bump plan's pads as feed points, and fails above 3% of 0.63 V (`make ir-check-case` must fail with one bump a rail). With the grid of commit 97fd61f (M5 straps at 1.8 um) it reads 2.37% on VDD and 2.73% on VSS on the hold stage's database, with its newer cells put on the supply nets in the session; the sparser grid before it read 6.22% and 6.95% (doc/flow.rst, section Static IR drop). On the ECO stage's routed database of that flow, with its SPEF, it reads 2.43% and 2.79% (runs/18_eco_reroute.rst). On run E's final database and SPEF it read 2.43% and 2.78% (runs/21_gate_taps.rst), on run G's it read 2.54% and 2.71% (runs/22_config_repairs.rst), and on run H's it reads 2.70% and 2.59% (runs/23_outline_port_skew.rst). The command refused the SRAM power on each.
 
 ## Tools
 
