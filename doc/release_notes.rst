@@ -48,7 +48,7 @@ The block is not signed off. Run H is the layout of this release, ``make gds`` f
 on the synthesis of RTL 6173463, routed without markers (``runs/23_outline_port_skew.rst``).
 Setup and hold are met at every corner in the project's report and in the ``signoff`` run, and
 the port registers lie within 53.7 ps of their mean. The whole ``signoff`` run on its final
-database ends SIGNOFF FAIL, with electrical, power and IR open. It misses the data transition
+database ends SIGNOFF OPEN: 25 checks pass, and electrical, power and IR are open. It misses the data transition
 limit at 190 pins at SS, the 50 ps clock transition at 29 clock pins (68.3 ps) and the rule that
 keeps the clock nets above the leaves on M6 and M7 (90 findings). The README's table gives each
 target with the run that measured it, and every miss stands in

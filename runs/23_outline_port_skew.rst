@@ -199,3 +199,23 @@ beside its unit were judged at global placement only and not taken: leaving the 
 -190 to -607 ps, and a least-wire relaxation of the cells outside the fences, computed on run G's
 global placement, would have moved 14,110 cells by more than 50 um rather than the stray group
 alone.
+
+Sign-off
+--------
+
+The whole sign-off run (signoff 1.6d, ``--record``) on run H's final database, with the pending
+rows of the port skew and of the slack removed:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 364 s
+   OPEN  electrical   7 of 13 items passed, 358 s
+           fail slew/func/SS: 190 pins over; worst u_switch_a/place39049/A 0.2545 ns (at most 0.09), ...
+   OPEN  power        0 of 1 items passed, 459 s
+   OPEN  ir           0 of 1 items passed, 459 s
+   PASS  clocks       16 of 16 items passed, 1498 s
+   SIGNOFF OPEN gaillardia_rtr (not signed off): 25 passed; open: power, ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures read setup +18.2 ps and hold +0.1 ps. Power and IR met the same refusal of the locked
+SRAM power (``macro_mw`` = -2.43) as on every routed database before. A clean-clone run of
+``.ci/run`` with an empty HOME passed at commit 488c036 in 10.5 minutes beside this run.

@@ -518,7 +518,7 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 22_config_repairs.rst
    * - H: outline at 46% (157.41 um core), port-register gates on the free mean, tree repair in its own session, fast-corner hold buffers by ECO
      - 6173463
-     - from the floorplan to GDS and the whole sign-off run (recorded)
+     - from the floorplan to GDS and the whole sign-off run (recorded): SIGNOFF OPEN, 25 passed; electrical, power, ir open
      - -34.52 before the repair; -8.52 after the second global route (one endpoint); -3.2 routed; +18.2 after the hold buffers and two swap rounds
      - 0
      - +8.2 at SS, +0.1 at FF

@@ -2,7 +2,7 @@
 
 Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-port, input-buffered virtual-channel router with 128-bit flits, credit flow control, lookahead XY routing and (64,56) SEC-DED on every flit. Its allocators, crossbar and output registers exist twice and are compared every cycle one stage before the pins, with retry from the last committed state and a fatal fault to the safety island after three failed retries. It is hardened flat on ASAP7 at 800 MHz with automotive margins (aged slow corner, 5% OCV plus 7% aging).
 
-**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. Run H is the layout of RTL 6173463 at this flow, from the floorplan on: an outline at 46% of the synthesis (a 157.41 um core in a 161.73 um die), the clock gates of the port registers on the free mean, and an ECO round that buffers the fast corner's hold endpoints (runs/23_outline_port_skew.rst). Its detailed route ended without markers. On its final database setup and hold are met at every corner, in the project's report and in the sign-off run, and the port registers lie within 53.7 ps of their mean at SS. The whole sign-off run (signoff 1.6d, `--record`) ends SIGNOFF FAIL: slack failed only because its pending row no longer covered a failure, and electrical stays open on 190 pins over the transition limits at SS; power and IR stay open because the command refuses the locked SRAM power. Run H also misses the 50 ps clock transition at 29 clock pins (68.3 ps) and keeps clock wire below M6 above the leaves (90 findings, more than run E's 78). Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL, bench, models, constraints and the flow to GDS are in place. Run H is the layout of RTL 6173463 at this flow, from the floorplan on: an outline at 46% of the synthesis (a 157.41 um core in a 161.73 um die), the clock gates of the port registers on the free mean, and an ECO round that buffers the fast corner's hold endpoints (runs/23_outline_port_skew.rst). Its detailed route ended without markers. On its final database setup and hold are met at every corner, in the project's report and in the sign-off run, and the port registers lie within 53.7 ps of their mean at SS. The whole sign-off run (signoff 1.6d, `--record`) ends SIGNOFF OPEN: 25 checks pass, slack and clocks among them; electrical stays open on 190 pins over the transition limits at SS, and power and IR stay open because the command refuses the locked SRAM power. Run H also misses the 50 ps clock transition at 29 clock pins (68.3 ps) and keeps clock wire below M6 above the leaves (90 findings, more than run E's 78). Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is at commit 6173463, the last change to `rtl/`. A later RTL change needs a reason from a report, a review or a failing test, and a bench step that fails on the RTL before the change and passes on it (doc/spec.rst, section RTL freeze).
 
@@ -41,7 +41,7 @@ Gaillardia-RTR is one tile of a 4x4 mesh in an ADAS central-compute SoC: a five-
 
 ## Use
 
-The test command, which CI runs, is `make ci`. It runs three parts side by side: `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage` (coverage since RTL freeze); the four-state reset check, the fault-injection bench and the proof of the surviving mutant, each with its bad case; and the flow from synthesis through global placement, with the check that no gate of one lockstep copy drives the other, `signoff run --early` on the placed database, and the floorplan checks with their bad cases. CI places without the timing-driven passes. A clean-clone run of `.ci/run` with an empty HOME passed in 9.6 minutes at commit 290abc7 while a sign-off run shared the machine, and in 14.6 minutes at commit ee5ea36 beside a detailed route.
+The test command, which CI runs, is `make ci`. It runs three parts side by side: `signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage` (coverage since RTL freeze); the four-state reset check, the fault-injection bench and the proof of the surviving mutant, each with its bad case; and the flow from synthesis through global placement, with the check that no gate of one lockstep copy drives the other, `signoff run --early` on the placed database, and the floorplan checks with their bad cases. CI places without the timing-driven passes. A clean-clone run of `.ci/run` with an empty HOME passed in 10.5 minutes at commit 488c036 while a sign-off run shared the machine.
 
 | Command | What it does |
 |---|---|
