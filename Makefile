@@ -41,7 +41,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.
 COMMON      := flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all model bench fault fault-case formal formal-case synth floorplan keepout pins macros regions pdn global_place place repair cts cts_repair hold global_route \
-        route eco finish gds views views-check views-check-cases timing-report timing-report-case congestion check-clock check-clock-case bumps \
+        route eco eco_flops finish gds views views-check views-check-cases timing-report timing-report-case congestion check-clock check-clock-case bumps \
         report image route-image early check check-cases scan-shift ir-check ir-check-case clock-transition clock-transition-case \
         check-scan-cases signoff ci ci-bench ci-xcheck ci-flow check-synth FORCE
 all: views
@@ -152,13 +152,16 @@ $(eval $(call late_stage,route,5_2_route,global_route,5_1_grt,SS,flow,flow/route
 # ECO
 # Threshold-voltage swaps in rounds, each in sessions of one corner, until the checks hold on the
 # extracted parasitics or ECO_ROUNDS have run (runs/17_repair_before_route.rst). Before the swaps,
-# ECO_REPAIR=hold buffers the endpoints that miss hold at the fast corner and routes the changed
-# nets (flow/eco_repair.tcl): run H's swaps left the receive registers of u_input_s at -9.7 ps
-# there (runs/23_outline_port_skew.rst). ECO_REPAIR=1 adds the whole repair at SS to that round;
-# its only full try left 5,132 router markers, 2,536 of them shorts (runs/18_eco_reroute.rst).
+# one round repairs the routed block and routes the changed nets (flow/eco_repair.tcl).
+# ECO_REPAIR=hold buffers the endpoints that miss hold at the fast corner: run H's swaps left the
+# receive registers of u_input_s at -9.7 ps there (runs/23_outline_port_skew.rst). Each mode also
+# routes again the clock nets that the layer check lists. ECO_REPAIR=electrical adds the
+# electrical repair at SS; its only try had 267 router markers left in the block's centre after 12
+# iterations and 80 minutes (runs/24_rebuild.rst). ECO_REPAIR=1 adds the whole repair at SS; its
+# only full try left 5,132 router markers, 2,536 of them shorts (runs/18_eco_reroute.rst).
 ECO_ROUNDS  ?= 2
 ECO_REPAIR  ?= hold
-ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/route_common.tcl flow/eco_load.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_check.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/route_common.tcl flow/eco_load.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_check.tcl scripts/clock_layers.tcl
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call stamp,$(STAMPS)/route.hash $(ECO_SCRIPTS) $(COMMON) constraints/flow.sdc <(echo '$(ECO_ROUNDS) $(ECO_REPAIR)'))
 
@@ -168,7 +171,32 @@ $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_2_route.odb
 
 eco: $(RESULTS)/5_3_eco.odb
 
-$(eval $(call late_stage,finish,6_final,eco,5_3_eco,SS,func))
+# REGISTERS THAT MISS HOLD AT THE FAST CORNER
+# LVT and SLVT registers with under 2 ps of hold slack at FF after the ECO stage become RVT
+# (flow/eco_flops.tcl): a list in each mode at FF, the swaps at SS, then hold at FF in each mode
+# and setup at SS, each of which stops the stage if under 0. The ECO stage's extraction stays valid.
+FLOPS_ENV = env $(STAGE_ENV) ECO_SPEF=$(RESULTS)/5_3_eco.spef
+FLOPS_RUN = openroad -no_init -no_splash -threads $(LATE_THREADS) -exit
+$(STAMPS)/eco_flops.hash: $(STAMPS)/eco.hash FORCE
+	$(call stamp,$(STAMPS)/eco.hash flow/eco_flops.tcl flow/eco_load.tcl flow/eco_common.tcl $(COMMON))
+
+$(RESULTS)/5_4_flops.odb: $(STAMPS)/eco_flops.hash | $(RESULTS)/5_3_eco.odb
+	rm -f $(RESULTS)/5_4_flops.* $(LOGS)/5_4_flops_*
+	for mode in func shift; do \
+	    $(FLOPS_ENV) FLOW_CORNER=FF FLOW_SDC=constraints/$$mode.sdc ECO_INPUT=$(RESULTS)/5_3_eco.odb \
+	        FLOPS_LIST=$(RESULTS)/5_4_flops.$$mode $(FLOPS_RUN) -log $(LOGS)/5_4_flops_$${mode}_FF.log flow/eco_flops.tcl > /dev/null || exit 1; \
+	done
+	$(FLOPS_ENV) FLOW_CORNER=SS FLOW_SDC=constraints/func.sdc ECO_INPUT=$(RESULTS)/5_3_eco.odb ECO_OUTPUT=$@ \
+	    FLOPS_LISTS="$(RESULTS)/5_4_flops.func $(RESULTS)/5_4_flops.shift" $(FLOPS_RUN) -log $(LOGS)/5_4_flops_SS.log flow/eco_flops.tcl > /dev/null
+	for run in func:FF shift:FF func:SS; do \
+	    $(FLOPS_ENV) FLOW_CORNER=$${run#*:} FLOW_SDC=constraints/$${run%:*}.sdc ECO_INPUT=$@ $(FLOPS_RUN) \
+	        -log $(LOGS)/5_4_flops_$${run%:*}_$${run#*:}_check.log flow/eco_flops.tcl > /dev/null || { rm -f $@; exit 1; }; \
+	done
+	@grep -h '^FLOPS' $(LOGS)/5_4_flops_*.log
+
+eco_flops: $(RESULTS)/5_4_flops.odb
+
+$(eval $(call late_stage,finish,6_final,eco_flops,5_4_flops,SS,func))
 
 # GDS
 # The KLayout technology is made at run time from the platform's, with LEF paths that count

@@ -581,36 +581,66 @@ writes its database before it extracts, since the extraction drops the router's 
 block, and a database written after it failed the routing, DRC and LVS checks
 (``runs/18_eco_reroute.rst``).
 
-With ``ECO_REPAIR=1``, one round then repairs with routing (``flow/eco_repair.tcl``). It is off
-by default: its first full try left 5,132 router markers, 2,536 of them shorts, after the router
-stopped on a pin without an access point (``runs/18_eco_reroute.rst``).
+One round then repairs the routed block and routes the changed nets again
+(``flow/eco_repair.tcl``). ``ECO_REPAIR`` sets what it repairs. With ``hold`` it only buffers the
+fast corner's hold endpoints; it is the default. With ``electrical`` it first repairs slew and
+capacitance at SS and then setup. Its one try, on run H's routed database, took the wires off 8,421
+nets beside its 700 or so new cells, and its router still had 267 markers, all in the centre of
+the block, after 12 iterations and about 80 minutes, when the machine stopped
+(``runs/24_rebuild.rst``). With ``1`` it also enlarges launch registers and clock buffers and
+repairs hold at SS. That full repair has had one try, which left 5,132 router markers, 2,536 of
+them shorts, after the router stopped on a pin without an access point
+(``runs/18_eco_reroute.rst``).
+
 The checks of the routed block list the SDFHx1 registers that launch failing setup paths at SS,
 the tree buffers that drive a register clock pin over 45 ps at TT, and the failing hold
-endpoints at FF in both modes. One session at SS makes those registers SDFHx3 and those buffers
-BUFx16f, before the incremental global route starts (a cell replaced inside it stops the
-resizer with ``EST-0104``), and times on the extraction of the routed block, as the checks do;
-the first try timed on the global route read back from the guides and changed 1,737 nets. It
-repairs slew and capacitance with a 10% margin, setup with 10 ps and hold with 10 ps, and puts
-one BUFx2 of RVT, or two for a miss over 10 ps, in front of each listed fast-corner hold
-endpoint whose setup slack at SS is at least 30 ps a buffer. It legalises only the new and
-changed cells and routes the changed nets globally. Before the detailed route it takes the wires
-off the changed nets and off the signal nets of every cell within 0.1 um of a new or changed
-cell, since the first try kept every other wire and its router cleared none of its markers in
-64 iterations; the router then routes those nets from their guides while every other wire
-stays, and the rows are filled. Should the router stop with ``DRT-1231`` (a pin without an
-access point), the session takes the wire off the stuck pin's net, writes the database and
-stops, since the router run again in the same session cleared nothing, and the stage routes
-from that database in a new session (``flow/eco_route.tcl``), twice at most. The block is then
-extracted again.
+endpoints at FF in both modes, and the layer check lists the clock nets above the leaf buffers
+that have wire below M6 away from their pins (``scripts/clock_layers.tcl``). One session at SS
+makes the listed registers SDFHx3 and the listed buffers BUFx16f in the full repair, before the
+incremental global route starts (a cell replaced inside it stops the resizer with ``EST-0104``).
+It times on the extraction of the routed block, as the checks do, since the first try timed on
+the global route read back from the guides and changed 1,737 nets. It repairs slew and
+capacitance with a 10% margin and then setup with a 10 ps margin, because on run H's routed
+database the repair buffers alone took setup at SS from -3.2 to -35.4 ps on the compare paths.
+A net whose loads are still over the slew limit then gets a BUFx4f half way between its driver
+and those loads, which it drives. Most such nets are inputs that fan out to both copies. Each
+listed fast-corner hold endpoint gets one BUFx2 of RVT in front of its pin, or two for a miss
+over 10 ps, where its setup slack at SS is at least 30 ps a buffer. Only new and changed cells
+are legalised, and the changed nets are routed globally.
+
+Before the detailed route the session takes the wires off the changed nets, off the signal nets
+of every cell within 0.1 um of a new or changed cell, and off the listed clock nets. The first
+try kept every other wire, and its router cleared none of its markers in 64 iterations. The
+router then routes those nets from their guides while every other wire stays, and the rows are
+filled. The clock nets keep their guides on M6 and M7. Routed again alone on run H's final
+database, the 90 listed clock nets left 76 findings of the layer check; routed with the hold
+buffers' nets in run I, 78. Should the router stop
+with ``DRT-1231`` (a pin without an access point), the session takes the wire off the stuck
+pin's net, writes the database and stops, since the router run again in the same session cleared
+nothing, and the stage routes from that database in a new session (``flow/eco_route.tcl``),
+twice at most. The block is then extracted again.
 
 While a check still fails, a round swaps threshold voltages (``flow/eco_swap.tcl``): a data cell on a failing setup path or
 driving a pin over the slew limit becomes SLVT, unless it is on a failing hold path or has
 under 15 ps of hold slack at SS, and a data cell on a failing hold path at SS or FF becomes RVT
 where it has 40 ps of setup slack at SS. Registers, clock gates, SRAMs and the clock tree keep
 their masters, and SLVT stops at 30% of the cells. The forms of a cell share footprint and pins,
-so a swap changes no wire and the extraction stays valid. ``flow/finish.tcl`` writes the DEF without
-the keep-out's routing obstruction, the netlist without taps and fillers, and the SPEF from the
-kit's extraction rules.
+so a swap changes no wire and the extraction stays valid.
+
+A last stage swaps registers (``flow/eco_flops.tcl``, ``make eco_flops``). The ECO stage chooses its
+hold buffers before its route, and the route can move clock arrivals: in run I the clock nets routed
+again made the receive gate of ``u_input_e`` later, and 22 of its receive registers missed hold at
+FF by up to 2.3 ps behind hold buffers that were already RVT. An RVT register has the footprint and
+pins of the LVT one and a shorter hold time. The stage lists, at FF in each mode, the LVT and SLVT
+registers whose data input has under 2 ps of hold slack, and makes RVT those whose output has at
+least 40 ps of setup slack at SS, which covers the RVT clock-to-output as the ECO's hold swaps allow
+for their cells. New sessions on the written database then read hold at FF in each mode and setup at
+SS, and the stage stops if any is under 0; the swapping session's own figures are not used, since
+after its swaps it read -1054.9 ps of setup where a new session read +11.2 ps. With the misses alone
+swapped the worst register read 0.02 ps, so the 2 ps leave room for the sign-off's own extraction.
+
+``flow/finish.tcl`` writes the DEF without the keep-out's routing obstruction, the netlist without
+taps and fillers, and the SPEF from the kit's extraction rules.
 
 On the clock tree of the placement with front entries, global routing did not remove its
 overflow in 60 minutes. Without overflow iterations it leaves 553,944 of overflow, M2 at 105% of

@@ -72,6 +72,14 @@ if {$::env(ECO_REPAIR) ne "0"} {
     puts "ECO repair round"
     foreach path [glob -nocomplain $results/5_3_eco_r.*] { file delete $path }
     checks r $database $spef $results/5_3_eco_r
+    # The layer check exits with an error when it lists a net, so only its list counts.
+    set clock_list $results/5_3_eco_r.clock_layers
+    catch {exec env CHECK_DB=$database CHECK_LIST=$clock_list openroad -no_init -no_splash -threads 2 -exit \
+        -log $logs/5_3_eco_r_clock_layers.log [file dirname $::env(FLOW_DIR)]/scripts/clock_layers.tcl > /dev/null 2>@ stderr}
+    if {![file exists $clock_list]} { error "ECO repair round: the clock layer check wrote no list" }
+    set handle [open $clock_list]
+    puts "  ECO clock layers: [llength [regexp -all -inline -line {^\S.*$} [read $handle]]] nets with wire below M6 away from their pins"
+    close $handle
     set routed $results/5_3_eco_r_routed.odb
     set stopped [file rootname $routed]_stopped.odb
     set failed [catch {session 5_3_eco_r_repair eco_repair.tcl SS constraints/flow.sdc ECO_INPUT=$database \

@@ -125,7 +125,9 @@ proc swap_listed {path pattern size} {
 
 # ECO_REPAIR = hold leaves out every repair up to the fast corner's hold buffers below: the
 # launch registers, the clock buffers, and the electrical, setup and hold repair at SS.
-set full [expr {$::env(ECO_REPAIR) ne "hold"}]
+# ECO_REPAIR = electrical adds the electrical repair and the setup repair after it.
+set full [expr {$::env(ECO_REPAIR) ni {hold electrical}}]
+set electrical [expr {$::env(ECO_REPAIR) ne "hold"}]
 
 # WEAK LAUNCH REGISTERS
 # SDFHx1 drives a long net slowly: u_input_l.in_flit[41] took 128.5 ps with a 144 ps transition
@@ -154,13 +156,65 @@ report_tns
 stage_time "extraction read"
 global_route -start_incremental
 
-if {$full} {
+# ELECTRICAL REPAIR
+# On run H's routed database the buffers of the electrical repair took setup at SS from -3.2 to
+# -35.4 ps, on the compare paths into the input units' initial_index registers, so setup is
+# repaired after it.
+if {$electrical} {
     repair_design -slew_margin 10 -cap_margin 10
     report_worst_slack -max
     stage_time "electrical repair"
     repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300
     report_worst_slack -max
-    stage_time "setup repair"
+    report_worst_slack -min
+    stage_time "setup repair after the electrical repair"
+}
+
+# LONG NETS OVER THE SLEW LIMIT
+# The electrical repair leaves some long nets over the limit, most of them inputs that fan out to
+# both copies. Each such net gets a BUFx4f half way between its driver and the mean place of the
+# loads over the limit, which it then drives.
+if {$electrical} {
+    report_check_types -max_slew -violators > $reports/5_3_eco_slew_split.rpt
+    set handle [open $reports/5_3_eco_slew_split.rpt]
+    set names {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} { lappend names $name }
+    }
+    close $handle
+    set slow_loads {}
+    foreach name [lsort -unique $names] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+        if {![llength $pin]} { error "eco_repair: no pin $name in the slew report" }
+        if {[get_property $pin direction] ne "input"} continue
+        dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    dict for {name loads} $slow_loads {
+        set net [get_nets $name]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        set load_x 0
+        set load_y 0
+        foreach pin $loads {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+            set load_x [expr {$load_x + $pin_x / double([llength $loads])}]
+            set load_y [expr {$load_y + $pin_y / double([llength $loads])}]
+        }
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -load_pins $loads \
+            -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]] \
+            -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+        incr split
+    }
+    puts "ECO REPAIR $split buffers half way to the loads over the slew limit on [llength [lsort -unique $names]] pins"
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+if {$full} {
     repair_timing -hold -hold_margin 10 -max_buffer_percent 2
     stage_time "hold repair at SS"
 }
@@ -213,7 +267,7 @@ stage_time "legalised and routed globally"
 # markers spread over the block, none of which 64 more iterations cleared, and lost the access
 # point of a pin beside a moved cell whose net it had not changed (runs/18_eco_reroute.rst). So
 # the wires of the signal nets of every cell that touches a new or changed cell are taken off
-# too, and the router routes them again from their guides; clock nets keep their wires.
+# too, and the router routes them again from their guides.
 set changed [changed_nets $block $before_cells $before_nets]
 set neighbours [neighbour_nets $block $before_cells]
 set removed 0
@@ -224,4 +278,16 @@ foreach name [lsort -unique [concat $changed $neighbours]] {
     incr removed
 }
 puts "ECO REPAIR [llength $changed] nets changed, [llength $neighbours] nets of neighbouring cells, $removed wires taken off here"
+
+# CLOCK NETS BELOW M6
+# The clock nets above the leaf buffers that the layer check lists (wire below M6 away from
+# their pins) are routed again from their guides on M6 and M7. Run H's final database, with
+# those 90 nets routed again alone, read 76 findings.
+set clock_nets [read_names $lists.clock_layers]
+foreach name $clock_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco_repair: no clock net $name in the database" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO REPAIR [llength $clock_nets] clock nets routed again"
 eco_detailed_route $block $reports 5_3_eco $::env(ECO_OUTPUT)

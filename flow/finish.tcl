@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-load_stage $::env(RESULTS_DIR)/5_3_eco.odb
+load_stage $::env(RESULTS_DIR)/5_4_flops.odb
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]

@@ -102,6 +102,7 @@ proc access_boxes {net reach} {
 
 # UPPER TREE
 set lengths {}
+set failing_nets {}
 set unrouted 0
 foreach net $upper_nets {
     set shapes [wire_shapes $net]
@@ -125,6 +126,7 @@ foreach net $upper_nets {
     }
     if {[llength $outside]} {
         fail "[$net getName]: [llength $outside] wires below M6 away from its pins, first [lindex $outside 0]"
+        lappend failing_nets [$net getName]
     }
 }
 if {$unrouted} { fail "$unrouted clock nets above the leaf buffers have no routed wire" }
@@ -147,6 +149,13 @@ foreach part {upper leaf} {
     lappend summary "$part: [join $words {, }]"
 }
 puts "CLOCK LAYERS wire length in um, [join $summary {; }]"
+
+# The ECO stage routes the listed nets again (flow/eco_repair.tcl).
+if {[info exists ::env(CHECK_LIST)]} {
+    set handle [open $::env(CHECK_LIST) w]
+    puts -nonewline $handle [join $failing_nets \n]
+    close $handle
+}
 
 if {[llength $failures]} {
     puts "CLOCK LAYERS FAIL [llength $failures] findings"
