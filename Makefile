@@ -172,9 +172,10 @@ $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_2_route.odb
 eco: $(RESULTS)/5_3_eco.odb
 
 # REGISTERS THAT MISS HOLD AT THE FAST CORNER
-# LVT and SLVT registers with under 2 ps of hold slack at FF after the ECO stage become RVT
-# (flow/eco_flops.tcl): a list in each mode at FF, the swaps at SS, then hold at FF in each mode
-# and setup at SS, each of which stops the stage if under 0. The ECO stage's extraction stays valid.
+# LVT and SLVT registers with under 2 ps of hold slack at FF after the ECO stage become RVT where
+# setup and transition at SS allow (flow/eco_flops.tcl): a list in each mode at FF, the swaps at
+# SS, then hold at FF in each mode and setup at SS, each of which stops the stage if under 0. The
+# ECO stage's extraction stays valid.
 FLOPS_ENV = env $(STAGE_ENV) ECO_SPEF=$(RESULTS)/5_3_eco.spef
 FLOPS_RUN = openroad -no_init -no_splash -threads $(LATE_THREADS) -exit
 $(STAMPS)/eco_flops.hash: $(STAMPS)/eco.hash FORCE

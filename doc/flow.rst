@@ -634,10 +634,13 @@ FF by up to 2.3 ps behind hold buffers that were already RVT. An RVT register ha
 pins of the LVT one and a shorter hold time. The stage lists, at FF in each mode, the LVT and SLVT
 registers whose data input has under 2 ps of hold slack, and makes RVT those whose output has at
 least 40 ps of setup slack at SS, which covers the RVT clock-to-output as the ECO's hold swaps allow
-for their cells. New sessions on the written database then read hold at FF in each mode and setup at
-SS, and the stage stops if any is under 0; the swapping session's own figures are not used, since
-after its swaps it read -1054.9 ps of setup where a new session read +11.2 ps. With the misses alone
-swapped the worst register read 0.02 ps, so the 2 ps leave room for the sign-off's own extraction.
+for their cells, and whose output transition at SS, times 1.25, stays within the 90 ps data limit.
+In run I the RVT forms' output transitions were 1.23 to 1.24 times the LVT forms', and the stage's
+first form, without that guard, took three registers over the limit. New sessions on the written
+database then read hold at FF in each mode and setup at SS, and the stage stops if any is under 0;
+the swapping session's own figures are not used, since after its swaps it read -1054.9 ps of setup
+where a new session read +11.2 ps. With the misses alone swapped the worst register read 0.02 ps, so
+the 2 ps leave room for the sign-off's own extraction.
 
 ``flow/finish.tcl`` writes the DEF without the keep-out's routing obstruction, the netlist without
 taps and fillers, and the SPEF from the kit's extraction rules.

@@ -41,7 +41,7 @@ pins 0.24 x 0.024 um on M4, all on the routing tracks. The pin centres below wer
 pin stage's database (``2_3_pins.odb``) of run H, and they follow from ``flow/pins.tcl`` and the
 frozen outline alone. On run H's final database (``runs/23_outline_port_skew.rst``) all 1,363
 signal pin shapes are those of its pin stage box for box, and the supply adds 26 M9 pins for VDD
-and 27 for VSS. In the views of run I, whose flow is run H's up to the ECO, the read-back of
+and 27 for VSS. In the views of run J, whose flow is run H's up to the ECO, the read-back of
 the abstract against the GDS finds all 1,365 LEF pins, 1,363 of them signal pins, by label and
 pin shape (``make views-check``, ``runs/24_rebuild.rst``).
 
@@ -339,7 +339,7 @@ budgets.
 These figures come from the clock tree stage of the flow at commit 75b29dd (``4_2_hold.odb``, after
 hold repair at both corners), with placement parasitics and the clock wires estimated on M6 and M7.
 The slow corner includes the 5% OCV and the 7% aging derate, so its late arrivals are the aged ones.
-On a routed database, the final database of run I (RTL 6173463, with its extraction, ``make
+On a routed database, the final database of run J (RTL 6173463, with its extraction, ``make
 timing-report``; ``runs/24_rebuild.rst``), the mean register arrival of ``clk_noc`` is 362.0 ps at
 SS and 213.0 ps at FF. Each clock pin drives a BUFx24, so the transition at the ``clk_noc`` pin is
 16.2 ps at SS and 7.5 ps at FF. ``clk_safe`` reaches its registers at 63.1 ps (SS) and 36.7 ps (FF)
@@ -426,7 +426,7 @@ first shift edge and before the capture edge.
    * - all eight
      - 10,480
 
-These are the chains of run I's final netlist, through which ``make scan-shift`` shifted its
+These are the chains of run J's final netlist, through which ``make scan-shift`` shifted its
 patterns (``runs/24_rebuild.rst``). The chains are stitched at global placement and stitched again
 by the clock tree stage, register by register along each clock net, and cut into eight of equal
 length, so their order changes with each placement and tree. The test program must take them from

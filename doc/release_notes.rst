@@ -44,24 +44,25 @@ summary and ``INJECT`` read-back, each with the bench steps that show the fix. I
 Verdict
 -------
 
-The block is not signed off. Run I is the layout of this release, ``make views`` from synthesis on
-RTL 6173463, rebuilt from the committed files and routed without markers (``runs/24_rebuild.rst``).
-Setup and hold are met at every corner in the project's report and in the ``signoff`` run, and the
-port registers lie within 55.0 ps of their mean. The whole ``signoff`` run on its final database
-ends SIGNOFF OPEN: 25 checks pass, and electrical, power and IR are open. It misses the data
-transition limit at 198 pins at SS, the 50 ps clock transition at 29 clock pins (62.8 ps) and the
-rule that keeps the clock nets above the leaves on M6 and M7 (78 findings). The README's table gives
-each target with the run that measured it, and every miss stands in ``signoff/pending`` with its
-figure. ``make views`` writes the hand-off views from this database.
+The block is not signed off. Run J is the layout of this release: ``make views`` from synthesis on
+RTL 6173463, rebuilt from the committed files and routed without markers (run I), with the register
+stage in its second form (``runs/24_rebuild.rst``). Setup and hold are met at every corner in the
+project's report and in the ``signoff`` run, and the port registers lie within 55.0 ps of their
+mean. The whole ``signoff`` run on its final database ends SIGNOFF OPEN: 25 checks pass,
+and electrical, power and IR are open. It misses the data transition limit at 188 pins at SS, the 50
+ps clock transition at 29 clock pins (62.8 ps) and the rule that keeps the clock nets above the
+leaves on M6 and M7 (78 findings). The README's table gives each target with the run that measured
+it, and every miss stands in ``signoff/pending`` with its figure. ``make views`` writes the hand-off
+views from this database.
 
 Known limits
 ------------
 
-- The block is not signed off, and the hand-off views are written from run I's database as it
+- The block is not signed off, and the hand-off views are written from run J's database as it
   stands.
 - ``signoff`` refused the locked SRAM power share (``macro_mw`` = -2.43) and reported neither power
   nor IR drop, so both stand in ``signoff/pending`` as faults of the command. The project's static
-  IR check stands in, and reads 2.70% on VDD and 2.59% on VSS on run I, within the 3%.
+  IR check stands in, and reads 2.70% on VDD and 2.59% on VSS on run J, within the 3%.
 - The ``fakeregfile_64x64`` SRAM has a typical Liberty view only and no layout. Every figure
   through the SRAMs is an estimate, and the GDS holds them as empty cells for the chip's own
   library to fill.

@@ -5,9 +5,9 @@
 # behind hold buffers that were already RVT (runs/24_rebuild.rst). An RVT register has the
 # footprint and pins of the LVT one and a shorter hold time, so this stage makes RVT each LVT or
 # SLVT register whose data input has less than 2 ps of hold slack at FF in either mode, where its
-# output has 40 ps of setup slack at SS. The 2 ps leave room for the sign-off's own extraction,
-# since with the misses alone swapped the worst register read 0.02 ps. No wire changes, and the
-# ECO stage's extraction stays valid.
+# output has 40 ps of setup slack at SS and would stay within the transition limit. The 2 ps
+# leave room for the sign-off's own extraction, since with the misses alone swapped the worst
+# register read 0.02 ps. No wire changes, and the ECO stage's extraction stays valid.
 #
 # The stage runs this script in three roles: at FF with FLOPS_LIST it lists the registers of one
 # mode; at SS with FLOPS_LISTS it swaps them and writes ECO_OUTPUT; with neither it checks the
@@ -54,7 +54,9 @@ if {[info exists ::env(FLOPS_LIST)]} {
     }
     puts "FLOPS $mode SS before the swaps: setup [worst max] ps, hold [worst min] ps"
     # A register whose output has under 40 ps of setup slack at SS before the swaps keeps its
-    # master: that covers the RVT clock-to-output here, as for the ECO stage's hold swaps.
+    # master: that covers the RVT clock-to-output here, as for the ECO stage's hold swaps. So does
+    # one whose output transition at SS would pass the data limit as RVT: in run I the RVT form's
+    # was 1.23 to 1.24 times the LVT form's, and three registers went over 90 ps.
     set swapped {}
     set kept 0
     foreach name [lsort -unique $names] {
@@ -63,14 +65,15 @@ if {[info exists ::env(FLOPS_LIST)]} {
         regsub {_ASAP7_75t_(L|SL)$} $master _ASAP7_75t_R rvt
         if {$rvt eq $master || [[ord::get_db] findMaster $rvt] eq "NULL"} { error "eco_flops: no RVT form of $master" }
         set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
-        if {[get_property $output slack_max] < 40.0} {
+        set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+        if {[get_property $output slack_max] < 40.0 || 1.25 * $slew > $::data_transition_ps} {
             incr kept
         } else {
             lappend swapped $cell $rvt
         }
     }
     foreach {cell rvt} $swapped { swap $cell $rvt }
-    puts "FLOPS $mode SS [expr {[llength $swapped] / 2}] registers to RVT, $kept kept for setup"
+    puts "FLOPS $mode SS [expr {[llength $swapped] / 2}] registers to RVT, $kept kept for setup or transition"
     write_db $::env(ECO_OUTPUT)
 } else {
     set corner $::env(FLOW_CORNER)

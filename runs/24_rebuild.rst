@@ -151,3 +151,58 @@ FF, with 0 of 1,353 over 62.5 ps; the worst is again ``u_input_l.g_config.reques
 Power and IR met the same refusal of the locked SRAM power (``macro_mw`` = -2.43) as on every
 routed database before. The pending rows of electrical, clock transition and clock layers now
 give run I's figures.
+
+Run J: the register stage with a transition guard
+-------------------------------------------------
+
+The register stage now also leaves a register alone when its output transition at SS, times
+1.25, would pass the 90 ps data limit: the RVT forms read 1.23 to 1.24 times the LVT forms in
+run I. Run J is run I's ECO database taken through that stage, then the finish stage, the GDS and
+the views; nothing before the stage ran again.
+
+.. code-block:: text
+
+   FLOPS func FF hold -2.3 ps: 131 endpoints under 2 ps, 111 LVT or SLVT registers
+   FLOPS shift FF hold 0.8 ps: 3 endpoints under 2 ps, 0 LVT or SLVT registers
+   FLOPS func SS 106 registers to RVT, 5 kept for setup or transition
+   FLOPS func FF after the swaps: hold 0.1 ps
+   FLOPS shift FF after the swaps: hold 0.8 ps
+   FLOPS func SS after the swaps: setup 19.4 ps
+
+The checks of run J's final database, each by its ``make`` target:
+
+.. code-block:: text
+
+   TIMING func SS setup worst 19.4 ps, total 0.000 ns, 0 violating endpoints
+   TIMING func SS hold worst 9.7 ps, total 0.000 ns, 0 violating endpoints
+   TIMING func SS transition 188 pins over their limit
+   TIMING func FF hold worst 0.1 ps, total 0.000 ns, 0 violating endpoints
+   TIMING func FF transition 36 pins over their limit
+   CLOCK TRANSITION FAIL 29 pins over 50.0 ps, worst 62.8 ps at u_switch_b/gen_comm_input[3].u_gate.u_cell/CLK ...
+   CLOCK LAYERS FAIL 78 findings
+   IR VDD worst drop 17.00 mV (2.70% of 0.63 V), average 3.70 mV, 79.60 mW through 367349 pins
+   IR VSS worst drop 16.30 mV (2.59% of 0.63 V), average 3.12 mV, 79.60 mW through 367349 pins
+   FLOORPLAN cells 102001, SLVT 13.4%
+   LOCKSTEP copy A 19139 cells 2044 registers, copy B 18522 cells 2044 registers
+   SCAN PASS
+   VIEWS PASS layout
+   VIEWS PASS netlist and constraints
+   VIEWS PASS liberty
+
+Setup at SS is back at +19.4 ps, and 188 pins are over the transition limits at SS, 2 fewer than
+run H's 190 and as many as the ECO stage's last check. The whole sign-off run (signoff 1.6d,
+``--record``) on run J's final database:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 405 s
+   OPEN  electrical   7 of 13 items passed, 399 s
+           fail slew/func/SS: 188 pins over; worst u_switch_a/place39049/A 0.2545 ns (at most 0.09), ...
+   OPEN  power        0 of 1 items passed, 515 s
+   OPEN  ir           0 of 1 items passed, 515 s
+   PASS  clocks       16 of 16 items passed, 1426 s
+   SIGNOFF OPEN gaillardia_rtr (not signed off): 25 passed; open: power, ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The port registers lie within 55.0 ps of their mean at SS, 41.3 ps at TT and 35.1 ps at FF, as in
+run I, and power and IR met the same refusal of the locked SRAM power. The pending rows give run
+J's figures.

@@ -536,5 +536,15 @@ One row for each flow run that decided something. All runs are at the aged slow 
      - 0 router markers after 30 iterations, 85.1 minutes on twelve threads; the ECO's route of 139 hold buffers and 90 clock nets 0 after 6 iterations, 27.6 minutes
      - 102,001 cells; 810,084 um routed; 198 / 63 / 36 pins over the transition limits at SS / TT / FF; clock transition 62.8 ps at SS, 29 of 14,935 clock pins over 50 ps; port skew 55.0 ps at SS; 78 clock-layer findings
      - 24_rebuild.rst
+   * - J: run I's ECO database through the register stage with its transition guard
+     - 6173463
+     - from the ECO database to GDS and the whole sign-off run (recorded): SIGNOFF OPEN, 25 passed; electrical, power, ir open
+     - +19.4 after the hold buffers and two swap rounds, and after the register swaps
+     - 0
+     - +9.7 at SS, +0.1 at FF
+     - as run I
+     - as run I
+     - 102,001 cells; 810,084 um routed; 188 / 63 / 36 pins over the transition limits at SS / TT / FF; clock transition 62.8 ps at SS, 29 of 14,935 clock pins over 50 ps; port skew 55.0 ps at SS; 78 clock-layer findings
+     - 24_rebuild.rst
 
 The 68,816 cells are those of ``synth_stat.txt`` in ``build/flow`` for the RTL at the commit that set three VCs. A "probe" overflow is that of ``make congestion``, a global route without overflow iterations; the global route's hold figure is at the slow corner with the scan enable free. The global route that measures congestion on the placed database was stopped after four of its 50 overflow iterations, so it gave no overflow figure.

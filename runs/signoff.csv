@@ -10,7 +10,7 @@ gaillardia_rtr,exceptions,6
 gaillardia_rtr,hold_slack_ns,0.000115
 gaillardia_rtr,max_delays_ns,1.25
 gaillardia_rtr,period_ns,1.25
-gaillardia_rtr,setup_slack_ns,0.011242
+gaillardia_rtr,setup_slack_ns,0.019371
 gaillardia_rtr,synth_cells,71882
 gaillardia_rtr,timed_endpoints,44990
 gaillardia_rtr,wire_length_um,810655
