@@ -368,7 +368,7 @@ image: $(RESULTS)/3_3_repair.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/3_3_repair.def runs/place_layout.png
 
 # The routed layout of the README, from the finish stage's DEF.
-ROUTE_IMAGE ?= runs/route_layout_23.png
+ROUTE_IMAGE ?= runs/route_layout_24.png
 route-image: $(RESULTS)/6_final.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/layout_image.py $(RESULTS)/6_final.def $(ROUTE_IMAGE)
 

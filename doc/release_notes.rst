@@ -71,8 +71,8 @@ Known limits
 - The pins of facing edges do not line up, so the tiles need a routing channel between them, and a
   link wire loads its output with more than the 5 fF that the tile was closed with.
 - The table of clock insertion delays and pin transitions in the integration notes comes from the
-  clock tree stage of an earlier flow on placement parasitics. Run H's extracted figures follow it
-  in the text.
+  clock tree stage of an earlier flow on placement parasitics. The extracted figures of run J's
+  final database follow it in the text.
 - The IR analysis assumes the bump grid of the integration notes and the whole 3% for the tile.
   Both are for the chip team to confirm.
 - An input that sends to the local output on all its data VCs reaches about 998 flits in 1,000
