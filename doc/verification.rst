@@ -35,7 +35,7 @@ The model follows each flit from the cycle in which the router samples it to the
 - Each flit is given the slot number that the interface specification defines: the slots of VC v are v * S to v * S + S - 1, filled in order and wrapping within the VC from the lowest after reset. ``ERROR_TRAP`` is compared in full, slot address included.
 - The expected output flit is the stored flit after the read-stage decode. A CE is corrected, a UE is marked special and a special UE is passed on.
 - Every flit that leaves must be the oldest flit still in the router from its input VC. A head may take any output VC that ``VC_MAP`` allows for its class, except VC V - 1 of output L, and the VC then belongs to that packet until its tail. Flits must match bit for bit.
-- A configuration response is checked on L VC V - 1 against the register model, with the data field replaced and word 1 decoding clean. The register model covers reset values, unused bits and addresses, the ``run`` lock, write-one-to-clear and the counters and traps.
+- A configuration response is checked on L VC V - 1 against the register model, with the data field replaced and word 1 decoding clean. The register model covers reset values, unused bits and addresses, the ``run`` lock, the ``VC_MAP`` class fields written as zero that keep their old map, write-one-to-clear and the counters and traps.
 - Counters and traps change in the cycle in which the flit leaves, in the order in which the flits leave. Within one cycle a read returns the value before the increment, and a clear wins over a new error. A flit and a configuration response take the same number of cycles from the buffer read to the pins, so these cycles stand for the cycles of the reads.
 - A read of ``ERROR_TRAP`` shows only errors read from the buffer two or more cycles before it. When the trap was filled by a flit that left one cycle before the response, the read must return 0.
 - A credit on ``P_rx_crd`` is accepted only if the credits of that input VC so far do not exceed S plus the flits of that VC that have left. Data credits before the request that sets ``run`` are errors.
@@ -79,11 +79,11 @@ All runs together take about 5.4 s on the RTL, and each has a watchdog of 20,000
      - ``INJECT`` every flit on E under traffic. Then ``scan_en`` high for 80 ns. After a reset, ``INJECT`` stuck valid on W of an idle router, and after another, stuck valid on the grant bank of S. Then a flit with both words uncorrectable on each input in turn, with a reset after each. Traffic after the last reset.
      - ``STATUS``, ``MISMATCH``, ``UE_COUNT`` read after the fatal fault, no data flit and no data credit after it, ``safe_fatal``, both safety outputs low with ``scan_en`` high, recovery after ``rst_noc_n``. Four mismatches to the fatal fault from an output register and from a grant register. DR-5, DR-13, R2-2, R2-5.
    * - ``+test=config``
-     - Reads of every register and of unused addresses after reset, a data packet queued on L VC 0 before ``run``, writes of all ones and of patterns, a read of ``STATUS``, an ``INJECT`` write of mode 1 on L and a read of ``MISMATCH`` sent back to back, a clear of ``MISMATCH`` whose own response mode 1 inverts, ``run`` set, the locked writes, data on every port and VC.
+     - Reads of every register and of unused addresses after reset, a data packet queued on L VC 0 before ``run``, writes of all ones and of patterns, ``VC_MAP`` writes of a narrower map, of two class fields of zero (one with only the unused bits above the field set), of all ones and of the narrower map again, a read of ``STATUS``, an ``INJECT`` write of mode 1 on L and a read of ``MISMATCH`` sent back to back, a clear of ``MISMATCH`` whose own response mode 1 inverts, ``run`` set, the locked writes, data on every port and VC.
        Then three times, after 3, 5 and 7 CEs on N, an ``INJECT`` write of mode 1 on L, a read of ``CE_COUNT`` of N and a clear of it, back to back.
        Then twice, two ``INJECT`` writes of mode 1 on L followed by a read and a write of one register, back to back: a read of ``CE_COUNT`` of N after 4 CEs and its clear, and a read of ``THRESHOLD`` and a write of 0x2A.
        Then ``INJECT`` writes of mode 1 on L and on E, a read of ``INJECT``, one flit out of E and a second read.
-     - Reset values, unused bits, ``run`` set-only, ``NODE`` and ``VC_MAP`` locked while ``run``, reads that leave registers alone whatever their data field, a kind-0 flit on VC V - 1 returned unchanged, S configuration credits within 60 cycles of reset and no data credit before ``run``. One mismatch from the back-to-back pair (``MISMATCH`` [15:8] = 1), and the replayed clear keeping its own mismatch.
+     - Reset values, unused bits, ``run`` set-only, a ``VC_MAP`` class field of zero keeping its narrower map while the others take theirs, all ones restoring every VC, ``NODE`` and ``VC_MAP`` locked while ``run``, reads that leave registers alone whatever their data field, a kind-0 flit on VC V - 1 returned unchanged, S configuration credits within 60 cycles of reset and no data credit before ``run``. One mismatch from the back-to-back pair (``MISMATCH`` [15:8] = 1), and the replayed clear keeping its own mismatch.
        A replayed read returns the data of its first execution, so the ``MISMATCH`` read reads 0 and the ``CE_COUNT`` read the count that its clear erased before the replay.
        The first write's injection inverts the second write's response, and the replay of the second write arms an injection that inverts the read's first replay (``MISMATCH`` [15:8] = 2). The read's second replay must still return the count of 4 and the old ``THRESHOLD``, although the write behind it changed the register before either replay.
        ``INJECT`` reads mode 1 (0x21) while the injection of E that the replayed write armed waits, and mode 0 once that flit has met it. DR-7, DR-12, R2-3, R3-4, R3-5.
@@ -182,7 +182,7 @@ Not covered by the testbench
 Results on the RTL
 ------------------
 
-These are from the RTL of 6173463 with ``NUM_VCS`` = 3, run by ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage``, which builds with Verilator from ``rtl/*.sv``, ``sim/*.v`` and ``tb/*.sv``. The design and bench checks pass, and lock has nothing to compare in this checkout. The wall times are those of the built bench run again alone, one run at a time.
+These are from the RTL of 6173463 with ``NUM_VCS`` = 3, run by ``signoff run signoff/gaillardia_rtr.toml --only lock,design,bench,mutants,coverage``, which builds with Verilator from ``rtl/*.sv``, ``sim/*.v`` and ``tb/*.sv``. The design and bench checks pass, and lock has nothing to compare in this checkout. The wall times are those of the built bench run again alone, one run at a time. The row of ``test=config`` was taken again after its ``VC_MAP`` steps were added, the others before.
 
 =========================  ======  =========  ======
 Run                        Cycles  Wall time  Result
@@ -193,7 +193,7 @@ Run                        Cycles  Wall time  Result
 ``test=ecc``               5,001   0.45 s     pass
 ``test=retry``             8,027   0.73 s     pass
 ``test=fatal``             2,045   0.20 s     pass
-``test=config``            1,487   0.14 s     pass
+``test=config``            1,517   0.12 s     pass
 ``test=reset_noc``         950     0.11 s     pass
 ``test=reset_safe``        10,067  0.92 s     pass
 ``test=random +seed=1``    6,648   0.60 s     pass
@@ -272,6 +272,8 @@ The steps for the configuration repairs of 6173463 were also run against hand mu
 - ``error_level`` set from the registered summary instead of the next one fails the same check with a summary of 8 cycles, at one phase for each kind. Its rise comes one ``clk_noc`` cycle later but its fall does not, so the level lasts L + 15 cycles and ``safe_error`` reads 2 where 3 is due.
 
 Two more that an earlier draw held are equally out of reach if they are drawn again. The port kept for body and tail flits (``packet_port``) is never read, because the allocator routes them by the output VC that their head holds. A stuck term in one step of the input stage's OR of the selected VC's fields changes the result only if the input arbiter grants two VCs at once, which it never does.
+
+A hand mutant of the test of ``VC_MAP``'s class fields, which compares a field with all ones instead of zero (``rtr_config.sv``, the loop that forms ``vc_map_after``), ignores a field of all ones and writes a field of zero. ``test=config`` fails on it at its write of two fields of zero over the narrower map (data 0x01000200 returned, 0x01020206 due) and again at the write of all ones that follows (0x01000200 returned, 0x07070707 due), and the other eleven runs pass on it; this was run in a copy outside the repository. No other run writes ``VC_MAP`` while ``run`` is clear with a field of zero, or with a field of all ones over a map other than the reset map.
 
 Three stand-ins for the router, kept outside the repository, showed that the checks fire. One drives nothing, and every run fails on it. One is a behavioural router that follows the specification, and every run passes on it. Variants of it that lose a credit every 97 cycles, flip one data bit, write ``THRESHOLD`` one too high or take the type from an uncorrected word 0 each fail the runs that exercise the fault.
 

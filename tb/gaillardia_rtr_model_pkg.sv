@@ -294,9 +294,11 @@ package gaillardia_rtr_model_pkg;
           result.value = {25'd0, 3'(node_y), 1'b0, 3'(node_x)};
         end
         8'h02: begin
+          // A class field written as zero keeps its old map
           if (write && !run)
             for (int c = 0; c < 4; c++)
-              vc_map[c] = data[8 * c +: NUM_VCS];
+              if (data[8 * c +: NUM_VCS] != '0)
+                vc_map[c] = data[8 * c +: NUM_VCS];
           for (int c = 0; c < 4; c++)
             result.value[8 * c +: 8] = 8'(vc_map[c]);
         end

@@ -1582,6 +1582,12 @@ module gaillardia_rtr_tb;
     cfg_write(8'h01, 32'h0000_0052);
     cfg_write(8'h02, 32'hFFFF_FFFF);
     cfg_write(8'h02, vc_map_of(ALL_VCS & ~vc_bit(0), vc_bit(0) | vc_bit(CONFIG_VC), vc_bit(1), vc_bit(0) | vc_bit(1)));
+    // Fields of zero, one with only the unused bits above the field set, keep the narrower maps of
+    // classes 0 and 2 while classes 1 and 3 take theirs; then every class back to every VC, and
+    // the last write leaves the narrower map again
+    cfg_write(8'h02, {8'(vc_bit(0)), ~8'(ALL_VCS), 8'(vc_bit(1)), 8'h00});
+    cfg_write(8'h02, 32'hFFFF_FFFF);
+    cfg_write(8'h02, vc_map_of(ALL_VCS & ~vc_bit(0), vc_bit(0) | vc_bit(CONFIG_VC), vc_bit(1), vc_bit(0) | vc_bit(1)));
     cfg_write(8'h03, 32'hFFFF_FF07);
     cfg_write(8'h04, 32'hFFFF_FF7C);
     cfg_write(8'h04, 32'h0000_0030);
